@@ -1,0 +1,403 @@
+Fieldwren-CDA interface
+=======================
+
+This document is what you see at the ports of ``cda``: the pins, the register
+ring, the result record and the capture map. It gives every rule that a
+testbench needs. The arithmetic behind the results is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115.2 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - sample valid, at most one per cycle
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 16 each
+     - ``clk``
+     - chip-rate I and Q, two's complement
+   * - ``smp_trigger``
+     - in
+     - 1
+     - ``clk``
+     - slot trigger, qualified by ``smp_valid``
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - host DMA ready
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - result beat
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a record
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - frames from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - frames to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode; 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - scan chains; ``scan_out`` is 0 when ``scan_mode`` is 0
+
+All ``clk`` ports are sampled and driven on the rising edge. Hold
+``scan_en`` and ``scan_mode`` at 0 in operation.
+
+Samples
+-------
+
+A sample is taken in every cycle with ``smp_valid`` high. Samples are ignored
+unless the engine is armed or capturing. The first sample with both
+``smp_valid`` and ``smp_trigger`` high while the engine is armed becomes chip
+0 of the capture, and the next 4,095 valid samples are chips 1 to 4,095.
+``smp_trigger`` is ignored on samples that are not chip 0. A trigger while the
+engine is capturing, analysing or streaming sets the ``TRIG_BUSY`` event. A
+trigger before the engine is armed has no effect.
+
+Valid samples may come with any gaps. The chip rate of a real signal is one
+sample every 30 cycles; the testbench may send one per cycle.
+
+The host must set ``SCR_X`` and ``SCR_Y`` to the generator states of chip 0
+of the slot to be analysed. The slot boundary must lie in the first 256 chips
+of the capture.
+
+Result stream
+-------------
+
+A beat moves when ``res_valid`` and ``res_ready`` are both high. Once
+``res_valid`` is high, ``res_data`` and ``res_last`` hold until the beat
+moves. ``res_ready`` may be low for any time; the engine waits. A core reset
+drops ``res_valid`` and abandons the record.
+
+Each analysed slot gives one record of 520 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - ``[63:48]``
+     - 0xC0DA, record format
+   * -
+     - ``[47:32]``
+     - slot count, the number of records sent since core reset, this one
+       included
+   * -
+     - ``[31:24]``
+     - ``LANES``
+   * -
+     - ``[23:16]``
+     - slot boundary ``b`` (chips)
+   * -
+     - ``[11:8]``
+     - number of active codes (0 to 8)
+   * -
+     - ``[0]``
+     - code table overflow (more than eight codes passed selection)
+   * - 1
+     - ``[63:32]``
+     - ``PHASE``, carrier phase at chip 0 of the slot (2^32 is a turn)
+   * -
+     - ``[31:0]``
+     - ``FREQ``, carrier frequency in turns per chip times 2^32
+   * - 2
+     - ``[63:48]``
+     - ``EVM``, residual over ideal power times 2^16 (65535 at or above 1)
+   * -
+     - ``[47:0]``
+     - ``P_SUM``, total SF256 power of the error pass
+   * - 3
+     - ``[63:32]``
+     - search cycles, from the first search read to the end of the search
+   * -
+     - ``[31:0]``
+     - analysis cycles, from the write of chip 4,095 to the start of the
+       record
+   * - 4 to 11
+     - ``[63]``
+     - table entry valid
+   * -
+     - ``[58:56]``
+     - level ``l`` (SF = 2^l, 2 to 8)
+   * -
+     - ``[55:48]``
+     - code number ``k`` at that SF
+   * -
+     - ``[47:46]``, ``[45:44]``
+     - modulation of the I and of the Q branch: 0 off, 1 BPSK, 2 4PAM
+   * -
+     - ``[31:16]``, ``[15:0]``
+     - chip amplitude of the I and of the Q branch
+   * - 12 to 519
+     - ``[63:32]``
+     - code-domain power of code address ``beat - 12``
+   * -
+     - ``[31:0]``
+     - code-domain error of the same code
+
+Code address ``2^l - 4 + k`` holds code ``k`` at SF ``2^l``: SF4 codes at 0
+to 3, SF8 at 4 to 11 and so on up to SF256 at 252 to 507. Unused bits are 0.
+``res_last`` is high on beat 519 only. Beat 3 depends on the cycle-level
+schedule and is not part of the reference model's bit-exact record.
+
+Register ring
+-------------
+
+The ring carries frames of three bytes, sent on consecutive ``ring_clk``
+cycles with ``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - content
+   * - 0, head
+     - ``[7]``, ``[6:0]``
+     - done, hop count
+   * - 1, command
+     - ``[7]``, ``[6:0]``
+     - write (1) or read (0), register address
+   * - 2, data
+     - ``[7:0]``
+     - write data, or read data on the way back
+
+Every byte leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it
+arrived. A frame with done = 1 passes unchanged. A frame with done = 0 and a
+hop count above 0 passes with the hop count reduced by one. A frame with done
+= 0 and hop count 0 is for this node: the node executes it and passes it on
+with done = 1, hop count 0, the same command, and as data the register's value
+after the access (for a read, the value read). A frame whose valid drops
+before the third byte is not executed; its bytes pass on as modified so far.
+Gaps between frames may have any length.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``CTRL``
+     - R/W
+     - 0x00
+     - bit 0 ``ARM``, bit 1 ``CONT``; every write starts a configuration
+       transfer
+   * - 0x01 to 0x04
+     - ``SCR_X``
+     - R/W
+     - 0
+     - x-generator state at chip 0 of the slot, bits 7:0 first; bit 24 is
+       bit 0 of 0x04
+   * - 0x05 to 0x08
+     - ``SCR_Y``
+     - R/W
+     - 0
+     - y-generator state, as ``SCR_X``
+   * - 0x09
+     - ``PILOT``
+     - R/W
+     - 0
+     - bits 1:0, pilot bits of DPCCH symbols 0 and 1 of the slot
+   * - 0x0A, 0x0B
+     - ``THRESH``
+     - R/W
+     - 0x0042
+     - selection threshold as a fraction of the total power times 2^16, low
+       byte first (0x0042 is about -30 dB)
+   * - 0x10
+     - ``STATUS``
+     - R
+     - 0x00
+     - bits 2:0 engine state (0 idle, 1 armed, 2 capture, 3 analyse,
+       4 stream), bit 4 ``CFG_BUSY``, bit 5 ``STAT_VALID``
+   * - 0x11
+     - ``EVENTS``
+     - R/W1C
+     - 0x00
+     - bit 0 ``SLOT_DONE``, bit 1 ``TRIG_BUSY``, bit 2 ``CODE_OVF``
+   * - 0x12
+     - ``BOUNDARY``
+     - R
+     - 0x00
+     - slot boundary of the last analysed slot
+   * - 0x13
+     - ``NACTIVE``
+     - R
+     - 0x00
+     - active codes of the last analysed slot
+   * - 0x14, 0x15
+     - ``SLOTCNT``
+     - R
+     - 0x0000
+     - slot count, low byte first
+   * - 0x1F
+     - ``ID``
+     - R
+     - 0xCD
+     - block identity
+
+Other addresses read 0 and ignore writes. Unused bits read 0.
+``STATUS``, ``BOUNDARY``, ``NACTIVE`` and ``SLOTCNT`` show the last status
+word that reached the ring; ``STAT_VALID`` is 1 once one has arrived since
+ring reset.
+
+Configuration
+~~~~~~~~~~~~~
+
+A write to ``CTRL`` copies ``CTRL``, ``SCR_X``, ``SCR_Y``, ``PILOT`` and
+``THRESH`` into the held configuration word and starts a transfer to the core.
+``CFG_BUSY`` is 1 from the write until the transfer has ended. A write to
+``CTRL`` during a transfer is kept: the held word is loaded again, from the
+registers as they are then, when the current transfer ends. Write the other
+registers first and ``CTRL`` last.
+
+In the core:
+
+* A word with ``ARM`` = 1 arms an idle engine. The engine copies the word into
+  its shadow and uses only the shadow until the last beat of that slot's
+  record, so a transfer during capture or analysis takes effect at the next
+  slot.
+* After the last beat of a record the engine arms again if the current word
+  has ``ARM`` = 1 and either ``CONT`` = 1 or a word with ``ARM`` = 1 arrived
+  during the slot. Otherwise it goes idle.
+* A word with ``ARM`` = 0 disarms an armed engine that has not yet seen a
+  trigger. A slot in progress always completes.
+
+Status
+~~~~~~
+
+The core sends a new status word whenever its state, boundary, active count
+or slot count changes, or an event occurs, and the previous transfer has
+ended. The ring shows each word complete; a read never mixes two words.
+Events are never lost: each is set in ``EVENTS`` by the first status word
+after it. ``SLOT_DONE`` is set once per record, after its last beat.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core
+     - ring
+   * - ``rst_n`` alone
+     - engine idle, record abandoned, slot count 0; configuration kept
+     - all registers kept; a pending configuration transfer completes after
+       reset; the next status word shows state idle
+   * - ``ring_rst_n`` alone
+     - configuration, shadow and slot in progress kept
+     - registers to their reset values, ``EVENTS`` cleared, a transfer in
+       progress abandoned; the next status word arrives after reset ends
+
+While ``rst_n`` is low, samples and ``res_ready`` are ignored and
+``res_valid`` is low. While ``ring_rst_n`` is low, ring input is ignored and
+``ring_out_valid`` is low. A frame or sample may be sent in the first cycle
+after the reset ends.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A ring write to a configuration register during a transfer changes the
+  register at once; the held word being transferred is not affected.
+* A ring read of ``STATUS`` in the cycle in which a status word arrives
+  returns the new word.
+* A ring write of 1 to an ``EVENTS`` bit in the cycle in which a status word
+  sets the same bit leaves the bit set: the new event wins.
+* A trigger in the cycle in which the last beat of a record moves is ignored
+  (the engine is still streaming) and sets ``TRIG_BUSY``.
+
+Capture map
+-----------
+
+The capture memory holds 4,096 chips in 2,048 words of 64 bits, spread over
+four 512x64 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - word of chip ``c``
+     - ``w = c >> 1``
+   * - bank (macro)
+     - ``w[10:9]``
+   * - row in the bank
+     - ``w[8:0]``
+   * - chip ``2w``
+     - bits 15:0 I, bits 31:16 Q
+   * - chip ``2w + 1``
+     - bits 47:32 I, bits 63:48 Q
+   * - analysed slot
+     - chips ``b`` to ``b + 2559``, words 0 to 1,407 at most
+   * - symbol store
+     - words 1,408 to 2,047 (bank 2 rows 384 to 511 and all of bank 3)
+
+The symbol store holds the decided symbols of the active codes between the
+forward and the inverse sweep of a pass. It is never part of an analysed slot,
+because ``b`` is at most 255. Its layout is in the specification.

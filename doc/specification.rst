@@ -1,0 +1,583 @@
+Fieldwren-CDA specification
+===========================
+
+The ``cda`` block is one code-domain analysis engine of the handset tester's
+measurement ASIC. It captures a 4,096-chip window of uplink I/Q samples from
+the digital down-converter, finds the slot boundary with a bank of correlator
+lanes, and measures code-domain power, code-domain error and EVM for every OVSF
+code from SF4 to SF256. Results leave as a 64-bit valid/ready stream to the
+host DMA block. Configuration and status travel on the ASIC's register ring,
+on its own clock. The block is hardened once, as one flat level, and placed
+twice on the ASIC, once per RF port.
+
+The ports, registers, result record and capture map that you see from outside
+are in the interface document. This document fixes the arithmetic, the slot
+schedule, the units and their interfaces, the clocks, and the floorplan. The
+reference model in ``model/`` implements this document bit for bit, and the
+testbench compares the RTL against it.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - logic
+   * - ``clk``
+     - 115.2 MHz (8.68 ns), 30 times the 3.84 Mcps chip rate
+     - everything except the ring node
+   * - ``ring_clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``
+     - ``cda_ring_node`` and the ring side of ``cda_config_sync``
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). Each is
+asserted asynchronously and released through ``cda_reset_sync`` in its own
+domain. In scan test (``scan_mode`` = 1) the synchronizers are bypassed.
+
+Operation
+---------
+
+A slot is analysed in the following order. The sequencer drives every step.
+
+#. **Arm.** A configuration word with ``ARM`` = 1 arrives from the ring. The
+   core copies it into a shadow register that the engine uses until the last
+   result beat of that slot.
+#. **Capture.** The first sample with ``smp_valid`` and ``smp_trigger`` both
+   high becomes chip 0. Chips 0 to 4,095 are written two per word into the
+   capture memory.
+#. **Search.** The correlator lanes test slot-boundary offsets 0 to 255 and
+   report the best one, ``b``.
+#. **Initial estimate.** Phase and frequency are derived from the pilot
+   correlation of the best offset.
+#. **Pass 1.** A forward sweep accumulates the power of every SF256 code and
+   tree sums fill SF4 to SF128. The active codes are selected. A second
+   forward sweep measures the symbols of the active codes and stores their
+   decisions. An inverse sweep rebuilds the ideal signal, subtracts it from
+   the measured chips and updates phase and frequency.
+#. **Passes 2 to 4.** A forward sweep (symbols, modulation, amplitude) and an
+   inverse sweep (phase and frequency), as in pass 1.
+#. **Error pass.** A forward sweep accumulates power again and stores the
+   final symbol decisions. A residual sweep rebuilds the ideal, subtracts it
+   and sends the residual through the transform, which accumulates the
+   code-domain error of every SF256 code. Tree sums fill both memories, and
+   EVM is computed.
+#. **Stream.** The result record of 520 beats leaves on ``res_*``.
+
+A sweep always covers the 2,560 chips ``b`` to ``b`` + 2,559 of the capture.
+Chip ``n`` of a sweep is capture chip ``b + n``.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. ``x >>> s`` is an arithmetic shift
+right (rounding toward minus infinity). ``|x|`` is computed one bit wider than
+``x``. No rounding or saturation happens unless it is stated.
+
+Scrambling code
+~~~~~~~~~~~~~~~
+
+The uplink long scrambling code is built from two 25-bit m-sequences. The
+state registers hold ``x(n) .. x(n+24)`` and ``y(n) .. y(n+24)`` with bit
+``i`` = ``x(n+i)``. One step shifts each register down by one and writes the
+new bit 24:
+
+* ``x(n+25) = x(n+3) xor x(n)``
+* ``y(n+25) = y(n+3) xor y(n+2) xor y(n+1) xor y(n)``
+
+The host writes both states for chip 0 of the slot to be analysed
+(``SCR_X``, ``SCR_Y``). The generator is reloaded with them at the start of
+every search round and every sweep. Per chip:
+
+* ``z1(n) = x(n) xor y(n)``
+* ``z2(n) = parity(xstate and 0x40090) xor parity(ystate and 0x20050)``, which
+  is ``x(n+16777232) xor y(n+16777232)``
+* ``c1(n) = +1`` if ``z1(n) = 0``, else -1; ``c2(n)`` likewise from ``z2``
+* ``C(n) = a + jb`` with ``a = c1(n)`` and
+  ``b = c1(n) * (-1)^n * c2(2*floor(n/2))``
+
+The generator latches ``c2`` on even chips and uses it for the following odd
+chip. Chip parity counts from chip 0 of the sweep.
+
+Descrambling a chip ``r = rI + j rQ`` (16-bit) gives the 17-bit chip
+``d = r * conj(C) = (rI*a + rQ*b) + j(rQ*a - rI*b)``.
+
+Search
+~~~~~~
+
+Round ``k`` tests the offsets ``o = k*LANES + j`` for lanes ``j = 0 ..
+LANES-1``; offsets of 256 and above are ignored. The round reads capture chips
+``k*LANES`` to ``k*LANES + 511 + LANES - 1`` in order, one per cycle. Lane
+``j`` forms, for ``m = 0 .. 511``, the descrambled product
+``q(m) = r(o+m) * conj(C(m))`` and two symbol sums
+``S0 = sum q(0..255)``, ``S1 = sum q(256..511)`` (26 bits). The DPCCH pilot
+signs are ``p0``, ``p1`` (``PILOT`` bit 0 and 1; a bit of 1 is -1). The lane
+metric is ``M = |Re T| + |Im T|`` with ``T = p0*S0 + p1*S1``. The best offset
+is the one with the largest ``M``; a tie keeps the lower offset. The search
+reports ``b``, ``T0 = p0*S0`` and ``T1 = p1*S1`` of the best offset.
+
+Rotator
+~~~~~~~
+
+The rotator removes the carrier phase ``theta(n) = PHASE + n*FREQ`` (32-bit
+unsigned, a full turn is 2^32):
+
+The table index is ``u = theta(n)[31:22]`` (10 bits). With
+``COSTAB[u] = round(8191 * cos(2*pi*u/1024))`` (nearest, 14 bits signed),
+``cos = COSTAB[u]`` and ``sin = COSTAB[(u - 256) mod 1024]``. The table is
+symmetric, so the RTL may hold one quarter of it.
+
+The output is 18 bits:
+
+* ``vI = (dI*cos + dQ*sin) >>> 13``
+* ``vQ = (dQ*cos - dI*sin) >>> 13``
+
+Transform
+~~~~~~~~~
+
+A 256-chip window ``x[0..255]`` is transformed in eight radix-2 levels. Level
+``l`` combines adjacent blocks of ``2^(l-1)`` chips:
+
+* ``Y_l[b][2k]   = Y_(l-1)[2b][k] + Y_(l-1)[2b+1][k]``
+* ``Y_l[b][2k+1] = Y_(l-1)[2b][k] - Y_(l-1)[2b+1][k]``
+
+with ``Y_0[b][0] = x[b]``. ``Y_l[b][k]`` is the correlation of block ``b``
+(``2^l`` chips) with the OVSF code ``C(2^l, k)``, so it is the ``b``-th symbol
+of that code. Values grow one bit per level: 18 bits in, ``18 + l`` bits at
+level ``l``, 26 bits at SF256.
+
+Levels 1 to 4 run in stage A over 16 consecutive chips; levels 5 to 8 run in
+stage B over the same output of 16 consecutive stage-A blocks. Both stages are
+single-path delay-feedback pipelines and pass one value per cycle. At each
+level the values leave in blocks of ``2^l`` in bit-reversed code order:
+
+* **Stage A, level l (1 to 4).** The ``q``-th valid output of the sweep
+  (``q`` from 0) is block ``q >> l`` (the symbol index within the slot) of
+  code ``bitrev_l(q mod 2^l)``.
+* **Corner turn.** Stage-A level-4 output ``q`` is written to bank
+  ``(q >> 8) mod 2`` at address ``q mod 256``. Stage B reads a window in the
+  order ``t = 0 .. 255`` from address ``16*(t mod 16) + (t >> 4)``.
+* **Stage B, level l' (1 to 4), global level L = 4 + l'.** The ``q``-th valid
+  output is in window ``g = q >> 8``. With ``u = q mod 256``, ``pa = u >> 4``
+  and ``v = u mod 16``, it is symbol ``g * 2^(4-l') + (v >> l')`` of code
+  ``bitrev_4(pa) * 2^l' + bitrev_l'(v mod 2^l')``.
+
+Outputs beyond the 2,560th of a level are flush values and are ignored. Each
+stage is flushed by 16 zero inputs after its last real input.
+
+Code addresses
+~~~~~~~~~~~~~~
+
+Both accumulator memories keep one 32-bit word per code at address
+``2^l - 4 + k`` for SF ``2^l``: SF4 at 0 to 3, SF8 at 4 to 11, SF16 at 12 to
+27, SF32 at 28 to 59, SF64 at 60 to 123, SF128 at 124 to 251 and SF256 at 252
+to 507.
+
+Power and error
+~~~~~~~~~~~~~~~
+
+For each SF256 output ``Y`` of stage B the contribution is
+``p(Y) = (((YI >>> 8)^2 + (YQ >>> 8)^2) >> 8)``. The power sweep writes
+``p`` for window 0 and adds ``p`` in windows 1 to 9. The residual sweep does
+the same into the error memory. ``P_SUM`` and ``E_SUM`` (48 bits) are the
+totals of all contributions of the last power and residual sweeps.
+
+Tree sums then fill the lower levels, SF128 first:
+``P_l[k] = (P_(l+1)[2k] + P_(l+1)[2k+1]) >> 1``. The sum of two children is
+always even (``|a+b|^2 + |a-b|^2 = 2|a|^2 + 2|b|^2``) before the truncations
+of ``p``, and the shift is taken as it comes after them.
+
+Active-code selection
+~~~~~~~~~~~~~~~~~~~~~
+
+After the tree sums of pass 1, ``P_TOT = P_2[0] + P_2[1] + P_2[2] + P_2[3]``.
+A node passes when ``P_l[k] * 2^(18-l) >= THRESH * P_TOT``. A node is
+balanced when ``8 * min(P_(l+1)[2k], P_(l+1)[2k+1]) >= max(...)``. The nodes
+are visited in this order, and the table takes at most eight codes::
+
+    open[2][k] = true for k in 0..3
+    for l in 2..7:
+        for k in 0..2^l-1:                      # in increasing k
+            if open[l][k] and passes(l, k):
+                if balanced(l, k): add (l, k); open children = false
+                else: open[l+1][2k] = open[l+1][2k+1] = true
+        (children of nodes not opened are closed)
+    for k in 0..255:
+        if open[8][k] and passes(8, k): add (8, k)
+
+A ninth and later code sets the ``CODE_OVF`` event and is left out. A code's
+symbol store starts at capture word ``1408 + (sum of the sizes of the codes
+before it)``; a code at SF ``2^l`` takes ``ceil(160 / 2^l)`` words (40, 20,
+10, 5, 3, 2, 1).
+
+Symbol decisions
+~~~~~~~~~~~~~~~~
+
+In every forward sweep after selection, each symbol ``y`` of an active code
+``c`` (from the tap of its level) is decided per branch ``B`` in {I, Q}:
+
+* ``sign = (yB < 0)``
+* ``inner = (|yB| < THR[c][B])``, where ``THR`` comes from the previous
+  forward sweep and is 0 before the first one, so that pass 1 is taken as
+  BPSK
+* ``A[c][B] += |yB|`` (30 bits), ``CNT[c][B] += inner`` (10 bits)
+
+The 4-bit decision ``{Q inner, Q sign, I inner, I sign}`` (bit 0 is I sign)
+of symbol ``s`` is stored in nibble ``s mod 16`` of word
+``base_c + (s >> 4)``. A code's last word may be partial; its unused nibbles
+are 0.
+
+After the sweep, with ``N = 2560 >> l`` symbols per branch and
+``AMAX = max(A[c][I], A[c][Q])``:
+
+* modulation ``MOD``: off if ``16 * A < AMAX``; else 4PAM if
+  ``4 * CNT >= N``; else BPSK (encoding 0 off, 1 BPSK, 2 4PAM)
+* amplitude (16 bits, saturated at 65535): BPSK ``(A * 6554) >> 24``; 4PAM
+  ``(A * 6554) >> 25``; off 0. It is the chip amplitude of the code in
+  rotator units (of the inner level for 4PAM).
+* threshold for the next forward sweep: ``THR = (3 * A * 6554) >> (26 - l)``
+
+Ideal signal and residual
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For chip ``n`` each active code contributes, per branch,
+``ovsf * m * AMP`` with ``ovsf = -1`` if
+``parity(k and bitrev_l(n mod 2^l))`` is 1, else +1, and ``m`` from the
+stored decision of symbol ``n >> l``: ``+-1`` for BPSK, ``+-1`` (inner) or
+``+-3`` (outer) for 4PAM, 0 when the branch is off. The ideal chip is the sum
+over all active codes (21 bits). The residual ``e = v - ideal`` is saturated
+to 18 bits.
+
+In every inverse and residual sweep, for each window ``w`` (chips
+``256w .. 256w+255``):
+
+* ``CW[w] = sum v * conj(ideal)`` (48 bits), ``CP[w] = CW[w] >>> 16``
+* ``S = sum CP[w]`` over ``w = 0..9``
+* ``D = sum CP[w] * conj(CP[w-1])`` over ``w = 1..9``
+
+Phase and frequency
+~~~~~~~~~~~~~~~~~~~
+
+``angle(x, y)`` is a 20-iteration CORDIC with a 32-bit result (a full turn is
+2^32):
+
+#. Normalize: shift ``x`` and ``y`` (up to 72 bits) right together, one bit at
+   a time, until both lie in ``[-2^29, 2^29)``.
+#. If both are 0 the angle is 0. If ``x < 0``, negate both and start from
+   ``z = 2^31``, else from ``z = 0``.
+#. For ``i = 0 .. 19``: if ``y >= 0``, ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``z' = z + ATAN[i]``; otherwise the signs swap.
+   ``ATAN[i] = round(atan(2^-i) * 2^32 / (2*pi))``.
+
+After the search: ``FREQ = angle(T1 * conj(T0)) >>> 8`` and
+``PHASE = angle(T0 + T1) - 2^30 - 256 * FREQ``. The DPCCH lies on the Q
+branch, hence the quarter turn.
+
+After each inverse sweep: ``DF = angle(D) >>> 8``,
+``PHASE = PHASE + angle(S) - 1280 * DF`` and ``FREQ = FREQ + DF``. All
+additions are modulo 2^32.
+
+EVM
+~~~
+
+After the error pass, from the final decisions and counts:
+``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W``, with ``W = N``
+for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. Then
+``EVM = min(65535, floor(E_SUM * 2^32 / E_IDEAL))``, and 65535 when
+``E_IDEAL`` is 0. ``EVM / 2^16`` is the mean residual power over the mean
+ideal power, so the EVM in percent is ``100 * sqrt(EVM / 65536)``.
+
+Slot schedule
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work
+     - cycles at 32 lanes (model)
+   * - search
+     - 8 rounds of 543 chips, peak search
+     - about 4,500
+   * - pass 1
+     - power sweep, tree sums, selection, symbol sweep, inverse sweep
+     - about 9,400
+   * - passes 2 to 4
+     - symbol sweep and inverse sweep each
+     - about 16,500
+   * - error pass
+     - power and symbol sweep, residual sweep, tree sums, EVM
+     - about 6,400
+   * - total
+     - from the last captured chip to the first result beat
+     - about 37,000, at most 40,000
+
+A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
+for the corner turn and stage B. The model in ``model/`` gives the count of
+each phase, and the workload run prints ``FIGURE slot_cycles``,
+``FIGURE search_cycles`` and ``FIGURE lanes``.
+
+Capture access
+~~~~~~~~~~~~~~
+
+The sequencer issues at most one capture access per cycle. A chip word is read
+every other cycle during a sweep. The free cycles carry symbol-store writes in
+forward sweeps and symbol-store reads in inverse and residual sweeps. The
+capture read takes exactly three cycles from the sequencer's address register
+to the descrambler's input register:
+
+#. The registered address reaches the macro pins.
+#. The macro read, the wire and the bank-select mux end in the read register.
+#. The read register reaches the descrambler's input register.
+
+A symbol word of code ``c`` that starts at chip ``n0`` is read when the chip
+reads pass chip ``n0 - 16*SF + 32`` (and, for word 0, before the first chip
+read). The reconstruct unit holds it as the pending word and takes it over at
+chip ``n0``.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration crosses from ``ring_clk`` to ``clk`` as a held word with a
+four-phase request and acknowledge. A write to ``CTRL`` copies the
+configuration registers into the held word and raises the request; a write
+during a transfer waits until it ends. The core loads its configuration
+register only on a synchronized rising request, then raises acknowledge. The
+ring drops the request on a synchronized acknowledge, and the core drops
+acknowledge when it sees the request low.
+
+Status crosses back the same way. The core loads its held status word only
+when the previous transfer has ended, that is, when its synchronized
+acknowledge reads 0. One-cycle events (slot done, trigger while busy, code
+table overflow) are collected in the core since the last transfer, sent with
+the next word, and ORed into the ring's ``EVENTS`` register, which a ring
+write of 1 clears.
+
+Single bits use two-stage synchronizers (``cda_sync``). Each held word is
+stable from before its request rises until after acknowledge is seen, so its
+bits need no synchronizer. Each crossing is bounded by ``set_max_delay`` of
+8.68 ns with ``set_false_path -hold``.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - The engine returns to idle and the slot in progress is abandoned;
+       ``res_valid`` is low and samples are ignored while reset is asserted.
+       The core's configuration register is kept (it has no reset). A request
+       that is high when reset ends is seen as a rising request and completes
+       the ring's transfer. The status acknowledge synchronizer resets to 1, so
+       the core sends no status until it has seen the ring's acknowledge low.
+       The ring keeps all its registers.
+   * - ``ring_rst_n`` alone
+     - The ring registers return to their defaults, ``EVENTS`` is cleared, and
+       a configuration transfer in progress is abandoned without a load unless
+       the core has already loaded it. The held configuration word is never
+       cleared. The core's configuration, shadow and slot in progress are
+       unchanged. A status request that is high when reset ends is taken as a
+       new status word.
+
+No port accepts a transfer while the logic behind it is in reset: samples and
+``res_ready`` are ignored and ``res_valid`` is low in core reset, ring input is
+ignored and ``ring_out_valid`` is low in ring reset.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``, clocked by ``clk`` and
+reset by the synchronized ``rst_n`` unless stated. ``LANES`` is the only
+parameter of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``cda``
+     - top: ports, reset synchronizers, clock gates, unit instances
+   * - ``cda_sample_in``
+     - input registers, arm and trigger, packing two chips per word, capture
+       writes
+   * - ``cda_capture``
+     - four ``cda_sram_512x64``, bank decode, bank-select mux, read register
+   * - ``cda_scrambler``
+     - code generator, code delay line for the search lanes
+   * - ``cda_search``
+     - ``LANES`` lanes, chip fan-out tree, peak search
+   * - ``cda_descrambler``
+     - input register, chip selection from the word, descrambling
+   * - ``cda_rotator``
+     - NCO, quarter-wave table, complex multiply in two stages
+   * - ``cda_fwht``
+     - 16-point single-path delay-feedback stage, parameter ``WIDTH``; used as
+       stage A and stage B
+   * - ``cda_corner_turn``
+     - two ``cda_sram_256x48``, ping-pong, stage-B flush
+   * - ``cda_accumulator``
+     - two ``cda_sram_512x32``, squarers, read-modify-write, tree sums, read
+       port
+   * - ``cda_decision``
+     - selection, symbol decisions and store, modulation, amplitude, phase and
+       frequency, EVM
+   * - ``cda_cordic``, ``cda_divider``
+     - iterative CORDIC and divider used by ``cda_decision``
+   * - ``cda_reconstruct``
+     - symbol words, ideal signal, residual, window correlations
+   * - ``cda_sequencer``
+     - engine state, schedule, capture accesses, clock-gate enables, status
+   * - ``cda_result_out``
+     - record assembly, skid buffer, ``res_*``
+   * - ``cda_ring_node``
+     - ring frames and registers, on ``ring_clk``
+   * - ``cda_config_sync``
+     - configuration and status handshakes
+   * - ``cda_sram_512x64``, ``cda_sram_256x48``, ``cda_sram_512x32``
+     - macro wrappers (``A_DLY`` and ``B_DLY`` tied to 1, BIST off)
+   * - ``cda_clock_gate``, ``cda_sync``, ``cda_reset_sync``
+     - cell wrappers
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Signals between units, by producer. Widths are in brackets; a stream is
+``*_valid`` with its data. Every output is registered unless stated.
+
+``cda_sequencer`` (with ``cda_decision`` as the second controller):
+
+* ``cap_req``, ``cap_we``, ``cap_addr[10:0]``, ``cap_wdata[63:0]``: one
+  capture access; the address is the sequencer's register.
+* ``cap_tag[5:0]``: with each read, ``{kind[1:0], slot[2:0], first}`` where
+  kind 1 is a chip word, 2 a symbol word for table slot ``slot``, 3 a flush
+  chip (no read). ``first`` marks the first chip word of a sweep.
+* ``sweep_start`` (pulse), ``sweep_kind[2:0]``: 1 search round, 2 power sweep,
+  3 symbol sweep, 4 power and symbol sweep, 5 inverse sweep, 6 residual sweep.
+* ``round_base[7:0]`` with search rounds, ``boundary[7:0]`` for sweeps,
+  ``first_odd`` (the first chip of the sweep is the upper half of its word).
+* ``tree_start``, ``tree_both``; ``select_start``; ``update_start[1:0]``
+  (1 search estimate, 2 after a forward sweep, 3 after an inverse sweep);
+  ``evm_start``; ``stream_start``.
+* ``gate_en[5:0]``: clock-gate enables (search, analysis path, accumulators,
+  decision and reconstruct, result, capture write).
+
+``cda_capture``: ``rd_data[63:0]`` (read register) and ``rd_tag[5:0]``, both
+two cycles after the access.
+
+``cda_descrambler``: ``raw_valid``, ``raw_i[15:0]``, ``raw_q[15:0]``,
+``raw_idx[11:0]``, ``raw_flush`` (chips in order, one per cycle at most) and,
+one cycle later, ``dsc_valid``, ``dsc_i[16:0]``, ``dsc_q[16:0]``,
+``dsc_idx[11:0]``, ``dsc_flush``. It drives ``code_step`` to the scrambler for
+every chip that is not a flush.
+
+``cda_scrambler``: ``code_a``, ``code_b`` (bit 1 means -1) for the chip that
+``raw_*`` shows, and ``code_line[2*LANES-1:0]``, where bits ``2j+1:2j`` are
+the code of chip ``raw_idx - j``. Reloaded from ``SCR_X`` and ``SCR_Y`` on
+``sweep_start``.
+
+``cda_search``: ``round_done`` (pulse), ``best_offset[7:0]``,
+``best_t0_i``, ``best_t0_q``, ``best_t1_i``, ``best_t1_q`` (26 bits each).
+
+``cda_rotator``: ``rot_valid``, ``rot_i[17:0]``, ``rot_q[17:0]``,
+``rot_idx[11:0]``, ``rot_flush``; ``PHASE`` and ``FREQ`` come from
+``cda_decision`` and are held during a sweep.
+
+``cda_reconstruct``: ``fa_valid``, ``fa_i[17:0]``, ``fa_q[17:0]`` to stage A
+(``v`` in forward sweeps, the residual in residual sweeps, nothing in inverse
+sweeps, zeros for flush), ``rec_done``, ``corr_s_i``, ``corr_s_q`` (40 bits),
+``corr_d_i``, ``corr_d_q`` (72 bits).
+
+``cda_fwht``: per level ``l`` = 1 to 4, ``lv_valid[l]`` and ``lv_i``,
+``lv_q`` (``WIDTH + l`` bits).
+
+``cda_corner_turn``: ``b_valid``, ``b_i[21:0]``, ``b_q[21:0]`` to stage B,
+including its 16 flush values.
+
+``cda_accumulator``: ``acc_done`` (the 2,560th SF256 output has been written,
+or the tree sums have ended), ``p_sum[47:0]``, ``e_sum[47:0]``; read port
+``acc_rd_req``, ``acc_rd_addr[8:0]`` in, ``acc_rd_power[31:0]``,
+``acc_rd_error[31:0]`` out two cycles later.
+
+``cda_decision``: ``PHASE[31:0]``, ``FREQ[31:0]``; the active table
+(``act_count[3:0]``, and per slot ``level[2:0]``, ``code[7:0]``,
+``base[10:0]``, ``mod_i[1:0]``, ``mod_q[1:0]``, ``amp_i[15:0]``,
+``amp_q[15:0]``); symbol-store writes ``sym_wr_req``, ``sym_wr_addr[10:0]``,
+``sym_wr_data[63:0]``, taken by ``sym_wr_ack`` from the sequencer;
+``dec_done``; ``evm[15:0]``, ``code_ovf``.
+
+``cda_result_out``: ``res_valid``, ``res_data[63:0]``, ``res_last``;
+``stream_done``.
+
+Capture read timing
+-------------------
+
+The capture read is the tightest path of the block. The 512x64 macro's
+clock-to-output at the slow corner is 6.42 to 6.59 ns over its load and slew
+range, up to 6.92 ns with the 5% derate. Of the 8.68 ns period, 0.26 ns is
+uncertainty and about 0.33 ns the setup of the scan flop, which leaves about
+1.2 ns for the wire and two levels of 2:1 mux. The floorplan keeps the wire
+under about 450 um. If placed timing still misses, the capture macros' clock
+pins may be taken up to 0.5 ns early, which their negative address setup and
+0.85 ns address hold allow.
+
+Clock gating and idle power
+---------------------------
+
+``cda_clock_gate`` (``sg13g2_slgcp_1``) sits at the first level of the
+``clk`` tree, one per large branch: capture write, search lanes, analysis path
+(descrambler, rotator, transform and corner turn), accumulators, decision and
+reconstruction, and result stream. The sequencer raises an enable one cycle
+before the branch needs its clock. While the engine is armed and waiting for a
+trigger only the input registers, the trigger logic, the sequencer, the
+configuration crossing and the ring domain are clocked. The standard-cell
+power in that state must be at most 15% of the full-load figure.
+
+Scan
+----
+
+Eight chains: seven on ``clk`` and one on ``ring_clk``, so no chain changes
+clock. Flops are swapped for ``sg13g2_sdfrbpq`` after the floorplan and
+stitched by location after the first global placement. ``scan_mode`` bypasses
+the reset synchronizers, enables every clock gate through its test pin, and
+gates ``scan_out``.
+
+Control handshakes
+~~~~~~~~~~~~~~~~~~
+
+Every ``*_start`` from the sequencer is a one-cycle pulse, and every
+``*_done`` answer is a one-cycle pulse.
+
+* **Sweeps.** ``sweep_start`` comes with ``sweep_kind``, ``boundary``,
+  ``round_base`` and ``first_odd``, which hold until the next ``sweep_start``.
+  Units clear their per-sweep counters on it. The scrambler reloads its state
+  and the rotator sets ``theta`` to ``PHASE`` for chip 0.
+* **Capture tags.** ``cap_tag`` travels with every access, and with flush
+  chips, which make no access. ``cda_capture`` delays it by two cycles to
+  ``rd_tag``. For a chip word (kind 1) the tag bits are
+  ``{1, lo_valid, hi_valid, 0, first}``: ``lo_valid`` and ``hi_valid`` say
+  which of the two chips belong to the sweep. For a symbol word (kind 2) the
+  tag bits are ``{2, slot[2:0], 0}``. A flush chip (kind 3) has no data.
+* **Chip order.** ``cda_descrambler`` loads a chip word from ``rd_data`` into
+  its input register and emits its valid chips, low half first, in the next
+  two cycles. ``raw_idx`` counts the chips of the sweep from 0. A flush tag
+  gives one ``raw_flush`` chip of value 0. Flush chips never step the
+  scrambler or the NCO, and only forward and residual sweeps end with 16 of
+  them.
+* **Sweep end.** The sequencer waits, after its last access or flush, for
+  ``acc_done`` (sweeps through the transform: kinds 2, 3, 4 and 6),
+  ``sym_done`` (kinds 3 and 4, when every symbol word has been written) and
+  ``rec_done`` (kinds 5 and 6). ``acc_done`` also answers ``tree_start``.
+* **Symbol writes.** ``cda_decision`` holds ``sym_wr_req`` with the address
+  and data until ``sym_wr_ack``, which the sequencer gives in the cycle it
+  issues the write.
+* **Decision steps.** ``update_start`` (1 after the search, 2 after a forward
+  sweep, 3 after an inverse sweep), ``select_start`` and ``evm_start`` are
+  each answered by ``dec_done``.
+* **Accumulator reads.** Selection and the result stream share the one read
+  port; the sequencer never runs them together.
+* **Record.** ``stream_start`` starts the record; ``stream_done`` follows the
+  beat with ``res_last``.
