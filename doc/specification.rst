@@ -581,3 +581,80 @@ Every ``*_start`` from the sequencer is a one-cycle pulse, and every
   port; the sequencer never runs them together.
 * **Record.** ``stream_start`` starts the record; ``stream_done`` follows the
   beat with ``res_last``.
+
+Floorplan
+---------
+
+The data flow runs west to east: samples enter on the west edge, the
+capture row and the search lanes fill the south-west, the transform and the
+corner turn sit in the middle of the south edge, and the accumulators, the
+decision logic and the result stream sit in the east, with the result pins
+on the east edge above the accumulators. The ring, scan, clock and reset pins
+are on the north edge.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um, as drawn)
+     - placed as
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 784.48 x 191.34
+     - rotated, 191.34 wide and 784.48 tall
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 2
+     - 596.48 x 118.78
+     - rotated, 118.78 wide and 596.48 tall
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2
+     - 685.49 x 219.77
+     - unrotated
+
+The macros take 1.04 mm2. At about 25 um2 a cell, 32,000 cells take about
+0.80 mm2, so a starting utilization of 54% asks for a core of about
+3.4 mm2, or about 2,170 x 1,550 um at 1.4:1. The first synthesis sets the
+exact outline.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every signal pin of these macros lies on one long edge, so each macro is
+turned to face the logic that uses it.
+
+* **Capture.** The four banks form one row in the south-west corner as two
+  facing pairs: bank 0 (R90, pins east), a channel, bank 1 (MXR90, pins
+  west), then bank 2 (R90), a second channel and bank 3 (MXR90). MXR90 keeps
+  bit 0 at the south on both sides of a channel, so bit ``k`` of all four
+  banks lies on one horizontal line. The row is about 4 x 191 um of macros
+  plus two channels, about 885 x 785 um. The first mux level sits in each
+  channel, the second with the read register in one of them; the hop
+  between the channels (about 400 um) runs on Metal5 over banks 1 and 2.
+* **Corner turn.** The two 256x48 macros face each other (R90 and MXR90) on
+  the south edge east of the capture row, about 300 x 597 um. Their channel
+  opens to the north, where stage A (north-west) and stage B (north-east)
+  meet it.
+* **Accumulators.** The two 512x32 macros face each other across a
+  horizontal channel (R0 above, MX below) on the east edge, about
+  686 x 500 um, starting about 330 um above the south edge. The squarers and
+  the accumulation pipeline sit at the channel's west mouth.
+
+Every macro has a halo of at least 20 um and a channel of at least 40 um
+where its pins face logic. Along the south edge the macros take 885 + 300 um
+of the 2,170 um, which leaves about 950 um for halos, stage A and stage B.
+
+Power grid
+~~~~~~~~~~
+
+The standard cells are fed by Metal1 rails. Metal5 carries horizontal
+straps and TopMetal1 vertical straps. Each SRAM's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) are crossed by straps: Metal5 on the
+unrotated accumulators, and TopMetal1 on the rotated capture and corner-turn
+macros, whose Metal4 pins then run horizontally. The block's supply pins are
+TopMetal1 straps, joined by the chip from TopMetal2. Signals use Metal1 to
+Metal5 only. The static IR drop limit is 3% per rail, measured from the
+block's TopMetal1 pins.
