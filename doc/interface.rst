@@ -160,10 +160,10 @@ Each analysed slot gives one record of 520 beats:
      - ``[31:0]``
      - ``FREQ``, carrier frequency in turns per chip times 2^32
    * - 2
-     - ``[63:48]``
-     - ``EVM``, residual over ideal power times 2^16 (65535 at or above 1)
+     - ``[63:40]``
+     - ``EVM``, residual over ideal power times 2^24 (2^24 - 1 at or above 1)
    * -
-     - ``[47:0]``
+     - ``[39:0]``
      - ``P_SUM``, total SF256 power of the error pass
    * - 3
      - ``[63:32]``

@@ -100,7 +100,7 @@ every search round and every sweep. Per chip:
 The generator latches ``c2`` on even chips and uses it for the following odd
 chip. Chip parity counts from chip 0 of the sweep.
 
-Descrambling a chip ``r = rI + j rQ`` (16-bit) gives the 17-bit chip
+Descrambling a chip ``r = rI + j rQ`` (16-bit) gives the 18-bit chip
 ``d = r * conj(C) = (rI*a + rQ*b) + j(rQ*a - rI*b)``.
 
 Search
@@ -123,7 +123,8 @@ Rotator
 The rotator removes the carrier phase ``theta(n) = PHASE + n*FREQ`` (32-bit
 unsigned, a full turn is 2^32):
 
-The table index is ``u = theta(n)[31:22]`` (10 bits). With
+The table index is the phase rounded to 10 bits,
+``u = (theta(n) + 2^21)[31:22]``. With
 ``COSTAB[u] = round(8191 * cos(2*pi*u/1024))`` (nearest, 14 bits signed),
 ``cos = COSTAB[u]`` and ``sin = COSTAB[(u - 256) mod 1024]``. The table is
 symmetric, so the RTL may hold one quarter of it.
@@ -177,11 +178,13 @@ to 507.
 Power and error
 ~~~~~~~~~~~~~~~
 
-For each SF256 output ``Y`` of stage B the contribution is
-``p(Y) = (((YI >>> 8)^2 + (YQ >>> 8)^2) >> 8)``. The power sweep writes
-``p`` for window 0 and adds ``p`` in windows 1 to 9. The residual sweep does
-the same into the error memory. ``P_SUM`` and ``E_SUM`` (48 bits) are the
-totals of all contributions of the last power and residual sweeps.
+For each SF256 output ``Y`` of stage B the square sum is
+``q(Y) = (YI >>> 4)^2 + (YQ >>> 4)^2`` (44 bits) and the contribution is
+``p(Y) = q(Y) >> 16``. The power sweep writes ``p`` for window 0 and adds
+``p`` in windows 1 to 9. The residual sweep does the same into the error
+memory. ``P_SUM`` (40 bits) is the total of the contributions of the last
+power sweep. ``E_SUM`` (56 bits) is the total of the square sums ``q`` of the
+last residual sweep, which keeps the small residuals that ``p`` truncates.
 
 Tree sums then fill the lower levels, SF128 first:
 ``P_l[k] = (P_(l+1)[2k] + P_(l+1)[2k+1]) >> 1``. The sum of two children is
@@ -206,7 +209,8 @@ are visited in this order, and the table takes at most eight codes::
     for k in 0..255:
         if open[8][k] and passes(8, k): add (8, k)
 
-A ninth and later code sets the ``CODE_OVF`` event and is left out. A code's
+A ninth and later code sets the ``CODE_OVF`` event and is left out, and
+its children stay closed. A code's
 symbol store starts at capture word ``1408 + (sum of the sizes of the codes
 before it)``; a code at SF ``2^l`` takes ``ceil(160 / 2^l)`` words (40, 20,
 10, 5, 3, 2, 1).
@@ -236,7 +240,11 @@ After the sweep, with ``N = 2560 >> l`` symbols per branch and
 * amplitude (16 bits, saturated at 65535): BPSK ``(A * 6554) >> 24``; 4PAM
   ``(A * 6554) >> 25``; off 0. It is the chip amplitude of the code in
   rotator units (of the inner level for 4PAM).
-* threshold for the next forward sweep: ``THR = (3 * A * 6554) >> (26 - l)``
+* threshold for the next forward sweep: ``THR = (3 * A * 6554) >> (26 - l)``,
+  for every branch, off branches included
+
+When both sums of a code are 0 the rules give BPSK with amplitude 0. An off
+branch still has its decisions stored but adds nothing to the ideal.
 
 Ideal signal and residual
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,8 +272,10 @@ Phase and frequency
 
 #. Normalize: shift ``x`` and ``y`` (up to 72 bits) right together, one bit at
    a time, until both lie in ``[-2^29, 2^29)``.
-#. If both are 0 the angle is 0. If ``x < 0``, negate both and start from
-   ``z = 2^31``, else from ``z = 0``.
+#. If both are 0 the angle is 0. Otherwise shift both left, one bit at a
+   time, while both lie in ``[-2^28, 2^28)``.
+#. If ``x < 0``, negate both and start from ``z = 2^31``, else from
+   ``z = 0``.
 #. For ``i = 0 .. 19``: if ``y >= 0``, ``x' = x + (y >>> i)``,
    ``y' = y - (x >>> i)``, ``z' = z + ATAN[i]``; otherwise the signs swap.
    ``ATAN[i] = round(atan(2^-i) * 2^32 / (2*pi))``.
@@ -274,7 +284,9 @@ After the search: ``FREQ = angle(T1 * conj(T0)) >>> 8`` and
 ``PHASE = angle(T0 + T1) - 2^30 - 256 * FREQ``. The DPCCH lies on the Q
 branch, hence the quarter turn.
 
-After each inverse sweep: ``DF = angle(D) >>> 8``,
+``angle`` returns an unsigned word; ``>>> 8`` takes it as signed. After each
+inverse sweep of passes 1 to 4 (not after the residual sweep):
+``DF = angle(D) >>> 8``,
 ``PHASE = PHASE + angle(S) - 1280 * DF`` and ``FREQ = FREQ + DF``. All
 additions are modulo 2^32.
 
@@ -282,11 +294,13 @@ EVM
 ~~~
 
 After the error pass, from the final decisions and counts:
-``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W``, with ``W = N``
-for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. Then
-``EVM = min(65535, floor(E_SUM * 2^32 / E_IDEAL))``, and 65535 when
-``E_IDEAL`` is 0. ``EVM / 2^16`` is the mean residual power over the mean
-ideal power, so the EVM in percent is ``100 * sqrt(EVM / 65536)``.
+``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W`` (64 bits), with
+``W = N`` for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. By
+Parseval's relation ``E_SUM`` is close to the residual energy of the slot in
+rotator units. Then ``EVM = min(2^24 - 1, floor(E_SUM * 2^24 / E_IDEAL))``,
+and ``2^24 - 1`` when ``E_IDEAL`` is 0. ``EVM / 2^24`` is the residual power
+over the ideal power, so the EVM in percent is
+``100 * sqrt(EVM / 2^24)``.
 
 Slot schedule
 -------------
@@ -470,7 +484,7 @@ two cycles after the access.
 
 ``cda_descrambler``: ``raw_valid``, ``raw_i[15:0]``, ``raw_q[15:0]``,
 ``raw_idx[11:0]``, ``raw_flush`` (chips in order, one per cycle at most) and,
-one cycle later, ``dsc_valid``, ``dsc_i[16:0]``, ``dsc_q[16:0]``,
+one cycle later, ``dsc_valid``, ``dsc_i[17:0]``, ``dsc_q[17:0]``,
 ``dsc_idx[11:0]``, ``dsc_flush``. It drives ``code_step`` to the scrambler for
 every chip that is not a flush.
 
@@ -498,7 +512,7 @@ sweeps, zeros for flush), ``rec_done``, ``corr_s_i``, ``corr_s_q`` (40 bits),
 including its 16 flush values.
 
 ``cda_accumulator``: ``acc_done`` (the 2,560th SF256 output has been written,
-or the tree sums have ended), ``p_sum[47:0]``, ``e_sum[47:0]``; read port
+or the tree sums have ended), ``p_sum[39:0]``, ``e_sum[55:0]``; read port
 ``acc_rd_req``, ``acc_rd_addr[8:0]`` in, ``acc_rd_power[31:0]``,
 ``acc_rd_error[31:0]`` out two cycles later.
 
@@ -507,7 +521,7 @@ or the tree sums have ended), ``p_sum[47:0]``, ``e_sum[47:0]``; read port
 ``base[10:0]``, ``mod_i[1:0]``, ``mod_q[1:0]``, ``amp_i[15:0]``,
 ``amp_q[15:0]``); symbol-store writes ``sym_wr_req``, ``sym_wr_addr[10:0]``,
 ``sym_wr_data[63:0]``, taken by ``sym_wr_ack`` from the sequencer;
-``dec_done``; ``evm[15:0]``, ``code_ovf``.
+``dec_done``; ``evm[23:0]``, ``code_ovf``.
 
 ``cda_result_out``: ``res_valid``, ``res_data[63:0]``, ``res_last``;
 ``stream_done``.

@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cda_model
+from cda_model import Config, analyse, cycle_summary, evm_percent, to_signed32
+from uplink import CHIP_RATE, Case, Channel, generate, register_states
+
+MODULATION = {0: "off", 1: "BPSK", 2: "4PAM"}
+MODULATION_NAME = {"bpsk": "BPSK", "pam4": "4PAM"}
+BETA_C = 8 / 15
+
+
+def dpcch(pilot):
+    return Channel("DPCCH", 256, 0, "Q", BETA_C, pilot=pilot)
+
+
+def sfamb_symbols():
+    # Let pairs 0, 2, 4, 6 and 8 agree and the other five differ
+    symbols = []
+    for pair in range(10):
+        first = 1.0 if pair % 3 else -1.0
+        symbols += [first, first if pair % 2 == 0 else -first]
+    return symbols
+
+
+CASES = [
+    (Case("basic", [dpcch(0b10), Channel("DPDCH", 64, 16, "I", 1.0)],
+          slot=0, boundary=37, code_number=0x00A5F3, frequency=60.0, phase=0.4, snr_db=40.0, seed=11,
+          note="DPCCH and one DPDCH at SF64 in slot 0."),
+     [(6, 16, 1, 0), (8, 0, 0, 1)]),
+    (Case("multi", [dpcch(0b01), Channel("DPDCH1", 4, 1, "I", 1.0), Channel("DPDCH2", 16, 12, "Q", 0.8),
+                    Channel("HS-DPCCH", 256, 128, "Q", 0.5)],
+          slot=3, boundary=140, code_number=0x3C0FFE, frequency=-300.0, phase=-2.0, snr_db=25.0, seed=12,
+          note="DPCCH, two DPDCH at SF4 and SF16 and an HS-DPCCH, with noise at 25 dB SNR."),
+     [(2, 1, 1, 0), (4, 12, 0, 1), (8, 0, 0, 1), (8, 128, 0, 1)]),
+    (Case("pam4", [dpcch(0b11), Channel("E-DPDCH", 4, 2, "I", 1.0, modulation="pam4"),
+                   Channel("DPDCH", 64, 16, "I", 0.5)],
+          slot=2, boundary=200, code_number=0x0B1E55, frequency=150.0, phase=1.0, snr_db=35.0, seed=13,
+          note="An E-DPDCH with 4PAM on the I branch at SF4 beside a DPDCH and the DPCCH."),
+     [(2, 2, 2, 0), (6, 16, 1, 0), (8, 0, 0, 1)]),
+    (Case("edge_lo", [dpcch(0b00), Channel("DPDCH", 16, 4, "I", 1.0)],
+          slot=1, boundary=0, code_number=0x000001, frequency=100.0, phase=0.0, snr_db=35.0, seed=14,
+          note="Slot boundary at chip 0 of the capture."),
+     [(4, 4, 1, 0), (8, 0, 0, 1)]),
+    (Case("edge_hi", [dpcch(0b01), Channel("DPDCH", 32, 8, "I", 1.0)],
+          slot=14, boundary=255, code_number=0xFFFFFF, frequency=-100.0, phase=3.0, snr_db=35.0, seed=15,
+          note="Slot boundary at chip 255, in the last slot of a frame."),
+     [(5, 8, 1, 0), (8, 0, 0, 1)]),
+    (Case("slot9", [dpcch(0b10), Channel("DPDCH", 128, 32, "I", 1.0)],
+          slot=9, boundary=100, code_number=0x5A5A5A, frequency=20.0, phase=-0.7, snr_db=35.0, seed=16,
+          note="Slot 9, so the generator states are 23,040 chips into the frame."),
+     [(7, 32, 1, 0), (8, 0, 0, 1)]),
+    (Case("freq", [dpcch(0b01), Channel("DPDCH", 8, 2, "I", 1.0)],
+          slot=4, boundary=60, code_number=0x123456, frequency=2000.0, phase=2.5, snr_db=30.0, seed=17,
+          note="Carrier offset of 2 kHz and a phase of 2.5 rad."),
+     [(3, 2, 1, 0), (8, 0, 0, 1)]),
+    (Case("sfamb", [dpcch(0b00), Channel("DPDCH", 128, 64, "I", 1.0, symbols=sfamb_symbols())],
+          slot=6, boundary=90, code_number=0x0F0F0F, frequency=0.0, phase=0.0, snr_db=40.0, seed=18,
+          note="One BPSK code at SF128 whose symbol pairs agree in five of ten pairs. Power alone "
+               "cannot tell it from SF256 codes 128 and 129 with alternate symbols left out."),
+     [(7, 64, 1, 0), (8, 0, 0, 1)]),
+    (Case("overflow", [dpcch(0b11), Channel("DPDCH0", 64, 8, "I", 0.14)]
+          + [Channel(f"DPDCH{root}{suffix}", 64, 16 * root + offset, "I", gain)
+             for root in (1, 2, 3) for suffix, offset, gain in (("a", 0, 1.0), ("b", 8, 0.3), ("c", 12, 0.09))],
+          slot=11, boundary=222, code_number=0x00FACE, frequency=-40.0, phase=1.8, snr_db=40.0, seed=20,
+          note="Eleven codes pass selection. Sibling subtrees differ in power by more than 8 to 1, so "
+               "no parent is taken as balanced. The table keeps the first eight and sets the overflow flag."),
+     [(6, 8, 1, 0), (6, 16, 1, 0), (6, 24, 1, 0), (6, 28, 1, 0), (6, 32, 1, 0), (6, 40, 1, 0), (6, 44, 1, 0),
+      (6, 48, 1, 0), (6, 56, 1, 0), (6, 60, 1, 0), (8, 0, 0, 1)]),
+    (Case("workload", [dpcch(0b10), Channel("DPDCH", 16, 4, "I", 1.0), Channel("HS-DPCCH", 256, 64, "Q", 0.6),
+                       Channel("E-DPDCH1", 4, 2, "I", 1.2, modulation="pam4"),
+                       Channel("E-DPDCH2", 4, 3, "Q", 1.0)],
+          slot=5, boundary=180, code_number=0x2B7E15, frequency=700.0, phase=-1.0, snr_db=30.0, seed=19,
+          note="A realistic mix for the sustained run. The HS-DPCCH lies below the DPDCH node on the "
+               "other branch and is measured as the Q branch of SF16 code 4."),
+     [(2, 2, 2, 0), (2, 3, 0, 1), (4, 4, 1, 1), (8, 0, 0, 1)]),
+]
+
+
+def case_config(case):
+    scr_x, scr_y = register_states(case.code_number, case.slot)
+    return Config(scr_x=scr_x, scr_y=scr_y, pilot=case.pilot, thresh=case.thresh, ctrl=0x01)
+
+
+def check(case, expected, result):
+    """Return a list of problems with the model's result."""
+    problems = []
+    if result.boundary != case.boundary:
+        problems.append(f"boundary {result.boundary}, expected {case.boundary}")
+    found = [(code.level, code.k, code.mod[0], code.mod[1]) for code in result.codes]
+    if found != expected[:cda_model.MAX_CODES]:
+        problems.append(f"codes {found}, expected {expected[:cda_model.MAX_CODES]}")
+    overflow = len(expected) > cda_model.MAX_CODES
+    if result.overflow != overflow:
+        problems.append(f"overflow flag {int(result.overflow)}, expected {int(overflow)}")
+    expected_freq = case.frequency / CHIP_RATE * 2 ** 32
+    if abs(to_signed32(result.freq) - expected_freq) > 2 ** 32 * 1e-6:
+        problems.append(f"FREQ {to_signed32(result.freq)}, expected about {expected_freq:.0f}")
+    expected_phase = case.phase / (2 * math.pi) * 2 ** 32
+    if abs(to_signed32(result.phase - round(expected_phase))) > 2 ** 32 / 360:
+        problems.append("PHASE off by more than one degree")
+    if not overflow and case.snr_db is not None and case.snr_db >= 30 and evm_percent(result.evm) > 2 * 100 * 10 ** (-case.snr_db / 20):
+        problems.append(f"EVM {evm_percent(result.evm):.2f}% for {case.snr_db} dB SNR")
+    return problems
+
+
+def summary(case, expected, result, scale, clipped, problems):
+    lines = [f"Case {case.name}", "", case.note, ""]
+    lines.append(f"Scrambling code {case.code_number:#08x}, slot {case.slot}, boundary {case.boundary}, "
+                 f"carrier {case.frequency:+.0f} Hz and {case.phase:+.2f} rad, "
+                 f"SNR {'none' if case.snr_db is None else f'{case.snr_db:.0f} dB'}, "
+                 f"level {case.level_dbfs:.0f} dBFS, {clipped} samples clipped.")
+    lines += ["", f"{'channel':<10} {'SF':>4} {'code':>5} {'branch':>6} {'mod':>5} {'chip amplitude':>15}"]
+    for channel in case.channels:
+        level_scale = 1 / math.sqrt(5) if channel.modulation == "pam4" else 1.0
+        amplitude = 2 * channel.gain * level_scale * scale * 8191 / 8192
+        lines.append(f"{channel.name:<10} {channel.spreading_factor:>4} {channel.code:>5} {channel.branch:>6} "
+                     f"{MODULATION_NAME[channel.modulation]:>5} {amplitude:>15.0f}")
+    lines += ["", "Chip amplitudes are in rotator units (twice the sample scale) and, for 4PAM, of the inner level.", ""]
+    lines.append(f"Expected codes: {', '.join(f'SF{1 << l} code {k} ({MODULATION[i]}/{MODULATION[q]})' for l, k, i, q in expected)}")
+    if len(expected) > cda_model.MAX_CODES:
+        lines.append(f"Only the first {cda_model.MAX_CODES} fit the table, so the overflow flag is expected.")
+    lines += ["", "Model result (LANES 32):", ""]
+    lines.append(f"  boundary {result.boundary}, PHASE {result.phase:#010x} "
+                 f"({to_signed32(result.phase) / 2 ** 32 * 2 * math.pi:+.3f} rad), FREQ {result.freq:#010x} "
+                 f"({to_signed32(result.freq) / 2 ** 32 * CHIP_RATE:+.1f} Hz)")
+    lines.append(f"  EVM {result.evm} ({evm_percent(result.evm):.2f}%), P_SUM {result.p_sum}, E_SUM {result.e_sum}, "
+                 f"overflow {int(result.overflow)}")
+    for code in result.codes:
+        lines.append(f"  SF{1 << code.level} code {code.k}: I {MODULATION[code.mod[0]]} {code.amp[0]}, "
+                     f"Q {MODULATION[code.mod[1]]} {code.amp[1]}")
+    lines += ["", "Cycle model (estimate, not a measurement):", ""]
+    for lanes in (16, 32, 40):
+        figures = cycle_summary(lanes)
+        lines.append(f"  LANES {lanes}: search {figures['search_cycles']:,}, slot {figures['slot_cycles']:,}")
+    lines += ["", "Check: " + ("PASS" if not problems else "FAIL: " + "; ".join(problems))]
+    return "\n".join(lines) + "\n"
+
+
+def write_case(case, expected, directory):
+    capture_i, capture_q, scale, clipped = generate(case)
+    config = case_config(case)
+    result = analyse(capture_i, capture_q, config, lanes=32)
+    problems = check(case, expected, result)
+
+    # Write samples, configuration and the expected record
+    with open(os.path.join(directory, case.name + ".smp.hex"), "w") as handle:
+        for sample_i, sample_q in zip(capture_i, capture_q):
+            handle.write(f"{((sample_q & 0xFFFF) << 16) | (sample_i & 0xFFFF):08x}\n")
+    with open(os.path.join(directory, case.name + ".cfg.hex"), "w") as handle:
+        for address, data in config.writes():
+            handle.write(f"{address:02x}{data:02x}\n")
+    with open(os.path.join(directory, case.name + ".exp.hex"), "w") as handle:
+        for beat in result.record:
+            handle.write(f"{beat:016x}\n")
+    with open(os.path.join(directory, case.name + ".txt"), "w") as handle:
+        handle.write(summary(case, expected, result, scale, clipped, problems))
+    return result, problems
+
+
+README_HEAD = """Test cases
+==========
+
+The files in this folder are generated by ``model/gen_cases.py`` from the
+signal generator and the reference model in ``model/``. Do not edit them by
+hand. To regenerate them, run ``python3 model/gen_cases.py`` from the top of
+the repository. The generator is seeded, so the files come out the same on
+every run.
+
+Each case ``NAME`` has four files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.smp.hex``
+     - 4,096 lines, one chip each, as 8 hex digits ``{Q[15:0], I[15:0]}``.
+       Line 0 is the sample that carries the trigger.
+   * - ``NAME.cfg.hex``
+     - one ring register write per line, as 4 hex digits
+       ``{address[7:0], data[7:0]}``, in the order ``SCR_X``, ``SCR_Y``,
+       ``PILOT``, ``THRESH`` and ``CTRL`` last with ``ARM`` = 1
+   * - ``NAME.exp.hex``
+     - the expected 520-beat record, 16 hex digits per beat
+   * - ``NAME.txt``
+     - channels, slot, boundary, carrier, expected codes, the model's result
+       and the cycle-model figures
+
+The expected record is written for ``LANES`` = 32 and a slot count of 1, as
+for the first record after a core reset. Beat 3 (cycle counts) is written as
+0 and must be masked. When you run the bench with another lane count or
+several slots without a reset, patch bits 31:24 (``LANES``) and 47:32 (slot
+count) of beat 0. No other bit of the record depends on ``LANES``.
+
+Results
+-------
+
+EVM is shown in percent. Active codes are listed as SF/code with the
+modulation of the I and the Q branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - boundary
+     - active codes
+     - EVM
+     - check
+"""
+
+
+def write_readme(directory, rows):
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(README_HEAD)
+        for name, boundary, codes, evm, status in rows:
+            handle.write(f"   * - ``{name}``\n     - {boundary}\n     - {codes}\n     - {evm}\n     - {status}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    failures = 0
+    rows = []
+    for case, expected in CASES:
+        if arguments.names and case.name not in arguments.names:
+            continue
+        print(f"{case.name}: generating and running the model", flush=True)
+        result, problems = write_case(case, expected, arguments.out)
+        codes = ", ".join(f"SF{1 << c.level}/{c.k} {MODULATION[c.mod[0]]}/{MODULATION[c.mod[1]]}" for c in result.codes)
+        print(f"{case.name}: boundary {result.boundary}, EVM {evm_percent(result.evm):.2f}%, codes {codes}")
+        for problem in problems:
+            print(f"{case.name}: CHECK {problem}")
+        failures += bool(problems)
+        rows.append((case.name, result.boundary, codes, f"{evm_percent(result.evm):.2f}", "pass" if not problems else "fail"))
+
+    # Describe the set when all cases were written
+    if not arguments.names:
+        write_readme(arguments.out, rows)
+    print(f"{'PASS' if failures == 0 else 'FAIL'}: {failures} case(s) with problems")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
