@@ -355,10 +355,18 @@ Resets
      - registers to their reset values, ``EVENTS`` cleared, a transfer in
        progress abandoned; the next status word arrives after reset ends
 
-While ``rst_n`` is low, samples and ``res_ready`` are ignored and
-``res_valid`` is low. While ``ring_rst_n`` is low, ring input is ignored and
-``ring_out_valid`` is low. A frame or sample may be sent in the first cycle
-after the reset ends.
+Both resets are released through a two-stage synchronizer, so the logic
+behind a port leaves reset on the second rising clock edge after the reset
+pin rises. Until then, samples and ``res_ready`` are ignored and
+``res_valid`` is low (core), and ring input is ignored and
+``ring_out_valid`` is low (ring). A sample or a frame may be sent from the
+third rising edge after the pin rises, and is taken there.
+
+After a core reset the core always sends one status word, which shows state
+idle. Events that the core had collected but not yet sent are lost with the
+reset. After a ring reset the next status word arrives on the next change,
+event or ``CTRL`` write, or at once if the core's request was high when the
+reset ended.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
