@@ -176,7 +176,7 @@ Each analysed slot gives one record of 520 beats:
      - ``[63]``
      - table entry valid
    * -
-     - ``[58:56]``
+     - ``[59:56]``
      - level ``l`` (SF = 2^l, 2 to 8)
    * -
      - ``[55:48]``

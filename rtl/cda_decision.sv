@@ -1,0 +1,1185 @@
+// Code decisions and estimates
+module cda_decision (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // Sequencer steps
+    input  logic         sweep_start,
+    input  logic [2:0]   sweep_kind,
+    input  logic [1:0]   update_start,
+    input  logic         select_start,
+    input  logic         evm_start,
+    output logic         dec_done,
+
+    // Shadow configuration
+    input  logic [15:0]  thresh,
+
+    // Search result
+    input  logic [25:0]  best_t0_i,
+    input  logic [25:0]  best_t0_q,
+    input  logic [25:0]  best_t1_i,
+    input  logic [25:0]  best_t1_q,
+
+    // Window correlations
+    input  logic [39:0]  corr_s_i,
+    input  logic [39:0]  corr_s_q,
+    input  logic [71:0]  corr_d_i,
+    input  logic [71:0]  corr_d_q,
+
+    // Accumulator read port and error total
+    output logic         acc_rd_req,
+    output logic [8:0]   acc_rd_addr,
+    input  logic [31:0]  acc_rd_power,
+    input  logic [55:0]  e_sum,
+
+    // Transform taps, stage A levels 2 to 4
+    input  logic         stage_a_lv2_valid,
+    input  logic [19:0]  stage_a_lv2_i,
+    input  logic [19:0]  stage_a_lv2_q,
+    input  logic         stage_a_lv3_valid,
+    input  logic [20:0]  stage_a_lv3_i,
+    input  logic [20:0]  stage_a_lv3_q,
+    input  logic         stage_a_lv4_valid,
+    input  logic [21:0]  stage_a_lv4_i,
+    input  logic [21:0]  stage_a_lv4_q,
+
+    // Transform taps, stage B levels 1 to 4
+    input  logic         stage_b_lv1_valid,
+    input  logic [22:0]  stage_b_lv1_i,
+    input  logic [22:0]  stage_b_lv1_q,
+    input  logic         stage_b_lv2_valid,
+    input  logic [23:0]  stage_b_lv2_i,
+    input  logic [23:0]  stage_b_lv2_q,
+    input  logic         stage_b_lv3_valid,
+    input  logic [24:0]  stage_b_lv3_i,
+    input  logic [24:0]  stage_b_lv3_q,
+    input  logic         stage_b_lv4_valid,
+    input  logic [25:0]  stage_b_lv4_i,
+    input  logic [25:0]  stage_b_lv4_q,
+
+    // Symbol store writes
+    output logic         sym_wr_req,
+    output logic [10:0]  sym_wr_addr,
+    output logic [63:0]  sym_wr_data,
+    input  logic         sym_wr_ack,
+    output logic         sym_done,
+
+    // Estimates and active table
+    output logic [31:0]  phase,
+    output logic [31:0]  freq,
+    output logic [3:0]   act_count,
+    output logic [23:0]  act_level,
+    output logic [63:0]  act_code,
+    output logic [87:0]  act_base,
+    output logic [15:0]  act_mod_i,
+    output logic [15:0]  act_mod_q,
+    output logic [127:0] act_amp_i,
+    output logic [127:0] act_amp_q,
+    output logic [23:0]  evm,
+    output logic         code_ovf,
+    output logic         code_ovf_seen
+);
+
+    localparam int ENTRIES = 8;
+    localparam int TAPS = 7;
+
+    // Level constants
+    function automatic logic [9:0] last_symbol(input logic [2:0] level);
+        case (level)
+            3'd2:    last_symbol = 10'd639;
+            3'd3:    last_symbol = 10'd319;
+            3'd4:    last_symbol = 10'd159;
+            3'd5:    last_symbol = 10'd79;
+            3'd6:    last_symbol = 10'd39;
+            3'd7:    last_symbol = 10'd19;
+            default: last_symbol = 10'd9;
+        endcase
+    endfunction
+
+    function automatic logic [10:0] store_size(input logic [2:0] level);
+        case (level)
+            3'd2:    store_size = 11'd40;
+            3'd3:    store_size = 11'd20;
+            3'd4:    store_size = 11'd10;
+            3'd5:    store_size = 11'd5;
+            3'd6:    store_size = 11'd3;
+            3'd7:    store_size = 11'd2;
+            default: store_size = 11'd1;
+        endcase
+    endfunction
+
+    // Level 8 is held as 0 in the three-bit field
+    function automatic logic [3:0] full_level(input logic [2:0] level);
+        full_level = (level == 3'd0) ? 4'd8 : {1'b0, level};
+    endfunction
+
+    function automatic logic [7:0] bitrev8(input logic [7:0] value);
+        for (int i = 0; i < 8; i++) begin
+            bitrev8[i] = value[7 - i];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Step control
+    // ------------------------------------------------------------------
+
+    typedef enum logic [3:0] {
+        ST_IDLE,
+        ST_EST_MUL,
+        ST_EST_FREQ,
+        ST_EST_PHASE,
+        ST_INV_D,
+        ST_INV_S,
+        ST_FWD,
+        ST_EVM_SQUARE,
+        ST_EVM_TERM,
+        ST_EVM_DIVIDE,
+        ST_SEL_TOTAL,
+        ST_SEL_SCALE,
+        ST_SEL_SCAN,
+        ST_SEL_LEAF
+    } step_t;
+
+    step_t       state;
+    logic        waiting;
+    logic [2:0]  entry_index;
+    logic        branch;
+    logic [1:0]  product_index;
+
+    logic        mul_go;
+    logic [35:0] mul_go_a;
+    logic [31:0] mul_go_b;
+    logic        mul_done;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // No product needs more than 60 bits
+    logic [72:0] mul_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    logic        cordic_go;
+    logic [71:0] cordic_x;
+    logic [71:0] cordic_y;
+    logic        cordic_done;
+    logic [31:0] cordic_angle;
+
+    logic        divide_go;
+    logic        divide_done;
+    logic [23:0] divide_quotient;
+
+    logic signed [63:0] acc_x;
+    logic signed [53:0] acc_y;
+
+    // Active table
+    logic [2:0]  ent_level [ENTRIES];
+    logic [7:0]  ent_code [ENTRIES];
+    logic [10:0] ent_base [ENTRIES];
+    logic [1:0]  ent_mod [ENTRIES][2];
+    logic [15:0] ent_amp [ENTRIES][2];
+    logic [26:0] ent_thr [ENTRIES][2];
+    logic [29:0] ent_sum [ENTRIES][2];
+    logic [9:0]  ent_count [ENTRIES][2];
+
+    // ------------------------------------------------------------------
+    // Shared serial multiplier, four bits of the multiplier per cycle
+    // ------------------------------------------------------------------
+
+    logic signed [35:0] mul_a;
+    logic [31:0]        mul_b;
+    logic signed [40:0] mul_high;
+    logic [31:0]        mul_low;
+    logic [3:0]         mul_steps;
+    logic signed [4:0]  mul_digit;
+    logic signed [40:0] mul_partial;
+    logic signed [40:0] mul_sum;
+
+    // Take the top digit as signed
+    assign mul_digit = (mul_steps == 4'd1) ? {mul_b[3], mul_b[3:0]} : {1'b0, mul_b[3:0]};
+    assign mul_partial = mul_a * mul_digit;
+    assign mul_sum = mul_high + mul_partial;
+    assign mul_product = {mul_high, mul_low};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mul_steps <= 4'd0;
+            mul_done  <= 1'b0;
+        end else begin
+            mul_done <= 1'b0;
+            if (mul_go) begin
+                mul_steps <= 4'd8;
+            end else if (mul_steps != 4'd0) begin
+                mul_steps <= mul_steps - 4'd1;
+                mul_done  <= (mul_steps == 4'd1);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mul_go) begin
+            mul_a    <= mul_go_a;
+            mul_b    <= mul_go_b;
+            mul_high <= 41'sd0;
+        end else if (mul_steps != 4'd0) begin
+            mul_high <= mul_sum >>> 4;
+            mul_low  <= {mul_sum[3:0], mul_low[31:4]};
+            mul_b    <= {4'd0, mul_b[31:4]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Angle and division units
+    // ------------------------------------------------------------------
+
+    cda_cordic u_cordic (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .start (cordic_go),
+        .x_in  (cordic_x),
+        .y_in  (cordic_y),
+        .done  (cordic_done),
+        .angle (cordic_angle)
+    );
+
+    cda_divider u_divider (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (divide_go),
+        .dividend (e_sum),
+        .divisor  (acc_x),
+        .done     (divide_done),
+        .quotient (divide_quotient)
+    );
+
+    // ------------------------------------------------------------------
+    // Operand selection
+    // ------------------------------------------------------------------
+
+    logic signed [26:0] pilot_sum_i;
+    logic signed [26:0] pilot_sum_q;
+    logic [31:0]        angle_step;
+    logic [2:0]         cur_level;
+    logic [29:0]        cur_sum;
+    logic [9:0]         cur_count;
+    logic [1:0]         cur_mod;
+    logic [15:0]        cur_amp;
+
+    assign pilot_sum_i = $signed(best_t0_i) + $signed(best_t1_i);
+    assign pilot_sum_q = $signed(best_t0_q) + $signed(best_t1_q);
+    assign angle_step = {{8{cordic_angle[31]}}, cordic_angle[31:8]};
+    assign cur_level = ent_level[entry_index];
+    assign cur_sum = ent_sum[entry_index][branch];
+    assign cur_count = ent_count[entry_index][branch];
+    assign cur_mod = ent_mod[entry_index][branch];
+    assign cur_amp = ent_amp[entry_index][branch];
+
+    always_comb begin
+        case (state)
+            ST_EST_FREQ: begin
+                cordic_x = {{8{acc_x[63]}}, acc_x};
+                cordic_y = {{18{acc_y[53]}}, acc_y};
+            end
+            ST_EST_PHASE: begin
+                cordic_x = {{45{pilot_sum_i[26]}}, pilot_sum_i};
+                cordic_y = {{45{pilot_sum_q[26]}}, pilot_sum_q};
+            end
+            ST_INV_D: begin
+                cordic_x = corr_d_i;
+                cordic_y = corr_d_q;
+            end
+            default: begin
+                cordic_x = {{32{corr_s_i[39]}}, corr_s_i};
+                cordic_y = {{32{corr_s_q[39]}}, corr_s_q};
+            end
+        endcase
+    end
+
+    // Multiplier operands per step
+    logic [33:0] power_total;
+    logic [14:0] ideal_weight;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // At most 8 * 2560, so the upper bits stay zero
+    logic [24:0] weight_cut;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign weight_cut = {15'd0, cur_count} << (full_level(cur_level) + 4'd3);
+    assign ideal_weight = (cur_mod == 2'd1) ? 15'd2560 : 15'd23040 - weight_cut[14:0];
+
+    always_comb begin
+        case (state)
+            ST_EST_MUL: begin
+                mul_go_a = (product_index == 2'd0 || product_index == 2'd3) ?
+                           {{10{best_t1_i[25]}}, best_t1_i} : {{10{best_t1_q[25]}}, best_t1_q};
+                mul_go_b = (product_index[0] == 1'b0) ?
+                           {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
+            end
+            ST_FWD: begin
+                mul_go_a = {6'd0, cur_sum};
+                mul_go_b = 32'd6554;
+            end
+            ST_EVM_SQUARE: begin
+                mul_go_a = {20'd0, cur_amp};
+                mul_go_b = {16'd0, cur_amp};
+            end
+            ST_EVM_TERM: begin
+                mul_go_a = {4'd0, acc_y[31:0]};
+                mul_go_b = {17'd0, ideal_weight};
+            end
+            default: begin
+                mul_go_a = {2'd0, power_total};
+                mul_go_b = {16'd0, thresh};
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Forward update: modulation, amplitude and threshold
+    // ------------------------------------------------------------------
+
+    logic [42:0] scaled_sum;
+    logic [44:0] triple_sum;
+    logic [29:0] other_sum;
+    logic [29:0] max_sum;
+    logic        branch_off;
+    logic        branch_pam;
+    logic [18:0] amp_wide;
+    logic [15:0] amp_next;
+    logic [1:0]  mod_next;
+    logic [26:0] thr_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Below 2^27 for any 30-bit sum
+    logic [44:0] thr_wide;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [11:0] count_scaled;
+
+    assign scaled_sum = mul_product[42:0];
+    assign triple_sum = {2'd0, scaled_sum} + {1'b0, scaled_sum, 1'b0};
+    assign other_sum = ent_sum[entry_index][~branch];
+    assign max_sum = (other_sum > cur_sum) ? other_sum : cur_sum;
+    assign branch_off = {cur_sum, 4'd0} < {4'd0, max_sum};
+    assign count_scaled = {cur_count, 2'd0};
+    assign branch_pam = count_scaled >= {2'd0, last_symbol(cur_level)} + 12'd1;
+    assign amp_wide = branch_pam ? scaled_sum[42:24] >> 1 : scaled_sum[42:24];
+    assign amp_next = (branch_off) ? 16'd0 : (|amp_wide[18:16]) ? 16'hFFFF : amp_wide[15:0];
+    assign mod_next = branch_off ? 2'd0 : (branch_pam ? 2'd2 : 2'd1);
+    assign thr_wide = triple_sum >> (5'd26 - {1'b0, full_level(cur_level)});
+    assign thr_next = thr_wide[26:0];
+
+    // ------------------------------------------------------------------
+    // Selection scan
+    // ------------------------------------------------------------------
+
+    logic [8:0]  read_addr_next;
+    logic        read_issue;
+    logic [1:0]  read_valid_pipe;
+    logic [8:0]  read_addr_pipe [2];
+    logic [49:0] power_limit;
+    logic [31:0] child_even;
+    logic        scan_last_seen;
+    logic [3:0]  drain;
+
+    // Pair stage 1
+    logic        pair_valid;
+    logic [31:0] pair_even;
+    logic [31:0] pair_odd;
+    logic [7:0]  pair_addr;
+
+    // Pair stage 2
+    logic        node_valid;
+    logic [2:0]  node_level;
+    logic [6:0]  node_code;
+    logic [31:0] node_power;
+    logic [34:0] node_min8;
+    logic [31:0] node_max;
+    logic        leaf_even_pass;
+    logic        leaf_odd_pass;
+
+    // Pair stage 3
+    logic        add_valid;
+    logic [2:0]  add_level;
+    logic [6:0]  add_code;
+    logic        leaf_even_add;
+    logic        leaf_odd_add;
+
+    // Expanded nodes of the last two levels
+    logic [63:0] expand_even;
+    logic [31:0] expand_odd;
+
+    // Leaves wait until every lower level has been added
+    logic [7:0]  leaf_code [ENTRIES];
+    logic [3:0]  leaf_count;
+    logic        leaf_more;
+    logic [2:0]  leaf_index;
+    logic        overflow;
+    logic [10:0] base_next;
+
+    // Parent level and code from the pair address
+    logic [7:0]  parent_offset;
+    logic [2:0]  parent_level;
+    logic [6:0]  parent_index;
+
+    assign parent_offset = pair_addr + 8'd2;
+
+    always_comb begin
+        if (parent_offset[7]) begin
+            parent_level = 3'd7;
+            parent_index = parent_offset[6:0];
+        end else if (parent_offset[6]) begin
+            parent_level = 3'd6;
+            parent_index = {1'b0, parent_offset[5:0]};
+        end else if (parent_offset[5]) begin
+            parent_level = 3'd5;
+            parent_index = {2'd0, parent_offset[4:0]};
+        end else if (parent_offset[4]) begin
+            parent_level = 3'd4;
+            parent_index = {3'd0, parent_offset[3:0]};
+        end else if (parent_offset[3]) begin
+            parent_level = 3'd3;
+            parent_index = {4'd0, parent_offset[2:0]};
+        end else begin
+            parent_level = 3'd2;
+            parent_index = {5'd0, parent_offset[1:0]};
+        end
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The parent drops the sum's low bit
+    logic [32:0] pair_total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] pair_small;
+    logic [31:0] pair_large;
+    logic [41:0] leaf_even_scaled;
+    logic [41:0] leaf_odd_scaled;
+
+    assign pair_total = {1'b0, pair_even} + {1'b0, pair_odd};
+    assign pair_small = (pair_even < pair_odd) ? pair_even : pair_odd;
+    assign pair_large = (pair_even < pair_odd) ? pair_odd : pair_even;
+    assign leaf_even_scaled = {pair_even, 10'd0};
+    assign leaf_odd_scaled = {pair_odd, 10'd0};
+
+    // Node tests
+    logic [47:0] node_scaled;
+    logic        node_pass;
+    logic        node_balanced;
+    logic        node_open;
+    logic [5:0]  parent_code;
+
+    assign node_scaled = {16'd0, node_power} << (5'd18 - {2'd0, node_level});
+    assign node_pass = {2'd0, node_scaled} >= power_limit;
+    assign node_balanced = node_min8 >= {3'd0, node_max};
+    assign parent_code = node_code[6:1];
+
+    always_comb begin
+        if (node_level == 3'd2) begin
+            node_open = 1'b1;
+        end else if (node_level[0]) begin
+            node_open = expand_even[parent_code];
+        end else begin
+            node_open = expand_odd[parent_code[4:0]];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Step sequence
+    // ------------------------------------------------------------------
+
+    logic [2:0] last_entry;
+
+    assign last_entry = act_count[2:0] - 3'd1;
+
+    always_comb begin
+        mul_go    = 1'b0;
+        cordic_go = 1'b0;
+        divide_go = 1'b0;
+        if (!waiting) begin
+            case (state)
+                ST_EST_MUL:    mul_go = 1'b1;
+                ST_FWD:        mul_go = 1'b1;
+                ST_EVM_SQUARE: mul_go = (cur_mod != 2'd0);
+                ST_EVM_TERM:   mul_go = 1'b1;
+                ST_SEL_SCALE:  mul_go = 1'b1;
+                ST_EST_FREQ:   cordic_go = 1'b1;
+                ST_EST_PHASE:  cordic_go = 1'b1;
+                ST_INV_D:      cordic_go = 1'b1;
+                ST_INV_S:      cordic_go = 1'b1;
+                ST_EVM_DIVIDE: divide_go = 1'b1;
+                default: ;
+            endcase
+        end
+    end
+
+    assign read_issue = (state == ST_SEL_TOTAL && read_addr_next < 9'd4) ||
+                        (state == ST_SEL_SCAN && !scan_last_seen);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= ST_IDLE;
+            waiting        <= 1'b0;
+            entry_index    <= 3'd0;
+            branch         <= 1'b0;
+            product_index  <= 2'd0;
+            dec_done       <= 1'b0;
+            phase          <= 32'd0;
+            freq           <= 32'd0;
+            evm            <= 24'd0;
+            code_ovf       <= 1'b0;
+            code_ovf_seen  <= 1'b0;
+            act_count      <= 4'd0;
+            acc_rd_req     <= 1'b0;
+            acc_rd_addr    <= 9'd0;
+            read_addr_next <= 9'd0;
+            scan_last_seen <= 1'b0;
+            drain          <= 4'd0;
+            overflow       <= 1'b0;
+            leaf_index     <= 3'd0;
+            base_next      <= 11'd1408;
+        end else begin
+            dec_done   <= 1'b0;
+            code_ovf   <= 1'b0;
+            acc_rd_req <= read_issue;
+            if (read_issue) begin
+                acc_rd_addr    <= read_addr_next;
+                read_addr_next <= read_addr_next + 9'd1;
+                scan_last_seen <= (read_addr_next == 9'd507);
+            end
+
+            if (mul_go || cordic_go || divide_go) begin
+                waiting <= 1'b1;
+            end
+
+            case (state)
+                ST_IDLE: begin
+                    entry_index   <= 3'd0;
+                    branch        <= 1'b0;
+                    product_index <= 2'd0;
+                    if (update_start == 2'd1) begin
+                        state <= ST_EST_MUL;
+                    end else if (update_start == 2'd2) begin
+                        if (act_count == 4'd0) begin
+                            dec_done <= 1'b1;
+                        end else begin
+                            state <= ST_FWD;
+                        end
+                    end else if (update_start == 2'd3) begin
+                        state <= ST_INV_D;
+                    end else if (evm_start) begin
+                        state <= (act_count == 4'd0) ? ST_EVM_DIVIDE : ST_EVM_SQUARE;
+                    end else if (select_start) begin
+                        state          <= ST_SEL_TOTAL;
+                        act_count      <= 4'd0;
+                        read_addr_next <= 9'd0;
+                        scan_last_seen <= 1'b0;
+                        overflow       <= 1'b0;
+                        leaf_index     <= 3'd0;
+                        base_next      <= 11'd1408;
+                    end
+                end
+
+                // Pilot products, then two angles
+                ST_EST_MUL: begin
+                    if (mul_done) begin
+                        waiting       <= 1'b0;
+                        product_index <= product_index + 2'd1;
+                        if (product_index == 2'd3) begin
+                            state <= ST_EST_FREQ;
+                        end
+                    end
+                end
+                ST_EST_FREQ: begin
+                    if (cordic_done) begin
+                        waiting <= 1'b0;
+                        freq    <= angle_step;
+                        state   <= ST_EST_PHASE;
+                    end
+                end
+                ST_EST_PHASE: begin
+                    if (cordic_done) begin
+                        waiting  <= 1'b0;
+                        phase    <= cordic_angle - 32'h4000_0000 - {freq[23:0], 8'd0};
+                        state    <= ST_IDLE;
+                        dec_done <= 1'b1;
+                    end
+                end
+
+                // Correction after an inverse sweep
+                ST_INV_D: begin
+                    if (cordic_done) begin
+                        waiting <= 1'b0;
+                        freq    <= freq + angle_step;
+                        phase   <= phase - {angle_step[21:0], 10'd0} - {angle_step[23:0], 8'd0};
+                        state   <= ST_INV_S;
+                    end
+                end
+                ST_INV_S: begin
+                    if (cordic_done) begin
+                        waiting  <= 1'b0;
+                        phase    <= phase + cordic_angle;
+                        state    <= ST_IDLE;
+                        dec_done <= 1'b1;
+                    end
+                end
+
+                // One branch per product
+                ST_FWD: begin
+                    if (mul_done) begin
+                        waiting <= 1'b0;
+                        branch  <= ~branch;
+                        if (branch) begin
+                            entry_index <= entry_index + 3'd1;
+                            if (entry_index == last_entry) begin
+                                state    <= ST_IDLE;
+                                dec_done <= 1'b1;
+                            end
+                        end
+                    end
+                end
+
+                // Ideal energy, two products per live branch
+                ST_EVM_SQUARE: begin
+                    if (cur_mod == 2'd0 && !waiting) begin
+                        branch <= ~branch;
+                        if (branch) begin
+                            entry_index <= entry_index + 3'd1;
+                            if (entry_index == last_entry) begin
+                                state <= ST_EVM_DIVIDE;
+                            end
+                        end
+                    end else if (mul_done) begin
+                        waiting <= 1'b0;
+                        state   <= ST_EVM_TERM;
+                    end
+                end
+                ST_EVM_TERM: begin
+                    if (mul_done) begin
+                        waiting <= 1'b0;
+                        branch  <= ~branch;
+                        state   <= ST_EVM_SQUARE;
+                        if (branch) begin
+                            entry_index <= entry_index + 3'd1;
+                            if (entry_index == last_entry) begin
+                                state <= ST_EVM_DIVIDE;
+                            end
+                        end
+                    end
+                end
+                ST_EVM_DIVIDE: begin
+                    if (divide_done) begin
+                        waiting  <= 1'b0;
+                        evm      <= divide_quotient;
+                        state    <= ST_IDLE;
+                        dec_done <= 1'b1;
+                    end
+                end
+
+                // Total power and the pass limit
+                ST_SEL_TOTAL: begin
+                    if (read_valid_pipe[1] && read_addr_pipe[1] == 9'd3) begin
+                        state <= ST_SEL_SCALE;
+                    end
+                end
+                ST_SEL_SCALE: begin
+                    if (mul_done) begin
+                        waiting <= 1'b0;
+                        state   <= ST_SEL_SCAN;
+                    end
+                end
+
+                // Node decisions while the words stream in
+                ST_SEL_SCAN: begin
+                    if (add_valid && act_count != 4'd8) begin
+                        act_count <= act_count + 4'd1;
+                        base_next <= base_next + store_size(add_level);
+                    end else if (add_valid) begin
+                        overflow <= 1'b1;
+                    end
+                    if (read_valid_pipe != 2'd0 || pair_valid || node_valid || add_valid) begin
+                        drain <= 4'd0;
+                    end else if (scan_last_seen) begin
+                        drain <= drain + 4'd1;
+                        if (drain == 4'd2) begin
+                            state <= ST_SEL_LEAF;
+                        end
+                    end
+                end
+
+                // Leaves after all other levels
+                ST_SEL_LEAF: begin
+                    leaf_index <= leaf_index + 3'd1;
+                    if ({1'b0, leaf_index} < leaf_count && act_count != 4'd8) begin
+                        act_count <= act_count + 4'd1;
+                        base_next <= base_next + 11'd1;
+                    end
+                    if ({1'b0, leaf_index} + 4'd1 >= leaf_count || act_count == 4'd8) begin
+                        state         <= ST_IDLE;
+                        dec_done      <= 1'b1;
+                        code_ovf      <= overflow || leaf_more || ({1'b0, leaf_index} < leaf_count && act_count == 4'd8);
+                        code_ovf_seen <= overflow || leaf_more || ({1'b0, leaf_index} < leaf_count && act_count == 4'd8);
+                    end
+                end
+
+                default: begin
+                    state <= ST_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Work accumulators
+    always_ff @(posedge clk) begin
+        if (state == ST_EST_MUL && mul_done) begin
+            case (product_index)
+                2'd0:    acc_x <= {{11{mul_product[52]}}, mul_product[52:0]};
+                2'd1:    acc_x <= acc_x + {{11{mul_product[52]}}, mul_product[52:0]};
+                2'd2:    acc_y <= {mul_product[52], mul_product[52:0]};
+                default: acc_y <= acc_y - {mul_product[52], mul_product[52:0]};
+            endcase
+        end
+        if (state == ST_IDLE && evm_start) begin
+            acc_x <= 64'sd0;
+        end
+        if (state == ST_EVM_SQUARE && mul_done) begin
+            acc_y <= {22'd0, mul_product[31:0]};
+        end
+        if (state == ST_EVM_TERM && mul_done) begin
+            acc_x <= acc_x + {4'd0, mul_product[59:0]};
+        end
+    end
+
+    // Read pipe and total
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid_pipe <= 2'd0;
+        end else begin
+            read_valid_pipe <= {read_valid_pipe[0], acc_rd_req};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_addr_pipe[0] <= acc_rd_addr;
+        read_addr_pipe[1] <= read_addr_pipe[0];
+        if (state == ST_IDLE && select_start) begin
+            power_total <= 34'd0;
+        end else if (state == ST_SEL_TOTAL && read_valid_pipe[1]) begin
+            power_total <= power_total + {2'd0, acc_rd_power};
+        end
+        if (state == ST_SEL_SCALE && mul_done) begin
+            power_limit <= mul_product[49:0];
+        end
+    end
+
+    // Pair, node and add stages
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+            node_valid <= 1'b0;
+            add_valid  <= 1'b0;
+        end else begin
+            pair_valid <= state == ST_SEL_SCAN && read_valid_pipe[1] && read_addr_pipe[1][0];
+            node_valid <= pair_valid;
+            add_valid  <= node_valid && node_open && node_pass && node_balanced;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_valid_pipe[1] && !read_addr_pipe[1][0]) begin
+            child_even <= acc_rd_power;
+        end
+        if (read_valid_pipe[1] && read_addr_pipe[1][0]) begin
+            pair_even <= child_even;
+            pair_odd  <= acc_rd_power;
+            pair_addr <= read_addr_pipe[1][8:1];
+        end
+
+        node_level     <= parent_level;
+        node_code      <= parent_index;
+        node_power     <= pair_total[32:1];
+        node_min8      <= {pair_small, 3'd0};
+        node_max       <= pair_large;
+        leaf_even_pass <= {8'd0, leaf_even_scaled} >= power_limit;
+        leaf_odd_pass  <= {8'd0, leaf_odd_scaled} >= power_limit;
+
+        add_level     <= node_level;
+        add_code      <= node_code;
+        leaf_even_add <= node_valid && node_level == 3'd7 && node_open && node_pass && !node_balanced && leaf_even_pass;
+        leaf_odd_add  <= node_valid && node_level == 3'd7 && node_open && node_pass && !node_balanced && leaf_odd_pass;
+
+        // Keep the expansion bits of the two latest levels
+        if (node_valid && node_level[0] == 1'b0) begin
+            expand_even[node_code[5:0]] <= node_open && node_pass && !node_balanced;
+        end
+        if (node_valid && node_level[0] == 1'b1) begin
+            expand_odd[node_code[4:0]] <= node_open && node_pass && !node_balanced;
+        end
+    end
+
+    // Leaf buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leaf_count <= 4'd0;
+            leaf_more  <= 1'b0;
+        end else if (state == ST_IDLE && select_start) begin
+            leaf_count <= 4'd0;
+            leaf_more  <= 1'b0;
+        end else if (leaf_even_add || leaf_odd_add) begin
+            if (leaf_count + {3'd0, leaf_even_add} + {3'd0, leaf_odd_add} > 4'd8) begin
+                leaf_more  <= 1'b1;
+                leaf_count <= 4'd8;
+            end else begin
+                leaf_count <= leaf_count + {3'd0, leaf_even_add} + {3'd0, leaf_odd_add};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (leaf_even_add && leaf_count == 4'(i)) begin
+                leaf_code[i] <= {add_code, 1'b0};
+            end
+            if (leaf_odd_add && leaf_count + {3'd0, leaf_even_add} == 4'(i)) begin
+                leaf_code[i] <= {add_code, 1'b1};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Transform taps
+    // ------------------------------------------------------------------
+
+    logic        symbols_on;
+    logic [11:0] tap_seen [TAPS];
+    logic        tap_in_valid [TAPS];
+    logic [25:0] tap_in_i [TAPS];
+    logic [25:0] tap_in_q [TAPS];
+    logic        tap_valid [TAPS];
+    logic [7:0]  tap_code [TAPS];
+    logic [9:0]  tap_symbol [TAPS];
+    logic [25:0] tap_i [TAPS];
+    logic [25:0] tap_q [TAPS];
+
+    assign tap_in_valid[0] = stage_a_lv2_valid;
+    assign tap_in_i[0] = {{6{stage_a_lv2_i[19]}}, stage_a_lv2_i};
+    assign tap_in_q[0] = {{6{stage_a_lv2_q[19]}}, stage_a_lv2_q};
+    assign tap_in_valid[1] = stage_a_lv3_valid;
+    assign tap_in_i[1] = {{5{stage_a_lv3_i[20]}}, stage_a_lv3_i};
+    assign tap_in_q[1] = {{5{stage_a_lv3_q[20]}}, stage_a_lv3_q};
+    assign tap_in_valid[2] = stage_a_lv4_valid;
+    assign tap_in_i[2] = {{4{stage_a_lv4_i[21]}}, stage_a_lv4_i};
+    assign tap_in_q[2] = {{4{stage_a_lv4_q[21]}}, stage_a_lv4_q};
+    assign tap_in_valid[3] = stage_b_lv1_valid;
+    assign tap_in_i[3] = {{3{stage_b_lv1_i[22]}}, stage_b_lv1_i};
+    assign tap_in_q[3] = {{3{stage_b_lv1_q[22]}}, stage_b_lv1_q};
+    assign tap_in_valid[4] = stage_b_lv2_valid;
+    assign tap_in_i[4] = {{2{stage_b_lv2_i[23]}}, stage_b_lv2_i};
+    assign tap_in_q[4] = {{2{stage_b_lv2_q[23]}}, stage_b_lv2_q};
+    assign tap_in_valid[5] = stage_b_lv3_valid;
+    assign tap_in_i[5] = {stage_b_lv3_i[24], stage_b_lv3_i};
+    assign tap_in_q[5] = {stage_b_lv3_q[24], stage_b_lv3_q};
+    assign tap_in_valid[6] = stage_b_lv4_valid;
+    assign tap_in_i[6] = stage_b_lv4_i;
+    assign tap_in_q[6] = stage_b_lv4_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbols_on <= 1'b0;
+        end else if (sweep_start) begin
+            symbols_on <= (sweep_kind == 3'd3) || (sweep_kind == 3'd4);
+        end
+    end
+
+    // Symbol index and code from the output count of each level
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+        localparam int LEVEL = t + 2;
+        /* verilator lint_off UNUSEDSIGNAL */
+        // Stage A levels use only the reversed low nibble
+        logic [7:0] seen_reversed;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [7:0] code_now;
+        logic [9:0] symbol_now;
+
+        assign seen_reversed = bitrev8(tap_seen[t][7:0]);
+
+        if (LEVEL <= 4) begin : g_stage_a
+            assign code_now = {4'd0, seen_reversed[7:4]} >> (4 - LEVEL);
+            assign symbol_now = 10'(tap_seen[t] >> LEVEL);
+        end else begin : g_stage_b
+            localparam int SUB = LEVEL - 4;
+            logic [3:0] group_reversed;
+            logic [3:0] chip_reversed;
+
+            assign group_reversed = seen_reversed[3:0];
+            assign chip_reversed = seen_reversed[7:4] >> (4 - SUB);
+            assign code_now = ({4'd0, group_reversed} << SUB) | {4'd0, chip_reversed};
+            assign symbol_now = ({6'd0, tap_seen[t][11:8]} << (4 - SUB)) | ({6'd0, tap_seen[t][3:0]} >> SUB);
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                tap_seen[t]  <= 12'd0;
+                tap_valid[t] <= 1'b0;
+            end else begin
+                tap_valid[t] <= symbols_on && tap_in_valid[t] && tap_seen[t] < 12'd2560;
+                if (sweep_start) begin
+                    tap_seen[t] <= 12'd0;
+                end else if (symbols_on && tap_in_valid[t] && tap_seen[t] != 12'hFFF) begin
+                    tap_seen[t] <= tap_seen[t] + 12'd1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            tap_code[t]   <= code_now;
+            tap_symbol[t] <= symbol_now;
+            tap_i[t]      <= tap_in_i[t];
+            tap_q[t]      <= tap_in_q[t];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Per-code symbol decisions and word assembly
+    // ------------------------------------------------------------------
+
+    logic [ENTRIES-1:0] word_ready;
+    logic [ENTRIES-1:0] code_finished;
+    logic [5:0]         word_index [ENTRIES];
+    logic [63:0]        word_data [ENTRIES];
+    logic [ENTRIES-1:0] push_grant;
+    logic               push;
+    logic [10:0]        push_addr;
+    logic [63:0]        push_data;
+    logic               sym_sent;
+    logic [2:0]         queue_count;
+    logic               queue_pop;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        logic [2:0]  tap_pick;
+        logic        live;
+        logic        hit;
+        logic [25:0] value_i;
+        logic [25:0] value_q;
+        logic [9:0]  symbol;
+        logic [26:0] magnitude_i;
+        logic [26:0] magnitude_q;
+        logic        inner_i;
+        logic        inner_q;
+        logic [3:0]  nibble;
+        logic        last;
+
+        assign tap_pick = ent_level[e] - 3'd2;
+        assign live = 4'(e) < act_count;
+        assign magnitude_i = value_i[25] ? -{value_i[25], value_i} : {1'b0, value_i};
+        assign magnitude_q = value_q[25] ? -{value_q[25], value_q} : {1'b0, value_q};
+        assign inner_i = magnitude_i < ent_thr[e][0];
+        assign inner_q = magnitude_q < ent_thr[e][1];
+        assign nibble = {inner_q, value_q[25], inner_i, value_i[25]};
+        assign last = symbol == last_symbol(ent_level[e]);
+
+        // Take the symbol from the tap of this level
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                hit <= 1'b0;
+            end else begin
+                hit <= live && tap_valid[tap_pick] && tap_code[tap_pick] == ent_code[e];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            value_i <= tap_i[tap_pick];
+            value_q <= tap_q[tap_pick];
+            symbol  <= tap_symbol[tap_pick];
+        end
+
+        // Decide, accumulate and pack
+        always_ff @(posedge clk) begin
+            if (sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4)) begin
+                ent_sum[e][0]   <= 30'd0;
+                ent_sum[e][1]   <= 30'd0;
+                ent_count[e][0] <= 10'd0;
+                ent_count[e][1] <= 10'd0;
+            end else if (hit) begin
+                ent_sum[e][0]   <= ent_sum[e][0] + {3'd0, magnitude_i};
+                ent_sum[e][1]   <= ent_sum[e][1] + {3'd0, magnitude_q};
+                ent_count[e][0] <= ent_count[e][0] + {9'd0, inner_i};
+                ent_count[e][1] <= ent_count[e][1] + {9'd0, inner_q};
+            end
+            if (hit) begin
+                if (symbol[3:0] == 4'd0) begin
+                    word_data[e] <= {60'd0, nibble};
+                end else begin
+                    word_data[e][4 * symbol[3:0] +: 4] <= nibble;
+                end
+                word_index[e] <= symbol[9:4];
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                word_ready[e]    <= 1'b0;
+                code_finished[e] <= 1'b0;
+            end else if (sweep_start) begin
+                word_ready[e]    <= 1'b0;
+                code_finished[e] <= 1'b0;
+            end else if (hit && (symbol[3:0] == 4'd15 || last)) begin
+                word_ready[e]    <= 1'b1;
+                code_finished[e] <= last;
+            end else if (push_grant[e]) begin
+                word_ready[e] <= 1'b0;
+            end
+        end
+
+        // A symbol must never land on a word that is still waiting
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n) !(hit && word_ready[e]));
+        /* verilator lint_on SYNCASYNCNET */
+    end
+
+    // Lowest entry first: the table runs from low to high levels
+    always_comb begin
+        push_grant = '0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (word_ready[e]) begin
+                push_grant = '0;
+                push_grant[e] = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        push_addr = 11'd0;
+        push_data = 64'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (push_grant[e]) begin
+                push_addr = ent_base[e] + {5'd0, word_index[e]};
+                push_data = word_data[e];
+            end
+        end
+    end
+
+    // Write queue, head drives the store port
+    localparam int DEPTH = 4;
+
+    logic [DEPTH-1:0] queue_valid;
+    logic [10:0]      queue_addr [DEPTH];
+    logic [63:0]      queue_data [DEPTH];
+    logic [2:0]       queue_slot;
+
+    assign queue_pop = sym_wr_ack && queue_valid[0];
+    assign push = (|word_ready) && (queue_count != 3'(DEPTH) || queue_pop);
+    assign queue_slot = queue_count - {2'd0, queue_pop};
+    assign sym_wr_req = queue_valid[0];
+    assign sym_wr_addr = queue_addr[0];
+    assign sym_wr_data = queue_data[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_valid <= '0;
+            queue_count <= 3'd0;
+        end else begin
+            queue_count <= queue_count - {2'd0, queue_pop} + {2'd0, push};
+            for (int i = 0; i < DEPTH; i++) begin
+                if (push && queue_slot == 3'(i)) begin
+                    queue_valid[i] <= 1'b1;
+                end else if (queue_pop) begin
+                    queue_valid[i] <= (i < DEPTH - 1) ? queue_valid[(i + 1) % DEPTH] : 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (push && queue_slot == 3'(i)) begin
+                queue_addr[i] <= push_addr;
+                queue_data[i] <= push_data;
+            end else if (queue_pop && i < DEPTH - 1) begin
+                queue_addr[i] <= queue_addr[(i + 1) % DEPTH];
+                queue_data[i] <= queue_data[(i + 1) % DEPTH];
+            end
+        end
+    end
+
+    // All words of every live code written
+    logic all_finished;
+
+    always_comb begin
+        all_finished = 1'b1;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (4'(e) < act_count && !code_finished[e]) begin
+                all_finished = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_done <= 1'b0;
+            sym_sent <= 1'b0;
+        end else begin
+            sym_done <= 1'b0;
+            if (sweep_start) begin
+                sym_sent <= 1'b0;
+            end else if (symbols_on && !sym_sent && all_finished && word_ready == '0 && queue_count == 3'd0) begin
+                sym_done <= 1'b1;
+                sym_sent <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Table writes
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                ent_level[e]  <= 3'd0;
+                ent_code[e]   <= 8'd0;
+                ent_base[e]   <= 11'd0;
+                ent_mod[e][0] <= 2'd0;
+                ent_mod[e][1] <= 2'd0;
+                ent_amp[e][0] <= 16'd0;
+                ent_amp[e][1] <= 16'd0;
+                ent_thr[e][0] <= 27'd0;
+                ent_thr[e][1] <= 27'd0;
+            end
+        end else if (state == ST_IDLE && select_start) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                ent_level[e]  <= 3'd0;
+                ent_code[e]   <= 8'd0;
+                ent_base[e]   <= 11'd0;
+                ent_mod[e][0] <= 2'd0;
+                ent_mod[e][1] <= 2'd0;
+                ent_amp[e][0] <= 16'd0;
+                ent_amp[e][1] <= 16'd0;
+                ent_thr[e][0] <= 27'd0;
+                ent_thr[e][1] <= 27'd0;
+            end
+        end else begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (state == ST_SEL_SCAN && add_valid && act_count == 4'(e)) begin
+                    ent_level[e] <= add_level;
+                    ent_code[e]  <= {1'b0, add_code};
+                    ent_base[e]  <= base_next;
+                end
+                if (state == ST_SEL_LEAF && {1'b0, leaf_index} < leaf_count && act_count == 4'(e)) begin
+                    ent_level[e] <= 3'd0;
+                    ent_code[e]  <= leaf_code[leaf_index];
+                    ent_base[e]  <= base_next;
+                end
+                if (state == ST_FWD && mul_done && entry_index == 3'(e)) begin
+                    ent_mod[e][branch] <= mod_next;
+                    ent_amp[e][branch] <= amp_next;
+                    ent_thr[e][branch] <= thr_next;
+                end
+            end
+        end
+    end
+
+    // Flatten the table
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_flat
+        assign act_level[3 * e +: 3] = ent_level[e];
+        assign act_code[8 * e +: 8] = ent_code[e];
+        assign act_base[11 * e +: 11] = ent_base[e];
+        assign act_mod_i[2 * e +: 2] = ent_mod[e][0];
+        assign act_mod_q[2 * e +: 2] = ent_mod[e][1];
+        assign act_amp_i[16 * e +: 16] = ent_amp[e][0];
+        assign act_amp_q[16 * e +: 16] = ent_amp[e][1];
+    end
+
+endmodule

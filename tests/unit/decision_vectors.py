@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+# Vectors for the decision units
+import argparse
+import math
+import os
+import random
+import sys
+
+ATAN = [round(math.atan(2.0 ** -i) * 2 ** 32 / (2 * math.pi)) for i in range(20)]
+MASK32 = (1 << 32) - 1
+
+
+def angle(x, y):
+    # Normalize one bit at a time
+    while not (-(1 << 29) <= x < (1 << 29) and -(1 << 29) <= y < (1 << 29)):
+        x >>= 1
+        y >>= 1
+    if x == 0 and y == 0:
+        return 0
+    while -(1 << 28) <= x < (1 << 28) and -(1 << 28) <= y < (1 << 28):
+        x <<= 1
+        y <<= 1
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << 31
+
+    # Rotate towards the x axis
+    for i in range(20):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+    return z & MASK32
+
+
+def evm(e_sum, e_ideal):
+    if e_ideal == 0:
+        return (1 << 24) - 1
+    return min((1 << 24) - 1, (e_sum << 24) // e_ideal)
+
+
+def bitrev(value, bits):
+    result = 0
+    for i in range(bits):
+        if value >> i & 1:
+            result |= 1 << (bits - 1 - i)
+    return result
+
+
+def addr(level, code):
+    return (1 << level) - 4 + code
+
+
+SIZES = {2: 40, 3: 20, 4: 10, 5: 5, 6: 3, 7: 2, 8: 1}
+
+
+def tree_fill(leaves):
+    power = [0] * 508
+    for k in range(256):
+        power[addr(8, k)] = leaves[k]
+    for level in range(7, 1, -1):
+        for k in range(1 << level):
+            total = power[addr(level + 1, 2 * k)] + power[addr(level + 1, 2 * k + 1)]
+            power[addr(level, k)] = total >> 1
+    return power
+
+
+def select(power, thresh):
+    total = sum(power[0:4])
+    limit = thresh * total
+
+    def passes(level, k):
+        return power[addr(level, k)] << (18 - level) >= limit
+
+    def balanced(level, k):
+        a = power[addr(level + 1, 2 * k)]
+        b = power[addr(level + 1, 2 * k + 1)]
+        return 8 * min(a, b) >= max(a, b)
+
+    table = []
+    overflow = False
+
+    def add(level, k):
+        nonlocal overflow
+        if len(table) == 8:
+            overflow = True
+            return
+        base = 1408 + sum(SIZES[entry[0]] for entry in table)
+        table.append((level, k, base))
+
+    opened = {2: [True] * 4}
+    for level in range(2, 8):
+        opened[level + 1] = [False] * (1 << (level + 1))
+        for k in range(1 << level):
+            if opened[level][k] and passes(level, k):
+                if balanced(level, k):
+                    add(level, k)
+                else:
+                    opened[level + 1][2 * k] = True
+                    opened[level + 1][2 * k + 1] = True
+    for k in range(256):
+        if opened[8][k] and passes(8, k):
+            add(8, k)
+    return table, overflow
+
+
+def ideal_chip(table, words, n):
+    """Ideal chip n from the entries (level, code, mod_i, mod_q, amp_i, amp_q)."""
+    total = [0, 0]
+    for slot, (level, code, mod_i, mod_q, amp_i, amp_q) in enumerate(table):
+        symbol = n >> level
+        word = words[slot][symbol >> 4]
+        nibble = word >> (4 * (symbol & 15)) & 15
+        ovsf = -1 if bin(code & bitrev(n % (1 << level), level)).count("1") % 2 else 1
+        for branch, (mod, amp) in enumerate(((mod_i, amp_i), (mod_q, amp_q))):
+            sign = nibble >> (2 * branch) & 1
+            inner = nibble >> (2 * branch + 1) & 1
+            if mod == 0:
+                m = 0
+            elif mod == 1 or inner:
+                m = 1
+            else:
+                m = 3
+            if sign:
+                m = -m
+            total[branch] += ovsf * m * amp
+    return [max(-(1 << 20), min((1 << 20) - 1, value)) for value in total]
+
+
+def clip(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def correlations(chips, ideals):
+    s = [0, 0]
+    d = [0, 0]
+    previous = None
+    for w in range(10):
+        cw = [0, 0]
+        for n in range(256 * w, 256 * w + 256):
+            vi, vq = chips[n]
+            ii, iq = ideals[n]
+            cw[0] += vi * ii + vq * iq
+            cw[1] += vq * ii - vi * iq
+        cp = [cw[0] >> 16, cw[1] >> 16]
+        s[0] += cp[0]
+        s[1] += cp[1]
+        if previous is not None:
+            d[0] += cp[0] * previous[0] + cp[1] * previous[1]
+            d[1] += cp[1] * previous[0] - cp[0] * previous[1]
+        previous = cp
+    return s, d
+
+
+def tap_order(level, q):
+    """Symbol index and code of the q-th output of a global level's tap."""
+    if level <= 4:
+        return q >> level, bitrev(q % (1 << level), level)
+    sub = level - 4
+    g, u = q >> 8, q % 256
+    pa, v = u >> 4, u % 16
+    return g * (1 << (4 - sub)) + (v >> sub), bitrev(pa, 4) * (1 << sub) + bitrev(v % (1 << sub), sub)
+
+
+def forward_update(level, sums, counts):
+    symbols = 2560 >> level
+    amax = max(sums)
+    result = []
+    for a, cnt in zip(sums, counts):
+        if 16 * a < amax:
+            mod = 0
+        elif 4 * cnt >= symbols:
+            mod = 2
+        else:
+            mod = 1
+        scaled = a * 6554
+        amp = 0 if mod == 0 else min(65535, scaled >> (25 if mod == 2 else 24))
+        thr = (3 * scaled) >> (26 - level)
+        result.append((mod, amp, thr))
+    return result
+
+
+def ideal_energy(entries):
+    total = 0
+    for level, branches in entries:
+        symbols = 2560 >> level
+        for mod, amp, cnt in branches:
+            if mod == 1:
+                weight = symbols
+            elif mod == 2:
+                weight = cnt + 9 * (symbols - cnt)
+            else:
+                weight = 0
+            total += amp * amp * (1 << level) * weight
+    return total
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def steps_case(rng, lines):
+    """Selection, two symbol sweeps, updates, estimate, inverse update and EVM."""
+    # Table with one code at every level, 2 to 8
+    # Each unbalanced node has its heavy child just above eight times the other
+    leaves = [0] * 256
+    f = 3000
+    for k in range(128, 160):
+        leaves[k] = 1643 * f + 468
+    for k in range(160, 176):
+        leaves[k] = 365 * f + 104
+    for k in range(176, 184):
+        leaves[k] = 81 * f + 23
+    for k in range(184, 188):
+        leaves[k] = 18 * f + 5
+    for k in range(188, 190):
+        leaves[k] = 4 * f + 1
+    leaves[190] = f
+    for k in range(192, 256):
+        leaves[k] = f
+    power = tree_fill(leaves)
+    thresh = 1
+    table, overflow = select(power, thresh)
+    assert [entry[0] for entry in table] == [2, 3, 4, 5, 6, 7, 8] and not overflow
+    lines["steps_power"] = [hexword(p, 32) for p in power] + ["00000000"] * 4
+    header = [hexword(thresh, 16) + hexword(len(table), 4)]
+
+    # Per code amplitudes; code 5 has an off Q branch
+    shapes = []
+    for slot, (level, code, base) in enumerate(table):
+        amp_i = rng.randrange(200, 4000)
+        amp_q = 0 if slot == 5 else rng.randrange(200, 4000)
+        shapes.append((amp_i, amp_q))
+
+    thresholds = [[0, 0] for _ in table]
+    expected = []
+    updates = []
+    for sweep in range(2):
+        values = {}
+        for slot, (level, code, base) in enumerate(table):
+            for symbol in range(2560 >> level):
+                pair = []
+                for branch in range(2):
+                    amp = shapes[slot][branch] << level
+                    if amp == 0:
+                        pair.append(rng.randrange(-3, 4))
+                        continue
+                    outer = slot % 2 == 0 and rng.random() < 0.5
+                    magnitude = 3 * amp if outer else amp
+                    magnitude += rng.randrange(-(amp >> 3), (amp >> 3) + 1)
+                    pair.append(-magnitude if rng.random() < 0.5 else magnitude)
+                values[(level, code, symbol)] = pair
+
+        # Tap streams, flush values after the 2,560th
+        stream = []
+        for level in range(2, 9):
+            width = 18 + level
+            for q in range(2576):
+                if q < 2560:
+                    symbol, code = tap_order(level, q)
+                    pair = values.get((level, code, symbol))
+                else:
+                    pair = None
+                if pair is None:
+                    limit = 1 << (width - 2)
+                    pair = [rng.randrange(-limit, limit), rng.randrange(-limit, limit)]
+                stream.append(hexword(pair[0], 26) + hexword(pair[1], 26))
+        lines["steps_taps%d" % sweep] = stream
+
+        # Decisions, sums, counts and words
+        words = []
+        sums_out = []
+        for slot, (level, code, base) in enumerate(table):
+            symbols = 2560 >> level
+            sums = [0, 0]
+            counts = [0, 0]
+            word_values = [0] * ((symbols + 15) // 16)
+            for symbol in range(symbols):
+                nibble = 0
+                for branch in range(2):
+                    y = values[(level, code, symbol)][branch]
+                    inner = abs(y) < thresholds[slot][branch]
+                    sums[branch] += abs(y)
+                    counts[branch] += inner
+                    nibble |= (int(y < 0) | int(inner) << 1) << (2 * branch)
+                word_values[symbol >> 4] |= nibble << (4 * (symbol & 15))
+            for index, word in enumerate(word_values):
+                words.append(hexword(base + index, 12) + hexword(word, 64))
+            update = forward_update(level, sums, counts)
+            thresholds[slot] = [update[0][2], update[1][2]]
+            updates.append((level, sums, counts, update))
+            sums_out.append((sums, counts, update))
+        lines["steps_words%d" % sweep] = words
+        rows = []
+        for sums, counts, update in sums_out:
+            for branch in range(2):
+                mod, amp, thr = update[branch]
+                rows.append(hexword(sums[branch], 32) + hexword(counts[branch], 12) +
+                            hexword(mod, 4) + hexword(amp, 16) + hexword(thr, 28))
+        lines["steps_update%d" % sweep] = rows
+        expected.append(sums_out)
+
+    # Estimate after the search, inverse update, EVM
+    t = [rng.randrange(-(1 << 25), 1 << 25) for _ in range(4)]
+    t0 = complex(t[0], t[1])
+    re = t[2] * t[0] + t[3] * t[1]
+    im = t[3] * t[0] - t[2] * t[1]
+    freq = to_signed(angle(re, im), 32) >> 8
+    phase = (angle(t[0] + t[2], t[1] + t[3]) - (1 << 30) - 256 * freq) & MASK32
+    s_vec = [rng.randrange(-(1 << 39), 1 << 39) for _ in range(2)]
+    d_vec = [rng.randrange(-(1 << 71), 1 << 71) for _ in range(2)]
+    step = to_signed(angle(d_vec[0], d_vec[1]), 32) >> 8
+    phase2 = (phase + angle(s_vec[0], s_vec[1]) - 1280 * step) & MASK32
+    freq2 = (freq + step) & MASK32
+    final = expected[1]
+    energy = ideal_energy([(table[slot][0], [(final[slot][2][b][0], final[slot][2][b][1], final[slot][1][b])
+                                             for b in range(2)]) for slot in range(len(table))])
+    e_sum = rng.randrange(0, energy >> 6)
+    del t0
+    lines["steps_misc"] = header + [
+        "".join(hexword(v, 26) for v in t),
+        hexword(phase, 32) + hexword(freq & MASK32, 32),
+        hexword(s_vec[0], 40) + hexword(s_vec[1], 40),
+        hexword(d_vec[0], 72) + hexword(d_vec[1], 72),
+        hexword(phase2, 32) + hexword(freq2, 32),
+        hexword(e_sum, 56) + hexword(evm(e_sum, energy), 24),
+    ]
+    return table, energy, updates
+
+
+def model_check(cordic, selections, steps, rebuilt):
+    """Compare this reference with the functions of the project's model."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+    import cda_model as model
+
+    for x, y in cordic:
+        assert model.angle(x, y) == angle(x, y), ("angle", x, y)
+    for power, thresh, table, overflow in selections:
+        chosen, model_overflow = model.select_codes(power, thresh)
+        codes = model.build_table(chosen)
+        assert [(c.level, c.k, c.base) for c in codes] == table and model_overflow == overflow, "selection"
+    for level, sums, counts, update in steps:
+        code = model.Code(level, 0, 0)
+        code.a_sum = list(sums)
+        code.cnt = list(counts)
+        model.update_modulation([code])
+        assert [(code.mod[b], code.amp[b], code.thr[b]) for b in range(2)] == update, "update"
+    table, words, chips, ideals, s, d = rebuilt
+    codes = []
+    for slot, (level, k, mod_i, mod_q, amp_i, amp_q) in enumerate(table):
+        code = model.Code(level, k, 0)
+        code.mod = [mod_i, mod_q]
+        code.amp = [amp_i, amp_q]
+        code.decisions = [words[slot][n >> 4] >> (4 * (n & 15)) & 15 for n in range(2560 >> level)]
+        codes.append(code)
+    ideal_i, ideal_q = model.ideal_chips(codes)
+    assert [[a, b] for a, b in zip(ideal_i, ideal_q)] == ideals, "ideal"
+    model_s, model_d = model.window_correlations([c[0] for c in chips], [c[1] for c in chips], ideal_i, ideal_q)
+    assert list(model_s) == s and list(model_d) == d, "correlations"
+    print("model: %d angles, %d selections, %d updates, ideal and correlations agree" % (
+        len(cordic), len(selections), len(steps)))
+
+
+def hexword(value, bits):
+    return format(value & ((1 << bits) - 1), "0%dx" % ((bits + 3) // 4))
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def cordic_cases(rng):
+    cases = [
+        (0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (-1, -1),
+        (1000, 1000), (-1000, 1000), (-1000, -1000), (1000, -1000),
+        (-(1 << 29), 0), ((1 << 29) - 1, -(1 << 29)), (-(1 << 29), -(1 << 29)),
+        (-(1 << 71), -(1 << 71)), ((1 << 71) - 1, (1 << 71) - 1),
+        (-(1 << 71), (1 << 71) - 1), ((1 << 71) - 1, 0), (0, -(1 << 71)),
+        (-5, 3), (7, -2), (-(1 << 40) + 12345, 987654321),
+    ]
+    for _ in range(60):
+        bits = rng.choice([8, 20, 30, 31, 40, 53, 60, 71])
+        x = rng.randrange(-(1 << bits), 1 << bits)
+        y = rng.randrange(-(1 << bits), 1 << bits)
+        cases.append((x, y))
+    for _ in range(20):
+        x = rng.randrange(-(1 << 71), -(1 << 60))
+        cases.append((x, rng.randrange(-(1 << 50), 1 << 50)))
+    return cases
+
+
+def divider_cases(rng):
+    top56 = (1 << 56) - 1
+    top64 = (1 << 64) - 1
+    cases = [
+        (0, 0), (1, 0), (top56, 0), (0, 1), (0, top64),
+        (1, 1), (1, 2), (top56, top64), (1, top64), (top56, top56), (top56, top56 + 1),
+        (12345, 12345), (12345, 12346), (12345, 12344), (top56, 1), (1000, 1 << 40),
+        (1 << 55, 1 << 63), ((1 << 55) + 1, 1 << 63),
+    ]
+    for _ in range(60):
+        e_ideal = rng.randrange(1, 1 << rng.choice([20, 40, 51, 60, 64]))
+        e_sum = rng.randrange(0, min(1 << 56, max(2, e_ideal >> rng.choice([0, 4, 8, 16, 20]))))
+        cases.append((e_sum, e_ideal))
+    return cases
+
+
+def selection_cases(rng):
+    cases = []
+
+    # Twelve isolated SF256 codes, three per SF4 node: eight are kept
+    leaves = [rng.randrange(0, 4) for _ in range(256)]
+    for quarter in range(4):
+        leaves[64 * quarter + 5] = 500000 + rng.randrange(0, 1000)
+        leaves[64 * quarter + 40] = 50000 + rng.randrange(0, 1000)
+        leaves[64 * quarter + 59] = 5000 + rng.randrange(0, 100)
+    cases.append(("overflow", leaves, 0x0042))
+
+    # SF4 code 1 is unbalanced, its SF8 children are kept; SF4 code 2 is balanced
+    leaves = [rng.randrange(0, 4) for _ in range(256)]
+    for k in range(64, 96):
+        leaves[k] = 90000 + rng.randrange(0, 200)
+    for k in range(96, 128):
+        leaves[k] = 9000 + rng.randrange(0, 200)
+    for k in range(128, 192):
+        leaves[k] = 50000 + rng.randrange(0, 200)
+    leaves[0] = 700000
+    cases.append(("unbalanced", leaves, 0x0042))
+
+    # Only SF256 codes pass
+    leaves = [rng.randrange(0, 8) for _ in range(256)]
+    leaves[0] = 1000000
+    leaves[2] = 100000
+    leaves[100] = 1000000
+    leaves[200] = 500000
+    leaves[201] = 20000
+    cases.append(("sf256only", leaves, 0x0042))
+
+    # Mixed tree with an SF16, SF32, SF64 and SF128 code
+    leaves = [rng.randrange(0, 16) for _ in range(256)]
+    for k in range(16, 32):
+        leaves[k] = 30000 + rng.randrange(0, 1000)
+    for k in range(64, 72):
+        leaves[k] = 60000 + rng.randrange(0, 1000)
+    for k in range(160, 164):
+        leaves[k] = 80000 + rng.randrange(0, 1000)
+    for k in range(250, 252):
+        leaves[k] = 90000 + rng.randrange(0, 1000)
+    leaves[0] = 8000000
+    cases.append(("mixed", leaves, 0x0042))
+
+    # Zero threshold keeps the four SF4 codes
+    leaves = [1000 + rng.randrange(0, 50) for _ in range(256)]
+    cases.append(("zerothresh", leaves, 0x0000))
+    return cases
+
+
+def reconstruct_case(rng):
+    # Slots: BPSK SF4, 4PAM SF16 on I and BPSK on Q, off/BPSK SF64, 4PAM SF256
+    table = [
+        (2, 1, 1, 1, 3000, 2500),
+        (4, 9, 2, 1, 1200, 900),
+        (6, 5, 0, 1, 0, 700),
+        (8, 0, 2, 2, 400, 350),
+    ]
+    words = []
+    for level, _code, _mi, _mq, _ai, _aq in table:
+        symbols = 2560 >> level
+        count = (symbols + 15) // 16
+        slot_words = []
+        for w in range(count):
+            word = 0
+            for nib in range(16):
+                if 16 * w + nib < symbols:
+                    word |= rng.randrange(0, 16) << (4 * nib)
+            slot_words.append(word)
+        words.append(slot_words)
+    chips = []
+    for n in range(2560):
+        chips.append((rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17)))
+    ideals = [ideal_chip(table, words, n) for n in range(2560)]
+
+    # Make the measured chips follow the ideal for a meaningful correlation
+    for n in range(2560):
+        noise_i = rng.randrange(-3000, 3000)
+        noise_q = rng.randrange(-3000, 3000)
+        if n % 97 == 5:
+            chips[n] = (clip(chips[n][0], 18), clip(chips[n][1], 18))
+        else:
+            chips[n] = (clip(ideals[n][0] + noise_i, 18), clip(ideals[n][1] + noise_q, 18))
+    residuals = [(clip(c[0] - i[0], 18), clip(c[1] - i[1], 18)) for c, i in zip(chips, ideals)]
+    s, d = correlations(chips, ideals)
+    return table, words, chips, ideals, residuals, s, d
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/decision")
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--break", dest="broken", default="",
+                        choices=["", "cordic", "divider", "select", "reconstruct", "steps"])
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+
+    # Angles
+    lines = []
+    cordic = cordic_cases(rng)
+    for x, y in cordic:
+        lines.append(hexword(x, 72) + hexword(y, 72) + hexword(angle(x, y), 32))
+    if args.broken == "cordic":
+        lines[7] = lines[7][:-8] + hexword(int(lines[7][-8:], 16) + 1, 32)
+    write(os.path.join(args.out, "cordic.hex"), lines)
+    print("vectors: %d angles" % len(lines))
+
+    # EVM quotients
+    lines = []
+    for e_sum, e_ideal in divider_cases(rng):
+        lines.append(hexword(e_sum, 56) + hexword(e_ideal, 64) + hexword(evm(e_sum, e_ideal), 24))
+    if args.broken == "divider":
+        lines[2] = lines[2][:-6] + "fffffe"
+    write(os.path.join(args.out, "divider.hex"), lines)
+    print("vectors: %d quotients" % len(lines))
+
+    # Selection tables
+    power_lines = []
+    expect_lines = []
+    selections = []
+    for name, leaves, thresh in selection_cases(rng):
+        power = tree_fill(leaves)
+        table, overflow = select(power, thresh)
+        selections.append((power, thresh, table, overflow))
+        power_lines += [hexword(p, 32) for p in power]
+        power_lines += ["00000000"] * 4
+        expect_lines.append(hexword(thresh, 16) + hexword(len(table), 4) + hexword(int(overflow), 4))
+        for slot in range(8):
+            if slot < len(table):
+                level, code, base = table[slot]
+                expect_lines.append(hexword(level & 7, 4) + hexword(code, 8) + hexword(base, 12))
+            else:
+                expect_lines.append("000000")
+        print("selection %-10s thresh %04x: %d codes%s %s" % (
+            name, thresh, len(table), ", overflow" if overflow else "",
+            " ".join("SF%d/%d@%d" % (1 << lv, k, b) for lv, k, b in table)))
+    if args.broken == "select":
+        expect_lines[1] = expect_lines[1][:-3] + hexword(int(expect_lines[1][-3:], 16) + 1, 12)
+    write(os.path.join(args.out, "select_power.hex"), power_lines)
+    write(os.path.join(args.out, "select_expect.hex"), expect_lines)
+
+    # Reconstruction
+    table, words, chips, ideals, residuals, s, d = reconstruct_case(rng)
+    table_lines = []
+    for level, code, mod_i, mod_q, amp_i, amp_q in table:
+        table_lines.append(hexword(level & 7, 4) + hexword(code, 8) + hexword(mod_i, 4) +
+                           hexword(mod_q, 4) + hexword(amp_i, 16) + hexword(amp_q, 16))
+    write(os.path.join(args.out, "rec_table.hex"), table_lines)
+    word_lines = []
+    for slot_words in words:
+        word_lines += [hexword(w, 64) for w in slot_words]
+        word_lines += ["0" * 16] * (40 - len(slot_words))
+    write(os.path.join(args.out, "rec_words.hex"), word_lines)
+    chip_lines = []
+    for (vi, vq), (ii, iq), (ei, eq) in zip(chips, ideals, residuals):
+        chip_lines.append(hexword(vi, 20) + hexword(vq, 20) + hexword(ii, 24) + hexword(iq, 24) +
+                          hexword(ei, 20) + hexword(eq, 20))
+    if args.broken == "reconstruct":
+        chip_lines[1000] = chip_lines[1000][:-5] + hexword(int(chip_lines[1000][-5:], 16) ^ 1, 20)
+    write(os.path.join(args.out, "rec_chips.hex"), chip_lines)
+    d_written = d[0] + 1 if args.broken == "reconstruct" else d[0]
+    write(os.path.join(args.out, "rec_corr.hex"),
+          [hexword(s[0], 40), hexword(s[1], 40), hexword(d_written, 72), hexword(d[1], 72)])
+    # Decision steps
+    lines = {}
+    steps_table, energy, updates = steps_case(rng, lines)
+    if args.broken == "steps":
+        row = lines["steps_update1"][3]
+        lines["steps_update1"][3] = row[:-7] + hexword(int(row[-7:], 16) + 1, 28)
+    for name, rows in lines.items():
+        write(os.path.join(args.out, name + ".hex"), rows)
+    print("steps: %d codes %s, %d and %d symbol words, E_IDEAL %d" % (
+        len(steps_table), " ".join("SF%d/%d@%d" % (1 << lv, k, b) for lv, k, b in steps_table),
+        len(lines["steps_words0"]), len(lines["steps_words1"]), energy))
+    print("reconstruct: %d chips, S = (%d, %d), D = (%d, %d)" % (len(chips), s[0], s[1], d[0], d[1]))
+    model_check(cordic, selections, updates, (table, words, chips, ideals, list(s), list(d)))
+
+
+if __name__ == "__main__":
+    main()
