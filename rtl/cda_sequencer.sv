@@ -1,0 +1,601 @@
+// Engine sequencer
+module cda_sequencer #(
+    parameter int LANES = 32
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic             cfg_load,
+    input  logic             cfg_arm,
+    input  logic             cfg_cont,
+    input  logic [24:0]      cfg_scr_x,
+    input  logic [24:0]      cfg_scr_y,
+    input  logic [1:0]       cfg_pilot,
+    input  logic [15:0]      cfg_thresh,
+    output logic [24:0]      scr_x,
+    output logic [24:0]      scr_y,
+    output logic [1:0]       pilot,
+    output logic [15:0]      thresh,
+
+    output logic             armed,
+    output logic             busy,
+    input  logic             trig_take,
+    input  logic             cap_done,
+
+    output logic             cap_req,
+    output logic             cap_we,
+    output logic [10:0]      cap_addr,
+    output logic [63:0]      cap_wdata,
+    output logic [5:0]       cap_tag,
+    input  logic             sym_wr_req,
+    input  logic [10:0]      sym_wr_addr,
+    input  logic [63:0]      sym_wr_data,
+    output logic             sym_wr_ack,
+
+    output logic             sweep_start,
+    output logic [2:0]       sweep_kind,
+    output logic [7:0]       round_base,
+    output logic [7:0]       boundary,
+    output logic             tree_start,
+    output logic             tree_both,
+    output logic             select_start,
+    output logic [1:0]       update_start,
+    output logic             evm_start,
+    output logic             stream_start,
+    input  logic             round_done,
+    input  logic [7:0]       best_offset,
+    input  logic             acc_done,
+    input  logic             sym_done,
+    input  logic             rec_done,
+    input  logic             dec_done,
+    input  logic             stream_done,
+    input  logic [3:0]       act_count,
+    input  logic [7:0][2:0]  act_level,
+    input  logic [7:0][10:0] act_base,
+
+    output logic [5:0]       gate_en,
+
+    output logic [2:0]       state_code,
+    output logic [15:0]      slot_count,
+    output logic             slot_done,
+    output logic [15:0]      search_cycles,
+    output logic [15:0]      analysis_cycles
+);
+
+    localparam logic [2:0] IDLE    = 3'd0;
+    localparam logic [2:0] ARMED   = 3'd1;
+    localparam logic [2:0] CAPTURE = 3'd2;
+    localparam logic [2:0] SEARCH  = 3'd3;
+    localparam logic [2:0] ANALYSE = 3'd4;
+    localparam logic [2:0] STREAM  = 3'd5;
+
+    localparam logic [3:0] STEP_ROUND      = 4'd0;
+    localparam logic [3:0] STEP_ESTIMATE   = 4'd1;
+    localparam logic [3:0] STEP_POWER      = 4'd2;
+    localparam logic [3:0] STEP_TREE       = 4'd3;
+    localparam logic [3:0] STEP_SELECT     = 4'd4;
+    localparam logic [3:0] STEP_SYMBOL     = 4'd5;
+    localparam logic [3:0] STEP_MODULATION = 4'd6;
+    localparam logic [3:0] STEP_INVERSE    = 4'd7;
+    localparam logic [3:0] STEP_PHASE      = 4'd8;
+    localparam logic [3:0] STEP_FINAL      = 4'd9;
+    localparam logic [3:0] STEP_FINAL_MOD  = 4'd10;
+    localparam logic [3:0] STEP_RESIDUAL   = 4'd11;
+    localparam logic [3:0] STEP_TREE_BOTH  = 4'd12;
+    localparam logic [3:0] STEP_EVM        = 4'd13;
+
+    localparam logic [2:0] KIND_ROUND    = 3'd1;
+    localparam logic [2:0] KIND_POWER    = 3'd2;
+    localparam logic [2:0] KIND_SYMBOL   = 3'd3;
+    localparam logic [2:0] KIND_FINAL    = 3'd4;
+    localparam logic [2:0] KIND_INVERSE  = 3'd5;
+    localparam logic [2:0] KIND_RESIDUAL = 3'd6;
+
+    localparam logic [1:0] PHASE_PRE   = 2'd0;
+    localparam logic [1:0] PHASE_CHIPS = 2'd1;
+    localparam logic [1:0] PHASE_FLUSH = 2'd2;
+    localparam logic [1:0] PHASE_END   = 2'd3;
+
+    localparam logic [1:0] TAG_CHIP   = 2'd1;
+    localparam logic [1:0] TAG_SYMBOL = 2'd2;
+    localparam logic [1:0] TAG_FLUSH  = 2'd3;
+
+    localparam logic [8:0]  LANE_STEP = 9'(LANES);
+    localparam logic [11:0] ROUND_SPAN = 12'(512 + LANES - 2);
+    localparam logic [11:0] SWEEP_SPAN = 12'd2559;
+
+    logic [2:0]  engine;
+    logic [2:0]  engine_next;
+    logic [3:0]  step;
+    logic [3:0]  step_after;
+    logic        launch;
+    logic [1:0]  pass;
+    logic        arm_pending;
+    logic        rearm;
+
+    logic        seen_round;
+    logic        seen_acc;
+    logic        seen_sym;
+    logic        seen_rec;
+    logic        seen_dec;
+    logic        step_sweep;
+    logic        step_finished;
+    logic        last_round;
+    logic        answered;
+
+    logic [2:0]  launch_kind;
+    logic [11:0] launch_start;
+    logic [11:0] launch_end;
+    logic        launch_pre;
+    logic        first_odd;
+
+    logic [1:0]  sweep_phase;
+    logic        chip_turn;
+    logic        first_word;
+    logic [10:0] word_addr;
+    logic [10:0] last_word;
+    logic        last_high;
+    logic [11:0] chip_next;
+    logic [3:0]  flush_count;
+    logic [2:0]  pre_slot;
+    logic        with_flush;
+    logic        with_symbols;
+
+    logic        chip_read;
+    logic        low_valid;
+    logic        high_valid;
+    logic        flush_now;
+    logic        free_cycle;
+    logic        symbol_read;
+    logic [2:0]  symbol_slot;
+    logic        write_take;
+
+    logic [7:0]       slot_due;
+    logic [7:0][11:0] due_chip;
+    logic [7:0][10:0] symbol_addr;
+    logic [7:0][5:0]  words_left;
+
+    // Decode the engine state for the sample input
+    assign armed = (engine == ARMED);
+    assign busy = (engine != IDLE) && (engine != ARMED);
+
+    // Choose the next engine state
+    assign rearm = cfg_arm & (cfg_cont | arm_pending | cfg_load);
+    assign last_round = ({1'b0, round_base} + LANE_STEP) >= 9'd256;
+
+    always_comb begin
+        engine_next = engine;
+        case (engine)
+            IDLE: begin
+                if (cfg_load && cfg_arm) begin
+                    engine_next = ARMED;
+                end
+            end
+            ARMED: begin
+                if (trig_take) begin
+                    engine_next = CAPTURE;
+                end else if (cfg_load && !cfg_arm) begin
+                    engine_next = IDLE;
+                end
+            end
+            CAPTURE: begin
+                if (cap_done) begin
+                    engine_next = SEARCH;
+                end
+            end
+            SEARCH: begin
+                if (step_finished && last_round) begin
+                    engine_next = ANALYSE;
+                end
+            end
+            ANALYSE: begin
+                if (step_finished && step == STEP_EVM) begin
+                    engine_next = STREAM;
+                end
+            end
+            STREAM: begin
+                if (stream_done) begin
+                    engine_next = rearm ? ARMED : IDLE;
+                end
+            end
+            default: begin
+                engine_next = IDLE;
+            end
+        endcase
+    end
+
+    // Order the analysis steps
+    always_comb begin
+        case (step)
+            STEP_ESTIMATE:   step_after = STEP_POWER;
+            STEP_POWER:      step_after = STEP_TREE;
+            STEP_TREE:       step_after = STEP_SELECT;
+            STEP_SELECT:     step_after = STEP_SYMBOL;
+            STEP_SYMBOL:     step_after = STEP_MODULATION;
+            STEP_MODULATION: step_after = STEP_INVERSE;
+            STEP_INVERSE:    step_after = STEP_PHASE;
+            STEP_PHASE:      step_after = (pass == 2'd3) ? STEP_FINAL : STEP_SYMBOL;
+            STEP_FINAL:      step_after = STEP_FINAL_MOD;
+            STEP_FINAL_MOD:  step_after = STEP_RESIDUAL;
+            STEP_RESIDUAL:   step_after = STEP_TREE_BOTH;
+            STEP_TREE_BOTH:  step_after = STEP_EVM;
+            default:         step_after = STEP_ESTIMATE;
+        endcase
+    end
+
+    // Decide when the current step has ended
+    always_comb begin
+        step_sweep = 1'b0;
+        answered = 1'b0;
+        case (step)
+            STEP_ROUND: begin
+                step_sweep = 1'b1;
+                answered = seen_round;
+            end
+            STEP_POWER: begin
+                step_sweep = 1'b1;
+                answered = seen_acc;
+            end
+            STEP_SYMBOL, STEP_FINAL: begin
+                step_sweep = 1'b1;
+                answered = seen_acc & seen_sym;
+            end
+            STEP_INVERSE: begin
+                step_sweep = 1'b1;
+                answered = seen_rec;
+            end
+            STEP_RESIDUAL: begin
+                step_sweep = 1'b1;
+                answered = seen_acc & seen_rec;
+            end
+            STEP_TREE, STEP_TREE_BOTH: begin
+                answered = seen_acc;
+            end
+            default: begin
+                answered = seen_dec;
+            end
+        endcase
+    end
+
+    assign step_finished = (engine == SEARCH || engine == ANALYSE)
+                         && !launch
+                         && (!step_sweep || sweep_phase == PHASE_END)
+                         && answered;
+
+    // Describe the sweep that a launch starts
+    always_comb begin
+        case (step)
+            STEP_ROUND:    launch_kind = KIND_ROUND;
+            STEP_POWER:    launch_kind = KIND_POWER;
+            STEP_SYMBOL:   launch_kind = KIND_SYMBOL;
+            STEP_FINAL:    launch_kind = KIND_FINAL;
+            STEP_INVERSE:  launch_kind = KIND_INVERSE;
+            default:       launch_kind = KIND_RESIDUAL;
+        endcase
+    end
+
+    assign launch_start = (step == STEP_ROUND) ? {4'd0, round_base} : {4'd0, boundary};
+    assign launch_end = launch_start + ((step == STEP_ROUND) ? ROUND_SPAN : SWEEP_SPAN);
+    assign launch_pre = (launch_kind == KIND_INVERSE || launch_kind == KIND_RESIDUAL) && act_count != 4'd0;
+
+    // Run the engine and the step order
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine <= IDLE;
+            step <= STEP_ROUND;
+            launch <= 1'b0;
+            pass <= 2'd0;
+            arm_pending <= 1'b0;
+            round_base <= 8'd0;
+            boundary <= 8'd0;
+            slot_count <= 16'd0;
+            stream_start <= 1'b0;
+            slot_done <= 1'b0;
+        end else begin
+            engine <= engine_next;
+            stream_start <= 1'b0;
+            slot_done <= stream_done;
+
+            // Note an ARM word that arrives during a slot
+            if (engine_next == ARMED || engine_next == IDLE) begin
+                arm_pending <= 1'b0;
+            end else if (busy || engine_next == CAPTURE) begin
+                arm_pending <= arm_pending | (cfg_load & cfg_arm);
+            end
+
+            // Start the search after the last chip
+            if (engine == CAPTURE && cap_done) begin
+                step <= STEP_ROUND;
+                round_base <= 8'd0;
+                launch <= 1'b1;
+            end else if (step_finished) begin
+                if (step == STEP_ROUND && !last_round) begin
+                    round_base <= round_base + LANE_STEP[7:0];
+                    launch <= 1'b1;
+                end else if (step == STEP_ROUND) begin
+                    boundary <= best_offset;
+                    step <= STEP_ESTIMATE;
+                    pass <= 2'd0;
+                    launch <= 1'b1;
+                end else if (step == STEP_EVM) begin
+                    stream_start <= 1'b1;
+                    slot_count <= slot_count + 16'd1;
+                end else begin
+                    if (step == STEP_PHASE) begin
+                        pass <= pass + 2'd1;
+                    end
+                    step <= step_after;
+                    launch <= 1'b1;
+                end
+            end else begin
+                launch <= 1'b0;
+            end
+        end
+    end
+
+    // Copy the configuration at arm
+    always_ff @(posedge clk) begin
+        if (engine_next == ARMED) begin
+            scr_x <= cfg_scr_x;
+            scr_y <= cfg_scr_y;
+            pilot <= cfg_pilot;
+            thresh <= cfg_thresh;
+        end
+    end
+
+    // Collect the answers of the current step
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_round <= 1'b0;
+            seen_acc <= 1'b0;
+            seen_sym <= 1'b0;
+            seen_rec <= 1'b0;
+            seen_dec <= 1'b0;
+        end else if (launch) begin
+            seen_round <= round_done;
+            seen_acc <= acc_done;
+            seen_sym <= sym_done;
+            seen_rec <= rec_done;
+            seen_dec <= dec_done;
+        end else begin
+            seen_round <= seen_round | round_done;
+            seen_acc <= seen_acc | acc_done;
+            seen_sym <= seen_sym | sym_done;
+            seen_rec <= seen_rec | rec_done;
+            seen_dec <= seen_dec | dec_done;
+        end
+    end
+
+    // Start the unit of the current step
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_start <= 1'b0;
+            sweep_kind <= 3'd0;
+            first_odd <= 1'b0;
+            tree_start <= 1'b0;
+            tree_both <= 1'b0;
+            select_start <= 1'b0;
+            update_start <= 2'd0;
+            evm_start <= 1'b0;
+        end else begin
+            sweep_start <= launch & step_sweep;
+            tree_start <= launch & (step == STEP_TREE || step == STEP_TREE_BOTH);
+            select_start <= launch & (step == STEP_SELECT);
+            evm_start <= launch & (step == STEP_EVM);
+            update_start <= 2'd0;
+            if (launch) begin
+                case (step)
+                    STEP_ESTIMATE: update_start <= 2'd1;
+                    STEP_MODULATION, STEP_FINAL_MOD: update_start <= 2'd2;
+                    STEP_PHASE: update_start <= 2'd3;
+                    default: update_start <= 2'd0;
+                endcase
+            end
+            if (launch && step_sweep) begin
+                sweep_kind <= launch_kind;
+                first_odd <= launch_start[0];
+            end
+            if (launch && (step == STEP_TREE || step == STEP_TREE_BOTH)) begin
+                tree_both <= (step == STEP_TREE_BOTH);
+            end
+        end
+    end
+
+    // Pick the access of this cycle
+    assign chip_read = (sweep_phase == PHASE_CHIPS) && chip_turn;
+    assign low_valid = !(first_word && first_odd);
+    assign high_valid = !(word_addr == last_word && !last_high);
+    assign flush_now = (sweep_phase == PHASE_FLUSH) && chip_turn;
+    assign free_cycle = !chip_read && !(sweep_phase == PHASE_PRE);
+
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            slot_due[s] = (words_left[s] != 6'd0) && (chip_next > due_chip[s]);
+        end
+    end
+
+    always_comb begin
+        symbol_slot = 3'd0;
+        for (int s = 7; s >= 0; s--) begin
+            if (slot_due[s]) begin
+                symbol_slot = 3'(s);
+            end
+        end
+    end
+
+    assign symbol_read = (sweep_phase == PHASE_PRE)
+                       || (sweep_phase == PHASE_CHIPS && !chip_turn && with_symbols && slot_due != 8'd0);
+    // Skip the cycle after an acknowledge, because the request is still high until the decision unit has seen it.
+    assign write_take = sym_wr_req && !sym_wr_ack && free_cycle && !symbol_read;
+
+    // Run the chip reads, symbol reads and flush of a sweep
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_phase <= PHASE_END;
+            chip_turn <= 1'b0;
+            first_word <= 1'b0;
+            word_addr <= 11'd0;
+            last_word <= 11'd0;
+            last_high <= 1'b0;
+            chip_next <= 12'd0;
+            flush_count <= 4'd0;
+            pre_slot <= 3'd0;
+            with_flush <= 1'b0;
+            with_symbols <= 1'b0;
+        end else if (launch && step_sweep) begin
+            sweep_phase <= launch_pre ? PHASE_PRE : PHASE_CHIPS;
+            chip_turn <= 1'b1;
+            first_word <= 1'b1;
+            word_addr <= launch_start[11:1];
+            last_word <= launch_end[11:1];
+            last_high <= launch_end[0];
+            chip_next <= 12'd0;
+            flush_count <= 4'd0;
+            pre_slot <= 3'd0;
+            with_flush <= (launch_kind != KIND_ROUND) && (launch_kind != KIND_INVERSE);
+            with_symbols <= launch_pre;
+        end else begin
+            case (sweep_phase)
+                PHASE_PRE: begin
+                    pre_slot <= pre_slot + 3'd1;
+                    if ({1'b0, pre_slot} == act_count - 4'd1) begin
+                        sweep_phase <= PHASE_CHIPS;
+                    end
+                end
+                PHASE_CHIPS: begin
+                    chip_turn <= !chip_turn;
+                    if (chip_turn) begin
+                        first_word <= 1'b0;
+                        word_addr <= word_addr + 11'd1;
+                        chip_next <= chip_next + {11'd0, low_valid} + {11'd0, high_valid};
+                        if (word_addr == last_word) begin
+                            sweep_phase <= with_flush ? PHASE_FLUSH : PHASE_END;
+                        end
+                    end
+                end
+                PHASE_FLUSH: begin
+                    chip_turn <= 1'b1;
+                    if (chip_turn) begin
+                        flush_count <= flush_count + 4'd1;
+                        if (flush_count == 4'd15) begin
+                            sweep_phase <= PHASE_END;
+                        end
+                    end
+                end
+                default: begin
+                    chip_turn <= 1'b0;
+                end
+            endcase
+        end
+    end
+
+    // Track the next symbol word of every active code
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 8; s++) begin
+            if (launch && step_sweep) begin
+                due_chip[s] <= 12'd32;
+                symbol_addr[s] <= act_base[s];
+                case (act_level[s])
+                    3'd2:    words_left[s] <= (4'(s) < act_count) ? 6'd40 : 6'd0;
+                    3'd3:    words_left[s] <= (4'(s) < act_count) ? 6'd20 : 6'd0;
+                    3'd4:    words_left[s] <= (4'(s) < act_count) ? 6'd10 : 6'd0;
+                    3'd5:    words_left[s] <= (4'(s) < act_count) ? 6'd5 : 6'd0;
+                    3'd6:    words_left[s] <= (4'(s) < act_count) ? 6'd3 : 6'd0;
+                    3'd7:    words_left[s] <= (4'(s) < act_count) ? 6'd2 : 6'd0;
+                    default: words_left[s] <= (4'(s) < act_count) ? 6'd1 : 6'd0;
+                endcase
+            end else if (sweep_phase == PHASE_PRE && pre_slot == 3'(s)) begin
+                symbol_addr[s] <= symbol_addr[s] + 11'd1;
+                words_left[s] <= words_left[s] - 6'd1;
+            end else if (symbol_read && sweep_phase == PHASE_CHIPS && symbol_slot == 3'(s)) begin
+                symbol_addr[s] <= symbol_addr[s] + 11'd1;
+                words_left[s] <= words_left[s] - 6'd1;
+                due_chip[s] <= due_chip[s] + (12'd16 << act_level[s]);
+            end
+        end
+    end
+
+    // Register the capture access
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_req <= 1'b0;
+            cap_we <= 1'b0;
+            cap_tag <= 6'd0;
+            sym_wr_ack <= 1'b0;
+        end else begin
+            cap_req <= chip_read | symbol_read | write_take;
+            cap_we <= write_take;
+            sym_wr_ack <= write_take;
+            if (chip_read) begin
+                cap_tag <= {TAG_CHIP, low_valid, high_valid, 1'b0, first_word};
+            end else if (symbol_read) begin
+                cap_tag <= {TAG_SYMBOL, (sweep_phase == PHASE_PRE) ? pre_slot : symbol_slot, 1'b0};
+            end else if (flush_now) begin
+                cap_tag <= {TAG_FLUSH, 4'd0};
+            end else begin
+                cap_tag <= 6'd0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (chip_read) begin
+            cap_addr <= word_addr;
+        end else if (symbol_read) begin
+            cap_addr <= symbol_addr[(sweep_phase == PHASE_PRE) ? pre_slot : symbol_slot];
+        end else if (write_take) begin
+            cap_addr <= sym_wr_addr;
+        end
+        if (write_take) begin
+            cap_wdata <= sym_wr_data;
+        end
+    end
+
+    // Open each clock branch one cycle before it is needed
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_en <= 6'd0;
+            state_code <= 3'd0;
+        end else begin
+            gate_en[0] <= (engine_next == SEARCH);
+            gate_en[1] <= (engine_next == SEARCH) || (engine_next == ANALYSE);
+            gate_en[2] <= (engine_next == ANALYSE) || (engine_next == STREAM);
+            gate_en[3] <= (engine_next == ANALYSE);
+            gate_en[4] <= (engine_next == STREAM);
+            gate_en[5] <= (engine_next == CAPTURE) || (engine_next == SEARCH) || (engine_next == ANALYSE);
+            case (engine_next)
+                ARMED:   state_code <= 3'd1;
+                CAPTURE: state_code <= 3'd2;
+                SEARCH:  state_code <= 3'd3;
+                ANALYSE: state_code <= 3'd3;
+                STREAM:  state_code <= 3'd4;
+                default: state_code <= 3'd0;
+            endcase
+        end
+    end
+
+    // Count the search and analysis cycles for the record
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_cycles <= 16'd0;
+            analysis_cycles <= 16'd0;
+        end else begin
+            if (engine == CAPTURE && cap_done) begin
+                search_cycles <= 16'd0;
+                analysis_cycles <= 16'd1;
+            end else if (engine == SEARCH || engine == ANALYSE) begin
+                analysis_cycles <= analysis_cycles + 16'd1;
+                if (engine == SEARCH && (cap_req || search_cycles != 16'd0)) begin
+                    search_cycles <= search_cycles + 16'd1;
+                end
+            end
+        end
+    end
+
+    // Check that every symbol word was read before the chip reads ended
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (!rst_n)
+        (with_symbols && (sweep_phase == PHASE_FLUSH || sweep_phase == PHASE_END)) |-> words_left == '0);
+    /* verilator lint_on SYNCASYNCNET */
+
+endmodule
