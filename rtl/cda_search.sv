@@ -1,0 +1,277 @@
+// Slot-timing search
+module cda_search #(
+    parameter int LANES = 32
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               sweep_start,
+    input  logic [2:0]         sweep_kind,
+    input  logic [7:0]         round_base,
+    input  logic [1:0]         PILOT,
+    input  logic               raw_valid,
+    input  logic signed [15:0] raw_i,
+    input  logic signed [15:0] raw_q,
+    input  logic [11:0]        raw_idx,
+    input  logic [2*LANES-1:0] code_line,
+    output logic               round_done,
+    output logic [7:0]         best_offset,
+    output logic signed [25:0] best_t0_i,
+    output logic signed [25:0] best_t0_q,
+    output logic signed [25:0] best_t1_i,
+    output logic signed [25:0] best_t1_q
+);
+
+    localparam int          GROUPS      = (LANES + 7) / 8;
+    localparam logic [2:0]  KIND_SEARCH = 3'd1;
+    localparam logic [11:0] FINAL_CHIP  = 12'(510 + LANES);
+
+    // Chip sums shared by all lanes
+    logic               search_round;
+    logic               chip_valid;
+    logic signed [16:0] chip_sum;
+    logic signed [16:0] chip_diff;
+
+    // Fan-out registers, one set per eight lanes
+    logic [GROUPS-1:0]  group_valid;
+    logic signed [16:0] group_sum  [GROUPS];
+    logic signed [16:0] group_diff [GROUPS];
+    logic [1:0]         lane_code  [LANES];
+    logic               lane_first;
+    logic               lane_tick;
+    logic               chip_late;
+    logic               chip_final;
+    logic [8:0]         chip_offset;
+    logic [5:0]         finish_lane;
+
+    // Lane state
+    logic [LANES-1:0]   load_next;
+    logic [LANES-1:0]   lane_load;
+    logic signed [25:0] acc_i  [LANES];
+    logic signed [25:0] acc_q  [LANES];
+    logic signed [25:0] half_i [LANES];
+    logic signed [25:0] half_q [LANES];
+
+    // Merge pipeline
+    logic               take_valid;
+    logic               take_final;
+    logic [8:0]         take_offset;
+    logic [103:0]       pick;
+    logic               sum_valid;
+    logic               sum_final;
+    logic [8:0]         sum_offset;
+    logic signed [25:0] sum0_i;
+    logic signed [25:0] sum0_q;
+    logic signed [25:0] sum1_i;
+    logic signed [25:0] sum1_q;
+    logic signed [26:0] joint_i;
+    logic signed [26:0] joint_q;
+    logic [26:0]        magnitude_i;
+    logic [26:0]        magnitude_q;
+    logic               metric_valid;
+    logic               metric_final;
+    logic [8:0]         metric_offset;
+    logic [27:0]        metric;
+    logic signed [25:0] term0_i;
+    logic signed [25:0] term0_q;
+    logic signed [25:0] term1_i;
+    logic signed [25:0] term1_q;
+    logic               best_empty;
+    logic [27:0]        best_metric;
+    logic               better;
+
+    // Form the chip sums
+    // With code bits {a, b} a lane needs s or t on each branch, negated or
+    // not, where s = rI + rQ and t = rI - rQ. Outside a search chip both
+    // are held at zero, so that the lanes need no enable on their sums.
+    assign search_round = (sweep_kind == KIND_SEARCH);
+    assign chip_valid   = raw_valid & search_round;
+    assign chip_sum     = chip_valid ? 17'(raw_i) + 17'(raw_q) : 17'sd0;
+    assign chip_diff    = chip_valid ? 17'(raw_i) - 17'(raw_q) : 17'sd0;
+
+    // Fan the chip out to the lane groups
+    for (genvar g = 0; g < GROUPS; g++) begin : fanout
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                group_valid[g] <= 1'b0;
+            end else begin
+                group_valid[g] <= chip_valid;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            group_sum[g]  <= chip_sum;
+            group_diff[g] <= chip_diff;
+        end
+    end
+
+    // Delay the code line by the same stage
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < LANES; j++) begin
+            lane_code[j] <= code_line[2*j +: 2];
+        end
+    end
+
+    // Mark window edges and the lane that finishes
+    // Lane j of a round finishes on chip 511 + j, so the lane index is the
+    // low six bits of the chip index plus one.
+    assign finish_lane = raw_idx[5:0] + 6'd1;
+
+    always_ff @(posedge clk) begin
+        lane_first  <= (raw_idx == 12'd0);
+        lane_tick   <= (raw_idx == 12'd255) || (raw_idx == 12'd511);
+        chip_late   <= (raw_idx >= 12'd511);
+        chip_final  <= (raw_idx == FINAL_CHIP);
+        chip_offset <= 9'(round_base) + 9'(finish_lane);
+    end
+
+    // Correlator lanes
+    // load_next[j] says that lane j starts a sum on its next chip, at window
+    // positions 0, 256 and 512. It passes from lane to lane with each chip,
+    // like the code line. The load at 512 only marks the lane for the merge.
+    for (genvar j = 0; j < LANES; j++) begin : lane
+        localparam int G = j / 8;
+
+        logic               swap;
+        logic               negate_i;
+        logic               negate_q;
+        logic signed [16:0] value_i;
+        logic signed [16:0] value_q;
+        logic               load_in;
+        logic               clear;
+
+        if (j == 0) begin : head
+            assign lane_load[j] = load_next[j] | lane_first;
+            assign load_in      = lane_tick;
+        end else begin : body
+            assign lane_load[j] = load_next[j];
+            assign load_in      = lane_load[j-1];
+        end
+
+        // Choose the descrambled chip from the code
+        // (a, b) = (0, 0) gives s and -t, (0, 1) t and s, (1, 0) -t and -s,
+        // (1, 1) -s and t. The negation is an inversion and the adder's
+        // carry-in, which leaves a zero chip at zero between search chips.
+        assign swap     = lane_code[j][0] ^ lane_code[j][1];
+        assign negate_i = lane_code[j][0];
+        assign negate_q = ~lane_code[j][1];
+        assign value_i  = (swap ? group_diff[G] : group_sum[G]) ^ {17{negate_i}};
+        assign value_q  = (swap ? group_sum[G] : group_diff[G]) ^ {17{negate_q}};
+        assign clear    = lane_load[j] & group_valid[G];
+
+        // Accumulate and keep the first half
+        always_ff @(posedge clk) begin
+            acc_i[j] <= (clear ? 26'sd0 : acc_i[j]) + 26'(value_i) + 26'(negate_i);
+            acc_q[j] <= (clear ? 26'sd0 : acc_q[j]) + 26'(value_q) + 26'(negate_q);
+            if (clear) begin
+                half_i[j] <= acc_i[j];
+                half_q[j] <= acc_q[j];
+            end
+        end
+
+        // Pass the load mark on
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                load_next[j] <= 1'b0;
+            end else if (group_valid[G]) begin
+                load_next[j] <= load_in;
+            end
+        end
+    end
+
+    // Pick the finished lane
+    // After chip 511 + j only lane j has its load mark set, so the marks
+    // select the lane directly.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_valid <= 1'b0;
+        end else begin
+            take_valid <= group_valid[0] & chip_late;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        take_offset <= chip_offset;
+        take_final  <= chip_final;
+    end
+
+    always_comb begin
+        pick = '0;
+        for (int j = 0; j < LANES; j++) begin
+            pick = pick | ({104{load_next[j]}} & {half_i[j], half_q[j], acc_i[j], acc_q[j]});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= take_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum0_i     <= pick[103:78];
+        sum0_q     <= pick[77:52];
+        sum1_i     <= pick[51:26];
+        sum1_q     <= pick[25:0];
+        sum_offset <= take_offset;
+        sum_final  <= take_final;
+    end
+
+    // Form the metric and the pilot-signed sums
+    // The metric of p0*S0 + p1*S1 equals that of S0 + p0*p1*S1, which saves
+    // a negation on the metric path.
+    assign joint_i     = (PILOT[0] == PILOT[1]) ? 27'(sum0_i) + 27'(sum1_i) : 27'(sum0_i) - 27'(sum1_i);
+    assign joint_q     = (PILOT[0] == PILOT[1]) ? 27'(sum0_q) + 27'(sum1_q) : 27'(sum0_q) - 27'(sum1_q);
+    assign magnitude_i = joint_i[26] ? 27'(-joint_i) : 27'(joint_i);
+    assign magnitude_q = joint_q[26] ? 27'(-joint_q) : 27'(joint_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            metric_valid <= 1'b0;
+        end else begin
+            metric_valid <= sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        metric        <= 28'(magnitude_i) + 28'(magnitude_q);
+        term0_i       <= PILOT[0] ? -sum0_i : sum0_i;
+        term0_q       <= PILOT[0] ? -sum0_q : sum0_q;
+        term1_i       <= PILOT[1] ? -sum1_i : sum1_i;
+        term1_q       <= PILOT[1] ? -sum1_q : sum1_q;
+        metric_offset <= sum_offset;
+        metric_final  <= sum_final;
+    end
+
+    // Keep the best offset
+    // Offsets arrive in increasing order, so a strict comparison keeps the
+    // lower offset of a tie.
+    assign better = metric_valid & ~metric_offset[8] & (best_empty | (metric > best_metric));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_empty <= 1'b1;
+            round_done <= 1'b0;
+        end else begin
+            round_done <= metric_valid & metric_final;
+            if (sweep_start && search_round && (round_base == 8'd0)) begin
+                best_empty <= 1'b1;
+            end else if (better) begin
+                best_empty <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (better) begin
+            best_metric <= metric;
+            best_offset <= metric_offset[7:0];
+            best_t0_i   <= term0_i;
+            best_t0_q   <= term0_q;
+            best_t1_i   <= term1_i;
+            best_t1_q   <= term1_q;
+        end
+    end
+
+endmodule
