@@ -123,8 +123,8 @@ module cda #(
     logic [11:0]              raw_idx;
     logic                     raw_flush;
     logic                     dsc_valid;
-    logic signed [16:0]       dsc_i;
-    logic signed [16:0]       dsc_q;
+    logic signed [17:0]       dsc_i;
+    logic signed [17:0]       dsc_q;
     logic [11:0]              dsc_idx;
     logic                     dsc_flush;
     logic                     rot_valid;

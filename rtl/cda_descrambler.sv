@@ -14,8 +14,8 @@ module cda_descrambler (
     output logic               raw_flush,
     output logic               code_step,
     output logic               dsc_valid,
-    output logic signed [16:0] dsc_i,
-    output logic signed [16:0] dsc_q,
+    output logic signed [17:0] dsc_i,
+    output logic signed [17:0] dsc_q,
     output logic [11:0]        dsc_idx,
     output logic               dsc_flush
 );
@@ -32,10 +32,10 @@ module cda_descrambler (
     logic               tag_flush;
     logic               lower_valid;
     logic               upper_valid;
-    logic signed [16:0] term_i;
-    logic signed [16:0] term_q;
-    logic signed [16:0] cross_i;
-    logic signed [16:0] cross_q;
+    logic signed [17:0] term_i;
+    logic signed [17:0] term_q;
+    logic signed [17:0] cross_i;
+    logic signed [17:0] cross_q;
 
     // Decode the read tag
     // Bits 1:0 (the first-word mark and a symbol slot bit) serve other units.
@@ -68,9 +68,6 @@ module cda_descrambler (
             raw_flush     <= 1'b0;
             code_step     <= 1'b0;
         end else begin
-            // A lower chip or flush chip in the cycle after a word with an
-            // upper chip would meet that upper chip on raw.
-            assert (!(upper_pending && (lower_valid || tag_flush)));
             take_lower    <= lower_valid;
             upper_pending <= upper_valid;
             take_upper    <= upper_pending;
@@ -79,6 +76,17 @@ module cda_descrambler (
             code_step     <= lower_valid | upper_pending;
         end
     end
+
+    // Check the read spacing
+    // A lower chip or flush chip in the cycle after a word with an upper chip
+    // would meet that upper chip on raw. The check is off until the reset is
+    // known and released, because the synchronized reset is unknown in the
+    // first cycle. Only the check reads rst_n synchronously, so that lint
+    // warning is waived around it.
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(upper_pending && (lower_valid || tag_flush)));
+    /* verilator lint_on SYNCASYNCNET */
 
     // Select the half, zero for a flush chip
     assign raw_i = ({16{take_lower}} & word[15:0]) | ({16{take_upper}} & upper[15:0]);
@@ -96,10 +104,11 @@ module cda_descrambler (
     end
 
     // Multiply by the conjugate code
-    assign term_i  = code_a ? -17'(raw_i) : 17'(raw_i);
-    assign term_q  = code_a ? -17'(raw_q) : 17'(raw_q);
-    assign cross_i = code_b ? -17'(raw_i) : 17'(raw_i);
-    assign cross_q = code_b ? -17'(raw_q) : 17'(raw_q);
+    // Both samples at -32768 give +65536, so the sum keeps 18 bits.
+    assign term_i  = code_a ? -18'(raw_i) : 18'(raw_i);
+    assign term_q  = code_a ? -18'(raw_q) : 18'(raw_q);
+    assign cross_i = code_b ? -18'(raw_i) : 18'(raw_i);
+    assign cross_q = code_b ? -18'(raw_q) : 18'(raw_q);
 
     always_ff @(posedge clk) begin
         dsc_i   <= term_i + cross_q;

@@ -6,8 +6,8 @@ module cda_rotator (
     input  logic [31:0]        PHASE,
     input  logic [31:0]        FREQ,
     input  logic               dsc_valid,
-    input  logic signed [16:0] dsc_i,
-    input  logic signed [16:0] dsc_q,
+    input  logic signed [17:0] dsc_i,
+    input  logic signed [17:0] dsc_q,
     input  logic [11:0]        dsc_idx,
     input  logic               dsc_flush,
     output logic               rot_valid,
@@ -28,8 +28,8 @@ module cda_rotator (
     logic               table_valid;
     logic               table_flush;
     logic [11:0]        table_idx;
-    logic signed [16:0] table_i;
-    logic signed [16:0] table_q;
+    logic signed [17:0] table_i;
+    logic signed [17:0] table_q;
     logic signed [13:0] table_cos;
     logic signed [13:0] table_sin;
 
@@ -41,10 +41,10 @@ module cda_rotator (
     logic               part_valid;
     logic               part_flush;
     logic [11:0]        part_idx;
-    logic signed [24:0] part_high_i;
-    logic signed [24:0] part_high_q;
-    logic signed [24:0] part_low_i;
-    logic signed [24:0] part_low_q;
+    logic signed [25:0] part_high_i;
+    logic signed [25:0] part_high_q;
+    logic signed [25:0] part_low_i;
+    logic signed [25:0] part_low_q;
     // Bits 12:0 of the joined product fall to the final shift.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [30:0] full_i;
@@ -315,9 +315,11 @@ module cda_rotator (
     endfunction
 
     // Advance the phase once per chip, held through flush
+    // The register holds theta + 2^21, so that bits 31:22 are the table index
+    // rounded to nearest without an adder in front of the table.
     always_ff @(posedge clk) begin
         if (sweep_start) begin
-            theta <= PHASE;
+            theta <= PHASE + 32'h0020_0000;
         end else if (dsc_valid && !dsc_flush) begin
             theta <= theta + FREQ;
         end
@@ -364,14 +366,16 @@ module cda_rotator (
     assign sin_low  = signed'({1'b0, table_sin[6:0]});
 
     always_ff @(posedge clk) begin
-        part_high_i <= 25'(table_i) * 25'(cos_high) + 25'(table_q) * 25'(sin_high);
-        part_high_q <= 25'(table_q) * 25'(cos_high) - 25'(table_i) * 25'(sin_high);
-        part_low_i  <= 25'(table_i) * 25'(cos_low) + 25'(table_q) * 25'(sin_low);
-        part_low_q  <= 25'(table_q) * 25'(cos_low) - 25'(table_i) * 25'(sin_low);
+        part_high_i <= 26'(table_i) * 26'(cos_high) + 26'(table_q) * 26'(sin_high);
+        part_high_q <= 26'(table_q) * 26'(cos_high) - 26'(table_i) * 26'(sin_high);
+        part_low_i  <= 26'(table_i) * 26'(cos_low) + 26'(table_q) * 26'(sin_low);
+        part_low_q  <= 26'(table_q) * 26'(cos_low) - 26'(table_i) * 26'(sin_low);
         part_idx    <= table_idx;
     end
 
     // Join the halves and scale
+    // The joined sum is kept to 31 bits, which holds it for every descrambled
+    // chip because |d| <= 65536 * sqrt(2).
     assign full_i = (31'(part_high_i) <<< 7) + 31'(part_low_i);
     assign full_q = (31'(part_high_q) <<< 7) + 31'(part_low_q);
 

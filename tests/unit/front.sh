@@ -88,6 +88,16 @@ else
         fi
     done
 
+    echo "front: self-check, lower chip right behind an upper chip"
+    python3 tests/unit/front_vectors.py --out "$out/crowd" > /dev/null || fail "vectors for crowd"
+    simulate crowd "$out/crowd" tb_cda_front +crowd
+    if grep -q "ERROR.*cda_descrambler" "$out/crowd.log"; then
+        grep -m 1 "ERROR.*cda_descrambler" "$out/crowd.log" | sed 's/^/    /'
+        passes=$((passes + 1))
+    else
+        fail "self-check crowd (the descrambler's spacing check stayed quiet)"
+    fi
+
     echo "front: self-check, wrong search expectation against the model"
     if python3 tests/unit/front_vectors.py --out "$out/bad_model" --corrupt tie --model > "$out/bad_model.log"; then
         fail "self-check model comparison"

@@ -84,18 +84,27 @@ def wrap(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def fits(value, bits):
+    return wrap(value, bits) == value
+
+
 def descramble(r_i, r_q, a, b):
-    """d = r * conj(C) for C = a + jb, kept to 17 bits."""
+    """d = r * conj(C) for C = a + jb, exact in 18 bits."""
     d_i = r_i * sign(a) + r_q * sign(b)
     d_q = r_q * sign(a) - r_i * sign(b)
-    return wrap(d_i, 17), wrap(d_q, 17)
+    assert fits(d_i, 18) and fits(d_q, 18)
+    return d_i, d_q
 
 
 def rotate(d_i, d_q, theta):
-    u = (theta >> 22) & 1023
+    """v = d * exp(-j theta) with the table index rounded to nearest."""
+    u = ((theta + (1 << 21)) >> 22) & 1023
     cos = COSTAB[u]
     sin = COSTAB[(u - 256) % 1024]
-    return (d_i * cos + d_q * sin) >> 13, (d_q * cos - d_i * sin) >> 13
+    v_i = (d_i * cos + d_q * sin) >> 13
+    v_q = (d_q * cos - d_i * sin) >> 13
+    assert fits(v_i, 18) and fits(v_q, 18)
+    return v_i, v_q
 
 
 def hex_of(value, bits):
@@ -134,7 +143,7 @@ def chip_word(chips, word):
 
 
 def random_chip(rng):
-    # One chip in 64 is at full negative scale, where the 17-bit sum wraps
+    # Put one chip in 64 at full negative scale, where d reaches +65536
     if rng.random() < 1 / 64:
         return (-32768, -32768)
     return (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
@@ -145,6 +154,7 @@ def front_vectors(rng, corrupt):
     cycles = []
     raw = []
     dsc = []
+    products = []
 
     def idle(count):
         for _ in range(count):
@@ -176,6 +186,7 @@ def front_vectors(rng, corrupt):
                     a, b = codes[index]
                     raw.append((0, index, r_i, r_q))
                     dsc.append((0, index) + descramble(r_i, r_q, a, b))
+                    products.append((r_i, r_q, a, b))
                     index += 1
         if flush:
             for _ in range(16):
@@ -195,31 +206,36 @@ def front_vectors(rng, corrupt):
                  for f, i, ri, rq in raw]
     dsc_lines = ["%d%s%s%s" % (f, hex_of(i, 12), hex_of(di, 20), hex_of(dq, 20))
                  for f, i, di, dq in dsc]
-    return stimulus, raw_lines, dsc_lines
+    return stimulus, raw_lines, dsc_lines, products
 
 
-# Rotator: every table index, then a random phase, frequency and flushes
+# Rotator: every table index just below and at its rounding step, and a
+# random phase, frequency and flushes between them
+
+CORNERS = [(-65536, -65536), (65536, 65536), (-65536, 65536), (65536, -65536),
+           (0, 0), (1, -1), (-1, 1), (4095, -4096)]
+
 
 def rotator_vectors(rng, corrupt):
     lines = []
-    segments = [(0x00123456, 1 << 22, 1024, False),
-                (rng.getrandbits(32), rng.getrandbits(32), 1500, True)]
-    for phase, freq, count, flushes in segments:
+    segments = [(0x001FFFFF, 1 << 22, 1024, False),
+                (rng.getrandbits(32), rng.getrandbits(32), 1500, True),
+                (0x00200000, 1 << 22, 1024, False)]
+    for segment, (phase, freq, count, flushes) in enumerate(segments):
         lines += [hex_of(phase, 32), hex_of(freq, 32), hex_of(count, 32)]
         theta = phase
         for n in range(count):
             flush = flushes and rng.random() < 0.05
             if flush:
                 d_i = d_q = 0
-            elif n < 8:
-                d_i, d_q = [(-65536, -65536), (65535, 65535), (-65536, 65535), (65535, -65536),
-                            (0, 0), (1, -1), (-1, 1), (4095, -4096)][n]
+            elif n % 3 == 0:
+                d_i, d_q = CORNERS[(n // 3) % len(CORNERS)]
             else:
-                d_i, d_q = rng.randint(-65536, 65535), rng.randint(-65536, 65535)
+                d_i, d_q = rng.randint(-65536, 65536), rng.randint(-65536, 65536)
             v_i, v_q = rotate(d_i, d_q, theta)
             if not flush:
                 theta = (theta + freq) & 0xFFFFFFFF
-            if corrupt and n == 700 and not flushes:
+            if corrupt and segment == 0 and n == 700:
                 v_q += 1
             lines.append("%d%s%s%s%s" % (flush, hex_of(d_i, 20), hex_of(d_q, 20),
                                              hex_of(v_i, 20), hex_of(v_q, 20)))
@@ -241,7 +257,7 @@ def search_sums(chips, codes, offset):
     return sums
 
 
-def search_case(name, rng, lanes, corrupt, extreme=-32768):
+def search_case(name, rng, lanes, corrupt):
     x_state = rng.getrandbits(25) | 1
     y_state = rng.getrandbits(25)
     pilot = rng.getrandbits(2) if name == "peak" else 2
@@ -260,7 +276,7 @@ def search_case(name, rng, lanes, corrupt, extreme=-32768):
                 chips[offset + m] = (r_i + scale * sign(a), r_q + scale * sign(b))
         # Full-scale chips reach s = -65536, whose negation needs 18 bits
         for c in rng.sample(range(800), 40):
-            chips[c] = (extreme, extreme)
+            chips[c] = (-32768, -32768)
     else:
         # One chip at 611: every offset from 100 up sees it with the same
         # metric, and offsets below 100 see nothing
@@ -292,8 +308,8 @@ def search_case(name, rng, lanes, corrupt, extreme=-32768):
     return [hex_of(w, 64) for w in words], lines, expect, (chips, x_state, y_state, pilot)
 
 
-def model_check(cases):
-    """Compare the final best of each case with the reference model."""
+def model_check(cases, products):
+    """Compare the search, code, descrambler and rotator with the reference model."""
     sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
     import cda_model
     failures = 0
@@ -310,9 +326,17 @@ def model_check(cases):
     agree = all((sign(a), sign(b)) == (ma, mb) for (a, b), ma, mb in zip(ours, a_list, b_list))
     print("front_vectors: model scrambling code, 600 chips: %s" % ("agrees" if agree else "DIFFERS"))
     failures += not agree
-    agree = all(cda_model.rotate(d_i, d_q, u << 22) == rotate(d_i, d_q, u << 22)
-                for u in range(1024) for d_i, d_q in ((65535, -65536), (-12345, 777)))
-    print("front_vectors: model rotator, 1,024 table indices: %s" % ("agrees" if agree else "DIFFERS"))
+    agree = all(cda_model.descramble(r_i, r_q, sign(a), sign(b)) == descramble(r_i, r_q, a, b)
+                for r_i, r_q, a, b in products)
+    full_scale = sum(1 for r_i, r_q, _, _ in products if r_i == r_q == -32768)
+    print("front_vectors: model descrambler, %d chips (%d at full negative scale): %s"
+          % (len(products), full_scale, "agrees" if agree else "DIFFERS"))
+    failures += not agree
+    thetas = [((u << 22) + edge) & 0xFFFFFFFF for u in range(1024) for edge in (0, (1 << 21) - 1, 1 << 21)]
+    agree = all(cda_model.rotate(d_i, d_q, theta) == rotate(d_i, d_q, theta)
+                for theta in thetas for d_i, d_q in CORNERS[:4] + [(-12345, 777)])
+    print("front_vectors: model rotator, 1,024 table indices and their rounding steps: %s"
+          % ("agrees" if agree else "DIFFERS"))
     failures += not agree
     return failures
 
@@ -331,7 +355,7 @@ def main():
     write(os.path.join(args.out, "scrambler.hex"), scrambler_vectors(rng, args.corrupt == "scrambler"))
 
     print("front_vectors: capture reads and chip streams")
-    stimulus, raw, dsc = front_vectors(rng, args.corrupt)
+    stimulus, raw, dsc, products = front_vectors(rng, args.corrupt)
     write(os.path.join(args.out, "front_stimulus.hex"), stimulus)
     write(os.path.join(args.out, "front_raw.hex"), raw)
     write(os.path.join(args.out, "front_dsc.hex"), dsc)
@@ -348,15 +372,10 @@ def main():
             write(os.path.join(args.out, "search_%s_%d_expect.hex" % (name, lanes)), lines)
             metric, offset = expect[-1][0], expect[-1][1]
             print("front_vectors: search %s, %d lanes: best offset %d, metric %d" % (name, lanes, offset, metric))
-        if name == "peak":
-            # The model holds a descrambled chip to 17 bits and refuses
-            # -32768 - 32768, so it gets the image with -32767 there
-            case_rng = random.Random(args.seed * 1000)
-            _, _, expect, inputs = search_case(name, case_rng, 32, False, extreme=-32767)
         model_cases.append((name, inputs, expect))
 
     if args.model:
-        return 1 if model_check(model_cases) else 0
+        return 1 if model_check(model_cases, products) else 0
     return 0
 
 

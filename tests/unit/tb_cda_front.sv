@@ -8,14 +8,14 @@ module tb_cda_front;
     localparam int MAX_CHIPS = 2000;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'bx;
     always #4.34 clk = ~clk;
 
     logic               sweep_start = 1'b0;
     logic [24:0]        scr_x = '0;
     logic [24:0]        scr_y = '0;
-    logic [63:0]        rd_data = '0;
-    logic [5:0]         rd_tag = '0;
+    logic [63:0]        rd_data = 'x;
+    logic [5:0]         rd_tag = 'x;
     logic               code_a;
     logic               code_b;
     logic               code_step;
@@ -26,8 +26,8 @@ module tb_cda_front;
     logic [11:0]        raw_idx;
     logic               raw_flush;
     logic               dsc_valid;
-    logic signed [16:0] dsc_i;
-    logic signed [16:0] dsc_q;
+    logic signed [17:0] dsc_i;
+    logic signed [17:0] dsc_q;
     logic [11:0]        dsc_idx;
     logic               dsc_flush;
 
@@ -104,13 +104,13 @@ module tb_cda_front;
             if (dsc_seen >= dsc_count) begin
                 errors++;
                 $error("dsc chip %0d beyond the %0d expected", dsc_seen, dsc_count);
-            end else if ({dsc_flush, dsc_idx, 3'b000, dsc_i, 3'b000, dsc_q} !==
-                         {dsc_expected[dsc_seen][52], dsc_expected[dsc_seen][51:40], 3'b000,
-                          dsc_expected[dsc_seen][36:20], 3'b000, dsc_expected[dsc_seen][16:0]}) begin
+            end else if ({dsc_flush, dsc_idx, dsc_i, dsc_q} !==
+                         {dsc_expected[dsc_seen][52], dsc_expected[dsc_seen][51:40],
+                          dsc_expected[dsc_seen][37:20], dsc_expected[dsc_seen][17:0]}) begin
                 errors++;
                 $error("dsc chip %0d: flush %b idx %0d i %0d q %0d, expected idx %0d i %0d q %0d", dsc_seen,
                        dsc_flush, dsc_idx, dsc_i, dsc_q, dsc_expected[dsc_seen][51:40],
-                       $signed(dsc_expected[dsc_seen][36:20]), $signed(dsc_expected[dsc_seen][16:0]));
+                       $signed(dsc_expected[dsc_seen][37:20]), $signed(dsc_expected[dsc_seen][17:0]));
             end
             dsc_seen <= dsc_seen + 1;
         end
@@ -135,6 +135,10 @@ module tb_cda_front;
         while (dsc_count < MAX_CHIPS && dsc_expected[dsc_count][0] !== 1'bx) dsc_count++;
         $display("%0d cycles of capture reads, %0d chips expected", cycles, raw_count);
 
+        // Hold reset and the read unknown over the first edge, as at the top
+        @(negedge clk);
+        rst_n = 1'b0;
+        rd_tag = '0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
 
@@ -150,6 +154,16 @@ module tb_cda_front;
                 $display("cycle %0d: sweep start, %0d raw chips so far", c, raw_seen);
             end
         end
+
+        // Crowd a lower chip behind an upper chip when asked
+        if ($test$plusargs("crowd")) begin
+            $display("sending a lower chip right behind an upper chip");
+            @(negedge clk);
+            rd_tag = {2'd1, 1'b0, 1'b1, 2'b00};
+            @(negedge clk);
+            rd_tag = {2'd1, 1'b1, 1'b0, 2'b00};
+        end
+
         @(negedge clk);
         rd_tag = '0;
         repeat (6) @(negedge clk);

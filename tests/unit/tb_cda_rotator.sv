@@ -3,8 +3,8 @@
 
 module tb_cda_rotator;
 
-    localparam int SEGMENTS = 2;
-    localparam int MAX_LINES = 3000;
+    localparam int SEGMENTS = 3;
+    localparam int MAX_LINES = 4000;
     localparam int LATENCY = 3;
 
     logic clk = 1'b0;
@@ -15,8 +15,8 @@ module tb_cda_rotator;
     logic [31:0]        phase = '0;
     logic [31:0]        freq = '0;
     logic               dsc_valid = 1'b0;
-    logic signed [16:0] dsc_i = '0;
-    logic signed [16:0] dsc_q = '0;
+    logic signed [17:0] dsc_i = '0;
+    logic signed [17:0] dsc_q = '0;
     logic [11:0]        dsc_idx = '0;
     logic               dsc_flush = 1'b0;
     logic               rot_valid;
@@ -100,7 +100,7 @@ module tb_cda_rotator;
             @(negedge clk);
             sweep_start = 1'b0;
 
-            // Send the chips, with pauses in the second segment
+            // Send the chips, with pauses after the first segment
             for (int n = 0; n < count; n++) begin
                 while (s > 0 && $urandom_range(4) == 0) begin
                     dsc_valid = 1'b0;
@@ -108,8 +108,8 @@ module tb_cda_rotator;
                 end
                 dsc_valid = 1'b1;
                 dsc_flush = vectors[line][80];
-                dsc_i = vectors[line][76:60];
-                dsc_q = vectors[line][56:40];
+                dsc_i = vectors[line][77:60];
+                dsc_q = vectors[line][57:40];
                 dsc_idx = 12'(n);
                 sent.push_back({vectors[line][80], 12'(n), vectors[line][37:20], vectors[line][17:0]});
                 sent_cycle.push_back(now);
