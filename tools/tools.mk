@@ -1,0 +1,39 @@
+# Tool commands for the Makefile
+
+KIT_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SLOW_LIB := $(KIT_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Synthesis: OUT LANES TECH FILELIST SDC
+SYNTH = gatesyn tools/synth.tcl
+
+# Place and route: one stage script a call
+PNR = laypnr -exit
+
+# Simulation: TOP FILES
+SIM = tools/sim
+
+# Equivalence: RUN_DIR FILELIST NETLIST STAGES LANES TECH
+EQUIV = tools/equiv.sh
+
+# Log hook that stops on constraints that match nothing
+PNR_LOG_CHECK = tools/pnr_log_check.sh
+
+# Message of synthesis for an instance of a missing cell
+SYNTH_MISSING_CELL = there is no module, interface, program or primitive
+
+# Print the tool versions
+.PHONY: tool-versions
+tool-versions:
+	@echo "synthesis: $$(gatesyn --version 2>&1 | head -1)"
+	@echo "place and route: $$(laypnr -version 2>&1 | tail -1)"
+	@echo "simulation: $$(poppy --version 2>&1 | head -1)"
+	@echo "equivalence: $$(eqcheck --version 2>&1 | head -1)"
+	@echo "pictures: openroad $$(openroad -version 2>&1 | tail -1)"
+
+# Fail when a tool of the flow is missing
+.PHONY: tool-check
+tool-check:
+	@for tool in verilator openroad signoff gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: all present"
