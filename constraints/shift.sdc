@@ -1,0 +1,72 @@
+# Scan shift mode constraints
+source /opt/signoff/sdc.tcl
+
+# Core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.0 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Register ring clock at the shift rate
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# Hold test mode on, which bypasses the reset synchronizers and opens the clock gates
+set_case_analysis 1 [get_ports scan_mode]
+# Hold shift on, so every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Core-side ports on the tester's clk
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n smp_valid smp_trigger smp_i[*] smp_q[*] res_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 18.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set core_outputs [get_ports {res_valid res_last res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 18.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# Ring-side ports and the ring chain on ring_clk
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[7]}]
+set_input_delay {*}$ring -max 18.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
+set_output_delay {*}$ring -max 18.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Configuration crossing, ring_clk to clk
+# The held word is stable from before the request rises until the acknowledge
+# returns, so it is bounded to one core period and not held.
+set config_word [get_cells -hierarchical {*held_ctrl* *held_scr_x* *held_scr_y* *held_pilot* *held_thresh*}]
+set_max_delay 8.68 -from $config_word -to [get_clocks clk] -ignore_clock_latency
+# The held word is stable while the core loads it.
+set_false_path -hold -from $config_word -to [get_clocks clk]
+# The request reaches only the first stage of its synchronizer.
+set_max_delay 8.68 -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk] -ignore_clock_latency
+# The synchronizer resolves the request, so it has no hold relation.
+set_false_path -hold -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk]
+# The acknowledge reaches only the first stage of its synchronizer.
+set_max_delay 8.68 -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+# The synchronizer resolves the acknowledge, so it has no hold relation.
+set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk]
+
+# Status crossing, clk to ring_clk
+# The held status word changes only after the ring has acknowledged the last
+# one, so it is bounded to one core period and not held.
+set status_word [get_cells -hierarchical {*stat_state* *stat_boundary* *stat_nactive* *stat_slot_count* *stat_events*}]
+set_max_delay 8.68 -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
+# The held status word is stable while the ring loads it.
+set_false_path -hold -from $status_word -to [get_clocks ring_clk]
+# The request reaches only the first stage of its synchronizer.
+set_max_delay 8.68 -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+# The synchronizer resolves the request, so it has no hold relation.
+set_false_path -hold -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk]
+# The acknowledge reaches only the first stage of its synchronizer.
+set_max_delay 8.68 -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk] -ignore_clock_latency
+# The synchronizer resolves the acknowledge, so it has no hold relation.
+set_false_path -hold -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk]

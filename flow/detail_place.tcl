@@ -1,0 +1,36 @@
+# Detailed placement of cda
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# Load the global placement
+read_db [file join $flow_dir global_place.odb]
+read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# Buffer long and heavy nets
+# scan_en reaches every flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Time at the slow corner
+# The clock is still ideal, so the derate stands in for the tree's variation.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $flow_dir detail_place.timing.rpt]
+
+# Check and save
+check_constraints
+check_macros
+check_supplies
+report_design_area
+save_stage detail_place

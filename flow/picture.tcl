@@ -1,0 +1,11 @@
+# Picture of the placed design
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+read_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
+read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_lef [file join $kit sg13g2_sram lef $name.lef]
+}
+read_def $::env(DEF)
+
+# Draw at 2 um a pixel
+save_image -resolution 2.0 $::env(IMAGE)

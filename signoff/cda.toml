@@ -1,0 +1,79 @@
+# Sign-off configuration of cda
+include = "signoff/cda.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/cda.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset, released through u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode hands both resets straight to the flops during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_req_q*"]
+reason = "configuration request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_ack_q*"]
+reason = "configuration acknowledge back to the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_ctrl*", "u_config_sync.held_scr_x*", "u_config_sync.held_scr_y*", "u_config_sync.held_pilot*", "u_config_sync.held_thresh*"]
+reason = "held configuration word, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.stat_req_q*"]
+reason = "status request into the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.stat_ack_q*"]
+reason = "status acknowledge back to the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.stat_state*", "u_config_sync.stat_boundary*", "u_config_sync.stat_nactive*", "u_config_sync.stat_slot_count*", "u_config_sync.stat_events*"]
+reason = "held status word, loaded on the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan"
