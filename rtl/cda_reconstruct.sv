@@ -52,8 +52,7 @@ module cda_reconstruct #(
 );
 
     localparam int ENTRIES = 8;
-    localparam int IDEAL_DEPTH = 3;
-    localparam int IDEAL_DELAY = ROT_LATENCY - IDEAL_DEPTH;
+    localparam int LEAD = ROT_LATENCY - 2;
 
     // Sweep kind
     logic forward;
@@ -73,40 +72,89 @@ module cda_reconstruct #(
     end
 
     // ------------------------------------------------------------------
-    // Symbol words and the ideal chip
+    // Chip index, two cycles ahead of the rotator output
     // ------------------------------------------------------------------
 
-    logic        chip_live;
+    // The symbol words are stepped at this point rather than at raw_idx, so
+    // that the ideal chip needs one register stage instead of a delay line.
+    logic        lead_live;
+    logic [11:0] lead_idx;
+
+    if (LEAD == 0) begin : g_no_lead
+        assign lead_live = raw_valid && !raw_flush;
+        assign lead_idx  = raw_idx;
+    end else begin : g_lead
+        logic        live_line [LEAD];
+        logic [11:0] idx_line [LEAD];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int d = 0; d < LEAD; d++) begin
+                    live_line[d] <= 1'b0;
+                end
+            end else begin
+                live_line[0] <= raw_valid && !raw_flush;
+                for (int d = 1; d < LEAD; d++) begin
+                    live_line[d] <= live_line[d - 1];
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            idx_line[0] <= raw_idx;
+            for (int d = 1; d < LEAD; d++) begin
+                idx_line[d] <= idx_line[d - 1];
+            end
+        end
+
+        assign lead_live = live_line[LEAD - 1];
+        assign lead_idx  = idx_line[LEAD - 1];
+    end
+
+    // Flag the chips that start a block of 2^k
+    logic [12:0] aligned;
+
+    assign aligned[0] = 1'b1;
+
+    for (genvar k = 1; k <= 12; k++) begin : g_aligned
+        assign aligned[k] = aligned[k - 1] && !lead_idx[k - 1];
+    end
+
+    // ------------------------------------------------------------------
+    // Symbol words and chip terms per table slot
+    // ------------------------------------------------------------------
+
     logic        symbol_word;
     logic [2:0]  symbol_slot;
 
-    assign chip_live = raw_valid && !raw_flush;
     assign symbol_word = rd_tag[5:4] == 2'd2;
     assign symbol_slot = rd_tag[3:1];
 
-    logic [3:0]  nibble [ENTRIES];
-    logic        ovsf_neg [ENTRIES];
-    logic [1:0]  mod_i [ENTRIES];
-    logic [1:0]  mod_q [ENTRIES];
-    logic [15:0] amp_i [ENTRIES];
-    logic [15:0] amp_q [ENTRIES];
     logic [18:0] term_i [ENTRIES];
     logic [18:0] term_q [ENTRIES];
+    logic        flip_i [ENTRIES];
+    logic        flip_q [ENTRIES];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic [2:0]  level_bits;
         logic [3:0]  level;
         logic [7:0]  code;
         logic        live;
-        logic [63:0] current_word;
-        logic [63:0] pending_word;
-        logic        pending;
+        logic [1:0]  mod_i;
+        logic [1:0]  mod_q;
+        logic [15:0] amp_i;
+        logic [15:0] amp_q;
+        logic [7:0]  code_reversed;
+        logic        symbol_edge;
         logic        word_edge;
+        logic        load;
+        logic        pending;
         logic        take;
+        logic        step;
+        logic [63:0] pending_word;
         logic [63:0] word;
-        logic [3:0]  symbol;
-        logic [7:0]  chip_reversed;
-        logic [7:0]  chip_code;
+        logic        ovsf_neg;
+        logic [3:0]  nibble;
         logic [17:0] triple_i;
         logic [17:0] triple_q;
         logic [17:0] size_i;
@@ -116,22 +164,24 @@ module cda_reconstruct #(
         assign level = (level_bits == 3'd0) ? 4'd8 : {1'b0, level_bits};
         assign code = act_code[8 * e +: 8];
         assign live = 4'(e) < act_count;
-        assign mod_i[e] = live ? act_mod_i[2 * e +: 2] : 2'd0;
-        assign mod_q[e] = live ? act_mod_q[2 * e +: 2] : 2'd0;
-        assign amp_i[e] = act_amp_i[16 * e +: 16];
-        assign amp_q[e] = act_amp_q[16 * e +: 16];
+        assign mod_i = live ? act_mod_i[2 * e +: 2] : 2'd0;
+        assign mod_q = live ? act_mod_q[2 * e +: 2] : 2'd0;
+        assign amp_i = act_amp_i[16 * e +: 16];
+        assign amp_q = act_amp_q[16 * e +: 16];
 
-        // Pending word takes over at the first chip of its word
-        assign word_edge = (raw_idx & ((12'd16 << level) - 12'd1)) == 12'd0;
-        assign take = pending && chip_live && word_edge;
-        assign word = take ? pending_word : current_word;
+        // Hold the pending word until the first chip of its word
+        assign symbol_edge = aligned[level];
+        assign word_edge = aligned[level + 4'd4];
+        assign load = symbol_word && symbol_slot == 3'(e);
+        assign take = pending && lead_live && word_edge;
+        assign step = lead_live && symbol_edge;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 pending <= 1'b0;
             end else if (sweep_start) begin
                 pending <= 1'b0;
-            end else if (symbol_word && symbol_slot == 3'(e)) begin
+            end else if (load) begin
                 pending <= 1'b1;
             end else if (take) begin
                 pending <= 1'b0;
@@ -139,38 +189,49 @@ module cda_reconstruct #(
         end
 
         always_ff @(posedge clk) begin
-            if (symbol_word && symbol_slot == 3'(e)) begin
+            if (load) begin
                 pending_word <= rd_data;
             end
+        end
+
+        // Rotate the current word one nibble per symbol, so that its low
+        // nibble is always the decision of the chip one stage later. A word
+        // that is not replaced at its end wraps round as a 16-entry index would.
+        always_ff @(posedge clk) begin
             if (take) begin
-                current_word <= pending_word;
+                word <= pending_word;
+            end else if (step) begin
+                word <= {word[3:0], word[63:4]};
             end
         end
 
-        // Decision of the chip's symbol and the code's chip sign
-        assign symbol = 4'(raw_idx >> level);
-        assign chip_reversed = bitrev8(raw_idx[7:0]) >> (4'd8 - level);
-        assign chip_code = chip_reversed & code;
+        assign nibble = word[3:0];
+
+        // Sign of the code's chip, from the code bit-reversed over its level
+        assign code_reversed = bitrev8(code) >> (4'd8 - level);
 
         always_ff @(posedge clk) begin
-            nibble[e]   <= word[4 * symbol +: 4];
-            ovsf_neg[e] <= ^chip_code;
+            ovsf_neg <= ^(code_reversed & lead_idx[7:0]);
         end
 
-        // Signed chip contribution per branch
-        assign triple_i = {1'b0, amp_i[e], 1'b0} + {2'd0, amp_i[e]};
-        assign triple_q = {1'b0, amp_q[e], 1'b0} + {2'd0, amp_q[e]};
-        assign size_i = (mod_i[e] == 2'd0) ? 18'd0 :
-                        (mod_i[e] == 2'd2 && !nibble[e][1]) ? triple_i : {2'd0, amp_i[e]};
-        assign size_q = (mod_q[e] == 2'd0) ? 18'd0 :
-                        (mod_q[e] == 2'd2 && !nibble[e][3]) ? triple_q : {2'd0, amp_q[e]};
-        assign term_i[e] = (nibble[e][0] ^ ovsf_neg[e]) ? -{1'b0, size_i} : {1'b0, size_i};
-        assign term_q[e] = (nibble[e][2] ^ ovsf_neg[e]) ? -{1'b0, size_q} : {1'b0, size_q};
+        // Size and sign of the chip contribution per branch
+        assign triple_i = {1'b0, amp_i, 1'b0} + {2'd0, amp_i};
+        assign triple_q = {1'b0, amp_q, 1'b0} + {2'd0, amp_q};
+        assign size_i = (mod_i == 2'd0) ? 18'd0 :
+                        (mod_i == 2'd2 && !nibble[1]) ? triple_i : {2'd0, amp_i};
+        assign size_q = (mod_q == 2'd0) ? 18'd0 :
+                        (mod_q == 2'd2 && !nibble[3]) ? triple_q : {2'd0, amp_q};
+
+        // Negate as the complement here and add the ones in the total
+        assign flip_i[e] = (nibble[0] ^ ovsf_neg) && mod_i != 2'd0;
+        assign flip_q[e] = (nibble[2] ^ ovsf_neg) && mod_q != 2'd0;
+        assign term_i[e] = {1'b0, size_i} ^ {19{flip_i[e]}};
+        assign term_q[e] = {1'b0, size_q} ^ {19{flip_q[e]}};
 
         // A second word must not arrive before the first is taken over
         /* verilator lint_off SYNCASYNCNET */
         assert property (@(posedge clk) disable iff (!rst_n)
-            !(symbol_word && symbol_slot == 3'(e) && pending && !take));
+            !(load && pending && !take));
         /* verilator lint_on SYNCASYNCNET */
     end
 
@@ -180,27 +241,23 @@ module cda_reconstruct #(
         end
     endfunction
 
-    // Pair sums
-    logic [19:0] pair_i [4];
-    logic [19:0] pair_q [4];
+    // ------------------------------------------------------------------
+    // Ideal chip, saturated to 21 bits
+    // ------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < 4; p++) begin
-            pair_i[p] <= {term_i[2 * p][18], term_i[2 * p]} + {term_i[2 * p + 1][18], term_i[2 * p + 1]};
-            pair_q[p] <= {term_q[2 * p][18], term_q[2 * p]} + {term_q[2 * p + 1][18], term_q[2 * p + 1]};
-        end
-    end
-
-    // Total, saturated to 21 bits
     logic [21:0] total_i;
     logic [21:0] total_q;
     logic [20:0] ideal_i;
     logic [20:0] ideal_q;
 
-    assign total_i = {{2{pair_i[0][19]}}, pair_i[0]} + {{2{pair_i[1][19]}}, pair_i[1]} +
-                     {{2{pair_i[2][19]}}, pair_i[2]} + {{2{pair_i[3][19]}}, pair_i[3]};
-    assign total_q = {{2{pair_q[0][19]}}, pair_q[0]} + {{2{pair_q[1][19]}}, pair_q[1]} +
-                     {{2{pair_q[2][19]}}, pair_q[2]} + {{2{pair_q[3][19]}}, pair_q[3]};
+    always_comb begin
+        total_i = '0;
+        total_q = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            total_i = total_i + {{3{term_i[e][18]}}, term_i[e]} + 22'(flip_i[e]);
+            total_q = total_q + {{3{term_q[e][18]}}, term_q[e]} + 22'(flip_q[e]);
+        end
+    end
 
     function automatic logic [20:0] clip21(input logic [21:0] value);
         if (value[21] != value[20]) begin
@@ -215,30 +272,6 @@ module cda_reconstruct #(
         ideal_q <= clip21(total_q);
     end
 
-    // Line the ideal up with the rotator output
-    logic [20:0] aligned_i;
-    logic [20:0] aligned_q;
-
-    if (IDEAL_DELAY == 0) begin : g_no_delay
-        assign aligned_i = ideal_i;
-        assign aligned_q = ideal_q;
-    end else begin : g_delay
-        logic [20:0] line_i [IDEAL_DELAY];
-        logic [20:0] line_q [IDEAL_DELAY];
-
-        always_ff @(posedge clk) begin
-            line_i[0] <= ideal_i;
-            line_q[0] <= ideal_q;
-            for (int d = 1; d < IDEAL_DELAY; d++) begin
-                line_i[d] <= line_i[d - 1];
-                line_q[d] <= line_q[d - 1];
-            end
-        end
-
-        assign aligned_i = line_i[IDEAL_DELAY - 1];
-        assign aligned_q = line_q[IDEAL_DELAY - 1];
-    end
-
     // ------------------------------------------------------------------
     // Residual and stage A feed
     // ------------------------------------------------------------------
@@ -246,8 +279,8 @@ module cda_reconstruct #(
     logic [21:0] error_i;
     logic [21:0] error_q;
 
-    assign error_i = {{4{rot_i[17]}}, rot_i} - {aligned_i[20], aligned_i};
-    assign error_q = {{4{rot_q[17]}}, rot_q} - {aligned_q[20], aligned_q};
+    assign error_i = {{4{rot_i[17]}}, rot_i} - {ideal_i[20], ideal_i};
+    assign error_q = {{4{rot_q[17]}}, rot_q} - {ideal_q[20], ideal_q};
 
     function automatic logic [17:0] clip18(input logic [21:0] value);
         if (value[21:17] != {5{value[21]}}) begin
@@ -279,22 +312,32 @@ module cda_reconstruct #(
     end
 
     // ------------------------------------------------------------------
-    // Window correlation v * conj(ideal), products over two stages
+    // Window correlation v * conj(ideal) with three products
     // ------------------------------------------------------------------
 
+    // With v = a + jb and ideal = c + jd:
+    //   k1 = c (a + b), k2 = a (c + d), k3 = b (c - d)
+    //   re = k1 - k3 = ac + bd, im = k1 - k2 = bc - ad
+    // Each product is split at bit 11 of its wider operand, and the halves
+    // are joined inside the window sums one stage later.
+    logic [18:0] sum_ab;
+    logic [21:0] sum_cd;
+    logic [21:0] diff_cd;
+
+    assign sum_ab = {rot_i[17], rot_i} + {rot_q[17], rot_q};
+    assign sum_cd = {ideal_i[20], ideal_i} + {ideal_q[20], ideal_q};
+    assign diff_cd = {ideal_i[20], ideal_i} - {ideal_q[20], ideal_q};
+
+    logic        correlate;
     logic        stage1_valid;
     logic        stage1_first;
     logic        stage1_last;
-    logic [29:0] part_ii_low;
-    logic [27:0] part_ii_high;
-    logic [29:0] part_qq_low;
-    logic [27:0] part_qq_high;
-    logic [29:0] part_qi_low;
-    logic [27:0] part_qi_high;
-    logic [29:0] part_iq_low;
-    logic [27:0] part_iq_high;
-
-    logic        correlate;
+    logic [30:0] k1_low;
+    logic [28:0] k1_high;
+    logic [29:0] k2_low;
+    logic [28:0] k2_high;
+    logic [29:0] k3_low;
+    logic [28:0] k3_high;
 
     assign correlate = rebuild && rot_valid && !rot_flush;
 
@@ -309,57 +352,38 @@ module cda_reconstruct #(
     always_ff @(posedge clk) begin
         stage1_first <= rot_idx[7:0] == 8'd0;
         stage1_last  <= rot_idx[7:0] == 8'd255;
-        part_ii_low  <= $signed(rot_i) * $signed({1'b0, aligned_i[10:0]});
-        part_ii_high <= $signed(rot_i) * $signed(aligned_i[20:11]);
-        part_qq_low  <= $signed(rot_q) * $signed({1'b0, aligned_q[10:0]});
-        part_qq_high <= $signed(rot_q) * $signed(aligned_q[20:11]);
-        part_qi_low  <= $signed(rot_q) * $signed({1'b0, aligned_i[10:0]});
-        part_qi_high <= $signed(rot_q) * $signed(aligned_i[20:11]);
-        part_iq_low  <= $signed(rot_i) * $signed({1'b0, aligned_q[10:0]});
-        part_iq_high <= $signed(rot_i) * $signed(aligned_q[20:11]);
+        k1_low  <= $signed(sum_ab) * $signed({1'b0, ideal_i[10:0]});
+        k1_high <= $signed(sum_ab) * $signed(ideal_i[20:11]);
+        k2_low  <= $signed(rot_i) * $signed({1'b0, sum_cd[10:0]});
+        k2_high <= $signed(rot_i) * $signed(sum_cd[21:11]);
+        k3_low  <= $signed(rot_q) * $signed({1'b0, diff_cd[10:0]});
+        k3_high <= $signed(rot_q) * $signed(diff_cd[21:11]);
     end
 
-    logic        stage2_valid;
-    logic        stage2_first;
-    logic        stage2_last;
-    logic [38:0] product_ii;
-    logic [38:0] product_qq;
-    logic [38:0] product_qi;
-    logic [38:0] product_iq;
-
-    function automatic logic [38:0] join_parts(input logic [29:0] low, input logic [27:0] high);
-        join_parts = {{9{low[29]}}, low} + {high, 11'd0};
-    endfunction
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage2_valid <= 1'b0;
-        end else begin
-            stage2_valid <= stage1_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        stage2_first <= stage1_first;
-        stage2_last  <= stage1_last;
-        product_ii   <= join_parts(part_ii_low, part_ii_high);
-        product_qq   <= join_parts(part_qq_low, part_qq_high);
-        product_qi   <= join_parts(part_qi_low, part_qi_high);
-        product_iq   <= join_parts(part_iq_low, part_iq_high);
-    end
-
-    // Window sums
+    // Window sums, each joining its halves in one sum of rows
+    logic [47:0] k1_low_row;
+    logic [47:0] k1_high_row;
+    logic [47:0] k2_low_row;
+    logic [47:0] k2_high_row;
+    logic [47:0] k3_low_row;
+    logic [47:0] k3_high_row;
     logic [47:0] window_i;
     logic [47:0] window_q;
-    logic [47:0] window_next_i;
-    logic [47:0] window_next_q;
     logic [47:0] window_base_i;
     logic [47:0] window_base_q;
+    logic [47:0] window_next_i;
+    logic [47:0] window_next_q;
 
-    assign window_base_i = stage2_first ? 48'd0 : window_i;
-    assign window_base_q = stage2_first ? 48'd0 : window_q;
-    assign window_next_i = window_base_i + {{9{product_ii[38]}}, product_ii} + {{9{product_qq[38]}}, product_qq};
-    assign window_next_q = window_base_q + {{9{product_qi[38]}}, product_qi} - {{9{product_iq[38]}}, product_iq};
+    assign k1_low_row  = {{17{k1_low[30]}}, k1_low};
+    assign k1_high_row = {{8{k1_high[28]}}, k1_high, 11'd0};
+    assign k2_low_row  = {{18{k2_low[29]}}, k2_low};
+    assign k2_high_row = {{8{k2_high[28]}}, k2_high, 11'd0};
+    assign k3_low_row  = {{18{k3_low[29]}}, k3_low};
+    assign k3_high_row = {{8{k3_high[28]}}, k3_high, 11'd0};
+    assign window_base_i = stage1_first ? 48'd0 : window_i;
+    assign window_base_q = stage1_first ? 48'd0 : window_q;
+    assign window_next_i = window_base_i + k1_low_row + k1_high_row - k3_low_row - k3_high_row;
+    assign window_next_q = window_base_q + k1_low_row + k1_high_row - k2_low_row - k2_high_row;
 
     logic        window_done;
     logic [31:0] window_power_i;
@@ -369,16 +393,16 @@ module cda_reconstruct #(
         if (!rst_n) begin
             window_done <= 1'b0;
         end else begin
-            window_done <= stage2_valid && stage2_last;
+            window_done <= stage1_valid && stage1_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (stage2_valid) begin
+        if (stage1_valid) begin
             window_i <= window_next_i;
             window_q <= window_next_q;
         end
-        if (stage2_valid && stage2_last) begin
+        if (stage1_valid && stage1_last) begin
             window_power_i <= window_next_i[47:16];
             window_power_q <= window_next_q[47:16];
         end
@@ -396,31 +420,23 @@ module cda_reconstruct #(
     logic        cross_go;
     logic        finish;
 
-    // Serial multiplier, four bits per cycle, top digit signed
+    // Serial multiplier, four bits of the second operand per cycle, top
+    // digit signed. The low product bits enter the operand register from
+    // the top as its digits leave at the bottom.
     logic signed [31:0] mul_a;
     logic [31:0]        mul_b;
     logic signed [36:0] mul_high;
-    logic [31:0]        mul_low;
     logic [3:0]         mul_steps;
     logic               mul_done;
     logic signed [4:0]  mul_digit;
-    logic signed [36:0] mul_partial;
     logic signed [36:0] mul_sum;
-    logic [31:0]        go_a;
-    logic [31:0]        go_b;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // A product of two 32-bit values fits in 64 bits
-    logic [68:0]        mul_product;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign mul_digit = (mul_steps == 4'd1) ? {mul_b[3], mul_b[3:0]} : {1'b0, mul_b[3:0]};
-    assign mul_partial = mul_a * mul_digit;
-    assign mul_sum = mul_high + mul_partial;
-    assign mul_product = {mul_high, mul_low};
+    logic [63:0]        mul_product;
 
     // cur * conj(prev) = (a*c + b*d) + j(b*c - a*d)
-    assign go_a = (product_index == 2'd0 || product_index == 2'd3) ? window_power_i : window_power_q;
-    assign go_b = (product_index[0] == 1'b0) ? previous_i : previous_q;
+    assign mul_a = (product_index == 2'd0 || product_index == 2'd3) ? window_power_i : window_power_q;
+    assign mul_digit = (mul_steps == 4'd1) ? {mul_b[3], mul_b[3:0]} : {1'b0, mul_b[3:0]};
+    assign mul_sum = mul_high + mul_a * mul_digit;
+    assign mul_product = {mul_high[31:0], mul_b};
     assign cross_go = cross_busy && mul_steps == 4'd0 && !mul_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -440,13 +456,11 @@ module cda_reconstruct #(
 
     always_ff @(posedge clk) begin
         if (cross_go) begin
-            mul_a    <= go_a;
-            mul_b    <= go_b;
+            mul_b    <= (product_index[0] == 1'b0) ? previous_i : previous_q;
             mul_high <= 37'sd0;
         end else if (mul_steps != 4'd0) begin
             mul_high <= mul_sum >>> 4;
-            mul_low  <= {mul_sum[3:0], mul_low[31:4]};
-            mul_b    <= {4'd0, mul_b[31:4]};
+            mul_b    <= {mul_sum[3:0], mul_b[31:4]};
         end
     end
 
@@ -487,6 +501,15 @@ module cda_reconstruct #(
         end
     end
 
+    // Share one adder between the two D sums
+    logic [71:0] cross_base;
+    logic [71:0] cross_term;
+    logic [71:0] cross_next;
+
+    assign cross_base = product_index[1] ? corr_d_q : corr_d_i;
+    assign cross_term = {{8{mul_product[63]}}, mul_product} ^ {72{product_index == 2'd3}};
+    assign cross_next = cross_base + cross_term + 72'(product_index == 2'd3);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             corr_s_i <= 40'd0;
@@ -503,13 +526,11 @@ module cda_reconstruct #(
                 corr_s_i <= corr_s_i + {{8{window_power_i[31]}}, window_power_i};
                 corr_s_q <= corr_s_q + {{8{window_power_q[31]}}, window_power_q};
             end
-            if (mul_done) begin
-                case (product_index)
-                    2'd0:    corr_d_i <= corr_d_i + {{8{mul_product[63]}}, mul_product[63:0]};
-                    2'd1:    corr_d_i <= corr_d_i + {{8{mul_product[63]}}, mul_product[63:0]};
-                    2'd2:    corr_d_q <= corr_d_q + {{8{mul_product[63]}}, mul_product[63:0]};
-                    default: corr_d_q <= corr_d_q - {{8{mul_product[63]}}, mul_product[63:0]};
-                endcase
+            if (mul_done && !product_index[1]) begin
+                corr_d_i <= cross_next;
+            end
+            if (mul_done && product_index[1]) begin
+                corr_d_q <= cross_next;
             end
         end
     end
