@@ -168,30 +168,60 @@ module cda_accumulator (
     assign s3_power = s3_square[43:16];
 
     // Keep the sweep totals
+    // Each total is added in two halves, and the carry out of the low half
+    // reaches the high half one cycle later. A total is exact one cycle after
+    // its last addition, which is well before acc_done.
+    logic        power_add;
+    logic        error_add;
+    logic [20:0] p_low_next;
+    logic [28:0] e_low_next;
+    logic [19:0] p_low;
+    logic [19:0] p_high;
+    logic        p_carry;
+    logic [27:0] e_low;
+    logic [27:0] e_high;
+    logic        e_carry;
+    assign power_add = s3_valid & power_sweep & ~sweep_start;
+    assign error_add = s3_valid & error_sweep & ~sweep_start;
+    assign p_low_next = {1'b0, p_low} + {1'b0, power_add ? s3_power[19:0] : 20'd0};
+    assign e_low_next = {1'b0, e_low} + {1'b0, error_add ? s3_square[27:0] : 28'd0};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p_sum <= '0;
-            e_sum <= '0;
-        end else if (sweep_start) begin
-            if (power_sweep) begin
-                p_sum <= '0;
+            p_low <= '0;
+            p_high <= '0;
+            p_carry <= 1'b0;
+            e_low <= '0;
+            e_high <= '0;
+            e_carry <= 1'b0;
+        end else begin
+            if (sweep_start && power_sweep) begin
+                p_low <= '0;
+                p_high <= '0;
+                p_carry <= 1'b0;
+            end else begin
+                p_low <= p_low_next[19:0];
+                p_high <= p_high + {12'd0, power_add ? s3_power[27:20] : 8'd0} + {19'd0, p_carry};
+                p_carry <= p_low_next[20];
             end
-            if (error_sweep) begin
-                e_sum <= '0;
-            end
-        end else if (s3_valid) begin
-            if (power_sweep) begin
-                p_sum <= p_sum + {12'd0, s3_power};
-            end
-            if (error_sweep) begin
-                e_sum <= e_sum + {12'd0, s3_square};
+            if (sweep_start && error_sweep) begin
+                e_low <= '0;
+                e_high <= '0;
+                e_carry <= 1'b0;
+            end else begin
+                e_low <= e_low_next[27:0];
+                e_high <= e_high + {12'd0, error_add ? s3_square[43:28] : 16'd0} + {27'd0, e_carry};
+                e_carry <= e_low_next[28];
             end
         end
     end
 
+    assign p_sum = {p_high, p_low};
+    assign e_sum = {e_high, e_low};
+
     // Walk the tree, SF128 first, reading both children of every parent
     // A level reads its children straight after the level above has read its own. The
-    // closest case, SF8 node 7, is written five cycles before it is read, so the walk
+    // closest case, SF8 node 7, is written four cycles before it is read, so the walk
     // neither waits nor forwards.
     logic       tree_active;
     logic       tree_error;
@@ -252,7 +282,7 @@ module cda_accumulator (
     end
 
     // Share read port A between the sweep, the tree and the read port
-    // A code comes back once per 256 outputs, far beyond the four-cycle read-to-write
+    // A code comes back once per 256 outputs, far beyond the five-cycle read-to-write
     // distance, so sweep reads need no forwarding.
     logic       sweep_read;
     logic [8:0] read_addr;
@@ -314,18 +344,67 @@ module cda_accumulator (
     end
 
     // Add p to the old word, or halve the sum of two children
+    // The 33-bit sum is split at bit 16 over two stages, so the word is
+    // written two cycles after its read data is registered.
     logic        tree_sum;
     logic        fresh;
-    logic [32:0] power_total;
-    logic [32:0] error_total;
+    logic [31:0] power_base;
+    logic [31:0] error_base;
+    logic [31:0] power_old;
+    logic [31:0] error_old;
     assign tree_sum = t2_valid & t2_odd;
     assign fresh = s3_valid & s3_first;
-    assign power_total = {1'b0, t2_valid ? power_hold : {4'd0, s3_power}}
-                       + {1'b0, fresh ? 32'd0 : power_read};
-    assign error_total = {1'b0, t2_valid ? error_hold : {4'd0, s3_power}}
-                       + {1'b0, fresh ? 32'd0 : error_read};
+    assign power_base = t2_valid ? power_hold : {4'd0, s3_power};
+    assign error_base = t2_valid ? error_hold : {4'd0, s3_power};
+    assign power_old = fresh ? 32'd0 : power_read;
+    assign error_old = fresh ? 32'd0 : error_read;
 
-    // Write port B one cycle later
+    // Add the low halves
+    logic        half_power;
+    logic        half_error;
+    logic        half_last;
+    logic        half_tree;
+    logic [8:0]  half_addr;
+    logic [16:0] power_low;
+    logic [16:0] error_low;
+    logic [15:0] power_base_high;
+    logic [15:0] error_base_high;
+    logic [15:0] power_old_high;
+    logic [15:0] error_old_high;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_power <= 1'b0;
+            half_error <= 1'b0;
+            half_last <= 1'b0;
+        end else begin
+            half_power <= (s3_valid & power_sweep) | tree_sum;
+            half_error <= (s3_valid & error_sweep) | (tree_sum & tree_error);
+            half_last <= (s3_valid & s3_last) | (tree_sum & t2_last);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (s3_valid | tree_sum) begin
+            half_tree <= t2_valid;
+            half_addr <= t2_valid ? {1'b0, t2_parent} : s3_addr;
+            power_low <= {1'b0, power_base[15:0]} + {1'b0, power_old[15:0]};
+            error_low <= {1'b0, error_base[15:0]} + {1'b0, error_old[15:0]};
+            power_base_high <= power_base[31:16];
+            error_base_high <= error_base[31:16];
+            power_old_high <= power_old[31:16];
+            error_old_high <= error_old[31:16];
+        end
+    end
+
+    // Add the high halves and write port B
+    logic [32:0] power_total;
+    logic [32:0] error_total;
+    assign power_total = {{1'b0, power_base_high} + {1'b0, power_old_high} + {16'd0, power_low[16]},
+                          power_low[15:0]};
+    assign error_total = {{1'b0, error_base_high} + {1'b0, error_old_high} + {16'd0, error_low[16]},
+                          error_low[15:0]};
+
     logic        write_power;
     logic        write_error;
     logic        write_last;
@@ -340,18 +419,18 @@ module cda_accumulator (
             write_last <= 1'b0;
             acc_done <= 1'b0;
         end else begin
-            write_power <= (s3_valid & power_sweep) | tree_sum;
-            write_error <= (s3_valid & error_sweep) | (tree_sum & tree_error);
-            write_last <= (s3_valid & s3_last) | (tree_sum & t2_last);
+            write_power <= half_power;
+            write_error <= half_error;
+            write_last <= half_last;
             acc_done <= write_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (s3_valid | tree_sum) begin
-            write_addr <= t2_valid ? {1'b0, t2_parent} : s3_addr;
-            power_wdata <= t2_valid ? power_total[32:1] : power_total[31:0];
-            error_wdata <= t2_valid ? error_total[32:1] : error_total[31:0];
+        if (half_power | half_error) begin
+            write_addr <= half_addr;
+            power_wdata <= half_tree ? power_total[32:1] : power_total[31:0];
+            error_wdata <= half_tree ? error_total[32:1] : error_total[31:0];
         end
     end
 
@@ -386,6 +465,7 @@ module cda_accumulator (
         !(((read_power & write_power) | (read_error & write_error)) && read_addr == write_addr));
     tree_reads_settled: assert property (@(posedge clk) disable iff (!rst_n)
         tree_active |-> !(t1_valid && t1_odd && tree_node - 9'd4 == {1'b0, t1_parent})
-                     && !(t2_valid && t2_odd && tree_node - 9'd4 == {1'b0, t2_parent}));
+                     && !(t2_valid && t2_odd && tree_node - 9'd4 == {1'b0, t2_parent})
+                     && !(half_power && half_tree && tree_node - 9'd4 == half_addr));
 
 endmodule

@@ -41,10 +41,14 @@ module cda_rotator (
     logic               part_valid;
     logic               part_flush;
     logic [11:0]        part_idx;
-    logic signed [25:0] part_high_i;
-    logic signed [25:0] part_high_q;
-    logic signed [25:0] part_low_i;
-    logic signed [25:0] part_low_q;
+    logic signed [24:0] part_cos_high_i;
+    logic signed [24:0] part_cos_high_q;
+    logic signed [24:0] part_sin_high_i;
+    logic signed [24:0] part_sin_high_q;
+    logic signed [24:0] part_cos_low_i;
+    logic signed [24:0] part_cos_low_q;
+    logic signed [24:0] part_sin_low_i;
+    logic signed [24:0] part_sin_low_q;
     // Bits 12:0 of the joined product fall to the final shift.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [30:0] full_i;
@@ -358,26 +362,33 @@ module cda_rotator (
     end
 
     // Form the partial products
-    // Each multiplier is split at bit 7 of the table value, and the two
-    // halves are added in the next stage, so no stage holds a full multiply.
+    // Each multiplier is split at bit 7 of the table value. The eight
+    // products are registered apart and summed in the next stage, so that no
+    // stage holds a multiply and an addition in series.
     assign cos_high = 7'(table_cos >>> 7);
     assign sin_high = 7'(table_sin >>> 7);
     assign cos_low  = signed'({1'b0, table_cos[6:0]});
     assign sin_low  = signed'({1'b0, table_sin[6:0]});
 
     always_ff @(posedge clk) begin
-        part_high_i <= 26'(table_i) * 26'(cos_high) + 26'(table_q) * 26'(sin_high);
-        part_high_q <= 26'(table_q) * 26'(cos_high) - 26'(table_i) * 26'(sin_high);
-        part_low_i  <= 26'(table_i) * 26'(cos_low) + 26'(table_q) * 26'(sin_low);
-        part_low_q  <= 26'(table_q) * 26'(cos_low) - 26'(table_i) * 26'(sin_low);
-        part_idx    <= table_idx;
+        part_cos_high_i <= 25'(table_i) * 25'(cos_high);
+        part_cos_high_q <= 25'(table_q) * 25'(cos_high);
+        part_sin_high_i <= 25'(table_i) * 25'(sin_high);
+        part_sin_high_q <= 25'(table_q) * 25'(sin_high);
+        part_cos_low_i  <= 25'(table_i) * 25'(cos_low);
+        part_cos_low_q  <= 25'(table_q) * 25'(cos_low);
+        part_sin_low_i  <= 25'(table_i) * 25'(sin_low);
+        part_sin_low_q  <= 25'(table_q) * 25'(sin_low);
+        part_idx        <= table_idx;
     end
 
     // Join the halves and scale
     // The joined sum is kept to 31 bits, which holds it for every descrambled
     // chip because |d| <= 65536 * sqrt(2).
-    assign full_i = (31'(part_high_i) <<< 7) + 31'(part_low_i);
-    assign full_q = (31'(part_high_q) <<< 7) + 31'(part_low_q);
+    assign full_i = ((31'(part_cos_high_i) + 31'(part_sin_high_q)) <<< 7)
+                  + 31'(part_cos_low_i) + 31'(part_sin_low_q);
+    assign full_q = ((31'(part_cos_high_q) - 31'(part_sin_high_i)) <<< 7)
+                  + 31'(part_cos_low_q) - 31'(part_sin_low_i);
 
     always_ff @(posedge clk) begin
         rot_i   <= full_i[30:13];

@@ -3,7 +3,10 @@ module cda_search #(
     parameter int LANES = 32
 ) (
     input  logic               clk,
+    // Assertions use rst_n as their disable condition
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               sweep_start,
     input  logic [2:0]         sweep_kind,
     input  logic [7:0]         round_base,
@@ -24,6 +27,7 @@ module cda_search #(
     localparam int          GROUPS      = (LANES + 7) / 8;
     localparam logic [2:0]  KIND_SEARCH = 3'd1;
     localparam logic [11:0] FINAL_CHIP  = 12'(510 + LANES);
+    localparam int          LANE_BITS   = $clog2(LANES);
 
     // Chip sums shared by all lanes
     logic               search_round;
@@ -41,6 +45,7 @@ module cda_search #(
     logic               chip_late;
     logic               chip_final;
     logic [8:0]         chip_offset;
+    logic [LANE_BITS-1:0] chip_lane;
     logic [5:0]         finish_lane;
 
     // Lane state
@@ -55,7 +60,7 @@ module cda_search #(
     logic               take_valid;
     logic               take_final;
     logic [8:0]         take_offset;
-    logic [103:0]       pick;
+    logic [LANE_BITS-1:0] take_lane;
     logic               sum_valid;
     logic               sum_final;
     logic [8:0]         sum_offset;
@@ -65,8 +70,17 @@ module cda_search #(
     logic signed [25:0] sum1_q;
     logic signed [26:0] joint_i;
     logic signed [26:0] joint_q;
-    logic [26:0]        magnitude_i;
-    logic [26:0]        magnitude_q;
+    logic               joint_valid;
+    logic               joint_final;
+    logic [8:0]         joint_offset;
+    logic signed [26:0] joint_reg_i;
+    logic signed [26:0] joint_reg_q;
+    logic signed [25:0] joint_t0_i;
+    logic signed [25:0] joint_t0_q;
+    logic signed [25:0] joint_t1_i;
+    logic signed [25:0] joint_t1_q;
+    logic [27:0]        folded_i;
+    logic [27:0]        folded_q;
     logic               metric_valid;
     logic               metric_final;
     logic [8:0]         metric_offset;
@@ -122,6 +136,7 @@ module cda_search #(
         chip_late   <= (raw_idx >= 12'd511);
         chip_final  <= (raw_idx == FINAL_CHIP);
         chip_offset <= 9'(round_base) + 9'(finish_lane);
+        chip_lane   <= finish_lane[LANE_BITS-1:0];
     end
 
     // Correlator lanes
@@ -179,8 +194,9 @@ module cda_search #(
     end
 
     // Pick the finished lane
-    // After chip 511 + j only lane j has its load mark set, so the marks
-    // select the lane directly.
+    // Lane j finishes on chip 511 + j, so the low bits of the chip index plus
+    // one select it. A binary select costs far less than a one-hot OR of
+    // every lane.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             take_valid <= 1'b0;
@@ -192,13 +208,7 @@ module cda_search #(
     always_ff @(posedge clk) begin
         take_offset <= chip_offset;
         take_final  <= chip_final;
-    end
-
-    always_comb begin
-        pick = '0;
-        for (int j = 0; j < LANES; j++) begin
-            pick = pick | ({104{load_next[j]}} & {half_i[j], half_q[j], acc_i[j], acc_q[j]});
-        end
+        take_lane   <= chip_lane;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -210,38 +220,61 @@ module cda_search #(
     end
 
     always_ff @(posedge clk) begin
-        sum0_i     <= pick[103:78];
-        sum0_q     <= pick[77:52];
-        sum1_i     <= pick[51:26];
-        sum1_q     <= pick[25:0];
+        sum0_i     <= half_i[take_lane];
+        sum0_q     <= half_q[take_lane];
+        sum1_i     <= acc_i[take_lane];
+        sum1_q     <= acc_q[take_lane];
         sum_offset <= take_offset;
         sum_final  <= take_final;
     end
 
-    // Form the metric and the pilot-signed sums
+    // Form the joint sum and the pilot-signed sums
     // The metric of p0*S0 + p1*S1 equals that of S0 + p0*p1*S1, which saves
     // a negation on the metric path.
-    assign joint_i     = (PILOT[0] == PILOT[1]) ? 27'(sum0_i) + 27'(sum1_i) : 27'(sum0_i) - 27'(sum1_i);
-    assign joint_q     = (PILOT[0] == PILOT[1]) ? 27'(sum0_q) + 27'(sum1_q) : 27'(sum0_q) - 27'(sum1_q);
-    assign magnitude_i = joint_i[26] ? 27'(-joint_i) : 27'(joint_i);
-    assign magnitude_q = joint_q[26] ? 27'(-joint_q) : 27'(joint_q);
+    assign joint_i = (PILOT[0] == PILOT[1]) ? 27'(sum0_i) + 27'(sum1_i) : 27'(sum0_i) - 27'(sum1_i);
+    assign joint_q = (PILOT[0] == PILOT[1]) ? 27'(sum0_q) + 27'(sum1_q) : 27'(sum0_q) - 27'(sum1_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            joint_valid <= 1'b0;
+        end else begin
+            joint_valid <= sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        joint_reg_i  <= joint_i;
+        joint_reg_q  <= joint_q;
+        joint_t0_i   <= PILOT[0] ? -sum0_i : sum0_i;
+        joint_t0_q   <= PILOT[0] ? -sum0_q : sum0_q;
+        joint_t1_i   <= PILOT[1] ? -sum1_i : sum1_i;
+        joint_t1_q   <= PILOT[1] ? -sum1_q : sum1_q;
+        joint_offset <= sum_offset;
+        joint_final  <= sum_final;
+    end
+
+    // Form the metric
+    // |x| is taken as (x xor s) + s with s the sign, and both sign bits go
+    // into the one addition, so that the metric needs a single carry chain.
+    assign folded_i = 28'(joint_reg_i ^ {27{joint_reg_i[26]}});
+    assign folded_q = 28'(joint_reg_q ^ {27{joint_reg_q[26]}});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_valid <= 1'b0;
         end else begin
-            metric_valid <= sum_valid;
+            metric_valid <= joint_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        metric        <= 28'(magnitude_i) + 28'(magnitude_q);
-        term0_i       <= PILOT[0] ? -sum0_i : sum0_i;
-        term0_q       <= PILOT[0] ? -sum0_q : sum0_q;
-        term1_i       <= PILOT[1] ? -sum1_i : sum1_i;
-        term1_q       <= PILOT[1] ? -sum1_q : sum1_q;
-        metric_offset <= sum_offset;
-        metric_final  <= sum_final;
+        metric        <= folded_i + folded_q + 28'(joint_reg_i[26]) + 28'(joint_reg_q[26]);
+        term0_i       <= joint_t0_i;
+        term0_q       <= joint_t0_q;
+        term1_i       <= joint_t1_i;
+        term1_q       <= joint_t1_q;
+        metric_offset <= joint_offset;
+        metric_final  <= joint_final;
     end
 
     // Keep the best offset
@@ -273,5 +306,9 @@ module cda_search #(
             best_t1_q   <= term1_q;
         end
     end
+
+    // Check that the select matches the load mark
+    picked_lane_marked: assert property (@(posedge clk) disable iff (!rst_n)
+        take_valid |-> load_next[take_lane]);
 
 endmodule

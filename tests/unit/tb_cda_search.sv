@@ -6,7 +6,7 @@ module tb_cda_search #(
 );
 
     localparam int TIMEOUT = 200;
-    localparam int DONE_LATENCY = 5;
+    localparam int DONE_LATENCY = 6;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
