@@ -109,7 +109,9 @@ unless the engine is armed or capturing. The first sample with both
 0 of the capture, and the next 4,095 valid samples are chips 1 to 4,095.
 ``smp_trigger`` is ignored on samples that are not chip 0. A trigger while the
 engine is capturing, analysing or streaming sets the ``TRIG_BUSY`` event. A
-trigger before the engine is armed has no effect.
+trigger before the engine is armed has no effect. The trigger is judged on the
+port in the cycle of the sample, so a configuration word that arrives in that
+same cycle counts as arriving during the slot.
 
 Valid samples may come with any gaps. The chip rate of a real signal is one
 sample every 30 cycles; the testbench may send one per cycle.
@@ -226,7 +228,10 @@ arrived. A frame with done = 1 passes unchanged. A frame with done = 0 and a
 hop count above 0 passes with the hop count reduced by one. A frame with done
 = 0 and hop count 0 is for this node: the node executes it and passes it on
 with done = 1, hop count 0, the same command, and as data the register's value
-after the access (for a read, the value read). A frame whose valid drops
+after the access and after any update in the same cycle. A read therefore
+returns a status word that arrives in that cycle, and a write of 1 to
+``EVENTS`` returns the bits left set. A write to a read-only register returns
+its value, and an unknown address returns 0. A frame whose valid drops
 before the third byte is not executed; its bytes pass on as modified so far.
 Gaps between frames may have any length.
 
@@ -318,10 +323,10 @@ registers first and ``CTRL`` last.
 
 In the core:
 
-* A word with ``ARM`` = 1 arms an idle engine. The engine copies the word into
-  its shadow and uses only the shadow until the last beat of that slot's
-  record, so a transfer during capture or analysis takes effect at the next
-  slot.
+* A word with ``ARM`` = 1 arms an idle engine. While the engine is armed and
+  waiting, its shadow follows every new word. From the trigger until the last
+  beat of that slot's record the engine uses only the shadow, so a transfer
+  during capture or analysis takes effect at the next slot.
 * After the last beat of a record the engine arms again if the current word
   has ``ARM`` = 1 and either ``CONT`` = 1 or a word with ``ARM`` = 1 arrived
   during the slot. Otherwise it goes idle.
@@ -332,8 +337,11 @@ Status
 ~~~~~~
 
 The core sends a new status word whenever its state, boundary, active count
-or slot count changes, or an event occurs, and the previous transfer has
-ended. The ring shows each word complete; a read never mixes two words.
+or slot count changes, an event occurs or a configuration word is loaded, and
+the previous transfer has ended. A field that changes twice during a transfer
+is sent once, with its latest value. The engine reports state 3 (analyse)
+from the end of capture, search included, and the slot count steps when the
+record starts. The ring shows each word complete; a read never mixes two words.
 Events are never lost: each is set in ``EVENTS`` by the first status word
 after it. ``SLOT_DONE`` is set once per record, after its last beat.
 

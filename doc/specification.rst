@@ -596,6 +596,57 @@ Every ``*_start`` from the sequencer is a one-cycle pulse, and every
 * **Record.** ``stream_start`` starts the record; ``stream_done`` follows the
   beat with ``res_last``.
 
+Unit timing
+~~~~~~~~~~~
+
+These figures were measured in the unit testbenches and the top-level
+simulation at 32 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - capture access to ``rd_data`` and ``rd_tag``
+     - 2
+   * - ``rd_tag`` of a chip word to its low and high chip on ``raw_*``
+     - 1 and 2
+   * - ``raw_*`` to ``dsc_*``, ``dsc_*`` to ``rot_*``
+     - 1, 3
+   * - level-``l`` output ``q`` of a stage after input ``q + 2^l - 1``
+     - ``l``
+   * - last value of a window to the first stage-B input
+     - 3
+   * - last chip of a search round on ``raw_*`` to ``round_done``
+     - 6
+   * - ``tree_start`` to ``acc_done``
+     - about 510
+   * - accumulator read request to data
+     - exactly 2
+
+Stage A's first input comes with ``sweep_start`` or later, and
+``sweep_start`` clears the position counters but not the delay lines. Each
+level gives ``2^l - 1`` fewer outputs than inputs, so after the 16 flush
+inputs the 2,560th output of every level is out. The corner turn stores I in
+bits 23:0 and Q in bits 47:24. Stage B never waits: a window is complete at
+most 256 cycles after the previous one, and its read ends before stage A's
+first write of the window after next into the same bank, which an assertion
+checks.
+
+An SF256 code address comes round only once every 256 outputs, while a word
+is written five cycles after its read, so the sweeps need no forwarding. The
+tree sums do not wait between levels either: the closest case (SF8 node 7) is
+written four cycles before it is read, which an assertion checks.
+``p_sum`` and ``e_sum`` are final at ``acc_done``.
+
+A search round may start only after the previous ``round_done``, and the
+rounds run in increasing ``round_base``, which the tie rule relies on. Word 0
+of every active code is read in consecutive cycles before the first chip read
+of an inverse or residual sweep; later words are read in free cycles, lowest
+table slot first. The search-cycle count runs from the first search read to
+the last ``round_done``, and the analysis-cycle count from the write of chip
+4,095 to ``stream_start``.
+
 Floorplan
 ---------
 
