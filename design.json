@@ -37,11 +37,23 @@
   ],
   "bench": {
     "top": "cda_tb",
-    "files": ["tb/cda_tb.sv"],
+    "files": ["tb/cda_tb_ports.sv", "tb/cda_tb_ring.sv", "tb/cda_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=codes",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=triggers",
+      "+test=config_during",
+      "+test=status",
+      "+test=ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cda_model.py",
