@@ -174,8 +174,8 @@ module cda_decision (
     logic [10:0] ent_base [ENTRIES];
     logic [1:0]  ent_mod [ENTRIES][2];
     logic [15:0] ent_amp [ENTRIES][2];
-    logic [26:0] ent_thr [ENTRIES][2];
-    logic [29:0] ent_sum [ENTRIES][2];
+    logic [24:0] ent_thr [ENTRIES][2];
+    logic [28:0] ent_sum [ENTRIES][2];
     logic [9:0]  ent_count [ENTRIES][2];
 
     // ------------------------------------------------------------------
@@ -256,7 +256,7 @@ module cda_decision (
     logic signed [26:0] pilot_sum_q;
     logic [31:0]        angle_step;
     logic [2:0]         cur_level;
-    logic [29:0]        cur_sum;
+    logic [28:0]        cur_sum;
     logic [9:0]         cur_count;
     logic [1:0]         cur_mod;
     logic [15:0]        cur_amp;
@@ -311,7 +311,7 @@ module cda_decision (
                            {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
             end
             ST_FWD: begin
-                mul_go_a = {6'd0, cur_sum};
+                mul_go_a = {7'd0, cur_sum};
                 mul_go_b = 32'd6554;
             end
             ST_EVM_SQUARE: begin
@@ -335,16 +335,16 @@ module cda_decision (
 
     logic [42:0] scaled_sum;
     logic [44:0] triple_sum;
-    logic [29:0] other_sum;
-    logic [29:0] max_sum;
+    logic [28:0] other_sum;
+    logic [28:0] max_sum;
     logic        branch_off;
     logic        branch_pam;
     logic [18:0] amp_wide;
     logic [15:0] amp_next;
     logic [1:0]  mod_next;
-    logic [26:0] thr_next;
+    logic [24:0] thr_next;
     /* verilator lint_off UNUSEDSIGNAL */
-    // Below 2^27 for any 30-bit sum
+    // Below 2^25 because every sum is below 2560 * 2^17
     logic [44:0] thr_wide;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [11:0] count_scaled;
@@ -360,7 +360,7 @@ module cda_decision (
     assign amp_next = (branch_off) ? 16'd0 : (|amp_wide[18:16]) ? 16'hFFFF : amp_wide[15:0];
     assign mod_next = branch_off ? 2'd0 : (branch_pam ? 2'd2 : 2'd1);
     assign thr_wide = triple_sum >> (5'd26 - {1'b0, full_level(cur_level)});
-    assign thr_next = thr_wide[26:0];
+    assign thr_next = thr_wide[24:0];
 
     // ------------------------------------------------------------------
     // Selection scan
@@ -849,9 +849,8 @@ module cda_decision (
     logic [25:0] tap_in_q [TAPS];
     logic        tap_valid [TAPS];
     logic [7:0]  tap_code [TAPS];
-    logic [9:0]  tap_symbol [TAPS];
     logic [25:0] tap_i [TAPS];
-    logic [25:0] tap_q [TAPS];
+    logic [25:0] tap_q_late [TAPS];
 
     assign tap_in_valid[0] = stage_a_lv2_valid;
     assign tap_in_i[0] = {{6{stage_a_lv2_i[19]}}, stage_a_lv2_i};
@@ -883,21 +882,24 @@ module cda_decision (
         end
     end
 
-    // Symbol index and code from the output count of each level
+    // Code of each output from the output count of its level
     for (genvar t = 0; t < TAPS; t++) begin : g_tap
         localparam int LEVEL = t + 2;
+        localparam int WIDTH = 18 + LEVEL;
         /* verilator lint_off UNUSEDSIGNAL */
-        // Stage A levels use only the reversed low nibble
+        // Stage A levels use only the reversed low nibble, and a code has LEVEL bits
         logic [7:0] seen_reversed;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic [7:0] code_now;
-        logic [9:0] symbol_now;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [LEVEL-1:0] code_held;
+        logic [WIDTH-1:0] held_i;
+        logic [WIDTH-1:0] held_q;
+        logic [WIDTH-1:0] late_q;
 
         assign seen_reversed = bitrev8(tap_seen[t][7:0]);
 
         if (LEVEL <= 4) begin : g_stage_a
             assign code_now = {4'd0, seen_reversed[7:4]} >> (4 - LEVEL);
-            assign symbol_now = 10'(tap_seen[t] >> LEVEL);
         end else begin : g_stage_b
             localparam int SUB = LEVEL - 4;
             logic [3:0] group_reversed;
@@ -906,7 +908,6 @@ module cda_decision (
             assign group_reversed = seen_reversed[3:0];
             assign chip_reversed = seen_reversed[7:4] >> (4 - SUB);
             assign code_now = ({4'd0, group_reversed} << SUB) | {4'd0, chip_reversed};
-            assign symbol_now = ({6'd0, tap_seen[t][11:8]} << (4 - SUB)) | ({6'd0, tap_seen[t][3:0]} >> SUB);
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -923,12 +924,17 @@ module cda_decision (
             end
         end
 
+        // Hold Q one cycle longer, for the second step of a symbol
         always_ff @(posedge clk) begin
-            tap_code[t]   <= code_now;
-            tap_symbol[t] <= symbol_now;
-            tap_i[t]      <= tap_in_i[t];
-            tap_q[t]      <= tap_in_q[t];
+            code_held <= code_now[LEVEL-1:0];
+            held_i    <= tap_in_i[t][WIDTH-1:0];
+            held_q    <= tap_in_q[t][WIDTH-1:0];
+            late_q    <= held_q;
         end
+
+        assign tap_code[t] = 8'(code_held);
+        assign tap_i[t] = 26'($signed(held_i));
+        assign tap_q_late[t] = 26'($signed(late_q));
     end
 
     // ------------------------------------------------------------------
@@ -947,88 +953,109 @@ module cda_decision (
     logic [2:0]         queue_count;
     logic               queue_pop;
 
+    // Each symbol takes two steps, I from the tap and then Q from its late copy.
+    // The I and Q sums swap places at each step, so one adder serves both.
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic [2:0]  tap_pick;
         logic        live;
+        logic        pick_valid;
+        logic [7:0]  pick_code;
+        logic [25:0] pick_i;
+        logic [25:0] pick_q;
         logic        hit;
-        logic [25:0] value_i;
-        logic [25:0] value_q;
+        logic        second;
+        logic        padding;
+        logic        step;
         logic [9:0]  symbol;
-        logic [26:0] magnitude_i;
-        logic [26:0] magnitude_q;
-        logic        inner_i;
-        logic        inner_q;
-        logic [3:0]  nibble;
+        logic [25:0] value;
+        logic [25:0] magnitude;
+        logic [24:0] limit;
+        logic        inner;
         logic        last;
 
-        assign tap_pick = ent_level[e] - 3'd2;
+        assign tap_pick = (ent_level[e] == 3'd0) ? 3'd6 : ent_level[e] - 3'd2;
         assign live = 4'(e) < act_count;
-        assign magnitude_i = value_i[25] ? -{value_i[25], value_i} : {1'b0, value_i};
-        assign magnitude_q = value_q[25] ? -{value_q[25], value_q} : {1'b0, value_q};
-        assign inner_i = magnitude_i < ent_thr[e][0];
-        assign inner_q = magnitude_q < ent_thr[e][1];
-        assign nibble = {inner_q, value_q[25], inner_i, value_i[25]};
-        assign last = symbol == last_symbol(ent_level[e]);
 
-        // Take the symbol from the tap of this level
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                hit <= 1'b0;
-            end else begin
-                hit <= live && tap_valid[tap_pick] && tap_code[tap_pick] == ent_code[e];
+        always_comb begin
+            pick_valid = 1'b0;
+            pick_code  = 8'd0;
+            pick_i     = 26'd0;
+            pick_q     = 26'd0;
+            for (int t = 0; t < TAPS; t++) begin
+                if (tap_pick == 3'(t)) begin
+                    pick_valid = tap_valid[t];
+                    pick_code  = tap_code[t];
+                    pick_i     = tap_i[t];
+                    pick_q     = tap_q_late[t];
+                end
             end
         end
 
-        always_ff @(posedge clk) begin
-            value_i <= tap_i[tap_pick];
-            value_q <= tap_q[tap_pick];
-            symbol  <= tap_symbol[tap_pick];
-        end
+        assign hit = live && pick_valid && pick_code == ent_code[e];
+        assign step = hit || (padding && !second && !word_ready[e]);
+        assign value = second ? pick_q : pick_i;
+        assign magnitude = value[25] ? 26'd0 - value : value;
+        assign limit = second ? ent_thr[e][1] : ent_thr[e][0];
+        assign inner = magnitude < {1'b0, limit};
+        assign last = symbol == last_symbol(ent_level[e]);
+        assign word_index[e] = symbol[9:4] - 6'd1;
 
         // Decide, accumulate and pack
         always_ff @(posedge clk) begin
             if (sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4)) begin
-                ent_sum[e][0]   <= 30'd0;
-                ent_sum[e][1]   <= 30'd0;
+                ent_sum[e][0]   <= 29'd0;
+                ent_sum[e][1]   <= 29'd0;
                 ent_count[e][0] <= 10'd0;
                 ent_count[e][1] <= 10'd0;
-            end else if (hit) begin
-                ent_sum[e][0]   <= ent_sum[e][0] + {3'd0, magnitude_i};
-                ent_sum[e][1]   <= ent_sum[e][1] + {3'd0, magnitude_q};
-                ent_count[e][0] <= ent_count[e][0] + {9'd0, inner_i};
-                ent_count[e][1] <= ent_count[e][1] + {9'd0, inner_q};
+            end else if (hit || (second && !padding)) begin
+                ent_sum[e][0]   <= ent_sum[e][1];
+                ent_sum[e][1]   <= ent_sum[e][0] + {3'd0, magnitude};
+                ent_count[e][0] <= ent_count[e][1];
+                ent_count[e][1] <= ent_count[e][0] + {9'd0, inner};
             end
-            if (hit) begin
-                if (symbol[3:0] == 4'd0) begin
-                    word_data[e] <= {60'd0, nibble};
-                end else begin
-                    word_data[e][4 * symbol[3:0] +: 4] <= nibble;
-                end
-                word_index[e] <= symbol[9:4];
+            if (step || second) begin
+                word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
             end
         end
 
+        // Count steps and pad a short last word
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                second           <= 1'b0;
+                padding          <= 1'b0;
+                symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
             end else if (sweep_start) begin
+                second           <= 1'b0;
+                padding          <= 1'b0;
+                symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
-            end else if (hit && (symbol[3:0] == 4'd15 || last)) begin
-                word_ready[e]    <= 1'b1;
-                code_finished[e] <= last;
-            end else if (push_grant[e]) begin
-                word_ready[e] <= 1'b0;
+            end else begin
+                second <= step;
+                if (push_grant[e]) begin
+                    word_ready[e] <= 1'b0;
+                end
+                if (second) begin
+                    symbol <= symbol + 10'd1;
+                    if (symbol[3:0] == 4'd15) begin
+                        word_ready[e]    <= 1'b1;
+                        padding          <= 1'b0;
+                        code_finished[e] <= padding || last;
+                    end else if (last && !padding) begin
+                        padding <= 1'b1;
+                    end
+                end
             end
         end
 
-        // A symbol must never land on a word that is still waiting
+        // A symbol must never arrive while the previous one is in its second step
+        // or while the word is still waiting
         /* verilator lint_off SYNCASYNCNET */
-        assert property (@(posedge clk) disable iff (!rst_n) !(hit && word_ready[e]));
+        assert property (@(posedge clk) disable iff (!rst_n) !(hit && (word_ready[e] || second || padding)));
         /* verilator lint_on SYNCASYNCNET */
     end
-
     // Lowest entry first: the table runs from low to high levels
     always_comb begin
         push_grant = '0;
@@ -1135,8 +1162,8 @@ module cda_decision (
                 ent_mod[e][1] <= 2'd0;
                 ent_amp[e][0] <= 16'd0;
                 ent_amp[e][1] <= 16'd0;
-                ent_thr[e][0] <= 27'd0;
-                ent_thr[e][1] <= 27'd0;
+                ent_thr[e][0] <= 25'd0;
+                ent_thr[e][1] <= 25'd0;
             end
         end else if (state == ST_IDLE && select_start) begin
             for (int e = 0; e < ENTRIES; e++) begin
@@ -1147,8 +1174,8 @@ module cda_decision (
                 ent_mod[e][1] <= 2'd0;
                 ent_amp[e][0] <= 16'd0;
                 ent_amp[e][1] <= 16'd0;
-                ent_thr[e][0] <= 27'd0;
-                ent_thr[e][1] <= 27'd0;
+                ent_thr[e][0] <= 25'd0;
+                ent_thr[e][1] <= 25'd0;
             end
         end else begin
             for (int e = 0; e < ENTRIES; e++) begin
