@@ -38,6 +38,9 @@ PY
 cp -r "$stages" "$run_dir/in/stages"
 
 # Write the job
+# The reference leaves x where the RTL reads past an array end or leaves a
+# start value open, so an x of the RTL may take any value. Without a named
+# reset no relation between the registers is found.
 cat > "$run_dir/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -46,13 +49,15 @@ verilog_design1_top: 'cda'
 verilog_design2_top: 'cda'
 liberty_files: [$liberty_files]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 3
 hints: ['in/stages']
-budget_wall_s: 1500
+budget_wall_s: 300
 threads: 4
 report_json: 'report.json'
 log_file: 'eqcheck.log'

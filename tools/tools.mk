@@ -37,3 +37,18 @@ tool-check:
 		command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: all present"
+
+# Netlist simulation with the kit's cell and SRAM models, without delays: TOP FILES
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+NETLIST_SIM = poppy sim --threads 4 -nospecify -DFUNCTIONAL \
+	$(KIT_STDCELL)/verilog/sg13g2_udp.v $(KIT_STDCELL)/verilog/sg13g2_stdcell.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v --top
+
+# Activity from a time on, as SAIF: the caller fills in SAIF, SCOPE (dots) and FROM_PS
+# Registers start at random values, so that data never written since power-up
+# counts as steady rather than unknown.
+SIM_ACTIVITY = -initreg random:1 --activity SAIF --activity-scope SCOPE --activity-from FROM_PS
