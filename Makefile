@@ -1,5 +1,6 @@
 # Fieldwren-CDA build
 include tools/tools.mk
+include flow/config.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -9,8 +10,8 @@ TECH := build/tech
 SIGNOFF_CONFIG := signoff/cda.toml
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := scripts/stamp.sh
-STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETLIST=$(BUILD)/synth/cda.v
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl constraints/func.sdc
+STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETLIST=$(BUILD)/synth/cda.v $(FLOW_SETTINGS)
+FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all ci tech synth floorplan place detail-place picture early bench equiv \
 	capture-latency withdrawn-shape floorplan-check timing-classes clean FORCE
@@ -69,20 +70,20 @@ $(BUILD)/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place.def IMAGE=$@ openroad -exit flow/picture.tcl
 
 # Constraints and taps on the placed DEF
-early: $(BUILD)/global_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.def --out build/signoff/cda.early
+early: $(BUILD)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def --out build/signoff/cda.early
 
 # Bench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/cda.bench
 
 # Placed netlist against the RTL
-equiv: $(BUILD)/global_place.def
-	$(EQUIV) $(BUILD)/equiv $(BUILD)/rtl.list $(BUILD)/global_place.v $(BUILD)/synth/stages $(LANES) $(TECH)
+equiv: $(BUILD)/detail_place.def
+	$(EQUIV) $(BUILD)/equiv $(BUILD)/rtl.list $(BUILD)/detail_place.v $(BUILD)/synth/stages $(LANES) $(TECH)
 
 # Capture read latency
 capture-latency:
-	$(SIM) capture_latency_tb tests/unit/capture_latency_tb.sv rtl/cda_capture.sv rtl/cda_sram_512x64.sv
+	$(SIM) capture_latency_tb tests/unit/capture_latency_tb.sv rtl/cda_sram_512x64.sv rtl/cda_capture.sv rtl/cda_descrambler.sv
 
 # Withdrawn macro must stop synthesis
 # The case passes only when synthesis fails, and fails for want of the
@@ -99,17 +100,17 @@ withdrawn-shape: $(TECH)/memories.lef.list
 	else echo "FAIL: synthesis failed for another reason"; tail -5 $(BUILD)/withdrawn/synth.log; exit 1; fi
 
 # Floorplan and scan targets
-floorplan-check: $(BUILD)/global_place.def
+floorplan-check: $(BUILD)/detail_place.def
 	STAGE=floorplan DEF=$(BUILD)/floorplan.def FLOW_DIR=flow TECH_DIR=$(TECH) \
 		openroad -exit -no_init scripts/check_floorplan.tcl
-	STAGE=placed DEF=$(BUILD)/global_place.def FLOW_DIR=flow TECH_DIR=$(TECH) \
+	STAGE=placed DEF=$(BUILD)/detail_place.def FLOW_DIR=flow TECH_DIR=$(TECH) \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Continuous integration, in order
 ci:
 	$(MAKE) tool-versions
 	$(MAKE) bench
-	$(MAKE) place
+	$(MAKE) detail-place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) capture-latency

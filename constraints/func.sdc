@@ -16,6 +16,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold shift off, as it is in operation
 set_case_analysis 0 [get_ports scan_en]
 
+# Derate for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
@@ -44,13 +48,10 @@ set_output_delay {*}$ring -max 18.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan inputs
-# The scan data pins are timed whatever scan_en holds, so the chain inputs get
-# the shift budget on the clock of their chain. Chain 7 is the ring chain.
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core -max 4.3 $core_chains
-set_input_delay {*}$core -min 0.0 $core_chains
-set_input_delay {*}$ring -max 18.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+# Hold the chain inputs at 0 in operation. They reach only the scan pin of the
+# first flop of each chain, which scan_en never selects here, but the timer
+# checks that pin all the same. Shift mode times them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Asynchronous resets
 # Both resets are asserted at any time and released through their own

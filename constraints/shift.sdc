@@ -16,6 +16,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold shift on, so every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Derate for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]

@@ -18,9 +18,6 @@ optimize_mirroring
 check_placement -verbose
 
 # Time at the slow corner
-# The clock is still ideal, so the derate stands in for the tree's variation.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 estimate_parasitics -placement
 report_tns
 report_wns

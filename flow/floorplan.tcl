@@ -23,11 +23,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at 54% and 1.4:1
+# Size the core for the utilization and aspect ratio
 # The width snaps to the site and the height to whole rows. The margins to the
 # die are whole sites and whole rows.
-set utilization 0.54
-set aspect 1.4
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08

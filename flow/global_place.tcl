@@ -15,13 +15,13 @@ read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
 # Place once for the chain order
 # Timing-driven placement is left off here, because the unstitched scan pins
 # would steer it. The final pass below is timing-driven.
-global_placement -density 0.62 -pad_left 1 -pad_right 1
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Place again with the chains and timing
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -incremental
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -incremental
 
 # Check and save
 check_constraints

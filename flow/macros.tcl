@@ -9,8 +9,8 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set halo 20.0
-set channel 90.0
+set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
 
 # Find the instances of one macro, in name order
 proc macros_of {master_name} {

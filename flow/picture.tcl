@@ -7,5 +7,12 @@ foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM
 }
 read_def $::env(DEF)
 
+# Hide the supply straps
+# save_image takes one display option a call, and the option holds for the
+# calls after it, so each net class is hidden by a coarse draft first.
+foreach control {Nets/Power Nets/Ground} {
+    save_image -resolution 40.0 -display_option [list $control false] $::env(IMAGE)
+}
+
 # Draw at 2 um a pixel
 save_image -resolution 2.0 $::env(IMAGE)

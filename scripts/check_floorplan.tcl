@@ -211,17 +211,19 @@ foreach bterm [$block getBTerms] {
 pass "pin sides"
 
 # Find the pins of one name that a net reaches through repair buffers
-# Repair also puts pairs of inverters on long nets.
+# Repair also puts pairs of inverters on long nets. The buffers are followed
+# before the pin name is compared, because their input is also named A.
 proc reached {net pin} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq $pin} {
-            lappend found $inst
-        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
             lappend found {*}[reached [[$inst findITerm X] getNet] $pin]
-        } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        } elseif {[string match sg13g2_inv_* $master] && [$iterm isInputSignal]} {
             lappend found {*}[reached [[$inst findITerm Y] getNet] $pin]
+        } elseif {[[$iterm getMTerm] getName] eq $pin} {
+            lappend found $inst
         }
     }
     return $found

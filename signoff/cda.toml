@@ -7,6 +7,10 @@ synth = "build/flow/synth/cda.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The flow reads the PDK's own technology LEF, whose via rules the DEF names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
