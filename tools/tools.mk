@@ -52,3 +52,7 @@ NETLIST_SIM = poppy sim --threads 4 -nospecify -DFUNCTIONAL \
 # Registers start at random values, so that data never written since power-up
 # counts as steady rather than unknown.
 SIM_ACTIVITY = -initreg random:1 --activity SAIF --activity-scope SCOPE --activity-from FROM_PS
+
+# Place-and-route options of the clock tree and the detailed router
+PNR_CTS_OPTIONS = -max_skew 0.3
+PNR_ROUTE_OPTIONS = -droute_time_limit 5400
