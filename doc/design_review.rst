@@ -166,3 +166,14 @@ Second review
        active codes. Symbol words are read in the free capture cycles ahead
        of need, at most one per 64 chips per code.
      - Model against the reconstruct unit test; bench records.
+   * - S7
+     - (Change review of the power grid.) Core Metal5 straps joined to the
+       Metal1 rails along their length form a row of stacked vias every
+       42 um; global routing of the first placement overflowed by 92,451
+       tracks on Metal2 and Metal4.
+     - high
+     - The core grid keeps Metal1 rails and TopMetal1 straps; Metal5 straps
+       stay only over the accumulators, whose Metal4 pins need them. Overflow
+       fell to 11 tracks on the same placement.
+     - Global-route run record; sign-off ``grid`` and ``ir`` on the routed
+       block.

@@ -715,11 +715,14 @@ of the 2,170 um, which leaves about 950 um for halos, stage A and stage B.
 Power grid
 ~~~~~~~~~~
 
-The standard cells are fed by Metal1 rails. Metal5 carries horizontal
-straps and TopMetal1 vertical straps. Each SRAM's Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) are crossed by straps: Metal5 on the
-unrotated accumulators, and TopMetal1 on the rotated capture and corner-turn
-macros, whose Metal4 pins then run horizontally. The block's supply pins are
+The standard cells are fed by Metal1 rails, joined by stacked vias to
+vertical TopMetal1 straps (5 um wide at a 37.72 um pitch). Each SRAM's Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are crossed by straps: Metal5
+on the unrotated accumulators (a macro grid joined to TopMetal1), and the
+core's TopMetal1 straps on the rotated capture and corner-turn macros, whose
+Metal4 pins then run horizontally. The core has no Metal5 straps of its own:
+joined to the rails along their length they blocked the vertical routing
+tracks (see the design review, row S7). The block's supply pins are
 TopMetal1 straps, joined by the chip from TopMetal2. Signals use Metal1 to
 Metal5 only. The static IR drop limit is 3% per rail, measured from the
 block's TopMetal1 pins.

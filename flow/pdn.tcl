@@ -1,6 +1,7 @@
 # Power grid
-# Cells take Metal1 rails under vertical TopMetal1 straps, which horizontal
-# Metal5 straps tie together. The TopMetal1 straps are the block's supply pins.
+# Cells take Metal1 rails fed by stacked vias from vertical TopMetal1 straps,
+# which are the block's supply pins. Metal5 carries straps only over the
+# accumulators, whose Metal4 pins it must cross.
 
 # Join supply pins to the two nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,17 +13,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# Each Metal5 strap lies on a rail of its own net, with eleven rows between a
-# VSS and a VDD strap, and is joined to that rail along its length. The stacked
-# vias from the rails nearby to TopMetal1 cannot pass it. The TopMetal1 pitch
-# leaves a strap of each net over every channel between the macros.
+# No Metal5 straps over the core: joined to the rails along their length, they
+# made a wall of stacked vias every 42 um that vertical Metal2 and Metal4
+# wires could not cross, and global routing overflowed by 92,451 tracks.
+# The TopMetal1 pitch leaves a strap of each net over every channel between
+# the macros.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 83.16 -offset 14.02 -spacing 39.38
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 37.72 -offset 9.02
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross the accumulators' Metal4 supply pins with Metal5
 # Unrotated, their pins run upright, so horizontal straps meet every one.
