@@ -4,7 +4,7 @@ include flow/config.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-LANES ?= 32
+LANES ?= 16
 BUILD := build/flow
 TECH := build/tech
 SIGNOFF_CONFIG := signoff/cda.toml
@@ -14,7 +14,7 @@ STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETL
 FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all ci tech synth floorplan place detail-place picture early bench equiv \
-	capture-latency withdrawn-shape floorplan-check timing-classes clean FORCE
+	capture-latency withdrawn-shape floorplan-check timing-classes signoff clean FORCE
 FORCE:
 
 all: detail-place picture
@@ -117,5 +117,13 @@ ci:
 	$(MAKE) withdrawn-shape
 	$(MAKE) floorplan-check
 
+# Whole build to GDS, sign-off, and the project's own checks on the routed block
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
+
 clean:
-	rm -rf $(BUILD) $(TECH)
+	rm -rf $(BUILD) $(TECH) $(ROUTE) $(CHECKS)
+
+include flow/route.mk
+include scripts/checks.mk

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/cda.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/route/final.def"
+gds = "build/route/final.gds"
 
 # The flow reads the PDK's own technology LEF, whose via rules the DEF names.
 [platform]

@@ -1,0 +1,59 @@
+# Clock tree of cda
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# Load the detailed placement
+read_db $::env(PLACED_DB)
+set_mode func
+read_sdc [file join $constraints_dir func.sdc]
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+report_corners placed
+
+# Buffer every port that switches
+# buffer_ports passes over the test ports, which case analysis holds constant
+# in functional mode, so each of those gets its buffer by hand.
+buffer_ports
+set block [ord::get_db_block]
+foreach port [get_ports {scan_mode scan_en scan_in[*] scan_out[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $masters] == 1 && [string match sg13g2_buf_* [lindex $masters 0]]} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name test_port_buffer -net_name test_port
+}
+detailed_placement
+
+# Build the trees on clk and ring_clk
+# The six cda_clock_gate cells stay on clk itself, so each gated branch gets
+# its own tree behind its gate and is balanced against the free registers.
+# Clusters of eight keep the clock nets within the fanout limit of 8, and the
+# root is buffered about every 160 um. Clock nets get no non-default rule,
+# because repair after the tree can stop with ODB-0445 on ruled clock nets.
+set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 160 \
+    -balance_levels \
+    -apply_ndr none \
+    {*}$cts_options
+
+# Time the tree
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_branches
+report_corners tree
+
+# Check the clock nets
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+check_placement -verbose
+
+# Save
+check_constraints
+check_supplies
+report_design_area
+save_stage cts

@@ -1,0 +1,33 @@
+# Timing repair of cda
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# Load the clock tree
+read_db [file join $flow_dir cts.odb]
+read_constraints
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+report_corners tree
+
+# Repair setup and hold at both corners
+# Hold is padded to 0.1 ns, which the paths into the SRAMs need at sign-off.
+repair_design
+repair_timing -setup_margin 0.0 -hold_margin 0.1
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Time both corners
+estimate_parasitics -placement
+report_clock_skew
+report_branches
+report_corners repaired
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+
+# Save
+check_constraints
+check_supplies
+report_design_area
+save_stage repair
