@@ -1,6 +1,6 @@
 // Code-domain analyzer top
 module cda #(
-    parameter int LANES = 32
+    parameter int LANES = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,
