@@ -41,11 +41,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=codes",
       "+test=edges",
+      "+test=corners",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",

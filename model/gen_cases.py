@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cda_model
 from cda_model import Config, analyse, cycle_summary, evm_percent, to_signed32
-from uplink import CHIP_RATE, Case, Channel, generate, register_states
+from uplink import CAPTURE_CHIPS, CHIP_RATE, Case, Channel, generate, register_states
 
 MODULATION = {0: "off", 1: "BPSK", 2: "4PAM"}
 MODULATION_NAME = {"bpsk": "BPSK", "pam4": "4PAM"}
@@ -81,6 +81,20 @@ CASES = [
           note="A realistic mix for the sustained run. The HS-DPCCH lies below the DPDCH node on the "
                "other branch and is measured as the Q branch of SF16 code 4."),
      [(2, 2, 2, 0), (2, 3, 0, 1), (4, 4, 1, 1), (8, 0, 0, 1)]),
+    (Case("dense", [dpcch(0b01), Channel("DPDCH1", 4, 3, "I", 1.0), Channel("DPDCH2", 8, 1, "I", 0.15),
+                    Channel("E-DPDCH1", 8, 2, "I", 1.0, modulation="pam4"), Channel("DPDCH3", 8, 4, "I", 1.0),
+                    Channel("DPDCH4", 16, 1, "Q", 0.15), Channel("DPDCH5", 16, 6, "Q", 0.3),
+                    Channel("DPDCH6", 16, 10, "Q", 0.3)],
+          slot=7, boundary=120, code_number=0x0D5E11, frequency=0.0, phase=0.0, snr_db=None, seed=21,
+          note="Eight codes fill the table in this order: SF4 code 3, SF8 codes 1, 2 and 4, SF16 codes 1, 6 "
+               "and 10 and the DPCCH, so that entry 3 is an SF8 code, entry 5 has its Q branch on and the "
+               "DPCCH symbols are stored at capture word 1538. SF16 codes 6 and 10 lie beside SF8 codes of "
+               "about eleven times their power, and SF8 code 1 and SF16 code 1 beside the DPCCH at about a "
+               "thirteenth, so that no parent is taken as balanced. Without noise or carrier the symbols of "
+               "one code all have nearly the same magnitude, so a one-bit error in a tap value moves every "
+               "symbol the same way."),
+     [(2, 3, 1, 0), (3, 1, 1, 0), (3, 2, 2, 0), (3, 4, 1, 0), (4, 1, 0, 1), (4, 6, 0, 1), (4, 10, 0, 1),
+      (8, 0, 0, 1)]),
 ]
 
 
@@ -149,19 +163,105 @@ def write_case(case, expected, directory):
     config = case_config(case)
     result = analyse(capture_i, capture_q, config, lanes=32)
     problems = check(case, expected, result)
+    write_files(case.name, directory, capture_i, capture_q, config, result,
+                summary(case, expected, result, scale, clipped, problems))
+    return result, problems
 
+
+def write_files(name, directory, capture_i, capture_q, config, result, text):
     # Write samples, configuration and the expected record
-    with open(os.path.join(directory, case.name + ".smp.hex"), "w") as handle:
+    with open(os.path.join(directory, name + ".smp.hex"), "w") as handle:
         for sample_i, sample_q in zip(capture_i, capture_q):
             handle.write(f"{((sample_q & 0xFFFF) << 16) | (sample_i & 0xFFFF):08x}\n")
-    with open(os.path.join(directory, case.name + ".cfg.hex"), "w") as handle:
+    with open(os.path.join(directory, name + ".cfg.hex"), "w") as handle:
         for address, data in config.writes():
             handle.write(f"{address:02x}{data:02x}\n")
-    with open(os.path.join(directory, case.name + ".exp.hex"), "w") as handle:
+    with open(os.path.join(directory, name + ".exp.hex"), "w") as handle:
         for beat in result.record:
             handle.write(f"{beat:016x}\n")
-    with open(os.path.join(directory, case.name + ".txt"), "w") as handle:
-        handle.write(summary(case, expected, result, scale, clipped, problems))
+    with open(os.path.join(directory, name + ".txt"), "w") as handle:
+        handle.write(text)
+
+
+class TieCase:
+    """A capture that is zero but for one chip, so that many search offsets tie."""
+
+    def __init__(self, name, chip, value, boundary, slot, code_number, pilot, note):
+        self.name = name
+        self.chip = chip
+        self.value = value
+        self.boundary = boundary
+        self.slot = slot
+        self.code_number = code_number
+        self.pilot = pilot
+        self.thresh = 0x0042
+        self.note = note
+
+    def capture(self):
+        capture_i = [0] * CAPTURE_CHIPS
+        capture_q = [0] * CAPTURE_CHIPS
+        capture_i[self.chip] = self.value
+        return capture_i, capture_q
+
+
+TIE_CASES = [
+    TieCase("tie", chip=548, value=20000, boundary=37, slot=8, code_number=0x1E7A3B, pilot=0b10,
+            note="Every offset from 37 to 255 holds the one nonzero chip in its second pilot symbol, so "
+                 "all of them have the same metric and the lowest must win. Offsets 0 to 36 see no chip. "
+                 "A small error in the first-half sum of any lane either breaks the tie or leaves the "
+                 "winner with a nonzero first-half sum, which moves the initial frequency."),
+]
+
+
+def search_metrics(capture_i, capture_q, config):
+    """Return the search metric of every offset, as the model's search forms it."""
+    a_list, b_list = cda_model.scrambling_code(config.scr_x, config.scr_y, 512)
+    p0 = -1 if config.pilot & 1 else 1
+    p1 = -1 if config.pilot & 2 else 1
+    metrics = []
+    for offset in range(cda_model.SEARCH_OFFSETS):
+        sums = []
+        for half in range(2):
+            s_i = 0
+            s_q = 0
+            for m in range(256 * half, 256 * half + 256):
+                d_i, d_q = cda_model.descramble(capture_i[offset + m], capture_q[offset + m], a_list[m], b_list[m])
+                s_i += d_i
+                s_q += d_q
+            sums.append((s_i, s_q))
+        metrics.append(abs(p0 * sums[0][0] + p1 * sums[1][0]) + abs(p0 * sums[0][1] + p1 * sums[1][1]))
+    return metrics
+
+
+def write_tie_case(case, directory):
+    capture_i, capture_q = case.capture()
+    scr_x, scr_y = register_states(case.code_number, case.slot)
+    config = Config(scr_x=scr_x, scr_y=scr_y, pilot=case.pilot, thresh=case.thresh, ctrl=0x01)
+    result = analyse(capture_i, capture_q, config, lanes=32)
+
+    # Check that the tie is exact and that the lowest offset of it won
+    metrics = search_metrics(capture_i, capture_q, config)
+    best = max(metrics)
+    tied = [offset for offset, metric in enumerate(metrics) if metric == best]
+    problems = []
+    if tied != list(range(case.boundary, cda_model.SEARCH_OFFSETS)):
+        problems.append(f"offsets {tied[0]} to {tied[-1]} ({len(tied)}) share the best metric, "
+                        f"expected {case.boundary} to {cda_model.SEARCH_OFFSETS - 1}")
+    if result.boundary != case.boundary:
+        problems.append(f"boundary {result.boundary}, expected {case.boundary}")
+
+    lines = [f"Case {case.name}", "", case.note, ""]
+    lines.append(f"Scrambling code {case.code_number:#08x}, slot {case.slot}, chip {case.chip} of the capture "
+                 f"is {case.value} on I and every other sample is 0.")
+    lines += ["", f"Search: {len(tied)} offsets ({tied[0]} to {tied[-1]}) share the metric {best}.", ""]
+    lines += ["Model result (LANES 32):", ""]
+    lines.append(f"  boundary {result.boundary}, PHASE {result.phase:#010x}, FREQ {result.freq:#010x}")
+    lines.append(f"  EVM {result.evm}, P_SUM {result.p_sum}, E_SUM {result.e_sum}, overflow {int(result.overflow)}")
+    for code in result.codes:
+        lines.append(f"  SF{1 << code.level} code {code.k}: I {MODULATION[code.mod[0]]} {code.amp[0]}, "
+                     f"Q {MODULATION[code.mod[1]]} {code.amp[1]}")
+    lines += ["", "Check: " + ("PASS" if not problems else "FAIL: " + "; ".join(problems))]
+    write_files(case.name, directory, capture_i, capture_q, config, result, "\n".join(lines) + "\n")
     return result, problems
 
 
@@ -172,7 +272,7 @@ The files in this folder are generated by ``model/gen_cases.py`` from the
 signal generator and the reference model in ``model/``. Do not edit them by
 hand. To regenerate them, run ``python3 model/gen_cases.py`` from the top of
 the repository. The generator is seeded, so the files come out the same on
-every run.
+every run. The capture of ``tie`` is built directly, as one nonzero chip.
 
 Each case ``NAME`` has four files.
 
@@ -240,6 +340,17 @@ def main():
         result, problems = write_case(case, expected, arguments.out)
         codes = ", ".join(f"SF{1 << c.level}/{c.k} {MODULATION[c.mod[0]]}/{MODULATION[c.mod[1]]}" for c in result.codes)
         print(f"{case.name}: boundary {result.boundary}, EVM {evm_percent(result.evm):.2f}%, codes {codes}")
+        for problem in problems:
+            print(f"{case.name}: CHECK {problem}")
+        failures += bool(problems)
+        rows.append((case.name, result.boundary, codes, f"{evm_percent(result.evm):.2f}", "pass" if not problems else "fail"))
+    for case in TIE_CASES:
+        if arguments.names and case.name not in arguments.names:
+            continue
+        print(f"{case.name}: building the capture and running the model", flush=True)
+        result, problems = write_tie_case(case, arguments.out)
+        codes = ", ".join(f"SF{1 << c.level}/{c.k} {MODULATION[c.mod[0]]}/{MODULATION[c.mod[1]]}" for c in result.codes)
+        print(f"{case.name}: boundary {result.boundary}, codes {codes}")
         for problem in problems:
             print(f"{case.name}: CHECK {problem}")
         failures += bool(problems)

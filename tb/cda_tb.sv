@@ -872,6 +872,16 @@ module cda_tb;
     check_slot_status(STATE_IDLE, 2);
   endtask
 
+  task automatic test_corners();
+    run_case("dense", 1, GAP_NONE, 8'h00);
+    check_slot_status(STATE_IDLE, 1);
+    ready_mode = READY_RANDOM;
+    run_case("tie", 2, GAP_RANDOM, 8'h00);
+    ready_mode = READY_ALWAYS;
+    check_slot_status(STATE_IDLE, 2);
+    check_events(SLOT_DONE, "after the full table and the tie");
+  endtask
+
   task automatic test_backpressure();
     ready_mode = READY_MANUAL;
     res_ready = 1'b0;
@@ -1385,6 +1395,7 @@ module cda_tb;
       "workload": test_workload();
       "codes": test_codes();
       "edges": test_edges();
+      "corners": test_corners();
       "backpressure": test_backpressure();
       "triggers": test_triggers();
       "config_during": test_config_during();
