@@ -75,7 +75,7 @@ early: $(BUILD)/detail_place.def
 
 # Bench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/cda.bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/cda.bench
 
 # Placed netlist against the RTL
 equiv: $(BUILD)/detail_place.def

@@ -15,6 +15,11 @@ repair_design
 repair_timing -setup_margin 0.0 -hold_margin 0.1
 
 # Legalize
+# Tie cells keep a site free on each side. The wrappers tie every BIST pin of
+# an SRAM to its own tie cell, and those cells crowd the pin edge: two abutted
+# tie cells beside the corner turn's address pins left a Metal2 short that the
+# router could not clear.
+set_placement_padding -masters {sg13g2_tielo sg13g2_tiehi} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
