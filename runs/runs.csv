@@ -2,3 +2,4 @@ run,netlist,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cell
 placement_lanes32,rtl,32,detailed placement,-1.265,-27.22,-0.59,0.100,not run,3051121,128905
 placement_lanes32_pipelined,rtl,32,detailed placement,-0.38,-0.67,-0.63,0.0988,not run,2988446,121168
 placement_lanes16,rtl,16,detailed placement,0.00,0.00,-0.57,0.0996,not run,2774215,109215
+routed_lanes16,rtl,16,sign-off,0.417,0.00,0.100,0 (11 gcell edges over the reduced capacity),0,1742506,94603

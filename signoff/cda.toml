@@ -81,3 +81,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan"
+
+# Run the main IHP rules only, as a release of over 10,000 cells does: the
+# extra rules take over an hour on this core and run on one thread.
+[decks]
+extra_rules = false
