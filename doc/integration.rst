@@ -9,7 +9,7 @@ document.
 Hand-off views
 --------------
 
-``make handoff`` builds these from a clean checkout into ``build/handoff/``:
+The hand-off consists of these views:
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,9 @@ Hand-off views
      - ``cda_func.sdc``, ``cda_shift.sdc``
      - the block's own constraints by mode
 
-Until the first routed run the hand-off targets are not built; see the README
-for what is closed.
+Today ``make gds`` builds the GDS and the routed netlist in ``build/route/``;
+the abstract, the timing models, the SPEF and the SDC are not yet built by
+the Makefile. The README says what is closed.
 
 Placing the block
 -----------------
