@@ -24,22 +24,35 @@ The hand-off consists of these views:
      - ``cda.lef``
      - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1
    * - timing model
-     - ``cda_slow.lib``, ``cda_typ.lib``, ``cda_fast.lib``
-     - each written in a session with one corner loaded, from an SDC
-       without ``set_driving_cell``
+     - ``cda_slow_1p08V_125C.lib``, ``cda_typ_1p20V_25C.lib``,
+       ``cda_fast_1p32V_m40C.lib``
+     - each written in a session with one corner loaded, from the functional
+       SDC without ``set_driving_cell``
    * - netlist
      - ``cda.v``
-     - routed netlist with scan
+     - routed netlist with scan, fill cells left out
    * - parasitics
-     - ``cda_slow.spef`` and the others
-     - extracted from the routed block
+     - ``cda.spef``
+     - one extraction of the routed block with the flow's nominal rules
    * - constraints
      - ``cda_func.sdc``, ``cda_shift.sdc``
-     - the block's own constraints by mode
+     - the block's constraints by mode, as the timer read them, without
+       ``set_driving_cell``
 
-Today ``make gds`` builds the GDS and the routed netlist in ``build/route/``;
-the abstract, the timing models, the SPEF and the SDC are not yet built by
-the Makefile. The README says what is closed.
+``make views`` builds them all in ``build/views/`` from the routed block
+(``make signoff`` builds them before the sign-off run); none is committed.
+Limits of these views:
+
+* The extraction rules hold one nominal model, so the three timing models
+  differ by their cells and memories only, not by their wires. Their slow and
+  fast wire delays are estimates.
+* The timing models leave out exceptions given with ``-through`` or ``-to``
+  (the crossings' false and maximum-delay paths), so they may be tighter
+  than the block.
+* The SDC's port budgets name a register's clock pin as the reference of
+  each input and output delay (the mean register arrival of the clock at the
+  time of writing). With the abstract alone, replace that reference by the
+  clock port and add the block's insertion delay.
 
 Placing the block
 -----------------
