@@ -73,9 +73,9 @@ $(BUILD)/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 early: $(BUILD)/detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def --out build/signoff/cda.early
 
-# Bench on the RTL
+# Bench, coverage and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/cda.bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/cda.bench
 
 # Placed netlist against the RTL
 equiv: $(BUILD)/detail_place.def
@@ -117,13 +117,14 @@ ci:
 	$(MAKE) withdrawn-shape
 	$(MAKE) floorplan-check
 
-# Whole build to GDS, sign-off, and the project's own checks on the routed block
-signoff: gds
+# Whole build to GDS and hand-off views, sign-off, and the project's own checks
+# on the routed block
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
 
 clean:
-	rm -rf $(BUILD) $(TECH) $(ROUTE) $(CHECKS)
+	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)
 
 include flow/route.mk
 include scripts/checks.mk
