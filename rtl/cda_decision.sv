@@ -172,11 +172,13 @@ module cda_decision (
     logic [2:0]  ent_level [ENTRIES];
     logic [7:0]  ent_code [ENTRIES];
     logic [10:0] ent_base [ENTRIES];
-    logic [1:0]  ent_mod [ENTRIES][2];
-    logic [15:0] ent_amp [ENTRIES][2];
-    logic [24:0] ent_thr [ENTRIES][2];
-    logic [28:0] ent_sum [ENTRIES][2];
-    logic [9:0]  ent_count [ENTRIES][2];
+    // Packed by entry and branch (0 is the I branch, 1 the Q branch), so that
+    // each register bit has one name in the RTL and in the netlist
+    logic [ENTRIES-1:0][1:0][1:0]  ent_mod;
+    logic [ENTRIES-1:0][1:0][15:0] ent_amp;
+    logic [ENTRIES-1:0][1:0][24:0] ent_thr;
+    logic [ENTRIES-1:0][1:0][28:0] ent_sum;
+    logic [ENTRIES-1:0][1:0][9:0]  ent_count;
 
     // ------------------------------------------------------------------
     // Shared serial multiplier, four bits of the multiplier per cycle
@@ -847,7 +849,7 @@ module cda_decision (
     logic        tap_in_valid [TAPS];
     logic [25:0] tap_in_i [TAPS];
     logic [25:0] tap_in_q [TAPS];
-    logic        tap_valid [TAPS];
+    logic [TAPS-1:0] tap_valid;
     logic [7:0]  tap_code [TAPS];
     logic [25:0] tap_i [TAPS];
     logic [25:0] tap_q_late [TAPS];
@@ -944,7 +946,7 @@ module cda_decision (
     logic [ENTRIES-1:0] word_ready;
     logic [ENTRIES-1:0] code_finished;
     logic [5:0]         word_index [ENTRIES];
-    logic [63:0]        word_data [ENTRIES];
+    logic [ENTRIES-1:0][63:0] word_data;
     logic [ENTRIES-1:0] push_grant;
     logic               push;
     logic [10:0]        push_addr;
