@@ -28,6 +28,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# Pad hold on the extracted wires
+# Scan inputs are budgeted from the mean register arrival, so a chain's first
+# flop that the tree clocks late can miss hold at the fast corner by a few
+# tens of picoseconds after routing.
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
