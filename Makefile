@@ -119,8 +119,10 @@ ci:
 
 # Whole build to GDS and hand-off views, sign-off, and the project's own checks
 # on the routed block
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
 
 clean:
