@@ -95,6 +95,15 @@ CASES = [
                "symbol the same way."),
      [(2, 3, 1, 0), (3, 1, 1, 0), (3, 2, 2, 0), (3, 4, 1, 0), (4, 1, 0, 1), (4, 6, 0, 1), (4, 10, 0, 1),
       (8, 0, 0, 1)]),
+    (Case("weak", [dpcch(0b10), Channel("DPDCH", 32, 20, "I", 1.0)],
+          slot=12, boundary=75, code_number=0x2468AC, frequency=-80.0, phase=1.2, snr_db=None,
+          level_dbfs=-50.0, seed=22,
+          note="A handset near its lowest output power, at -50 dBFS, so that every sample lies within "
+               "+-103 and the pilot sums of the first estimate are below 2^15. The carrier phase puts the "
+               "pilot in the left half-plane, so the angle unit scales up a negative real part before it "
+               "iterates. Without that scaling the first PHASE is off by about 50,000 and the final one "
+               "moves with it."),
+     [(5, 20, 1, 0), (8, 0, 0, 1)]),
 ]
 
 

@@ -879,7 +879,9 @@ module cda_tb;
     run_case("tie", 2, GAP_RANDOM, 8'h00);
     ready_mode = READY_ALWAYS;
     check_slot_status(STATE_IDLE, 2);
-    check_events(SLOT_DONE, "after the full table and the tie");
+    run_case("weak", 3, GAP_BURST, 8'h00);
+    check_slot_status(STATE_IDLE, 3);
+    check_events(SLOT_DONE, "after the full table, the tie and the weak signal");
   endtask
 
   task automatic test_backpressure();
