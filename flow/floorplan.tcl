@@ -35,6 +35,12 @@ set margin_y 11.34
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+
+# Keep the frozen core size
+# From RTL freeze on, the outline is fixed and no longer follows the netlist.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
