@@ -69,6 +69,14 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place.def IMAGE=$@ openroad -exit flow/picture.tcl
 
+# Small pictures of the placed and routed block for runs/ and the README
+.PHONY: run-pictures
+run-pictures: $(BUILD)/detail_place.def build/route/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place.def IMAGE=runs/placed.png RESOLUTION=4.7 \
+		openroad -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/route/final.def IMAGE=runs/routed.png RESOLUTION=4.7 \
+		openroad -exit flow/picture.tcl
+
 # Constraints and taps on the placed DEF
 early: $(BUILD)/detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def --out build/signoff/cda.early

@@ -14,5 +14,9 @@ foreach control {Nets/Power Nets/Ground} {
     save_image -resolution 40.0 -display_option [list $control false] $::env(IMAGE)
 }
 
-# Draw at 2 um a pixel
-save_image -resolution 2.0 $::env(IMAGE)
+# Draw at 2 um a pixel, or at RESOLUTION
+set resolution 2.0
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
