@@ -685,6 +685,31 @@ The macros take 1.04 mm2. At about 25 um2 a cell, 32,000 cells take about
 3.4 mm2, or about 2,170 x 1,550 um at 1.4:1. The first synthesis sets the
 exact outline.
 
+The RTL is frozen at commit ``299fb74``. Its synthesis at 16 lanes (1.42 mm2
+of cells and 1.04 mm2 of macros) at 54% utilization and 1.4:1 gave the core
+and die below, and the flow keeps them from then on (``CORE_SIZE`` in
+``flow/config.mk``). Any later RTL change needs a reason from a report, a
+review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width
+     - height
+     - area
+   * - die
+     - 2,546.88 um
+     - 1,829.52 um
+     - 4.660 mm2
+   * - core
+     - 2,526.72 um
+     - 1,806.84 um
+     - 4.565 mm2
+
+The cells take 1.42 mm2 against the 0.80 mm2 planned above, because the
+block holds 90,263 logic cells rather than about 32,000.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
