@@ -3,4 +3,5 @@ placement_lanes32,rtl,32,detailed placement,-1.265,-27.22,-0.59,0.100,not run,30
 placement_lanes32_pipelined,rtl,32,detailed placement,-0.38,-0.67,-0.63,0.0988,not run,2988446,121168
 placement_lanes16,rtl,16,detailed placement,0.00,0.00,-0.57,0.0996,not run,2774215,109215
 routed_lanes16,rtl,16,sign-off,0.417,0.00,0.100,0 (11 gcell edges over the reduced capacity),0,1742506,94603
+routed_lanes16_packed_before_hold_eco,rtl,16,routed ECO (flow's own extraction),0.22,0.00,-0.03,0,0,not recorded,95312
 routed_lanes16_packed,rtl,16,sign-off,0.418,0.00,0.094,0,0,1763655,95304
