@@ -77,8 +77,11 @@ Lines from the report::
 Not checked
 -----------
 
-* DRC ran the kit's main rules only, without the extra rules and without
-  density. The SRAMs are black boxes to DRC and LVS.
+* The whole runs ran the kit's main DRC rules only. A separate
+  ``signoff run --only drc`` on the same GDS, from a copy of
+  ``signoff/cda.toml`` with ``extra_rules = true``, passed the extra rules
+  too (3 of 3 items, 2,909 s). Density was not checked in either, because
+  metal fill is the chip's. The SRAMs are black boxes to DRC and LVS.
 * The IR drop is fed over every TopMetal1 pin shape, as the specification
   measures the block's share. The chip's grid above them was not modelled.
 * The RC of the slow and fast corners is the nominal extraction scaled by
