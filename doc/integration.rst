@@ -63,6 +63,9 @@ Placing the block
   neighbours.
 * The block routes signals on Metal1 to Metal5. Its power grid uses Metal5
   and TopMetal1. TopMetal2 is left to the chip.
+* The block carries filler cells but no metal or active fill, and its
+  layout was not checked for density. The chip's fill and density check
+  cover it.
 * The two instances need no strap between them: the ring addresses nodes by
   hop count, so the instance nearer the ring controller is hop 0.
 
