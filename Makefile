@@ -13,7 +13,7 @@ STAMP := scripts/stamp.sh
 STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETLIST=$(BUILD)/synth/cda.v $(FLOW_SETTINGS)
 FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all ci tech synth floorplan place detail-place picture early bench equiv \
+.PHONY: all ci tech synth floorplan place detail-place picture early bench bench-sim equiv \
 	capture-latency withdrawn-shape floorplan-check timing-classes signoff clean FORCE
 FORCE:
 
@@ -85,6 +85,10 @@ early: $(BUILD)/detail_place.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/cda.bench
 
+# Bench runs in the project's simulator
+bench-sim:
+	SIM=$(SIM) scripts/bench_sim.sh build/bench_sim
+
 # Placed netlist against the RTL
 equiv: $(BUILD)/detail_place.def
 	$(EQUIV) $(BUILD)/equiv $(BUILD)/rtl.list $(BUILD)/detail_place.v $(BUILD)/synth/stages $(LANES) $(TECH)
@@ -118,6 +122,7 @@ floorplan-check: $(BUILD)/detail_place.def
 ci:
 	$(MAKE) tool-versions
 	$(MAKE) bench
+	$(MAKE) bench-sim
 	$(MAKE) detail-place
 	$(MAKE) equiv
 	$(MAKE) early
