@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; the ceiling is twice that.
-cells = 64000
+# Planned size, corrected after synthesis at 16 lanes to about 96,000 cells;
+# the ceiling is twice that.
+cells = 192000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +75,8 @@ load_ff = 20
 figure = "slot_cycles_at_32_lanes"
 value = "bench_slot_cycles + bench_search_cycles * (bench_lanes - 32) / 32"
 max = 40000
+
+# Outline fixed at RTL freeze: 2,546.88 x 1,829.52 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4660000
