@@ -47,6 +47,7 @@
       "+test=codes",
       "+test=edges",
       "+test=corners",
+      "+test=tree",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",

@@ -66,6 +66,28 @@ CASES = [
           note="One BPSK code at SF128 whose symbol pairs agree in five of ten pairs. Power alone "
                "cannot tell it from SF256 codes 128 and 129 with alternate symbols left out."),
      [(7, 64, 1, 0), (8, 0, 0, 1)]),
+    (Case("hsupa", [dpcch(0b10), Channel("E-DPCCH", 256, 1, "I", 0.8 * BETA_C),
+                    Channel("DPDCH", 64, 16, "I", 1.0)],
+          slot=10, boundary=66, code_number=0x1A2B3C, frequency=250.0, phase=0.6, snr_db=35.0, seed=23,
+          note="DPCCH on SF256 code 0 (Q) and E-DPCCH on SF256 code 1 (I), 1.9 dB apart, the commonest "
+               "pair of an HSUPA test signal. Taken on power alone they are one SF128 code 0 with both "
+               "branches on."),
+     [(6, 16, 1, 0), (8, 0, 0, 1), (8, 1, 1, 0)]),
+    (Case("siblings", [dpcch(0b01), Channel("DPDCH", 16, 4, "I", 1.0),
+                       Channel("HS-DPCCH1", 256, 64, "Q", 0.5), Channel("HS-DPCCH2", 256, 65, "Q", 0.5)],
+          slot=13, boundary=150, code_number=0x0C0FFE, frequency=-120.0, phase=-2.4, snr_db=35.0, seed=24,
+          note="Two BPSK codes of equal power on SF256 codes 64 and 65 of the Q branch, under the SF16 "
+               "code of a DPDCH on the I branch. Their parent, SF128 code 32, has the same power as the "
+               "pair. SF128 code 32 is split in pass 1, so that SF256 code 64 takes its table entry and "
+               "SF256 code 65 is added at the end."),
+     [(4, 4, 1, 0), (8, 64, 0, 1), (8, 0, 0, 1), (8, 65, 0, 1)]),
+    (Case("pam4sib", [dpcch(0b11), Channel("E-DPDCH", 64, 16, "I", 1.0, modulation="pam4"),
+                      Channel("DPDCH1", 256, 68, "I", 0.45), Channel("DPDCH2", 256, 69, "I", 0.4)],
+          slot=8, boundary=210, code_number=0x3E5D7C, frequency=80.0, phase=2.0, snr_db=35.0, seed=25,
+          note="An SF64 code with 4PAM on SF64 code 16 of the I branch, beside SF256 codes 68 and 69 of "
+               "the same branch, which lie under its sibling SF64 code 17. The two SF64 subtrees are "
+               "within 9 dB of each other, so power alone takes SF32 code 8."),
+     [(6, 16, 2, 0), (8, 0, 0, 1), (8, 68, 1, 0), (8, 69, 1, 0)]),
     (Case("overflow", [dpcch(0b11), Channel("DPDCH0", 64, 8, "I", 0.14)]
           + [Channel(f"DPDCH{root}{suffix}", 64, 16 * root + offset, "I", gain)
              for root in (1, 2, 3) for suffix, offset, gain in (("a", 0, 1.0), ("b", 8, 0.3), ("c", 12, 0.09))],
@@ -78,9 +100,9 @@ CASES = [
                        Channel("E-DPDCH1", 4, 2, "I", 1.2, modulation="pam4"),
                        Channel("E-DPDCH2", 4, 3, "Q", 1.0)],
           slot=5, boundary=180, code_number=0x2B7E15, frequency=700.0, phase=-1.0, snr_db=30.0, seed=19,
-          note="A realistic mix for the sustained run. The HS-DPCCH lies below the DPDCH node on the "
-               "other branch and is measured as the Q branch of SF16 code 4."),
-     [(2, 2, 2, 0), (2, 3, 0, 1), (4, 4, 1, 1), (8, 0, 0, 1)]),
+          note="A realistic mix for the sustained run. The HS-DPCCH lies below the SF16 code of the DPDCH, "
+               "on the other branch, so each branch is walked down the tree on its own power."),
+     [(2, 2, 2, 0), (2, 3, 0, 1), (4, 4, 1, 0), (8, 0, 0, 1), (8, 64, 0, 1)]),
     (Case("dense", [dpcch(0b01), Channel("DPDCH1", 4, 3, "I", 1.0), Channel("DPDCH2", 8, 1, "I", 0.15),
                     Channel("E-DPDCH1", 8, 2, "I", 1.0, modulation="pam4"), Channel("DPDCH3", 8, 4, "I", 1.0),
                     Channel("DPDCH4", 16, 1, "Q", 0.15), Channel("DPDCH5", 16, 6, "Q", 0.3),

@@ -884,6 +884,18 @@ module cda_tb;
     check_events(SLOT_DONE, "after the full table, the tie and the weak signal");
   endtask
 
+  task automatic test_tree();
+    run_case("hsupa", 1, GAP_NONE, 8'h00);
+    check_slot_status(STATE_IDLE, 1);
+    ready_mode = READY_RANDOM;
+    run_case("siblings", 2, GAP_RANDOM, 8'h00);
+    ready_mode = READY_ALWAYS;
+    check_slot_status(STATE_IDLE, 2);
+    run_case("pam4sib", 3, GAP_BURST, 8'h00);
+    check_slot_status(STATE_IDLE, 3);
+    check_events(SLOT_DONE, "after the sibling codes");
+  endtask
+
   task automatic test_backpressure();
     ready_mode = READY_MANUAL;
     res_ready = 1'b0;
@@ -1398,6 +1410,7 @@ module cda_tb;
       "codes": test_codes();
       "edges": test_edges();
       "corners": test_corners();
+      "tree": test_tree();
       "backpressure": test_backpressure();
       "triggers": test_triggers();
       "config_during": test_config_during();
