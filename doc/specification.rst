@@ -51,13 +51,18 @@ A slot is analysed in the following order. The sequencer drives every step.
    report the best one, ``b``.
 #. **Initial estimate.** Phase and frequency are derived from the pilot
    correlation of the best offset.
-#. **Pass 1.** A forward sweep accumulates the power of every SF256 code and
-   tree sums fill SF4 to SF128. The active codes are selected. A second
-   forward sweep measures the symbols of the active codes and stores their
-   decisions. An inverse sweep rebuilds the ideal signal, subtracts it from
-   the measured chips and updates phase and frequency.
+#. **Pass 1.** A forward sweep accumulates the power of every SF256 code, and
+   of its I branch alone in the error memory, and tree sums fill SF4 to SF128
+   in both memories. The active codes are selected by walking the tree on
+   each branch's power. A second forward sweep measures the symbols of the
+   active codes and stores their decisions, and the spreading-factor test
+   splits any code whose symbol pairs show two child codes. An inverse sweep
+   rebuilds the ideal signal, subtracts it from the measured chips and
+   updates phase and frequency.
 #. **Passes 2 to 4.** A forward sweep (symbols, modulation, amplitude) and an
-   inverse sweep (phase and frequency), as in pass 1.
+   inverse sweep (phase and frequency), as in pass 1. The spreading-factor
+   test also runs in passes 2 and 3, on the codes that the previous test
+   added.
 #. **Error pass.** A forward sweep accumulates power again and stores the
    final symbol decisions. A residual sweep rebuilds the ideal, subtracts it
    and sends the residual through the transform, which accumulates the
@@ -182,12 +187,17 @@ For each SF256 output ``Y`` of stage B the square sum is
 ``q(Y) = (YI >>> 4)^2 + (YQ >>> 4)^2`` (44 bits) and the contribution is
 ``p(Y) = q(Y) >> 16``. The power sweep writes ``p`` for window 0 and adds
 ``p`` in windows 1 to 9. The residual sweep does the same into the error
-memory. ``P_SUM`` (40 bits) is the total of the contributions of the last
+memory. The power sweep of pass 1 also writes the I-branch contribution
+``pI(Y) = (YI >>> 4)^2 >> 16`` into the error memory in the same way, so
+that pass 1 has the power of each branch (``PI`` in the error memory, and
+``PQ = P - PI``). The power sweep of the error pass leaves the error memory
+alone. ``P_SUM`` (40 bits) is the total of the contributions of the last
 power sweep. ``E_SUM`` (56 bits) is the total of the square sums ``q`` of the
 last residual sweep, which keeps the small residuals that ``p`` truncates.
 
 Tree sums then fill the lower levels, SF128 first:
-``P_l[k] = (P_(l+1)[2k] + P_(l+1)[2k+1]) >> 1``. The sum of two children is
+``P_l[k] = (P_(l+1)[2k] + P_(l+1)[2k+1]) >> 1``. After pass 1 and after the
+error pass they run in both memories. The sum of two children is
 always even (``|a+b|^2 + |a-b|^2 = 2|a|^2 + 2|b|^2``) before the truncations
 of ``p``, and the shift is taken as it comes after them.
 
@@ -195,25 +205,137 @@ Active-code selection
 ~~~~~~~~~~~~~~~~~~~~~
 
 After the tree sums of pass 1, ``P_TOT = P_2[0] + P_2[1] + P_2[2] + P_2[3]``.
-A node passes when ``P_l[k] * 2^(18-l) >= THRESH * P_TOT``. A node is
-balanced when ``8 * min(P_(l+1)[2k], P_(l+1)[2k+1]) >= max(...)``. The nodes
-are visited in this order, and the table takes at most eight codes::
+Each branch ``B`` has its own power, ``PI_l[k]`` from the error memory and
+``PQ_l[k] = P_l[k] - PI_l[k]``, which is never negative because every
+truncation of ``pI`` and of the tree sums keeps ``PI`` at or below ``P``.
+A node passes on branch ``B`` when ``PB_l[k] * 2^(18-l) >= THRESH * P_TOT``.
+It is balanced on ``B`` when
+``8 * min(PB_(l+1)[2k], PB_(l+1)[2k+1]) >= max(...)``. One walk visits the
+nodes in this order for both branches, and the table takes at most eight
+entries. An entry holds a code and a branch mask ``EN``::
 
-    open[2][k] = true for k in 0..3
+    open[2][k][B] = true for k in 0..3 and both branches
     for l in 2..7:
         for k in 0..2^l-1:                      # in increasing k
-            if open[l][k] and passes(l, k):
-                if balanced(l, k): add (l, k); open children = false
-                else: open[l+1][2k] = open[l+1][2k+1] = true
+            for B in I, Q:
+                if open[l][k][B] and passes(l, k, B):
+                    if balanced(l, k, B): EN[B] = 1
+                    else: open[l+1][2k][B] = open[l+1][2k+1][B] = true
+            if EN is not 0: add (l, k, EN)
         (children of nodes not opened are closed)
     for k in 0..255:
-        if open[8][k] and passes(8, k): add (8, k)
+        EN[B] = open[8][k][B] and passes(8, k, B)
+        if EN is not 0: add (8, k, EN)
 
-A ninth and later code sets the ``CODE_OVF`` event and is left out, and
-its children stay closed. A code's
-symbol store starts at capture word ``1408 + (sum of the sizes of the codes
-before it)``; a code at SF ``2^l`` takes ``ceil(160 / 2^l)`` words (40, 20,
-10, 5, 3, 2, 1).
+A ninth and later entry sets the ``CODE_OVF`` event and is left out, and
+its children stay closed. A code's symbol store starts at capture word
+``1408 + (sum of the sizes of the codes before it)``; a code at SF ``2^l``
+takes ``ceil(160 / 2^l)`` words (40, 20, 10, 5, 3, 2, 1). The first word
+after the last code is the store pointer, which the spreading-factor test
+moves on.
+
+Power cannot tell a code from its two children. An SF128 code with random
+BPSK data has the power of two SF256 codes of half its power each, and two
+sibling codes within 9 dB look like a balanced parent. The walk therefore
+stops at the highest balanced node, and the spreading-factor test decides
+between that node and its children from the symbols.
+
+Spreading-factor test
+~~~~~~~~~~~~~~~~~~~~~
+
+The symbols ``y[s]`` of a code at level ``l`` and its children at level
+``l+1`` are related exactly by the transform:
+``Y_(l+1)[2k][b] = y[2b] + y[2b+1]`` and
+``Y_(l+1)[2k+1][b] = y[2b] - y[2b+1]``. In each forward sweep the decision
+unit sums, per branch, the magnitudes of both children from the code's own
+symbol pairs, beside ``A``:
+
+* ``C0[c][B] += |yB[2b] + yB[2b+1]|``, ``C1[c][B] += |yB[2b] - yB[2b+1]|``
+  (29 bits each, once per pair ``b``)
+
+With ``U = yB[2b]`` and ``V = yB[2b+1]``, ``|U+V| + |U-V| = 2 max(|U|, |V|)``,
+so the ratio ``R = max(C0, C1) / A`` tells the cases apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - content of the node on one branch
+     - ``R`` without noise
+   * - one BPSK code at the node, random data
+     - 1/2, since each pair puts its whole sum into one child
+   * - one 4PAM code at the node, random data
+     - about 5/8
+   * - noise only
+     - about 0.71 (``1/sqrt(2)``)
+   * - two BPSK child codes, any amplitudes
+     - exactly 1, since the stronger child wins every pair
+   * - two 4PAM child codes of equal power
+     - about 0.8
+   * - one child code and an empty sibling
+     - exactly 1
+
+In the terms of the normalized statistic ``T = (A / N) / sqrt(2^l)``, the
+mean symbol magnitude over the root of the spreading factor, a child's
+``T`` is ``sqrt(2) * R`` times the parent's. For a BPSK code ``T`` is
+largest at its own level, by ``sqrt(2)`` over its parent and its children.
+
+The test runs after the modulation update of passes 1, 2 and 3, before the
+inverse sweep, on every entry that has not been tested yet, in table order.
+The entries added by the test are tested in the next pass. An entry at SF256
+is only marked as tested. For an entry at level ``l < 8``:
+
+* ``split[B] = EN[B] and 8 * max(C0[B], C1[B]) >= 7 * A[B]``
+* child ``j`` (code ``2k + j`` at level ``l+1``) takes branch ``B`` when
+  ``split[B]`` and ``16 * Cj[B] >= max(C0[B], C1[B])``, the same 24 dB rule
+  that turns a branch off
+* the entry keeps ``EN and not split``
+
+If the entry keeps no branch, its first child with a branch takes its table
+slot and store words, since a child needs no more words than its parent.
+Every other child with a branch is added at the end of the table, at the
+store pointer. When the table would need a ninth entry or the store would
+pass word 2047, ``CODE_OVF`` is set and the entry stays as it was. A new
+entry starts with ``MOD``, ``AMP``, ``THR`` and its sums at 0, so the
+inverse sweep that follows leaves it out and its first symbol sweep takes it
+as BPSK. A split branch of a kept entry is set off at once. Two entries can
+hold the same code on different branches.
+
+The threshold of 7/8 lies between the single-code cases (1/2 and 5/8, and
+at most 0.71 with noise) and sibling BPSK codes (1). Its limits are:
+
+* An SF128 BPSK code has 10 pairs a branch. When 9 or 10 of them agree (or
+  disagree), which random data gives with probability 2.1%, ``R`` reaches
+  9/10 and the code is split into two SF256 codes. At SF64 the probability
+  is below 0.05%, and it is smaller still at lower spreading factors. Data
+  that repeats a symbol throughout, as the DPCCH pilot field does for a
+  whole slot only in test patterns, is the same signal as one child code
+  and is reported as that child.
+* Noise moves ``R`` of sibling BPSK codes from 1 towards 0.71. For equal
+  siblings ``R`` falls to 7/8 at about 12 dB of signal to noise in a child
+  symbol, and for siblings 9 dB apart at about 3 dB. A single code keeps
+  ``R`` below 0.71 at any noise level.
+* A code beside a sibling subtree that holds several codes gives ``R``
+  between 0.8 and 1, because the stronger side changes from pair to pair.
+  In the case ``pam4sib`` (an SF64 4PAM code beside two SF256 codes) the
+  SF32 parent gives 0.89 and is split, with little margin. The single codes
+  of the other cases give 0.50 to 0.75, the sibling nodes 1.00.
+* Two sibling codes that both carry 4PAM give ``R`` near 0.8 and are taken
+  as their parent. So are four codes of equal power on the four
+  grandchildren of a node on one branch (``R`` about 2/3).
+* The test descends one level a pass, so a code at most three levels below
+  the walk's choice is found, and a code added by the test in pass 3 has
+  only the symbol sweeps of pass 4 and the error pass.
+
+Budget. The per-branch power uses the 508 words of the error memory, which
+pass 1 leaves free, and its write port during the power sweep, in the same
+cycles as the power memory's. Both memories are summed in the same tree
+walk, which reads and writes them together, so the step takes the cycles of
+the single tree sum. The selection reads both memories at the same address.
+``C0`` and ``C1`` are held per entry and branch beside ``A`` and ``CNT``,
+because up to seven taps deliver an entry's symbol in one cycle, more than
+a memory port can take. They need no memory words and no port cycles. The
+test takes about 8 cycles an entry, at most about 200 cycles in a slot,
+which the slot schedule below includes.
 
 Symbol decisions
 ~~~~~~~~~~~~~~~~
@@ -232,10 +354,10 @@ of symbol ``s`` is stored in nibble ``s mod 16`` of word
 ``base_c + (s >> 4)``. A code's last word may be partial; its unused nibbles
 are 0.
 
-After the sweep, with ``N = 2560 >> l`` symbols per branch and
-``AMAX = max(A[c][I], A[c][Q])``:
+After the sweep, with ``N = 2560 >> l`` symbols per branch and ``AMAX`` the
+larger ``A`` of the code's enabled branches:
 
-* modulation ``MOD``: off if ``16 * A < AMAX``; else 4PAM if
+* modulation ``MOD``: off if ``EN[B]`` is 0 or ``16 * A < AMAX``; else 4PAM if
   ``4 * CNT >= N``; else BPSK (encoding 0 off, 1 BPSK, 2 4PAM)
 * amplitude (16 bits, saturated at 65535): BPSK ``(A * 6554) >> 24``; 4PAM
   ``(A * 6554) >> 25``; off 0. It is the chip amplitude of the code in

@@ -9,6 +9,7 @@ CHIPS = 2560
 WINDOWS = 10
 SEARCH_OFFSETS = 256
 MAX_CODES = 8
+SPLIT_PASSES = 3
 SYMBOL_STORE_BASE = 1408
 RECORD_BEATS = 520
 RECORD_FORMAT = 0xC0DA
@@ -239,6 +240,17 @@ def accumulate(symbols):
             check_width(fine_total, 56, "square total", signed=False))
 
 
+def accumulate_i(symbols):
+    """Return the 508-word memory with the I-branch power of SF256 filled."""
+    memory = [0] * 508
+    for k in range(256):
+        word = 0
+        for y_i in symbols[8][k][0]:
+            word += ((y_i >> 4) ** 2) >> 16
+        memory[code_address(8, k)] = check_width(word, 32, "I accumulator", signed=False)
+    return memory
+
+
 def tree_sums(memory):
     for level in range(7, 1, -1):
         for k in range(1 << level):
@@ -250,48 +262,61 @@ def tree_sums(memory):
 
 # Active-code selection
 
-def select_codes(power, thresh):
+def select_codes(power, power_i, thresh):
+    """Walk the tree once for both branches and return [(level, k, mask)]."""
     total = sum(power[code_address(2, k)] for k in range(4))
 
-    def passes(level, k):
-        return power[code_address(level, k)] * (1 << (18 - level)) >= thresh * total
+    def branch_power(level, k, branch):
+        address = code_address(level, k)
+        return power_i[address] if branch == 0 else power[address] - power_i[address]
 
-    def balanced(level, k):
-        left = power[code_address(level + 1, 2 * k)]
-        right = power[code_address(level + 1, 2 * k + 1)]
+    def passes(level, k, branch):
+        return branch_power(level, k, branch) * (1 << (18 - level)) >= thresh * total
+
+    def balanced(level, k, branch):
+        left = branch_power(level + 1, 2 * k, branch)
+        right = branch_power(level + 1, 2 * k + 1, branch)
         return 8 * min(left, right) >= max(left, right)
 
     table = []
     overflow = False
 
-    def add(level, k):
+    def add(level, k, mask):
         nonlocal overflow
         if len(table) < MAX_CODES:
-            table.append((level, k))
+            table.append((level, k, mask))
         else:
             overflow = True
 
-    is_open = {2: [True] * 4}
+    is_open = {2: [[True, True] for _ in range(4)]}
     for level in range(2, 8):
-        is_open[level + 1] = [False] * (1 << (level + 1))
+        is_open[level + 1] = [[False, False] for _ in range(1 << (level + 1))]
         for k in range(1 << level):
-            if is_open[level][k] and passes(level, k):
-                if balanced(level, k):
-                    add(level, k)
-                else:
-                    is_open[level + 1][2 * k] = True
-                    is_open[level + 1][2 * k + 1] = True
+            mask = [0, 0]
+            for branch in range(2):
+                if is_open[level][k][branch] and passes(level, k, branch):
+                    if balanced(level, k, branch):
+                        mask[branch] = 1
+                    else:
+                        is_open[level + 1][2 * k][branch] = True
+                        is_open[level + 1][2 * k + 1][branch] = True
+            if any(mask):
+                add(level, k, mask)
     for k in range(256):
-        if is_open[8][k] and passes(8, k):
-            add(8, k)
+        mask = [int(is_open[8][k][branch] and passes(8, k, branch)) for branch in range(2)]
+        if any(mask):
+            add(8, k, mask)
     return table, overflow
 
 
 class Code:
-    def __init__(self, level, k, base):
+    def __init__(self, level, k, base, mask=(1, 1)):
         self.level = level
         self.k = k
         self.base = base
+        self.mask = list(mask)
+        self.tested = False
+        self.child_sum = [[0, 0], [0, 0]]
         self.count = CHIPS >> level
         self.thr = [0, 0]
         self.mod = [0, 0]
@@ -302,17 +327,22 @@ class Code:
 
     @property
     def words(self):
-        return -(-160 // (1 << self.level))
+        return store_words(self.level)
+
+
+def store_words(level):
+    return -(-160 // (1 << level))
 
 
 def build_table(selected):
+    """Return the table and the first free word of the symbol store."""
     codes = []
     base = SYMBOL_STORE_BASE
-    for level, k in selected:
-        code = Code(level, k, base)
+    for level, k, mask in selected:
+        code = Code(level, k, base, mask)
         codes.append(code)
         base += code.words
-    return codes
+    return codes, base
 
 
 # Symbol decisions and modulation
@@ -322,6 +352,7 @@ def symbol_sweep(codes, symbols):
         values = symbols[code.level][code.k]
         code.a_sum = [0, 0]
         code.cnt = [0, 0]
+        code.child_sum = [[0, 0], [0, 0]]
         for s in range(code.count):
             nibble = 0
             for branch in range(2):
@@ -330,19 +361,25 @@ def symbol_sweep(codes, symbols):
                 inner = 1 if abs(y) < code.thr[branch] else 0
                 code.a_sum[branch] += abs(y)
                 code.cnt[branch] += inner
+                if s % 2:
+                    even = values[branch][s - 1]
+                    code.child_sum[branch][0] += abs(even + y)
+                    code.child_sum[branch][1] += abs(even - y)
                 nibble |= (sign | (inner << 1)) << (2 * branch)
             code.decisions[s] = nibble
         for branch in range(2):
             check_width(code.a_sum[branch], 30, "symbol magnitude sum", signed=False)
             check_width(code.cnt[branch], 10, "inner count", signed=False)
+            for child in range(2):
+                check_width(code.child_sum[branch][child], 29, "child magnitude sum", signed=False)
 
 
 def update_modulation(codes):
     for code in codes:
-        amax = max(code.a_sum)
+        amax = max(code.a_sum[branch] for branch in range(2) if code.mask[branch]) if any(code.mask) else 0
         for branch in range(2):
             a = code.a_sum[branch]
-            if 16 * a < amax:
+            if not code.mask[branch] or 16 * a < amax:
                 code.mod[branch] = 0
                 code.amp[branch] = 0
             elif 4 * code.cnt[branch] >= code.count:
@@ -352,6 +389,50 @@ def update_modulation(codes):
                 code.mod[branch] = 1
                 code.amp[branch] = min(65535, (a * 6554) >> 24)
             code.thr[branch] = (3 * a * 6554) >> (26 - code.level)
+
+
+def split_codes(codes, store_next):
+    """Split untested codes whose symbol pairs look like two child codes.
+
+    Returns the first free store word and whether a split was left out."""
+    overflow = False
+    for index in range(len(codes)):
+        code = codes[index]
+        if code.tested:
+            continue
+        code.tested = True
+        if code.level == 8:
+            continue
+        split = [0, 0]
+        child_masks = [[0, 0], [0, 0]]
+        for branch in range(2):
+            largest = max(code.child_sum[branch])
+            if code.mask[branch] and 8 * largest >= 7 * code.a_sum[branch]:
+                split[branch] = 1
+                for child in range(2):
+                    child_masks[child][branch] = int(16 * code.child_sum[branch][child] >= largest)
+        if not any(split):
+            continue
+        parent_mask = [code.mask[branch] and not split[branch] for branch in range(2)]
+        children = [child for child in range(2) if any(child_masks[child])]
+        in_place = children[0] if not any(parent_mask) else None
+        appended = [child for child in children if child != in_place]
+        words = sum(store_words(code.level + 1) for _ in appended)
+        if len(codes) + len(appended) > MAX_CODES or store_next + words > 2048:
+            overflow = True
+            continue
+        for child in appended:
+            codes.append(Code(code.level + 1, 2 * code.k + child, store_next, child_masks[child]))
+            store_next += store_words(code.level + 1)
+        if in_place is None:
+            code.mask = [int(bit) for bit in parent_mask]
+            for branch in range(2):
+                if split[branch]:
+                    code.mod[branch] = 0
+                    code.amp[branch] = 0
+        else:
+            codes[index] = Code(code.level + 1, 2 * code.k + in_place, code.base, child_masks[in_place])
+    return store_next, overflow
 
 
 def symbol_words(codes):
@@ -501,9 +582,11 @@ def analyse(capture_i, capture_q, config, lanes=32, slot_count=1, trace=None):
     # Select the active codes in pass 1
     symbols = forward(phase, freq)
     power, p_sum, _ = accumulate(symbols)
+    power_i = accumulate_i(symbols)
     tree_sums(power)
-    selected, overflow = select_codes(power, config.thresh)
-    codes = build_table(selected)
+    tree_sums(power_i)
+    selected, overflow = select_codes(power, power_i, config.thresh)
+    codes, store_next = build_table(selected)
     log(f"pass 1: selected {selected}{' with overflow' if overflow else ''}")
 
     # Refine symbols, phase and frequency in passes 1 to 4
@@ -511,6 +594,10 @@ def analyse(capture_i, capture_q, config, lanes=32, slot_count=1, trace=None):
         symbols = forward(phase, freq)
         symbol_sweep(codes, symbols)
         update_modulation(codes)
+        if number <= SPLIT_PASSES:
+            store_next, split_overflow = split_codes(codes, store_next)
+            overflow = overflow or split_overflow
+            log(f"pass {number}: table {[(c.level, c.k, tuple(c.mask)) for c in codes]}")
         _, _, _, _, s, d = inverse(codes, phase, freq)
         phase, freq = update_phase(phase, freq, s, d)
         log(f"pass {number}: PHASE 0x{phase:08x}, FREQ 0x{freq:08x}, "
@@ -597,6 +684,7 @@ INVERSE_FILL = 32
 TREE_CYCLES = 2 * 252 + 6 * 8
 SELECT_CYCLES = 520
 MOD_UPDATE_CYCLES = 40
+SPLIT_CYCLES = 70
 PHASE_UPDATE_CYCLES = 130
 EVM_CYCLES = 80
 
@@ -614,6 +702,7 @@ def cycle_model(lanes):
         ("pass 1", "selection", SELECT_CYCLES),
         ("pass 1", "symbol sweep", forward),
         ("pass 1", "MOD update", MOD_UPDATE_CYCLES),
+        ("pass 1", "spreading-factor test", SPLIT_CYCLES),
         ("pass 1", "inverse sweep", inverse),
         ("pass 1", "PHASE/FREQ update", PHASE_UPDATE_CYCLES),
     ]
@@ -621,6 +710,7 @@ def cycle_model(lanes):
         steps += [
             (f"pass {number}", "symbol sweep", forward),
             (f"pass {number}", "MOD update", MOD_UPDATE_CYCLES),
+            (f"pass {number}", "spreading-factor test", SPLIT_CYCLES if number <= SPLIT_PASSES else 0),
             (f"pass {number}", "inverse sweep", inverse),
             (f"pass {number}", "PHASE/FREQ update", PHASE_UPDATE_CYCLES),
         ]
