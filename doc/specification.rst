@@ -830,7 +830,55 @@ review or a failing test.
      - 4.565 mm2
 
 The cells take 1.42 mm2 against the 0.80 mm2 planned above, because the
-block holds 90,263 logic cells rather than about 32,000.
+block holds 90,263 logic cells rather than about 32,000. The requirements'
+estimate of about 32,000 cells is missed, and the planned size is corrected
+to about 96,000 synthesized cells at 16 lanes, with a ceiling of twice that
+in the locked limits. The synthesis of ``299fb74`` (95,304 cells) splits as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - what sets the count
+   * - decision
+     - 25,689
+     - eight table entries, each with its own tap selection, two branches of
+       magnitude sums, counts, thresholds and symbol packing, plus the
+       selection walk, the serial multiplier and the estimates
+   * - reconstruct
+     - 19,479
+     - the ideal chip from eight codes and two branches each cycle, the
+       residual and the 48-bit complex window correlations
+   * - search
+     - 13,117
+     - 16 lanes of two complex 26-bit symbol sums and the metric, about 820
+       cells a lane
+   * - transform stages A and B
+     - 9,962
+     - two 16-point delay-feedback stages up to 26 bits wide
+   * - rotator
+     - 6,934
+     - NCO, table and the complex multiply in two stages
+   * - accumulator
+     - 5,715
+     - two squarers, read-modify-write and tree sums on two memories
+   * - CORDIC and divider
+     - 4,626
+     - 72-bit normalization, 20 iterations, 24-bit quotient
+   * - sequencer
+     - 3,050
+     - schedule, capture accesses, clock-gate enables, status
+   * - other units and the top
+     - 6,732
+     - result stream, ring and configuration, capture, input, scrambler,
+       descrambler, corner turn, synchronizers
+
+The 13,291 flip-flops take 0.65 mm2 of the 1.42 mm2 of cells; the
+decision (3,939), search (2,383) and reconstruct (1,861) units hold 61% of
+them. At 32 lanes the search held 29,653 cells in the first synthesis of the RTL
+(``runs/placement_lanes32.rst``), about 16,500 more than at 16 lanes.
 
 Macro placement
 ~~~~~~~~~~~~~~~
