@@ -437,17 +437,19 @@ Slot schedule
      - 8 rounds of 543 chips, peak search
      - about 4,500
    * - pass 1
-     - power sweep, tree sums, selection, symbol sweep, inverse sweep
-     - about 9,400
+     - power sweep, tree sums of both memories, selection, symbol sweep,
+       spreading-factor test, inverse sweep
+     - about 9,600
    * - passes 2 to 4
-     - symbol sweep and inverse sweep each
-     - about 16,500
+     - symbol sweep and inverse sweep each, the spreading-factor test in
+       passes 2 and 3
+     - about 17,000
    * - error pass
      - power and symbol sweep, residual sweep, tree sums, EVM
      - about 6,400
    * - total
      - from the last captured chip to the first result beat
-     - about 37,000, at most 40,000
+     - about 37,700, at most 40,000
 
 A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
 for the corner turn and stage B. The model in ``model/`` gives the count of
