@@ -143,3 +143,5 @@ clean:
 
 include flow/route.mk
 include scripts/checks.mk
+include flow/pictures.mk
+include formal/formal.mk
