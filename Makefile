@@ -137,6 +137,8 @@ SIGNOFF_OPTIONS ?=
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
+	$(MAKE) views-signoff-slack
+	$(MAKE) views-check
 
 clean:
 	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)
@@ -145,3 +147,4 @@ include flow/route.mk
 include scripts/checks.mk
 include flow/pictures.mk
 include formal/formal.mk
+include scripts/views.mk
