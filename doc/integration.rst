@@ -2,122 +2,18 @@ Integration notes
 =================
 
 The ``cda`` block is hardened once and placed twice on the measurement ASIC,
-once per RF port. This page is what you need to place, connect, time and
-power it at the chip level. The ports and registers are in the interface
-document.
-
-Hand-off views
---------------
-
-The hand-off consists of these views:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - note
-   * - layout
-     - ``cda.gds``
-     - routed block with the SRAM layouts merged
-   * - abstract
-     - ``cda.lef``
-     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1
-   * - timing model
-     - ``cda_slow_1p08V_125C.lib``, ``cda_typ_1p20V_25C.lib``,
-       ``cda_fast_1p32V_m40C.lib``
-     - each written in a session with one corner loaded, from the functional
-       SDC without ``set_driving_cell``
-   * - netlist
-     - ``cda.v``
-     - routed netlist with scan, fill cells left out
-   * - parasitics
-     - ``cda.spef``
-     - one extraction of the routed block with the flow's nominal rules
-   * - constraints
-     - ``cda_func.sdc``, ``cda_shift.sdc``
-     - the block's constraints by mode, as the timer read them, without
-       ``set_driving_cell``
-
-``make views`` builds them all in ``build/views/`` from the routed block
-(``make signoff`` builds them before the sign-off run); none is committed.
-Limits of these views:
-
-* The extraction rules hold one nominal model, so the three timing models
-  differ by their cells and memories only, not by their wires. Their slow and
-  fast wire delays are estimates.
-* The timing models leave out exceptions given with ``-through`` or ``-to``
-  (the crossings' false and maximum-delay paths), so they may be tighter
-  than the block.
-* The SDC's port budgets name a register's clock pin as the reference of
-  each input and output delay (the mean register arrival of the clock at the
-  time of writing). With the abstract alone, replace that reference by the
-  clock port and add the block's insertion delay.
-
-Placing the block
------------------
-
-* Samples come from the down-converter on the west edge, results go to the
-  host DMA block from the east edge, and the ring, scan, clock and reset pins
-  are on the north edge. Place the block so that these edges face their
-  neighbours.
-* The block routes signals on Metal1 to Metal5. Its power grid uses Metal5
-  and TopMetal1. TopMetal2 is left to the chip.
-* The block carries filler cells but no metal or active fill, and its
-  layout was not checked for density. The chip's fill and density check
-  cover it.
-* The two instances need no strap between them: the ring addresses nodes by
-  hop count, so the instance nearer the ring controller is hop 0.
-
-Power
------
-
-The block's supply pins are its TopMetal1 straps. Join them from the chip's
-TopMetal2 grid with vias along each strap. The static IR-drop limit of 3% per
-rail is the block's own share and is measured from its TopMetal1 pins. The
-drop of the chip's grid above those pins is not part of it and must be
-budgeted by the chip, because the two drops add at the cells.
-
-Clocks and resets
------------------
-
-``clk`` (115.2 MHz) and ``ring_clk`` (25 MHz) are asynchronous. Both resets
-are asserted asynchronously and released through synchronizers inside the
-block, so they need no timing relation to their clocks. Either reset may be
-used alone; the interface document states what each does. The block's clock
-gates sit at the first level of its ``clk`` tree, so the insertion delay
-seen at ``clk`` includes one gate.
-
-In scan test, ``scan_mode`` and ``scan_en`` are 1, every clock port runs at
-25 MHz, and the eight chains (seven on ``clk``, one on ``ring_clk``) run from
-``scan_in[i]`` to ``scan_out[i]``.
-
-Port budgets
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget inside the block
-   * - ``smp_*``
-     - arrive at most 3.5 ns after ``clk``
-   * - ``res_*`` (``res_ready`` in, the rest out)
-     - 4.3 ns in and out
-   * - ``ring_*``
-     - 18 ns in and out against ``ring_clk``
-   * - every port in scan shift
-     - 18 ns against the 25 MHz shift clock
-
-Budgets count from the mean clock arrival at the block's registers, with a
-``sg13g2_buf_4`` driver and a 20 fF load at every port.
+once per RF port. This guide gives you what you need to place, connect, time
+and power it at the chip level. The ports, the ring frame and the register
+map are in the interface document.
 
 Capture map
 -----------
 
-The capture memory was laid out on a single 2048x64 macro, which the memory
-release withdraws. It is now four 512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
-with a bank-select mux, and the read latency is unchanged at three cycles.
+The capture memory was drawn as one 2048x64 macro, which the memory release
+withdrew. It is now four 512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``),
+one bank each, with a registered bank-select mux behind them. The word
+address keeps its 11 bits and its meaning, and the read latency stays at
+three cycles from the address register to the data register.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +24,8 @@ with a bank-select mux, and the read latency is unchanged at three cycles.
      - ``w = c >> 1`` (two chips per word)
    * - bank
      - ``w[10:9]``, banks 0 to 3
+   * - macro instance of bank ``n``
+     - ``u_capture.g_bank[n].u_bank.u_macro``
    * - row in the bank
      - ``w[8:0]``
    * - chip ``2w``
@@ -139,6 +37,206 @@ with a bank-select mux, and the read latency is unchanged at three cycles.
    * - symbol store
      - words 1,408 to 2,047 (bank 2 rows 384 to 511, all of bank 3)
 
-No instance of ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` exists in any netlist:
-the technology set-up removes it from the memory list at build time, so an
-instance would fail synthesis.
+A read takes three cycles. The address is issued in the first cycle and
+all four macros see it, with only the addressed bank enabled; the macro
+reads at the end of that cycle. In the second cycle the data crosses the
+wire from the macro to the mux and the bank-select mux (two levels of 2:1,
+steered by the bank of the last read, held in a register) into the read
+register, which the third cycle uses. That one-cycle path from the macro's
+clock to the read register is the block's tightest path: the macro's
+clock-to-output takes about 6.6 ns of the 8.68 ns period at the slow
+corner. The banks stand along the south edge with their pins facing the
+logic, so the wire stays short.
+
+What changed from the withdrawn macro: four macros in place of one, each
+with its own enable, and a bank-select mux with its bank register in the
+read path. The latency, the word
+layout and the port behaviour are unchanged, and no netlist holds an
+instance of ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. The technology set-up
+drops that macro from the memory list, so an instance would fail synthesis.
+
+Hand-off views
+--------------
+
+``make views`` builds every view in ``build/views/`` from the routed block,
+and ``make signoff`` builds them before the sign-off run and checks them
+after it. None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - what it holds
+   * - layout
+     - ``cda.gds``
+     - routed block with the SRAM layouts merged
+   * - abstract
+     - ``cda.lef``
+     - outline, signal pins on Metal2 and Metal3 at their edges, supply pins
+       on TopMetal1, obstructions on Metal1 to TopMetal1 opened at the pins
+       and straps; nothing on TopMetal2
+   * - netlist
+     - ``cda.v``, ``cda_pg.v``
+     - routed netlist with scan, fill left out; ``cda_pg.v`` also has the
+       supply connections, for LVS and a flow that needs power pins
+   * - constraints
+     - ``cda_func_CORNER.sdc``, ``cda_shift_CORNER.sdc``
+     - the block's constraints by mode and corner, naming only the block's
+       ports and its clocks ``clk`` and ``ring_clk``
+   * - timing model
+     - ``cda_CORNER.lib``, ``cda_shift_CORNER.lib``
+     - one model per corner and mode, each written in a session with only
+       that corner loaded and its own parasitics; the shift models carry
+       the scan arcs
+   * - parasitics
+     - ``cda_CORNER.spef``
+     - the routed block, extracted as the sign-off run extracts it
+
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+Read each model with the SDC of the same mode and corner.
+
+The port delays of each SDC count from the clock arrival at the block's
+port registers, which differs by corner. With ``L`` the reference register's
+early and late clock arrival at that corner, an input's maximum delay is the
+budget plus the late arrival, its minimum the budget plus the early one, and
+an output's are the budget less the early and less the late arrival. Outputs
+held constant in a mode (``scan_out`` in ``func``) are set by case
+analysis, and both reset inputs get a delay of 0 on the clock of the
+registers they reach, so that their check in the model has an arrival.
+
+Limits of the views, each measured by ``make views-check`` on the layout of
+the README's table:
+
+* The slow and fast parasitics are the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88, as the sign-off run takes them. The
+  kit holds one extraction model, so wire delays away from typical are
+  estimates.
+* The models cannot remove the pessimism of the clock path shared by a
+  port register and the reference register, which the flat sign-off run
+  removes. At the ports they are therefore never optimistic, and up to the
+  spread of the reference arrival pessimistic (0.49 ns for ``res_*``
+  outputs at the slow corner, 0.13 ns for ``ring_out``). The check holds
+  them to sign-off within that spread plus 0.03 ns, and never above
+  sign-off by more than 0.03 ns.
+* The models leave out exceptions given with ``-through`` or ``-to`` (the
+  crossings' paths), so they can be tighter than the block.
+* Shift timing is in separate models, so a chip-level shift analysis reads
+  the ``cda_shift_CORNER.lib`` set.
+
+The checks are the project's own. ``make views-check`` loads LEF, each
+Liberty model, the netlist and the SDC of each mode and corner in a fresh
+session (no unmatched object, no unconstrained endpoint), links two
+instances of ``cda`` in ``tests/cases/views_top.v``, compares the ports of
+the LEF, every model and both netlists, and compares the models' setup and
+hold at the ``smp_*``, ``res_*`` and ``ring_*`` ports with the sign-off
+run's port slack. ``make views-check-bad`` shows each check refusing a
+broken input.
+
+Placing the block
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - ``smp_*`` from the down-converter
+     - Metal2, Metal3
+   * - east
+     - ``res_*`` to the host DMA block
+     - Metal2, Metal3
+   * - north
+     - ``clk``, ``ring_clk``, resets, ``ring_*``, ``scan_*``
+     - Metal2, Metal3
+   * - TopMetal1 straps
+     - ``VDD``, ``VSS``
+     - TopMetal1
+
+The block routes signals on Metal1 to Metal5. Its grid uses Metal1 rails,
+Metal5 straps over the accumulator macros and TopMetal1 straps. TopMetal2
+is free for the chip, so chip routing and the chip grid may cross the block
+on TopMetal2 only.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``
+alternating across the core. Join each strap from the chip's TopMetal2 grid
+with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
+strap or a mesh no coarser than the strap pitch. The block's static IR drop
+of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
+The sign-off run measured 0.039% (0.47 mV) at the frozen layout. That
+figure leaves out the chip's own grid above those pins, whose drop adds to
+it at the cells and must be budgeted by the chip.
+
+Clocks and resets
+-----------------
+
+``clk`` (115.2 MHz) and ``ring_clk`` (25 MHz) are asynchronous. Each has a
+tree of its own in the block, and the block's clock gates sit at the first
+level of the ``clk`` tree, so the insertion delay at ``clk`` includes one
+gate. Both resets are asserted asynchronously and released through
+two-stage synchronizers inside the block, so they need no timing relation to
+their clocks. Each reset may be used alone:
+
+* ``rst_n`` alone stops the engine and abandons a record in progress, and
+  keeps the configuration in the ring registers.
+* ``ring_rst_n`` alone returns the ring registers to their reset values and
+  abandons a transfer, and keeps the engine's configuration and the slot in
+  progress.
+
+The interface document ("Resets") gives the exact behaviour, the ring frame
+and the register map.
+
+Scan
+----
+
+In scan test, ``scan_mode`` is 1 for the whole test and ``scan_en`` is 1
+while shifting. Every clock port runs at 25 MHz in shift, and both resets
+are handed straight to the flops by ``scan_mode``. There are eight chains,
+from ``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk``
+     - 1,868 (chains 0 to 5), 1,869 (chain 6)
+   * - 7
+     - ``ring_clk``
+     - 214
+
+The chain lengths are those of the frozen layout; the README's table gives
+the layout they were counted on. The project's scan-shift script shifts a
+pattern through every chain of the routed netlist.
+
+Checks run on the layout
+------------------------
+
+The sign-off run's DRC is the kit's KLayout deck with its main rules and no
+waiver; the kit's extra rules were run once more on the frozen GDS and
+passed. Its LVS extracts the GDS and compares every pin of every instance
+with the database. The SRAM macros are black boxes to both: their pins are
+compared, and spacing and shorts to their metal are checked, not their
+insides. The block holds filler cells but no metal or active fill, and its
+density was not checked, so the chip's fill and density check cover it.
+
+Two instances on one die
+------------------------
+
+* Give each instance its own ``rst_n`` and ``ring_rst_n``, so that one RF
+  port can be reset while the other measures.
+* The ring addresses nodes by hop count, so the instance nearer the ring
+  controller is hop 0; chain ``ring_out_*`` of the first to ``ring_in_*``
+  of the second. No strap or ID pin is needed.
+* The two ``clk`` ports may share a source. Each block balances its own
+  tree, so the chip only has to meet each block's port budgets, not a skew
+  between the blocks. The same holds for ``ring_clk``.
+* Each instance needs its own TopMetal2 straps over its TopMetal1 pins. The
+  two share no supply constraint beyond the chip grid's drop budget.
