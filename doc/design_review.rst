@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second reading added
-cases S1 to S5. Each row gives the failing case, its severity, what was
+cases S1 to S5, and a review of the change that answered S1 added rows
+C1 to C9. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -114,13 +115,15 @@ Second review
        power alone cannot choose the spreading factor, the branch or the
        modulation.
      - high
-     - Branch and modulation are now decided per branch from per-code
-       magnitude statistics (sum of magnitudes and a count of inner-level
-       symbols) taken in every symbol sweep. The spreading factor is still
-       chosen from power with a balance rule between the two children, so
-       the SF128 case above remains ambiguous. Open.
-     - Case ``sfamb`` in the model and the bench shows the decision; listed
-       in signoff/pending as ``sf_ambiguity``.
+     - The walk now runs on each branch's power (the I branch kept in the
+       error memory in pass 1), and each new entry below SF256 is tested
+       from its own symbol pairs: when the larger child's magnitude sum is
+       7/8 of the entry's or more, the branch moves to the children. The
+       rule, its limits and its budget are in the specification's
+       "Spreading-factor test"; rows C1 to C9 review it.
+     - Cases ``sfamb``, ``hsupa``, ``siblings``, ``pam4sib``, ``hsdpcch``
+       and ``workload`` in the model and the bench (run ``tree``); each of
+       the new ones failed in the model before the change.
    * - S2
      - The error pass's residual must be stored until a third sweep, which
        needs 1,280 words where 640 are free.
@@ -177,3 +180,95 @@ Second review
        fell to 11 tracks on the same placement.
      - Global-route run record; sign-off ``grid`` and ``ir`` on the routed
        block.
+
+Review of the spreading-factor change
+-------------------------------------
+
+The change of the active-code selection (design review S1) was read once
+more against the requirements alone, with the changed specification and no
+other file. Rows C1 to C9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - HSUPA without a DPDCH: DPCCH on SF256 code 0 and HS-DPCCH on SF256
+       code 33, both on Q at equal power. SF8 codes 0 and 1 are balanced on
+       Q, so the walk takes SF4 code 0, and the test, one level a pass,
+       ends both codes at SF32.
+     - high
+     - Down to SF32 a node is balanced only when the children of each child
+       are balanced too. SF64 and SF128 keep the children-only rule, since
+       their grandchildren hold 10 or 20 symbols.
+     - Case ``hsdpcch`` (fails in the model without the rule, passes with
+       it) in the bench run ``tree``.
+   * - C2
+     - At 15 dB SNR with a low ``THRESH`` the walk takes noise at SF4 to
+       SF64 as codes, fills the table and drops the E-DPCCH.
+     - high
+     - None in the RTL. ``THRESH`` is set by the host for the signal under
+       test, and the specification now gives the noise level at which a
+       node passes (``65536 / (8 * SNR)`` at SF4). A check of the symbols'
+       constant modulus would need a square sum per entry and branch beside
+       ``A``.
+     - Limit in the specification; no case runs below 25 dB SNR.
+   * - C3
+     - The E-DPDCH of the 2xSF2 + 2xSF4 configuration shows as two SF4
+       codes whose symbols are 0 in half the pairs, decided as 4PAM.
+     - high
+     - None. The requirements set the range SF4 to SF256; the limit is
+       stated in the specification.
+     - Limit in the specification; no case.
+   * - C4
+     - The 4PAM decision threshold at three quarters of the mean magnitude
+       (1.5 inner levels) halves the margin of inner symbols.
+     - medium
+     - A branch decided as 4PAM takes its next threshold at the mean
+       magnitude, midway between the levels. The three-quarter threshold
+       stays for branches still taken as BPSK, where it finds the inner
+       symbols.
+     - Cases ``pam4``, ``dense``, ``pam4sib`` and ``workload`` in the
+       bench. At their noise levels no decision moves, so no record bit
+       shows the change.
+   * - C5
+     - An HS-DPCCH that is off for part of the slot counts its empty
+       symbols as inner and is decided as 4PAM.
+     - medium
+     - None. Modulation is decided per branch at every spreading factor, as
+       the requirements ask; the limit is stated.
+     - Limit in the specification; no case.
+   * - C6
+     - The child that takes its parent's table slot was not stated to be a
+       new, untested entry, so two implementations could stop the descent
+       after one level.
+     - medium
+     - The specification now says so.
+     - Case ``siblings`` (SF256 code 64 takes the slot of SF128 code 32),
+       unit test of the split step.
+   * - C7
+     - ``AMAX`` could be read per entry or per code when two entries hold
+       one code, and a split followed ``EN`` or ``MOD``.
+     - low
+     - ``AMAX`` is per entry, and ``split`` follows ``EN`` only.
+     - Cases with one-branch entries (``hsupa``, ``workload``).
+   * - C8
+     - Widths of the selection compares were not given, and ``PQ`` can read
+       a little above the Q branch's own sum.
+     - low
+     - The compares are exact integer compares up to 48 bits. ``PQ`` is
+       above the Q branch's sum by at most the truncations of ``pI``, one
+       unit a window and code, which only matters for a ``THRESH`` near 0.
+     - Unit test of the selection.
+   * - C9
+     - The slot schedule did not count the selection's extra reads or the
+       test steps.
+     - low
+     - The schedule now counts both (about 37,900 cycles at 32 lanes in
+       the model).
+     - Workload run ``FIGURE slot_cycles``.

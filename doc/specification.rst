@@ -208,9 +208,19 @@ After the tree sums of pass 1, ``P_TOT = P_2[0] + P_2[1] + P_2[2] + P_2[3]``.
 Each branch ``B`` has its own power, ``PI_l[k]`` from the error memory and
 ``PQ_l[k] = P_l[k] - PI_l[k]``, which is never negative because every
 truncation of ``pI`` and of the tree sums keeps ``PI`` at or below ``P``.
+``PQ`` can exceed the Q branch's own sum by the truncations of ``pI``, at
+most one unit a window at SF256, which matters only for a ``THRESH`` near
+0.
 A node passes on branch ``B`` when ``PB_l[k] * 2^(18-l) >= THRESH * P_TOT``.
-It is balanced on ``B`` when
-``8 * min(PB_(l+1)[2k], PB_(l+1)[2k+1]) >= max(...)``. One walk visits the
+Its children are even on ``B`` when
+``8 * min(PB_(l+1)[2k], PB_(l+1)[2k+1]) >= max(...)``. A node at SF128 or
+SF64 is balanced on ``B`` when its children are even. A node at SF4 to SF32
+is balanced on ``B`` only when its children are even and the children of
+each child are even too, so that two codes in different subtrees of one
+node (for example a DPCCH on SF256 code 0 and an HS-DPCCH on SF256 code 33
+of the same branch) do not stop the walk high in the tree. All these
+compares are exact integer compares (the products reach 48 bits). One walk
+visits the
 nodes in this order for both branches, and the table takes at most eight
 entries. An entry holds a code and a branch mask ``EN``::
 
@@ -238,7 +248,10 @@ Power cannot tell a code from its two children. An SF128 code with random
 BPSK data has the power of two SF256 codes of half its power each, and two
 sibling codes within 9 dB look like a balanced parent. The walk therefore
 stops at the highest balanced node, and the spreading-factor test decides
-between that node and its children from the symbols.
+between that node and its children from the symbols. At SF64 and SF128 the
+grandchildren are not checked, because a code there has only 10 or 20
+symbols at the grandchildren's level, and their power then differs by more
+than 9 dB in about 0.75% of slots for a lone SF64 code.
 
 Spreading-factor test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -291,14 +304,17 @@ is only marked as tested. For an entry at level ``l < 8``:
 * the entry keeps ``EN and not split``
 
 If the entry keeps no branch, its first child with a branch takes its table
-slot and store words, since a child needs no more words than its parent.
+slot and store words as a new entry, since a child needs no more words than
+its parent.
 Every other child with a branch is added at the end of the table, at the
 store pointer. When the table would need a ninth entry or the store would
 pass word 2047, ``CODE_OVF`` is set and the entry stays as it was. A new
 entry starts with ``MOD``, ``AMP``, ``THR`` and its sums at 0, so the
 inverse sweep that follows leaves it out and its first symbol sweep takes it
-as BPSK. A split branch of a kept entry is set off at once. Two entries can
-hold the same code on different branches.
+as BPSK, and it is untested. A split branch of a kept entry is set off at
+once. ``split`` follows ``EN`` only, so a branch that ``MOD`` has turned off
+can still be split. Two entries can hold the same code on different
+branches; each is decided on its own.
 
 The threshold of 7/8 lies between the single-code cases (1/2 and 5/8, and
 at most 0.71 with noise) and sibling BPSK codes (1). Its limits are:
@@ -316,15 +332,32 @@ at most 0.71 with noise) and sibling BPSK codes (1). Its limits are:
   ``R`` below 0.71 at any noise level.
 * A code beside a sibling subtree that holds several codes gives ``R``
   between 0.8 and 1, because the stronger side changes from pair to pair.
-  In the case ``pam4sib`` (an SF64 4PAM code beside two SF256 codes) the
-  SF32 parent gives 0.89 and is split, with little margin. The single codes
-  of the other cases give 0.50 to 0.75, the sibling nodes 1.00.
+  Such a node reaches the test only at SF64 or SF128, where the walk does
+  not check grandchildren. The single codes of the model's cases give 0.50
+  to 0.75 and the sibling nodes 1.00.
 * Two sibling codes that both carry 4PAM give ``R`` near 0.8 and are taken
   as their parent. So are four codes of equal power on the four
   grandchildren of a node on one branch (``R`` about 2/3).
 * The test descends one level a pass, so a code at most three levels below
   the walk's choice is found, and a code added by the test in pass 3 has
   only the symbol sweeps of pass 4 and the error pass.
+
+The selection and the decisions have these limits as well:
+
+* Noise alone passes at SF ``2^l`` on one branch when
+  ``2^-l / (2 * SNR) >= THRESH / 65536``, with ``SNR`` the power ratio of the
+  slot. With the reset value of ``THRESH`` (66), noise passes at SF4 below
+  about 21 dB of SNR. Set ``THRESH`` above ``65536 / (8 * SNR)`` for the
+  signal under test. An entry of noise is kept, because noise gives ``R``
+  near 0.71, and it can be decided as 4PAM and take a table entry that a
+  weak code needs.
+* Codes at SF2, such as the E-DPDCH of the 2xSF2 + 2xSF4 configuration,
+  lie outside the range SF4 to SF256. Such a code shows as its two SF4
+  children, whose symbols are 0 for half the pairs, so its modulation, its
+  amplitude and EVM are wrong.
+* A BPSK code that is off for part of the slot, as an HS-DPCCH can be
+  between its fields, counts its empty symbols as inner ones and is
+  decided as 4PAM when a quarter or more of them are empty.
 
 Budget. The per-branch power uses the 508 words of the error memory, which
 pass 1 leaves free, and its write port during the power sweep, in the same
@@ -334,8 +367,9 @@ the single tree sum. The selection reads both memories at the same address.
 ``C0`` and ``C1`` are held per entry and branch beside ``A`` and ``CNT``,
 because up to seven taps deliver an entry's symbol in one cycle, more than
 a memory port can take. They need no memory words and no port cycles. The
-test takes about 8 cycles an entry, at most about 200 cycles in a slot,
-which the slot schedule below includes.
+test takes about 8 cycles an entry, at most about 200 cycles in a slot.
+The selection reads two more pairs of children for each node down to SF32,
+about 240 reads in all. The slot schedule below includes both.
 
 Symbol decisions
 ~~~~~~~~~~~~~~~~
@@ -355,15 +389,18 @@ of symbol ``s`` is stored in nibble ``s mod 16`` of word
 are 0.
 
 After the sweep, with ``N = 2560 >> l`` symbols per branch and ``AMAX`` the
-larger ``A`` of the code's enabled branches:
+larger ``A`` of the entry's enabled branches:
 
 * modulation ``MOD``: off if ``EN[B]`` is 0 or ``16 * A < AMAX``; else 4PAM if
   ``4 * CNT >= N``; else BPSK (encoding 0 off, 1 BPSK, 2 4PAM)
 * amplitude (16 bits, saturated at 65535): BPSK ``(A * 6554) >> 24``; 4PAM
   ``(A * 6554) >> 25``; off 0. It is the chip amplitude of the code in
   rotator units (of the inner level for 4PAM).
-* threshold for the next forward sweep: ``THR = (3 * A * 6554) >> (26 - l)``,
-  for every branch, off branches included
+* threshold for the next forward sweep, for every branch, off branches
+  included: ``THR = (A * 6554) >> (24 - l)`` (the mean magnitude ``A / N``,
+  midway between the 4PAM levels) when the branch is now 4PAM, otherwise
+  ``THR = (3 * A * 6554) >> (26 - l)`` (three quarters of the mean, which
+  finds the inner symbols of a 4PAM branch that is still taken as BPSK)
 
 When both sums of a code are 0 the rules give BPSK with amplitude 0. An off
 branch still has its decisions stored but adds nothing to the ideal.
@@ -439,7 +476,7 @@ Slot schedule
    * - pass 1
      - power sweep, tree sums of both memories, selection, symbol sweep,
        spreading-factor test, inverse sweep
-     - about 9,600
+     - about 9,900
    * - passes 2 to 4
      - symbol sweep and inverse sweep each, the spreading-factor test in
        passes 2 and 3
@@ -449,7 +486,7 @@ Slot schedule
      - about 6,400
    * - total
      - from the last captured chip to the first result beat
-     - about 37,700, at most 40,000
+     - about 37,900, at most 40,000
 
 A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
 for the corner turn and stage B. The model in ``model/`` gives the count of
@@ -597,9 +634,9 @@ Signals between units, by producer. Widths are in brackets; a stream is
   3 symbol sweep, 4 power and symbol sweep, 5 inverse sweep, 6 residual sweep.
 * ``round_base[7:0]`` with search rounds, ``boundary[7:0]`` for sweeps,
   ``first_odd`` (the first chip of the sweep is the upper half of its word).
-* ``tree_start``, ``tree_both``; ``select_start``; ``update_start[1:0]``
-  (1 search estimate, 2 after a forward sweep, 3 after an inverse sweep);
-  ``evm_start``; ``stream_start``.
+* ``tree_start``; ``select_start``; ``split_start`` (spreading-factor test);
+  ``update_start[1:0]`` (1 search estimate, 2 after a forward sweep, 3 after
+  an inverse sweep); ``evm_start``; ``stream_start``.
 * ``gate_en[5:0]``: clock-gate enables (search, analysis path, accumulators,
   decision and reconstruct, result, capture write).
 
@@ -638,9 +675,12 @@ including its 16 flush values.
 ``cda_accumulator``: ``acc_done`` (the 2,560th SF256 output has been written,
 or the tree sums have ended), ``p_sum[39:0]``, ``e_sum[55:0]``; read port
 ``acc_rd_req``, ``acc_rd_addr[8:0]`` in, ``acc_rd_power[31:0]``,
-``acc_rd_error[31:0]`` out two cycles later.
+``acc_rd_error[31:0]`` out two cycles later. Its ``tree_both`` input selects
+the error memory for the tree sums as well. The top ties it high, because
+every tree walk of a slot runs on both memories.
 
-``cda_decision``: ``PHASE[31:0]``, ``FREQ[31:0]``; the active table
+``cda_decision``: reads ``acc_rd_power`` and ``acc_rd_error`` of the same
+address in the selection; ``PHASE[31:0]``, ``FREQ[31:0]``; the active table
 (``act_count[3:0]``, and per slot ``level[2:0]``, ``code[7:0]``,
 ``base[10:0]``, ``mod_i[1:0]``, ``mod_q[1:0]``, ``amp_i[15:0]``,
 ``amp_q[15:0]``); symbol-store writes ``sym_wr_req``, ``sym_wr_addr[10:0]``,
@@ -713,8 +753,10 @@ Every ``*_start`` from the sequencer is a one-cycle pulse, and every
   and data until ``sym_wr_ack``, which the sequencer gives in the cycle it
   issues the write.
 * **Decision steps.** ``update_start`` (1 after the search, 2 after a forward
-  sweep, 3 after an inverse sweep), ``select_start`` and ``evm_start`` are
-  each answered by ``dec_done``.
+  sweep, 3 after an inverse sweep), ``select_start``, ``split_start`` and
+  ``evm_start`` are each answered by ``dec_done``. ``split_start`` follows
+  the modulation update of passes 1 to 3, and the inverse sweep starts after
+  its answer, so that the sequencer reads the table as the test left it.
 * **Accumulator reads.** Selection and the result stream share the one read
   port; the sequencer never runs them together.
 * **Record.** ``stream_start`` starts the record; ``stream_done`` follows the
@@ -747,6 +789,10 @@ simulation at 32 lanes.
      - about 510
    * - accumulator read request to data
      - exactly 2
+   * - ``select_start`` to ``dec_done``
+     - about 533
+   * - ``split_start`` to ``dec_done``
+     - 2, plus 6 for each entry tested and 1 for each entry passed over
 
 Stage A's first input comes with ``sweep_start`` or later, and
 ``sweep_start`` clears the position counters but not the delay lines. Each

@@ -10,6 +10,7 @@ WINDOWS = 10
 SEARCH_OFFSETS = 256
 MAX_CODES = 8
 SPLIT_PASSES = 3
+DEEP_LEVEL = 5
 SYMBOL_STORE_BASE = 1408
 RECORD_BEATS = 520
 RECORD_FORMAT = 0xC0DA
@@ -273,10 +274,16 @@ def select_codes(power, power_i, thresh):
     def passes(level, k, branch):
         return branch_power(level, k, branch) * (1 << (18 - level)) >= thresh * total
 
-    def balanced(level, k, branch):
+    def even(level, k, branch):
         left = branch_power(level + 1, 2 * k, branch)
         right = branch_power(level + 1, 2 * k + 1, branch)
         return 8 * min(left, right) >= max(left, right)
+
+    # Down to SF32, the grandchildren must be balanced too
+    def balanced(level, k, branch):
+        if level > DEEP_LEVEL:
+            return even(level, k, branch)
+        return even(level, k, branch) and even(level + 1, 2 * k, branch) and even(level + 1, 2 * k + 1, branch)
 
     table = []
     overflow = False
@@ -388,7 +395,10 @@ def update_modulation(codes):
             else:
                 code.mod[branch] = 1
                 code.amp[branch] = min(65535, (a * 6554) >> 24)
-            code.thr[branch] = (3 * a * 6554) >> (26 - code.level)
+            if code.mod[branch] == 2:
+                code.thr[branch] = (a * 6554) >> (24 - code.level)
+            else:
+                code.thr[branch] = (3 * a * 6554) >> (26 - code.level)
 
 
 def split_codes(codes, store_next):
@@ -682,7 +692,7 @@ ESTIMATE_CYCLES = 100
 SWEEP_FILL = 16 + 290
 INVERSE_FILL = 32
 TREE_CYCLES = 2 * 252 + 6 * 8
-SELECT_CYCLES = 520
+SELECT_CYCLES = 760
 MOD_UPDATE_CYCLES = 40
 SPLIT_CYCLES = 70
 PHASE_UPDATE_CYCLES = 130

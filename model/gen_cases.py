@@ -86,8 +86,16 @@ CASES = [
           slot=8, boundary=210, code_number=0x3E5D7C, frequency=80.0, phase=2.0, snr_db=35.0, seed=25,
           note="An SF64 code with 4PAM on SF64 code 16 of the I branch, beside SF256 codes 68 and 69 of "
                "the same branch, which lie under its sibling SF64 code 17. The two SF64 subtrees are "
-               "within 9 dB of each other, so power alone takes SF32 code 8."),
-     [(6, 16, 2, 0), (8, 0, 0, 1), (8, 68, 1, 0), (8, 69, 1, 0)]),
+               "within 9 dB of each other, but SF64 code 17 is not balanced, so the walk goes on to "
+               "SF128 code 34, which the test splits in pass 1."),
+     [(6, 16, 2, 0), (8, 68, 1, 0), (8, 0, 0, 1), (8, 69, 1, 0)]),
+    (Case("hsdpcch", [dpcch(0b00), Channel("E-DPCCH", 256, 1, "I", 0.7 * BETA_C),
+                      Channel("HS-DPCCH", 256, 33, "Q", BETA_C), Channel("E-DPDCH", 4, 1, "I", 1.0)],
+          slot=4, boundary=33, code_number=0x2C3D4E, frequency=-500.0, phase=-0.9, snr_db=30.0, seed=26,
+          note="HSUPA without a DPDCH: the HS-DPCCH on SF256 code 33 of the Q branch at the power of the "
+               "DPCCH, so that SF8 codes 0 and 1 are balanced on Q although neither holds a code at SF8. "
+               "E-DPCCH and an SF4 E-DPDCH share the I branch."),
+     [(2, 1, 1, 0), (8, 0, 0, 1), (8, 1, 1, 0), (8, 33, 0, 1)]),
     (Case("overflow", [dpcch(0b11), Channel("DPDCH0", 64, 8, "I", 0.14)]
           + [Channel(f"DPDCH{root}{suffix}", 64, 16 * root + offset, "I", gain)
              for root in (1, 2, 3) for suffix, offset, gain in (("a", 0, 1.0), ("b", 8, 0.3), ("c", 12, 0.09))],

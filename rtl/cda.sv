@@ -100,8 +100,8 @@ module cda #(
     logic [7:0]  round_base;
     logic [7:0]  boundary;
     logic        tree_start;
-    logic        tree_both;
     logic        select_start;
+    logic        split_start;
     logic [1:0]  update_start;
     logic        evm_start;
     logic        stream_start;
@@ -360,8 +360,8 @@ module cda #(
         .round_base      (round_base),
         .boundary        (boundary),
         .tree_start      (tree_start),
-        .tree_both       (tree_both),
         .select_start    (select_start),
+        .split_start     (split_start),
         .update_start    (update_start),
         .evm_start       (evm_start),
         .stream_start    (stream_start),
@@ -591,13 +591,14 @@ module cda #(
     );
 
     // Power and error accumulators
+    // Every tree walk sums both memories: the branch power after pass 1 and the error after the error pass.
     cda_accumulator u_accumulator (
         .clk          (accum_clk),
         .rst_n        (core_rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),
         .tree_start   (tree_start),
-        .tree_both    (tree_both),
+        .tree_both    (1'b1),
         .sf256_valid  (b4_valid),
         .sf256_i      (b4_i),
         .sf256_q      (b4_q),
@@ -622,6 +623,7 @@ module cda #(
         .sweep_kind        (sweep_kind),
         .update_start      (update_start),
         .select_start      (select_start),
+        .split_start       (split_start),
         .evm_start         (evm_start),
         .dec_done          (dec_done),
         .thresh            (thresh),
@@ -636,6 +638,7 @@ module cda #(
         .acc_rd_req        (dec_rd_req),
         .acc_rd_addr       (dec_rd_addr),
         .acc_rd_power      (acc_rd_power),
+        .acc_rd_error      (acc_rd_error),
         .e_sum             (e_sum),
         .stage_a_lv2_valid (a2_valid),
         .stage_a_lv2_i     (a2_i),

@@ -30,10 +30,13 @@ module cda_accumulator (
     localparam logic [8:0]  TREE_LAST = 9'd15;
 
     // Decode the sweep kind
+    // The power sweep of pass 1 (kind 2) also keeps the I-branch power in the error memory.
     logic power_sweep;
     logic error_sweep;
+    logic branch_sweep;
     assign power_sweep = (sweep_kind == 3'd2) | (sweep_kind == 3'd4);
     assign error_sweep = (sweep_kind == 3'd6);
+    assign branch_sweep = (sweep_kind == 3'd2);
 
     // Count SF256 outputs from sweep_start
     logic [11:0] out_count;
@@ -141,12 +144,18 @@ module cda_accumulator (
     logic [8:0]  s3_addr;
     logic [43:0] s3_square;
     logic [27:0] s3_power;
+    logic [27:0] s3_power_i;
 
     logic [43:0] square_sum;
+    // The I-branch power keeps bits 43:16 only
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [43:0] square_i;
+    /* verilator lint_on UNUSEDSIGNAL */
     assign square_sum = {1'b0, s2_high_i, 22'd0} + {1'b0, s2_high_q, 22'd0}
                       + {{10{s2_cross_i[21]}}, s2_cross_i, 12'd0}
                       + {{10{s2_cross_q[21]}}, s2_cross_q, 12'd0}
                       + {22'd0, s2_low_i} + {22'd0, s2_low_q};
+    assign square_i = {1'b0, s2_high_i, 22'd0} + {{10{s2_cross_i[21]}}, s2_cross_i, 12'd0} + {22'd0, s2_low_i};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,6 +171,7 @@ module cda_accumulator (
             s3_last <= s2_last;
             s3_addr <= s2_addr;
             s3_square <= square_sum;
+            s3_power_i <= square_i[43:16];
         end
     end
 
@@ -290,7 +300,7 @@ module cda_accumulator (
     logic       read_error;
     assign sweep_read = s1_valid & ~s1_first & (power_sweep | error_sweep);
     assign read_power = (sweep_read & power_sweep) | tree_active | acc_rd_req;
-    assign read_error = (sweep_read & error_sweep) | (tree_active & tree_error) | acc_rd_req;
+    assign read_error = (sweep_read & (error_sweep | branch_sweep)) | (tree_active & tree_error) | acc_rd_req;
 
     always_comb begin
         if (sweep_read) begin
@@ -355,7 +365,7 @@ module cda_accumulator (
     assign tree_sum = t2_valid & t2_odd;
     assign fresh = s3_valid & s3_first;
     assign power_base = t2_valid ? power_hold : {4'd0, s3_power};
-    assign error_base = t2_valid ? error_hold : {4'd0, s3_power};
+    assign error_base = t2_valid ? error_hold : {4'd0, branch_sweep ? s3_power_i : s3_power};
     assign power_old = fresh ? 32'd0 : power_read;
     assign error_old = fresh ? 32'd0 : error_read;
 
@@ -379,7 +389,7 @@ module cda_accumulator (
             half_last <= 1'b0;
         end else begin
             half_power <= (s3_valid & power_sweep) | tree_sum;
-            half_error <= (s3_valid & error_sweep) | (tree_sum & tree_error);
+            half_error <= (s3_valid & (error_sweep | branch_sweep)) | (tree_sum & tree_error);
             half_last <= (s3_valid & s3_last) | (tree_sum & t2_last);
         end
     end

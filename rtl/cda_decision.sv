@@ -8,6 +8,7 @@ module cda_decision (
     input  logic [2:0]   sweep_kind,
     input  logic [1:0]   update_start,
     input  logic         select_start,
+    input  logic         split_start,
     input  logic         evm_start,
     output logic         dec_done,
 
@@ -30,6 +31,7 @@ module cda_decision (
     output logic         acc_rd_req,
     output logic [8:0]   acc_rd_addr,
     input  logic [31:0]  acc_rd_power,
+    input  logic [31:0]  acc_rd_error,
     input  logic [55:0]  e_sum,
 
     // Transform taps, stage A levels 2 to 4
@@ -123,7 +125,7 @@ module cda_decision (
     // Step control
     // ------------------------------------------------------------------
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         ST_IDLE,
         ST_EST_MUL,
         ST_EST_FREQ,
@@ -137,7 +139,11 @@ module cda_decision (
         ST_SEL_TOTAL,
         ST_SEL_SCALE,
         ST_SEL_SCAN,
-        ST_SEL_LEAF
+        ST_SEL_LEAF,
+        ST_SPLIT_PICK,
+        ST_SPLIT_LOAD,
+        ST_SPLIT_BRANCH,
+        ST_SPLIT_APPLY
     } step_t;
 
     step_t       state;
@@ -179,6 +185,10 @@ module cda_decision (
     logic [ENTRIES-1:0][1:0][24:0] ent_thr;
     logic [ENTRIES-1:0][1:0][28:0] ent_sum;
     logic [ENTRIES-1:0][1:0][9:0]  ent_count;
+    logic [ENTRIES-1:0][1:0][28:0] ent_child0;
+    logic [ENTRIES-1:0][1:0][28:0] ent_child1;
+    logic [ENTRIES-1:0][1:0]       ent_enable;
+    logic [ENTRIES-1:0]            ent_tested;
 
     // ------------------------------------------------------------------
     // Shared serial multiplier, four bits of the multiplier per cycle
@@ -258,6 +268,7 @@ module cda_decision (
     logic signed [26:0] pilot_sum_q;
     logic [31:0]        angle_step;
     logic [2:0]         cur_level;
+    logic [6:0]         cur_code;
     logic [28:0]        cur_sum;
     logic [9:0]         cur_count;
     logic [1:0]         cur_mod;
@@ -267,6 +278,7 @@ module cda_decision (
     assign pilot_sum_q = $signed(best_t0_q) + $signed(best_t1_q);
     assign angle_step = {{8{cordic_angle[31]}}, cordic_angle[31:8]};
     assign cur_level = ent_level[entry_index];
+    assign cur_code = ent_code[entry_index][6:0];
     assign cur_sum = ent_sum[entry_index][branch];
     assign cur_count = ent_count[entry_index][branch];
     assign cur_mod = ent_mod[entry_index][branch];
@@ -338,6 +350,7 @@ module cda_decision (
     logic [42:0] scaled_sum;
     logic [44:0] triple_sum;
     logic [28:0] other_sum;
+    logic        other_enable;
     logic [28:0] max_sum;
     logic        branch_off;
     logic        branch_pam;
@@ -354,8 +367,9 @@ module cda_decision (
     assign scaled_sum = mul_product[42:0];
     assign triple_sum = {2'd0, scaled_sum} + {1'b0, scaled_sum, 1'b0};
     assign other_sum = ent_sum[entry_index][~branch];
-    assign max_sum = (other_sum > cur_sum) ? other_sum : cur_sum;
-    assign branch_off = {cur_sum, 4'd0} < {4'd0, max_sum};
+    assign other_enable = ent_enable[entry_index][~branch];
+    assign max_sum = (other_enable && other_sum > cur_sum) ? other_sum : cur_sum;
+    assign branch_off = !ent_enable[entry_index][branch] || {cur_sum, 4'd0} < {4'd0, max_sum};
     assign count_scaled = {cur_count, 2'd0};
     assign branch_pam = count_scaled >= {2'd0, last_symbol(cur_level)} + 12'd1;
     assign amp_wide = branch_pam ? scaled_sum[42:24] >> 1 : scaled_sum[42:24];
@@ -373,18 +387,22 @@ module cda_decision (
     logic [1:0]  read_valid_pipe;
     logic [8:0]  read_addr_pipe [2];
     logic [49:0] power_limit;
-    logic [31:0] child_even;
+    logic [31:0] child_even_power;
+    logic [31:0] child_even_error;
     logic        scan_last_seen;
     logic [3:0]  drain;
 
-    // Pair stage 1
-    logic        pair_valid;
-    logic [31:0] pair_even;
-    logic [31:0] pair_odd;
-    logic [7:0]  pair_addr;
+    // Pair stage 1, held for the I branch and then the Q branch
+    logic             pair_valid;
+    logic             pair_second;
+    logic [1:0][31:0] pair_even;
+    logic [1:0][31:0] pair_odd;
+    logic [1:0][31:0] pair_node;
+    logic [7:0]       pair_addr;
 
-    // Pair stage 2
+    // Pair stage 2, one branch a cycle
     logic        node_valid;
+    logic        node_branch;
     logic [2:0]  node_level;
     logic [6:0]  node_code;
     logic [31:0] node_power;
@@ -393,20 +411,27 @@ module cda_decision (
     logic        leaf_even_pass;
     logic        leaf_odd_pass;
 
-    // Pair stage 3
+    // Pair stage 3, the I results wait for the Q branch of the same node
+    logic        take_i;
+    logic        leaf_even_i;
+    logic        leaf_odd_i;
     logic        add_valid;
+    logic [1:0]  add_enable;
     logic [2:0]  add_level;
     logic [6:0]  add_code;
     logic        leaf_even_add;
     logic        leaf_odd_add;
+    logic [1:0]  leaf_even_enable;
+    logic [1:0]  leaf_odd_enable;
 
-    // Expanded nodes of the last two levels
-    logic [63:0] expand_even;
-    logic [31:0] expand_odd;
+    // Expanded nodes of the last two levels, per branch
+    logic [1:0][63:0] expand_even;
+    logic [1:0][31:0] expand_odd;
 
     // Leaves wait until every lower level has been added
-    logic [7:0]  leaf_code [ENTRIES];
-    logic [3:0]  leaf_count;
+    logic [7:0]              leaf_code [ENTRIES];
+    logic [ENTRIES-1:0][1:0] leaf_enable;
+    logic [3:0]              leaf_count;
     logic        leaf_more;
     logic [2:0]  leaf_index;
     logic        overflow;
@@ -441,26 +466,39 @@ module cda_decision (
         end
     end
 
+    // The I branch comes from the error memory and the Q branch is the rest
+    // of the power. The Q node is the difference of the two halved sums,
+    // because the tree truncates each memory on its own.
     /* verilator lint_off UNUSEDSIGNAL */
     // The parent drops the sum's low bit
-    logic [32:0] pair_total;
+    logic [32:0] pair_total_power;
+    logic [32:0] pair_total_error;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] branch_even;
+    logic [31:0] branch_odd;
     logic [31:0] pair_small;
     logic [31:0] pair_large;
     logic [41:0] leaf_even_scaled;
     logic [41:0] leaf_odd_scaled;
 
-    assign pair_total = {1'b0, pair_even} + {1'b0, pair_odd};
-    assign pair_small = (pair_even < pair_odd) ? pair_even : pair_odd;
-    assign pair_large = (pair_even < pair_odd) ? pair_odd : pair_even;
-    assign leaf_even_scaled = {pair_even, 10'd0};
-    assign leaf_odd_scaled = {pair_odd, 10'd0};
+    assign pair_total_power = {1'b0, child_even_power} + {1'b0, acc_rd_power};
+    assign pair_total_error = {1'b0, child_even_error} + {1'b0, acc_rd_error};
+    assign branch_even = pair_even[pair_second];
+    assign branch_odd = pair_odd[pair_second];
+    assign pair_small = (branch_even < branch_odd) ? branch_even : branch_odd;
+    assign pair_large = (branch_even < branch_odd) ? branch_odd : branch_even;
+    assign leaf_even_scaled = {branch_even, 10'd0};
+    assign leaf_odd_scaled = {branch_odd, 10'd0};
 
     // Node tests
     logic [47:0] node_scaled;
     logic        node_pass;
     logic        node_balanced;
     logic        node_open;
+    logic        node_take;
+    logic        node_expand;
+    logic        leaf_even_take;
+    logic        leaf_odd_take;
     logic [5:0]  parent_code;
 
     assign node_scaled = {16'd0, node_power} << (5'd18 - {2'd0, node_level});
@@ -472,11 +510,63 @@ module cda_decision (
         if (node_level == 3'd2) begin
             node_open = 1'b1;
         end else if (node_level[0]) begin
-            node_open = expand_even[parent_code];
+            node_open = expand_even[node_branch][parent_code];
         end else begin
-            node_open = expand_odd[parent_code[4:0]];
+            node_open = expand_odd[node_branch][parent_code[4:0]];
         end
     end
+
+    assign node_take = node_valid && node_open && node_pass && node_balanced;
+    assign node_expand = node_valid && node_open && node_pass && !node_balanced;
+    assign leaf_even_take = node_expand && node_level == 3'd7 && leaf_even_pass;
+    assign leaf_odd_take = node_expand && node_level == 3'd7 && leaf_odd_pass;
+
+    // ------------------------------------------------------------------
+    // Spreading-factor test
+    // ------------------------------------------------------------------
+
+    logic [2:0]       split_last;
+    logic [28:0]      split_child0;
+    logic [28:0]      split_child1;
+    logic [28:0]      split_sum;
+    logic [1:0]       split_branches;
+    logic [1:0][1:0]  split_children;
+    logic [28:0]      child_large;
+    logic [31:0]      sum_seven;
+    logic             branch_split;
+
+    // Split one branch when the larger child sum reaches 7/8 of A
+    assign child_large = (split_child0 < split_child1) ? split_child1 : split_child0;
+    assign sum_seven = {split_sum, 3'd0} - {3'd0, split_sum};
+    assign branch_split = ent_enable[entry_index][branch] && {child_large, 3'd0} >= sum_seven;
+
+    // Children of the entry, the first one in place when the entry keeps no branch
+    logic [1:0]  keep_enable;
+    logic        split_any;
+    logic        child0_any;
+    logic        child1_any;
+    logic        in_place;
+    logic [1:0]  append_count;
+    logic        first_append;
+    logic [2:0]  child_level;
+    logic [10:0] child_words;
+    logic [11:0] store_end;
+    logic [4:0]  table_end;
+    logic        split_fits;
+
+    assign keep_enable = ent_enable[entry_index] & ~split_branches;
+    assign split_any = split_branches != 2'd0;
+    assign child0_any = split_children[0] != 2'd0;
+    assign child1_any = split_children[1] != 2'd0;
+    assign in_place = keep_enable == 2'd0;
+    assign append_count = in_place ? {1'b0, child0_any && child1_any} : {1'b0, child0_any} + {1'b0, child1_any};
+    assign first_append = in_place || !child0_any;
+    assign child_level = cur_level + 3'd1;
+    assign child_words = store_size(child_level);
+    assign store_end = {1'b0, base_next} + (append_count[1] ? {child_words, 1'b0} :
+                                            append_count[0] ? {1'b0, child_words} : 12'd0);
+    assign table_end = {1'b0, act_count} + {3'd0, append_count};
+    assign split_fits = table_end <= 5'd8 && store_end <= 12'd2048;
 
     // ------------------------------------------------------------------
     // Step sequence
@@ -532,6 +622,7 @@ module cda_decision (
             overflow       <= 1'b0;
             leaf_index     <= 3'd0;
             base_next      <= 11'd1408;
+            split_last     <= 3'd0;
         end else begin
             dec_done   <= 1'b0;
             code_ovf   <= 1'b0;
@@ -563,6 +654,13 @@ module cda_decision (
                         state <= ST_INV_D;
                     end else if (evm_start) begin
                         state <= (act_count == 4'd0) ? ST_EVM_DIVIDE : ST_EVM_SQUARE;
+                    end else if (split_start) begin
+                        split_last <= act_count[2:0] - 3'd1;
+                        if (act_count == 4'd0) begin
+                            dec_done <= 1'b1;
+                        end else begin
+                            state <= ST_SPLIT_PICK;
+                        end
                     end else if (select_start) begin
                         state          <= ST_SEL_TOTAL;
                         act_count      <= 4'd0;
@@ -691,7 +789,7 @@ module cda_decision (
                     end else if (add_valid) begin
                         overflow <= 1'b1;
                     end
-                    if (read_valid_pipe != 2'd0 || pair_valid || node_valid || add_valid) begin
+                    if (read_valid_pipe != 2'd0 || pair_valid || pair_second || node_valid || add_valid) begin
                         drain <= 4'd0;
                     end else if (scan_last_seen) begin
                         drain <= drain + 4'd1;
@@ -716,10 +814,59 @@ module cda_decision (
                     end
                 end
 
+                // Entries in table order, each tested once
+                ST_SPLIT_PICK: begin
+                    if (!ent_tested[entry_index] && ent_level[entry_index] != 3'd0) begin
+                        state <= ST_SPLIT_LOAD;
+                    end else if (entry_index == split_last) begin
+                        state    <= ST_IDLE;
+                        dec_done <= 1'b1;
+                    end else begin
+                        entry_index <= entry_index + 3'd1;
+                    end
+                end
+                ST_SPLIT_LOAD: begin
+                    state <= ST_SPLIT_BRANCH;
+                end
+                ST_SPLIT_BRANCH: begin
+                    branch <= ~branch;
+                    state  <= branch ? ST_SPLIT_APPLY : ST_SPLIT_LOAD;
+                end
+                ST_SPLIT_APPLY: begin
+                    if (split_any && split_fits) begin
+                        act_count <= table_end[3:0];
+                        base_next <= store_end[10:0];
+                    end else if (split_any) begin
+                        code_ovf      <= 1'b1;
+                        code_ovf_seen <= 1'b1;
+                    end
+                    if (entry_index == split_last) begin
+                        state    <= ST_IDLE;
+                        dec_done <= 1'b1;
+                    end else begin
+                        entry_index <= entry_index + 3'd1;
+                        state       <= ST_SPLIT_PICK;
+                    end
+                end
+
                 default: begin
                     state <= ST_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Child and magnitude sums of one branch
+    always_ff @(posedge clk) begin
+        if (state == ST_SPLIT_LOAD) begin
+            split_child0 <= ent_child0[entry_index][branch];
+            split_child1 <= ent_child1[entry_index][branch];
+            split_sum    <= cur_sum;
+        end
+        if (state == ST_SPLIT_BRANCH) begin
+            split_branches[branch]    <= branch_split;
+            split_children[0][branch] <= branch_split && {split_child0, 4'd0} >= {4'd0, child_large};
+            split_children[1][branch] <= branch_split && {split_child1, 4'd0} >= {4'd0, child_large};
         end
     end
 
@@ -769,45 +916,62 @@ module cda_decision (
     // Pair, node and add stages
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_valid <= 1'b0;
-            node_valid <= 1'b0;
-            add_valid  <= 1'b0;
+            pair_valid  <= 1'b0;
+            pair_second <= 1'b0;
+            node_valid  <= 1'b0;
+            node_branch <= 1'b0;
+            add_valid   <= 1'b0;
         end else begin
-            pair_valid <= state == ST_SEL_SCAN && read_valid_pipe[1] && read_addr_pipe[1][0];
-            node_valid <= pair_valid;
-            add_valid  <= node_valid && node_open && node_pass && node_balanced;
+            pair_valid  <= state == ST_SEL_SCAN && read_valid_pipe[1] && read_addr_pipe[1][0];
+            pair_second <= pair_valid;
+            node_valid  <= pair_valid || pair_second;
+            node_branch <= pair_second;
+            add_valid   <= node_valid && node_branch && (node_take || take_i);
         end
     end
 
     always_ff @(posedge clk) begin
         if (read_valid_pipe[1] && !read_addr_pipe[1][0]) begin
-            child_even <= acc_rd_power;
+            child_even_power <= acc_rd_power;
+            child_even_error <= acc_rd_error;
         end
         if (read_valid_pipe[1] && read_addr_pipe[1][0]) begin
-            pair_even <= child_even;
-            pair_odd  <= acc_rd_power;
-            pair_addr <= read_addr_pipe[1][8:1];
+            pair_even[0] <= child_even_error;
+            pair_odd[0]  <= acc_rd_error;
+            pair_node[0] <= pair_total_error[32:1];
+            pair_even[1] <= child_even_power - child_even_error;
+            pair_odd[1]  <= acc_rd_power - acc_rd_error;
+            pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
+            pair_addr    <= read_addr_pipe[1][8:1];
         end
 
         node_level     <= parent_level;
         node_code      <= parent_index;
-        node_power     <= pair_total[32:1];
+        node_power     <= pair_node[pair_second];
         node_min8      <= {pair_small, 3'd0};
         node_max       <= pair_large;
         leaf_even_pass <= {8'd0, leaf_even_scaled} >= power_limit;
         leaf_odd_pass  <= {8'd0, leaf_odd_scaled} >= power_limit;
 
-        add_level     <= node_level;
-        add_code      <= node_code;
-        leaf_even_add <= node_valid && node_level == 3'd7 && node_open && node_pass && !node_balanced && leaf_even_pass;
-        leaf_odd_add  <= node_valid && node_level == 3'd7 && node_open && node_pass && !node_balanced && leaf_odd_pass;
+        if (node_valid && !node_branch) begin
+            take_i      <= node_take;
+            leaf_even_i <= leaf_even_take;
+            leaf_odd_i  <= leaf_odd_take;
+        end
+        add_enable       <= {node_take, take_i};
+        add_level        <= node_level;
+        add_code         <= node_code;
+        leaf_even_add    <= node_valid && node_branch && (leaf_even_take || leaf_even_i);
+        leaf_odd_add     <= node_valid && node_branch && (leaf_odd_take || leaf_odd_i);
+        leaf_even_enable <= {leaf_even_take, leaf_even_i};
+        leaf_odd_enable  <= {leaf_odd_take, leaf_odd_i};
 
         // Keep the expansion bits of the two latest levels
         if (node_valid && node_level[0] == 1'b0) begin
-            expand_even[node_code[5:0]] <= node_open && node_pass && !node_balanced;
+            expand_even[node_branch][node_code[5:0]] <= node_expand;
         end
         if (node_valid && node_level[0] == 1'b1) begin
-            expand_odd[node_code[4:0]] <= node_open && node_pass && !node_balanced;
+            expand_odd[node_branch][node_code[4:0]] <= node_expand;
         end
     end
 
@@ -832,10 +996,12 @@ module cda_decision (
     always_ff @(posedge clk) begin
         for (int i = 0; i < ENTRIES; i++) begin
             if (leaf_even_add && leaf_count == 4'(i)) begin
-                leaf_code[i] <= {add_code, 1'b0};
+                leaf_code[i]   <= {add_code, 1'b0};
+                leaf_enable[i] <= leaf_even_enable;
             end
             if (leaf_odd_add && leaf_count + {3'd0, leaf_even_add} == 4'(i)) begin
-                leaf_code[i] <= {add_code, 1'b1};
+                leaf_code[i]   <= {add_code, 1'b1};
+                leaf_enable[i] <= leaf_odd_enable;
             end
         end
     end
@@ -974,6 +1140,11 @@ module cda_decision (
         logic [24:0] limit;
         logic        inner;
         logic        last;
+        logic        take;
+        logic [2:0][25:0] recent;
+        logic        pair_ready;
+        logic [26:0] pair_sum;
+        logic [26:0] pair_difference;
 
         assign tap_pick = (ent_level[e] == 3'd0) ? 3'd6 : ent_level[e] - 3'd2;
         assign live = 4'(e) < act_count;
@@ -1001,6 +1172,12 @@ module cda_decision (
         assign inner = magnitude < {1'b0, limit};
         assign last = symbol == last_symbol(ent_level[e]);
         assign word_index[e] = symbol[9:4] - 6'd1;
+        assign take = hit || (second && !padding);
+
+        // Pair the even symbol of a branch with the odd one, a cycle after the odd one
+        // The last three values are kept, so the even value of the same branch is the oldest.
+        assign pair_sum = {recent[2][25], recent[2]} + {recent[0][25], recent[0]};
+        assign pair_difference = {recent[2][25], recent[2]} - {recent[0][25], recent[0]};
 
         // Decide, accumulate and pack
         always_ff @(posedge clk) begin
@@ -1009,7 +1186,7 @@ module cda_decision (
                 ent_sum[e][1]   <= 29'd0;
                 ent_count[e][0] <= 10'd0;
                 ent_count[e][1] <= 10'd0;
-            end else if (hit || (second && !padding)) begin
+            end else if (take) begin
                 ent_sum[e][0]   <= ent_sum[e][1];
                 ent_sum[e][1]   <= ent_sum[e][0] + {3'd0, magnitude};
                 ent_count[e][0] <= ent_count[e][1];
@@ -1017,6 +1194,25 @@ module cda_decision (
             end
             if (step || second) begin
                 word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
+            end
+            if (take) begin
+                recent <= {recent[1:0], value};
+            end
+        end
+
+        // Add the child magnitudes, negating through the carry in
+        always_ff @(posedge clk) begin
+            if (sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4)) begin
+                ent_child0[e][0] <= 29'd0;
+                ent_child0[e][1] <= 29'd0;
+                ent_child1[e][0] <= 29'd0;
+                ent_child1[e][1] <= 29'd0;
+            end else if (pair_ready) begin
+                ent_child0[e][0] <= ent_child0[e][1];
+                ent_child0[e][1] <= ent_child0[e][0] + {2'd0, pair_sum ^ {27{pair_sum[26]}}} + {28'd0, pair_sum[26]};
+                ent_child1[e][0] <= ent_child1[e][1];
+                ent_child1[e][1] <= ent_child1[e][0] + {2'd0, pair_difference ^ {27{pair_difference[26]}}}
+                                  + {28'd0, pair_difference[26]};
             end
         end
 
@@ -1028,15 +1224,19 @@ module cda_decision (
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
+                pair_ready       <= 1'b0;
             end else if (sweep_start) begin
                 second           <= 1'b0;
                 padding          <= 1'b0;
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
+                pair_ready       <= 1'b0;
             end else begin
-                second <= step;
-                if (push_grant[e]) begin
+                second     <= step;
+                pair_ready <= take && symbol[0];
+                // A granted word leaves only when the queue takes it
+                if (push_grant[e] && push) begin
                     word_ready[e] <= 1'b0;
                 end
                 if (second) begin
@@ -1166,6 +1366,8 @@ module cda_decision (
                 ent_amp[e][1] <= 16'd0;
                 ent_thr[e][0] <= 25'd0;
                 ent_thr[e][1] <= 25'd0;
+                ent_enable[e] <= 2'd0;
+                ent_tested[e] <= 1'b0;
             end
         end else if (state == ST_IDLE && select_start) begin
             for (int e = 0; e < ENTRIES; e++) begin
@@ -1178,23 +1380,75 @@ module cda_decision (
                 ent_amp[e][1] <= 16'd0;
                 ent_thr[e][0] <= 25'd0;
                 ent_thr[e][1] <= 25'd0;
+                ent_enable[e] <= 2'd0;
+                ent_tested[e] <= 1'b0;
             end
         end else begin
             for (int e = 0; e < ENTRIES; e++) begin
                 if (state == ST_SEL_SCAN && add_valid && act_count == 4'(e)) begin
-                    ent_level[e] <= add_level;
-                    ent_code[e]  <= {1'b0, add_code};
-                    ent_base[e]  <= base_next;
+                    ent_level[e]  <= add_level;
+                    ent_code[e]   <= {1'b0, add_code};
+                    ent_base[e]   <= base_next;
+                    ent_enable[e] <= add_enable;
                 end
                 if (state == ST_SEL_LEAF && {1'b0, leaf_index} < leaf_count && act_count == 4'(e)) begin
-                    ent_level[e] <= 3'd0;
-                    ent_code[e]  <= leaf_code[leaf_index];
-                    ent_base[e]  <= base_next;
+                    ent_level[e]  <= 3'd0;
+                    ent_code[e]   <= leaf_code[leaf_index];
+                    ent_base[e]   <= base_next;
+                    ent_enable[e] <= leaf_enable[leaf_index];
                 end
                 if (state == ST_FWD && mul_done && entry_index == 3'(e)) begin
                     ent_mod[e][branch] <= mod_next;
                     ent_amp[e][branch] <= amp_next;
                     ent_thr[e][branch] <= thr_next;
+                end
+
+                // Spreading-factor test: the entry itself
+                if (state == ST_SPLIT_PICK && entry_index == 3'(e)) begin
+                    ent_tested[e] <= 1'b1;
+                end
+                if (state == ST_SPLIT_APPLY && split_any && split_fits && entry_index == 3'(e)) begin
+                    if (in_place) begin
+                        ent_level[e]  <= child_level;
+                        ent_code[e]   <= {cur_code, !child0_any};
+                        ent_enable[e] <= child0_any ? split_children[0] : split_children[1];
+                        ent_mod[e]    <= '0;
+                        ent_amp[e]    <= '0;
+                        ent_thr[e]    <= '0;
+                        ent_tested[e] <= 1'b0;
+                    end else begin
+                        ent_enable[e] <= keep_enable;
+                        for (int b = 0; b < 2; b++) begin
+                            if (split_branches[b]) begin
+                                ent_mod[e][b] <= 2'd0;
+                                ent_amp[e][b] <= 16'd0;
+                            end
+                        end
+                    end
+                end
+
+                // Spreading-factor test: children added at the end
+                if (state == ST_SPLIT_APPLY && split_any && split_fits && append_count != 2'd0 &&
+                    act_count == 4'(e)) begin
+                    ent_level[e]  <= child_level;
+                    ent_code[e]   <= {cur_code, first_append};
+                    ent_base[e]   <= base_next;
+                    ent_enable[e] <= first_append ? split_children[1] : split_children[0];
+                    ent_mod[e]    <= '0;
+                    ent_amp[e]    <= '0;
+                    ent_thr[e]    <= '0;
+                    ent_tested[e] <= 1'b0;
+                end
+                if (state == ST_SPLIT_APPLY && split_any && split_fits && append_count[1] &&
+                    act_count + 4'd1 == 4'(e)) begin
+                    ent_level[e]  <= child_level;
+                    ent_code[e]   <= {cur_code, 1'b1};
+                    ent_base[e]   <= base_next + child_words;
+                    ent_enable[e] <= split_children[1];
+                    ent_mod[e]    <= '0;
+                    ent_amp[e]    <= '0;
+                    ent_thr[e]    <= '0;
+                    ent_tested[e] <= 1'b0;
                 end
             end
         end

@@ -37,8 +37,8 @@ module cda_sequencer #(
     output logic [7:0]       round_base,
     output logic [7:0]       boundary,
     output logic             tree_start,
-    output logic             tree_both,
     output logic             select_start,
+    output logic             split_start,
     output logic [1:0]       update_start,
     output logic             evm_start,
     output logic             stream_start,
@@ -81,8 +81,9 @@ module cda_sequencer #(
     localparam logic [3:0] STEP_FINAL      = 4'd9;
     localparam logic [3:0] STEP_FINAL_MOD  = 4'd10;
     localparam logic [3:0] STEP_RESIDUAL   = 4'd11;
-    localparam logic [3:0] STEP_TREE_BOTH  = 4'd12;
+    localparam logic [3:0] STEP_FINAL_TREE = 4'd12;
     localparam logic [3:0] STEP_EVM        = 4'd13;
+    localparam logic [3:0] STEP_SPLIT      = 4'd14;
 
     localparam logic [2:0] KIND_ROUND    = 3'd1;
     localparam logic [2:0] KIND_POWER    = 3'd2;
@@ -212,13 +213,14 @@ module cda_sequencer #(
             STEP_TREE:       step_after = STEP_SELECT;
             STEP_SELECT:     step_after = STEP_SYMBOL;
             STEP_SYMBOL:     step_after = STEP_MODULATION;
-            STEP_MODULATION: step_after = STEP_INVERSE;
+            STEP_MODULATION: step_after = (pass == 2'd3) ? STEP_INVERSE : STEP_SPLIT;
+            STEP_SPLIT:      step_after = STEP_INVERSE;
             STEP_INVERSE:    step_after = STEP_PHASE;
             STEP_PHASE:      step_after = (pass == 2'd3) ? STEP_FINAL : STEP_SYMBOL;
             STEP_FINAL:      step_after = STEP_FINAL_MOD;
             STEP_FINAL_MOD:  step_after = STEP_RESIDUAL;
-            STEP_RESIDUAL:   step_after = STEP_TREE_BOTH;
-            STEP_TREE_BOTH:  step_after = STEP_EVM;
+            STEP_RESIDUAL:   step_after = STEP_FINAL_TREE;
+            STEP_FINAL_TREE: step_after = STEP_EVM;
             default:         step_after = STEP_ESTIMATE;
         endcase
     end
@@ -248,7 +250,7 @@ module cda_sequencer #(
                 step_sweep = 1'b1;
                 answered = seen_acc & seen_rec;
             end
-            STEP_TREE, STEP_TREE_BOTH: begin
+            STEP_TREE, STEP_FINAL_TREE: begin
                 answered = seen_acc;
             end
             default: begin
@@ -373,14 +375,15 @@ module cda_sequencer #(
             sweep_kind <= 3'd0;
             first_odd <= 1'b0;
             tree_start <= 1'b0;
-            tree_both <= 1'b0;
             select_start <= 1'b0;
+            split_start <= 1'b0;
             update_start <= 2'd0;
             evm_start <= 1'b0;
         end else begin
             sweep_start <= launch & step_sweep;
-            tree_start <= launch & (step == STEP_TREE || step == STEP_TREE_BOTH);
+            tree_start <= launch & (step == STEP_TREE || step == STEP_FINAL_TREE);
             select_start <= launch & (step == STEP_SELECT);
+            split_start <= launch & (step == STEP_SPLIT);
             evm_start <= launch & (step == STEP_EVM);
             update_start <= 2'd0;
             if (launch) begin
@@ -394,9 +397,6 @@ module cda_sequencer #(
             if (launch && step_sweep) begin
                 sweep_kind <= launch_kind;
                 first_odd <= launch_start[0];
-            end
-            if (launch && (step == STEP_TREE || step == STEP_TREE_BOTH)) begin
-                tree_both <= (step == STEP_TREE_BOTH);
             end
         end
     end

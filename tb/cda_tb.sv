@@ -873,27 +873,42 @@ module cda_tb;
   endtask
 
   task automatic test_corners();
+    logic overflow_seen;
+
+    // Collect the overflow flags of the three records for EVENTS
     run_case("dense", 1, GAP_NONE, 8'h00);
+    overflow_seen = record_header[0];
     check_slot_status(STATE_IDLE, 1);
     ready_mode = READY_RANDOM;
     run_case("tie", 2, GAP_RANDOM, 8'h00);
+    overflow_seen |= record_header[0];
     ready_mode = READY_ALWAYS;
     check_slot_status(STATE_IDLE, 2);
     run_case("weak", 3, GAP_BURST, 8'h00);
+    overflow_seen |= record_header[0];
     check_slot_status(STATE_IDLE, 3);
-    check_events(SLOT_DONE, "after the full table, the tie and the weak signal");
+    check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the full table, the tie and the weak signal");
   endtask
 
   task automatic test_tree();
+    logic overflow_seen;
+
+    // Collect the overflow flags of the four records for EVENTS
     run_case("hsupa", 1, GAP_NONE, 8'h00);
+    overflow_seen = record_header[0];
     check_slot_status(STATE_IDLE, 1);
     ready_mode = READY_RANDOM;
     run_case("siblings", 2, GAP_RANDOM, 8'h00);
+    overflow_seen |= record_header[0];
     ready_mode = READY_ALWAYS;
     check_slot_status(STATE_IDLE, 2);
     run_case("pam4sib", 3, GAP_BURST, 8'h00);
+    overflow_seen |= record_header[0];
     check_slot_status(STATE_IDLE, 3);
-    check_events(SLOT_DONE, "after the sibling codes");
+    run_case("hsdpcch", 4, GAP_NONE, 8'h00);
+    overflow_seen |= record_header[0];
+    check_slot_status(STATE_IDLE, 4);
+    check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the sibling codes");
   endtask
 
   task automatic test_backpressure();

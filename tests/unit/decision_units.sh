@@ -1,6 +1,6 @@
 #!/bin/sh
 # Decision unit tests
-# Usage: tests/unit/decision_units.sh [--break cordic|divider|select|steps|reconstruct]
+# Usage: tests/unit/decision_units.sh [--break cordic|divider|select|steps|split|reconstruct]
 set -u
 cd "$(dirname "$0")/../.."
 out=build/decision
@@ -33,7 +33,7 @@ run() {
     echo "decision units: simulate $top"
     if tools/sim "$top" "$@" "+vectors=$out" > "$out/$top.log" 2>&1 &&
         grep -q "^PASS" "$out/$top.log"; then
-        grep -E "^(PASS|[a-z]+: .*(cycles|codes|checked|EVM))" "$out/$top.log"
+        grep -E "^(PASS|[a-z]+: .*(cycles|codes|checked|EVM|overflow))" "$out/$top.log"
     else
         grep -E "ERROR|FAIL|error" "$out/$top.log" | head -20
         echo "decision units: $top failed"
@@ -45,6 +45,7 @@ run tb_cordic rtl/cda_cordic.sv tests/unit/tb_cordic.sv
 run tb_divider rtl/cda_divider.sv tests/unit/tb_divider.sv
 run tb_select rtl/cda_decision.sv rtl/cda_cordic.sv rtl/cda_divider.sv tests/unit/tb_select.sv
 run tb_steps rtl/cda_decision.sv rtl/cda_cordic.sv rtl/cda_divider.sv tests/unit/tb_steps.sv
+run tb_split rtl/cda_decision.sv rtl/cda_cordic.sv rtl/cda_divider.sv tests/unit/tb_split.sv
 run tb_reconstruct rtl/cda_reconstruct.sv tests/unit/tb_reconstruct.sv
 
 if [ "$status" -eq 0 ]; then

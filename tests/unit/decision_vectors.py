@@ -65,42 +65,52 @@ def tree_fill(leaves):
     return power
 
 
-def select(power, thresh):
+def select(power, power_i, thresh):
+    """One walk over the branch powers, I from power_i and Q from the rest."""
     total = sum(power[0:4])
     limit = thresh * total
 
-    def passes(level, k):
-        return power[addr(level, k)] << (18 - level) >= limit
+    def branch(level, k, b):
+        a = addr(level, k)
+        return power_i[a] if b == 0 else power[a] - power_i[a]
 
-    def balanced(level, k):
-        a = power[addr(level + 1, 2 * k)]
-        b = power[addr(level + 1, 2 * k + 1)]
-        return 8 * min(a, b) >= max(a, b)
+    def passes(level, k, b):
+        return branch(level, k, b) << (18 - level) >= limit
+
+    def balanced(level, k, b):
+        x = branch(level + 1, 2 * k, b)
+        y = branch(level + 1, 2 * k + 1, b)
+        return 8 * min(x, y) >= max(x, y)
 
     table = []
     overflow = False
 
-    def add(level, k):
+    def add(level, k, mask):
         nonlocal overflow
         if len(table) == 8:
             overflow = True
             return
         base = 1408 + sum(SIZES[entry[0]] for entry in table)
-        table.append((level, k, base))
+        table.append((level, k, base, mask))
 
-    opened = {2: [True] * 4}
+    opened = {2: [[True, True] for _ in range(4)]}
     for level in range(2, 8):
-        opened[level + 1] = [False] * (1 << (level + 1))
+        opened[level + 1] = [[False, False] for _ in range(1 << (level + 1))]
         for k in range(1 << level):
-            if opened[level][k] and passes(level, k):
-                if balanced(level, k):
-                    add(level, k)
-                else:
-                    opened[level + 1][2 * k] = True
-                    opened[level + 1][2 * k + 1] = True
+            mask = 0
+            for b in range(2):
+                if opened[level][k][b] and passes(level, k, b):
+                    if balanced(level, k, b):
+                        mask |= 1 << b
+                    else:
+                        opened[level + 1][2 * k][b] = True
+                        opened[level + 1][2 * k + 1][b] = True
+            if mask:
+                add(level, k, mask)
     for k in range(256):
-        if opened[8][k] and passes(8, k):
-            add(8, k)
+        mask = sum(1 << b for b in range(2) if opened[8][k][b] and passes(8, k, b))
+        if mask:
+            add(8, k, mask)
     return table, overflow
 
 
@@ -162,12 +172,12 @@ def tap_order(level, q):
     return g * (1 << (4 - sub)) + (v >> sub), bitrev(pa, 4) * (1 << sub) + bitrev(v % (1 << sub), sub)
 
 
-def forward_update(level, sums, counts):
+def forward_update(level, sums, counts, mask):
     symbols = 2560 >> level
-    amax = max(sums)
+    amax = max([a for a, on in zip(sums, mask) if on] + [0])
     result = []
-    for a, cnt in zip(sums, counts):
-        if 16 * a < amax:
+    for a, cnt, on in zip(sums, counts, mask):
+        if not on or 16 * a < amax:
             mod = 0
         elif 4 * cnt >= symbols:
             mod = 2
@@ -219,11 +229,17 @@ def steps_case(rng, lines):
     leaves[190] = f
     for k in range(192, 256):
         leaves[k] = f
-    power = tree_fill(leaves)
+    # Q carries the same shape at 1/16 of I, too weak to pass below SF64
+    power = tree_fill([17 * leaf for leaf in leaves])
+    power_i = tree_fill([16 * leaf for leaf in leaves])
     thresh = 1
-    table, overflow = select(power, thresh)
+    table, overflow = select(power, power_i, thresh)
     assert [entry[0] for entry in table] == [2, 3, 4, 5, 6, 7, 8] and not overflow
+    assert [entry[3] for entry in table] == [3, 3, 3, 3, 3, 1, 1]
+    masks = [[entry[3] & 1, entry[3] >> 1] for entry in table]
+    table = [entry[:3] for entry in table]
     lines["steps_power"] = [hexword(p, 32) for p in power] + ["00000000"] * 4
+    lines["steps_error"] = [hexword(p, 32) for p in power_i] + ["00000000"] * 4
     header = [hexword(thresh, 16) + hexword(len(table), 4)]
 
     # Per code amplitudes; code 5 has an off Q branch
@@ -287,9 +303,9 @@ def steps_case(rng, lines):
                 word_values[symbol >> 4] |= nibble << (4 * (symbol & 15))
             for index, word in enumerate(word_values):
                 words.append(hexword(base + index, 12) + hexword(word, 64))
-            update = forward_update(level, sums, counts)
+            update = forward_update(level, sums, counts, masks[slot])
             thresholds[slot] = [update[0][2], update[1][2]]
-            updates.append((level, sums, counts, update))
+            updates.append((level, masks[slot], sums, counts, update))
             sums_out.append((sums, counts, update))
         lines["steps_words%d" % sweep] = words
         rows = []
@@ -329,6 +345,145 @@ def steps_case(rng, lines):
     return table, energy, updates
 
 
+def split_case(rng, lines):
+    """Two passes of the spreading-factor test on one table, then a full store."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+    import cda_model as model
+
+    def noise(top):
+        return [rng.randrange(0, top) for _ in range(256)]
+
+    def symbols_of(level, shape, amp):
+        """Symbols of one branch: a code at the node, two children, one child or noise."""
+        count = 2560 >> level
+        amp <<= level // 2
+        values = []
+        for _ in range(count // 2):
+            d0 = rng.choice([-1, 1])
+            d1 = rng.choice([-1, 1])
+            if shape == "single":
+                pair = [d0 * amp, d1 * amp]
+            elif shape == "siblings":
+                pair = [d0 * amp + d1 * (amp // 2), d0 * amp - d1 * (amp // 2)]
+            elif shape == "child1":
+                pair = [d1 * amp, -d1 * amp]
+            elif shape == "child0":
+                pair = [d0 * amp, d0 * amp]
+            else:
+                pair = [0, 0]
+            values += [v + rng.randrange(-(amp >> 6) - 1, (amp >> 6) + 2) for v in pair]
+        return values
+
+    def taps(shapes):
+        stream = []
+        for level in range(2, 9):
+            width = 18 + level
+            for q in range(2576):
+                pair = None
+                if q < 2560:
+                    symbol, code = tap_order(level, q)
+                    if (level, code) in shapes:
+                        pair = [shapes[(level, code)][b][symbol] for b in range(2)]
+                if pair is None:
+                    limit = 1 << (width - 4)
+                    pair = [rng.randrange(-limit, limit), rng.randrange(-limit, limit)]
+                stream.append(hexword(pair[0], 26) + hexword(pair[1], 26))
+        return stream
+
+    def table_rows(codes, overflow):
+        rows = ["%02x" % (len(codes) << 4 | int(overflow))]
+        thr = []
+        for slot in range(8):
+            if slot < len(codes):
+                c = codes[slot]
+                rows.append(hexword(c.mask[0] | c.mask[1] << 1, 4) + hexword(int(c.tested), 4) +
+                            hexword(c.level & 7, 4) + hexword(c.k, 8) + hexword(c.base, 12) +
+                            hexword(c.mod[0], 4) + hexword(c.mod[1], 4) + hexword(c.amp[0], 16) +
+                            hexword(c.amp[1], 16))
+                thr.append(hexword(c.thr[0], 28) + hexword(c.thr[1], 28))
+            else:
+                rows.append("0" * 18)
+                thr.append("0" * 14)
+        return rows + thr
+
+    def sum_rows(codes):
+        rows = []
+        for slot in range(8):
+            if slot < len(codes):
+                c = codes[slot]
+                rows.append("".join(hexword(v, 32) for v in (
+                    c.a_sum[0], c.a_sum[1], c.child_sum[0][0], c.child_sum[0][1],
+                    c.child_sum[1][0], c.child_sum[1][1])))
+            else:
+                rows.append("0" * 48)
+        return rows
+
+    def sweep(codes, plan, name):
+        shapes = {}
+        for c in codes:
+            branch = plan.get((c.level, c.k), ("single", "single"))
+            shapes[(c.level, c.k)] = [symbols_of(c.level, branch[b], 3000 >> b) for b in range(2)]
+        lines["split_taps" + name] = taps(shapes)
+        model.symbol_sweep(codes, {level: {k: shapes[(level, k)] for (lv, k) in shapes if lv == level}
+                                   for level in range(2, 9)})
+        lines["split_sums" + name] = sum_rows(codes)
+        model.update_modulation(codes)
+
+    # Table A, six entries on one or both branches
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    for k in range(0, 16):
+        leaves_i[k] = 40000
+        leaves_q[k] = 30000
+    for k in range(64, 72):
+        leaves_i[k] = 60000
+    for k in range(128, 132):
+        leaves_i[k] = 120000
+    for k in (192, 193):
+        leaves_i[k] = 150000
+        leaves_q[k] = 140000
+    leaves_i[100] = 40000
+    leaves_q[160] = 250000
+    power = tree_fill([i + q for i, q in zip(leaves_i, leaves_q)])
+    power_i = tree_fill(leaves_i)
+    chosen, overflow = model.select_codes(power, power_i, 0x42)
+    codes, store_next = model.build_table(chosen)
+    assert [(c.level, c.k) for c in codes] == [(4, 0), (5, 8), (6, 32), (7, 96), (8, 100), (8, 160)]
+
+    # Pass 1: SF16/0 splits I and keeps Q, SF32/8 finds no room, SF64/32 moves to one child
+    sweep(codes, {(4, 0): ("siblings", "single"), (5, 8): ("siblings", "none"),
+                  (6, 32): ("child1", "none")}, "0")
+    store_next, overflow = model.split_codes(codes, store_next)
+    assert overflow and len(codes) == 8
+    lines["split_table0"] = table_rows(codes, overflow)
+
+    # Pass 2: only the new entries are tested
+    sweep(codes, {(7, 65): ("siblings", "none"), (5, 0): ("child0", "none"), (5, 1): ("single", "none")}, "1")
+    store_next, overflow = model.split_codes(codes, store_next)
+    lines["split_table1"] = table_rows(codes, overflow)
+    table_a = [(c.level, c.k, tuple(c.mask)) for c in codes]
+
+    # Table B, SF8/2 with sibling codes on both branches, whose child would pass word 2047
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    for k in range(64, 96):
+        leaves_i[k] = 50000
+        leaves_q[k] = 40000
+    power_b = tree_fill([i + q for i, q in zip(leaves_i, leaves_q)])
+    power_bi = tree_fill(leaves_i)
+    chosen, _ = model.select_codes(power_b, power_bi, 0x42)
+    codes, _ = model.build_table(chosen)
+    assert [(c.level, c.k) for c in codes] == [(3, 2)]
+    sweep(codes, {(3, 2): ("siblings", "siblings")}, "2")
+    _, overflow = model.split_codes(codes, 2040)
+    assert overflow
+    lines["split_table2"] = table_rows(codes, overflow)
+
+    lines["split_power"] = [hexword(v, 32) for v in power + [0] * 4 + power_b + [0] * 4]
+    lines["split_error"] = [hexword(v, 32) for v in power_i + [0] * 4 + power_bi + [0] * 4]
+    return table_a
+
+
 def model_check(cordic, selections, steps, rebuilt):
     """Compare this reference with the functions of the project's model."""
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
@@ -336,12 +491,13 @@ def model_check(cordic, selections, steps, rebuilt):
 
     for x, y in cordic:
         assert model.angle(x, y) == angle(x, y), ("angle", x, y)
-    for power, thresh, table, overflow in selections:
-        chosen, model_overflow = model.select_codes(power, thresh)
-        codes = model.build_table(chosen)
-        assert [(c.level, c.k, c.base) for c in codes] == table and model_overflow == overflow, "selection"
-    for level, sums, counts, update in steps:
-        code = model.Code(level, 0, 0)
+    for power, power_i, thresh, table, overflow in selections:
+        chosen, model_overflow = model.select_codes(power, power_i, thresh)
+        codes, _ = model.build_table(chosen)
+        assert [(c.level, c.k, c.base, c.mask[0] | c.mask[1] << 1) for c in codes] == table, "selection"
+        assert model_overflow == overflow, "selection overflow"
+    for level, mask, sums, counts, update in steps:
+        code = model.Code(level, 0, 0, mask)
         code.a_sum = list(sums)
         code.cnt = list(counts)
         model.update_modulation([code])
@@ -408,7 +564,11 @@ def divider_cases(rng):
 
 
 def selection_cases(rng):
+    """Return (name, I leaves, Q leaves, THRESH)."""
     cases = []
+
+    def noise(top):
+        return [rng.randrange(0, top) for _ in range(256)]
 
     # Twelve isolated SF256 codes, three per SF4 node: eight are kept
     leaves = [rng.randrange(0, 4) for _ in range(256)]
@@ -416,7 +576,7 @@ def selection_cases(rng):
         leaves[64 * quarter + 5] = 500000 + rng.randrange(0, 1000)
         leaves[64 * quarter + 40] = 50000 + rng.randrange(0, 1000)
         leaves[64 * quarter + 59] = 5000 + rng.randrange(0, 100)
-    cases.append(("overflow", leaves, 0x0042))
+    cases.append(("overflow", leaves, list(leaves), 0x0042))
 
     # SF4 code 1 is unbalanced, its SF8 children are kept; SF4 code 2 is balanced
     leaves = [rng.randrange(0, 4) for _ in range(256)]
@@ -427,7 +587,7 @@ def selection_cases(rng):
     for k in range(128, 192):
         leaves[k] = 50000 + rng.randrange(0, 200)
     leaves[0] = 700000
-    cases.append(("unbalanced", leaves, 0x0042))
+    cases.append(("unbalanced", leaves, noise(4), 0x0042))
 
     # Only SF256 codes pass
     leaves = [rng.randrange(0, 8) for _ in range(256)]
@@ -436,7 +596,10 @@ def selection_cases(rng):
     leaves[100] = 1000000
     leaves[200] = 500000
     leaves[201] = 20000
-    cases.append(("sf256only", leaves, 0x0042))
+    other = list(leaves)
+    other[100] = 3
+    other[150] = 800000
+    cases.append(("sf256only", leaves, other, 0x0042))
 
     # Mixed tree with an SF16, SF32, SF64 and SF128 code
     leaves = [rng.randrange(0, 16) for _ in range(256)]
@@ -449,11 +612,34 @@ def selection_cases(rng):
     for k in range(250, 252):
         leaves[k] = 90000 + rng.randrange(0, 1000)
     leaves[0] = 8000000
-    cases.append(("mixed", leaves, 0x0042))
+    other = noise(16)
+    for k in range(160, 192):
+        other[k] = 40000 + rng.randrange(0, 1000)
+    other[0] = 2000000
+    cases.append(("mixed", leaves, other, 0x0042))
 
     # Zero threshold keeps the four SF4 codes
     leaves = [1000 + rng.randrange(0, 50) for _ in range(256)]
-    cases.append(("zerothresh", leaves, 0x0000))
+    cases.append(("zerothresh", leaves, [1000 + rng.randrange(0, 50) for _ in range(256)], 0x0000))
+
+    # SF64 code 16 and SF256 code 1 on I, SF256 code 0 on Q: the summed
+    # power would see a balanced SF128 code 0
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    for k in range(64, 68):
+        leaves_i[k] = 200000 + rng.randrange(0, 1000)
+    leaves_i[1] = 60000
+    leaves_q[0] = 50000
+    cases.append(("branches", leaves_i, leaves_q, 0x0042))
+
+    # SF16 code 4 on I over two equal SF256 codes 64 and 65 on Q
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    for k in range(64, 80):
+        leaves_i[k] = 30000 + rng.randrange(0, 500)
+    leaves_q[64] = 90000
+    leaves_q[65] = 88000
+    cases.append(("siblings", leaves_i, leaves_q, 0x0042))
     return cases
 
 
@@ -500,7 +686,7 @@ def main():
     parser.add_argument("--out", default="build/decision")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--break", dest="broken", default="",
-                        choices=["", "cordic", "divider", "select", "reconstruct", "steps"])
+                        choices=["", "cordic", "divider", "select", "reconstruct", "steps", "split"])
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
@@ -528,25 +714,31 @@ def main():
     power_lines = []
     expect_lines = []
     selections = []
-    for name, leaves, thresh in selection_cases(rng):
-        power = tree_fill(leaves)
-        table, overflow = select(power, thresh)
-        selections.append((power, thresh, table, overflow))
+    error_lines = []
+    for name, leaves_i, leaves_q, thresh in selection_cases(rng):
+        power = tree_fill([i + q for i, q in zip(leaves_i, leaves_q)])
+        power_i = tree_fill(leaves_i)
+        table, overflow = select(power, power_i, thresh)
+        selections.append((power, power_i, thresh, table, overflow))
         power_lines += [hexword(p, 32) for p in power]
         power_lines += ["00000000"] * 4
-        expect_lines.append(hexword(thresh, 16) + hexword(len(table), 4) + hexword(int(overflow), 4))
+        error_lines += [hexword(p, 32) for p in power_i]
+        error_lines += ["00000000"] * 4
+        expect_lines.append("0" + hexword(thresh, 16) + hexword(len(table), 4) + hexword(int(overflow), 4))
         for slot in range(8):
             if slot < len(table):
-                level, code, base = table[slot]
-                expect_lines.append(hexword(level & 7, 4) + hexword(code, 8) + hexword(base, 12))
+                level, code, base, mask = table[slot]
+                expect_lines.append(hexword(mask, 4) + hexword(level & 7, 4) + hexword(code, 8) +
+                                    hexword(base, 12))
             else:
-                expect_lines.append("000000")
+                expect_lines.append("0000000")
         print("selection %-10s thresh %04x: %d codes%s %s" % (
             name, thresh, len(table), ", overflow" if overflow else "",
-            " ".join("SF%d/%d@%d" % (1 << lv, k, b) for lv, k, b in table)))
+            " ".join("SF%d/%d@%d:%s" % (1 << lv, k, b, "-IQ3"[m]) for lv, k, b, m in table)))
     if args.broken == "select":
         expect_lines[1] = expect_lines[1][:-3] + hexword(int(expect_lines[1][-3:], 16) + 1, 12)
     write(os.path.join(args.out, "select_power.hex"), power_lines)
+    write(os.path.join(args.out, "select_error.hex"), error_lines)
     write(os.path.join(args.out, "select_expect.hex"), expect_lines)
 
     # Reconstruction
@@ -577,8 +769,14 @@ def main():
     if args.broken == "steps":
         row = lines["steps_update1"][3]
         lines["steps_update1"][3] = row[:-7] + hexword(int(row[-7:], 16) + 1, 28)
+    split_table = split_case(rng, lines)
+    if args.broken == "split":
+        row = lines["split_table0"][1]
+        lines["split_table0"][1] = row[:-1] + hexword(int(row[-1], 16) ^ 1, 4)
     for name, rows in lines.items():
         write(os.path.join(args.out, name + ".hex"), rows)
+    print("split: table after two tests %s" % " ".join(
+        "SF%d/%d:%s" % (1 << lv, k, "-IQ3"[m[0] | m[1] << 1]) for lv, k, m in split_table))
     print("steps: %d codes %s, %d and %d symbol words, E_IDEAL %d" % (
         len(steps_table), " ".join("SF%d/%d@%d" % (1 << lv, k, b) for lv, k, b in steps_table),
         len(lines["steps_words0"]), len(lines["steps_words1"]), energy))

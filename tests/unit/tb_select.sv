@@ -8,6 +8,7 @@ module tb_select;
     logic         acc_rd_req;
     logic [8:0]   acc_rd_addr;
     logic [31:0]  acc_rd_power;
+    logic [31:0]  acc_rd_error;
     logic         dec_done;
     logic         code_ovf;
     logic         code_ovf_seen;
@@ -25,6 +26,7 @@ module tb_select;
         .sweep_kind        (3'd0),
         .update_start      (2'd0),
         .select_start      (select_start),
+        .split_start       (1'b0),
         .evm_start         (1'b0),
         .dec_done          (dec_done),
         .thresh            (thresh),
@@ -39,6 +41,7 @@ module tb_select;
         .acc_rd_req        (acc_rd_req),
         .acc_rd_addr       (acc_rd_addr),
         .acc_rd_power      (acc_rd_power),
+        .acc_rd_error      (acc_rd_error),
         .e_sum             (48'd0),
         .stage_a_lv2_valid (1'b0),
         .stage_a_lv2_i     (20'd0),
@@ -83,19 +86,23 @@ module tb_select;
 
     // Accumulator read port, data two cycles after the request
     logic [31:0] power [0:4095];
+    logic [31:0] error [0:4095];
     logic [31:0] read_stage;
+    logic [31:0] read_stage_error;
     int          table_base;
     int          reads;
 
     always @(posedge clk) begin
-        read_stage   <= acc_rd_req ? power[table_base + acc_rd_addr] : 32'hDEAD_BEEF;
-        acc_rd_power <= read_stage;
+        read_stage       <= acc_rd_req ? power[table_base + acc_rd_addr] : 32'hDEAD_BEEF;
+        read_stage_error <= acc_rd_req ? error[table_base + acc_rd_addr] : 32'hDEAD_BEEF;
+        acc_rd_power     <= read_stage;
+        acc_rd_error     <= read_stage_error;
         if (acc_rd_req) begin
             reads++;
         end
     end
 
-    logic [23:0] expect_rows [0:63];
+    logic [27:0] expect_rows [0:63];
     string       folder;
     int          failures;
     int          cycles;
@@ -112,6 +119,7 @@ module tb_select;
             folder = "build/decision";
         end
         $readmemh({folder, "/select_power.hex"}, power);
+        $readmemh({folder, "/select_error.hex"}, error);
         $readmemh({folder, "/select_expect.hex"}, expect_rows);
         failures = 0;
 
@@ -144,7 +152,7 @@ module tb_select;
             end
             @(posedge clk);
 
-            // Compare count, overflow and every entry
+            // Compare count, overflow and every entry with its branch mask
             if (act_count !== expect_rows[9 * c][7:4] || code_ovf_seen !== expect_rows[9 * c][0] ||
                 overflow_pulses != int'(expect_rows[9 * c][0])) begin
                 failures++;
@@ -153,12 +161,12 @@ module tb_select;
                        expect_rows[9 * c][7:4], expect_rows[9 * c][0]);
             end
             for (int e = 0; e < 8; e++) begin
-                if ({1'b0, act_level[3 * e +: 3], act_code[8 * e +: 8], 1'b0, act_base[11 * e +: 11]} !==
-                    expect_rows[9 * c + 1 + e]) begin
+                if ({2'd0, dut.ent_enable[e], 1'b0, act_level[3 * e +: 3], act_code[8 * e +: 8], 1'b0,
+                     act_base[11 * e +: 11]} !== expect_rows[9 * c + 1 + e]) begin
                     failures++;
-                    $error("table %0d entry %0d: level %0d code %0d base %0d, expected %h", c, e,
-                           act_level[3 * e +: 3], act_code[8 * e +: 8], act_base[11 * e +: 11],
-                           expect_rows[9 * c + 1 + e]);
+                    $error("table %0d entry %0d: mask %b level %0d code %0d base %0d, expected %h", c, e,
+                           dut.ent_enable[e], act_level[3 * e +: 3], act_code[8 * e +: 8],
+                           act_base[11 * e +: 11], expect_rows[9 * c + 1 + e]);
                 end
             end
             if (reads != 508) begin

@@ -21,6 +21,7 @@ module tb_steps;
     logic         acc_rd_req;
     logic [8:0]   acc_rd_addr;
     logic [31:0]  acc_rd_power;
+    logic [31:0]  acc_rd_error;
     logic [55:0]  e_sum = '0;
     logic         tap_valid [7];
     logic [25:0]  tap_i [7];
@@ -48,6 +49,7 @@ module tb_steps;
         .sweep_kind        (sweep_kind),
         .update_start      (update_start),
         .select_start      (select_start),
+        .split_start       (1'b0),
         .evm_start         (evm_start),
         .dec_done          (dec_done),
         .thresh            (thresh),
@@ -62,6 +64,7 @@ module tb_steps;
         .acc_rd_req        (acc_rd_req),
         .acc_rd_addr       (acc_rd_addr),
         .acc_rd_power      (acc_rd_power),
+        .acc_rd_error      (acc_rd_error),
         .e_sum             (e_sum),
         .stage_a_lv2_valid (tap_valid[0]),
         .stage_a_lv2_i     (tap_i[0][19:0]),
@@ -106,11 +109,15 @@ module tb_steps;
 
     // Accumulator read port, data two cycles after the request
     logic [31:0] power [0:511];
+    logic [31:0] error [0:511];
     logic [31:0] read_stage;
+    logic [31:0] read_stage_error;
 
     always @(posedge clk) begin
-        read_stage   <= acc_rd_req ? power[acc_rd_addr] : 32'hDEAD_BEEF;
-        acc_rd_power <= read_stage;
+        read_stage       <= acc_rd_req ? power[acc_rd_addr] : 32'hDEAD_BEEF;
+        read_stage_error <= acc_rd_req ? error[acc_rd_addr] : 32'hDEAD_BEEF;
+        acc_rd_power     <= read_stage;
+        acc_rd_error     <= read_stage_error;
     end
 
     // Symbol store: a write every other cycle at most
@@ -271,6 +278,7 @@ module tb_steps;
         end
         $readmemh({folder, "/steps_misc.hex"}, misc);
         $readmemh({folder, "/steps_power.hex"}, power);
+        $readmemh({folder, "/steps_error.hex"}, error);
         failures = 0;
         free_slot = 1'b0;
         for (int t = 0; t < 7; t++) begin
