@@ -154,7 +154,8 @@ Each analysed slot gives one record of 520 beats:
      - number of active codes (0 to 8)
    * -
      - ``[0]``
-     - code table overflow (more than eight codes passed selection)
+     - code table overflow (more than eight codes passed selection, or a
+       split of a code found no free table entry)
    * - 1
      - ``[63:32]``
      - ``PHASE``, carrier phase at chip 0 of the slot (2^32 is a turn)
