@@ -348,7 +348,6 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     logic [42:0] scaled_sum;
-    logic [44:0] triple_sum;
     logic [28:0] other_sum;
     logic        other_enable;
     logic [28:0] max_sum;
@@ -357,15 +356,15 @@ module cda_decision (
     logic [18:0] amp_wide;
     logic [15:0] amp_next;
     logic [1:0]  mod_next;
+    logic [44:0] thr_base;
     logic [24:0] thr_next;
     /* verilator lint_off UNUSEDSIGNAL */
-    // Below 2^25 because every sum is below 2560 * 2^17
+    // Below 2^25, because a rotated chip is at most about 2^16, half its range
     logic [44:0] thr_wide;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [11:0] count_scaled;
 
     assign scaled_sum = mul_product[42:0];
-    assign triple_sum = {2'd0, scaled_sum} + {1'b0, scaled_sum, 1'b0};
     assign other_sum = ent_sum[entry_index][~branch];
     assign other_enable = ent_enable[entry_index][~branch];
     assign max_sum = (other_enable && other_sum > cur_sum) ? other_sum : cur_sum;
@@ -375,7 +374,10 @@ module cda_decision (
     assign amp_wide = branch_pam ? scaled_sum[42:24] >> 1 : scaled_sum[42:24];
     assign amp_next = (branch_off) ? 16'd0 : (|amp_wide[18:16]) ? 16'hFFFF : amp_wide[15:0];
     assign mod_next = branch_off ? 2'd0 : (branch_pam ? 2'd2 : 2'd1);
-    assign thr_wide = triple_sum >> (5'd26 - {1'b0, full_level(cur_level)});
+    // A 4PAM branch takes the mean magnitude, every other branch three quarters of it
+    assign thr_base = {1'b0, scaled_sum, 1'b0}
+                    + ((mod_next == 2'd2) ? {1'b0, scaled_sum, 1'b0} : {2'd0, scaled_sum});
+    assign thr_wide = thr_base >> (5'd26 - {1'b0, full_level(cur_level)});
     assign thr_next = thr_wide[24:0];
 
     // ------------------------------------------------------------------
@@ -386,6 +388,10 @@ module cda_decision (
     logic        read_issue;
     logic [1:0]  read_valid_pipe;
     logic [8:0]  read_addr_pipe [2];
+    logic        grand_phase;
+    logic [1:0]  grand_index;
+    logic        read_grand;
+    logic [1:0]  read_grand_pipe;
     logic [49:0] power_limit;
     logic [31:0] child_even_power;
     logic [31:0] child_even_error;
@@ -399,10 +405,12 @@ module cda_decision (
     logic [1:0][31:0] pair_odd;
     logic [1:0][31:0] pair_node;
     logic [7:0]       pair_addr;
+    logic             pair_grand;
 
     // Pair stage 2, one branch a cycle
     logic        node_valid;
     logic        node_branch;
+    logic        node_grand;
     logic [2:0]  node_level;
     logic [6:0]  node_code;
     logic [31:0] node_power;
@@ -493,7 +501,10 @@ module cda_decision (
     // Node tests
     logic [47:0] node_scaled;
     logic        node_pass;
+    logic        node_even;
+    logic [1:0]  deep_even;
     logic        node_balanced;
+    logic        node_walk;
     logic        node_open;
     logic        node_take;
     logic        node_expand;
@@ -503,7 +514,9 @@ module cda_decision (
 
     assign node_scaled = {16'd0, node_power} << (5'd18 - {2'd0, node_level});
     assign node_pass = {2'd0, node_scaled} >= power_limit;
-    assign node_balanced = node_min8 >= {3'd0, node_max};
+    assign node_even = node_min8 >= {3'd0, node_max};
+    assign node_balanced = node_even && deep_even[node_branch];
+    assign node_walk = node_valid && !node_grand;
     assign parent_code = node_code[6:1];
 
     always_comb begin
@@ -516,8 +529,8 @@ module cda_decision (
         end
     end
 
-    assign node_take = node_valid && node_open && node_pass && node_balanced;
-    assign node_expand = node_valid && node_open && node_pass && !node_balanced;
+    assign node_take = node_walk && node_open && node_pass && node_balanced;
+    assign node_expand = node_walk && node_open && node_pass && !node_balanced;
     assign leaf_even_take = node_expand && node_level == 3'd7 && leaf_even_pass;
     assign leaf_odd_take = node_expand && node_level == 3'd7 && leaf_odd_pass;
 
@@ -617,6 +630,9 @@ module cda_decision (
             acc_rd_req     <= 1'b0;
             acc_rd_addr    <= 9'd0;
             read_addr_next <= 9'd0;
+            grand_phase    <= 1'b0;
+            grand_index    <= 2'd0;
+            read_grand     <= 1'b0;
             scan_last_seen <= 1'b0;
             drain          <= 4'd0;
             overflow       <= 1'b0;
@@ -628,9 +644,20 @@ module cda_decision (
             code_ovf   <= 1'b0;
             acc_rd_req <= read_issue;
             if (read_issue) begin
+                read_grand <= grand_phase;
+            end
+
+            // Read the four grandchildren ahead of each child pair down to SF32.
+            // The last total read (address 3) opens those of SF4 code 0.
+            if (read_issue && grand_phase) begin
+                acc_rd_addr <= {read_addr_next[7:1] + 7'd1, grand_index};
+                grand_index <= grand_index + 2'd1;
+                grand_phase <= grand_index != 2'd3;
+            end else if (read_issue) begin
                 acc_rd_addr    <= read_addr_next;
                 read_addr_next <= read_addr_next + 9'd1;
                 scan_last_seen <= (read_addr_next == 9'd507);
+                grand_phase    <= read_addr_next[0] && read_addr_next[8:1] != 8'd0 && read_addr_next < 9'd123;
             end
 
             if (mul_go || cordic_go || divide_go) begin
@@ -903,6 +930,7 @@ module cda_decision (
     always_ff @(posedge clk) begin
         read_addr_pipe[0] <= acc_rd_addr;
         read_addr_pipe[1] <= read_addr_pipe[0];
+        read_grand_pipe   <= {read_grand_pipe[0], read_grand};
         if (state == ST_IDLE && select_start) begin
             power_total <= 34'd0;
         end else if (state == ST_SEL_TOTAL && read_valid_pipe[1]) begin
@@ -920,6 +948,7 @@ module cda_decision (
             pair_second <= 1'b0;
             node_valid  <= 1'b0;
             node_branch <= 1'b0;
+            deep_even   <= 2'b11;
             add_valid   <= 1'b0;
         end else begin
             pair_valid  <= state == ST_SEL_SCAN && read_valid_pipe[1] && read_addr_pipe[1][0];
@@ -927,6 +956,11 @@ module cda_decision (
             node_valid  <= pair_valid || pair_second;
             node_branch <= pair_second;
             add_valid   <= node_valid && node_branch && (node_take || take_i);
+
+            // Gather the grandchild pairs, and clear for the next node after its own pair
+            if (node_valid) begin
+                deep_even[node_branch] <= !node_grand || (deep_even[node_branch] && node_even);
+            end
         end
     end
 
@@ -943,8 +977,10 @@ module cda_decision (
             pair_odd[1]  <= acc_rd_power - acc_rd_error;
             pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
             pair_addr    <= read_addr_pipe[1][8:1];
+            pair_grand   <= read_grand_pipe[1];
         end
 
+        node_grand     <= pair_grand;
         node_level     <= parent_level;
         node_code      <= parent_index;
         node_power     <= pair_node[pair_second];
@@ -967,10 +1003,10 @@ module cda_decision (
         leaf_odd_enable  <= {leaf_odd_take, leaf_odd_i};
 
         // Keep the expansion bits of the two latest levels
-        if (node_valid && node_level[0] == 1'b0) begin
+        if (node_walk && node_level[0] == 1'b0) begin
             expand_even[node_branch][node_code[5:0]] <= node_expand;
         end
-        if (node_valid && node_level[0] == 1'b1) begin
+        if (node_walk && node_level[0] == 1'b1) begin
             expand_odd[node_branch][node_code[4:0]] <= node_expand;
         end
     end

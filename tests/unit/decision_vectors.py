@@ -52,6 +52,7 @@ def addr(level, code):
 
 
 SIZES = {2: 40, 3: 20, 4: 10, 5: 5, 6: 3, 7: 2, 8: 1}
+DEEP_LEVEL = 5
 
 
 def tree_fill(leaves):
@@ -77,10 +78,15 @@ def select(power, power_i, thresh):
     def passes(level, k, b):
         return branch(level, k, b) << (18 - level) >= limit
 
-    def balanced(level, k, b):
+    def even(level, k, b):
         x = branch(level + 1, 2 * k, b)
         y = branch(level + 1, 2 * k + 1, b)
         return 8 * min(x, y) >= max(x, y)
+
+    # Down to SF32 the children of both children must be even as well
+    def balanced(level, k, b):
+        deep = level > DEEP_LEVEL or (even(level + 1, 2 * k, b) and even(level + 1, 2 * k + 1, b))
+        return even(level, k, b) and deep
 
     table = []
     overflow = False
@@ -185,7 +191,7 @@ def forward_update(level, sums, counts, mask):
             mod = 1
         scaled = a * 6554
         amp = 0 if mod == 0 else min(65535, scaled >> (25 if mod == 2 else 24))
-        thr = (3 * scaled) >> (26 - level)
+        thr = scaled >> (24 - level) if mod == 2 else (3 * scaled) >> (26 - level)
         result.append((mod, amp, thr))
     return result
 
@@ -242,7 +248,8 @@ def steps_case(rng, lines):
     lines["steps_error"] = [hexword(p, 32) for p in power_i] + ["00000000"] * 4
     header = [hexword(thresh, 16) + hexword(len(table), 4)]
 
-    # Per code amplitudes; code 5 has an off Q branch
+    # Per code amplitudes; code 5 has an off Q branch, and the Q branch of
+    # code 6, off by its mask, is empty in about half its symbols
     shapes = []
     for slot, (level, code, base) in enumerate(table):
         amp_i = rng.randrange(200, 4000)
@@ -259,6 +266,8 @@ def steps_case(rng, lines):
                 pair = []
                 for branch in range(2):
                     amp = shapes[slot][branch] << level
+                    if slot == 6 and branch == 1 and rng.random() < 0.5:
+                        amp = 0
                     if amp == 0:
                         pair.append(rng.randrange(-3, 4))
                         continue
@@ -316,6 +325,14 @@ def steps_case(rng, lines):
                             hexword(mod, 4) + hexword(amp, 16) + hexword(thr, 28))
         lines["steps_update%d" % sweep] = rows
         expected.append(sums_out)
+
+    # The second update must hold 4PAM branches whose threshold differs from the BPSK rule
+    pam = [(level, sums[b]) for level, _mask, sums, _counts, update in updates[len(table):]
+           for b in range(2) if update[b][0] == 2]
+    assert any((a * 6554) >> (24 - level) != (3 * a * 6554) >> (26 - level) for level, a in pam)
+    # and an off branch with the inner count of 4PAM, which keeps three quarters of the mean
+    assert any(update[b][0] == 0 and 4 * counts[b] >= 2560 >> level
+               for level, _mask, _sums, counts, update in updates[len(table):] for b in range(2))
 
     # Estimate after the search, inverse update, EVM
     t = [rng.randrange(-(1 << 25), 1 << 25) for _ in range(4)]
@@ -640,6 +657,44 @@ def selection_cases(rng):
     leaves_q[64] = 90000
     leaves_q[65] = 88000
     cases.append(("siblings", leaves_i, leaves_q, 0x0042))
+
+    # SF4 code 0: SF256 codes 0 and 33 on I in different SF8 subtrees, Q flat.
+    # SF4 code 2: I flat, SF256 codes 128, 160 and 176 on Q, whose first SF16
+    # pair is uneven and second even.
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    leaves_i[0] = 300000
+    leaves_i[33] = 300000
+    for k in range(0, 64):
+        leaves_q[k] = 5000 + rng.randrange(0, 100)
+    for k in range(128, 192):
+        leaves_i[k] = 5000 + rng.randrange(0, 100)
+    for k in (128, 160, 176):
+        leaves_q[k] = 300000
+    cases.append(("deepsf4", leaves_i, leaves_q, 0x0042))
+
+    # SF8 code 2 on I (codes 64 and 88), SF16 code 12 on Q (codes 192, 196
+    # and 200, first SF64 pair even and second uneven)
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    leaves_i[64] = 250000
+    leaves_i[88] = 240000
+    for k in (192, 196, 200):
+        leaves_q[k] = 200000
+    cases.append(("deepsf16", leaves_i, leaves_q, 0x0042))
+
+    # SF32 code 4 on I (codes 32 and 36) is split; SF64 code 36 on Q (codes
+    # 144 and 146) is kept, since SF64 checks children only; SF32 code 30 on Q
+    # is flat and kept
+    leaves_i = noise(4)
+    leaves_q = noise(4)
+    leaves_i[32] = 150000
+    leaves_i[36] = 140000
+    leaves_q[144] = 120000
+    leaves_q[146] = 130000
+    for k in range(240, 248):
+        leaves_q[k] = 50000 + rng.randrange(0, 500)
+    cases.append(("deepsf32", leaves_i, leaves_q, 0x0042))
     return cases
 
 

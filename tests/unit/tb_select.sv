@@ -85,8 +85,8 @@ module tb_select;
     );
 
     // Accumulator read port, data two cycles after the request
-    logic [31:0] power [0:4095];
-    logic [31:0] error [0:4095];
+    logic [31:0] power [0:8191];
+    logic [31:0] error [0:8191];
     logic [31:0] read_stage;
     logic [31:0] read_stage_error;
     int          table_base;
@@ -102,7 +102,7 @@ module tb_select;
         end
     end
 
-    logic [27:0] expect_rows [0:63];
+    logic [27:0] expect_rows [0:143];
     string       folder;
     int          failures;
     int          cycles;
@@ -129,7 +129,7 @@ module tb_select;
         @(posedge clk);
 
         // One selection per table
-        for (int c = 0; c < 7; c++) begin
+        for (int c = 0; c < 16; c++) begin
             if ($isunknown(expect_rows[9 * c])) begin
                 break;
             end
@@ -169,9 +169,9 @@ module tb_select;
                            act_base[11 * e +: 11], expect_rows[9 * c + 1 + e]);
                 end
             end
-            if (reads != 508) begin
+            if (reads != 748) begin
                 failures++;
-                $error("table %0d: %0d reads, expected 508", c, reads);
+                $error("table %0d: %0d reads, expected 748", c, reads);
             end
             $display("select: table %0d, %0d codes, overflow %b, %0d cycles from select_start to dec_done",
                      c, act_count, code_ovf_seen, cycles + 1);
