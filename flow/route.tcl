@@ -37,10 +37,13 @@ for {set call 1} {$violations > 0 && $violations <= 50 && $call <= 2} {incr call
 }
 
 # Join crowded tie nets
-# Each BIST pin of an SRAM has a tie cell of its own, and two such wires can
-# meet at the pin edge where the router finds no room for both. Where a marker
-# lies between two nets that are each a tie cell of one kind and its loads,
-# the second net's loads move to the first tie cell, which changes no logic.
+# Each BIST pin of an SRAM has a tie cell of its own, and its wire can meet
+# another at the pin edge where the router finds no room for both. Where a
+# marker lies between two nets that are each a tie cell of one kind and its
+# loads, the second net's loads move to the first tie cell. Where only one of
+# the two is such a net, its loads move to the tie cell of the nearest pin of
+# the same macro that has one of the same kind and fewer than 8 loads. Neither
+# changes any logic.
 proc tie_driver {net} {
     foreach it [$net getITerms] {
         set master [[$it getInst] getMaster]
@@ -50,26 +53,90 @@ proc tie_driver {net} {
     }
     return ""
 }
-if {$violations > 0 && $violations <= 50} {
-    set handle [open $drc_report]
-    set report [read $handle]
+
+proc neighbour_tie_net {net tie} {
+    set best ""
+    set best_distance 0
+    foreach it [$net getITerms] {
+        set inst [$it getInst]
+        if {$inst eq $tie || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set here [$it getBBox]
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || $other_net eq $net} {
+                continue
+            }
+            set other_tie [tie_driver $other_net]
+            if {$other_tie eq "" || [[$other_tie getMaster] getName] ne [[$tie getMaster] getName]} {
+                continue
+            }
+            if {[llength [$other_net getITerms]] > 8} {
+                continue
+            }
+            set there [$other getBBox]
+            set distance [expr {abs([$there xMin] - [$here xMin]) + abs([$there yMin] - [$here yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other_net
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc join_ties {report route_options} {
+    set handle [open $report]
+    set text [read $handle]
     close $handle
+    set block [ord::get_db_block]
+
+    # Pick the net to drop, the net that takes its loads and any other net to reroute
+    set moves {}
+    foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+)} $text] {
+        set first_net [$block findNet $first]
+        set second_net [$block findNet $second]
+        if {$first_net eq "NULL" || $second_net eq "NULL"} {
+            continue
+        }
+        set first_tie [tie_driver $first_net]
+        set second_tie [tie_driver $second_net]
+        if {$first_tie ne "" && $second_tie ne ""} {
+            if {[[$first_tie getMaster] getName] eq [[$second_tie getMaster] getName]} {
+                lappend moves [list $second $first ""]
+            }
+        } elseif {$first_tie ne "" || $second_tie ne ""} {
+            set drop [expr {$first_tie ne "" ? $first_net : $second_net}]
+            set other [expr {$first_tie ne "" ? $second : $first}]
+            set keep [neighbour_tie_net $drop [tie_driver $drop]]
+            if {$keep eq ""} {
+                puts "route: no tie net beside [$drop getName] to join"
+                continue
+            }
+            lappend moves [list [$drop getName] [$keep getName] $other]
+        }
+    }
+    if {[llength $moves] == 0} {
+        return 0
+    }
+
+    # Move the loads, then route the touched nets again
+    global_route -start_incremental
     set joined 0
-    foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+)} $report] {
-        set keep [[ord::get_db_block] findNet $first]
-        set drop [[ord::get_db_block] findNet $second]
-        if {$keep eq "NULL" || $drop eq "NULL"} {
+    foreach move $moves {
+        lassign $move drop_name keep_name other_name
+        set drop [$block findNet $drop_name]
+        set keep [$block findNet $keep_name]
+        if {$drop eq "NULL" || $keep eq "NULL"} {
             continue
         }
-        set keep_tie [tie_driver $keep]
         set drop_tie [tie_driver $drop]
-        if {$keep_tie eq "" || $drop_tie eq ""} {
-            continue
+        set nets [list $keep $drop]
+        if {$other_name ne "" && [$block findNet $other_name] ne "NULL"} {
+            lappend nets [$block findNet $other_name]
         }
-        if {[[$keep_tie getMaster] getName] ne [[$drop_tie getMaster] getName]} {
-            continue
-        }
-        foreach net [list $keep $drop] {
+        foreach net $nets {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -80,15 +147,18 @@ if {$violations > 0 && $violations <= 50} {
                 $it connect $keep
             }
         }
-        puts "route: joined [$drop getName] to [$keep getName] on [$keep_tie getName]"
+        puts "route: joined $drop_name to $keep_name on [[tie_driver $keep] getName]"
         odb::dbInst_destroy $drop_tie
         odb::dbNet_destroy $drop
         incr joined
     }
-    if {$joined > 0} {
-        detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1 {*}$route_options
-        set violations [count_violations $drc_report]
-    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter 40 -verbose 1 {*}$route_options
+    return $joined
+}
+
+if {$violations > 0 && $violations <= 50 && [join_ties $drc_report $route_options] > 0} {
+    set violations [count_violations $drc_report]
 }
 
 # Cure the antennas left
@@ -103,6 +173,9 @@ if {$antennas > 0} {
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1 {*}$route_options
     set violations [count_violations $drc_report]
+    if {$violations > 0 && $violations <= 50 && [join_ties $drc_report $route_options] > 0} {
+        set violations [count_violations $drc_report]
+    }
     set antennas [check_antennas -report_file $antenna_report]
 }
 puts "route: $violations violations and $antennas antenna violations left"
