@@ -386,12 +386,19 @@ module cda_decision (
 
     logic [8:0]  read_addr_next;
     logic        read_issue;
-    logic [1:0]  read_valid_pipe;
-    logic [8:0]  read_addr_pipe [2];
+    logic [2:0]  read_valid_pipe;
+    logic [8:0]  read_addr_pipe [3];
     logic        grand_phase;
     logic [1:0]  grand_index;
     logic        read_grand;
-    logic [1:0]  read_grand_pipe;
+    logic [2:0]  read_grand_pipe;
+
+    // Accumulator read data, registered on arrival
+    // The selection adds and subtracts the words as they come, and without
+    // this stage those adders pull the accumulator's read registers away from
+    // its memories, whose read data then misses timing.
+    logic [31:0] read_power;
+    logic [31:0] read_error;
     logic [49:0] power_limit;
     logic [31:0] child_even_power;
     logic [31:0] child_even_error;
@@ -489,8 +496,8 @@ module cda_decision (
     logic [41:0] leaf_even_scaled;
     logic [41:0] leaf_odd_scaled;
 
-    assign pair_total_power = {1'b0, child_even_power} + {1'b0, acc_rd_power};
-    assign pair_total_error = {1'b0, child_even_error} + {1'b0, acc_rd_error};
+    assign pair_total_power = {1'b0, child_even_power} + {1'b0, read_power};
+    assign pair_total_error = {1'b0, child_even_error} + {1'b0, read_error};
     assign branch_even = pair_even[pair_second];
     assign branch_odd = pair_odd[pair_second];
     assign pair_small = (branch_even < branch_odd) ? branch_even : branch_odd;
@@ -797,7 +804,7 @@ module cda_decision (
 
                 // Total power and the pass limit
                 ST_SEL_TOTAL: begin
-                    if (read_valid_pipe[1] && read_addr_pipe[1] == 9'd3) begin
+                    if (read_valid_pipe[2] && read_addr_pipe[2] == 9'd3) begin
                         state <= ST_SEL_SCALE;
                     end
                 end
@@ -816,7 +823,7 @@ module cda_decision (
                     end else if (add_valid) begin
                         overflow <= 1'b1;
                     end
-                    if (read_valid_pipe != 2'd0 || pair_valid || pair_second || node_valid || add_valid) begin
+                    if (read_valid_pipe != 3'd0 || pair_valid || pair_second || node_valid || add_valid) begin
                         drain <= 4'd0;
                     end else if (scan_last_seen) begin
                         drain <= drain + 4'd1;
@@ -921,20 +928,23 @@ module cda_decision (
     // Read pipe and total
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid_pipe <= 2'd0;
+            read_valid_pipe <= 3'd0;
         end else begin
-            read_valid_pipe <= {read_valid_pipe[0], acc_rd_req};
+            read_valid_pipe <= {read_valid_pipe[1:0], acc_rd_req};
         end
     end
 
     always_ff @(posedge clk) begin
         read_addr_pipe[0] <= acc_rd_addr;
         read_addr_pipe[1] <= read_addr_pipe[0];
-        read_grand_pipe   <= {read_grand_pipe[0], read_grand};
+        read_addr_pipe[2] <= read_addr_pipe[1];
+        read_power        <= acc_rd_power;
+        read_error        <= acc_rd_error;
+        read_grand_pipe   <= {read_grand_pipe[1:0], read_grand};
         if (state == ST_IDLE && select_start) begin
             power_total <= 34'd0;
-        end else if (state == ST_SEL_TOTAL && read_valid_pipe[1]) begin
-            power_total <= power_total + {2'd0, acc_rd_power};
+        end else if (state == ST_SEL_TOTAL && read_valid_pipe[2]) begin
+            power_total <= power_total + {2'd0, read_power};
         end
         if (state == ST_SEL_SCALE && mul_done) begin
             power_limit <= mul_product[49:0];
@@ -951,7 +961,7 @@ module cda_decision (
             deep_even   <= 2'b11;
             add_valid   <= 1'b0;
         end else begin
-            pair_valid  <= state == ST_SEL_SCAN && read_valid_pipe[1] && read_addr_pipe[1][0];
+            pair_valid  <= state == ST_SEL_SCAN && read_valid_pipe[2] && read_addr_pipe[2][0];
             pair_second <= pair_valid;
             node_valid  <= pair_valid || pair_second;
             node_branch <= pair_second;
@@ -965,19 +975,19 @@ module cda_decision (
     end
 
     always_ff @(posedge clk) begin
-        if (read_valid_pipe[1] && !read_addr_pipe[1][0]) begin
-            child_even_power <= acc_rd_power;
-            child_even_error <= acc_rd_error;
+        if (read_valid_pipe[2] && !read_addr_pipe[2][0]) begin
+            child_even_power <= read_power;
+            child_even_error <= read_error;
         end
-        if (read_valid_pipe[1] && read_addr_pipe[1][0]) begin
+        if (read_valid_pipe[2] && read_addr_pipe[2][0]) begin
             pair_even[0] <= child_even_error;
-            pair_odd[0]  <= acc_rd_error;
+            pair_odd[0]  <= read_error;
             pair_node[0] <= pair_total_error[32:1];
             pair_even[1] <= child_even_power - child_even_error;
-            pair_odd[1]  <= acc_rd_power - acc_rd_error;
+            pair_odd[1]  <= read_power - read_error;
             pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
-            pair_addr    <= read_addr_pipe[1][8:1];
-            pair_grand   <= read_grand_pipe[1];
+            pair_addr    <= read_addr_pipe[2][8:1];
+            pair_grand   <= read_grand_pipe[2];
         end
 
         node_grand     <= pair_grand;
