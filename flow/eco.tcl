@@ -29,6 +29,13 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
+# Repair setup on the extracted wires
+# A memory's read data winds round the macro to registers that the selection
+# logic pulls away from it, longer than global routing foretold. Sign-off
+# takes the slow corner's capacitance 12% above this extraction, which cost
+# up to 0.17 ns on those paths, so setup keeps a margin of 0.25 ns here.
+repair_timing -setup -setup_margin 0.25 -skip_gate_cloning
+
 # Pad hold on the extracted wires
 # Scan inputs are budgeted from the mean register arrival, so a chain's first
 # flop that the tree clocks late can miss hold at the fast corner by a few
