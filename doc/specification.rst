@@ -855,11 +855,19 @@ The macros take 1.04 mm2. At about 25 um2 a cell, 32,000 cells take about
 3.4 mm2, or about 2,170 x 1,550 um at 1.4:1. The first synthesis sets the
 exact outline.
 
-The RTL is frozen at commit ``299fb74``. Its synthesis at 16 lanes (1.42 mm2
-of cells and 1.04 mm2 of macros) at 54% utilization and 1.4:1 gave the core
-and die below, and the flow keeps them from then on (``CORE_SIZE`` in
-``flow/config.mk``). Any later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was first frozen at commit ``299fb74``. Its synthesis at 16 lanes
+(1.42 mm2 of cells and 1.04 mm2 of macros) at 54% utilization and 1.4:1 gave
+the core and die below, and the flow keeps them from then on (``CORE_SIZE``
+in ``flow/config.mk``); the locked limits hold the die area to it.
+
+The RTL is frozen again at commit ``8ac285d``. The one change since
+``299fb74`` is the spreading-factor decision of design review S1: the walk
+on each branch's power with grandchildren checked down to SF32, the
+symbol-pair test and the 4PAM threshold at the mean, which the cases
+``hsupa``, ``siblings``, ``pam4sib`` and ``hsdpcch`` failed without. A
+register on the selection's accumulator reads came with it, because the
+first routing of the change missed setup on the memories' read data. Any
+later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +933,15 @@ follows.
 
 The 13,291 flip-flops take 0.65 mm2 of the 1.42 mm2 of cells; the
 decision (3,939), search (2,383) and reconstruct (1,861) units hold 61% of
-them. At 32 lanes the search held 29,653 cells in the first synthesis of the RTL
+them.
+
+The spreading-factor decision brings the synthesis of ``8ac285d`` to
+112,210 cells (15,368 flip-flops), 17% over the corrected plan and within
+the ceiling. The decision unit grows from 25,689 to 42,891 cells. By trial
+syntheses of the change, the child sums of eight entries and two branches
+(held symbols, pair adders and two 29-bit sums each) take about 10,000 of
+these, the walk on two branches about 1,400 and the split step about 750.
+The other 5,000 or so were not attributed. At 32 lanes the search held 29,653 cells in the first synthesis of the RTL
 (``runs/placement_lanes32.rst``), about 16,500 more than at 16 lanes.
 
 Macro placement
