@@ -114,11 +114,15 @@ the README's table:
   estimates.
 * The models cannot remove the pessimism of the clock path shared by a
   port register and the reference register, which the flat sign-off run
-  removes. At the ports they are therefore never optimistic, and up to the
-  spread of the reference arrival pessimistic (0.49 ns for ``res_*``
-  outputs at the slow corner, 0.13 ns for ``ring_out``). The check holds
-  them to sign-off within that spread plus 0.03 ns, and never above
-  sign-off by more than 0.03 ns.
+  removes. At the ports they are therefore pessimistic, up to the spread of
+  the reference register's clock arrival at outputs (0.31 ns on ``clk`` and
+  0.10 ns on ``ring_clk`` at the slow corner) and more at some inputs: the
+  slow model's hold at ``smp_valid`` reads 0.43 ns where sign-off lists
+  1.31 ns for the one endpoint at which ``smp_valid`` starts the worst path.
+  The check holds every port to at most 0.03 ns above sign-off, and each
+  output to at most the spread plus 0.09 ns below it; an input's lower
+  figure is printed, because sign-off lists an input only at the endpoints
+  where it starts the worst path.
 * The models leave out exceptions given with ``-through`` or ``-to`` (the
   crossings' paths), so they can be tighter than the block.
 * Shift timing is in separate models, so a chip-level shift analysis reads
@@ -168,7 +172,7 @@ alternating across the core. Join each strap from the chip's TopMetal2 grid
 with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
-The sign-off run measured 0.039% (0.47 mV) at the frozen layout. That
+The sign-off run measured 0.042% (0.50 mV) on the layout of ``8ac285d``. That
 figure leaves out the chip's own grid above those pins, whose drop adds to
 it at the cells and must be budgeted by the chip.
 
@@ -207,13 +211,12 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - flops each
    * - 0 to 6
      - ``clk``
-     - 1,868 (chains 0 to 5), 1,869 (chain 6)
+     - 2,164 (chain 0), 2,165 (chains 1 to 6)
    * - 7
      - ``ring_clk``
      - 214
 
-The chain lengths are those of the frozen layout; the README's table gives
-the layout they were counted on. The project's scan-shift script shifts a
+The chain lengths are those of the layout of ``8ac285d``. The project's scan-shift script shifts a
 pattern through every chain of the routed netlist.
 
 Checks run on the layout

@@ -32,20 +32,21 @@ def main():
     (out / "views_top.v").write_text(bad)
     print("views bad: views_top.v with a port scan_test on u_port_b")
 
-    # Shift the setup of smp_valid by 0.5 ns
+    # Make the clock-to-output of res_valid 0.5 ns shorter
+    # An output is listed at sign-off in full, so a model that is this much
+    # optimistic there must fail.
     lib = (views / "cda_slow_1p08V_125C.lib").read_text()
-    start = lib.index('pin("smp_valid")')
-    setup = lib.index("timing_type : setup_rising", start)
-    end = lib.index("timing()", setup) if "timing()" in lib[setup:] else len(lib)
-    block = lib[setup:end]
-    shifted = re.sub(r'values\s*\(([^;]*?)\)\s*;',
-                     lambda match: "values (" + re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + 0.5:.6f}",
-                                                       match.group(1)) + ");", block)
+    start = lib.index('pin("res_valid")')
+    arc = lib.index("timing_type : rising_edge", start)
+    end = lib.index("timing()", arc) if "timing()" in lib[arc:] else len(lib)
+    block = lib[arc:end]
+    shifted = re.sub(r'(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^;]*?)(\)\s*;)',
+                     lambda match: match.group(1) + re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) - 0.5:.6f}",
+                                                           match.group(2)) + match.group(3), block)
     if shifted == block:
-        raise SystemExit("FAIL: views bad: no setup table at smp_valid")
-    (out / "cda_slow_1p08V_125C.lib").write_text(lib[:setup] + shifted + lib[end:])
-    print("views bad: cda_slow_1p08V_125C.lib with the setup of smp_valid 0.5 ns later")
-
+        raise SystemExit("FAIL: views bad: no clock-to-output table at res_valid")
+    (out / "cda_slow_1p08V_125C.lib").write_text(lib[:arc] + shifted + lib[end:])
+    print("views bad: cda_slow_1p08V_125C.lib with the clock-to-output of res_valid 0.5 ns shorter")
 
 if __name__ == "__main__":
     main()

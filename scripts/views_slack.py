@@ -6,9 +6,16 @@ and its SDC takes the early or late arrival of the reference register, so it
 cannot remove the pessimism of the clock path that the launch and the
 reference share, which sign-off removes on the flat block. A model's port
 slack may therefore lie below sign-off's by up to the early-to-late spread of
-that clock's reference register at the corner, and neither below that nor
-above sign-off by more than MARGIN (table interpolation and a reference
-register that differs from sign-off's).
+that clock's reference register at the corner. Outputs may lie below that
+by twice MARGIN more, since the launching register's own clock path is not
+the reference's; no port may lie above sign-off by more than MARGIN (table
+interpolation and a reference register that differs from sign-off's).
+
+Sign-off lists an input only where it starts an endpoint's worst path, so
+an input's model slack, the worst over all its endpoints, can lie lower for
+an endpoint that sign-off lists under another startpoint. Inputs are
+therefore held only to the upper bound, and a lower model slack is counted
+and printed.
 """
 
 import csv
@@ -90,6 +97,7 @@ def main():
             faults += 1
             continue
         worst = {}
+        lower = 0
         for key, reference in sorted(signoff.items()):
             if key not in model:
                 print(f"FAIL: views slack: {corner}: the model gives no slack at {key[0]} ({key[1]})")
@@ -100,14 +108,21 @@ def main():
             group = (key[0].split("[")[0], "setup" if key[1] == "max" else "hold")
             if group not in worst or abs(difference) > abs(worst[group][1]):
                 worst[group] = (key[0], difference, reference, model[key])
-            low = -(spread["ring_clk" if key[0].startswith("ring_") else "clk"] + margin)
-            if not low <= difference <= margin:
+            output = key[0].startswith(("res_", "ring_out_")) and key[0] != "res_ready"
+            low = -(spread["ring_clk" if key[0].startswith("ring_") else "clk"] + (3 if output else 1) * margin)
+            if not output and difference < low:
+                lower += 1
+                print(f"views slack: {corner} {key[0]} {group[1]}: model {model[key]:.3f} ns, "
+                      f"sign-off {reference:.3f} ns at the endpoints it lists, {difference:+.3f} ns (input, lower)")
+            elif not low <= difference <= margin:
                 print(f"FAIL: views slack: {corner} {key[0]} {group[1]}: model {model[key]:.3f} ns, "
                       f"sign-off {reference:.3f} ns, {difference:+.3f} ns")
                 faults += 1
         for (port, side), (name, difference, reference, value) in sorted(worst.items()):
             print(f"views slack: {corner} {side:5s} {port:15s} worst {name}: "
                   f"sign-off {reference:7.3f}, model {value:7.3f}, {difference:+.3f} ns")
+        if lower:
+            print(f"views slack: {corner}: {lower} input figures lower than sign-off lists, not faults")
         untimed = sorted({port for port, side in model} - {port for port, side in signoff})
         if untimed:
             print(f"views slack: {corner}: {len(untimed)} ports with no sign-off port figure, not compared")
