@@ -312,6 +312,10 @@ signal generator and the reference model in ``model/``. Do not edit them by
 hand. To regenerate them, run ``python3 model/gen_cases.py`` from the top of
 the repository. The generator is seeded, so the files come out the same on
 every run. The capture of ``tie`` is built directly, as one nonzero chip.
+Two files here are written by hand and not by the generator:
+``withdrawn_shape.sv`` instantiates the withdrawn 2048x64 macro, which
+synthesis must refuse, and ``views_top.v`` places two instances of ``cda``
+for the check of the hand-off views.
 
 Each case ``NAME`` has four files.
 
