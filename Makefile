@@ -113,7 +113,7 @@ withdrawn-shape: $(TECH)/memories.lef.list
 
 # Floorplan and scan targets
 floorplan-check: $(BUILD)/detail_place.def
-	STAGE=floorplan DEF=$(BUILD)/floorplan.def FLOW_DIR=flow TECH_DIR=$(TECH) \
+	STAGE=floorplan DEF=$(BUILD)/floorplan.def FLOW_DIR=flow TECH_DIR=$(TECH) CORE_SIZE="$(CORE_SIZE)" \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(BUILD)/detail_place.def FLOW_DIR=flow TECH_DIR=$(TECH) \
 		openroad -exit -no_init scripts/check_floorplan.tcl

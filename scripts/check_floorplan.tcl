@@ -44,8 +44,21 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] / double($dbu)) / ([$core dy] / double($dbu))}]
+# Once the core is frozen (CORE_SIZE), it must keep that size, and a later
+# RTL change shows in the utilization, which is reported
+set frozen [expr {[info exists ::env(CORE_SIZE)] ? [string trim $::env(CORE_SIZE)] : ""}]
 if {$stage ne "floorplan"} {
     puts [format "utilization %.1f%%" $utilization]
+} elseif {$frozen ne ""} {
+    lassign $frozen frozen_width frozen_height
+    set width [expr {[$core dx] / double($dbu)}]
+    set height [expr {[$core dy] / double($dbu)}]
+    if {abs($width - $frozen_width) > 0.01 || abs($height - $frozen_height) > 0.01} {
+        fault [format "core is %.2f x %.2f um, not the frozen %s x %s um" $width $height $frozen_width $frozen_height]
+    } else {
+        pass [format "core %.2f x %.2f um as frozen, utilization at the floorplan %.1f%% (54%% at the freeze)" \
+            $width $height $utilization]
+    }
 } elseif {abs($utilization - 54.0) > 2.0} {
     fault [format "utilization at the floorplan is %.1f%%, not near 54%%" $utilization]
 } else {
