@@ -223,8 +223,8 @@ Checks run on the layout
 ------------------------
 
 The sign-off run's DRC is the kit's KLayout deck with its main rules and no
-waiver; the kit's extra rules were run once more on the frozen GDS and
-passed. Its LVS extracts the GDS and compares every pin of every instance
+waiver; the kit's extra rules, which a whole run leaves out above 10,000
+cells, were run on their own on the GDS of ``8ac285d`` and passed. Its LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAM macros are black boxes to both: their pins are
 compared, and spacing and shorts to their metal are checked, not their
 insides. The block holds filler cells but no metal or active fill, and its
