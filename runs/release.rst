@@ -17,13 +17,14 @@ Sign-off
 The lock check is not applicable in a clone outside the project folder,
 because the locked limits are compared with a copy that only the project
 folder has; the run in the project folder (``runs/closure_sf.rst``) passed
-it.
+it. In the excerpts below the lock line is reworded; the others are as the
+command printed them.
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 20 s
    PASS  bench        16 of 16 items passed, 31 s
@@ -89,7 +90,7 @@ Release run
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 18 s
    PASS  placement    3 of 3 items passed, 32 s
