@@ -330,6 +330,7 @@ module cda #(
         .LANES (LANES)
     ) u_sequencer (
         .clk             (clk),
+        .scan_mode       (scan_mode),
         .rst_n           (core_rst_n),
         .cfg_load        (cfg_load),
         .cfg_arm         (cfg_arm),
@@ -387,6 +388,7 @@ module cda #(
     // The capture macros and read register share the capture-write branch, which stays open from trigger to the end of analysis.
     cda_sample_in u_sample_in (
         .clk         (clk),
+        .scan_mode   (scan_mode),
         .capture_clk (capture_clk),
         .rst_n       (core_rst_n),
         .smp_valid   (smp_valid),
@@ -459,6 +461,7 @@ module cda #(
         .LANES (LANES)
     ) u_search (
         .clk         (search_clk),
+        .scan_mode   (scan_mode),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .sweep_kind  (sweep_kind),
@@ -501,6 +504,7 @@ module cda #(
         .ROT_LATENCY (4)
     ) u_reconstruct (
         .clk         (decide_clk),
+        .scan_mode   (scan_mode),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .sweep_kind  (sweep_kind),
@@ -536,6 +540,7 @@ module cda #(
         .WIDTH (18)
     ) u_stage_a (
         .clk         (path_clk),
+        .scan_mode   (scan_mode),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .in_valid    (fa_valid),
@@ -557,6 +562,7 @@ module cda #(
 
     cda_corner_turn u_corner_turn (
         .clk         (path_clk),
+        .scan_mode   (scan_mode),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .a4_valid    (a4_valid),
@@ -571,6 +577,7 @@ module cda #(
         .WIDTH (22)
     ) u_stage_b (
         .clk         (path_clk),
+        .scan_mode   (scan_mode),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .in_valid    (b_valid),
@@ -594,6 +601,7 @@ module cda #(
     // Every tree walk sums both memories: the branch power after pass 1 and the error after the error pass.
     cda_accumulator u_accumulator (
         .clk          (accum_clk),
+        .scan_mode    (scan_mode),
         .rst_n        (core_rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),
@@ -618,6 +626,7 @@ module cda #(
     // Decisions and estimates
     cda_decision u_decision (
         .clk               (decide_clk),
+        .scan_mode         (scan_mode),
         .rst_n             (core_rst_n),
         .sweep_start       (sweep_start),
         .sweep_kind        (sweep_kind),
@@ -686,6 +695,7 @@ module cda #(
         .LANES (LANES)
     ) u_result_out (
         .clk             (result_clk),
+        .scan_mode       (scan_mode),
         .rst_n           (core_rst_n),
         .stream_start    (stream_start),
         .slot_count      (slot_count),

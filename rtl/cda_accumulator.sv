@@ -1,6 +1,7 @@
 // Code power and error accumulators
 module cda_accumulator (
     input  logic               clk,
+    input  logic               scan_mode,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,

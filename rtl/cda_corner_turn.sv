@@ -1,6 +1,7 @@
 // Corner-turn memory between the transform stages
 module cda_corner_turn (
     input  logic               clk,
+    input  logic               scan_mode,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,

@@ -1,6 +1,7 @@
 // Code decisions and estimates
 module cda_decision (
     input  logic         clk,
+    input  logic         scan_mode,
     input  logic         rst_n,
 
     // Sequencer steps

@@ -3,6 +3,7 @@ module cda_fwht #(
     parameter int WIDTH = 18
 ) (
     input  logic                    clk,
+    input  logic                    scan_mode,
     input  logic                    rst_n,
     input  logic                    sweep_start,
     input  logic                    in_valid,

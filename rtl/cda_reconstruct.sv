@@ -3,6 +3,7 @@ module cda_reconstruct #(
     parameter int ROT_LATENCY = 5
 ) (
     input  logic         clk,
+    input  logic         scan_mode,
     input  logic         rst_n,
 
     // Sweep control

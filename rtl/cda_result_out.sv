@@ -3,6 +3,7 @@ module cda_result_out #(
     parameter int LANES = 32
 ) (
     input  logic             clk,
+    input  logic             scan_mode,
     input  logic             rst_n,
     input  logic             stream_start,
 

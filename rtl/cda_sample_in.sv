@@ -1,6 +1,7 @@
 // Sample input and capture writer
 module cda_sample_in (
     input  logic        clk,
+    input  logic        scan_mode,
     input  logic        capture_clk,
     input  logic        rst_n,
     input  logic        smp_valid,

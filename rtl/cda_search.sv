@@ -3,6 +3,7 @@ module cda_search #(
     parameter int LANES = 32
 ) (
     input  logic               clk,
+    input  logic               scan_mode,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,

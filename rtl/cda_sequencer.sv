@@ -3,6 +3,7 @@ module cda_sequencer #(
     parameter int LANES = 32
 ) (
     input  logic             clk,
+    input  logic             scan_mode,
     input  logic             rst_n,
 
     input  logic             cfg_load,
