@@ -1,13 +1,13 @@
-run,netlist,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-placement_lanes32,rtl,32,detailed placement,-1.265,-27.22,-0.59,0.100,not run,3051121,128905
-placement_lanes32_pipelined,rtl,32,detailed placement,-0.38,-0.67,-0.63,0.0988,not run,2988446,121168
-placement_lanes16,rtl,16,detailed placement,0.00,0.00,-0.57,0.0996,not run,2774215,109215
-routed_lanes16,rtl,16,sign-off,0.417,0.00,0.100,0 (11 gcell edges over the reduced capacity),0,1742506,94603
-routed_lanes16_packed_before_hold_eco,rtl,16,routed ECO (flow's own extraction),0.22,0.00,-0.03,0,0,not recorded,95312
-routed_lanes16_packed,rtl,16,sign-off,0.418,0.00,0.094,0,0,1763655,95304
-placement_350feb0,rtl,16,detailed placement,-0.28,-0.75,-0.60,not run,not run,2983905,112432
-routed_350feb0,rtl,16,sign-off slack and electrical,-0.221,-0.58,0.087,0,0 after the tie join,3053017 with macros,112432
-routed_d76ab8f,rtl,16,sign-off slack and electrical,-0.568,-1.70,0.111,0,0,not recorded,112432
-region_d76ab8f,rtl,16,global route,not run,not run,not run,851 nets over the channel edge,not run,not recorded,112432
-eco_setup_d76ab8f,rtl,16,sign-off slack and electrical,-0.217,-0.32,0.111,0,0,not recorded,112432
-routed_8ac285d,rtl,16,sign-off,0.381,0.00,0.108,0,0,2023194,112210
+run,netlist,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells
+placement_lanes32,rtl,32,detailed placement,-1.265,-27.22,-0.59,0.100,not run,2007711,59.8,128905
+placement_lanes32_pipelined,rtl,32,detailed placement,-0.38,-0.67,-0.63,0.0988,not run,1945036,59.8,121168
+placement_lanes16,rtl,16,detailed placement,0.00,0.00,-0.57,0.0996,not run,1730805,59.7,109215
+routed_lanes16,rtl,16,sign-off,0.417,0.00,0.100,0 (11 gcell edges over the reduced capacity),0,1742506,61.2,94603
+routed_lanes16_packed_before_hold_eco,rtl,16,routed ECO (flow's own extraction),0.22,0.00,-0.03,0,0,not recorded,not recorded,95312
+routed_lanes16_packed,rtl,16,sign-off,0.418,0.00,0.094,0,0,1763655,61.5,95304
+placement_350feb0,rtl,16,detailed placement,-0.28,-0.75,-0.60,not run,not run,1940495,65.4,112432
+routed_350feb0,rtl,16,sign-off slack and electrical,-0.221,-0.58,0.087,0,0 after the tie join,2009607,66.9,112432
+routed_d76ab8f,rtl,16,sign-off slack and electrical,-0.568,-1.70,0.111,0,0,not recorded,not recorded,112432
+region_d76ab8f,rtl,16,global route,not run,not run,not run,851 nets over the channel edge,not run,not recorded,not recorded,112432
+eco_setup_d76ab8f,rtl,16,sign-off slack and electrical,-0.217,-0.32,0.111,0,0,not recorded,not recorded,112432
+routed_8ac285d,rtl,16,sign-off,0.381,0.00,0.108,0,0,2023194,67.2,112210
