@@ -17,8 +17,9 @@ of the same name beside it where there is one. The columns are:
    * - ``overflow``, ``drc``
      - global-route overflow and router DRC markers
    * - ``cell_area_um2``
-     - standard-cell area: every instance except the eight SRAM macros,
-       taps and clock-tree cells included, at the stage reached
+     - standard-cell area, without the eight SRAM macros: the placed
+       instances at a placement stage, and sign-off's cell area for a routed
+       run
    * - ``utilization_pct``
      - the standard cells and the macros (1,043,410 um2) over the core area,
        at the stage reached
