@@ -1,6 +1,7 @@
 // Iterative angle CORDIC
 module cda_cordic (
     input  logic        clk,
+    input  logic        scan_mode,
     input  logic        rst_n,
     input  logic        start,
     input  logic [71:0] x_in,
@@ -137,34 +138,71 @@ module cda_cordic (
         end
     end
 
-    // Datapath
-    always_ff @(posedge clk) begin
-        if (state == IDLE && start) begin
+    // Datapath gates
+    logic wide_enable;
+    logic turn_enable;
+    logic angle_enable;
+    logic wide_clk;
+    logic turn_clk;
+    logic angle_clk;
+
+    assign wide_enable = (state == IDLE && start) || (state == NORM && !both_fit);
+    assign turn_enable = (state == NORM && both_fit) || (state == GROW && (both_small || x[31])) || state == ITER;
+    assign angle_enable = (state == GROW && !both_small) || state == ITER;
+
+    cda_clock_gate u_wide_gate (
+        .clk         (clk),
+        .enable      (wide_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (wide_clk)
+    );
+
+    cda_clock_gate u_turn_gate (
+        .clk         (clk),
+        .enable      (turn_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (turn_clk)
+    );
+
+    cda_clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (angle_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (angle_clk)
+    );
+
+    // Load, then shift right until both fit
+    always_ff @(posedge wide_clk) begin
+        if (state == IDLE) begin
             wide_x <= x_in;
             wide_y <= y_in;
-        end else if (state == NORM && !both_fit) begin
+        end else begin
             wide_x <= wide_x >>> 1;
             wide_y <= wide_y >>> 1;
         end
+    end
 
-        // Half-turn pre-rotation as the left shifts end
-        if (state == NORM && both_fit) begin
+    // Half-turn pre-rotation as the left shifts end
+    always_ff @(posedge turn_clk) begin
+        if (state == NORM) begin
             x <= wide_x[31:0];
             y <= wide_y[31:0];
         end else if (state == GROW && both_small) begin
             x <= x <<< 1;
             y <= y <<< 1;
         end else if (state == GROW) begin
-            if (x[31]) begin
-                x <= -x;
-                y <= -y;
-                z <= 32'h8000_0000;
-            end else begin
-                z <= 32'd0;
-            end
-        end else if (state == ITER) begin
+            x <= -x;
+            y <= -y;
+        end else begin
             x <= next_x;
             y <= next_y;
+        end
+    end
+
+    always_ff @(posedge angle_clk) begin
+        if (state == GROW) begin
+            z <= x[31] ? 32'h8000_0000 : 32'd0;
+        end else begin
             z <= next_z;
         end
     end

@@ -242,23 +242,25 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     cda_cordic u_cordic (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (cordic_go),
-        .x_in  (cordic_x),
-        .y_in  (cordic_y),
-        .done  (cordic_done),
-        .angle (cordic_angle)
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .rst_n     (rst_n),
+        .start     (cordic_go),
+        .x_in      (cordic_x),
+        .y_in      (cordic_y),
+        .done      (cordic_done),
+        .angle     (cordic_angle)
     );
 
     cda_divider u_divider (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (divide_go),
-        .dividend (e_sum),
-        .divisor  (acc_x),
-        .done     (divide_done),
-        .quotient (divide_quotient)
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .rst_n     (rst_n),
+        .start     (divide_go),
+        .dividend  (e_sum),
+        .divisor   (acc_x),
+        .done      (divide_done),
+        .quotient  (divide_quotient)
     );
 
     // ------------------------------------------------------------------

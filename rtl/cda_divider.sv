@@ -1,6 +1,7 @@
 // Serial EVM divider
 module cda_divider (
     input  logic        clk,
+    input  logic        scan_mode,
     input  logic        rst_n,
     input  logic        start,
     input  logic [55:0] dividend,
@@ -57,18 +58,37 @@ module cda_divider (
         end
     end
 
+    // Datapath gates
+    logic remainder_clk;
+    logic divisor_clk;
+
+    cda_clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (start || busy),
+        .test_enable (scan_mode),
+        .gated_clk   (remainder_clk)
+    );
+
+    cda_clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_mode),
+        .gated_clk   (divisor_clk)
+    );
+
     // Remainder below the divisor at every step
-    always_ff @(posedge clk) begin
+    always_ff @(posedge remainder_clk) begin
         if (start) begin
-            remainder    <= {8'd0, dividend};
-            held_divisor <= divisor;
-        end else if (busy) begin
-            if (fits) begin
-                remainder <= difference[63:0];
-            end else begin
-                remainder <= trial[63:0];
-            end
+            remainder <= {8'd0, dividend};
+        end else if (fits) begin
+            remainder <= difference[63:0];
+        end else begin
+            remainder <= trial[63:0];
         end
+    end
+
+    always_ff @(posedge divisor_clk) begin
+        held_divisor <= divisor;
     end
 
 endmodule

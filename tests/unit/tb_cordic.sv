@@ -12,13 +12,14 @@ module tb_cordic;
     always #5 clk = ~clk;
 
     cda_cordic dut (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (start),
-        .x_in  (x_in),
-        .y_in  (y_in),
-        .done  (done),
-        .angle (angle)
+        .clk       (clk),
+        .scan_mode (1'b0),
+        .rst_n     (rst_n),
+        .start     (start),
+        .x_in      (x_in),
+        .y_in      (y_in),
+        .done      (done),
+        .angle     (angle)
     );
 
     logic [175:0] vectors [0:1023];

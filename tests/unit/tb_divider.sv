@@ -12,13 +12,14 @@ module tb_divider;
     always #5 clk = ~clk;
 
     cda_divider dut (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (start),
-        .dividend (dividend),
-        .divisor  (divisor),
-        .done     (done),
-        .quotient (quotient)
+        .clk       (clk),
+        .scan_mode (1'b0),
+        .rst_n     (rst_n),
+        .start     (start),
+        .dividend  (dividend),
+        .divisor   (divisor),
+        .done      (done),
+        .quotient  (quotient)
     );
 
     logic [143:0] vectors [0:1023];
