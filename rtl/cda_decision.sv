@@ -176,6 +176,8 @@ module cda_decision (
     logic signed [53:0] acc_y;
 
     // Active table
+    // Each entry, and each branch of the estimates, is clocked through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic [2:0]  ent_level [ENTRIES];
     logic [7:0]  ent_code [ENTRIES];
     logic [10:0] ent_base [ENTRIES];
@@ -188,6 +190,7 @@ module cda_decision (
     logic [ENTRIES-1:0][1:0][9:0]  ent_count;
     logic [ENTRIES-1:0][1:0][28:0] ent_child0;
     logic [ENTRIES-1:0][1:0][28:0] ent_child1;
+    /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0][1:0]       ent_enable;
     logic [ENTRIES-1:0]            ent_tested;
 
@@ -225,16 +228,51 @@ module cda_decision (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Operand, shift and product gates
+    logic mul_running;
+    logic operand_clk;
+    logic shift_clk;
+    logic low_clk;
+
+    assign mul_running = mul_steps != 4'd0;
+
+    cda_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (mul_go),
+        .test_enable (scan_mode),
+        .gated_clk   (operand_clk)
+    );
+
+    cda_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (mul_go || mul_running),
+        .test_enable (scan_mode),
+        .gated_clk   (shift_clk)
+    );
+
+    cda_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (!mul_go && mul_running),
+        .test_enable (scan_mode),
+        .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        mul_a <= mul_go_a;
+    end
+
+    always_ff @(posedge shift_clk) begin
         if (mul_go) begin
-            mul_a    <= mul_go_a;
             mul_b    <= mul_go_b;
             mul_high <= 41'sd0;
-        end else if (mul_steps != 4'd0) begin
+        end else begin
             mul_high <= mul_sum >>> 4;
-            mul_low  <= {mul_sum[3:0], mul_low[31:4]};
             mul_b    <= {4'd0, mul_b[31:4]};
         end
+    end
+
+    always_ff @(posedge low_clk) begin
+        mul_low <= {mul_sum[3:0], mul_low[31:4]};
     end
 
     // ------------------------------------------------------------------
@@ -447,8 +485,11 @@ module cda_decision (
     logic [1:0][31:0] expand_odd;
 
     // Leaves wait until every lower level has been added
+    // Each leaf slot is clocked through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0]              leaf_code [ENTRIES];
     logic [ENTRIES-1:0][1:0] leaf_enable;
+    /* verilator lint_on MULTIDRIVEN */
     logic [3:0]              leaf_count;
     logic        leaf_more;
     logic [2:0]  leaf_index;
@@ -631,9 +672,6 @@ module cda_decision (
             branch         <= 1'b0;
             product_index  <= 2'd0;
             dec_done       <= 1'b0;
-            phase          <= 32'd0;
-            freq           <= 32'd0;
-            evm            <= 24'd0;
             code_ovf       <= 1'b0;
             code_ovf_seen  <= 1'b0;
             act_count      <= 4'd0;
@@ -722,14 +760,12 @@ module cda_decision (
                 ST_EST_FREQ: begin
                     if (cordic_done) begin
                         waiting <= 1'b0;
-                        freq    <= angle_step;
                         state   <= ST_EST_PHASE;
                     end
                 end
                 ST_EST_PHASE: begin
                     if (cordic_done) begin
                         waiting  <= 1'b0;
-                        phase    <= cordic_angle - 32'h4000_0000 - {freq[23:0], 8'd0};
                         state    <= ST_IDLE;
                         dec_done <= 1'b1;
                     end
@@ -739,15 +775,12 @@ module cda_decision (
                 ST_INV_D: begin
                     if (cordic_done) begin
                         waiting <= 1'b0;
-                        freq    <= freq + angle_step;
-                        phase   <= phase - {angle_step[21:0], 10'd0} - {angle_step[23:0], 8'd0};
                         state   <= ST_INV_S;
                     end
                 end
                 ST_INV_S: begin
                     if (cordic_done) begin
                         waiting  <= 1'b0;
-                        phase    <= phase + cordic_angle;
                         state    <= ST_IDLE;
                         dec_done <= 1'b1;
                     end
@@ -799,7 +832,6 @@ module cda_decision (
                 ST_EVM_DIVIDE: begin
                     if (divide_done) begin
                         waiting  <= 1'b0;
-                        evm      <= divide_quotient;
                         state    <= ST_IDLE;
                         dec_done <= 1'b1;
                     end
@@ -893,13 +925,87 @@ module cda_decision (
         end
     end
 
-    // Child and magnitude sums of one branch
-    always_ff @(posedge clk) begin
-        if (state == ST_SPLIT_LOAD) begin
-            split_child0 <= ent_child0[entry_index][branch];
-            split_child1 <= ent_child1[entry_index][branch];
-            split_sum    <= cur_sum;
+    // Estimate gates
+    logic freq_enable;
+    logic phase_enable;
+    logic evm_enable;
+    logic freq_clk;
+    logic phase_clk;
+    logic evm_clk;
+
+    assign freq_enable = cordic_done && (state == ST_EST_FREQ || state == ST_INV_D);
+    assign phase_enable = cordic_done && (state == ST_EST_PHASE || state == ST_INV_D || state == ST_INV_S);
+    assign evm_enable = state == ST_EVM_DIVIDE && divide_done;
+
+    cda_clock_gate u_freq_gate (
+        .clk         (clk),
+        .enable      (freq_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (freq_clk)
+    );
+
+    cda_clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (phase_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (phase_clk)
+    );
+
+    cda_clock_gate u_evm_gate (
+        .clk         (clk),
+        .enable      (evm_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (evm_clk)
+    );
+
+    // Frequency and phase estimates
+    always_ff @(posedge freq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq <= 32'd0;
+        end else if (state == ST_EST_FREQ) begin
+            freq <= angle_step;
+        end else begin
+            freq <= freq + angle_step;
         end
+    end
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 32'd0;
+        end else if (state == ST_EST_PHASE) begin
+            phase <= cordic_angle - 32'h4000_0000 - {freq[23:0], 8'd0};
+        end else if (state == ST_INV_D) begin
+            phase <= phase - {angle_step[21:0], 10'd0} - {angle_step[23:0], 8'd0};
+        end else begin
+            phase <= phase + cordic_angle;
+        end
+    end
+
+    always_ff @(posedge evm_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evm <= 24'd0;
+        end else begin
+            evm <= divide_quotient;
+        end
+    end
+
+    // Child and magnitude sums of one branch
+    logic split_load_clk;
+
+    cda_clock_gate u_split_load_gate (
+        .clk         (clk),
+        .enable      (state == ST_SPLIT_LOAD),
+        .test_enable (scan_mode),
+        .gated_clk   (split_load_clk)
+    );
+
+    always_ff @(posedge split_load_clk) begin
+        split_child0 <= ent_child0[entry_index][branch];
+        split_child1 <= ent_child1[entry_index][branch];
+        split_sum    <= cur_sum;
+    end
+
+    always_ff @(posedge clk) begin
         if (state == ST_SPLIT_BRANCH) begin
             split_branches[branch]    <= branch_split;
             split_children[0][branch] <= branch_split && {split_child0, 4'd0} >= {4'd0, child_large};
@@ -908,23 +1014,50 @@ module cda_decision (
     end
 
     // Work accumulators
-    always_ff @(posedge clk) begin
-        if (state == ST_EST_MUL && mul_done) begin
-            case (product_index)
-                2'd0:    acc_x <= {{11{mul_product[52]}}, mul_product[52:0]};
-                2'd1:    acc_x <= acc_x + {{11{mul_product[52]}}, mul_product[52:0]};
-                2'd2:    acc_y <= {mul_product[52], mul_product[52:0]};
-                default: acc_y <= acc_y - {mul_product[52], mul_product[52:0]};
-            endcase
-        end
-        if (state == ST_IDLE && evm_start) begin
+    logic acc_x_enable;
+    logic acc_y_enable;
+    logic acc_x_clk;
+    logic acc_y_clk;
+
+    assign acc_x_enable = (state == ST_EST_MUL && mul_done && !product_index[1]) ||
+                          (state == ST_IDLE && evm_start) ||
+                          (state == ST_EVM_TERM && mul_done);
+    assign acc_y_enable = (state == ST_EST_MUL && mul_done && product_index[1]) ||
+                          (state == ST_EVM_SQUARE && mul_done);
+
+    cda_clock_gate u_acc_x_gate (
+        .clk         (clk),
+        .enable      (acc_x_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (acc_x_clk)
+    );
+
+    cda_clock_gate u_acc_y_gate (
+        .clk         (clk),
+        .enable      (acc_y_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (acc_y_clk)
+    );
+
+    always_ff @(posedge acc_x_clk) begin
+        if (state == ST_IDLE) begin
             acc_x <= 64'sd0;
-        end
-        if (state == ST_EVM_SQUARE && mul_done) begin
-            acc_y <= {22'd0, mul_product[31:0]};
-        end
-        if (state == ST_EVM_TERM && mul_done) begin
+        end else if (state == ST_EVM_TERM) begin
             acc_x <= acc_x + {4'd0, mul_product[59:0]};
+        end else if (product_index[0]) begin
+            acc_x <= acc_x + {{11{mul_product[52]}}, mul_product[52:0]};
+        end else begin
+            acc_x <= {{11{mul_product[52]}}, mul_product[52:0]};
+        end
+    end
+
+    always_ff @(posedge acc_y_clk) begin
+        if (state == ST_EVM_SQUARE) begin
+            acc_y <= {22'd0, mul_product[31:0]};
+        end else if (product_index[0]) begin
+            acc_y <= acc_y - {mul_product[52], mul_product[52:0]};
+        end else begin
+            acc_y <= {mul_product[52], mul_product[52:0]};
         end
     end
 
@@ -944,14 +1077,39 @@ module cda_decision (
         read_power        <= acc_rd_power;
         read_error        <= acc_rd_error;
         read_grand_pipe   <= {read_grand_pipe[1:0], read_grand};
-        if (state == ST_IDLE && select_start) begin
+    end
+
+    // Total power and its limit
+    logic total_enable;
+    logic total_clk;
+    logic limit_clk;
+
+    assign total_enable = (state == ST_IDLE && select_start) || (state == ST_SEL_TOTAL && read_valid_pipe[2]);
+
+    cda_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (total_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (total_clk)
+    );
+
+    cda_clock_gate u_limit_gate (
+        .clk         (clk),
+        .enable      (state == ST_SEL_SCALE && mul_done),
+        .test_enable (scan_mode),
+        .gated_clk   (limit_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+        if (state == ST_IDLE) begin
             power_total <= 34'd0;
-        end else if (state == ST_SEL_TOTAL && read_valid_pipe[2]) begin
+        end else begin
             power_total <= power_total + {2'd0, read_power};
         end
-        if (state == ST_SEL_SCALE && mul_done) begin
-            power_limit <= mul_product[49:0];
-        end
+    end
+
+    always_ff @(posedge limit_clk) begin
+        power_limit <= mul_product[49:0];
     end
 
     // Pair, node and add stages
@@ -977,22 +1135,41 @@ module cda_decision (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_valid_pipe[2] && !read_addr_pipe[2][0]) begin
-            child_even_power <= read_power;
-            child_even_error <= read_error;
-        end
-        if (read_valid_pipe[2] && read_addr_pipe[2][0]) begin
-            pair_even[0] <= child_even_error;
-            pair_odd[0]  <= read_error;
-            pair_node[0] <= pair_total_error[32:1];
-            pair_even[1] <= child_even_power - child_even_error;
-            pair_odd[1]  <= read_power - read_error;
-            pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
-            pair_addr    <= read_addr_pipe[2][8:1];
-            pair_grand   <= read_grand_pipe[2];
-        end
+    // Even child, then the pair
+    logic even_clk;
+    logic pair_clk;
 
+    cda_clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (read_valid_pipe[2] && !read_addr_pipe[2][0]),
+        .test_enable (scan_mode),
+        .gated_clk   (even_clk)
+    );
+
+    cda_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (read_valid_pipe[2] && read_addr_pipe[2][0]),
+        .test_enable (scan_mode),
+        .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+        child_even_power <= read_power;
+        child_even_error <= read_error;
+    end
+
+    always_ff @(posedge pair_clk) begin
+        pair_even[0] <= child_even_error;
+        pair_odd[0]  <= read_error;
+        pair_node[0] <= pair_total_error[32:1];
+        pair_even[1] <= child_even_power - child_even_error;
+        pair_odd[1]  <= read_power - read_error;
+        pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
+        pair_addr    <= read_addr_pipe[2][8:1];
+        pair_grand   <= read_grand_pipe[2];
+    end
+
+    always_ff @(posedge clk) begin
         node_grand     <= pair_grand;
         node_level     <= parent_level;
         node_code      <= parent_index;
@@ -1042,15 +1219,28 @@ module cda_decision (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            if (leaf_even_add && leaf_count == 4'(i)) begin
-                leaf_code[i]   <= {add_code, 1'b0};
-                leaf_enable[i] <= leaf_even_enable;
-            end
-            if (leaf_odd_add && leaf_count + {3'd0, leaf_even_add} == 4'(i)) begin
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_leaf
+        logic even_write;
+        logic odd_write;
+        logic slot_clk;
+
+        assign even_write = leaf_even_add && leaf_count == 4'(i);
+        assign odd_write = leaf_odd_add && leaf_count + {3'd0, leaf_even_add} == 4'(i);
+
+        cda_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (even_write || odd_write),
+            .test_enable (scan_mode),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            if (odd_write) begin
                 leaf_code[i]   <= {add_code, 1'b1};
                 leaf_enable[i] <= leaf_odd_enable;
+            end else begin
+                leaf_code[i]   <= {add_code, 1'b0};
+                leaf_enable[i] <= leaf_even_enable;
             end
         end
     end
@@ -1161,7 +1351,9 @@ module cda_decision (
     logic [ENTRIES-1:0] word_ready;
     logic [ENTRIES-1:0] code_finished;
     logic [5:0]         word_index [ENTRIES];
+    /* verilator lint_off MULTIDRIVEN */
     logic [ENTRIES-1:0][63:0] word_data;
+    /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0] push_grant;
     logic               push;
     logic [10:0]        push_addr;
@@ -1169,6 +1361,11 @@ module cda_decision (
     logic               sym_sent;
     logic [2:0]         queue_count;
     logic               queue_pop;
+
+    // Sums and counts restart with a symbol sweep
+    logic sums_clear;
+
+    assign sums_clear = sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4);
 
     // Each symbol takes two steps, I from the tap and then Q from its late copy.
     // The I and Q sums swap places at each step, so one adder serves both.
@@ -1228,35 +1425,71 @@ module cda_decision (
         assign pair_sum = {recent[2][25], recent[2]} + {recent[0][25], recent[0]};
         assign pair_difference = {recent[2][25], recent[2]} - {recent[0][25], recent[0]};
 
+        // Entry gates
+        logic sum_clk;
+        logic word_clk;
+        logic recent_clk;
+        logic child_clk;
+
+        cda_clock_gate u_sum_gate (
+            .clk         (clk),
+            .enable      (sums_clear || take),
+            .test_enable (scan_mode),
+            .gated_clk   (sum_clk)
+        );
+
+        cda_clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (step || second),
+            .test_enable (scan_mode),
+            .gated_clk   (word_clk)
+        );
+
+        cda_clock_gate u_recent_gate (
+            .clk         (clk),
+            .enable      (take),
+            .test_enable (scan_mode),
+            .gated_clk   (recent_clk)
+        );
+
+        cda_clock_gate u_child_gate (
+            .clk         (clk),
+            .enable      (sums_clear || pair_ready),
+            .test_enable (scan_mode),
+            .gated_clk   (child_clk)
+        );
+
         // Decide, accumulate and pack
-        always_ff @(posedge clk) begin
-            if (sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4)) begin
+        always_ff @(posedge sum_clk) begin
+            if (sums_clear) begin
                 ent_sum[e][0]   <= 29'd0;
                 ent_sum[e][1]   <= 29'd0;
                 ent_count[e][0] <= 10'd0;
                 ent_count[e][1] <= 10'd0;
-            end else if (take) begin
+            end else begin
                 ent_sum[e][0]   <= ent_sum[e][1];
                 ent_sum[e][1]   <= ent_sum[e][0] + {3'd0, magnitude};
                 ent_count[e][0] <= ent_count[e][1];
                 ent_count[e][1] <= ent_count[e][0] + {9'd0, inner};
             end
-            if (step || second) begin
-                word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
-            end
-            if (take) begin
-                recent <= {recent[1:0], value};
-            end
+        end
+
+        always_ff @(posedge word_clk) begin
+            word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
+        end
+
+        always_ff @(posedge recent_clk) begin
+            recent <= {recent[1:0], value};
         end
 
         // Add the child magnitudes, negating through the carry in
-        always_ff @(posedge clk) begin
-            if (sweep_start && (sweep_kind == 3'd3 || sweep_kind == 3'd4)) begin
+        always_ff @(posedge child_clk) begin
+            if (sums_clear) begin
                 ent_child0[e][0] <= 29'd0;
                 ent_child0[e][1] <= 29'd0;
                 ent_child1[e][0] <= 29'd0;
                 ent_child1[e][1] <= 29'd0;
-            end else if (pair_ready) begin
+            end else begin
                 ent_child0[e][0] <= ent_child0[e][1];
                 ent_child0[e][1] <= ent_child0[e][0] + {2'd0, pair_sum ^ {27{pair_sum[26]}}} + {28'd0, pair_sum[26]};
                 ent_child1[e][0] <= ent_child1[e][1];
@@ -1333,8 +1566,11 @@ module cda_decision (
     localparam int DEPTH = 4;
 
     logic [DEPTH-1:0] queue_valid;
+    // Each slot is clocked through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic [10:0]      queue_addr [DEPTH];
     logic [63:0]      queue_data [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0]       queue_slot;
 
     assign queue_pop = sym_wr_ack && queue_valid[0];
@@ -1360,12 +1596,25 @@ module cda_decision (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < DEPTH; i++) begin
-            if (push && queue_slot == 3'(i)) begin
+    for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+        logic fill;
+        logic slot_clk;
+
+        assign fill = push && queue_slot == 3'(i);
+
+        cda_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (fill || (queue_pop && i < DEPTH - 1)),
+            .test_enable (scan_mode),
+            .gated_clk   (slot_clk)
+        );
+
+        // The last slot is written only on a fill
+        always_ff @(posedge slot_clk) begin
+            if (fill || i == DEPTH - 1) begin
                 queue_addr[i] <= push_addr;
                 queue_data[i] <= push_data;
-            end else if (queue_pop && i < DEPTH - 1) begin
+            end else begin
                 queue_addr[i] <= queue_addr[(i + 1) % DEPTH];
                 queue_data[i] <= queue_data[(i + 1) % DEPTH];
             end
