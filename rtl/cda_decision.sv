@@ -1652,101 +1652,181 @@ module cda_decision (
     // Table writes
     // ------------------------------------------------------------------
 
+    logic table_clear;
+    logic split_apply;
+
+    assign table_clear = state == ST_IDLE && select_start;
+    assign split_apply = state == ST_SPLIT_APPLY && split_any && split_fits;
+
+    // Enables and tested flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                ent_level[e]  <= 3'd0;
-                ent_code[e]   <= 8'd0;
-                ent_base[e]   <= 11'd0;
-                ent_mod[e][0] <= 2'd0;
-                ent_mod[e][1] <= 2'd0;
-                ent_amp[e][0] <= 16'd0;
-                ent_amp[e][1] <= 16'd0;
-                ent_thr[e][0] <= 25'd0;
-                ent_thr[e][1] <= 25'd0;
                 ent_enable[e] <= 2'd0;
                 ent_tested[e] <= 1'b0;
             end
-        end else if (state == ST_IDLE && select_start) begin
+        end else if (table_clear) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                ent_level[e]  <= 3'd0;
-                ent_code[e]   <= 8'd0;
-                ent_base[e]   <= 11'd0;
-                ent_mod[e][0] <= 2'd0;
-                ent_mod[e][1] <= 2'd0;
-                ent_amp[e][0] <= 16'd0;
-                ent_amp[e][1] <= 16'd0;
-                ent_thr[e][0] <= 25'd0;
-                ent_thr[e][1] <= 25'd0;
                 ent_enable[e] <= 2'd0;
                 ent_tested[e] <= 1'b0;
             end
         end else begin
             for (int e = 0; e < ENTRIES; e++) begin
                 if (state == ST_SEL_SCAN && add_valid && act_count == 4'(e)) begin
-                    ent_level[e]  <= add_level;
-                    ent_code[e]   <= {1'b0, add_code};
-                    ent_base[e]   <= base_next;
                     ent_enable[e] <= add_enable;
                 end
                 if (state == ST_SEL_LEAF && {1'b0, leaf_index} < leaf_count && act_count == 4'(e)) begin
-                    ent_level[e]  <= 3'd0;
-                    ent_code[e]   <= leaf_code[leaf_index];
-                    ent_base[e]   <= base_next;
                     ent_enable[e] <= leaf_enable[leaf_index];
-                end
-                if (state == ST_FWD && mul_done && entry_index == 3'(e)) begin
-                    ent_mod[e][branch] <= mod_next;
-                    ent_amp[e][branch] <= amp_next;
-                    ent_thr[e][branch] <= thr_next;
                 end
 
                 // Spreading-factor test: the entry itself
                 if (state == ST_SPLIT_PICK && entry_index == 3'(e)) begin
                     ent_tested[e] <= 1'b1;
                 end
-                if (state == ST_SPLIT_APPLY && split_any && split_fits && entry_index == 3'(e)) begin
+                if (split_apply && entry_index == 3'(e)) begin
                     if (in_place) begin
-                        ent_level[e]  <= child_level;
-                        ent_code[e]   <= {cur_code, !child0_any};
                         ent_enable[e] <= child0_any ? split_children[0] : split_children[1];
-                        ent_mod[e]    <= '0;
-                        ent_amp[e]    <= '0;
-                        ent_thr[e]    <= '0;
                         ent_tested[e] <= 1'b0;
                     end else begin
                         ent_enable[e] <= keep_enable;
-                        for (int b = 0; b < 2; b++) begin
-                            if (split_branches[b]) begin
-                                ent_mod[e][b] <= 2'd0;
-                                ent_amp[e][b] <= 16'd0;
-                            end
-                        end
                     end
                 end
 
                 // Spreading-factor test: children added at the end
-                if (state == ST_SPLIT_APPLY && split_any && split_fits && append_count != 2'd0 &&
-                    act_count == 4'(e)) begin
-                    ent_level[e]  <= child_level;
-                    ent_code[e]   <= {cur_code, first_append};
-                    ent_base[e]   <= base_next;
+                if (split_apply && append_count != 2'd0 && act_count == 4'(e)) begin
                     ent_enable[e] <= first_append ? split_children[1] : split_children[0];
-                    ent_mod[e]    <= '0;
-                    ent_amp[e]    <= '0;
-                    ent_thr[e]    <= '0;
                     ent_tested[e] <= 1'b0;
                 end
-                if (state == ST_SPLIT_APPLY && split_any && split_fits && append_count[1] &&
-                    act_count + 4'd1 == 4'(e)) begin
-                    ent_level[e]  <= child_level;
-                    ent_code[e]   <= {cur_code, 1'b1};
-                    ent_base[e]   <= base_next + child_words;
+                if (split_apply && append_count[1] && act_count + 4'd1 == 4'(e)) begin
                     ent_enable[e] <= split_children[1];
-                    ent_mod[e]    <= '0;
-                    ent_amp[e]    <= '0;
-                    ent_thr[e]    <= '0;
                     ent_tested[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Codes, store bases and estimates per entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_table
+        logic scan_write;
+        logic leaf_write;
+        logic fwd_write;
+        logic self_write;
+        logic first_write;
+        logic second_write;
+        logic code_enable;
+        logic base_enable;
+        logic code_clk;
+        logic base_clk;
+
+        assign scan_write = state == ST_SEL_SCAN && add_valid && act_count == 4'(e);
+        assign leaf_write = state == ST_SEL_LEAF && {1'b0, leaf_index} < leaf_count && act_count == 4'(e);
+        assign fwd_write = state == ST_FWD && mul_done && entry_index == 3'(e);
+        assign self_write = split_apply && entry_index == 3'(e);
+        assign first_write = split_apply && append_count != 2'd0 && act_count == 4'(e);
+        assign second_write = split_apply && append_count[1] && act_count + 4'd1 == 4'(e);
+        assign code_enable = table_clear || scan_write || leaf_write || (self_write && in_place) || first_write || second_write;
+        assign base_enable = table_clear || scan_write || leaf_write || first_write || second_write;
+
+        cda_clock_gate u_code_gate (
+            .clk         (clk),
+            .enable      (code_enable),
+            .test_enable (scan_mode),
+            .gated_clk   (code_clk)
+        );
+
+        cda_clock_gate u_base_gate (
+            .clk         (clk),
+            .enable      (base_enable),
+            .test_enable (scan_mode),
+            .gated_clk   (base_clk)
+        );
+
+        // Level and code
+        always_ff @(posedge code_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ent_level[e] <= 3'd0;
+                ent_code[e]  <= 8'd0;
+            end else if (state == ST_IDLE) begin
+                ent_level[e] <= 3'd0;
+                ent_code[e]  <= 8'd0;
+            end else if (state == ST_SEL_SCAN) begin
+                ent_level[e] <= add_level;
+                ent_code[e]  <= {1'b0, add_code};
+            end else if (state == ST_SEL_LEAF) begin
+                ent_level[e] <= 3'd0;
+                ent_code[e]  <= leaf_code[leaf_index];
+            end else if (second_write) begin
+                ent_level[e] <= child_level;
+                ent_code[e]  <= {cur_code, 1'b1};
+            end else if (first_write) begin
+                ent_level[e] <= child_level;
+                ent_code[e]  <= {cur_code, first_append};
+            end else begin
+                ent_level[e] <= child_level;
+                ent_code[e]  <= {cur_code, !child0_any};
+            end
+        end
+
+        // Store base
+        always_ff @(posedge base_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ent_base[e] <= 11'd0;
+            end else if (state == ST_IDLE) begin
+                ent_base[e] <= 11'd0;
+            end else if (second_write) begin
+                ent_base[e] <= base_next + child_words;
+            end else begin
+                ent_base[e] <= base_next;
+            end
+        end
+
+        // Modulation, amplitude and threshold per branch
+        for (genvar b = 0; b < 2; b++) begin : g_branch
+            logic fill;
+            logic amp_enable;
+            logic thr_enable;
+            logic amp_clk;
+            logic thr_clk;
+
+            assign fill = table_clear || first_write || second_write || (fwd_write && branch == 1'(b));
+            assign amp_enable = fill || (self_write && (in_place || split_branches[b]));
+            assign thr_enable = fill || (self_write && in_place);
+
+            cda_clock_gate u_amp_gate (
+                .clk         (clk),
+                .enable      (amp_enable),
+                .test_enable (scan_mode),
+                .gated_clk   (amp_clk)
+            );
+
+            cda_clock_gate u_thr_gate (
+                .clk         (clk),
+                .enable      (thr_enable),
+                .test_enable (scan_mode),
+                .gated_clk   (thr_clk)
+            );
+
+            // Every write but the forward update clears
+            always_ff @(posedge amp_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ent_mod[e][b] <= 2'd0;
+                    ent_amp[e][b] <= 16'd0;
+                end else if (state == ST_FWD) begin
+                    ent_mod[e][b] <= mod_next;
+                    ent_amp[e][b] <= amp_next;
+                end else begin
+                    ent_mod[e][b] <= 2'd0;
+                    ent_amp[e][b] <= 16'd0;
+                end
+            end
+
+            always_ff @(posedge thr_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ent_thr[e][b] <= 25'd0;
+                end else if (state == ST_FWD) begin
+                    ent_thr[e][b] <= thr_next;
+                end else begin
+                    ent_thr[e][b] <= 25'd0;
                 end
             end
         end
