@@ -97,7 +97,6 @@ module cda_cordic (
             state <= IDLE;
             step  <= 5'd0;
             done  <= 1'b0;
-            angle <= 32'd0;
         end else begin
             done <= 1'b0;
             case (state)
@@ -112,7 +111,6 @@ module cda_cordic (
                         if (is_zero) begin
                             state <= IDLE;
                             done  <= 1'b1;
-                            angle <= 32'd0;
                         end else begin
                             state <= GROW;
                         end
@@ -128,7 +126,6 @@ module cda_cordic (
                     if (step == 5'd19) begin
                         state <= IDLE;
                         done  <= 1'b1;
-                        angle <= next_z;
                     end
                 end
                 default: begin
@@ -142,13 +139,16 @@ module cda_cordic (
     logic wide_enable;
     logic turn_enable;
     logic angle_enable;
+    logic result_enable;
     logic wide_clk;
     logic turn_clk;
     logic angle_clk;
+    logic result_clk;
 
     assign wide_enable = (state == IDLE && start) || (state == NORM && !both_fit);
     assign turn_enable = (state == NORM && both_fit) || (state == GROW && (both_small || x[31])) || state == ITER;
     assign angle_enable = (state == GROW && !both_small) || state == ITER;
+    assign result_enable = (state == NORM && both_fit && is_zero) || (state == ITER && step == 5'd19);
 
     cda_clock_gate u_wide_gate (
         .clk         (clk),
@@ -169,6 +169,13 @@ module cda_cordic (
         .enable      (angle_enable),
         .test_enable (scan_mode),
         .gated_clk   (angle_clk)
+    );
+
+    cda_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (result_clk)
     );
 
     // Load, then shift right until both fit
@@ -204,6 +211,17 @@ module cda_cordic (
             z <= x[31] ? 32'h8000_0000 : 32'd0;
         end else begin
             z <= next_z;
+        end
+    end
+
+    // Result, zero for a zero vector
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            angle <= 32'd0;
+        end else if (state == NORM) begin
+            angle <= 32'd0;
+        end else begin
+            angle <= next_z;
         end
     end
 
