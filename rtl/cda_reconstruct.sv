@@ -148,10 +148,15 @@ module cda_reconstruct #(
         logic [7:0]  code_reversed;
         logic        symbol_edge;
         logic        word_edge;
+        // The clock gate's latch model reads its enable as an asynchronous input
+        /* verilator lint_off SYNCASYNCNET */
         logic        load;
+        /* verilator lint_on SYNCASYNCNET */
         logic        pending;
         logic        take;
         logic        step;
+        logic        pending_clk;
+        logic        word_clk;
         logic [63:0] pending_word;
         logic [63:0] word;
         logic        ovsf_neg;
@@ -189,21 +194,29 @@ module cda_reconstruct #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (load) begin
-                pending_word <= rd_data;
-            end
+        cda_clock_gate u_pending_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_mode),
+            .gated_clk   (pending_clk)
+        );
+
+        always_ff @(posedge pending_clk) begin
+            pending_word <= rd_data;
         end
 
         // Rotate the current word one nibble per symbol, so that its low
         // nibble is always the decision of the chip one stage later. A word
         // that is not replaced at its end wraps round as a 16-entry index would.
-        always_ff @(posedge clk) begin
-            if (take) begin
-                word <= pending_word;
-            end else if (step) begin
-                word <= {word[3:0], word[63:4]};
-            end
+        cda_clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (take || step),
+            .test_enable (scan_mode),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= take ? pending_word : {word[3:0], word[63:4]};
         end
 
         assign nibble = word[3:0];
@@ -330,7 +343,9 @@ module cda_reconstruct #(
     assign diff_cd = {ideal_i[20], ideal_i} - {ideal_q[20], ideal_q};
 
     logic        correlate;
+    /* verilator lint_off SYNCASYNCNET */
     logic        stage1_valid;
+    /* verilator lint_on SYNCASYNCNET */
     logic        stage1_first;
     logic        stage1_last;
     logic [30:0] k1_low;
@@ -389,6 +404,8 @@ module cda_reconstruct #(
     logic        window_done;
     logic [31:0] window_power_i;
     logic [31:0] window_power_q;
+    logic        window_clk;
+    logic        window_power_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -398,15 +415,28 @@ module cda_reconstruct #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage1_valid) begin
-            window_i <= window_next_i;
-            window_q <= window_next_q;
-        end
-        if (stage1_valid && stage1_last) begin
-            window_power_i <= window_next_i[47:16];
-            window_power_q <= window_next_q[47:16];
-        end
+    cda_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        window_i <= window_next_i;
+        window_q <= window_next_q;
+    end
+
+    cda_clock_gate u_window_power_gate (
+        .clk         (clk),
+        .enable      (stage1_valid && stage1_last),
+        .test_enable (scan_mode),
+        .gated_clk   (window_power_clk)
+    );
+
+    always_ff @(posedge window_power_clk) begin
+        window_power_i <= window_next_i[47:16];
+        window_power_q <= window_next_q[47:16];
     end
 
     // ------------------------------------------------------------------
@@ -432,6 +462,7 @@ module cda_reconstruct #(
     logic signed [4:0]  mul_digit;
     logic signed [36:0] mul_sum;
     logic [63:0]        mul_product;
+    logic               mul_clk;
 
     // cur * conj(prev) = (a*c + b*d) + j(b*c - a*d)
     assign mul_a = (product_index == 2'd0 || product_index == 2'd3) ? window_power_i : window_power_q;
@@ -455,11 +486,18 @@ module cda_reconstruct #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    cda_clock_gate u_mul_gate (
+        .clk         (clk),
+        .enable      (cross_go || mul_steps != 4'd0),
+        .test_enable (scan_mode),
+        .gated_clk   (mul_clk)
+    );
+
+    always_ff @(posedge mul_clk) begin
         if (cross_go) begin
             mul_b    <= (product_index[0] == 1'b0) ? previous_i : previous_q;
             mul_high <= 37'sd0;
-        end else if (mul_steps != 4'd0) begin
+        end else begin
             mul_high <= mul_sum >>> 4;
             mul_b    <= {mul_sum[3:0], mul_b[31:4]};
         end
@@ -511,40 +549,76 @@ module cda_reconstruct #(
     assign cross_term = {{8{mul_product[63]}}, mul_product} ^ {72{product_index == 2'd3}};
     assign cross_next = cross_base + cross_term + 72'(product_index == 2'd3);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gate the S sums, each D sum and the previous window
+    logic corr_s_clk;
+    logic corr_d_i_clk;
+    logic corr_d_q_clk;
+    logic previous_clk;
+
+    cda_clock_gate u_corr_s_gate (
+        .clk         (clk),
+        .enable      (sweep_start || window_done),
+        .test_enable (scan_mode),
+        .gated_clk   (corr_s_clk)
+    );
+
+    cda_clock_gate u_corr_d_i_gate (
+        .clk         (clk),
+        .enable      (sweep_start || (mul_done && !product_index[1])),
+        .test_enable (scan_mode),
+        .gated_clk   (corr_d_i_clk)
+    );
+
+    cda_clock_gate u_corr_d_q_gate (
+        .clk         (clk),
+        .enable      (sweep_start || (mul_done && product_index[1])),
+        .test_enable (scan_mode),
+        .gated_clk   (corr_d_q_clk)
+    );
+
+    cda_clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      ((mul_done && product_index == 2'd3) || (window_done && windows_seen == 4'd0)),
+        .test_enable (scan_mode),
+        .gated_clk   (previous_clk)
+    );
+
+    always_ff @(posedge corr_s_clk or negedge rst_n) begin
         if (!rst_n) begin
             corr_s_i <= 40'd0;
             corr_s_q <= 40'd0;
-            corr_d_i <= 72'd0;
-            corr_d_q <= 72'd0;
         end else if (sweep_start) begin
             corr_s_i <= 40'd0;
             corr_s_q <= 40'd0;
-            corr_d_i <= 72'd0;
-            corr_d_q <= 72'd0;
         end else begin
-            if (window_done) begin
-                corr_s_i <= corr_s_i + {{8{window_power_i[31]}}, window_power_i};
-                corr_s_q <= corr_s_q + {{8{window_power_q[31]}}, window_power_q};
-            end
-            if (mul_done && !product_index[1]) begin
-                corr_d_i <= cross_next;
-            end
-            if (mul_done && product_index[1]) begin
-                corr_d_q <= cross_next;
-            end
+            corr_s_i <= corr_s_i + {{8{window_power_i[31]}}, window_power_i};
+            corr_s_q <= corr_s_q + {{8{window_power_q[31]}}, window_power_q};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (mul_done && product_index == 2'd3) begin
-            previous_i <= window_power_i;
-            previous_q <= window_power_q;
+    always_ff @(posedge corr_d_i_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corr_d_i <= 72'd0;
+        end else if (sweep_start) begin
+            corr_d_i <= 72'd0;
+        end else begin
+            corr_d_i <= cross_next;
         end
-        if (window_done && windows_seen == 4'd0) begin
-            previous_i <= window_power_i;
-            previous_q <= window_power_q;
+    end
+
+    always_ff @(posedge corr_d_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corr_d_q <= 72'd0;
+        end else if (sweep_start) begin
+            corr_d_q <= 72'd0;
+        end else begin
+            corr_d_q <= cross_next;
         end
+    end
+
+    always_ff @(posedge previous_clk) begin
+        previous_i <= window_power_i;
+        previous_q <= window_power_q;
     end
 
 endmodule
