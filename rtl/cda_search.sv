@@ -54,8 +54,11 @@ module cda_search #(
     logic [LANES-1:0]   lane_load;
     logic signed [25:0] acc_i  [LANES];
     logic signed [25:0] acc_q  [LANES];
+    // Each lane clocks its own half sums through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic signed [25:0] half_i [LANES];
     logic signed [25:0] half_q [LANES];
+    /* verilator lint_on MULTIDRIVEN */
 
     // Merge pipeline
     logic               take_valid;
@@ -92,7 +95,11 @@ module cda_search #(
     logic signed [25:0] term1_q;
     logic               best_empty;
     logic [27:0]        best_metric;
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     logic               better;
+    /* verilator lint_on SYNCASYNCNET */
+    logic               best_clk;
 
     // Form the chip sums
     // With code bits {a, b} a lane needs s or t on each branch, negated or
@@ -153,7 +160,10 @@ module cda_search #(
         logic signed [16:0] value_i;
         logic signed [16:0] value_q;
         logic               load_in;
+        /* verilator lint_off SYNCASYNCNET */
         logic               clear;
+        /* verilator lint_on SYNCASYNCNET */
+        logic               half_clk;
 
         if (j == 0) begin : head
             assign lane_load[j] = load_next[j] | lane_first;
@@ -178,10 +188,18 @@ module cda_search #(
         always_ff @(posedge clk) begin
             acc_i[j] <= (clear ? 26'sd0 : acc_i[j]) + 26'(value_i) + 26'(negate_i);
             acc_q[j] <= (clear ? 26'sd0 : acc_q[j]) + 26'(value_q) + 26'(negate_q);
-            if (clear) begin
-                half_i[j] <= acc_i[j];
-                half_q[j] <= acc_q[j];
-            end
+        end
+
+        cda_clock_gate u_half_gate (
+            .clk         (clk),
+            .enable      (clear),
+            .test_enable (scan_mode),
+            .gated_clk   (half_clk)
+        );
+
+        always_ff @(posedge half_clk) begin
+            half_i[j] <= acc_i[j];
+            half_q[j] <= acc_q[j];
         end
 
         // Pass the load mark on
@@ -297,15 +315,20 @@ module cda_search #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (better) begin
-            best_metric <= metric;
-            best_offset <= metric_offset[7:0];
-            best_t0_i   <= term0_i;
-            best_t0_q   <= term0_q;
-            best_t1_i   <= term1_i;
-            best_t1_q   <= term1_q;
-        end
+    cda_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (better),
+        .test_enable (scan_mode),
+        .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+        best_metric <= metric;
+        best_offset <= metric_offset[7:0];
+        best_t0_i   <= term0_i;
+        best_t0_q   <= term0_q;
+        best_t1_i   <= term1_i;
+        best_t1_q   <= term1_q;
     end
 
     // Check that the select matches the load mark

@@ -26,7 +26,7 @@ simulate() {
         tb_cda_scrambler) files="rtl/cda_scrambler.sv" ;;
         tb_cda_front) files="$chain" ;;
         tb_cda_rotator) files="rtl/cda_rotator.sv" ;;
-        tb_cda_search) files="$chain rtl/cda_search.sv" ;;
+        tb_cda_search) files="$chain rtl/cda_search.sv rtl/cda_clock_gate.sv" ;;
     esac
     # shellcheck disable=SC2086
     tools/sim "$top" --seed 11 --timescale 1ns/1ps $files "tests/unit/$top.sv" +vectors="$vectors" "$@" \
@@ -38,11 +38,13 @@ if [ "${1:-}" != "--self-check" ]; then
     for top in cda_scrambler cda_descrambler cda_rotator cda_search; do
         for lanes in 16 17 32 40; do
             case $top in
-                cda_scrambler | cda_search) param="-GLANES=$lanes" ;;
-                *) [ "$lanes" = 32 ] || continue; param="" ;;
+                cda_scrambler) param="-GLANES=$lanes"; cells="" ;;
+                cda_search) param="-GLANES=$lanes"; cells="rtl/cda_clock_gate.sv tb/models/sg13g2_slgcp_1.v" ;;
+                *) [ "$lanes" = 32 ] || continue; param=""; cells="" ;;
             esac
             echo "front: lint $top $param"
-            verilator --lint-only -Wall $param "rtl/$top.sv" > "$out/lint_$top$lanes.log" 2>&1 \
+            # shellcheck disable=SC2086
+            verilator --lint-only -Wall --top-module "$top" $param "rtl/$top.sv" $cells > "$out/lint_$top$lanes.log" 2>&1 \
                 || { cat "$out/lint_$top$lanes.log"; fail "lint $top $param"; }
         done
     done
