@@ -112,7 +112,10 @@ module cda_corner_turn (
     endgenerate
 
     // Track each slot to the macro output
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     logic slot_valid;
+    /* verilator lint_on SYNCASYNCNET */
     logic slot_read;
     logic slot_bank;
 
@@ -143,11 +146,18 @@ module cda_corner_turn (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (slot_valid) begin
-            b_i <= slot_read ? slot_data[21:0] : '0;
-            b_q <= slot_read ? slot_data[45:24] : '0;
-        end
+    logic slot_clk;
+
+    cda_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+        b_i <= slot_read ? slot_data[21:0] : '0;
+        b_q <= slot_read ? slot_data[45:24] : '0;
     end
 
     // Check that stage A never writes the bank being read

@@ -6,7 +6,10 @@ module cda_fwht #(
     input  logic                    scan_mode,
     input  logic                    rst_n,
     input  logic                    sweep_start,
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                    in_valid,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic signed [WIDTH-1:0] in_i,
     input  logic signed [WIDTH-1:0] in_q,
     output logic                    lv1_valid,
@@ -29,7 +32,9 @@ module cda_fwht #(
             localparam int DEPTH = 1 << (l - 1);
             localparam int OUT_WIDTH = WIDTH + l;
 
+            /* verilator lint_off SYNCASYNCNET */
             logic                          x_valid;
+            /* verilator lint_on SYNCASYNCNET */
             logic signed [OUT_WIDTH-2:0]   x_i;
             logic signed [OUT_WIDTH-2:0]   x_q;
             logic [l-1:0]                  count;
@@ -39,6 +44,7 @@ module cda_fwht #(
             logic                          out_valid;
             logic signed [OUT_WIDTH-1:0]   out_i;
             logic signed [OUT_WIDTH-1:0]   out_q;
+            logic                          level_clk;
 
             // Take the stage input or the level above
             if (l == 1) begin : from_input
@@ -99,17 +105,22 @@ module cda_fwht #(
             end
 
             // Shift the delay line and load the output
-            always_ff @(posedge clk) begin
-                if (x_valid) begin
-                    delay_i[0] <= second_half ? diff_i : wide_i;
-                    delay_q[0] <= second_half ? diff_q : wide_q;
-                    for (int k = 1; k < DEPTH; k++) begin
-                        delay_i[k] <= delay_i[k-1];
-                        delay_q[k] <= delay_q[k-1];
-                    end
-                    out_i <= second_half ? sum_i : head_i;
-                    out_q <= second_half ? sum_q : head_q;
+            cda_clock_gate u_level_gate (
+                .clk         (clk),
+                .enable      (x_valid),
+                .test_enable (scan_mode),
+                .gated_clk   (level_clk)
+            );
+
+            always_ff @(posedge level_clk) begin
+                delay_i[0] <= second_half ? diff_i : wide_i;
+                delay_q[0] <= second_half ? diff_q : wide_q;
+                for (int k = 1; k < DEPTH; k++) begin
+                    delay_i[k] <= delay_i[k-1];
+                    delay_q[k] <= delay_q[k-1];
                 end
+                out_i <= second_half ? sum_i : head_i;
+                out_q <= second_half ? sum_q : head_q;
             end
         end
     endgenerate

@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 out=build/transform
-rtl="rtl/cda_fwht.sv rtl/cda_corner_turn.sv rtl/cda_accumulator.sv rtl/cda_sram_256x48.sv rtl/cda_sram_512x32.sv"
+rtl="rtl/cda_fwht.sv rtl/cda_corner_turn.sv rtl/cda_accumulator.sv rtl/cda_sram_256x48.sv rtl/cda_sram_512x32.sv rtl/cda_clock_gate.sv"
+cell_model=tb/models/sg13g2_slgcp_1.v
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 failures=0
 mkdir -p "$out"
@@ -22,10 +23,11 @@ for top in cda_fwht cda_corner_turn cda_accumulator; do
     verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" "$out/kit.vlt" $rtl \
         "$kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-        > "$out/lint_$top.log" 2>&1 || { cat "$out/lint_$top.log"; fail "lint $top"; }
+        "$cell_model" > "$out/lint_$top.log" 2>&1 || { cat "$out/lint_$top.log"; fail "lint $top"; }
 done
 echo "transform: lint stage B width"
-verilator --lint-only -Wall -GWIDTH=22 rtl/cda_fwht.sv > "$out/lint_stage_b.log" 2>&1 \
+verilator --lint-only -Wall -GWIDTH=22 --top-module cda_fwht rtl/cda_fwht.sv rtl/cda_clock_gate.sv "$cell_model" \
+    > "$out/lint_stage_b.log" 2>&1 \
     || { cat "$out/lint_stage_b.log"; fail "lint stage B width"; }
 
 # Run one simulation and keep its log
