@@ -41,10 +41,15 @@ module cda_result_out #(
 
     logic        issuing;
     logic [9:0]  issue_beat;
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     logic        issue;
     logic [2:0]  inflight;
     logic        pop;
+    /* verilator lint_on SYNCASYNCNET */
     logic        push;
+    logic        issue_clk;
+    logic        data_clk;
 
     logic [9:0]  beat_1;
     logic [9:0]  beat_2;
@@ -59,7 +64,10 @@ module cda_result_out #(
     logic [3:0]  entry_level;
     logic [64:0] push_word;
 
+    // Each entry is clocked through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic [64:0] fifo [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]  write_ptr;
     logic [1:0]  read_ptr;
     logic [2:0]  count;
@@ -93,11 +101,19 @@ module cda_result_out #(
     end
 
     // Follow each beat through the accumulator read
+    cda_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_mode),
+        .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+        beat_1 <= issue_beat;
+        acc_rd_addr <= 9'(issue_beat - 10'd12);
+    end
+
     always_ff @(posedge clk) begin
-        if (issue) begin
-            beat_1 <= issue_beat;
-            acc_rd_addr <= 9'(issue_beat - 10'd12);
-        end
         beat_2 <= beat_1;
         beat_3 <= beat_2;
     end
@@ -149,9 +165,18 @@ module cda_result_out #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            fifo[write_ptr] <= push_word;
+    for (genvar k = 0; k < DEPTH; k++) begin : g_fifo
+        logic entry_clk;
+
+        cda_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (push && write_ptr == 2'(k)),
+            .test_enable (scan_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            fifo[k] <= push_word;
         end
     end
 
@@ -173,10 +198,15 @@ module cda_result_out #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            res_data <= fifo[read_ptr][63:0];
-        end
+    cda_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_mode),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        res_data <= fifo[read_ptr][63:0];
     end
 
 endmodule
