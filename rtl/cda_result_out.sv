@@ -41,14 +41,13 @@ module cda_result_out #(
 
     logic        issuing;
     logic [9:0]  issue_beat;
-    // The clock gate's latch model reads its enable as an asynchronous input
-    /* verilator lint_off SYNCASYNCNET */
     logic        issue;
     logic [2:0]  inflight;
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     logic        pop;
     /* verilator lint_on SYNCASYNCNET */
     logic        push;
-    logic        issue_clk;
     logic        data_clk;
 
     logic [9:0]  beat_1;
@@ -101,16 +100,13 @@ module cda_result_out #(
     end
 
     // Follow each beat through the accumulator read
-    cda_clock_gate u_issue_gate (
-        .clk         (clk),
-        .enable      (issue),
-        .test_enable (scan_mode),
-        .gated_clk   (issue_clk)
-    );
-
-    always_ff @(posedge issue_clk) begin
-        beat_1 <= issue_beat;
-        acc_rd_addr <= 9'(issue_beat - 10'd12);
+    // Keep the beat and address on a hold multiplexer, because the issue
+    // condition comes late from res_ready and would leave a clock gate little setup.
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            beat_1 <= issue_beat;
+            acc_rd_addr <= 9'(issue_beat - 10'd12);
+        end
     end
 
     always_ff @(posedge clk) begin
