@@ -43,8 +43,12 @@ module cda_result_out #(
     logic [9:0]  issue_beat;
     logic        issue;
     logic [2:0]  inflight;
+    // The clock gate's latch model reads its enable as an asynchronous input
+    /* verilator lint_off SYNCASYNCNET */
     logic        pop;
+    /* verilator lint_on SYNCASYNCNET */
     logic        push;
+    logic        data_clk;
 
     logic [9:0]  beat_1;
     logic [9:0]  beat_2;
@@ -59,7 +63,10 @@ module cda_result_out #(
     logic [3:0]  entry_level;
     logic [64:0] push_word;
 
+    // Each entry is clocked through its own gate
+    /* verilator lint_off MULTIDRIVEN */
     logic [64:0] fifo [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]  write_ptr;
     logic [1:0]  read_ptr;
     logic [2:0]  count;
@@ -93,11 +100,16 @@ module cda_result_out #(
     end
 
     // Follow each beat through the accumulator read
+    // Keep the beat and address on a hold multiplexer, because the issue
+    // condition comes late from res_ready and would leave a clock gate little setup.
     always_ff @(posedge clk) begin
         if (issue) begin
             beat_1 <= issue_beat;
             acc_rd_addr <= 9'(issue_beat - 10'd12);
         end
+    end
+
+    always_ff @(posedge clk) begin
         beat_2 <= beat_1;
         beat_3 <= beat_2;
     end
@@ -149,9 +161,18 @@ module cda_result_out #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            fifo[write_ptr] <= push_word;
+    for (genvar k = 0; k < DEPTH; k++) begin : g_fifo
+        logic entry_clk;
+
+        cda_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (push && write_ptr == 2'(k)),
+            .test_enable (scan_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            fifo[k] <= push_word;
         end
     end
 
@@ -173,10 +194,15 @@ module cda_result_out #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            res_data <= fifo[read_ptr][63:0];
-        end
+    cda_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_mode),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        res_data <= fifo[read_ptr][63:0];
     end
 
 endmodule
