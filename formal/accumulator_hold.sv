@@ -15,6 +15,7 @@ module accumulator_hold (
 
     cda_accumulator u_accumulator (
         .clk          (clk),
+        .scan_mode    (1'b0),
         .rst_n        (rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),
@@ -47,6 +48,7 @@ module accumulator_hold (
 
     // Compare where the tree sum takes the held child
     hold_check u_check (
+        .clk         (clk),
         .rst_n       (rst_n),
         .used        (u_accumulator.tree_sum),
         .power_equal (u_accumulator.power_hold == mutant_power_hold),

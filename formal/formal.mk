@@ -1,6 +1,7 @@
 # Formal proofs
 FORMAL_DIR := build/formal
-HOLD_SOURCES := formal/accumulator_hold.sby formal/accumulator_hold.sv formal/hold_check.v formal/sram_512x32_free.v
+HOLD_SOURCES := formal/accumulator_hold.sby formal/accumulator_hold.sv formal/hold_check.v formal/sram_512x32_free.v \
+	formal/clock_gate_cell.v rtl/cda_clock_gate.sv
 
 .PHONY: proof-accumulator proof-accumulator-bad
 
@@ -23,7 +24,7 @@ proof-accumulator: $(HOLD_SOURCES) rtl/cda_accumulator.sv
 proof-accumulator-bad: $(HOLD_SOURCES) rtl/cda_accumulator.sv
 	@rm -rf $(FORMAL_DIR)/accumulator_hold_bad
 	@mkdir -p $(FORMAL_DIR)/bad
-	@sed 's/if (t2_valid & ~t2_odd) begin/if (t2_valid \& t2_odd) begin/' rtl/cda_accumulator.sv \
+	@sed 's/\.enable      (t2_valid & ~t2_odd),/.enable      (t2_valid \& t2_odd),/' rtl/cda_accumulator.sv \
 		> $(FORMAL_DIR)/bad/cda_accumulator.sv
 	@changed=$$(diff rtl/cda_accumulator.sv $(FORMAL_DIR)/bad/cda_accumulator.sv | grep -c '^>' || true); \
 	if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy changed $$changed lines, expected 1"; exit 1; fi

@@ -75,14 +75,21 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            s1_first <= (position[11:8] == 4'd0);
-            s1_last <= (position == SWEEP_VALUES - 12'd1);
-            s1_addr <= code_addr;
-            s1_i <= sf256_i[25:4];
-            s1_q <= sf256_q[25:4];
-        end
+    logic s1_clk;
+
+    cda_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_mode),
+        .gated_clk   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
+        s1_first <= (position[11:8] == 4'd0);
+        s1_last <= (position == SWEEP_VALUES - 12'd1);
+        s1_addr <= code_addr;
+        s1_i <= sf256_i[25:4];
+        s1_q <= sf256_q[25:4];
     end
 
     // Form the partial products of both squares
@@ -124,18 +131,25 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s1_valid) begin
-            s2_first <= s1_first;
-            s2_last <= s1_last;
-            s2_addr <= s1_addr;
-            s2_high_i <= high_square_i;
-            s2_high_q <= high_square_q;
-            s2_cross_i <= cross_i;
-            s2_cross_q <= cross_q;
-            s2_low_i <= s1_i[10:0] * s1_i[10:0];
-            s2_low_q <= s1_q[10:0] * s1_q[10:0];
-        end
+    logic s2_clk;
+
+    cda_clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (s2_clk)
+    );
+
+    always_ff @(posedge s2_clk) begin
+        s2_first <= s1_first;
+        s2_last <= s1_last;
+        s2_addr <= s1_addr;
+        s2_high_i <= high_square_i;
+        s2_high_q <= high_square_q;
+        s2_cross_i <= cross_i;
+        s2_cross_q <= cross_q;
+        s2_low_i <= s1_i[10:0] * s1_i[10:0];
+        s2_low_q <= s1_q[10:0] * s1_q[10:0];
     end
 
     // Sum the partial products into q
@@ -166,14 +180,21 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s2_valid) begin
-            s3_first <= s2_first;
-            s3_last <= s2_last;
-            s3_addr <= s2_addr;
-            s3_square <= square_sum;
-            s3_power_i <= square_i[43:16];
-        end
+    logic s3_clk;
+
+    cda_clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk) begin
+        s3_first <= s2_first;
+        s3_last <= s2_last;
+        s3_addr <= s2_addr;
+        s3_square <= square_sum;
+        s3_power_i <= square_i[43:16];
     end
 
     assign s3_power = s3_square[43:16];
@@ -331,13 +352,30 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (power_read_issued) begin
-            power_read <= power_dout;
-        end
-        if (error_read_issued) begin
-            error_read <= error_dout;
-        end
+    logic power_read_clk;
+
+    cda_clock_gate u_power_read_gate (
+        .clk         (clk),
+        .enable      (power_read_issued),
+        .test_enable (scan_mode),
+        .gated_clk   (power_read_clk)
+    );
+
+    logic error_read_clk;
+
+    cda_clock_gate u_error_read_gate (
+        .clk         (clk),
+        .enable      (error_read_issued),
+        .test_enable (scan_mode),
+        .gated_clk   (error_read_clk)
+    );
+
+    always_ff @(posedge power_read_clk) begin
+        power_read <= power_dout;
+    end
+
+    always_ff @(posedge error_read_clk) begin
+        error_read <= error_dout;
     end
 
     assign acc_rd_power = power_read;
@@ -347,11 +385,18 @@ module cda_accumulator (
     logic [31:0] power_hold;
     logic [31:0] error_hold;
 
-    always_ff @(posedge clk) begin
-        if (t2_valid & ~t2_odd) begin
-            power_hold <= power_read;
-            error_hold <= error_read;
-        end
+    logic hold_clk;
+
+    cda_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (t2_valid & ~t2_odd),
+        .test_enable (scan_mode),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        power_hold <= power_read;
+        error_hold <= error_read;
     end
 
     // Add p to the old word, or halve the sum of two children
@@ -395,17 +440,24 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s3_valid | tree_sum) begin
-            half_tree <= t2_valid;
-            half_addr <= t2_valid ? {1'b0, t2_parent} : s3_addr;
-            power_low <= {1'b0, power_base[15:0]} + {1'b0, power_old[15:0]};
-            error_low <= {1'b0, error_base[15:0]} + {1'b0, error_old[15:0]};
-            power_base_high <= power_base[31:16];
-            error_base_high <= error_base[31:16];
-            power_old_high <= power_old[31:16];
-            error_old_high <= error_old[31:16];
-        end
+    logic half_clk;
+
+    cda_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (s3_valid | tree_sum),
+        .test_enable (scan_mode),
+        .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+        half_tree <= t2_valid;
+        half_addr <= t2_valid ? {1'b0, t2_parent} : s3_addr;
+        power_low <= {1'b0, power_base[15:0]} + {1'b0, power_old[15:0]};
+        error_low <= {1'b0, error_base[15:0]} + {1'b0, error_old[15:0]};
+        power_base_high <= power_base[31:16];
+        error_base_high <= error_base[31:16];
+        power_old_high <= power_old[31:16];
+        error_old_high <= error_old[31:16];
     end
 
     // Add the high halves and write port B
@@ -437,12 +489,19 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (half_power | half_error) begin
-            write_addr <= half_addr;
-            power_wdata <= half_tree ? power_total[32:1] : power_total[31:0];
-            error_wdata <= half_tree ? error_total[32:1] : error_total[31:0];
-        end
+    logic write_clk;
+
+    cda_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (half_power | half_error),
+        .test_enable (scan_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_addr <= half_addr;
+        power_wdata <= half_tree ? power_total[32:1] : power_total[31:0];
+        error_wdata <= half_tree ? error_total[32:1] : error_total[31:0];
     end
 
     // Power and error memories

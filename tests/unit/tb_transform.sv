@@ -103,6 +103,7 @@ module tb_transform;
 
     cda_accumulator u_acc (
         .clk          (clk),
+        .scan_mode    (1'b0),
         .rst_n        (rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),

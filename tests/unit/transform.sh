@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/../.."
 
 out=build/transform
-rtl="rtl/cda_fwht.sv rtl/cda_corner_turn.sv rtl/cda_accumulator.sv rtl/cda_sram_256x48.sv rtl/cda_sram_512x32.sv"
+rtl="rtl/cda_fwht.sv rtl/cda_corner_turn.sv rtl/cda_accumulator.sv rtl/cda_sram_256x48.sv rtl/cda_sram_512x32.sv
+    rtl/cda_clock_gate.sv"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 failures=0
 mkdir -p "$out"
@@ -15,14 +16,35 @@ fail() {
     failures=$((failures + 1))
 }
 
-# Lint each unit, waiving the kit's own models
+# Waive the kit's own models
 printf '`verilator_config\nlint_off -file "%s/*"\n' "$kit" > "$out/kit.vlt"
+
+# Lint the clock gates against a latch written as always_latch, because the
+# simulation model's event-list latch makes every enable look asynchronous
+cat > "$out/sg13g2_slgcp_1.sv" <<'EOF'
+module sg13g2_slgcp_1 (
+    output logic GCLK,
+    input  logic GATE,
+    input  logic CLK,
+    input  logic SCE
+);
+    logic enable_latched;
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+    assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+
+# Lint each unit
 for top in cda_fwht cda_corner_turn cda_accumulator; do
     echo "transform: lint $top"
     verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" "$out/kit.vlt" $rtl \
         "$kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-        > "$out/lint_$top.log" 2>&1 || { cat "$out/lint_$top.log"; fail "lint $top"; }
+        "$out/sg13g2_slgcp_1.sv" > "$out/lint_$top.log" 2>&1 || { cat "$out/lint_$top.log"; fail "lint $top"; }
 done
 echo "transform: lint stage B width"
 verilator --lint-only -Wall -GWIDTH=22 rtl/cda_fwht.sv > "$out/lint_stage_b.log" 2>&1 \
