@@ -44,11 +44,19 @@ module cda_sample_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (smp_valid) begin
-            in_i <= smp_i;
-            in_q <= smp_q;
-        end
+    // Load the sample only when valid
+    logic sample_clk;
+
+    cda_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (smp_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        in_i <= smp_i;
+        in_q <= smp_q;
     end
 
     // Count the chips of the capture
@@ -72,14 +80,31 @@ module cda_sample_in (
     end
 
     // Pack two chips per word, the even chip in the low half
-    always_ff @(posedge capture_clk) begin
-        if (chip_taken && !chip_index[0]) begin
-            low_chip <= {in_q, in_i};
-        end
-        if (chip_taken && chip_index[0]) begin
-            wr_addr <= chip_index[11:1];
-            wr_data <= {in_q, in_i, low_chip};
-        end
+    logic low_chip_clk;
+
+    cda_clock_gate u_low_chip_gate (
+        .clk         (capture_clk),
+        .enable      (chip_taken && !chip_index[0]),
+        .test_enable (scan_mode),
+        .gated_clk   (low_chip_clk)
+    );
+
+    logic word_clk;
+
+    cda_clock_gate u_word_gate (
+        .clk         (capture_clk),
+        .enable      (chip_taken && chip_index[0]),
+        .test_enable (scan_mode),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge low_chip_clk) begin
+        low_chip <= {in_q, in_i};
+    end
+
+    always_ff @(posedge word_clk) begin
+        wr_addr <= chip_index[11:1];
+        wr_data <= {in_q, in_i, low_chip};
     end
 
 endmodule
