@@ -130,6 +130,7 @@ module cda_sequencer #(
     logic [11:0] launch_end;
     logic        launch_pre;
     logic        first_odd;
+    logic        sweep_launch;
 
     logic [1:0]  sweep_phase;
     logic        chip_turn;
@@ -153,9 +154,13 @@ module cda_sequencer #(
     logic        write_take;
 
     logic [7:0]       slot_due;
+    // Each slot's words load through its own clock gate, so every array
+    // below has eight driving blocks on eight gated clocks.
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0][11:0] due_chip;
     logic [7:0][10:0] symbol_addr;
     logic [7:0][5:0]  words_left;
+    /* verilator lint_on MULTIDRIVEN */
 
     // Decode the engine state for the sample input
     assign armed = (engine == ARMED);
@@ -280,6 +285,7 @@ module cda_sequencer #(
     assign launch_start = (step == STEP_ROUND) ? {4'd0, round_base} : {4'd0, boundary};
     assign launch_end = launch_start + ((step == STEP_ROUND) ? ROUND_SPAN : SWEEP_SPAN);
     assign launch_pre = (launch_kind == KIND_INVERSE || launch_kind == KIND_RESIDUAL) && act_count != 4'd0;
+    assign sweep_launch = launch && step_sweep;
 
     // Run the engine and the step order
     always_ff @(posedge clk or negedge rst_n) begin
@@ -291,7 +297,6 @@ module cda_sequencer #(
             arm_pending <= 1'b0;
             round_base <= 8'd0;
             boundary <= 8'd0;
-            slot_count <= 16'd0;
             stream_start <= 1'b0;
             slot_done <= 1'b0;
         end else begin
@@ -322,7 +327,6 @@ module cda_sequencer #(
                     launch <= 1'b1;
                 end else if (step == STEP_EVM) begin
                     stream_start <= 1'b1;
-                    slot_count <= slot_count + 16'd1;
                 end else begin
                     if (step == STEP_PHASE) begin
                         pass <= pass + 2'd1;
@@ -336,14 +340,39 @@ module cda_sequencer #(
         end
     end
 
-    // Copy the configuration at arm
-    always_ff @(posedge clk) begin
-        if (engine_next == ARMED) begin
-            scr_x <= cfg_scr_x;
-            scr_y <= cfg_scr_y;
-            pilot <= cfg_pilot;
-            thresh <= cfg_thresh;
+    // Count the slots at the end of the EVM step
+    logic slot_clk;
+
+    cda_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (step_finished && step == STEP_EVM),
+        .test_enable (scan_mode),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_count <= 16'd0;
+        end else begin
+            slot_count <= slot_count + 16'd1;
         end
+    end
+
+    // Copy the configuration at arm
+    logic config_clk;
+
+    cda_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (engine_next == ARMED),
+        .test_enable (scan_mode),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+        scr_x <= cfg_scr_x;
+        scr_y <= cfg_scr_y;
+        pilot <= cfg_pilot;
+        thresh <= cfg_thresh;
     end
 
     // Collect the answers of the current step
@@ -373,8 +402,6 @@ module cda_sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_start <= 1'b0;
-            sweep_kind <= 3'd0;
-            first_odd <= 1'b0;
             tree_start <= 1'b0;
             select_start <= 1'b0;
             split_start <= 1'b0;
@@ -394,10 +421,6 @@ module cda_sequencer #(
                     STEP_PHASE: update_start <= 2'd3;
                     default: update_start <= 2'd0;
                 endcase
-            end
-            if (launch && step_sweep) begin
-                sweep_kind <= launch_kind;
-                first_odd <= launch_start[0];
             end
         end
     end
@@ -435,26 +458,14 @@ module cda_sequencer #(
             sweep_phase <= PHASE_END;
             chip_turn <= 1'b0;
             first_word <= 1'b0;
-            word_addr <= 11'd0;
-            last_word <= 11'd0;
-            last_high <= 1'b0;
-            chip_next <= 12'd0;
             flush_count <= 4'd0;
             pre_slot <= 3'd0;
-            with_flush <= 1'b0;
-            with_symbols <= 1'b0;
-        end else if (launch && step_sweep) begin
+        end else if (sweep_launch) begin
             sweep_phase <= launch_pre ? PHASE_PRE : PHASE_CHIPS;
             chip_turn <= 1'b1;
             first_word <= 1'b1;
-            word_addr <= launch_start[11:1];
-            last_word <= launch_end[11:1];
-            last_high <= launch_end[0];
-            chip_next <= 12'd0;
             flush_count <= 4'd0;
             pre_slot <= 3'd0;
-            with_flush <= (launch_kind != KIND_ROUND) && (launch_kind != KIND_INVERSE);
-            with_symbols <= launch_pre;
         end else begin
             case (sweep_phase)
                 PHASE_PRE: begin
@@ -467,8 +478,6 @@ module cda_sequencer #(
                     chip_turn <= !chip_turn;
                     if (chip_turn) begin
                         first_word <= 1'b0;
-                        word_addr <= word_addr + 11'd1;
-                        chip_next <= chip_next + {11'd0, low_valid} + {11'd0, high_valid};
                         if (word_addr == last_word) begin
                             sweep_phase <= with_flush ? PHASE_FLUSH : PHASE_END;
                         end
@@ -490,11 +499,75 @@ module cda_sequencer #(
         end
     end
 
+    // Keep the sweep's end and kind from its launch
+    logic sweep_clk;
+
+    cda_clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_launch),
+        .test_enable (scan_mode),
+        .gated_clk   (sweep_clk)
+    );
+
+    always_ff @(posedge sweep_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_kind <= 3'd0;
+            first_odd <= 1'b0;
+            last_word <= 11'd0;
+            last_high <= 1'b0;
+            with_flush <= 1'b0;
+            with_symbols <= 1'b0;
+        end else begin
+            sweep_kind <= launch_kind;
+            first_odd <= launch_start[0];
+            last_word <= launch_end[11:1];
+            last_high <= launch_end[0];
+            with_flush <= (launch_kind != KIND_ROUND) && (launch_kind != KIND_INVERSE);
+            with_symbols <= launch_pre;
+        end
+    end
+
+    // Step the chip word address and the chip count
+    logic chip_clk;
+
+    cda_clock_gate u_chip_gate (
+        .clk         (clk),
+        .enable      (sweep_launch || chip_read),
+        .test_enable (scan_mode),
+        .gated_clk   (chip_clk)
+    );
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_addr <= 11'd0;
+            chip_next <= 12'd0;
+        end else if (sweep_launch) begin
+            word_addr <= launch_start[11:1];
+            chip_next <= 12'd0;
+        end else begin
+            word_addr <= word_addr + 11'd1;
+            chip_next <= chip_next + {11'd0, low_valid} + {11'd0, high_valid};
+        end
+    end
+
     // Track the next symbol word of every active code
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 8; s++) begin
-            if (launch && step_sweep) begin
-                due_chip[s] <= 12'd32;
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+        logic pre_take;
+        logic chip_take;
+        assign pre_take = (sweep_phase == PHASE_PRE) && (pre_slot == 3'(s));
+        assign chip_take = symbol_read && (sweep_phase == PHASE_CHIPS) && (symbol_slot == 3'(s));
+
+        logic symbol_clk;
+
+        cda_clock_gate u_symbol_gate (
+            .clk         (clk),
+            .enable      (sweep_launch || pre_take || chip_take),
+            .test_enable (scan_mode),
+            .gated_clk   (symbol_clk)
+        );
+
+        always_ff @(posedge symbol_clk) begin
+            if (sweep_launch) begin
                 symbol_addr[s] <= act_base[s];
                 case (act_level[s])
                     3'd2:    words_left[s] <= (4'(s) < act_count) ? 6'd40 : 6'd0;
@@ -505,12 +578,25 @@ module cda_sequencer #(
                     3'd7:    words_left[s] <= (4'(s) < act_count) ? 6'd2 : 6'd0;
                     default: words_left[s] <= (4'(s) < act_count) ? 6'd1 : 6'd0;
                 endcase
-            end else if (sweep_phase == PHASE_PRE && pre_slot == 3'(s)) begin
+            end else begin
                 symbol_addr[s] <= symbol_addr[s] + 11'd1;
                 words_left[s] <= words_left[s] - 6'd1;
-            end else if (symbol_read && sweep_phase == PHASE_CHIPS && symbol_slot == 3'(s)) begin
-                symbol_addr[s] <= symbol_addr[s] + 11'd1;
-                words_left[s] <= words_left[s] - 6'd1;
+            end
+        end
+
+        logic due_clk;
+
+        cda_clock_gate u_due_gate (
+            .clk         (clk),
+            .enable      (sweep_launch || chip_take),
+            .test_enable (scan_mode),
+            .gated_clk   (due_clk)
+        );
+
+        always_ff @(posedge due_clk) begin
+            if (sweep_launch) begin
+                due_chip[s] <= 12'd32;
+            end else begin
                 due_chip[s] <= due_chip[s] + (12'd16 << act_level[s]);
             end
         end
@@ -547,9 +633,19 @@ module cda_sequencer #(
         end else if (write_take) begin
             cap_addr <= sym_wr_addr;
         end
-        if (write_take) begin
-            cap_wdata <= sym_wr_data;
-        end
+    end
+
+    logic write_clk;
+
+    cda_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_take),
+        .test_enable (scan_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        cap_wdata <= sym_wr_data;
     end
 
     // Open each clock branch one cycle before it is needed
@@ -576,20 +672,40 @@ module cda_sequencer #(
     end
 
     // Count the search and analysis cycles for the record
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic capture_end;
+    assign capture_end = (engine == CAPTURE) && cap_done;
+
+    logic analysis_count_clk;
+
+    cda_clock_gate u_analysis_count_gate (
+        .clk         (clk),
+        .enable      (capture_end || engine == SEARCH || engine == ANALYSE),
+        .test_enable (scan_mode),
+        .gated_clk   (analysis_count_clk)
+    );
+
+    always_ff @(posedge analysis_count_clk or negedge rst_n) begin
         if (!rst_n) begin
-            search_cycles <= 16'd0;
             analysis_cycles <= 16'd0;
         end else begin
-            if (engine == CAPTURE && cap_done) begin
-                search_cycles <= 16'd0;
-                analysis_cycles <= 16'd1;
-            end else if (engine == SEARCH || engine == ANALYSE) begin
-                analysis_cycles <= analysis_cycles + 16'd1;
-                if (engine == SEARCH && (cap_req || search_cycles != 16'd0)) begin
-                    search_cycles <= search_cycles + 16'd1;
-                end
-            end
+            analysis_cycles <= capture_end ? 16'd1 : analysis_cycles + 16'd1;
+        end
+    end
+
+    logic search_count_clk;
+
+    cda_clock_gate u_search_count_gate (
+        .clk         (clk),
+        .enable      (capture_end || (engine == SEARCH && (cap_req || search_cycles != 16'd0))),
+        .test_enable (scan_mode),
+        .gated_clk   (search_count_clk)
+    );
+
+    always_ff @(posedge search_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_cycles <= 16'd0;
+        end else begin
+            search_cycles <= capture_end ? 16'd0 : search_cycles + 16'd1;
         end
     end
 
