@@ -154,10 +154,10 @@ module cda_sequencer #(
     logic        write_take;
 
     logic [7:0]       slot_due;
-    // Each slot's words load through its own clock gate, so every array
-    // below has eight driving blocks on eight gated clocks.
-    /* verilator lint_off MULTIDRIVEN */
     logic [7:0][11:0] due_chip;
+    // Each slot's symbol address and word count load through a clock gate of
+    // its own, so both arrays have eight driving blocks on eight clocks.
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0][10:0] symbol_addr;
     logic [7:0][5:0]  words_left;
     /* verilator lint_on MULTIDRIVEN */
@@ -584,19 +584,10 @@ module cda_sequencer #(
             end
         end
 
-        logic due_clk;
-
-        cda_clock_gate u_due_gate (
-            .clk         (clk),
-            .enable      (sweep_launch || chip_take),
-            .test_enable (scan_mode),
-            .gated_clk   (due_clk)
-        );
-
-        always_ff @(posedge due_clk) begin
+        always_ff @(posedge clk) begin
             if (sweep_launch) begin
                 due_chip[s] <= 12'd32;
-            end else begin
+            end else if (chip_take) begin
                 due_chip[s] <= due_chip[s] + (12'd16 << act_level[s]);
             end
         end
