@@ -44,19 +44,13 @@ module cda_sample_in (
         end
     end
 
-    // Load the sample only when valid
-    logic sample_clk;
-
-    cda_clock_gate u_sample_gate (
-        .clk         (clk),
-        .enable      (smp_valid),
-        .test_enable (scan_mode),
-        .gated_clk   (sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
-        in_i <= smp_i;
-        in_q <= smp_q;
+    // Hold the sample through a multiplexer, not a clock gate, so that the
+    // port registers keep the same clock arrival as the other port registers
+    always_ff @(posedge clk) begin
+        if (smp_valid) begin
+            in_i <= smp_i;
+            in_q <= smp_q;
+        end
     end
 
     // Count the chips of the capture
