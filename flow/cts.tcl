@@ -23,11 +23,23 @@ foreach port [get_ports {scan_mode scan_en scan_in[*] scan_out[*]}] {
     }
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name test_port_buffer -net_name test_port
 }
+
+# Keep the scan input buffers through repair
+# The repair after the tree once took the buffer off scan_in[7], and sign-off
+# wants a buffer at every port. The scan_en buffer stays free, because repair
+# builds the enable's tree behind it.
+foreach port [get_ports {scan_in[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # Build the trees on clk and ring_clk
-# The six cda_clock_gate cells stay on clk itself, so each gated branch gets
-# its own tree behind its gate and is balanced against the free registers.
+# The six branch gates of the top stay on clk itself, and the register-group
+# gates of the units sit behind them. Each gate gets its own tree behind it,
+# balanced against the free registers.
 # Clusters of eight keep the clock nets within the fanout limit of 8, and the
 # root is buffered about every 160 um. Clock nets get no non-default rule,
 # because repair after the tree can stop with ODB-0445 on ruled clock nets.
