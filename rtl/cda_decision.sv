@@ -1387,8 +1387,10 @@ module cda_decision (
         logic        inner;
         logic        last;
         logic        take;
-        logic [2:0][25:0] recent;
-        logic        pair_ready;
+        /* verilator lint_off MULTIDRIVEN */
+        logic [1:0][25:0] even_value;
+        /* verilator lint_on MULTIDRIVEN */
+        logic        pair_take;
         logic [26:0] pair_sum;
         logic [26:0] pair_difference;
 
@@ -1420,15 +1422,14 @@ module cda_decision (
         assign word_index[e] = symbol[9:4] - 6'd1;
         assign take = hit || (second && !padding);
 
-        // Pair the even symbol of a branch with the odd one, a cycle after the odd one
-        // The last three values are kept, so the even value of the same branch is the oldest.
-        assign pair_sum = {recent[2][25], recent[2]} + {recent[0][25], recent[0]};
-        assign pair_difference = {recent[2][25], recent[2]} - {recent[0][25], recent[0]};
+        // Pair the even symbol of a branch with the odd one as the odd one arrives
+        assign pair_take = take && symbol[0] && !sweep_start;
+        assign pair_sum = {even_value[second][25], even_value[second]} + {value[25], value};
+        assign pair_difference = {even_value[second][25], even_value[second]} - {value[25], value};
 
         // Entry gates
         logic sum_clk;
         logic word_clk;
-        logic recent_clk;
         logic child_clk;
 
         cda_clock_gate u_sum_gate (
@@ -1445,16 +1446,9 @@ module cda_decision (
             .gated_clk   (word_clk)
         );
 
-        cda_clock_gate u_recent_gate (
-            .clk         (clk),
-            .enable      (take),
-            .test_enable (scan_mode),
-            .gated_clk   (recent_clk)
-        );
-
         cda_clock_gate u_child_gate (
             .clk         (clk),
-            .enable      (sums_clear || pair_ready),
+            .enable      (sums_clear || pair_take),
             .test_enable (scan_mode),
             .gated_clk   (child_clk)
         );
@@ -1478,8 +1472,20 @@ module cda_decision (
             word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
         end
 
-        always_ff @(posedge recent_clk) begin
-            recent <= {recent[1:0], value};
+        // Hold the even values, each branch through its own gate
+        for (genvar b = 0; b < 2; b++) begin : g_even
+            logic value_clk;
+
+            cda_clock_gate u_value_gate (
+                .clk         (clk),
+                .enable      (take && !symbol[0] && second == 1'(b)),
+                .test_enable (scan_mode),
+                .gated_clk   (value_clk)
+            );
+
+            always_ff @(posedge value_clk) begin
+                even_value[b] <= value;
+            end
         end
 
         // Add the child magnitudes, negating through the carry in
@@ -1506,17 +1512,14 @@ module cda_decision (
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
-                pair_ready       <= 1'b0;
             end else if (sweep_start) begin
                 second           <= 1'b0;
                 padding          <= 1'b0;
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
-                pair_ready       <= 1'b0;
             end else begin
-                second     <= step;
-                pair_ready <= take && symbol[0];
+                second <= step;
                 // A granted word leaves only when the queue takes it
                 if (push_grant[e] && push) begin
                     word_ready[e] <= 1'b0;
