@@ -592,7 +592,6 @@ module cda_decision (
     logic [2:0]       split_last;
     logic [28:0]      split_child0;
     logic [28:0]      split_child1;
-    logic [28:0]      split_sum;
     logic [1:0]       split_branches;
     logic [1:0][1:0]  split_children;
     logic [28:0]      child_large;
@@ -600,8 +599,10 @@ module cda_decision (
     logic             branch_split;
 
     // Split one branch when the larger child sum reaches 7/8 of A
+    assign split_child0 = ent_child0[entry_index][branch];
+    assign split_child1 = ent_child1[entry_index][branch];
     assign child_large = (split_child0 < split_child1) ? split_child1 : split_child0;
-    assign sum_seven = {split_sum, 3'd0} - {3'd0, split_sum};
+    assign sum_seven = {cur_sum, 3'd0} - {3'd0, cur_sum};
     assign branch_split = ent_enable[entry_index][branch] && {child_large, 3'd0} >= sum_seven;
 
     // Children of the entry, the first one in place when the entry keeps no branch
@@ -894,6 +895,8 @@ module cda_decision (
                         entry_index <= entry_index + 3'd1;
                     end
                 end
+                // The branch's sums are read from the table in the next state. This
+                // state only keeps the test's cycle count as specified.
                 ST_SPLIT_LOAD: begin
                     state <= ST_SPLIT_BRANCH;
                 end
@@ -989,22 +992,7 @@ module cda_decision (
         end
     end
 
-    // Child and magnitude sums of one branch
-    logic split_load_clk;
-
-    cda_clock_gate u_split_load_gate (
-        .clk         (clk),
-        .enable      (state == ST_SPLIT_LOAD),
-        .test_enable (scan_mode),
-        .gated_clk   (split_load_clk)
-    );
-
-    always_ff @(posedge split_load_clk) begin
-        split_child0 <= ent_child0[entry_index][branch];
-        split_child1 <= ent_child1[entry_index][branch];
-        split_sum    <= cur_sum;
-    end
-
+    // Branch results of the spreading-factor test
     always_ff @(posedge clk) begin
         if (state == ST_SPLIT_BRANCH) begin
             split_branches[branch]    <= branch_split;
