@@ -186,10 +186,12 @@ module cda_decision (
     logic [ENTRIES-1:0][1:0][1:0]  ent_mod;
     logic [ENTRIES-1:0][1:0][15:0] ent_amp;
     logic [ENTRIES-1:0][1:0][24:0] ent_thr;
-    logic [ENTRIES-1:0][1:0][28:0] ent_sum;
+    // A rotated chip is at most 2^16, so a symbol at level l is at most
+    // 2^(16+l) and every sum stays below 2560 * 2^16, within 28 bits
+    logic [ENTRIES-1:0][1:0][27:0] ent_sum;
     logic [ENTRIES-1:0][1:0][9:0]  ent_count;
-    logic [ENTRIES-1:0][1:0][28:0] ent_child0;
-    logic [ENTRIES-1:0][1:0][28:0] ent_child1;
+    logic [ENTRIES-1:0][1:0][27:0] ent_child0;
+    logic [ENTRIES-1:0][1:0][27:0] ent_child1;
     /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0][1:0]       ent_enable;
     logic [ENTRIES-1:0]            ent_tested;
@@ -310,7 +312,7 @@ module cda_decision (
     logic [31:0]        angle_step;
     logic [2:0]         cur_level;
     logic [6:0]         cur_code;
-    logic [28:0]        cur_sum;
+    logic [27:0]        cur_sum;
     logic [9:0]         cur_count;
     logic [1:0]         cur_mod;
     logic [15:0]        cur_amp;
@@ -366,7 +368,7 @@ module cda_decision (
                            {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
             end
             ST_FWD: begin
-                mul_go_a = {7'd0, cur_sum};
+                mul_go_a = {8'd0, cur_sum};
                 mul_go_b = 32'd6554;
             end
             ST_EVM_SQUARE: begin
@@ -389,9 +391,9 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     logic [42:0] scaled_sum;
-    logic [28:0] other_sum;
+    logic [27:0] other_sum;
     logic        other_enable;
-    logic [28:0] max_sum;
+    logic [27:0] max_sum;
     logic        branch_off;
     logic        branch_pam;
     logic [18:0] amp_wide;
@@ -590,12 +592,12 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     logic [2:0]       split_last;
-    logic [28:0]      split_child0;
-    logic [28:0]      split_child1;
+    logic [27:0]      split_child0;
+    logic [27:0]      split_child1;
     logic [1:0]       split_branches;
     logic [1:0][1:0]  split_children;
-    logic [28:0]      child_large;
-    logic [31:0]      sum_seven;
+    logic [27:0]      child_large;
+    logic [30:0]      sum_seven;
     logic             branch_split;
 
     // Split one branch when the larger child sum reaches 7/8 of A
@@ -1444,13 +1446,13 @@ module cda_decision (
         // Decide, accumulate and pack
         always_ff @(posedge sum_clk) begin
             if (sums_clear) begin
-                ent_sum[e][0]   <= 29'd0;
-                ent_sum[e][1]   <= 29'd0;
+                ent_sum[e][0]   <= 28'd0;
+                ent_sum[e][1]   <= 28'd0;
                 ent_count[e][0] <= 10'd0;
                 ent_count[e][1] <= 10'd0;
             end else begin
                 ent_sum[e][0]   <= ent_sum[e][1];
-                ent_sum[e][1]   <= ent_sum[e][0] + {3'd0, magnitude};
+                ent_sum[e][1]   <= ent_sum[e][0] + {2'd0, magnitude};
                 ent_count[e][0] <= ent_count[e][1];
                 ent_count[e][1] <= ent_count[e][0] + {9'd0, inner};
             end
@@ -1479,16 +1481,16 @@ module cda_decision (
         // Add the child magnitudes, negating through the carry in
         always_ff @(posedge child_clk) begin
             if (sums_clear) begin
-                ent_child0[e][0] <= 29'd0;
-                ent_child0[e][1] <= 29'd0;
-                ent_child1[e][0] <= 29'd0;
-                ent_child1[e][1] <= 29'd0;
+                ent_child0[e][0] <= 28'd0;
+                ent_child0[e][1] <= 28'd0;
+                ent_child1[e][0] <= 28'd0;
+                ent_child1[e][1] <= 28'd0;
             end else begin
                 ent_child0[e][0] <= ent_child0[e][1];
-                ent_child0[e][1] <= ent_child0[e][0] + {2'd0, pair_sum ^ {27{pair_sum[26]}}} + {28'd0, pair_sum[26]};
+                ent_child0[e][1] <= ent_child0[e][0] + {1'd0, pair_sum ^ {27{pair_sum[26]}}} + {27'd0, pair_sum[26]};
                 ent_child1[e][0] <= ent_child1[e][1];
-                ent_child1[e][1] <= ent_child1[e][0] + {2'd0, pair_difference ^ {27{pair_difference[26]}}}
-                                  + {28'd0, pair_difference[26]};
+                ent_child1[e][1] <= ent_child1[e][0] + {1'd0, pair_difference ^ {27{pair_difference[26]}}}
+                                  + {27'd0, pair_difference[26]};
             end
         end
 

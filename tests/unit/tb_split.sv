@@ -202,9 +202,9 @@ module tb_split;
             end
         join
         for (int e = 0; e < int'(act_count); e++) begin
-            if ({3'd0, dut.ent_sum[e][0], 3'd0, dut.ent_sum[e][1],
-                 3'd0, dut.ent_child0[e][0], 3'd0, dut.ent_child1[e][0],
-                 3'd0, dut.ent_child0[e][1], 3'd0, dut.ent_child1[e][1]} !== sums[e]) begin
+            if ({32'(dut.ent_sum[e][0]), 32'(dut.ent_sum[e][1]),
+                 32'(dut.ent_child0[e][0]), 32'(dut.ent_child1[e][0]),
+                 32'(dut.ent_child0[e][1]), 32'(dut.ent_child1[e][1])} !== sums[e]) begin
                 failures++;
                 $error("sweep %0d entry %0d: A %0d %0d, C0 %0d %0d, C1 %0d %0d, expected %h", sweep, e,
                        dut.ent_sum[e][0], dut.ent_sum[e][1], dut.ent_child0[e][0], dut.ent_child0[e][1],
