@@ -172,8 +172,9 @@ module cda_decision (
     logic        divide_done;
     logic [23:0] divide_quotient;
 
-    logic signed [63:0] acc_x;
-    logic signed [53:0] acc_y;
+    // The pilot products are at most 2^50 each, and E_IDEAL stays below 2^51
+    logic signed [52:0] acc_x;
+    logic signed [51:0] acc_y;
 
     // Active table
     // Each entry, and each branch of the estimates, is clocked through its own gate
@@ -298,7 +299,7 @@ module cda_decision (
         .rst_n     (rst_n),
         .start     (divide_go),
         .dividend  (e_sum),
-        .divisor   (acc_x),
+        .divisor   ({{11{acc_x[52]}}, acc_x}),
         .done      (divide_done),
         .quotient  (divide_quotient)
     );
@@ -330,8 +331,8 @@ module cda_decision (
     always_comb begin
         case (state)
             ST_EST_FREQ: begin
-                cordic_x = {{8{acc_x[63]}}, acc_x};
-                cordic_y = {{18{acc_y[53]}}, acc_y};
+                cordic_x = {{19{acc_x[52]}}, acc_x};
+                cordic_y = {{20{acc_y[51]}}, acc_y};
             end
             ST_EST_PHASE: begin
                 cordic_x = {{45{pilot_sum_i[26]}}, pilot_sum_i};
@@ -1031,23 +1032,21 @@ module cda_decision (
 
     always_ff @(posedge acc_x_clk) begin
         if (state == ST_IDLE) begin
-            acc_x <= 64'sd0;
-        end else if (state == ST_EVM_TERM) begin
-            acc_x <= acc_x + {4'd0, mul_product[59:0]};
-        end else if (product_index[0]) begin
-            acc_x <= acc_x + {{11{mul_product[52]}}, mul_product[52:0]};
+            acc_x <= 53'sd0;
+        end else if (state == ST_EVM_TERM || product_index[0]) begin
+            acc_x <= acc_x + mul_product[52:0];
         end else begin
-            acc_x <= {{11{mul_product[52]}}, mul_product[52:0]};
+            acc_x <= mul_product[52:0];
         end
     end
 
     always_ff @(posedge acc_y_clk) begin
         if (state == ST_EVM_SQUARE) begin
-            acc_y <= {22'd0, mul_product[31:0]};
+            acc_y <= {20'd0, mul_product[31:0]};
         end else if (product_index[0]) begin
-            acc_y <= acc_y - {mul_product[52], mul_product[52:0]};
+            acc_y <= acc_y - mul_product[51:0];
         end else begin
-            acc_y <= {mul_product[52], mul_product[52:0]};
+            acc_y <= mul_product[51:0];
         end
     end
 
