@@ -465,7 +465,7 @@ module cda_decision (
     logic [2:0]  node_level;
     logic [6:0]  node_code;
     logic [31:0] node_power;
-    logic [34:0] node_min8;
+    logic [31:0] node_min8;
     logic [31:0] node_max;
     logic        leaf_even_pass;
     logic        leaf_odd_pass;
@@ -568,7 +568,7 @@ module cda_decision (
 
     assign node_scaled = {16'd0, node_power} << (5'd18 - {2'd0, node_level});
     assign node_pass = {2'd0, node_scaled} >= power_limit;
-    assign node_even = node_min8 >= {3'd0, node_max};
+    assign node_even = {node_min8, 3'd0} >= {3'd0, node_max};
     assign node_balanced = node_even && deep_even[node_branch];
     assign node_walk = node_valid && !node_grand;
     assign parent_code = node_code[6:1];
@@ -1163,7 +1163,7 @@ module cda_decision (
         node_level     <= parent_level;
         node_code      <= parent_index;
         node_power     <= pair_node[pair_second];
-        node_min8      <= {pair_small, 3'd0};
+        node_min8      <= pair_small;
         node_max       <= pair_large;
         leaf_even_pass <= {8'd0, leaf_even_scaled} >= power_limit;
         leaf_odd_pass  <= {8'd0, leaf_odd_scaled} >= power_limit;
