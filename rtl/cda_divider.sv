@@ -10,10 +10,12 @@ module cda_divider (
     output logic [23:0] quotient
 );
 
+    // E_IDEAL stays below 2^51, so the datapath ends there. A larger divisor
+    // that does not saturate is outside the divider's range.
     logic        busy;
     logic [4:0]  bit_index;
-    logic [63:0] remainder;
-    logic [63:0] held_divisor;
+    logic [50:0] remainder;
+    logic [50:0] held_divisor;
 
     // Quotient of 2^24 or more saturates, and so does a zero divisor
     logic saturate;
@@ -21,15 +23,15 @@ module cda_divider (
     assign saturate = {8'd0, dividend} >= divisor;
 
     // Restoring step
-    logic [64:0] trial;
-    logic [64:0] difference;
+    logic [51:0] trial;
+    logic [51:0] difference;
     logic        fits;
 
     assign trial = {remainder, 1'b0};
 
-    // Borrow shows in bit 64 because the trial stays below twice the divisor
+    // Borrow shows in bit 51 because the trial stays below twice the divisor
     assign difference = trial - {1'b0, held_divisor};
-    assign fits = ~difference[64];
+    assign fits = ~difference[51];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,16 +81,16 @@ module cda_divider (
     // Remainder below the divisor at every step
     always_ff @(posedge remainder_clk) begin
         if (start) begin
-            remainder <= {8'd0, dividend};
+            remainder <= dividend[50:0];
         end else if (fits) begin
-            remainder <= difference[63:0];
+            remainder <= difference[50:0];
         end else begin
-            remainder <= trial[63:0];
+            remainder <= trial[50:0];
         end
     end
 
     always_ff @(posedge divisor_clk) begin
-        held_divisor <= divisor;
+        held_divisor <= divisor[50:0];
     end
 
 endmodule

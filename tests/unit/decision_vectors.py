@@ -565,18 +565,23 @@ def cordic_cases(rng):
 
 
 def divider_cases(rng):
+    """Return (E_SUM, E_IDEAL) pairs. A quotient is computed for E_IDEAL below
+    2^51 only, and any larger E_IDEAL must saturate."""
+    top51 = (1 << 51) - 1
     top56 = (1 << 56) - 1
-    top64 = (1 << 64) - 1
     cases = [
-        (0, 0), (1, 0), (top56, 0), (0, 1), (0, top64),
-        (1, 1), (1, 2), (top56, top64), (1, top64), (top56, top56), (top56, top56 + 1),
+        (0, 0), (1, 0), (top56, 0), (0, 1), (0, top51),
+        (1, 1), (1, 2), (top56, top51), (1, top51), (top56, top56), (top51 - 1, top51),
         (12345, 12345), (12345, 12346), (12345, 12344), (top56, 1), (1000, 1 << 40),
-        (1 << 55, 1 << 63), ((1 << 55) + 1, 1 << 63),
+        (1 << 50, top51), ((1 << 50) + 1, 1 << 50), (top56, 1 << 55), (1 << 51, top51),
     ]
-    for _ in range(60):
-        e_ideal = rng.randrange(1, 1 << rng.choice([20, 40, 51, 60, 64]))
-        e_sum = rng.randrange(0, min(1 << 56, max(2, e_ideal >> rng.choice([0, 4, 8, 16, 20]))))
+    for _ in range(50):
+        e_ideal = rng.randrange(1, 1 << rng.choice([20, 40, 51]))
+        e_sum = rng.randrange(0, max(2, e_ideal >> rng.choice([0, 4, 8, 16, 20])))
         cases.append((e_sum, e_ideal))
+    for _ in range(10):
+        e_ideal = rng.randrange(1 << 51, top56 + 1)
+        cases.append((rng.randrange(e_ideal, top56 + 1), e_ideal))
     return cases
 
 
