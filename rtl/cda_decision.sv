@@ -454,7 +454,6 @@ module cda_decision (
     logic             pair_second;
     logic [1:0][31:0] pair_even;
     logic [1:0][31:0] pair_odd;
-    logic [1:0][31:0] pair_node;
     logic [7:0]       pair_addr;
     logic             pair_grand;
 
@@ -531,11 +530,14 @@ module cda_decision (
     // The I branch comes from the error memory and the Q branch is the rest
     // of the power. The Q node is the difference of the two halved sums,
     // because the tree truncates each memory on its own.
+    logic [31:0] pair_even_power;
+    logic [31:0] pair_odd_power;
     /* verilator lint_off UNUSEDSIGNAL */
     // The parent drops the sum's low bit
     logic [32:0] pair_total_power;
     logic [32:0] pair_total_error;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][31:0] pair_node;
     logic [31:0] branch_even;
     logic [31:0] branch_odd;
     logic [31:0] pair_small;
@@ -543,8 +545,13 @@ module cda_decision (
     logic [41:0] leaf_even_scaled;
     logic [41:0] leaf_odd_scaled;
 
-    assign pair_total_power = {1'b0, child_even_power} + {1'b0, read_power};
-    assign pair_total_error = {1'b0, child_even_error} + {1'b0, read_error};
+    // Rebuild the power words from the held branches
+    assign pair_even_power = pair_even[1] + pair_even[0];
+    assign pair_odd_power = pair_odd[1] + pair_odd[0];
+    assign pair_total_power = {1'b0, pair_even_power} + {1'b0, pair_odd_power};
+    assign pair_total_error = {1'b0, pair_even[0]} + {1'b0, pair_odd[0]};
+    assign pair_node[0] = pair_total_error[32:1];
+    assign pair_node[1] = pair_total_power[32:1] - pair_total_error[32:1];
     assign branch_even = pair_even[pair_second];
     assign branch_odd = pair_odd[pair_second];
     assign pair_small = (branch_even < branch_odd) ? branch_even : branch_odd;
@@ -1150,10 +1157,8 @@ module cda_decision (
     always_ff @(posedge pair_clk) begin
         pair_even[0] <= child_even_error;
         pair_odd[0]  <= read_error;
-        pair_node[0] <= pair_total_error[32:1];
         pair_even[1] <= child_even_power - child_even_error;
         pair_odd[1]  <= read_power - read_error;
-        pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
         pair_addr    <= read_addr_pipe[2][8:1];
         pair_grand   <= read_grand_pipe[2];
     end
