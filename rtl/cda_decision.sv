@@ -1381,9 +1381,7 @@ module cda_decision (
         logic        inner;
         logic        last;
         logic        take;
-        /* verilator lint_off MULTIDRIVEN */
-        logic [1:0][25:0] even_value;
-        /* verilator lint_on MULTIDRIVEN */
+        logic [1:0][25:0] recent;
         logic        pair_take;
         logic [26:0] pair_sum;
         logic [26:0] pair_difference;
@@ -1417,13 +1415,15 @@ module cda_decision (
         assign take = hit || (second && !padding);
 
         // Pair the even symbol of a branch with the odd one as the odd one arrives
+        // The last two values are kept, so the even value of the same branch is the older one.
         assign pair_take = take && symbol[0] && !sweep_start;
-        assign pair_sum = {even_value[second][25], even_value[second]} + {value[25], value};
-        assign pair_difference = {even_value[second][25], even_value[second]} - {value[25], value};
+        assign pair_sum = {recent[1][25], recent[1]} + {value[25], value};
+        assign pair_difference = {recent[1][25], recent[1]} - {value[25], value};
 
         // Entry gates
         logic sum_clk;
         logic word_clk;
+        logic recent_clk;
         logic child_clk;
 
         cda_clock_gate u_sum_gate (
@@ -1438,6 +1438,13 @@ module cda_decision (
             .enable      (step || second),
             .test_enable (scan_mode),
             .gated_clk   (word_clk)
+        );
+
+        cda_clock_gate u_recent_gate (
+            .clk         (clk),
+            .enable      (take),
+            .test_enable (scan_mode),
+            .gated_clk   (recent_clk)
         );
 
         cda_clock_gate u_child_gate (
@@ -1466,20 +1473,8 @@ module cda_decision (
             word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
         end
 
-        // Hold the even values, each branch through its own gate
-        for (genvar b = 0; b < 2; b++) begin : g_even
-            logic value_clk;
-
-            cda_clock_gate u_value_gate (
-                .clk         (clk),
-                .enable      (take && !symbol[0] && second == 1'(b)),
-                .test_enable (scan_mode),
-                .gated_clk   (value_clk)
-            );
-
-            always_ff @(posedge value_clk) begin
-                even_value[b] <= value;
-            end
+        always_ff @(posedge recent_clk) begin
+            recent <= {recent[0], value};
         end
 
         // Add the child magnitudes, negating through the carry in
