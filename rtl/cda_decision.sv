@@ -905,8 +905,8 @@ module cda_decision (
                         entry_index <= entry_index + 3'd1;
                     end
                 end
-                // The branch's sums are read from the table in the next state. This
-                // state only keeps the test's cycle count as specified.
+                // The branch's sums are read straight from the table in the next
+                // state. This state stays so that the test keeps its cycle count.
                 ST_SPLIT_LOAD: begin
                     state <= ST_SPLIT_BRANCH;
                 end
