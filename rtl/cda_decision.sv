@@ -172,8 +172,9 @@ module cda_decision (
     logic        divide_done;
     logic [23:0] divide_quotient;
 
-    logic signed [63:0] acc_x;
-    logic signed [53:0] acc_y;
+    // The pilot products are at most 2^50 each, and E_IDEAL stays below 2^51
+    logic signed [52:0] acc_x;
+    logic signed [51:0] acc_y;
 
     // Active table
     // Each entry, and each branch of the estimates, is clocked through its own gate
@@ -186,10 +187,12 @@ module cda_decision (
     logic [ENTRIES-1:0][1:0][1:0]  ent_mod;
     logic [ENTRIES-1:0][1:0][15:0] ent_amp;
     logic [ENTRIES-1:0][1:0][24:0] ent_thr;
-    logic [ENTRIES-1:0][1:0][28:0] ent_sum;
+    // A rotated chip is at most 2^16, so a symbol at level l is at most
+    // 2^(16+l) and every sum stays below 2560 * 2^16, within 28 bits
+    logic [ENTRIES-1:0][1:0][27:0] ent_sum;
     logic [ENTRIES-1:0][1:0][9:0]  ent_count;
-    logic [ENTRIES-1:0][1:0][28:0] ent_child0;
-    logic [ENTRIES-1:0][1:0][28:0] ent_child1;
+    logic [ENTRIES-1:0][1:0][27:0] ent_child0;
+    logic [ENTRIES-1:0][1:0][27:0] ent_child1;
     /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0][1:0]       ent_enable;
     logic [ENTRIES-1:0]            ent_tested;
@@ -296,7 +299,7 @@ module cda_decision (
         .rst_n     (rst_n),
         .start     (divide_go),
         .dividend  (e_sum),
-        .divisor   (acc_x),
+        .divisor   ({{11{acc_x[52]}}, acc_x}),
         .done      (divide_done),
         .quotient  (divide_quotient)
     );
@@ -310,7 +313,7 @@ module cda_decision (
     logic [31:0]        angle_step;
     logic [2:0]         cur_level;
     logic [6:0]         cur_code;
-    logic [28:0]        cur_sum;
+    logic [27:0]        cur_sum;
     logic [9:0]         cur_count;
     logic [1:0]         cur_mod;
     logic [15:0]        cur_amp;
@@ -328,8 +331,8 @@ module cda_decision (
     always_comb begin
         case (state)
             ST_EST_FREQ: begin
-                cordic_x = {{8{acc_x[63]}}, acc_x};
-                cordic_y = {{18{acc_y[53]}}, acc_y};
+                cordic_x = {{19{acc_x[52]}}, acc_x};
+                cordic_y = {{20{acc_y[51]}}, acc_y};
             end
             ST_EST_PHASE: begin
                 cordic_x = {{45{pilot_sum_i[26]}}, pilot_sum_i};
@@ -366,7 +369,7 @@ module cda_decision (
                            {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
             end
             ST_FWD: begin
-                mul_go_a = {7'd0, cur_sum};
+                mul_go_a = {8'd0, cur_sum};
                 mul_go_b = 32'd6554;
             end
             ST_EVM_SQUARE: begin
@@ -389,9 +392,9 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     logic [42:0] scaled_sum;
-    logic [28:0] other_sum;
+    logic [27:0] other_sum;
     logic        other_enable;
-    logic [28:0] max_sum;
+    logic [27:0] max_sum;
     logic        branch_off;
     logic        branch_pam;
     logic [18:0] amp_wide;
@@ -451,7 +454,6 @@ module cda_decision (
     logic             pair_second;
     logic [1:0][31:0] pair_even;
     logic [1:0][31:0] pair_odd;
-    logic [1:0][31:0] pair_node;
     logic [7:0]       pair_addr;
     logic             pair_grand;
 
@@ -462,7 +464,7 @@ module cda_decision (
     logic [2:0]  node_level;
     logic [6:0]  node_code;
     logic [31:0] node_power;
-    logic [34:0] node_min8;
+    logic [31:0] node_min8;
     logic [31:0] node_max;
     logic        leaf_even_pass;
     logic        leaf_odd_pass;
@@ -528,11 +530,14 @@ module cda_decision (
     // The I branch comes from the error memory and the Q branch is the rest
     // of the power. The Q node is the difference of the two halved sums,
     // because the tree truncates each memory on its own.
+    logic [31:0] pair_even_power;
+    logic [31:0] pair_odd_power;
     /* verilator lint_off UNUSEDSIGNAL */
     // The parent drops the sum's low bit
     logic [32:0] pair_total_power;
     logic [32:0] pair_total_error;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0][31:0] pair_node;
     logic [31:0] branch_even;
     logic [31:0] branch_odd;
     logic [31:0] pair_small;
@@ -540,8 +545,13 @@ module cda_decision (
     logic [41:0] leaf_even_scaled;
     logic [41:0] leaf_odd_scaled;
 
-    assign pair_total_power = {1'b0, child_even_power} + {1'b0, read_power};
-    assign pair_total_error = {1'b0, child_even_error} + {1'b0, read_error};
+    // Rebuild the power words from the held branches
+    assign pair_even_power = pair_even[1] + pair_even[0];
+    assign pair_odd_power = pair_odd[1] + pair_odd[0];
+    assign pair_total_power = {1'b0, pair_even_power} + {1'b0, pair_odd_power};
+    assign pair_total_error = {1'b0, pair_even[0]} + {1'b0, pair_odd[0]};
+    assign pair_node[0] = pair_total_error[32:1];
+    assign pair_node[1] = pair_total_power[32:1] - pair_total_error[32:1];
     assign branch_even = pair_even[pair_second];
     assign branch_odd = pair_odd[pair_second];
     assign pair_small = (branch_even < branch_odd) ? branch_even : branch_odd;
@@ -565,7 +575,7 @@ module cda_decision (
 
     assign node_scaled = {16'd0, node_power} << (5'd18 - {2'd0, node_level});
     assign node_pass = {2'd0, node_scaled} >= power_limit;
-    assign node_even = node_min8 >= {3'd0, node_max};
+    assign node_even = {node_min8, 3'd0} >= {3'd0, node_max};
     assign node_balanced = node_even && deep_even[node_branch];
     assign node_walk = node_valid && !node_grand;
     assign parent_code = node_code[6:1];
@@ -590,18 +600,19 @@ module cda_decision (
     // ------------------------------------------------------------------
 
     logic [2:0]       split_last;
-    logic [28:0]      split_child0;
-    logic [28:0]      split_child1;
-    logic [28:0]      split_sum;
+    logic [27:0]      split_child0;
+    logic [27:0]      split_child1;
     logic [1:0]       split_branches;
     logic [1:0][1:0]  split_children;
-    logic [28:0]      child_large;
-    logic [31:0]      sum_seven;
+    logic [27:0]      child_large;
+    logic [30:0]      sum_seven;
     logic             branch_split;
 
     // Split one branch when the larger child sum reaches 7/8 of A
+    assign split_child0 = ent_child0[entry_index][branch];
+    assign split_child1 = ent_child1[entry_index][branch];
     assign child_large = (split_child0 < split_child1) ? split_child1 : split_child0;
-    assign sum_seven = {split_sum, 3'd0} - {3'd0, split_sum};
+    assign sum_seven = {cur_sum, 3'd0} - {3'd0, cur_sum};
     assign branch_split = ent_enable[entry_index][branch] && {child_large, 3'd0} >= sum_seven;
 
     // Children of the entry, the first one in place when the entry keeps no branch
@@ -894,6 +905,8 @@ module cda_decision (
                         entry_index <= entry_index + 3'd1;
                     end
                 end
+                // The branch's sums are read straight from the table in the next
+                // state. This state stays so that the test keeps its cycle count.
                 ST_SPLIT_LOAD: begin
                     state <= ST_SPLIT_BRANCH;
                 end
@@ -989,22 +1002,7 @@ module cda_decision (
         end
     end
 
-    // Child and magnitude sums of one branch
-    logic split_load_clk;
-
-    cda_clock_gate u_split_load_gate (
-        .clk         (clk),
-        .enable      (state == ST_SPLIT_LOAD),
-        .test_enable (scan_mode),
-        .gated_clk   (split_load_clk)
-    );
-
-    always_ff @(posedge split_load_clk) begin
-        split_child0 <= ent_child0[entry_index][branch];
-        split_child1 <= ent_child1[entry_index][branch];
-        split_sum    <= cur_sum;
-    end
-
+    // Branch results of the spreading-factor test
     always_ff @(posedge clk) begin
         if (state == ST_SPLIT_BRANCH) begin
             split_branches[branch]    <= branch_split;
@@ -1041,23 +1039,21 @@ module cda_decision (
 
     always_ff @(posedge acc_x_clk) begin
         if (state == ST_IDLE) begin
-            acc_x <= 64'sd0;
-        end else if (state == ST_EVM_TERM) begin
-            acc_x <= acc_x + {4'd0, mul_product[59:0]};
-        end else if (product_index[0]) begin
-            acc_x <= acc_x + {{11{mul_product[52]}}, mul_product[52:0]};
+            acc_x <= 53'sd0;
+        end else if (state == ST_EVM_TERM || product_index[0]) begin
+            acc_x <= acc_x + mul_product[52:0];
         end else begin
-            acc_x <= {{11{mul_product[52]}}, mul_product[52:0]};
+            acc_x <= mul_product[52:0];
         end
     end
 
     always_ff @(posedge acc_y_clk) begin
         if (state == ST_EVM_SQUARE) begin
-            acc_y <= {22'd0, mul_product[31:0]};
+            acc_y <= {20'd0, mul_product[31:0]};
         end else if (product_index[0]) begin
-            acc_y <= acc_y - {mul_product[52], mul_product[52:0]};
+            acc_y <= acc_y - mul_product[51:0];
         end else begin
-            acc_y <= {mul_product[52], mul_product[52:0]};
+            acc_y <= mul_product[51:0];
         end
     end
 
@@ -1161,10 +1157,8 @@ module cda_decision (
     always_ff @(posedge pair_clk) begin
         pair_even[0] <= child_even_error;
         pair_odd[0]  <= read_error;
-        pair_node[0] <= pair_total_error[32:1];
         pair_even[1] <= child_even_power - child_even_error;
         pair_odd[1]  <= read_power - read_error;
-        pair_node[1] <= pair_total_power[32:1] - pair_total_error[32:1];
         pair_addr    <= read_addr_pipe[2][8:1];
         pair_grand   <= read_grand_pipe[2];
     end
@@ -1174,7 +1168,7 @@ module cda_decision (
         node_level     <= parent_level;
         node_code      <= parent_index;
         node_power     <= pair_node[pair_second];
-        node_min8      <= {pair_small, 3'd0};
+        node_min8      <= pair_small;
         node_max       <= pair_large;
         leaf_even_pass <= {8'd0, leaf_even_scaled} >= power_limit;
         leaf_odd_pass  <= {8'd0, leaf_odd_scaled} >= power_limit;
@@ -1387,8 +1381,8 @@ module cda_decision (
         logic        inner;
         logic        last;
         logic        take;
-        logic [2:0][25:0] recent;
-        logic        pair_ready;
+        logic [1:0][25:0] recent;
+        logic        pair_take;
         logic [26:0] pair_sum;
         logic [26:0] pair_difference;
 
@@ -1420,10 +1414,11 @@ module cda_decision (
         assign word_index[e] = symbol[9:4] - 6'd1;
         assign take = hit || (second && !padding);
 
-        // Pair the even symbol of a branch with the odd one, a cycle after the odd one
-        // The last three values are kept, so the even value of the same branch is the oldest.
-        assign pair_sum = {recent[2][25], recent[2]} + {recent[0][25], recent[0]};
-        assign pair_difference = {recent[2][25], recent[2]} - {recent[0][25], recent[0]};
+        // Pair the even symbol of a branch with the odd one as the odd one arrives
+        // The last two values are kept, so the even value of the same branch is the older one.
+        assign pair_take = take && symbol[0] && !sweep_start;
+        assign pair_sum = {recent[1][25], recent[1]} + {value[25], value};
+        assign pair_difference = {recent[1][25], recent[1]} - {value[25], value};
 
         // Entry gates
         logic sum_clk;
@@ -1454,7 +1449,7 @@ module cda_decision (
 
         cda_clock_gate u_child_gate (
             .clk         (clk),
-            .enable      (sums_clear || pair_ready),
+            .enable      (sums_clear || pair_take),
             .test_enable (scan_mode),
             .gated_clk   (child_clk)
         );
@@ -1462,13 +1457,13 @@ module cda_decision (
         // Decide, accumulate and pack
         always_ff @(posedge sum_clk) begin
             if (sums_clear) begin
-                ent_sum[e][0]   <= 29'd0;
-                ent_sum[e][1]   <= 29'd0;
+                ent_sum[e][0]   <= 28'd0;
+                ent_sum[e][1]   <= 28'd0;
                 ent_count[e][0] <= 10'd0;
                 ent_count[e][1] <= 10'd0;
             end else begin
                 ent_sum[e][0]   <= ent_sum[e][1];
-                ent_sum[e][1]   <= ent_sum[e][0] + {3'd0, magnitude};
+                ent_sum[e][1]   <= ent_sum[e][0] + {2'd0, magnitude};
                 ent_count[e][0] <= ent_count[e][1];
                 ent_count[e][1] <= ent_count[e][0] + {9'd0, inner};
             end
@@ -1479,22 +1474,22 @@ module cda_decision (
         end
 
         always_ff @(posedge recent_clk) begin
-            recent <= {recent[1:0], value};
+            recent <= {recent[0], value};
         end
 
         // Add the child magnitudes, negating through the carry in
         always_ff @(posedge child_clk) begin
             if (sums_clear) begin
-                ent_child0[e][0] <= 29'd0;
-                ent_child0[e][1] <= 29'd0;
-                ent_child1[e][0] <= 29'd0;
-                ent_child1[e][1] <= 29'd0;
+                ent_child0[e][0] <= 28'd0;
+                ent_child0[e][1] <= 28'd0;
+                ent_child1[e][0] <= 28'd0;
+                ent_child1[e][1] <= 28'd0;
             end else begin
                 ent_child0[e][0] <= ent_child0[e][1];
-                ent_child0[e][1] <= ent_child0[e][0] + {2'd0, pair_sum ^ {27{pair_sum[26]}}} + {28'd0, pair_sum[26]};
+                ent_child0[e][1] <= ent_child0[e][0] + {1'd0, pair_sum ^ {27{pair_sum[26]}}} + {27'd0, pair_sum[26]};
                 ent_child1[e][0] <= ent_child1[e][1];
-                ent_child1[e][1] <= ent_child1[e][0] + {2'd0, pair_difference ^ {27{pair_difference[26]}}}
-                                  + {28'd0, pair_difference[26]};
+                ent_child1[e][1] <= ent_child1[e][0] + {1'd0, pair_difference ^ {27{pair_difference[26]}}}
+                                  + {27'd0, pair_difference[26]};
             end
         end
 
@@ -1506,17 +1501,14 @@ module cda_decision (
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
-                pair_ready       <= 1'b0;
             end else if (sweep_start) begin
                 second           <= 1'b0;
                 padding          <= 1'b0;
                 symbol           <= 10'd0;
                 word_ready[e]    <= 1'b0;
                 code_finished[e] <= 1'b0;
-                pair_ready       <= 1'b0;
             end else begin
-                second     <= step;
-                pair_ready <= take && symbol[0];
+                second <= step;
                 // A granted word leaves only when the queue takes it
                 if (push_grant[e] && push) begin
                     word_ready[e] <= 1'b0;
