@@ -27,7 +27,17 @@ puts "eco: $electrical pins over a slew, load or fanout limit"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 global_route -start_incremental
+
+# Free the test enables for the electrical repair
+# Case analysis holds scan_en and scan_mode constant in both modes, so timing
+# gives their trees no slew, while sign-off checks those slews all the same.
+# The constraints are read again after the repair.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
 repair_design -slew_margin 20 -cap_margin 20
+read_constraints
 
 # Repair setup on the extracted wires
 # A memory's read data winds round the macro to registers that the selection
