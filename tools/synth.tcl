@@ -44,8 +44,10 @@ if {$top eq "cda"} {
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-# Build
-synthesize -stages [file join $out stages]
+# Build at high effort
+# It gave 1.4% less cell area than the default effort on the gated RTL, for
+# about three times the run time (80 s of CPU).
+synthesize -effort high -stages [file join $out stages]
 write_netlist -flat -paths [file join $out cda.v]
 
 # Report
