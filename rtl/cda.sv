@@ -205,6 +205,9 @@ module cda #(
     logic [10:0]       sym_wr_addr;
     logic [63:0]       sym_wr_data;
     logic              sym_wr_ack;
+    logic [7:0]        pack_valid;
+    logic [7:0][3:0]   pack_nibble;
+    logic [7:0][63:0]  pack_word;
     logic [39:0]       corr_s_i;
     logic [39:0]       corr_s_q;
     logic [71:0]       corr_d_i;
@@ -520,6 +523,9 @@ module cda #(
         .act_mod_q   (act_mod_q),
         .act_amp_i   (act_amp_i),
         .act_amp_q   (act_amp_q),
+        .pack_valid  (pack_valid),
+        .pack_nibble (pack_nibble),
+        .pack_word   (pack_word),
         .rot_valid   (rot_valid),
         .rot_i       (rot_i),
         .rot_q       (rot_q),
@@ -675,6 +681,9 @@ module cda #(
         .sym_wr_data       (sym_wr_data),
         .sym_wr_ack        (sym_wr_ack),
         .sym_done          (sym_done),
+        .pack_valid        (pack_valid),
+        .pack_nibble       (pack_nibble),
+        .pack_word         (pack_word),
         .phase             (phase),
         .freq              (freq),
         .act_count         (act_count),

@@ -67,6 +67,11 @@ module cda_decision (
     input  logic         sym_wr_ack,
     output logic         sym_done,
 
+    // Symbol words, packed in the reconstruct unit's word registers
+    output logic [7:0]   pack_valid,
+    output logic [31:0]  pack_nibble,
+    input  logic [511:0] pack_word,
+
     // Estimates and active table
     output logic [31:0]  phase,
     output logic [31:0]  freq,
@@ -1345,9 +1350,6 @@ module cda_decision (
     logic [ENTRIES-1:0] word_ready;
     logic [ENTRIES-1:0] code_finished;
     logic [5:0]         word_index [ENTRIES];
-    /* verilator lint_off MULTIDRIVEN */
-    logic [ENTRIES-1:0][63:0] word_data;
-    /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0] push_grant;
     logic               push;
     logic [10:0]        push_addr;
@@ -1382,6 +1384,7 @@ module cda_decision (
         logic        last;
         logic        take;
         logic [1:0][25:0] recent;
+        logic        recent_inner;
         logic        pair_take;
         logic [26:0] pair_sum;
         logic [26:0] pair_difference;
@@ -1422,7 +1425,6 @@ module cda_decision (
 
         // Entry gates
         logic sum_clk;
-        logic word_clk;
         logic recent_clk;
         logic child_clk;
 
@@ -1431,13 +1433,6 @@ module cda_decision (
             .enable      (sums_clear || take),
             .test_enable (scan_mode),
             .gated_clk   (sum_clk)
-        );
-
-        cda_clock_gate u_word_gate (
-            .clk         (clk),
-            .enable      (step || second),
-            .test_enable (scan_mode),
-            .gated_clk   (word_clk)
         );
 
         cda_clock_gate u_recent_gate (
@@ -1454,7 +1449,7 @@ module cda_decision (
             .gated_clk   (child_clk)
         );
 
-        // Decide, accumulate and pack
+        // Decide and accumulate
         always_ff @(posedge sum_clk) begin
             if (sums_clear) begin
                 ent_sum[e][0]   <= 28'd0;
@@ -1469,13 +1464,15 @@ module cda_decision (
             end
         end
 
-        always_ff @(posedge word_clk) begin
-            word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
+        always_ff @(posedge recent_clk) begin
+            recent       <= {recent[0], value};
+            recent_inner <= inner;
         end
 
-        always_ff @(posedge recent_clk) begin
-            recent <= {recent[0], value};
-        end
+        // Pack the symbol's nibble in its second step
+        // The I half comes from the held I value, which is the newest one until Q is taken.
+        assign pack_valid[e] = second;
+        assign pack_nibble[4 * e +: 4] = padding ? 4'd0 : {inner, value[25], recent_inner, recent[0][25]};
 
         // Add the child magnitudes, negating through the carry in
         always_ff @(posedge child_clk) begin
@@ -1549,7 +1546,7 @@ module cda_decision (
         for (int e = 0; e < ENTRIES; e++) begin
             if (push_grant[e]) begin
                 push_addr = ent_base[e] + {5'd0, word_index[e]};
-                push_data = word_data[e];
+                push_data = pack_word[64 * e +: 64];
             end
         end
     end

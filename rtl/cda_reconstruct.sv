@@ -39,6 +39,11 @@ module cda_reconstruct #(
     input  logic [127:0] act_amp_i,
     input  logic [127:0] act_amp_q,
 
+    // Symbol words packed by the decision unit
+    input  logic [7:0]   pack_valid,
+    input  logic [31:0]  pack_nibble,
+    output logic [511:0] pack_word,
+
     // Stage A input
     output logic         fa_valid,
     output logic [17:0]  fa_i,
@@ -180,7 +185,7 @@ module cda_reconstruct #(
         assign word_edge = aligned[level + 4'd4];
         assign load = symbol_word && symbol_slot == 3'(e);
         assign take = pending && lead_live && word_edge;
-        assign step = lead_live && symbol_edge;
+        assign step = rebuild && lead_live && symbol_edge;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -208,16 +213,20 @@ module cda_reconstruct #(
         // Rotate the current word one nibble per symbol, so that its low
         // nibble is always the decision of the chip one stage later. A word
         // that is not replaced at its end wraps round as a 16-entry index would.
+        // In symbol sweeps the same register packs the decision unit's nibbles
+        // instead, because the word is only read in inverse and residual sweeps.
         cda_clock_gate u_word_gate (
             .clk         (clk),
-            .enable      (take || step),
+            .enable      (take || step || pack_valid[e]),
             .test_enable (scan_mode),
             .gated_clk   (word_clk)
         );
 
         always_ff @(posedge word_clk) begin
-            word <= take ? pending_word : {word[3:0], word[63:4]};
+            word <= take ? pending_word : {pack_valid[e] ? pack_nibble[4 * e +: 4] : word[3:0], word[63:4]};
         end
+
+        assign pack_word[64 * e +: 64] = word;
 
         assign nibble = word[3:0];
 
@@ -246,6 +255,18 @@ module cda_reconstruct #(
         /* verilator lint_off SYNCASYNCNET */
         assert property (@(posedge clk) disable iff (!rst_n)
             !(load && pending && !take));
+        /* verilator lint_on SYNCASYNCNET */
+
+        // Packing must never meet a take, a rotation or a held word
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !(pack_valid[e] && (take || step || pending)));
+        /* verilator lint_on SYNCASYNCNET */
+
+        // Symbol words are never read in a symbol sweep
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !(load && (sweep_kind == 3'd3 || sweep_kind == 3'd4)));
         /* verilator lint_on SYNCASYNCNET */
     end
 

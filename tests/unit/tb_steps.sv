@@ -31,6 +31,9 @@ module tb_steps;
     logic [63:0]  sym_wr_data;
     logic         sym_wr_ack;
     logic         sym_done;
+    logic [7:0]   pack_valid;
+    logic [31:0]  pack_nibble;
+    logic [511:0] pack_word;
     logic [31:0]  phase;
     logic [31:0]  freq;
     logic [3:0]   act_count;
@@ -93,6 +96,9 @@ module tb_steps;
         .sym_wr_data       (sym_wr_data),
         .sym_wr_ack        (sym_wr_ack),
         .sym_done          (sym_done),
+        .pack_valid        (pack_valid),
+        .pack_nibble       (pack_nibble),
+        .pack_word         (pack_word),
         .phase             (phase),
         .freq              (freq),
         .act_count         (act_count),
@@ -107,6 +113,15 @@ module tb_steps;
         .code_ovf          (),
         .code_ovf_seen     ()
     );
+
+    // Symbol word registers, held by the reconstruct unit in the block
+    always @(posedge clk) begin
+        for (int e = 0; e < 8; e++) begin
+            if (pack_valid[e]) begin
+                pack_word[64 * e +: 64] <= {pack_nibble[4 * e +: 4], pack_word[64 * e + 4 +: 60]};
+            end
+        end
+    end
 
     // Accumulator read port, data two cycles after the request
     logic [31:0] power [0:511];
