@@ -369,11 +369,13 @@ module cda_reconstruct #(
     /* verilator lint_on SYNCASYNCNET */
     logic        stage1_first;
     logic        stage1_last;
-    logic [30:0] k1_low;
+    // The low products are one bit narrower than their operands allow,
+    // because the unsigned operand is at most 2047.
+    logic [29:0] k1_low;
     logic [28:0] k1_high;
-    logic [29:0] k2_low;
+    logic [28:0] k2_low;
     logic [28:0] k2_high;
-    logic [29:0] k3_low;
+    logic [28:0] k3_low;
     logic [28:0] k3_high;
 
     assign correlate = rebuild && rot_valid && !rot_flush;
@@ -411,11 +413,11 @@ module cda_reconstruct #(
     logic [47:0] window_next_i;
     logic [47:0] window_next_q;
 
-    assign k1_low_row  = {{17{k1_low[30]}}, k1_low};
+    assign k1_low_row  = {{18{k1_low[29]}}, k1_low};
     assign k1_high_row = {{8{k1_high[28]}}, k1_high, 11'd0};
-    assign k2_low_row  = {{18{k2_low[29]}}, k2_low};
+    assign k2_low_row  = {{19{k2_low[28]}}, k2_low};
     assign k2_high_row = {{8{k2_high[28]}}, k2_high, 11'd0};
-    assign k3_low_row  = {{18{k3_low[29]}}, k3_low};
+    assign k3_low_row  = {{19{k3_low[28]}}, k3_low};
     assign k3_high_row = {{8{k3_high[28]}}, k3_high, 11'd0};
     assign window_base_i = stage1_first ? 48'd0 : window_i;
     assign window_base_q = stage1_first ? 48'd0 : window_q;
