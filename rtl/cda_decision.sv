@@ -159,7 +159,7 @@ module cda_decision (
     logic [1:0]  product_index;
 
     logic        mul_go;
-    logic [35:0] mul_go_a;
+    logic [34:0] mul_go_a;
     logic [31:0] mul_go_b;
     logic        mul_done;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -206,7 +206,8 @@ module cda_decision (
     // Shared serial multiplier, four bits of the multiplier per cycle
     // ------------------------------------------------------------------
 
-    logic signed [35:0] mul_a;
+    // Every operand fits 35 bits signed
+    logic signed [34:0] mul_a;
     logic [31:0]        mul_b;
     logic signed [40:0] mul_high;
     logic [31:0]        mul_low;
@@ -369,24 +370,24 @@ module cda_decision (
         case (state)
             ST_EST_MUL: begin
                 mul_go_a = (product_index == 2'd0 || product_index == 2'd3) ?
-                           {{10{best_t1_i[25]}}, best_t1_i} : {{10{best_t1_q[25]}}, best_t1_q};
+                           {{9{best_t1_i[25]}}, best_t1_i} : {{9{best_t1_q[25]}}, best_t1_q};
                 mul_go_b = (product_index[0] == 1'b0) ?
                            {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
             end
             ST_FWD: begin
-                mul_go_a = {8'd0, cur_sum};
+                mul_go_a = {7'd0, cur_sum};
                 mul_go_b = 32'd6554;
             end
             ST_EVM_SQUARE: begin
-                mul_go_a = {20'd0, cur_amp};
+                mul_go_a = {19'd0, cur_amp};
                 mul_go_b = {16'd0, cur_amp};
             end
             ST_EVM_TERM: begin
-                mul_go_a = {4'd0, acc_y[31:0]};
+                mul_go_a = {3'd0, acc_y[31:0]};
                 mul_go_b = {17'd0, ideal_weight};
             end
             default: begin
-                mul_go_a = {2'd0, power_total};
+                mul_go_a = {1'd0, power_total};
                 mul_go_b = {16'd0, thresh};
             end
         endcase
