@@ -28,6 +28,9 @@ module tb_reconstruct;
     logic [17:0]  fa_i;
     logic [17:0]  fa_q;
     logic         rec_done;
+    logic [7:0]   pack_valid = '0;
+    logic [31:0]  pack_nibble = '0;
+    logic [511:0] pack_word;
     logic [39:0]  corr_s_i;
     logic [39:0]  corr_s_q;
     logic [71:0]  corr_d_i;
@@ -60,9 +63,9 @@ module tb_reconstruct;
         .act_mod_q   (act_mod_q),
         .act_amp_i   (act_amp_i),
         .act_amp_q   (act_amp_q),
-        .pack_valid  (8'd0),
-        .pack_nibble (32'd0),
-        .pack_word   (),
+        .pack_valid  (pack_valid),
+        .pack_nibble (pack_nibble),
+        .pack_word   (pack_word),
         .fa_valid    (fa_valid),
         .fa_i        (fa_i),
         .fa_q        (fa_q),
@@ -122,7 +125,7 @@ module tb_reconstruct;
             failures++;
             $error("inverse sweep drives stage A");
         end
-        if (rst_n && (mode == 2 || mode == 6) && check_valid) begin
+        if (rst_n && (mode == 2 || mode == 3 || mode == 6) && check_valid) begin
             checked++;
             if (!fa_valid) begin
                 failures++;
@@ -146,6 +149,25 @@ module tb_reconstruct;
         end
     end
 
+    // Decision unit stand-in: one nibble per entry every eight cycles in a symbol sweep
+    logic [63:0] pack_expect [8];
+    int          pack_count [8];
+    int          pack_cycle;
+
+    always @(posedge clk) begin
+        pack_cycle <= pack_cycle + 1;
+        for (int e = 0; e < 8; e++) begin
+            if (mode == 3 && pack_count[e] < 16 && pack_cycle % 8 == e) begin
+                pack_valid[e]           <= 1'b1;
+                pack_nibble[4 * e +: 4] <= 4'(pack_count[e] * 7 + e * 3 + 5);
+                pack_expect[e]          <= {4'(pack_count[e] * 7 + e * 3 + 5), pack_expect[e][63:4]};
+                pack_count[e]           <= pack_count[e] + 1;
+            end else begin
+                pack_valid[e] <= 1'b0;
+            end
+        end
+    end
+
     // Symbol words due at a chip, one word per cycle on the read port
     int queue_slot [$];
     int queue_word [$];
@@ -161,7 +183,7 @@ module tb_reconstruct;
         sweep_start <= 1'b0;
 
         // Word 0 of every slot before the first chip
-        if (kind != 2) begin
+        if (kind >= 5) begin
             for (int e = 0; e < slots; e++) begin
                 rd_data <= words[40 * e];
                 rd_tag  <= {2'd2, 3'(e), 1'b0};
@@ -172,7 +194,7 @@ module tb_reconstruct;
 
         for (int n = 0; n < 2560 + 16; n++) begin
             // Queue the words whose read point is this chip
-            if (kind != 2 && n < 2560) begin
+            if (kind >= 5 && n < 2560) begin
                 for (int e = 0; e < slots; e++) begin
                     level = table_rows[e][51:48] == 0 ? 8 : int'(table_rows[e][51:48]);
                     span = 16 << level;
@@ -247,6 +269,11 @@ module tb_reconstruct;
         failures = 0;
         checked = 0;
         mode = 0;
+        pack_cycle = 0;
+        for (int e = 0; e < 8; e++) begin
+            pack_count[e] = 0;
+            pack_expect[e] = '0;
+        end
 
         // Load the active table
         slots = 0;
@@ -280,7 +307,20 @@ module tb_reconstruct;
         $display("reconstruct: residual sweep, %0d chips checked", checked);
         wait_done("residual");
 
-        // Inverse sweep
+        // Symbol sweep packs words into the same registers
+        checked = 0;
+        run_sweep(3);
+        $display("reconstruct: symbol sweep, %0d chips checked", checked);
+        for (int e = 0; e < 8; e++) begin
+            if (pack_count[e] != 16 || pack_word[64 * e +: 64] !== pack_expect[e]) begin
+                failures++;
+                $error("entry %0d: packed word %h after %0d nibbles, expected %h", e,
+                       pack_word[64 * e +: 64], pack_count[e], pack_expect[e]);
+            end
+        end
+        $display("reconstruct: symbol sweep, 8 packed words checked");
+
+        // Inverse sweep takes its own words over the packed ones
         done_count = 0;
         run_sweep(5);
         wait_done("inverse");
