@@ -67,6 +67,11 @@ module cda_decision (
     input  logic         sym_wr_ack,
     output logic         sym_done,
 
+    // Symbol words, packed in the reconstruct unit's word registers
+    output logic [7:0]   pack_valid,
+    output logic [31:0]  pack_nibble,
+    input  logic [511:0] pack_word,
+
     // Estimates and active table
     output logic [31:0]  phase,
     output logic [31:0]  freq,
@@ -154,7 +159,7 @@ module cda_decision (
     logic [1:0]  product_index;
 
     logic        mul_go;
-    logic [35:0] mul_go_a;
+    logic [34:0] mul_go_a;
     logic [31:0] mul_go_b;
     logic        mul_done;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -201,7 +206,8 @@ module cda_decision (
     // Shared serial multiplier, four bits of the multiplier per cycle
     // ------------------------------------------------------------------
 
-    logic signed [35:0] mul_a;
+    // Every operand fits 35 bits signed
+    logic signed [34:0] mul_a;
     logic [31:0]        mul_b;
     logic signed [40:0] mul_high;
     logic [31:0]        mul_low;
@@ -364,24 +370,24 @@ module cda_decision (
         case (state)
             ST_EST_MUL: begin
                 mul_go_a = (product_index == 2'd0 || product_index == 2'd3) ?
-                           {{10{best_t1_i[25]}}, best_t1_i} : {{10{best_t1_q[25]}}, best_t1_q};
+                           {{9{best_t1_i[25]}}, best_t1_i} : {{9{best_t1_q[25]}}, best_t1_q};
                 mul_go_b = (product_index[0] == 1'b0) ?
                            {{6{best_t0_i[25]}}, best_t0_i} : {{6{best_t0_q[25]}}, best_t0_q};
             end
             ST_FWD: begin
-                mul_go_a = {8'd0, cur_sum};
+                mul_go_a = {7'd0, cur_sum};
                 mul_go_b = 32'd6554;
             end
             ST_EVM_SQUARE: begin
-                mul_go_a = {20'd0, cur_amp};
+                mul_go_a = {19'd0, cur_amp};
                 mul_go_b = {16'd0, cur_amp};
             end
             ST_EVM_TERM: begin
-                mul_go_a = {4'd0, acc_y[31:0]};
+                mul_go_a = {3'd0, acc_y[31:0]};
                 mul_go_b = {17'd0, ideal_weight};
             end
             default: begin
-                mul_go_a = {2'd0, power_total};
+                mul_go_a = {1'd0, power_total};
                 mul_go_b = {16'd0, thresh};
             end
         endcase
@@ -1345,9 +1351,6 @@ module cda_decision (
     logic [ENTRIES-1:0] word_ready;
     logic [ENTRIES-1:0] code_finished;
     logic [5:0]         word_index [ENTRIES];
-    /* verilator lint_off MULTIDRIVEN */
-    logic [ENTRIES-1:0][63:0] word_data;
-    /* verilator lint_on MULTIDRIVEN */
     logic [ENTRIES-1:0] push_grant;
     logic               push;
     logic [10:0]        push_addr;
@@ -1382,6 +1385,7 @@ module cda_decision (
         logic        last;
         logic        take;
         logic [1:0][25:0] recent;
+        logic        recent_inner;
         logic        pair_take;
         logic [26:0] pair_sum;
         logic [26:0] pair_difference;
@@ -1422,7 +1426,6 @@ module cda_decision (
 
         // Entry gates
         logic sum_clk;
-        logic word_clk;
         logic recent_clk;
         logic child_clk;
 
@@ -1431,13 +1434,6 @@ module cda_decision (
             .enable      (sums_clear || take),
             .test_enable (scan_mode),
             .gated_clk   (sum_clk)
-        );
-
-        cda_clock_gate u_word_gate (
-            .clk         (clk),
-            .enable      (step || second),
-            .test_enable (scan_mode),
-            .gated_clk   (word_clk)
         );
 
         cda_clock_gate u_recent_gate (
@@ -1454,7 +1450,7 @@ module cda_decision (
             .gated_clk   (child_clk)
         );
 
-        // Decide, accumulate and pack
+        // Decide and accumulate
         always_ff @(posedge sum_clk) begin
             if (sums_clear) begin
                 ent_sum[e][0]   <= 28'd0;
@@ -1469,13 +1465,15 @@ module cda_decision (
             end
         end
 
-        always_ff @(posedge word_clk) begin
-            word_data[e] <= {padding ? 2'd0 : {inner, value[25]}, word_data[e][63:2]};
+        always_ff @(posedge recent_clk) begin
+            recent       <= {recent[0], value};
+            recent_inner <= inner;
         end
 
-        always_ff @(posedge recent_clk) begin
-            recent <= {recent[0], value};
-        end
+        // Pack the symbol's nibble in its second step
+        // The I half comes from the held I value, which is the newest one until Q is taken.
+        assign pack_valid[e] = second;
+        assign pack_nibble[4 * e +: 4] = padding ? 4'd0 : {inner, value[25], recent_inner, recent[0][25]};
 
         // Add the child magnitudes, negating through the carry in
         always_ff @(posedge child_clk) begin
@@ -1549,7 +1547,7 @@ module cda_decision (
         for (int e = 0; e < ENTRIES; e++) begin
             if (push_grant[e]) begin
                 push_addr = ent_base[e] + {5'd0, word_index[e]};
-                push_data = word_data[e];
+                push_data = pack_word[64 * e +: 64];
             end
         end
     end
