@@ -103,6 +103,12 @@ module cda_sequencer #(
     localparam logic [1:0] TAG_FLUSH  = 2'd3;
 
     localparam logic [8:0]  LANE_STEP = 9'(LANES);
+    localparam int          BASE_ZEROS = (LANES % 32 == 0) ? 5
+                                       : (LANES % 16 == 0) ? 4
+                                       : (LANES % 8 == 0)  ? 3
+                                       : (LANES % 4 == 0)  ? 2
+                                       : (LANES % 2 == 0)  ? 1
+                                       : 0;
     localparam logic [11:0] ROUND_SPAN = 12'(512 + LANES - 2);
     localparam logic [11:0] SWEEP_SPAN = 12'd2559;
 
@@ -127,7 +133,10 @@ module cda_sequencer #(
 
     logic [2:0]  launch_kind;
     logic [11:0] launch_start;
+    // Bit 10 of the end is never set
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0] launch_end;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        launch_pre;
     logic        first_odd;
     logic        sweep_launch;
@@ -295,7 +304,7 @@ module cda_sequencer #(
             launch <= 1'b0;
             pass <= 2'd0;
             arm_pending <= 1'b0;
-            round_base <= 8'd0;
+            round_base[7:BASE_ZEROS] <= '0;
             boundary <= 8'd0;
             stream_start <= 1'b0;
             slot_done <= 1'b0;
@@ -314,11 +323,11 @@ module cda_sequencer #(
             // Start the search after the last chip
             if (engine == CAPTURE && cap_done) begin
                 step <= STEP_ROUND;
-                round_base <= 8'd0;
+                round_base[7:BASE_ZEROS] <= '0;
                 launch <= 1'b1;
             end else if (step_finished) begin
                 if (step == STEP_ROUND && !last_round) begin
-                    round_base <= round_base + LANE_STEP[7:0];
+                    round_base[7:BASE_ZEROS] <= round_base[7:BASE_ZEROS] + LANE_STEP[7:BASE_ZEROS];
                     launch <= 1'b1;
                 end else if (step == STEP_ROUND) begin
                     boundary <= best_offset;
@@ -338,6 +347,13 @@ module cda_sequencer #(
                 launch <= 1'b0;
             end
         end
+    end
+
+    // Tie the round base bits below the lane step
+    // The base moves in whole lane steps from zero, so these bits never
+    // leave zero and need no register.
+    if (BASE_ZEROS > 0) begin : g_base_low
+        assign round_base[BASE_ZEROS-1:0] = '0;
     end
 
     // Count the slots at the end of the EVM step
@@ -513,19 +529,26 @@ module cda_sequencer #(
         if (!rst_n) begin
             sweep_kind <= 3'd0;
             first_odd <= 1'b0;
-            last_word <= 11'd0;
+            last_word[10] <= 1'b0;
+            last_word[8:0] <= 9'd0;
             last_high <= 1'b0;
             with_flush <= 1'b0;
             with_symbols <= 1'b0;
         end else begin
             sweep_kind <= launch_kind;
             first_odd <= launch_start[0];
-            last_word <= launch_end[11:1];
+            last_word[10] <= launch_end[11];
+            last_word[8:0] <= launch_end[9:1];
             last_high <= launch_end[0];
             with_flush <= (launch_kind != KIND_ROUND) && (launch_kind != KIND_INVERSE);
             with_symbols <= launch_pre;
         end
     end
+
+    // Tie the end word's bit 9 to zero
+    // A round ends below chip 1024 and a sweep from 2559 to 2814, so chip
+    // bit 10 of the end is never set.
+    assign last_word[9] = 1'b0;
 
     // Step the chip word address and the chip count
     logic chip_clk;
@@ -584,13 +607,16 @@ module cda_sequencer #(
             end
         end
 
+        // Step the due chip in units of 16 chips
         always_ff @(posedge clk) begin
             if (sweep_launch) begin
-                due_chip[s] <= 12'd32;
+                due_chip[s][11:4] <= 8'd2;
             end else if (chip_take) begin
-                due_chip[s] <= due_chip[s] + (12'd16 << act_level[s]);
+                due_chip[s][11:4] <= due_chip[s][11:4] + (8'd1 << act_level[s]);
             end
         end
+
+        assign due_chip[s][3:0] = 4'd0;
     end
 
     // Register the capture access
@@ -599,11 +625,9 @@ module cda_sequencer #(
             cap_req <= 1'b0;
             cap_we <= 1'b0;
             cap_tag <= 6'd0;
-            sym_wr_ack <= 1'b0;
         end else begin
             cap_req <= chip_read | symbol_read | write_take;
             cap_we <= write_take;
-            sym_wr_ack <= write_take;
             if (chip_read) begin
                 cap_tag <= {TAG_CHIP, low_valid, high_valid, 1'b0, first_word};
             end else if (symbol_read) begin
@@ -615,6 +639,9 @@ module cda_sequencer #(
             end
         end
     end
+
+    // Acknowledge with the write strobe
+    assign sym_wr_ack = cap_we;
 
     always_ff @(posedge clk) begin
         if (chip_read) begin
@@ -642,15 +669,13 @@ module cda_sequencer #(
     // Open each clock branch one cycle before it is needed
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gate_en <= 6'd0;
+            gate_en[1:0] <= 2'd0;
+            gate_en[3] <= 1'b0;
             state_code <= 3'd0;
         end else begin
             gate_en[0] <= (engine_next == SEARCH);
             gate_en[1] <= (engine_next == SEARCH) || (engine_next == ANALYSE);
-            gate_en[2] <= (engine_next == ANALYSE) || (engine_next == STREAM);
             gate_en[3] <= (engine_next == ANALYSE);
-            gate_en[4] <= (engine_next == STREAM);
-            gate_en[5] <= (engine_next == CAPTURE) || (engine_next == SEARCH) || (engine_next == ANALYSE);
             case (engine_next)
                 ARMED:   state_code <= 3'd1;
                 CAPTURE: state_code <= 3'd2;
@@ -661,6 +686,11 @@ module cda_sequencer #(
             endcase
         end
     end
+
+    // Take the other branch enables from the state registers
+    assign gate_en[2] = engine[2];
+    assign gate_en[4] = state_code[2];
+    assign gate_en[5] = state_code[1];
 
     // Count the search and analysis cycles for the record
     logic capture_end;
