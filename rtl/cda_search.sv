@@ -25,7 +25,6 @@ module cda_search #(
     output logic signed [25:0] best_t1_q
 );
 
-    localparam int          GROUPS      = (LANES + 7) / 8;
     localparam logic [2:0]  KIND_SEARCH = 3'd1;
     localparam logic [11:0] FINAL_CHIP  = 12'(510 + LANES);
     localparam int          LANE_BITS   = $clog2(LANES);
@@ -33,13 +32,16 @@ module cda_search #(
     // Chip sums shared by all lanes
     logic               search_round;
     logic               chip_valid;
+    // The low bit of the sum is taken from the difference
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [16:0] chip_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [16:0] chip_diff;
 
-    // Fan-out registers, one set per eight lanes
-    logic [GROUPS-1:0]  group_valid;
-    logic signed [16:0] group_sum  [GROUPS];
-    logic signed [16:0] group_diff [GROUPS];
+    // Fan-out registers shared by all lanes
+    logic               group_valid;
+    logic signed [16:0] group_sum;
+    logic signed [16:0] group_diff;
     logic [1:0]         lane_code  [LANES];
     logic               lane_first;
     logic               lane_tick;
@@ -110,21 +112,22 @@ module cda_search #(
     assign chip_sum     = chip_valid ? 17'(raw_i) + 17'(raw_q) : 17'sd0;
     assign chip_diff    = chip_valid ? 17'(raw_i) - 17'(raw_q) : 17'sd0;
 
-    // Fan the chip out to the lane groups
-    for (genvar g = 0; g < GROUPS; g++) begin : fanout
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                group_valid[g] <= 1'b0;
-            end else begin
-                group_valid[g] <= chip_valid;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            group_sum[g]  <= chip_sum;
-            group_diff[g] <= chip_diff;
+    // Fan the chip out to the lanes
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_valid <= 1'b0;
+        end else begin
+            group_valid <= chip_valid;
         end
     end
+
+    always_ff @(posedge clk) begin
+        group_sum[16:1] <= chip_sum[16:1];
+        group_diff      <= chip_diff;
+    end
+
+    // Share the low bit, since s and t have the same parity
+    assign group_sum[0] = group_diff[0];
 
     // Delay the code line by the same stage
     always_ff @(posedge clk) begin
@@ -152,8 +155,6 @@ module cda_search #(
     // positions 0, 256 and 512. It passes from lane to lane with each chip,
     // like the code line. The load at 512 only marks the lane for the merge.
     for (genvar j = 0; j < LANES; j++) begin : lane
-        localparam int G = j / 8;
-
         logic               swap;
         logic               negate_i;
         logic               negate_q;
@@ -180,9 +181,9 @@ module cda_search #(
         assign swap     = lane_code[j][0] ^ lane_code[j][1];
         assign negate_i = lane_code[j][0];
         assign negate_q = ~lane_code[j][1];
-        assign value_i  = (swap ? group_diff[G] : group_sum[G]) ^ {17{negate_i}};
-        assign value_q  = (swap ? group_sum[G] : group_diff[G]) ^ {17{negate_q}};
-        assign clear    = lane_load[j] & group_valid[G];
+        assign value_i  = (swap ? group_diff : group_sum) ^ {17{negate_i}};
+        assign value_q  = (swap ? group_sum : group_diff) ^ {17{negate_q}};
+        assign clear    = lane_load[j] & group_valid;
 
         // Accumulate and keep the first half
         always_ff @(posedge clk) begin
@@ -206,7 +207,7 @@ module cda_search #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 load_next[j] <= 1'b0;
-            end else if (group_valid[G]) begin
+            end else if (group_valid) begin
                 load_next[j] <= load_in;
             end
         end
@@ -220,7 +221,7 @@ module cda_search #(
         if (!rst_n) begin
             take_valid <= 1'b0;
         end else begin
-            take_valid <= group_valid[0] & chip_late;
+            take_valid <= group_valid & chip_late;
         end
     end
 
