@@ -105,9 +105,13 @@ module cda_result_out #(
     always_ff @(posedge clk) begin
         if (issue) begin
             beat_1 <= issue_beat;
-            acc_rd_addr <= 9'(issue_beat - 10'd12);
+            acc_rd_addr[8:3] <= 6'((issue_beat - 10'd12) >> 3);
         end
     end
+
+    // Take the low address bits from the beat
+    // Subtracting 12 keeps bits 1 and 0 and inverts bit 2.
+    assign acc_rd_addr[2:0] = {~beat_1[2], beat_1[1:0]};
 
     always_ff @(posedge clk) begin
         beat_2 <= beat_1;
