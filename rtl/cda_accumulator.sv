@@ -108,8 +108,13 @@ module cda_accumulator (
     logic signed [10:0] high_q;
     logic signed [11:0] low_i;
     logic signed [11:0] low_q;
+    // Bit 1 of a square is always zero and is not stored
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [20:0]        high_square_i;
     logic [20:0]        high_square_q;
+    logic [21:0]        low_square_i;
+    logic [21:0]        low_square_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [21:0] cross_i;
     logic signed [21:0] cross_q;
     assign high_i = s1_i[21:11];
@@ -120,6 +125,8 @@ module cda_accumulator (
     // Keep 21 bits of each high square, since (-2^10)^2 = 2^20 is the largest
     assign high_square_i = high_i * high_i;
     assign high_square_q = high_q * high_q;
+    assign low_square_i = s1_i[10:0] * s1_i[10:0];
+    assign low_square_q = s1_q[10:0] * s1_q[10:0];
     assign cross_i = high_i * low_i;
     assign cross_q = high_q * low_q;
 
@@ -144,13 +151,23 @@ module cda_accumulator (
         s2_first <= s1_first;
         s2_last <= s1_last;
         s2_addr <= s1_addr;
-        s2_high_i <= high_square_i;
-        s2_high_q <= high_square_q;
+        s2_high_i[20:2] <= high_square_i[20:2];
+        s2_high_i[0] <= high_square_i[0];
+        s2_high_q[20:2] <= high_square_q[20:2];
+        s2_high_q[0] <= high_square_q[0];
         s2_cross_i <= cross_i;
         s2_cross_q <= cross_q;
-        s2_low_i <= s1_i[10:0] * s1_i[10:0];
-        s2_low_q <= s1_q[10:0] * s1_q[10:0];
+        s2_low_i[21:2] <= low_square_i[21:2];
+        s2_low_i[0] <= low_square_i[0];
+        s2_low_q[21:2] <= low_square_q[21:2];
+        s2_low_q[0] <= low_square_q[0];
     end
+
+    // Tie bit 1 of each square to zero
+    assign s2_high_i[1] = 1'b0;
+    assign s2_high_q[1] = 1'b0;
+    assign s2_low_i[1] = 1'b0;
+    assign s2_low_q[1] = 1'b0;
 
     // Sum the partial products into q
     logic        s3_valid;
