@@ -305,7 +305,6 @@ module cda_sequencer #(
             pass <= 2'd0;
             arm_pending <= 1'b0;
             round_base[7:BASE_ZEROS] <= '0;
-            boundary <= 8'd0;
             stream_start <= 1'b0;
             slot_done <= 1'b0;
         end else begin
@@ -330,7 +329,6 @@ module cda_sequencer #(
                     round_base[7:BASE_ZEROS] <= round_base[7:BASE_ZEROS] + LANE_STEP[7:BASE_ZEROS];
                     launch <= 1'b1;
                 end else if (step == STEP_ROUND) begin
-                    boundary <= best_offset;
                     step <= STEP_ESTIMATE;
                     pass <= 2'd0;
                     launch <= 1'b1;
@@ -354,6 +352,24 @@ module cda_sequencer #(
     // leave zero and need no register.
     if (BASE_ZEROS > 0) begin : g_base_low
         assign round_base[BASE_ZEROS-1:0] = '0;
+    end
+
+    // Take the boundary after the last round
+    logic boundary_clk;
+
+    cda_clock_gate u_boundary_gate (
+        .clk         (clk),
+        .enable      (step_finished && step == STEP_ROUND && last_round),
+        .test_enable (scan_mode),
+        .gated_clk   (boundary_clk)
+    );
+
+    always_ff @(posedge boundary_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            boundary <= 8'd0;
+        end else begin
+            boundary <= best_offset;
+        end
     end
 
     // Count the slots at the end of the EVM step
