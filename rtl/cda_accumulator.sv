@@ -317,17 +317,33 @@ module cda_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tree_active) begin
-            t1_odd <= tree_node[0];
-            t1_last <= (tree_node == TREE_LAST);
-            t1_parent <= tree_parent;
-        end
-        if (t1_valid) begin
-            t2_odd <= t1_odd;
-            t2_last <= t1_last;
-            t2_parent <= t1_parent;
-        end
+    logic t1_clk;
+    logic t2_clk;
+
+    cda_clock_gate u_t1_gate (
+        .clk         (clk),
+        .enable      (tree_active),
+        .test_enable (scan_mode),
+        .gated_clk   (t1_clk)
+    );
+
+    cda_clock_gate u_t2_gate (
+        .clk         (clk),
+        .enable      (t1_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (t2_clk)
+    );
+
+    always_ff @(posedge t1_clk) begin
+        t1_odd <= tree_node[0];
+        t1_last <= (tree_node == TREE_LAST);
+        t1_parent <= tree_parent;
+    end
+
+    always_ff @(posedge t2_clk) begin
+        t2_odd <= t1_odd;
+        t2_last <= t1_last;
+        t2_parent <= t1_parent;
     end
 
     // Share read port A between the sweep, the tree and the read port
