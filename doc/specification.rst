@@ -264,7 +264,7 @@ unit sums, per branch, the magnitudes of both children from the code's own
 symbol pairs, beside ``A``:
 
 * ``C0[c][B] += |yB[2b] + yB[2b+1]|``, ``C1[c][B] += |yB[2b] - yB[2b+1]|``
-  (29 bits each, once per pair ``b``)
+  (28 bits each, once per pair ``b``)
 
 With ``U = yB[2b]`` and ``V = yB[2b+1]``, ``|U+V| + |U-V| = 2 max(|U|, |V|)``,
 so the ratio ``R = max(C0, C1) / A`` tells the cases apart:
@@ -381,7 +381,12 @@ In every forward sweep after selection, each symbol ``y`` of an active code
 * ``inner = (|yB| < THR[c][B])``, where ``THR`` comes from the previous
   forward sweep and is 0 before the first one, so that pass 1 is taken as
   BPSK
-* ``A[c][B] += |yB|`` (30 bits), ``CNT[c][B] += inner`` (10 bits)
+* ``A[c][B] += |yB|`` (28 bits), ``CNT[c][B] += inner`` (10 bits)
+
+A rotated chip is at most 2^16 in magnitude, because ``|d| <= 2^16`` and the
+table's vector is shorter than 8192, so a symbol at level ``l`` is at most
+``2^(16+l)``. ``A``, ``C0`` and ``C1`` then stay at or below
+``2560 * 2^16``, which 28 bits hold.
 
 The 4-bit decision ``{Q inner, Q sign, I inner, I sign}`` (bit 0 is I sign)
 of symbol ``s`` is stored in nibble ``s mod 16`` of word
@@ -453,8 +458,11 @@ EVM
 ~~~
 
 After the error pass, from the final decisions and counts:
-``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W`` (64 bits), with
-``W = N`` for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. By
+``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W``, with
+``W = N`` for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. Each
+term is below 2^47 (``AMP < 2^16`` and ``2^l * W <= 23,040``), so the sum of
+at most 16 terms is below 2^51 and is held in 53 bits, and the divider works
+on 51 bits. By
 Parseval's relation ``E_SUM`` is close to the residual energy of the slot in
 rotator units. Then ``EVM = min(2^24 - 1, floor(E_SUM * 2^24 / E_IDEAL))``,
 and ``2^24 - 1`` when ``E_IDEAL`` is 0. ``EVM / 2^24`` is the residual power
