@@ -48,7 +48,6 @@ module cda_result_out #(
     logic        pop;
     /* verilator lint_on SYNCASYNCNET */
     logic        push;
-    logic        data_clk;
 
     logic [9:0]  beat_1;
     logic [9:0]  beat_2;
@@ -198,15 +197,13 @@ module cda_result_out #(
         end
     end
 
-    cda_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (pop),
-        .test_enable (scan_mode),
-        .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-        res_data <= fifo[read_ptr][63:0];
+    // Hold the output word through its multiplexer, because pop follows
+    // res_ready, and a gate enabled from a port would be clocked ahead of the
+    // other port registers
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            res_data <= fifo[read_ptr][63:0];
+        end
     end
 
 endmodule

@@ -391,20 +391,16 @@ module cda_sequencer #(
     end
 
     // Copy the configuration at arm
-    logic config_clk;
-
-    cda_clock_gate u_config_gate (
-        .clk         (clk),
-        .enable      (engine_next == ARMED),
-        .test_enable (scan_mode),
-        .gated_clk   (config_clk)
-    );
-
-    always_ff @(posedge config_clk) begin
-        scr_x <= cfg_scr_x;
-        scr_y <= cfg_scr_y;
-        pilot <= cfg_pilot;
-        thresh <= cfg_thresh;
+    // The copy holds through multiplexers, because the next engine state
+    // follows the sample ports, and a gate enabled from them would be clocked
+    // ahead of the port registers.
+    always_ff @(posedge clk) begin
+        if (engine_next == ARMED) begin
+            scr_x <= cfg_scr_x;
+            scr_y <= cfg_scr_y;
+            pilot <= cfg_pilot;
+            thresh <= cfg_thresh;
+        end
     end
 
     // Collect the answers of the current step
