@@ -494,8 +494,10 @@ module cda_decision (
 
     // Leaves wait until every lower level has been added
     // Each leaf slot is clocked through its own gate
+    // Packed, so that the slots read as registers and not as a memory with
+    // several write clocks
     /* verilator lint_off MULTIDRIVEN */
-    logic [7:0]              leaf_code [ENTRIES];
+    logic [ENTRIES-1:0][7:0] leaf_code;
     logic [ENTRIES-1:0][1:0] leaf_enable;
     /* verilator lint_on MULTIDRIVEN */
     logic [3:0]              leaf_count;
@@ -1557,9 +1559,11 @@ module cda_decision (
 
     logic [DEPTH-1:0] queue_valid;
     // Each slot is clocked through its own gate
+    // Packed, so that the slots read as registers and not as a memory with
+    // several write clocks
     /* verilator lint_off MULTIDRIVEN */
-    logic [10:0]      queue_addr [DEPTH];
-    logic [63:0]      queue_data [DEPTH];
+    logic [DEPTH-1:0][10:0] queue_addr;
+    logic [DEPTH-1:0][63:0] queue_data;
     /* verilator lint_on MULTIDRIVEN */
     logic [2:0]       queue_slot;
 

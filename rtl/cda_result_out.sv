@@ -63,8 +63,10 @@ module cda_result_out #(
     logic [64:0] push_word;
 
     // Each entry is clocked through its own gate
+    // Packed, so that the entries read as registers and not as a memory with
+    // several write clocks
     /* verilator lint_off MULTIDRIVEN */
-    logic [64:0] fifo [DEPTH];
+    logic [DEPTH-1:0][64:0] fifo;
     /* verilator lint_on MULTIDRIVEN */
     logic [1:0]  write_ptr;
     logic [1:0]  read_ptr;

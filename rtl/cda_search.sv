@@ -57,9 +57,11 @@ module cda_search #(
     logic signed [25:0] acc_i  [LANES];
     logic signed [25:0] acc_q  [LANES];
     // Each lane clocks its own half sums through its own gate
+    // Packed, so that the lanes read as registers and not as a memory with
+    // several write clocks
     /* verilator lint_off MULTIDRIVEN */
-    logic signed [25:0] half_i [LANES];
-    logic signed [25:0] half_q [LANES];
+    logic [LANES-1:0][25:0] half_i;
+    logic [LANES-1:0][25:0] half_q;
     /* verilator lint_on MULTIDRIVEN */
 
     // Merge pipeline
