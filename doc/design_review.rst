@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second reading added
-cases S1 to S5, and a review of the change that answered S1 added rows
-C1 to C9. Each row gives the failing case, its severity, what was
+cases S1 to S5, a review of the change that answered S1 added rows
+C1 to C9, and a review of the area recovery of release 1.1 added rows G1 to
+G5. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -272,3 +273,69 @@ other file. Rows C1 to C9 are its findings.
      - The schedule now counts both (about 37,900 cycles at 32 lanes in
        the model).
      - Workload run ``FIGURE slot_cycles``.
+
+Review of the area recovery
+---------------------------
+
+The changes of release 1.1 (register-group clock gates, the word registers
+shared between the decision and reconstruct units, and the narrower sums)
+were read once more against the requirements, by a reader who saw only the
+requirements and the changed specification, and gave rows G1 to G5. The
+reader worked the sweep sequence of a slot, a core reset in mid-sweep, the
+bounds of the sums and the gates in reset, shift and idle through the
+change and found no fault there beyond these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - In scan capture ``scan_mode`` holds every gate open, so a stuck-at
+       fault on a gate's enable, which the replaced multiplexer showed in
+       capture, is not observable by any pattern.
+     - medium
+     - Not changed in this release. The block has no pattern set of its own,
+       and its scan is checked by shift, as the six branch gates have been
+       since release 1.0. Before the chip's test patterns are made, the
+       test pins should move to the shift enable, so that the gates work in
+       capture.
+     - Open; the integration notes say so. Scan shift through every chain
+       (own check).
+   * - G2
+     - Eight words can finish within five cycles (SF4 codes 0 to 3 on one
+       branch, SF8 codes 0, 2, 4 and 6 on the other) while the store takes
+       one every other cycle, and the specification gave no queue depth, so
+       a one-word queue would shift a symbol into a waiting word.
+     - medium
+     - The specification now gives the queue: four words, one taken a
+       cycle, lowest table slot first. The RTL has had this queue since
+       release 1.0.
+     - Assertion that no symbol arrives while its word waits (unit test and
+       bench runs). The case itself is not in the held testbench.
+   * - G3
+     - The specification computes ``|x|`` as a signed value, and
+       ``2560 * 2^16`` overflows a signed 28-bit sum; ``E_IDEAL`` was said
+       to be held in 53 bits without a reason.
+     - medium
+     - The sums, ``CNT``, ``E_IDEAL`` and the divider's operands are stated
+       to be unsigned, as the RTL holds them, and ``E_IDEAL`` is summed in
+       the signed 53-bit register that the pilot products need.
+     - Unit tests of the decision steps and the divider; no case reaches
+       the top bit of ``A``.
+   * - G4
+     - The gate count of 182 holds at 16 lanes only, since the search has
+       one gate a lane.
+     - low
+     - Given as 166 + ``LANES``.
+     - Synthesis report at 16 lanes.
+   * - G5
+     - The units table still put every clock gate in ``cda``, and the
+       sequencer's gates hang on the free clock, not behind a branch gate.
+     - low
+     - Units table and gate section corrected.
+     - None needed.

@@ -180,9 +180,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (115.2 MHz) and ``ring_clk`` (25 MHz) are asynchronous. Each has a
-tree of its own in the block, and the block's clock gates sit at the first
-level of the ``clk`` tree, so the insertion delay at ``clk`` includes one
-gate. Both resets are asserted asynchronously and released through
+tree of its own in the block, and the block's six branch clock gates sit at
+the first level of the ``clk`` tree, so the insertion delay at ``clk``
+includes one gate. Register groups inside the block have a second gate of
+their own, but no register at a port does. Both resets are asserted asynchronously and released through
 two-stage synchronizers inside the block, so they need no timing relation to
 their clocks. Each reset may be used alone:
 
@@ -211,13 +212,20 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - flops each
    * - 0 to 6
      - ``clk``
-     - 2,164 (chain 0), 2,165 (chains 1 to 6)
+     - 2,015
    * - 7
      - ``ring_clk``
      - 214
 
-The chain lengths are those of the layout of ``8ac285d``. The project's scan-shift script shifts a
-pattern through every chain of the routed netlist.
+The chain lengths are those of the layout of ``04cb784``. The project's
+scan-shift script shifts a pattern through every chain of the routed
+netlist.
+
+Every clock gate of the block, the 182 register-group gates included, has
+its test pin on ``scan_mode``, so all gates stay open for the whole test. A
+fault on a gate's enable logic is then not observable in capture. If you
+make patterns for the chip, count that logic as untested, or ask for the
+test pins to be moved to the shift enable in a later release.
 
 Checks run on the layout
 ------------------------

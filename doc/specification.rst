@@ -386,7 +386,9 @@ In every forward sweep after selection, each symbol ``y`` of an active code
 A rotated chip is at most 2^16 in magnitude, because ``|d| <= 2^16`` and the
 table's vector is shorter than 8192, so a symbol at level ``l`` is at most
 ``2^(16+l)``. ``A``, ``C0`` and ``C1`` then stay at or below
-``2560 * 2^16``, which 28 bits hold.
+``2560 * 2^16``, which 28 bits hold as unsigned values. These sums,
+``CNT``, ``E_IDEAL`` and the divider's operands are unsigned, and every
+compare and product on them is unsigned.
 
 The 4-bit decision ``{Q inner, Q sign, I inner, I sign}`` (bit 0 is I sign)
 of symbol ``s`` is stored in nibble ``s mod 16`` of word
@@ -461,8 +463,9 @@ After the error pass, from the final decisions and counts:
 ``E_IDEAL = sum over codes and branches of AMP^2 * 2^l * W``, with
 ``W = N`` for BPSK, ``CNT + 9 * (N - CNT)`` for 4PAM and 0 when off. Each
 term is below 2^47 (``AMP < 2^16`` and ``2^l * W <= 23,040``), so the sum of
-at most 16 terms is below 2^51 and is held in 53 bits, and the divider works
-on 51 bits. By
+at most 16 terms is below 2^51. It is summed in the signed 53-bit register
+that the pilot products use after the search, and the divider works on its
+51 low bits. By
 Parseval's relation ``E_SUM`` is close to the residual energy of the slot in
 rotator units. Then ``EVM = min(2^24 - 1, floor(E_SUM * 2^24 / E_IDEAL))``,
 and ``2^24 - 1`` when ``E_IDEAL`` is 0. ``EVM / 2^24`` is the residual power
@@ -583,7 +586,7 @@ parameter of the top.
    * - module
      - job
    * - ``cda``
-     - top: ports, reset synchronizers, clock gates, unit instances
+     - top: ports, reset synchronizers, branch clock gates, unit instances
    * - ``cda_sample_in``
      - input registers, arm and trigger, packing two chips per word, capture
        writes
@@ -611,7 +614,8 @@ parameter of the top.
    * - ``cda_cordic``, ``cda_divider``
      - iterative CORDIC and divider used by ``cda_decision``
    * - ``cda_reconstruct``
-     - symbol words, ideal signal, residual, window correlations
+     - symbol words (packed there for ``cda_decision`` too), ideal signal,
+       residual, window correlations
    * - ``cda_sequencer``
      - engine state, schedule, capture accesses, clock-gate enables, status
    * - ``cda_result_out``
@@ -672,7 +676,9 @@ the code of chip ``raw_idx - j``. Reloaded from ``SCR_X`` and ``SCR_Y`` on
 ``cda_reconstruct``: ``fa_valid``, ``fa_i[17:0]``, ``fa_q[17:0]`` to stage A
 (``v`` in forward sweeps, the residual in residual sweeps, nothing in inverse
 sweeps, zeros for flush), ``rec_done``, ``corr_s_i``, ``corr_s_q`` (40 bits),
-``corr_d_i``, ``corr_d_q`` (72 bits).
+``corr_d_i``, ``corr_d_q`` (72 bits); ``pack_word[511:0]``, the word
+register of every table slot (bits ``64e+63:64e``), from which
+``cda_decision`` takes a finished symbol word into its write queue.
 
 ``cda_fwht``: per level ``l`` = 1 to 4, ``lv_valid[l]`` and ``lv_i``,
 ``lv_q`` (``WIDTH + l`` bits).
@@ -693,7 +699,29 @@ address in the selection; ``PHASE[31:0]``, ``FREQ[31:0]``; the active table
 ``base[10:0]``, ``mod_i[1:0]``, ``mod_q[1:0]``, ``amp_i[15:0]``,
 ``amp_q[15:0]``); symbol-store writes ``sym_wr_req``, ``sym_wr_addr[10:0]``,
 ``sym_wr_data[63:0]``, taken by ``sym_wr_ack`` from the sequencer;
-``dec_done``; ``evm[23:0]``, ``code_ovf``.
+``dec_done``; ``evm[23:0]``, ``code_ovf``; ``pack_valid[7:0]`` and
+``pack_nibble[31:0]`` (not registered): in the second step of every symbol of
+table slot ``e``, padding symbols included, ``pack_valid[e]`` is high and
+bits ``4e+3:4e`` of ``pack_nibble`` carry the symbol's 4-bit decision (0 for
+padding), which ``cda_reconstruct`` shifts into the top of that slot's word
+register.
+
+The reconstruct unit's word registers serve both units, because they are
+needed in different sweeps. In symbol sweeps (kinds 3 and 4) they hold the
+symbol words while these are packed, and they do not rotate. A finished word
+is pushed to the write queue before the next symbol of its slot is packed.
+The queue holds four words and takes at most one a cycle, lowest table slot
+first, and its head is written in the next free capture cycle, at most one
+every other cycle. Eight words can finish within five cycles (SF4 codes 0 to
+3 on one branch and SF8 codes 0, 2, 4 and 6 on the other), and the next
+symbol of an SF4 code follows four cycles later, so a queue of one word would
+let a symbol arrive while its word waits.
+The inverse or residual sweep that follows takes every word over from the
+pending word at its first chip, and no symbol word is read from the capture
+in a symbol sweep. Assertions check both rules.
+
+Every unit that holds gated register groups also takes ``scan_mode`` from the
+top, for the test pins of its gates.
 
 ``cda_result_out``: ``res_valid``, ``res_data[63:0]``, ``res_last``;
 ``stream_done``.
@@ -721,6 +749,59 @@ before the branch needs its clock. While the engine is armed and waiting for a
 trigger only the input registers, the trigger logic, the sequencer, the
 configuration crossing and the ring domain are clocked. The standard-cell
 power in that state must be at most 15% of the full-load figure.
+
+Besides the branch gates, each register group that loads under one
+condition has a gate of its own, 166 + ``LANES`` in all (182 at the shipped
+16 lanes), most of them behind a branch gate. The kit has no flip-flop with an enable,
+so a register that holds its value otherwise needs a multiplexer in front of
+every bit, and a gate over a group of 16 bits or more costs less than those
+multiplexers. The gate's enable is the condition under which the group was
+written, and the group loads its next value on every gated edge, so each
+register holds and loads exactly as it would behind a multiplexer. The rules
+for these gates are:
+
+* An enable comes from registers through a few gates (a compare, a table
+  select), never from SRAM read data or a long datapath, because the gate's
+  clock arrives earlier than that of its registers.
+* The test pin of every gate is ``scan_mode``, so that every register shifts
+  in scan test.
+* No enable comes from an input port through logic. The sample input
+  registers, the result stream's issue registers and output word, and the
+  sequencer's configuration copy keep their multiplexers, because their
+  conditions follow ``smp_*`` or ``res_ready``, and a gate is clocked ahead of
+  the port registers that the port budgets are measured from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - main groups
+   * - ``cda_decision``, ``cda_cordic``, ``cda_divider``
+     - 102
+     - per entry: sums, counts, held symbols; per entry and branch:
+       threshold, amplitude, modulation; write queue; multiplier and
+       estimates; CORDIC and divider operands
+   * - ``cda_reconstruct``
+     - 23
+     - per entry: word and pending word; window sums, correlations,
+       multiplier
+   * - ``cda_search``
+     - 17
+     - per lane: half sums; best offset and sums
+   * - ``cda_sequencer``
+     - 15
+     - sweep settings, per-slot symbol addresses,
+       capture write data, cycle counters
+   * - ``cda_accumulator``
+     - 10
+     - pipeline stages, read and hold registers, write data
+   * - ``cda_fwht`` (two instances), ``cda_corner_turn``
+     - 9
+     - one per level's delay line; stage-B input
+   * - ``cda_result_out``, ``cda_sample_in``
+     - 6
+     - record buffer entries; even chip and capture word
 
 Scan
 ----
@@ -949,8 +1030,32 @@ the ceiling. The decision unit grows from 25,689 to 42,891 cells. By trial
 syntheses of the change, the child sums of eight entries and two branches
 (held symbols, pair adders and two 29-bit sums each) take about 10,000 of
 these, the walk on two branches about 1,400 and the split step about 750.
-The other 5,000 or so were not attributed. At 32 lanes the search held 29,653 cells in the first synthesis of the RTL
+The other 5,000 or so were not attributed; a later account
+(``runs/area_account.rst``) puts them in the child sums' enables, clears and
+split reads, and in a walk and split step larger than first estimated. At
+32 lanes the search held 29,653 cells in the first synthesis of the RTL
 (``runs/placement_lanes32.rst``), about 16,500 more than at 16 lanes.
+
+The spreading-factor change took the floorplan of the frozen core from 54%
+to 59.2%. The freeze of ``8ac285d`` was lifted to take the standard cells
+back to 54% with the results unchanged, and the RTL is frozen again at
+commit ``04cb784``. Its synthesis gives 86,467 standard cells of
+1.398 mm2 (14,319 flip-flops), 53.5% at the floorplan, against 112,210
+cells of 1.659 mm2 at ``8ac285d``. 54% needs at most 1,421,895 um2 of
+standard cells on this core. The cut comes from these changes, in the order
+they were made (``runs/area_recovery.rst``):
+
+* 182 register-group clock gates in place of hold multiplexers (section
+  "Clock gating and idle power"), about 190,000 um2.
+* The decision unit's child sums updated as the odd symbol arrives, with one
+  held value less, the split test reading the table directly, and the sums,
+  the pilot products and the divider held at the widths that their bounds
+  need, about 25,000 um2.
+* Synthesis at high effort, about 21,000 um2.
+* The reconstruct unit's word registers shared with the symbol packing of the
+  decision unit, about 19,000 um2.
+* Registers that always equal another register or a constant removed, about
+  11,000 um2.
 
 Macro placement
 ~~~~~~~~~~~~~~~
