@@ -196,15 +196,104 @@ lifts that case analysis for its electrical repair and reads the
 constraints again afterwards (``flow/eco.tcl``). On that layout the worst
 setup path was a recovery check from the core reset, through a chain of
 about twenty buffers that the placement repair strings across the die, at
-+0.009 ns. The frozen RTL's layout read +0.40 ns with the reset tree built
-again, and the chain's depth is noted below as a weakness.
++0.009 ns. On the layout of the frozen RTL the reset's recovery has
+2.26 ns, and the chain's depth is noted below as a weakness.
 
-SIGNOFF_RESULTS
+The whole ``make signoff SIGNOFF_OPTIONS=--record`` of ``04cb784`` ended in
+SIGNOFF PASS, with the own checks and the views checks passing and
+``signoff/pending`` empty:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  electrical   19 of 19 items passed, 291 s
+   PASS  slack        42 of 42 items passed, 306 s
+   PASS  clocks       16 of 16 items passed, 566 s
+   PASS  power        4 of 4 items passed, 675 s
+   PASS  mutants      2 of 2 items passed, 712 s
+           all 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+   PASS  ir           2 of 2 items passed, 901 s
+   PASS  rtl          7 of 7 items passed, 1054 s
+   PASS  lvs          12 of 12 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 1270 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS cda: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS: scan shift through eight chains of 2015 2015 2015 2015 2015 2015 2015 214 flops
+   PASS: idle ratio 5.9%, limit 15.0% (extracted parasitics, propagated clocks)
+   PASS: utilization 61.6%, port-register skew within limits at the slow corner (extracted parasitics, propagated clocks)
+   PASS: own checks
+
+The earlier whole run of ``e68ce87`` had passed every check but ``rtl``,
+which stopped on the arrays above.
 
 Before and after
 ----------------
 
-BEFORE_AFTER
+1.0 figures are from ``runs/closure_sf.rst``, ``runs/release.rst`` and
+``runs/area_account.rst``; 1.1 figures from the run above and
+``scripts/area_account.py`` on its synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (``8ac285d``)
+     - 1.1 (``04cb784``)
+   * - synthesized cells
+     - 112,210
+     - 86,467
+   * - standard-cell area after synthesis
+     - 1,658,387 um2
+     - 1,397,702 um2
+   * - flip-flops
+     - 15,368
+     - 14,319
+   * - decision unit (with CORDIC and divider)
+     - 47,605 cells, 694,096 um2
+     - 30,776 cells, 509,190 um2
+   * - reconstruct
+     - 19,581 cells, 259,261 um2
+     - 16,234 cells, 230,960 um2
+   * - search
+     - 13,033 cells, 222,723 um2
+     - 10,700 cells, 199,914 um2
+   * - the other units and the top
+     - 31,991 cells, 482,307 um2
+     - 28,757 cells, 457,638 um2
+   * - utilization at the floorplan
+     - 59.2%
+     - 53.5%
+   * - utilization routed
+     - 67.2%
+     - 61.6%
+   * - setup, hold at sign-off
+     - +0.381 ns, +0.108 ns
+     - +0.451 ns, +0.079 ns
+   * - power at full load (workload, typical corner)
+     - 84.0 mW
+     - 47.2 mW
+   * - idle over full-load standard-cell power
+     - 5.8%
+     - 5.9% (2.45 over 41.31 mW)
+   * - slot cycles at 16 lanes, goal figure at 32
+     - 42,119, 37,808
+     - 42,119, 37,808
+   * - scan chains
+     - 2,164, six of 2,165, 214
+     - seven of 2,015, 214
+   * - clock gates
+     - 6
+     - 188
+   * - static IR drop
+     - 0.042%
+     - 0.023%
+
+The top's own cells grow from 5,687 to 43,528 um2 because synthesis moved
+the decision unit's selection of the shared word registers up to the top.
+The layout picture by unit is ``runs/placed_units.png``; the 1.0 picture is
+in the history at ``458adb8``.
 
 Not done or not checked
 -----------------------
