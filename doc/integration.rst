@@ -172,7 +172,7 @@ alternating across the core. Join each strap from the chip's TopMetal2 grid
 with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
-The sign-off run measured 0.042% (0.50 mV) on the layout of ``8ac285d``. That
+The sign-off run measured 0.023% (0.28 mV) on the layout of ``04cb784``. That
 figure leaves out the chip's own grid above those pins, whose drop adds to
 it at the cells and must be budgeted by the chip.
 
@@ -232,7 +232,7 @@ Checks run on the layout
 
 The sign-off run's DRC is the kit's KLayout deck with its main rules and no
 waiver; the kit's extra rules, which a whole run leaves out above 10,000
-cells, were run on their own on the GDS of ``8ac285d`` and passed. Its LVS extracts the GDS and compares every pin of every instance
+cells, were run on their own on the GDS of ``04cb784`` and passed. Its LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAM macros are black boxes to both: their pins are
 compared, and spacing and shorts to their metal are checked, not their
 insides. The block holds filler cells but no metal or active fill, and its
