@@ -305,7 +305,7 @@ Not done or not checked
 * The re-timed decision sums, the shared word registers and three of the
   decision unit's width cuts were not proved equal to the 1.0 RTL; they rest
   on the unit tests and the bench.
-* The core reset reaches its flip-flops through up to 23 buffer levels,
+* The core reset reaches its flip-flops through up to 24 buffer levels,
   which the placement repair strings along the die. It met recovery in
   every layout of this release, by as little as 0.009 ns once.
 * Placement timing was compared before the clock tree only; the routed
