@@ -19,13 +19,14 @@ Sign-off
 
 The lock check is not applicable in a clone outside the project folder,
 because the locked copy lies only beside the project folder; the run in the
-project folder passed it. The lines are as the command printed them.
+project folder passed it. In the excerpts below the lock line is reworded;
+the others are as the command printed them.
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 21 s
    PASS  bench        16 of 16 items passed, 37 s
@@ -88,7 +89,7 @@ Release run
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 18 s
