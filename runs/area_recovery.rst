@@ -301,7 +301,8 @@ Not done or not checked
 * Four main mutants and two control mutants of the new RTL survive the held
   testbench (``tests/bench/README.rst``); the bars are met (85.2% and 89.5%
   with the mutants that sign-off proves equivalent left out), and the
-  survivors need cases that the held bench lacks.
+  survivors need cases that the held bench lacks. The three that a case
+  could catch are open in ``signoff/pending``.
 * The re-timed decision sums, the shared word registers and three of the
   decision unit's width cuts were not proved equal to the 1.0 RTL; they rest
   on the unit tests and the bench.

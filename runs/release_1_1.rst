@@ -126,7 +126,36 @@ Release run
 
 The verdict is SIGNOFF PASS, with the report marked as a release
 (``"release": true`` in its ``report.json``), after about 20 minutes.
-Nothing is pending.
+Nothing was pending in that run.
+
+Bench survivors as pending rows
+-------------------------------
+
+Three of the surviving mutants of the main and control draws would be caught
+by a case that the held testbench lacks: the boundary gate's test enable
+stuck at 1 (survivor 7), the missing write of table entry 5 (survivor 25)
+and the child sums of entry 4 (survivors 26 and 90). They stand in
+``signoff/pending`` as rows of the project's own (``mutant_boundary_gate``,
+``mutant_table5_write``, ``mutant_entry4_sums``), so that they stay open
+for the next change of the bench. The two other survivors (the corner
+turn's flush constant and ``symbols_on`` without reset) showed at no port
+at ``8ac285d``, as ``tests/bench/README.rst`` records, and are not listed;
+they were not tried again on the RTL of 1.1.
+
+With those rows in place (the commit that adds them, whose RTL, flow and
+layout are those of ``5f5178e``), ``signoff run signoff/cda.toml
+--release`` was run again in the project folder on the same build, with an
+output folder of its own. Its lock and mutants lines and its verdict:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 619 s
+   SIGNOFF PASS cda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report is marked as a release, the record check passed, and each of
+the 21 figures of ``runs/signoff.csv`` reads the same in its
+``report.json``. The rows of the project's own do not enter the verdict.
 
 Continuous integration
 ----------------------
