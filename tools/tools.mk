@@ -56,3 +56,7 @@ SIM_ACTIVITY = -initreg random:1 --activity SAIF --activity-scope SCOPE --activi
 # Place-and-route options of the clock tree and the detailed router
 PNR_CTS_OPTIONS = -max_skew 0.3
 PNR_ROUTE_OPTIONS = -droute_time_limit 5400
+
+# Equivalence of one unit with the same unit at an earlier commit:
+# RUN_DIR UNIT REF_COMMIT TECH FILE... (UNIT_CLOCKS in the environment)
+UNIT_EQUIV = tools/unit_equiv.sh
