@@ -147,4 +147,5 @@ include flow/route.mk
 include scripts/checks.mk
 include flow/pictures.mk
 include formal/formal.mk
+include formal/units.mk
 include scripts/views.mk

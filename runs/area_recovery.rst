@@ -181,6 +181,21 @@ about 2,000 um2 when another unit changes.
    the main draw on ``e68ce87``; on ``04cb784`` three survivors are proved
    equivalent and the draw is met.
 
+Units against 1.0
+-----------------
+
+The step proofs above each compared a unit with its RTL of the step before.
+``make proof-units`` (``formal/units.mk``) proves the eight units whose
+changes keep every register's behaviour, as frozen at ``04cb784``, equal to
+their RTL of release 1.0 (``8ac285d``) in one run: the accumulator, corner
+turn, CORDIC, transform, result stream, sample input, search and sequencer
+each ended EQUIVALENT (exit 0), in about one minute at ``-j2``.
+``make proof-units-bad`` ended NOT-EQUIVALENT on a copy of the corner turn
+with a wrong gate enable, as it must. The decision and reconstruct units,
+the divider and the top are not proved against 1.0 (``formal/README.rst``
+gives each reason); the divider's check found a difference after a start
+while it is busy, which the decision unit does not give.
+
 Closure
 -------
 
@@ -305,7 +320,8 @@ Not done or not checked
   could catch are open in ``signoff/pending``.
 * The re-timed decision sums, the shared word registers and three of the
   decision unit's width cuts were not proved equal to the 1.0 RTL; they rest
-  on the unit tests and the bench.
+  on the unit tests and the bench. So do the divider, whose 51-bit datapath
+  differs from 1.0 outside the decision unit's use, and the top.
 * The core reset reaches its flip-flops through up to 24 buffer levels,
   which the placement repair strings along the die. It met recovery in
   every layout of this release, by as little as 0.009 ns once.
