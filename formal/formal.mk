@@ -36,3 +36,59 @@ proof-accumulator-bad: $(HOLD_SOURCES) rtl/cda_accumulator.sv
 	if [ "$$status" = FAIL ] && grep -q "failed assertion" ../$(FORMAL_DIR)/accumulator_hold_bad.log; then \
 		echo "PASS: the proof fails on the bad copy"; \
 	else echo "FAIL: expected a counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# The divider of 1.1 against that of 1.0, in the decision unit's use
+# divider_range: equal outputs under a divisor below 2^51 and no start while
+# busy; divide_use: the decision unit never starts the divider while busy.
+# Both are k-induction proofs; only PASS of both passes.
+DIVIDER_DIR := $(FORMAL_DIR)/divider
+DIVIDER_SOURCES := formal/divider_range.sby formal/divider_range.sv formal/divider_check.v \
+	formal/divide_use.sby formal/divide_use_check.v formal/divide_use_bind.sv formal/clock_gate_cell.v \
+	rtl/cda_divider.sv rtl/cda_decision.sv rtl/cda_cordic.sv rtl/cda_clock_gate.sv
+
+.PHONY: proof-divider proof-divider-bad
+
+$(DIVIDER_DIR)/cda_divider_1v0.sv:
+	@mkdir -p $(DIVIDER_DIR)
+	@git show 8ac285d:rtl/cda_divider.sv | sed 's/^module cda_divider\b/module cda_divider_1v0/' > $@.tmp
+	@grep -q '^module cda_divider_1v0' $@.tmp || { echo "FAIL: no 1.0 divider from the history"; exit 1; }
+	@mv $@.tmp $@
+
+# Run one SymbiYosys task: JOB TASK RUN_NAME
+define run_sby
+	cd formal && code=0 && sby -f -d ../$(DIVIDER_DIR)/$(3) $(1).sby $(2) > ../$(DIVIDER_DIR)/$(3).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(DIVIDER_DIR)/$(3)/status 2>/dev/null || true); \
+	grep -E "summary: (engine|successful|failed)|DONE" ../$(DIVIDER_DIR)/$(3).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-divider: $(DIVIDER_SOURCES) $(DIVIDER_DIR)/cda_divider_1v0.sv
+	@rm -rf $(DIVIDER_DIR)/range $(DIVIDER_DIR)/use
+	@echo "proof-divider: the 1.1 divider against the 1.0 divider, divisor below 2^51, no start while busy"
+	@$(call run_sby,divider_range,proof,range); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: outputs equal to the 1.0 divider"; \
+	else echo "FAIL: divider_range ended with '$${status:-none}' (exit $$code)"; exit 1; fi
+	@echo "proof-divider: the decision unit starts the divider only while it is not busy"
+	@$(call run_sby,divide_use,proof,use); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: no start while busy"; \
+	else echo "FAIL: divide_use ended with '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# Bad copies: a divider that reads its borrow one bit low, and a decision
+# unit that starts the divider without waiting for it. The target passes
+# only when each proof finds a counterexample.
+proof-divider-bad: $(DIVIDER_SOURCES) $(DIVIDER_DIR)/cda_divider_1v0.sv
+	@rm -rf $(DIVIDER_DIR)/range_bad $(DIVIDER_DIR)/use_bad
+	@mkdir -p $(DIVIDER_DIR)/bad
+	@sed 's/assign fits = ~difference\[51\];/assign fits = ~difference[50];/' rtl/cda_divider.sv > $(DIVIDER_DIR)/bad/cda_divider.sv
+	@sed 's/^        if (!waiting) begin$$/        if (1'"'"'b1) begin/' rtl/cda_decision.sv > $(DIVIDER_DIR)/bad/cda_decision.sv
+	@for f in cda_divider cda_decision; do \
+		changed=$$(diff rtl/$$f.sv $(DIVIDER_DIR)/bad/$$f.sv | grep -c '^>' || true); \
+		if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy of $$f changed $$changed lines, expected 1"; exit 1; fi; \
+	done
+	@echo "proof-divider-bad: divider with its borrow read from bit 50"
+	@$(call run_sby,divider_range,bad,range_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion" ../$(DIVIDER_DIR)/range_bad.log; then echo "PASS: the proof fails on the bad divider"; \
+	else echo "FAIL: expected a counterexample, got '$${status:-none}' (exit $$code)"; exit 1; fi
+	@echo "proof-divider-bad: decision unit that starts the divider while waiting"
+	@$(call run_sby,divide_use,bad,use_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion" ../$(DIVIDER_DIR)/use_bad.log; then echo "PASS: the proof fails on the bad decision unit"; \
+	else echo "FAIL: expected a counterexample, got '$${status:-none}' (exit $$code)"; exit 1; fi

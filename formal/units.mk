@@ -8,17 +8,15 @@
 # has no scan_mode port; the proof gives its reference an unread one.
 #
 # Left out, because their changes re-time or share registers or narrow a
-# datapath, so that no unit proof can pair them; the testbench and the unit
-# tests stand for them:
+# datapath, so that no unit proof with free inputs can pair them:
 #   cda_decision     re-timed child sums, words shared with the reconstruct
 #                    unit, narrower sums and pilot products
 #   cda_reconstruct  its word registers also pack the decision unit's words
-#   cda_divider      51-bit datapath. The proof against 1.0 finds a
-#                    difference after a start while it is busy, which the
-#                    decision unit never gives (it starts the divider in
-#                    ST_EVM_DIVIDE and waits for done; read in the RTL, not
-#                    proved). By its width it also differs for a divisor of
-#                    2^51 or more, above the bound of E_IDEAL.
+#   cda_divider      51-bit datapath. With free inputs the check finds a
+#                    difference after a start while it is busy; by its
+#                    width it also differs for a divisor of 2^51 or more.
+#                    proof-divider (formal.mk) proves it equal to 1.0 in
+#                    the decision unit's use.
 #   cda              the top, which holds the units above
 # The units take their own parameter defaults (LANES 32 where they have it).
 

@@ -192,9 +192,13 @@ turn, CORDIC, transform, result stream, sample input, search and sequencer
 each ended EQUIVALENT (exit 0), in about one minute at ``-j2``.
 ``make proof-units-bad`` ended NOT-EQUIVALENT on a copy of the corner turn
 with a wrong gate enable, as it must. The decision and reconstruct units,
-the divider and the top are not proved against 1.0 (``formal/README.rst``
-gives each reason); the divider's check found a difference after a start
-while it is busy, which the decision unit does not give.
+the divider and the top are not proved against 1.0 with free inputs
+(``formal/README.rst`` gives each reason); the divider's check found a
+difference after a start while it is busy. ``make proof-divider`` then
+proves, by k-induction, that the 51-bit divider gives the outputs of the 1.0
+divider whenever the divisor is below 2^51 and no start comes while it is
+busy, and that the decision unit never starts it while busy;
+``make proof-divider-bad`` finds a counterexample on a broken copy of each.
 
 Closure
 -------
@@ -320,8 +324,9 @@ Not done or not checked
   could catch are open in ``signoff/pending``.
 * The re-timed decision sums, the shared word registers and three of the
   decision unit's width cuts were not proved equal to the 1.0 RTL; they rest
-  on the unit tests and the bench. So do the divider, whose 51-bit datapath
-  differs from 1.0 outside the decision unit's use, and the top.
+  on the unit tests and the bench, as does the top. The divider is proved
+  equal to 1.0 in the decision unit's use; the divisor bound of 2^51 that
+  this takes is the specification's bound of ``E_IDEAL``, not a proof.
 * The core reset reaches its flip-flops through up to 24 buffer levels,
   which the placement repair strings along the die. It met recovery in
   every layout of this release, by as little as 0.009 ns once.
