@@ -134,6 +134,17 @@ CASES = [
                "iterates. Without that scaling the first PHASE is off by about 50,000 and the final one "
                "moves with it."),
      [(5, 20, 1, 0), (8, 0, 0, 1)]),
+    (Case("children", [dpcch(0b10), Channel("E-DPCCH", 256, 1, "I", 0.8 * BETA_C),
+                       Channel("DPDCH", 64, 16, "I", 1.0), Channel("E-DPDCH", 4, 3, "Q", 1.0),
+                       Channel("HS-DPCCH1", 256, 64, "Q", 0.5), Channel("HS-DPCCH2", 256, 66, "Q", 0.5)],
+          slot=2, boundary=190, code_number=0x19C4E7, frequency=-220.0, phase=0.9, snr_db=35.0, seed=27,
+          note="Two BPSK codes of equal power on SF256 codes 64 and 66 of the Q branch, under the SF64 "
+               "code of a DPDCH on the I branch. They lie in different SF128 subtrees, so the walk takes "
+               "SF64 code 16 with both branches on as entry 1 of four. The test of pass 1 keeps its I "
+               "branch and splits its Q branch into SF128 codes 32 and 33, both added at the end as "
+               "entries 4 and 5. Each of them holds one child code, so the test of pass 2 splits both "
+               "again in place, into SF256 codes 64 and 66."),
+     [(2, 3, 0, 1), (6, 16, 1, 0), (8, 0, 0, 1), (8, 1, 1, 0), (8, 64, 0, 1), (8, 66, 0, 1)]),
 ]
 
 
