@@ -650,6 +650,53 @@ module cda_tb;
     wait_record(count, 60000);
   endtask
 
+  // One slot with BOUNDARY read from the end of its capture until its record has moved
+  // BOUNDARY belongs to the last analysed slot, so it may step once from the previous
+  // slot's value to the new one and must show no other value.
+  task automatic run_case_reading_boundary(input string name, input int count);
+    logic [7:0] previous;
+    logic [7:0] next;
+    logic [7:0] value;
+    int reads;
+    int first_new;
+
+    previous = record_header[23:16];
+    $display("[%0.1f ns] slot %0d: case %0s, BOUNDARY read from the end of capture", $realtime, count, name);
+    load_samples(name);
+    load_expected(name);
+    next = expected_beats[0][23:16];
+    if (records_done == 0 || next == previous)
+      abort($sformatf("case %0s needs a boundary other than the last record's (%0d)", name, previous));
+    arm_case(name, 8'h00);
+    expect_record(EXPECT_EXACT, count);
+    send_capture(GAP_NONE);
+
+    // Poll until the whole record has moved
+    reads = 0;
+    first_new = 0;
+    while (records_done < count && reads < 4000) begin
+      ring_read(ADDR_BOUNDARY, value);
+      reads++;
+      if (reads == 1 && value !== previous) begin
+        error($sformatf("BOUNDARY reads %0d right after the capture of %0s, expected %0d", value, name, previous));
+      end else if (value === next) begin
+        if (first_new == 0)
+          first_new = reads;
+      end else if (value !== previous) begin
+        error($sformatf("BOUNDARY read %0d after the capture of %0s gives %0d, expected %0d or %0d", reads, name,
+                        value, previous, next));
+      end else if (first_new != 0) begin
+        error($sformatf("BOUNDARY read %0d after the capture of %0s went back to %0d", reads, name, previous));
+      end
+    end
+    wait_record(count, 60000);
+    if (first_new == 0)
+      $display("[%0.1f ns] BOUNDARY read %0d times, all %0d", $realtime, reads, previous);
+    else
+      $display("[%0.1f ns] BOUNDARY read %0d times: %0d up to read %0d, then %0d", $realtime, reads, previous,
+               first_new - 1, next);
+  endtask
+
   // Resets
   task automatic core_reset_begin();
     @(negedge clk);
@@ -909,6 +956,11 @@ module cda_tb;
     overflow_seen |= record_header[0];
     check_slot_status(STATE_IDLE, 4);
     check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the sibling codes");
+
+    // Split children appended as entries 4 and 5, BOUNDARY read throughout
+    run_case_reading_boundary("children", 5);
+    check_slot_status(STATE_IDLE, 5);
+    check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the appended children");
   endtask
 
   task automatic test_backpressure();
