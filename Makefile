@@ -122,6 +122,7 @@ floorplan-check: $(BUILD)/detail_place.def
 ci:
 	$(MAKE) tool-versions
 	$(MAKE) bench
+	$(MAKE) eco-lint
 	$(MAKE) bench-sim
 	$(MAKE) detail-place
 	$(MAKE) equiv
@@ -131,7 +132,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # Whole build to GDS and hand-off views, sign-off, and the project's own checks
-# on the routed block
+# on the routed block, then the same for the ECO of release 1.2 on that block
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 signoff: gds views
@@ -139,9 +140,10 @@ signoff: gds views
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
 	$(MAKE) views-signoff-slack
 	$(MAKE) views-check
+	$(MAKE) eco-signoff
 
 clean:
-	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)
+	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS) $(ECO_DIR)
 
 include flow/route.mk
 include scripts/checks.mk
@@ -149,3 +151,6 @@ include flow/pictures.mk
 include formal/formal.mk
 include formal/units.mk
 include scripts/views.mk
+include eco/patch.mk
+include scripts/capture.mk
+include eco/eco.mk
