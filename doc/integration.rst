@@ -58,9 +58,11 @@ drops that macro from the memory list, so an instance would fail synthesis.
 Hand-off views
 --------------
 
-``make views`` builds every view in ``build/views/`` from the routed block,
-and ``make signoff`` builds them before the sign-off run and checks them
-after it. None is committed.
+``make views`` builds every view in ``build/views/`` from the routed block
+of release 1.1, and ``make eco-views`` builds those of release 1.2 in
+``build/eco/views/`` from the ECO's database, with the ECO's shift SDC.
+``make signoff`` builds and checks both sets. None is committed. Take the
+views of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +97,16 @@ after it. None is committed.
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Read each model with the SDC of the same mode and corner.
+
+The abstract of release 1.2 equals that of release 1.1: the same 143 pins
+in shape and layer, the same obstructions, outline and site, with only the
+order in which the file lists the pins changed (``eco/compare_lef.py``). Its
+shift SDC and models leave ``scan_en`` free, as an input with the 18 ns
+budget, where those of 1.1 held it at 1. In both modes the register whose
+clock arrival the port budgets count from is another one, because the
+re-extraction of the touched nets moves the arrivals by picoseconds and a
+different register lies nearest the mean, so the budgets of the SDCs moved
+by under 0.03 ns.
 
 The port delays of each SDC count from the clock arrival at the block's
 port registers, which differs by corner. With ``L`` the reference register's
@@ -184,8 +196,9 @@ tree of its own in the block, and the block's six branch clock gates sit at
 the first level of the ``clk`` tree, so the insertion delay at ``clk``
 includes one gate. Register groups inside the block have a second gate of
 their own, but no register at a port does. Both resets are asserted asynchronously and released through
-two-stage synchronizers inside the block, so they need no timing relation to
-their clocks. Each reset may be used alone:
+two-stage synchronizers inside the block, so in operation they need no
+timing relation to their clocks. In scan test they do (see Scan). Each reset
+may be used alone:
 
 * ``rst_n`` alone stops the engine and abandons a record in progress, and
   keeps the configuration in the ring registers.
@@ -217,15 +230,84 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - ``ring_clk``
      - 214
 
-The chain lengths are those of the layout of ``04cb784``. The project's
-scan-shift script shifts a pattern through every chain of the routed
-netlist.
+The chain lengths are those of the release 1.2 layout, whose cells and
+chains are those of release 1.1. The project's scan-shift script shifts a
+pattern through every chain of its routed netlist.
 
-Every clock gate of the block, the 182 register-group gates included, has
-its test pin on ``scan_mode``, so all gates stay open for the whole test. A
-fault on a gate's enable logic is then not observable in capture. If you
-make patterns for the chip, count that logic as untested, or ask for the
-test pins to be moved to the shift enable in a later release.
+Every clock gate of the block (the six branch gates and the 182
+register-group gates) has its test pin on ``scan_en``. While ``scan_en`` is
+1 every gate is open and every flop shifts. In capture (``scan_mode`` at 1,
+``scan_en`` at 0) each gate follows its own enable, which its latch takes
+while the clock is low. A register group whose enable is low keeps its value
+through the capture edge, and so does every group behind a closed branch
+gate. The gates' enable logic is therefore observable in capture and
+testable like the rest of the block. Your patterns and tester program must
+keep to these rules:
+
+* Change ``scan_en`` within the shift mode's port window, from the clock's
+  arrival at the block to 18 ns after it, as every other scan input. The
+  block's sign-off times ``scan_en`` in that window to every scan pin and
+  every gate's test pin, setup and hold, at both corners. The phase of the
+  clock in which it changes does not matter, because a gate's latch is
+  closed while its clock is high and takes the new value when the clock
+  falls.
+* Give one capture edge of each clock in a pattern, and predict each gate's
+  enable from the loaded state. A flop behind a closed gate keeps its loaded
+  value. A second capture edge would need each gate's latch modelled edge by
+  edge, with the SRAM read data unknown.
+* Give the ``clk`` and ``ring_clk`` capture edges at least 10 ns apart. The
+  configuration and status crossings are bounded to 8.68 ns and have no
+  hold relation, so nearer edges make their first synchronizer stages
+  unpredictable.
+* Release ``rst_n`` and ``ring_rst_n`` before the first shift edge and hold
+  them released through shift and capture. ``scan_mode`` hands both straight
+  to the flops, so in test they are inputs of the shift mode with the same
+  18 ns window, and a reset held low stops every chain.
+* Mask the flops that take SRAM read data, which is unknown until its
+  address has been written.
+
+Release 1.1's layout had the test pins on ``scan_mode``, which held every
+gate open in capture. If you still hold patterns made for it, make them
+again for release 1.2.
+
+The project's scan-capture script checks the capture behaviour on the
+routed netlist, in the simulator without delays. It loads 16 random
+patterns into the eight chains, each second one the complement of the one
+before, so that a gate whose enable comes straight from a flop is seen both
+ways. Each pattern gets one ``clk`` capture edge and one ``ring_clk`` edge
+10 ns later, with both resets released, and its response is unloaded while
+the next pattern loads. Each unloaded bit is compared with the flop's D
+before its edge where every gate above the flop is open, and with its loaded
+value otherwise. The gate that clocks each flop is traced from the netlist.
+In the table below a register-group gate counts only in the patterns in
+which its branch gate was open, and the flops behind a closed branch gate
+count as held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - over 16 patterns
+     - branch gates
+     - register-group gates
+   * - closed in capture
+     - 48
+     - 1,270
+   * - open in capture
+     - 48
+     - 306
+   * - flops held
+     - 32,104
+     - 130,763
+   * - flops loaded
+     - 32,104
+     - 25,141
+
+On the release 1.2 netlist all six branch gates and 99 of the 182
+register-group gates were seen both closed and open, and no unloaded bit
+differed. On the release 1.1 netlist, whose test pins are on ``scan_mode``,
+the same run finds 77,517 flops that loaded where they should have held.
+Capture at speed, capture with delays and the fault coverage of any pattern
+set were not run.
 
 Checks run on the layout
 ------------------------

@@ -85,7 +85,7 @@ Ports
      - in
      - 1
      -
-     - scan shift enable
+     - scan shift enable; opens every clock gate while 1
    * - ``scan_mode``
      - in
      - 1

@@ -720,7 +720,7 @@ The inverse or residual sweep that follows takes every word over from the
 pending word at its first chip, and no symbol word is read from the capture
 in a symbol sweep. Assertions check both rules.
 
-Every unit that holds gated register groups also takes ``scan_mode`` from the
+Every unit that holds gated register groups also takes ``scan_en`` from the
 top, for the test pins of its gates.
 
 ``cda_result_out``: ``res_valid``, ``res_data[63:0]``, ``res_last``;
@@ -763,8 +763,9 @@ for these gates are:
 * An enable comes from registers through a few gates (a compare, a table
   select), never from SRAM read data or a long datapath, because the gate's
   clock arrives earlier than that of its registers.
-* The test pin of every gate is ``scan_mode``, so that every register shifts
-  in scan test.
+* The test pin of every gate is ``scan_en``. Every gate is open while the
+  chains shift, so every register shifts, and in capture each gate follows
+  its enable, so the enable logic is tested like any other logic.
 * No enable comes from an input port through logic. The sample input
   registers, the result stream's issue registers and output word, and the
   sequencer's configuration copy keep their multiplexers, because their
@@ -809,8 +810,24 @@ Scan
 Eight chains: seven on ``clk`` and one on ``ring_clk``, so no chain changes
 clock. Flops are swapped for ``sg13g2_sdfrbpq`` after the floorplan and
 stitched by location after the first global placement. ``scan_mode`` bypasses
-the reset synchronizers, enables every clock gate through its test pin, and
-gates ``scan_out``.
+the reset synchronizers and gates ``scan_out``. ``scan_en`` selects the scan
+input of every flop and opens every clock gate through its test pin.
+
+A gate's latch takes its enable or ``scan_en`` while its clock is low, so
+once ``scan_en`` has fallen, each group loads or holds on the capture edge
+as its enable says. Shift mode times ``scan_en`` as an input on the shift
+clock, within the 18 ns scan port window, to every scan pin and every gate's
+test pin, setup and hold, together with the capture paths at 25 MHz.
+Functional mode holds ``scan_en`` at 0, so the gates follow their enables
+exactly as they do in capture. The rules for patterns are in the
+integration notes.
+
+Release 1.1's layout had the gates' test pins on ``scan_mode``, which held
+every gate open in capture. Release 1.2 moves them to ``scan_en`` by a
+metal-only change of that layout, so its cells, their places and its clock
+tree are those of release 1.1. The RTL of release 1.1 stays frozen in
+``rtl/``, and the change to it, the units' ``scan_en`` ports included, is
+``eco/rtl.patch`` (``eco/README.rst``).
 
 Control handshakes
 ~~~~~~~~~~~~~~~~~~
