@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second reading added
 cases S1 to S5, a review of the change that answered S1 added rows
-C1 to C9, and a review of the area recovery of release 1.1 added rows G1 to
-G5. Each row gives the failing case, its severity, what was
+C1 to C9, a review of the area recovery of release 1.1 added rows G1 to
+G5, and a review of the test enable change of release 1.2 added rows E1 to
+E7. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -299,13 +300,14 @@ change and found no fault there beyond these rows.
        fault on a gate's enable, which the replaced multiplexer showed in
        capture, is not observable by any pattern.
      - medium
-     - Not changed in this release. The block has no pattern set of its own,
-       and its scan is checked by shift, as the six branch gates have been
-       since release 1.0. Before the chip's test patterns are made, the
-       test pins should move to the shift enable, so that the gates work in
-       capture.
-     - Open; the integration notes say so. Scan shift through every chain
-       (own check).
+     - Not changed in release 1.1. Release 1.2 moves every gate's test pin
+       to ``scan_en`` by a metal-only change of the 1.1 layout, so the gates
+       follow their enables in capture.
+     - Closed in release 1.2: the scan capture simulation on the routed
+       netlist (``make scan-capture``) holds closed groups and loads open
+       ones for all six branch gates and register-group gates of all ten
+       units, and fails on the 1.1 netlist (``make scan-capture-bad``);
+       ``make eco-test-pins`` finds all 188 test pins on ``scan_en``.
    * - G2
      - Eight words can finish within five cycles (SF4 codes 0 to 3 on one
        branch, SF8 codes 0, 2, 4 and 6 on the other) while the store takes
@@ -339,3 +341,93 @@ change and found no fault there beyond these rows.
      - low
      - Units table and gate section corrected.
      - None needed.
+
+Test enable change of release 1.2
+---------------------------------
+
+The move of every clock gate's test pin from ``scan_mode`` to ``scan_en``
+was read against the requirements by a reader who saw only the requirements
+and the changed specification and integration notes. The reader worked the
+gates through shift, the change from shift to capture, one and several
+capture edges, the return to shift and a reset under ``scan_mode``, and
+found no fault in the gates' behaviour: every gate is open in shift, a gated
+clock cannot glitch when ``scan_en`` or an enable changes, and a reset in
+capture cannot leave a gate that stops the next shift. These rows concern
+the rules given to the tester and the checks of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The notes asked for ``scan_en`` to fall while the clocks are low,
+       which is outside the window in which sign-off times it (from the
+       clock's arrival to 18 ns after it), so a tester that drops it 2 ns
+       before the capture edge is unchecked.
+     - medium
+     - The rule is removed. ``scan_en`` changes within the shift mode's
+       port window, as every scan input; the phase does not matter, since
+       the latch is closed while the clock is high.
+     - Sign-off slack of shift mode with ``scan_en`` free (ECO
+       configuration); setup and hold at the 188 test pins by class in
+       ``runs/eco_1_2.rst``.
+   * - E2
+     - No earliest time was given for ``scan_en`` rising after capture; a
+       rise 1 ns after the capture edge could open a register-group gate
+       whose clock arrives later, while its latch is still transparent.
+     - medium
+     - The same window bounds both edges. Its earliest point (the clock's
+       arrival at the block, an input delay of 0) is timed for hold at
+       every test pin, at both corners, with no buffer needed.
+     - Hold at the gates' test pins in ``runs/eco_1_2.rst`` (worst
+       0.82 ns at the fast corner).
+   * - E3
+     - The pattern rules held for one capture edge only; from a second
+       edge on, enables can follow unknown SRAM read data.
+     - medium
+     - The notes ask for one capture edge of each clock a pattern, and say
+       what a second edge would need.
+     - The capture simulation gives one edge a clock a pattern.
+   * - E4
+     - Nothing ordered the ``clk`` and ``ring_clk`` capture edges; nearer
+       than 8.68 ns, a crossing's first synchronizer stage is
+       unpredictable.
+     - low
+     - The notes ask for at least 10 ns between them.
+     - The capture simulation gives ``ring_clk`` its edge 10 ns after
+       ``clk``.
+   * - E5
+     - The notes said the resets need no timing relation to their clocks,
+       but under ``scan_mode`` they reach the flops directly; a release on
+       a shift edge can misalign a chain.
+     - low
+     - The notes now say that this holds in operation only, and ask for
+       both resets released before the first shift edge and held through
+       the test.
+     - Recovery and removal in shift mode (sign-off slack); the scan shift
+       and capture simulations release both resets first.
+   * - E6
+     - No check showed every gate's test pin moved: equivalence in
+       functional mode cannot tell ``scan_mode`` from ``scan_en``, and a
+       gate open in every pattern passes the capture run.
+     - low
+     - A query of the routed database checks that every gate's test pin
+       lies on the ``scan_en`` tree, non-inverted, and none on the
+       ``scan_mode`` tree. The specification names ``eco/rtl.patch`` as
+       the place of the RTL change. Equivalence in test mode was not run.
+     - ``make eco-test-pins`` (188 of 188), which fails on release 1.1
+       (``make eco-test-pins-bad``).
+   * - E7
+     - The capture table's gate counts could not be reproduced: gates
+       behind a closed branch gate were left out of the gate rows while
+       their flops counted as held, and the patterns' structure was not
+       stated.
+     - low
+     - The notes state the counting rule and how the 16 patterns are made.
+     - None needed.
+
