@@ -14,3 +14,4 @@ routed_8ac285d,rtl,16,sign-off,0.381,0.00,0.108,0,0,2023194,67.2,112210
 routed_gates_6fd71d5,rtl,16,sign-off slack and electrical,0.268,0.00,0.099,0,0,not recorded,not recorded,90130
 routed_e68ce87,rtl,16,sign-off (rtl check stopped on arrays with several write clocks),0.167,0.00,0.103,0,0,1779100,61.8,86467
 routed_04cb784,rtl,16,sign-off,0.451,0.00,0.079,0,0,1770100,61.6,86467
+eco_1_2_90d44a9,rtl,16,sign-off,0.451,0.00,0.079,0,0,1770101,61.6,87677
