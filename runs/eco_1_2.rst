@@ -184,3 +184,9 @@ each scene's extraction, and hold came out as at sign-off.
 
 Not run: the kit's extra DRC rules on the ECO's GDS, equivalence in test
 mode, and capture with delays or at speed.
+
+Release run
+-----------
+
+``signoff run signoff/cda_eco.toml --release`` on the same build had not
+given its verdict when this record was written.
