@@ -188,5 +188,16 @@ mode, and capture with delays or at speed.
 Release run
 -----------
 
-``signoff run signoff/cda_eco.toml --release`` on the same build had not
-given its verdict when this record was written.
+``signoff run signoff/cda_eco.toml --release`` on the same build gave
+SIGNOFF PASS in 48 minutes (last lines as printed):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 1101 s
+   PASS  rtl          7 of 7 items passed, 2132 s
+   PASS  lvs          12 of 12 items passed, 2660 s
+   PASS  drc          3 of 3 items passed, 2900 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cda_eco: 31 passed; not applicable: rebuilt, levels, faults
