@@ -22,10 +22,10 @@ module cda #(
     output logic        ring_out_valid,
     output logic [7:0]  ring_out_data,
 
-    // Scan chains are stitched after synthesis, so these stay open here.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
     input  logic        scan_mode,
+    // Scan chains are stitched after synthesis, so these stay open here.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]  scan_out
@@ -232,42 +232,42 @@ module cda #(
     cda_clock_gate u_search_gate (
         .clk         (clk),
         .enable      (gate_en[0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (search_clk)
     );
 
     cda_clock_gate u_path_gate (
         .clk         (clk),
         .enable      (gate_en[1]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (path_clk)
     );
 
     cda_clock_gate u_accum_gate (
         .clk         (clk),
         .enable      (gate_en[2]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (accum_clk)
     );
 
     cda_clock_gate u_decide_gate (
         .clk         (clk),
         .enable      (gate_en[3]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (decide_clk)
     );
 
     cda_clock_gate u_result_gate (
         .clk         (clk),
         .enable      (gate_en[4]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
 
     cda_clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (gate_en[5]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (capture_clk)
     );
 
@@ -333,7 +333,7 @@ module cda #(
         .LANES (LANES)
     ) u_sequencer (
         .clk             (clk),
-        .scan_mode       (scan_mode),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .cfg_load        (cfg_load),
         .cfg_arm         (cfg_arm),
@@ -391,7 +391,7 @@ module cda #(
     // The capture macros and read register share the capture-write branch, which stays open from trigger to the end of analysis.
     cda_sample_in u_sample_in (
         .clk         (clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .capture_clk (capture_clk),
         .rst_n       (core_rst_n),
         .smp_valid   (smp_valid),
@@ -464,7 +464,7 @@ module cda #(
         .LANES (LANES)
     ) u_search (
         .clk         (search_clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .sweep_kind  (sweep_kind),
@@ -507,7 +507,7 @@ module cda #(
         .ROT_LATENCY (4)
     ) u_reconstruct (
         .clk         (decide_clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .sweep_kind  (sweep_kind),
@@ -546,7 +546,7 @@ module cda #(
         .WIDTH (18)
     ) u_stage_a (
         .clk         (path_clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .in_valid    (fa_valid),
@@ -568,7 +568,7 @@ module cda #(
 
     cda_corner_turn u_corner_turn (
         .clk         (path_clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .a4_valid    (a4_valid),
@@ -583,7 +583,7 @@ module cda #(
         .WIDTH (22)
     ) u_stage_b (
         .clk         (path_clk),
-        .scan_mode   (scan_mode),
+        .scan_en     (scan_en),
         .rst_n       (core_rst_n),
         .sweep_start (sweep_start),
         .in_valid    (b_valid),
@@ -607,7 +607,7 @@ module cda #(
     // Every tree walk sums both memories: the branch power after pass 1 and the error after the error pass.
     cda_accumulator u_accumulator (
         .clk          (accum_clk),
-        .scan_mode    (scan_mode),
+        .scan_en      (scan_en),
         .rst_n        (core_rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),
@@ -632,7 +632,7 @@ module cda #(
     // Decisions and estimates
     cda_decision u_decision (
         .clk               (decide_clk),
-        .scan_mode         (scan_mode),
+        .scan_en           (scan_en),
         .rst_n             (core_rst_n),
         .sweep_start       (sweep_start),
         .sweep_kind        (sweep_kind),
@@ -704,7 +704,7 @@ module cda #(
         .LANES (LANES)
     ) u_result_out (
         .clk             (result_clk),
-        .scan_mode       (scan_mode),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .stream_start    (stream_start),
         .slot_count      (slot_count),

@@ -1,7 +1,7 @@
 // Code power and error accumulators
 module cda_accumulator (
     input  logic               clk,
-    input  logic               scan_mode,
+    input  logic               scan_en,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,
@@ -80,7 +80,7 @@ module cda_accumulator (
     cda_clock_gate u_s1_gate (
         .clk         (clk),
         .enable      (take),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (s1_clk)
     );
 
@@ -143,7 +143,7 @@ module cda_accumulator (
     cda_clock_gate u_s2_gate (
         .clk         (clk),
         .enable      (s1_valid),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (s2_clk)
     );
 
@@ -202,7 +202,7 @@ module cda_accumulator (
     cda_clock_gate u_s3_gate (
         .clk         (clk),
         .enable      (s2_valid),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (s3_clk)
     );
 
@@ -323,14 +323,14 @@ module cda_accumulator (
     cda_clock_gate u_t1_gate (
         .clk         (clk),
         .enable      (tree_active),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (t1_clk)
     );
 
     cda_clock_gate u_t2_gate (
         .clk         (clk),
         .enable      (t1_valid),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (t2_clk)
     );
 
@@ -390,7 +390,7 @@ module cda_accumulator (
     cda_clock_gate u_power_read_gate (
         .clk         (clk),
         .enable      (power_read_issued),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (power_read_clk)
     );
 
@@ -399,7 +399,7 @@ module cda_accumulator (
     cda_clock_gate u_error_read_gate (
         .clk         (clk),
         .enable      (error_read_issued),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (error_read_clk)
     );
 
@@ -423,7 +423,7 @@ module cda_accumulator (
     cda_clock_gate u_hold_gate (
         .clk         (clk),
         .enable      (t2_valid & ~t2_odd),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
 
@@ -478,7 +478,7 @@ module cda_accumulator (
     cda_clock_gate u_half_gate (
         .clk         (clk),
         .enable      (s3_valid | tree_sum),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (half_clk)
     );
 
@@ -527,7 +527,7 @@ module cda_accumulator (
     cda_clock_gate u_write_gate (
         .clk         (clk),
         .enable      (half_power | half_error),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
 

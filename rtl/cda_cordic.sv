@@ -1,7 +1,7 @@
 // Iterative angle CORDIC
 module cda_cordic (
     input  logic        clk,
-    input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        start,
     input  logic [71:0] x_in,
@@ -153,28 +153,28 @@ module cda_cordic (
     cda_clock_gate u_wide_gate (
         .clk         (clk),
         .enable      (wide_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (wide_clk)
     );
 
     cda_clock_gate u_turn_gate (
         .clk         (clk),
         .enable      (turn_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (turn_clk)
     );
 
     cda_clock_gate u_angle_gate (
         .clk         (clk),
         .enable      (angle_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (angle_clk)
     );
 
     cda_clock_gate u_result_gate (
         .clk         (clk),
         .enable      (result_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
 

@@ -1,7 +1,7 @@
 // Corner-turn memory between the transform stages
 module cda_corner_turn (
     input  logic               clk,
-    input  logic               scan_mode,
+    input  logic               scan_en,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,
@@ -151,7 +151,7 @@ module cda_corner_turn (
     cda_clock_gate u_slot_gate (
         .clk         (clk),
         .enable      (slot_valid),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (slot_clk)
     );
 

@@ -1,7 +1,7 @@
 // Code decisions and estimates
 module cda_decision (
     input  logic         clk,
-    input  logic         scan_mode,
+    input  logic         scan_en,
     input  logic         rst_n,
 
     // Sequencer steps
@@ -248,21 +248,21 @@ module cda_decision (
     cda_clock_gate u_operand_gate (
         .clk         (clk),
         .enable      (mul_go),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (operand_clk)
     );
 
     cda_clock_gate u_shift_gate (
         .clk         (clk),
         .enable      (mul_go || mul_running),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (shift_clk)
     );
 
     cda_clock_gate u_low_gate (
         .clk         (clk),
         .enable      (!mul_go && mul_running),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (low_clk)
     );
 
@@ -290,7 +290,7 @@ module cda_decision (
 
     cda_cordic u_cordic (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .start     (cordic_go),
         .x_in      (cordic_x),
@@ -301,7 +301,7 @@ module cda_decision (
 
     cda_divider u_divider (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .start     (divide_go),
         .dividend  (e_sum),
@@ -961,21 +961,21 @@ module cda_decision (
     cda_clock_gate u_freq_gate (
         .clk         (clk),
         .enable      (freq_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (freq_clk)
     );
 
     cda_clock_gate u_phase_gate (
         .clk         (clk),
         .enable      (phase_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (phase_clk)
     );
 
     cda_clock_gate u_evm_gate (
         .clk         (clk),
         .enable      (evm_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (evm_clk)
     );
 
@@ -1034,14 +1034,14 @@ module cda_decision (
     cda_clock_gate u_acc_x_gate (
         .clk         (clk),
         .enable      (acc_x_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (acc_x_clk)
     );
 
     cda_clock_gate u_acc_y_gate (
         .clk         (clk),
         .enable      (acc_y_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (acc_y_clk)
     );
 
@@ -1093,14 +1093,14 @@ module cda_decision (
     cda_clock_gate u_total_gate (
         .clk         (clk),
         .enable      (total_enable),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (total_clk)
     );
 
     cda_clock_gate u_limit_gate (
         .clk         (clk),
         .enable      (state == ST_SEL_SCALE && mul_done),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (limit_clk)
     );
 
@@ -1146,14 +1146,14 @@ module cda_decision (
     cda_clock_gate u_even_gate (
         .clk         (clk),
         .enable      (read_valid_pipe[2] && !read_addr_pipe[2][0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (even_clk)
     );
 
     cda_clock_gate u_pair_gate (
         .clk         (clk),
         .enable      (read_valid_pipe[2] && read_addr_pipe[2][0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (pair_clk)
     );
 
@@ -1232,7 +1232,7 @@ module cda_decision (
         cda_clock_gate u_slot_gate (
             .clk         (clk),
             .enable      (even_write || odd_write),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (slot_clk)
         );
 
@@ -1434,21 +1434,21 @@ module cda_decision (
         cda_clock_gate u_sum_gate (
             .clk         (clk),
             .enable      (sums_clear || take),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (sum_clk)
         );
 
         cda_clock_gate u_recent_gate (
             .clk         (clk),
             .enable      (take),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (recent_clk)
         );
 
         cda_clock_gate u_child_gate (
             .clk         (clk),
             .enable      (sums_clear || pair_take),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (child_clk)
         );
 
@@ -1599,7 +1599,7 @@ module cda_decision (
         cda_clock_gate u_slot_gate (
             .clk         (clk),
             .enable      (fill || (queue_pop && i < DEPTH - 1)),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (slot_clk)
         );
 
@@ -1724,14 +1724,14 @@ module cda_decision (
         cda_clock_gate u_code_gate (
             .clk         (clk),
             .enable      (code_enable),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (code_clk)
         );
 
         cda_clock_gate u_base_gate (
             .clk         (clk),
             .enable      (base_enable),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (base_clk)
         );
 
@@ -1789,14 +1789,14 @@ module cda_decision (
             cda_clock_gate u_amp_gate (
                 .clk         (clk),
                 .enable      (amp_enable),
-                .test_enable (scan_mode),
+                .test_enable (scan_en),
                 .gated_clk   (amp_clk)
             );
 
             cda_clock_gate u_thr_gate (
                 .clk         (clk),
                 .enable      (thr_enable),
-                .test_enable (scan_mode),
+                .test_enable (scan_en),
                 .gated_clk   (thr_clk)
             );
 

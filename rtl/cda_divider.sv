@@ -1,7 +1,7 @@
 // Serial EVM divider
 module cda_divider (
     input  logic        clk,
-    input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        start,
     input  logic [55:0] dividend,
@@ -67,14 +67,14 @@ module cda_divider (
     cda_clock_gate u_remainder_gate (
         .clk         (clk),
         .enable      (start || busy),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (remainder_clk)
     );
 
     cda_clock_gate u_divisor_gate (
         .clk         (clk),
         .enable      (start),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (divisor_clk)
     );
 

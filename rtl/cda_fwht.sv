@@ -3,7 +3,7 @@ module cda_fwht #(
     parameter int WIDTH = 18
 ) (
     input  logic                    clk,
-    input  logic                    scan_mode,
+    input  logic                    scan_en,
     input  logic                    rst_n,
     input  logic                    sweep_start,
     // The clock gate's latch model reads its enable as an asynchronous input
@@ -108,7 +108,7 @@ module cda_fwht #(
             cda_clock_gate u_level_gate (
                 .clk         (clk),
                 .enable      (x_valid),
-                .test_enable (scan_mode),
+                .test_enable (scan_en),
                 .gated_clk   (level_clk)
             );
 

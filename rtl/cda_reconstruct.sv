@@ -3,7 +3,7 @@ module cda_reconstruct #(
     parameter int ROT_LATENCY = 5
 ) (
     input  logic         clk,
-    input  logic         scan_mode,
+    input  logic         scan_en,
     input  logic         rst_n,
 
     // Sweep control
@@ -202,7 +202,7 @@ module cda_reconstruct #(
         cda_clock_gate u_pending_gate (
             .clk         (clk),
             .enable      (load),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (pending_clk)
         );
 
@@ -218,7 +218,7 @@ module cda_reconstruct #(
         cda_clock_gate u_word_gate (
             .clk         (clk),
             .enable      (take || step || pack_valid[e]),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (word_clk)
         );
 
@@ -441,7 +441,7 @@ module cda_reconstruct #(
     cda_clock_gate u_window_gate (
         .clk         (clk),
         .enable      (stage1_valid),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
 
@@ -453,7 +453,7 @@ module cda_reconstruct #(
     cda_clock_gate u_window_power_gate (
         .clk         (clk),
         .enable      (stage1_valid && stage1_last),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (window_power_clk)
     );
 
@@ -512,7 +512,7 @@ module cda_reconstruct #(
     cda_clock_gate u_mul_gate (
         .clk         (clk),
         .enable      (cross_go || mul_steps != 4'd0),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (mul_clk)
     );
 
@@ -581,28 +581,28 @@ module cda_reconstruct #(
     cda_clock_gate u_corr_s_gate (
         .clk         (clk),
         .enable      (sweep_start || window_done),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (corr_s_clk)
     );
 
     cda_clock_gate u_corr_d_i_gate (
         .clk         (clk),
         .enable      (sweep_start || (mul_done && !product_index[1])),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (corr_d_i_clk)
     );
 
     cda_clock_gate u_corr_d_q_gate (
         .clk         (clk),
         .enable      (sweep_start || (mul_done && product_index[1])),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (corr_d_q_clk)
     );
 
     cda_clock_gate u_previous_gate (
         .clk         (clk),
         .enable      ((mul_done && product_index == 2'd3) || (window_done && windows_seen == 4'd0)),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (previous_clk)
     );
 

@@ -3,7 +3,7 @@ module cda_result_out #(
     parameter int LANES = 32
 ) (
     input  logic             clk,
-    input  logic             scan_mode,
+    input  logic             scan_en,
     input  logic             rst_n,
     input  logic             stream_start,
 
@@ -172,7 +172,7 @@ module cda_result_out #(
         cda_clock_gate u_entry_gate (
             .clk         (clk),
             .enable      (push && write_ptr == 2'(k)),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
 

@@ -1,7 +1,7 @@
 // Sample input and capture writer
 module cda_sample_in (
     input  logic        clk,
-    input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        capture_clk,
     input  logic        rst_n,
     input  logic        smp_valid,
@@ -79,7 +79,7 @@ module cda_sample_in (
     cda_clock_gate u_low_chip_gate (
         .clk         (capture_clk),
         .enable      (chip_taken && !chip_index[0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (low_chip_clk)
     );
 
@@ -88,7 +88,7 @@ module cda_sample_in (
     cda_clock_gate u_word_gate (
         .clk         (capture_clk),
         .enable      (chip_taken && chip_index[0]),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
 

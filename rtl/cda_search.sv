@@ -3,7 +3,7 @@ module cda_search #(
     parameter int LANES = 32
 ) (
     input  logic               clk,
-    input  logic               scan_mode,
+    input  logic               scan_en,
     // Assertions use rst_n as their disable condition
     /* verilator lint_off SYNCASYNCNET */
     input  logic               rst_n,
@@ -196,7 +196,7 @@ module cda_search #(
         cda_clock_gate u_half_gate (
             .clk         (clk),
             .enable      (clear),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (half_clk)
         );
 
@@ -321,7 +321,7 @@ module cda_search #(
     cda_clock_gate u_best_gate (
         .clk         (clk),
         .enable      (better),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (best_clk)
     );
 

@@ -3,7 +3,7 @@ module cda_sequencer #(
     parameter int LANES = 32
 ) (
     input  logic             clk,
-    input  logic             scan_mode,
+    input  logic             scan_en,
     input  logic             rst_n,
 
     input  logic             cfg_load,
@@ -360,7 +360,7 @@ module cda_sequencer #(
     cda_clock_gate u_boundary_gate (
         .clk         (clk),
         .enable      (step_finished && step == STEP_ROUND && last_round),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (boundary_clk)
     );
 
@@ -378,7 +378,7 @@ module cda_sequencer #(
     cda_clock_gate u_slot_gate (
         .clk         (clk),
         .enable      (step_finished && step == STEP_EVM),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (slot_clk)
     );
 
@@ -533,7 +533,7 @@ module cda_sequencer #(
     cda_clock_gate u_sweep_gate (
         .clk         (clk),
         .enable      (sweep_launch),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (sweep_clk)
     );
 
@@ -568,7 +568,7 @@ module cda_sequencer #(
     cda_clock_gate u_chip_gate (
         .clk         (clk),
         .enable      (sweep_launch || chip_read),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (chip_clk)
     );
 
@@ -597,7 +597,7 @@ module cda_sequencer #(
         cda_clock_gate u_symbol_gate (
             .clk         (clk),
             .enable      (sweep_launch || pre_take || chip_take),
-            .test_enable (scan_mode),
+            .test_enable (scan_en),
             .gated_clk   (symbol_clk)
         );
 
@@ -670,7 +670,7 @@ module cda_sequencer #(
     cda_clock_gate u_write_gate (
         .clk         (clk),
         .enable      (write_take),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
 
@@ -713,7 +713,7 @@ module cda_sequencer #(
     cda_clock_gate u_analysis_count_gate (
         .clk         (clk),
         .enable      (capture_end || engine == SEARCH || engine == ANALYSE),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (analysis_count_clk)
     );
 
@@ -730,7 +730,7 @@ module cda_sequencer #(
     cda_clock_gate u_search_count_gate (
         .clk         (clk),
         .enable      (capture_end || (engine == SEARCH && (cap_req || search_cycles != 16'd0))),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (search_count_clk)
     );
 
