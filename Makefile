@@ -13,7 +13,7 @@ STAMP := scripts/stamp.sh
 STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETLIST=$(BUILD)/synth/cda.v $(FLOW_SETTINGS)
 FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all ci tech synth floorplan place detail-place picture early bench bench-sim equiv \
+.PHONY: all ci tech synth floorplan place trees detail-place picture early bench bench-sim equiv \
 	capture-latency withdrawn-shape floorplan-check timing-classes signoff clean FORCE
 FORCE:
 
@@ -52,10 +52,18 @@ $(BUILD)/global_place.def: $(BUILD)/global_place.stamp
 	$(STAGE_ENV) $(PNR) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log
 	$(PNR_LOG_CHECK) $(BUILD)/global_place.log
 
+# Trees of the resets and the test enables
+trees: $(BUILD)/trees.def
+$(BUILD)/trees.stamp: FORCE $(BUILD)/global_place.def
+	@$(STAMP) $@ $(BUILD)/global_place.def $(FLOW_COMMON) flow/trees.tcl flow/tree_nets.tcl
+$(BUILD)/trees.def: $(BUILD)/trees.stamp
+	$(STAGE_ENV) $(PNR) flow/trees.tcl 2>&1 | tee $(BUILD)/trees.log
+	$(PNR_LOG_CHECK) $(BUILD)/trees.log
+
 # Repair and detailed placement
 detail-place: $(BUILD)/detail_place.def
-$(BUILD)/detail_place.stamp: FORCE $(BUILD)/global_place.def
-	@$(STAMP) $@ $(BUILD)/global_place.def $(FLOW_COMMON) flow/detail_place.tcl
+$(BUILD)/detail_place.stamp: FORCE $(BUILD)/trees.def
+	@$(STAMP) $@ $(BUILD)/trees.def $(FLOW_COMMON) flow/tree_nets.tcl flow/detail_place.tcl
 $(BUILD)/detail_place.def: $(BUILD)/detail_place.stamp
 	$(STAGE_ENV) $(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place.log
 	$(PNR_LOG_CHECK) $(BUILD)/detail_place.log
@@ -122,7 +130,6 @@ floorplan-check: $(BUILD)/detail_place.def
 ci:
 	$(MAKE) tool-versions
 	$(MAKE) bench
-	$(MAKE) eco-lint
 	$(MAKE) bench-sim
 	$(MAKE) detail-place
 	$(MAKE) equiv
@@ -132,7 +139,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # Whole build to GDS and hand-off views, sign-off, and the project's own checks
-# on the routed block, then the same for the ECO of release 1.2 on that block
+# on the routed block
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 signoff: gds views
@@ -140,10 +147,9 @@ signoff: gds views
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
 	$(MAKE) views-signoff-slack
 	$(MAKE) views-check
-	$(MAKE) eco-signoff
 
 clean:
-	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS) $(ECO_DIR)
+	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)
 
 include flow/route.mk
 include scripts/checks.mk
@@ -151,6 +157,5 @@ include flow/pictures.mk
 include formal/formal.mk
 include formal/units.mk
 include scripts/views.mk
-include eco/patch.mk
 include scripts/capture.mk
-include eco/eco.mk
+include scripts/spares.mk

@@ -26,8 +26,8 @@ foreach port [get_ports {scan_mode scan_en scan_in[*] scan_out[*]}] {
 
 # Keep the scan input buffers through repair
 # The repair after the tree once took the buffer off scan_in[7], and sign-off
-# wants a buffer at every port. The scan_en buffer stays free, because repair
-# builds the enable's tree behind it.
+# wants a buffer at every port. The scan_en and scan_mode ports already drive
+# the root buffer of their trees alone.
 foreach port [get_ports {scan_in[*]}] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach iterm [$net getITerms] {

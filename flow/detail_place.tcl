@@ -2,13 +2,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-# Load the global placement
-read_db [file join $flow_dir global_place.odb]
+# Load the placement with its built trees
+read_db [file join $flow_dir trees.odb]
 read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 
 # Buffer long and heavy nets
-# scan_en reaches every flop and gets its buffer tree here.
+# The reset and test enable trees are built already and marked, so repair
+# leaves their nets alone.
 estimate_parasitics -placement
 repair_design
 

@@ -1,0 +1,100 @@
+# Reset and test enable trees
+
+# Leaf and branch size
+# Eight is the kit's fanout limit, so every buffer of a tree keeps one free
+# load for a later metal-only change.
+set ::tree_group_size 7
+set ::tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Find the output pin on a net
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Find the output of a reset synchronizer
+# The synchronizer's second stage feeds a multiplexer that scan_mode switches
+# to the raw reset in test. Its output is the root of the tree.
+proc tree_sync_output {prefix} {
+    set block [ord::get_db_block]
+    set stage [$block findInst "$prefix.stage2\$_DFF_PN0_"]
+    if {$stage eq "NULL"} {
+        error "trees: no second stage $prefix.stage2 in the netlist"
+    }
+    set queue [list [[$stage findITerm Q] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0"} {
+                return [$inst findITerm X]
+            }
+            if {[regexp {^sg13g2_buf_} $master] && [$iterm isInputSignal]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    error "trees: no scan_mode multiplexer behind $prefix.stage2"
+}
+
+# Name, root net and synchronizer of each tree
+# The port trees start at the port; the reset trees at their synchronizer.
+proc tree_roots {} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach {name prefix} {core_reset u_core_reset ring_reset u_ring_reset} {
+        dict set roots $name [list [[tree_sync_output $prefix] getNet] $prefix]
+    }
+    foreach name {scan_en scan_mode} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "trees: port $name has no net"
+        }
+        dict set roots $name [list [$bterm getNet] ""]
+    }
+    return $roots
+}
+
+# Walk a net through buffers and inverters
+# Returns the loads with their polarity, the buffers and inverters passed,
+# and the depth of buffers to each load.
+proc tree_walk {net} {
+    set loads {}
+    set cells {}
+    set queue [list [list $net 0 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+                lappend cells $inst
+                set output [tree_driver_of_inst $inst]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}] [expr {$depth + 1}]]
+                }
+            } else {
+                lappend loads [list $iterm $inverted $depth]
+            }
+        }
+    }
+    list $loads $cells
+}
+
+proc tree_driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}

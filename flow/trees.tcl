@@ -1,0 +1,244 @@
+# Reset and test enable trees of cda
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
+
+# Load the global placement
+read_db [file join $flow_dir global_place.odb]
+read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate wire capacitance per um and pin loads
+# The wire figure is the signal wire of the kit's parasitics set-up, in pF/um.
+set wire_cap 1.73e-4
+proc lib_pin {master pin} {
+    set pins [get_lib_pins */$master/$pin]
+    if {[llength $pins] != 1} {
+        error "trees: no single Liberty pin $master/$pin"
+    }
+    return [lindex $pins 0]
+}
+proc input_cap {master pin} {
+    get_property [lib_pin $master $pin] capacitance
+}
+set buffer_input {}
+set buffer_resistance {}
+foreach master $tree_buffers {
+    dict set buffer_input $master [input_cap $master A]
+    dict set buffer_resistance $master [get_property [lib_pin $master X] drive_resistance]
+}
+
+# Find a pin's place in um
+proc pin_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Split nodes into the fewest groups of at most size, by location
+# Each cut halves the group count along the longer side of the nodes' box, so
+# that groups stay compact and every group is full but the odd one.
+proc split_groups {nodes size} {
+    set count [llength $nodes]
+    if {$count <= $size} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes { lindex $node 1 }]
+    set ys [lmap node $nodes { lindex $node 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $nodes]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {$count * ($groups / 2) / $groups}]
+    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [split_groups [lrange $sorted $first end] $size]
+}
+
+# Pick the smallest buffer whose drive resistance times the load is 0.3 ns
+# or less, which keeps the slew near 0.7 ns at the slow corner
+proc pick_buffer {load} {
+    foreach master $::tree_buffers {
+        if {[dict get $::buffer_resistance $master] * $load <= 0.3} {
+            return $master
+        }
+    }
+    return [lindex $::tree_buffers end]
+}
+
+# Estimate the wire and pin load of a buffer at x y driving nodes
+# The wire is taken as the larger of the box's half perimeter and 0.6 of
+# the star from the buffer, which brackets a Steiner tree for up to eight pins.
+proc group_load {x y nodes} {
+    set star 0.0
+    set xs [list $x]
+    set ys [list $y]
+    set pins 0.0
+    foreach node $nodes {
+        lassign $node iterm nx ny cap
+        set star [expr {$star + abs($nx - $x) + abs($ny - $y)}]
+        lappend xs $nx
+        lappend ys $ny
+        set pins [expr {$pins + $cap}]
+    }
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {max($box, 0.6 * $star)}]
+    expr {$pins + $wire * $::wire_cap}
+}
+
+# Make a placed buffer driving a new net
+proc make_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $net
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x * $dbu) - [$box dx] / 2}] [expr {round($y * $dbu) - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    list $inst $net
+}
+
+# Move an instance's centre to x y, to be legalized later
+proc move_to {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x * $dbu) - [$box dx] / 2}] [expr {round($y * $dbu) - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Find the roots before any net changes
+set roots [tree_roots]
+
+dict for {name root} $roots {
+    lassign $root root_net sync
+    set root_name [$root_net getName]
+
+    # Collect the loads and take out the buffers and inverters on the way
+    # An inverted load would need an inverter pair; none is expected, so one
+    # stops the stage.
+    lassign [tree_walk $root_net] loads cells
+    set nodes {}
+    foreach load $loads {
+        lassign $load iterm inverted depth
+        if {$inverted} {
+            error "trees: $name reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] inverted"
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        lassign [pin_xy $iterm] x y
+        lappend nodes [list $iterm $x $y [input_cap $master [[$iterm getMTerm] getName]]]
+    }
+    foreach inst $cells {
+        set net [[tree_driver_of_inst $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && $net ne $root_net} {
+            odb::dbNet_destroy $net
+        }
+    }
+    foreach node $nodes {
+        set iterm [lindex $node 0]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    puts "trees: $name has [llength $nodes] loads; [llength $cells] buffers and inverters taken out"
+
+    # Centre of all loads
+    set cx [expr {[tcl::mathop::+ {*}[lmap node $nodes { lindex $node 1 }]] / [llength $nodes]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap node $nodes { lindex $node 2 }]] / [llength $nodes]}]
+
+    # Move the synchronizer to the centre of its loads
+    # Its two stages and the scan_mode multiplexer go together, so that the
+    # root wire is short and the raw reset from the port is the long one.
+    if {$sync ne ""} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[string match "$sync.*" [$inst getName]]} {
+                move_to $inst $cx $cy
+                incr moved
+            }
+        }
+        move_to [[tree_driver $root_net] getInst] $cx $cy
+        puts [format "trees: %s synchronizer (%d flops) and its multiplexer moved to %.0f %.0f" $sync $moved $cx $cy]
+    }
+
+    # Build the levels from the loads toward the root
+    # Every load gets the same number of buffers, since each level wraps all
+    # nodes of the level below.
+    set level 0
+    set tree_nets {}
+    while {$level == 0 || [llength $nodes] > $tree_group_size} {
+        incr level
+        set next {}
+        set index 0
+        set masters {}
+        foreach group [split_groups $nodes $tree_group_size] {
+            set gx [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 2 }]] / [llength $group]}]
+            set master [pick_buffer [group_load $gx $gy $group]]
+            lassign [make_buffer "tree_${name}_${level}_$index" $master $gx $gy] inst net
+            foreach node $group {
+                [lindex $node 0] connect $net
+            }
+            lappend tree_nets $net
+            lappend next [list [$inst findITerm A] $gx $gy [dict get $buffer_input $master]]
+            dict incr masters $master
+            incr index
+        }
+        puts "trees: $name level $level has $index buffers ($masters)"
+        set nodes $next
+    }
+
+    # Root buffer
+    # A port's root sits at its pin, so that the port sees a single buffer; a
+    # synchronizer's sits beside it at the centre of the loads.
+    if {$sync eq ""} {
+        set bterm [$block findBTerm $root_name]
+        lassign [$bterm getFirstPinLocation] ok px py
+        set rx [expr {double($px) / $dbu}]
+        set ry [expr {double($py) / $dbu - 15.0}]
+    } else {
+        set rx $cx
+        set ry $cy
+    }
+    set master [pick_buffer [group_load $rx $ry $nodes]]
+    incr level
+    lassign [make_buffer "tree_${name}_root" $master $rx $ry] inst net
+    foreach node $nodes {
+        [lindex $node 0] connect $net
+    }
+    [$inst findITerm A] connect $root_net
+    lappend tree_nets $net $root_net
+    puts "trees: $name root buffer $master at [format {%.0f %.0f} $rx $ry], $level buffer levels"
+
+    # Keep repair off the tree
+    # Later repair may size these buffers but never adds to or splits the
+    # nets, so that depth stays equal and every buffer keeps its free load.
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+}
+
+# Report the trees as built
+global_connect
+estimate_parasitics -placement
+dict for {name root} [tree_roots] {
+    lassign [tree_walk [lindex $root 0]] loads cells
+    set depths [lsort -unique -integer [lmap load $loads { lindex $load 2 }]]
+    puts "trees: $name [llength $loads] loads, [llength $cells] buffers, depth $depths"
+    if {[llength $depths] != 1} {
+        error "trees: $name reaches its loads through unequal depths $depths"
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach name {core_reset ring_reset} {
+    report_checks -path_delay max -through [get_pins tree_${name}_root/X] -digits 3 -fields {slew cap fanout}
+}
+
+# Save
+check_constraints
+check_supplies
+report_design_area
+save_stage trees

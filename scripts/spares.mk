@@ -1,0 +1,2 @@
+# Spare cells
+# Included by the Makefile after scripts/checks.mk.
