@@ -1,8 +1,7 @@
 # Gate test pins on the scan_en tree
-# DB names the database. Every clock gate's test pin must lie on the scan_en
-# tree behind an even number of inverters, and none on the scan_mode tree.
-source [file join [file dirname [info script]] trees.tcl]
+source [file join [file dirname [info script]] tree_walk.tcl]
 
+# Read the layout
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 read_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
 read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
@@ -13,12 +12,17 @@ foreach lef [split [string trim [read $handle]] "\n"] {
 close $handle
 read_db $::env(DB)
 set block [ord::get_db_block]
+puts "test pins: [llength [$block getInsts]] instances in $::env(DB)"
 
 # Walk both trees
 set enable_tree [walk_tree scan_en]
+report_tree scan_en $enable_tree
 set mode_tree [walk_tree scan_mode]
+report_tree scan_mode $mode_tree
 
 # Check each gate
+# A test pin must take scan_en through an even number of inverters, and
+# none may hang on the scan_mode tree.
 set gates 0
 set faults 0
 foreach inst [$block getInsts] {
@@ -39,6 +43,8 @@ foreach inst [$block getInsts] {
         incr faults
     }
 }
+
+# Report
 if {$gates == 0} {
     puts "FAIL: test pins: no clock gate in $::env(DB)"
     exit 1
