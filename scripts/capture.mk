@@ -1,7 +1,7 @@
 # Scan capture checks
 # Included by the Makefile after scripts/checks.mk.
 
-CAPTURE_OPEN_NETLIST ?= build/route/final.v
+CAPTURE_BAD := $(CHECKS)/scan_capture_bad
 
 .PHONY: scan-capture scan-capture-bad
 
@@ -9,10 +9,20 @@ CAPTURE_OPEN_NETLIST ?= build/route/final.v
 scan-capture:
 	NETLIST_SIM='$(NETLIST_SIM)' scripts/scan_capture.sh $(CHECK_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_capture
 
-# Same run on release 1.1, where it must fail
-# Its gates have the test pin on scan_mode and stay open in capture. The
-# target passes only when flops behind closed gates load and nothing else
-# differs.
+# Same run on a copy whose gates all take their test pin from scan_mode
+# Those gates stay open in capture, as in the 1.x layouts before the change.
+# The target passes only when flops behind closed gates load and nothing
+# else differs.
 scan-capture-bad:
-	NETLIST_SIM='$(NETLIST_SIM)' scripts/scan_capture.sh $(CAPTURE_OPEN_NETLIST) $(SCAN_CHAINS) \
-		$(CHECKS)/scan_capture_bad held-fault
+	@mkdir -p $(CAPTURE_BAD)
+	@echo "scan capture bad: moving every gate test pin of $(CHECK_NETLIST) onto scan_mode"
+	@[ -f $(CHECK_NETLIST) ] || { echo "FAIL: no netlist $(CHECK_NETLIST)"; exit 1; }
+	sed '/^ *sg13g2_slgcp_1 /,/;/s/\.SCE([^)]*)/.SCE(scan_mode)/' $(CHECK_NETLIST) > $(CAPTURE_BAD)/gates_on_scan_mode.v
+	@gates=$$(grep -c '^ *sg13g2_slgcp_1 ' $(CHECK_NETLIST) || true); \
+	moved=$$(diff $(CHECK_NETLIST) $(CAPTURE_BAD)/gates_on_scan_mode.v | grep -c '^>.*\.SCE(scan_mode)' || true); \
+	changed=$$(diff $(CHECK_NETLIST) $(CAPTURE_BAD)/gates_on_scan_mode.v | grep -c '^>' || true); \
+	if [ "$$gates" -eq 0 ] || [ "$$moved" -ne "$$gates" ] || [ "$$changed" -ne "$$gates" ]; then \
+		echo "FAIL: $$changed lines changed and $$moved test pins moved, expected all $$gates gates"; exit 1; fi; \
+	echo "scan capture bad: $$moved of $$gates gate test pins moved"
+	NETLIST_SIM='$(NETLIST_SIM)' scripts/scan_capture.sh $(CAPTURE_BAD)/gates_on_scan_mode.v $(SCAN_CHAINS) \
+		$(CAPTURE_BAD) held-fault

@@ -12,6 +12,7 @@ BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 BRANCH_GATE = re.compile(r"u_\w+_gate\.u_cell$")
+SPARE_PREFIX = "spare_"
 TOP = "scan_capture_tb.dut"
 
 
@@ -27,7 +28,10 @@ def clean(name):
 
 # Read every standard cell and its pins, and the memories' read data nets
 # No clock, scan or gate path runs through a memory, so only its outputs are
-# kept.
+# kept. Spare cells are kept apart by name. They drive nothing, and their
+# inputs are tied, so they are neither mapped nor simulated, but their
+# outputs stay in the driver table so that a spare met on a traced path
+# stops the run.
 def read_netlist(path):
     text = Path(path).read_text()
     body = text[text.index(";") + 1:]
@@ -39,6 +43,7 @@ def read_netlist(path):
     if not {"clk", "ring_clk", "scan_en", "scan_mode"} <= inputs:
         fail(f"{path} lacks one of the inputs clk, ring_clk, scan_en and scan_mode")
     cells = {}
+    spares = {}
     drivers = {}
     memory_outputs = set()
     for statement in body.split(";"):
@@ -54,13 +59,24 @@ def read_netlist(path):
         master, name, pin_text = match.groups()
         name = clean(name)
         pins = {pin: clean(net) for pin, net in pin_pattern.findall(pin_text) if net.strip()}
-        cells[name] = (master, pins)
+        if name.startswith(SPARE_PREFIX):
+            spares[name] = (master, pins)
+        else:
+            cells[name] = (master, pins)
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
                 if net in drivers:
                     fail(f"net {net} has two drivers, {drivers[net][0]} and {name}")
                 drivers[net] = (name, pin)
-    return cells, drivers, inputs, memory_outputs
+    return cells, spares, drivers, inputs, memory_outputs
+
+
+# Return the cell that drives a net, failing on a spare
+def driver_cell(net, cells, drivers, path):
+    name, pin = drivers[net]
+    if name not in cells:
+        fail(f"{path} net {net} is driven by the spare cell {name}")
+    return name, pin
 
 
 # Trace a clock pin back to the nearest gate or clock port
@@ -69,7 +85,7 @@ def clock_source(net, cells, drivers):
     while net not in CLOCK_PORTS:
         if net not in drivers:
             fail(f"clock net {net} has no driver and is no clock port")
-        name, _ = drivers[net]
+        name, _ = driver_cell(net, cells, drivers, "clock")
         master, pins = cells[name]
         if master == GATE_CELL:
             return name, inversions
@@ -90,7 +106,7 @@ def scan_source(net, cells, drivers):
             return ("port", int(match.group(1))), inversions
         if net not in drivers:
             fail(f"scan net {net} has no driver")
-        name, pin = drivers[net]
+        name, pin = driver_cell(net, cells, drivers, "scan")
         master, pins = cells[name]
         if FLOP_CELL.match(master) and pin == "Q":
             return ("flop", name), inversions
@@ -106,6 +122,8 @@ def port_source(net, cells, drivers):
     inversions = 0
     while net in drivers:
         name, _ = drivers[net]
+        if name not in cells:
+            return None
         master, pins = cells[name]
         if INVERTER_CELL.match(master):
             inversions += 1
@@ -123,12 +141,22 @@ def main():
     if len(sys.argv) != 3:
         fail(f"usage: {sys.argv[0]} NETLIST OUT_DIR")
     netlist, out = sys.argv[1], Path(sys.argv[2])
-    cells, drivers, inputs, memory_outputs = read_netlist(netlist)
+    cells, spares, drivers, inputs, memory_outputs = read_netlist(netlist)
     flops = sorted(name for name, (master, _) in cells.items() if FLOP_CELL.match(master))
     gates = [name for name, (master, _) in cells.items() if master == GATE_CELL]
     print(f"scan capture map: {len(cells)} cells, {len(flops)} scan flops, {len(gates)} clock gates in {netlist}")
     if not flops or not gates:
         fail("the netlist has no scan flops or no clock gates")
+
+    # Keep the spares off the chains and the clocks
+    # A spare scan flop would be stitched into a chain, so none may exist.
+    for name, (master, pins) in sorted(spares.items()):
+        if FLOP_CELL.match(master):
+            fail(f"the spare cell {name} is a scan flop ({master}), and no spare may be on a chain")
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and (net in CLOCK_PORTS or re.fullmatch(r"scan_(in|out)\[\d+\]", net)):
+                fail(f"the spare cell {name} has its pin {pin} on {net}")
+    print(f"scan capture map: {len(spares)} spare cells left out by name")
 
     # Find each gate's upstream gate and clock
     gate_parent = {}
@@ -210,7 +238,7 @@ def main():
         while True:
             if net not in drivers:
                 fail(f"{port} has no AND gate with scan_mode before it")
-            name, _ = drivers[net]
+            name, _ = driver_cell(net, cells, drivers, "scan output")
             master, pins = cells[name]
             if re.match(r"sg13g2_and2_\d+$", master) and port_source(pins["B"], cells, drivers) == "scan_mode":
                 break
