@@ -60,11 +60,3 @@ PNR_ROUTE_OPTIONS = -droute_time_limit 5400
 # Equivalence of one unit with the same unit at an earlier commit:
 # RUN_DIR UNIT REF_COMMIT TECH FILE... (UNIT_CLOCKS in the environment)
 UNIT_EQUIV = tools/unit_equiv.sh
-
-# Equivalence of an ECO netlist with the patched RTL and, in functional mode,
-# with the frozen RTL: RUN_DIR FROZEN_LIST PATCHED_LIST NETLIST STAGES LANES TECH
-ECO_EQUIV = tools/eco_equiv.sh
-
-# Place-and-route options of the ECO's detailed route: antennas are mended
-# with metal bridges, since a metal-only change may add no diode
-PNR_ECO_ROUTE_OPTIONS = -droute_time_limit 1800 -bridge_antennas
