@@ -13,7 +13,7 @@ module tb_cordic;
 
     cda_cordic dut (
         .clk       (clk),
-        .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .start     (start),
         .x_in      (x_in),

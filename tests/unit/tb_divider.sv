@@ -13,7 +13,7 @@ module tb_divider;
 
     cda_divider dut (
         .clk       (clk),
-        .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .start     (start),
         .dividend  (dividend),

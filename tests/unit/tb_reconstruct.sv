@@ -42,7 +42,7 @@ module tb_reconstruct;
         .ROT_LATENCY (ROT_LATENCY)
     ) dut (
         .clk         (clk),
-        .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .rst_n       (rst_n),
         .sweep_start (sweep_start),
         .sweep_kind  (sweep_kind),

@@ -21,7 +21,7 @@ module tb_select;
 
     cda_decision dut (
         .clk               (clk),
-        .scan_mode         (1'b0),
+        .scan_en           (1'b0),
         .rst_n             (rst_n),
         .sweep_start       (1'b0),
         .sweep_kind        (3'd0),

@@ -32,7 +32,7 @@ module tb_transform;
 
     cda_fwht #(.WIDTH(18)) u_stage_a (
         .clk         (clk),
-        .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .rst_n       (rst_n),
         .sweep_start (sweep_start),
         .in_valid    (in_valid),
@@ -58,7 +58,7 @@ module tb_transform;
 
     cda_corner_turn u_turn (
         .clk         (clk),
-        .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .rst_n       (rst_n),
         .sweep_start (sweep_start),
         .a4_valid    (a4_valid),
@@ -78,7 +78,7 @@ module tb_transform;
 
     cda_fwht #(.WIDTH(22)) u_stage_b (
         .clk         (clk),
-        .scan_mode   (1'b0),
+        .scan_en     (1'b0),
         .rst_n       (rst_n),
         .sweep_start (sweep_start),
         .in_valid    (b_valid),
@@ -106,7 +106,7 @@ module tb_transform;
 
     cda_accumulator u_acc (
         .clk          (clk),
-        .scan_mode    (1'b0),
+        .scan_en      (1'b0),
         .rst_n        (rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),
