@@ -4,7 +4,7 @@
 # Usage: tools/unit_equiv.sh RUN_DIR UNIT REF_COMMIT TECH FILE...
 # FILE... are the unit's RTL files; the reference takes the files of the
 # same names under rtl/ from REF_COMMIT. The new unit is synthesized with tools/synth.tcl
-# and proved against the reference RTL with registers free, scan_mode held
+# and proved against the reference RTL with registers free, scan_en held
 # at 0 and the core reset held for three clocks. Both sides take the unit's
 # own parameter defaults. Only exit 0 with an equivalent verdict passes.
 set -eu
@@ -35,15 +35,15 @@ for file in "$@"; do
 done
 ls "$run_dir"/ref_rtl/*.sv > /dev/null
 
-# A reference from before the clock gates has no scan_mode port: it gets an
+# A reference from before the clock gates has no scan_en port: it gets an
 # input of that name that nothing reads, beside the first clock, so that the
-# ports pair up. The proof holds scan_mode at 0 on both sides.
+# ports pair up. The proof holds scan_en at 0 on both sides.
 unit_file=$(grep -l "^module $unit\b" "$@" | head -1)
 ref_file="$run_dir/ref_rtl/$(basename "$unit_file")"
-if grep -q "input .*\bscan_mode\b" "$unit_file" && ! grep -q "\bscan_mode\b" "$ref_file"; then
-    sed -i '0,/^\( *\)input \+logic \+clk,/s//&\n\1input  logic scan_mode,  \/\/ added for the proof, unread/' "$ref_file"
-    grep -q "scan_mode" "$ref_file" || { echo "FAIL: no clock port to add scan_mode beside in $ref_file"; exit 1; }
-    echo "unit_equiv: the reference of $unit gets an unread scan_mode input"
+if grep -q "input .*\bscan_en\b" "$unit_file" && ! grep -q "\bscan_en\b" "$ref_file"; then
+    sed -i '0,/^\( *\)input \+logic \+clk,/s//&\n\1input  logic scan_en,  \/\/ added for the proof, unread/' "$ref_file"
+    grep -q "scan_en" "$ref_file" || { echo "FAIL: no clock port to add scan_en beside in $ref_file"; exit 1; }
+    echo "unit_equiv: the reference of $unit gets an unread scan_en input"
 fi
 
 # The unit's clock only, so that synthesis reads no port of the top
@@ -75,7 +75,7 @@ golden_x: dont_care
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
-constants: {scan_mode: 0}
+constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 3
 hints: ['in/stages']
