@@ -15,7 +15,7 @@ module accumulator_hold (
 
     cda_accumulator u_accumulator (
         .clk          (clk),
-        .scan_mode    (1'b0),
+        .scan_en      (1'b0),
         .rst_n        (rst_n),
         .sweep_start  (sweep_start),
         .sweep_kind   (sweep_kind),

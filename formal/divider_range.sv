@@ -1,4 +1,4 @@
-// The divider of release 1.1 beside that of release 1.0
+// The divider of this RTL beside that of release 1.0
 // cda_divider_1v0 is rtl/cda_divider.sv at 8ac285d with the module renamed,
 // written by formal.mk from the repository's history. Outputs and control
 // must agree in every cycle, and while busy the 51-bit datapath must hold
@@ -19,7 +19,7 @@ module divider_range (
 
     cda_divider u_new (
         .clk       (clk),
-        .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .start     (start),
         .dividend  (dividend),

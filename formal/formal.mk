@@ -37,7 +37,7 @@ proof-accumulator-bad: $(HOLD_SOURCES) rtl/cda_accumulator.sv
 		echo "PASS: the proof fails on the bad copy"; \
 	else echo "FAIL: expected a counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
 
-# The divider of 1.1 against that of 1.0, in the decision unit's use
+# The divider of this RTL against that of 1.0, in the decision unit's use
 # divider_range: equal outputs under a divisor below 2^51 and no start while
 # busy; divide_use: the decision unit never starts the divider while busy.
 # Both are k-induction proofs; only PASS of both passes.
@@ -63,7 +63,7 @@ endef
 
 proof-divider: $(DIVIDER_SOURCES) $(DIVIDER_DIR)/cda_divider_1v0.sv
 	@rm -rf $(DIVIDER_DIR)/range $(DIVIDER_DIR)/use
-	@echo "proof-divider: the 1.1 divider against the 1.0 divider, divisor below 2^51, no start while busy"
+	@echo "proof-divider: this divider against the 1.0 divider, divisor below 2^51, no start while busy"
 	@$(call run_sby,divider_range,proof,range); \
 	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: outputs equal to the 1.0 divider"; \
 	else echo "FAIL: divider_range ended with '$${status:-none}' (exit $$code)"; exit 1; fi

@@ -1,11 +1,11 @@
 # Equivalence of the units of this RTL with their RTL of release 1.0
 #
 # Each unit below is synthesized from this checkout and proved equal to the
-# same unit's RTL at UNITS_REF (release 1.0), with registers free, scan_mode
+# same unit's RTL at UNITS_REF (release 1.0), with registers free, scan_en
 # held at 0 and the core reset held for three clocks. Each keeps the
 # behaviour of every register at its ports: register groups behind clock
 # gates, registers that equal another or a constant, removed. A 1.0 unit
-# has no scan_mode port; the proof gives its reference an unread one.
+# has no scan_en port; the proof gives its reference an unread one.
 #
 # Left out, because their changes re-time or share registers or narrow a
 # datapath, so that no unit proof with free inputs can pair them:
