@@ -10,7 +10,7 @@ scan-capture:
 	NETLIST_SIM='$(NETLIST_SIM)' scripts/scan_capture.sh $(CHECK_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_capture
 
 # Same run on a copy whose gates all take their test pin from scan_mode
-# Those gates stay open in capture, as in the 1.x layouts before the change.
+# Those gates stay open in capture, as they did in release 1.1.
 # The target passes only when flops behind closed gates load and nothing
 # else differs.
 scan-capture-bad:
