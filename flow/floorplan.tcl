@@ -62,6 +62,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Check and save
 check_macros
