@@ -3,14 +3,53 @@
 # Stop on unconstrained endpoints, unclocked registers and loops
 proc check_constraints {} {
     with_output_to_variable text {
-        check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+        check_setup -unconstrained_endpoints -loops -generated_clocks -multiple_clock
     }
-    set text [string trim $text]
-    if {$text ne ""} {
-        puts $text
+    set faults [string trim $text]
+
+    # Leave out the spare flops
+    # Their clock pins are tied low on purpose. Only lines that name a spare
+    # are dropped, and the stated count must match the pins listed.
+    with_output_to_variable text {
+        check_setup -verbose -no_clock
+    }
+    set stated 0
+    set listed 0
+    set spares 0
+    set others {}
+    foreach line [split [string trim $text] "\n"] {
+        if {[regexp {There (?:is|are) ([0-9]+) unclocked register/latch pins?\.} $line -> stated]} {
+            continue
+        }
+        if {[regexp {^\s+spare_\S+$} $line]} {
+            incr listed
+            incr spares
+            continue
+        }
+        if {[regexp {^\s+\S+$} $line]} {
+            incr listed
+        }
+        if {$line ne ""} {
+            lappend others $line
+        }
+    }
+    if {$stated != $listed} {
+        lappend others "$stated unclocked register pins stated, $listed listed"
+    }
+    if {[llength $others]} {
+        append faults "\n" "Unclocked register pins other than spares:\n" [join $others "\n"]
+    }
+
+    set faults [string trim $faults]
+    if {$faults ne ""} {
+        puts $faults
         error "constraints: check_setup is not clean"
     }
-    puts "check: constraints clean"
+    if {$spares} {
+        puts "check: constraints clean, $spares tied spare flop clock pins left out"
+    } else {
+        puts "check: constraints clean"
+    }
 }
 
 # Stop on a supply pin that no net reaches

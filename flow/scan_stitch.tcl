@@ -121,8 +121,13 @@ proc port_net {name} {
 }
 
 # Sort flops by domain
+# Spare flops are left out by name, because their clock search would end on
+# a tie cell.
 set domains {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
         dict lappend domains [clock_root [$inst findITerm CLK]] $inst
     }

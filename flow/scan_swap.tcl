@@ -14,10 +14,17 @@ if {$scan_en eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_en
 }
 
-# Collect the flops
+# Collect the flops, spares aside
+# A spare flop stays a plain flop with its clock tied, off every chain.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-    if {[dict exists $twins [[$inst getMaster] getName]]} {
+    if {![dict exists $twins [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
         lappend flops $inst
     }
 }
@@ -41,4 +48,4 @@ foreach inst $flops {
     [$new findITerm SCE] connect $scan_en
 }
 global_connect
-puts "scan: [llength $flops] flops swapped to scan flops"
+puts "scan: [llength $flops] flops swapped to scan flops, $spares spare flops left out"
