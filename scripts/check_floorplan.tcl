@@ -38,14 +38,23 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # Check utilization at the floorplan
+# Spare cells count as used area.
 set used 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set used [expr {$used + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    }
 }
 set utilization [expr {100.0 * $used / ([$core dx] / double($dbu)) / ([$core dy] / double($dbu))}]
-# Once the core is frozen (CORE_SIZE), it must keep that size, and a later
-# RTL change shows in the utilization, which is reported
+puts [format "spares: %d cells, %.0f um2" $spare_cells $spare_area]
+# Once the core is frozen (CORE_SIZE), it must keep that size, and with the
+# spares the utilization must stay within half a point of 54%.
 set frozen [expr {[info exists ::env(CORE_SIZE)] ? [string trim $::env(CORE_SIZE)] : ""}]
 if {$stage ne "floorplan"} {
     puts [format "utilization %.1f%%" $utilization]
@@ -55,10 +64,12 @@ if {$stage ne "floorplan"} {
     set height [expr {[$core dy] / double($dbu)}]
     if {abs($width - $frozen_width) > 0.01 || abs($height - $frozen_height) > 0.01} {
         fault [format "core is %.2f x %.2f um, not the frozen %s x %s um" $width $height $frozen_width $frozen_height]
-    } else {
-        pass [format "core %.2f x %.2f um as frozen, utilization at the floorplan %.1f%% (54%% at the freeze)" \
-            $width $height $utilization]
     }
+    if {abs($utilization - 54.0) > 0.5} {
+        fault [format "utilization at the floorplan is %.2f%% with spares, outside 54 +- 0.5%%" $utilization]
+    }
+    pass [format "core %.2f x %.2f um as frozen, utilization at the floorplan %.2f%% with spares (54 +- 0.5%%)" \
+        $width $height $utilization]
 } elseif {abs($utilization - 54.0) > 2.0} {
     fault [format "utilization at the floorplan is %.1f%%, not near 54%%" $utilization]
 } else {
@@ -293,19 +304,28 @@ for {set index 0} {$index < 8} {incr index} {
     }
     puts "chain $index: $count flops"
 }
+# Leave the spare flops out by name
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_*df* $master]} {
+            incr spare_flops
+        }
+        continue
+    }
+    if {[string match sg13g2_sdfrbpq_* $master] && ![dict exists $chained [$inst getName]]} {
         incr loose
     }
-    if {[string match sg13g2_dfrbpq_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_dfrbpq_* $master]} {
         incr loose
     }
 }
 if {$loose} {
     fault "$loose flops are not on a chain"
 }
-pass "eight chains cover every flop"
+pass "eight chains cover every flop but the $spare_flops spare flops"
 }
 
 # Check the flow's routing layers
