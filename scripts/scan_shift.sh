@@ -30,6 +30,24 @@ for index in 0 1 2 3 4 5 6 7; do
 done
 echo "scan shift: $netlist, chains of ${lengths[*]} flops from $chain_list"
 
+# Match the chains to the flops of the netlist
+# Spare flops keep their clock tied low and lie on no chain, so they are left
+# out by name. Every other flop must be a scan flop on a listed chain.
+flop_list=$out/flops.txt
+grep -E '^\s*sg13g2_[a-z]*df[a-z]*_[0-9]+\s' "$netlist" | awk '{print $1, $2}' > "$flop_list" \
+    || fail "no flops found in $netlist"
+spare_flops=$(grep -c ' spare_' "$flop_list" || true)
+chained=0
+for index in 0 1 2 3 4 5 6 7; do
+    chained=$((chained + lengths[index]))
+done
+scan_flops=$(grep -v ' spare_' "$flop_list" | grep -c '^sg13g2_sdf' || true)
+plain_flops=$(grep -v ' spare_' "$flop_list" | grep -vc '^sg13g2_sdf' || true)
+[ "$plain_flops" -eq 0 ] || fail "$plain_flops flops of $netlist are not scan flops and not spares"
+[ "$scan_flops" -eq "$chained" ] || fail "$netlist has $scan_flops scan flops, the chains list $chained"
+grep ' spare_' "$flop_list" | grep -q '^sg13g2_sdf' && fail "a spare flop of $netlist is a scan flop"
+echo "scan shift: $scan_flops scan flops on the chains, $spare_flops spare flops left out"
+
 # Shift through every chain
 log=$out/scan_shift.log
 $NETLIST_SIM scan_shift_tb "$netlist" scripts/scan_shift_tb.sv "${plusargs[@]}" 2>&1 | tee "$log"
