@@ -37,13 +37,19 @@ set dbu [$block getDbUnitsPerMicron]
 puts "spare check: $::env(DEF)"
 
 # Sort the spares into clusters
+# Fill, decap, tap and diode cells and the macros are not counted.
 set clusters {}
 set cells 0
 set others 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} {
-        incr others
+        set master [$inst getMaster]
+        set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1} }]
+        if {![$master isBlock] && [llength $signals]
+            && ![regexp {SPACER|ANTENNA|TAP|ENDCAP} [$master getType]]} {
+            incr others
+        }
         continue
     }
     incr cells
@@ -83,16 +89,23 @@ if {[info exists ::env(PLANT)]} {
         puts "planted: ${cluster}_nand_0/A moved onto signal net [$net getName]"
     } elseif {$plant eq "chain"} {
         set flop [$block findInst ${cluster}_flop]
-        set previous [first_of sg13g2_sdfrbpq_1]
-        set chain_net [[$previous findITerm Q] getNet]
         set next ""
-        foreach iterm [$chain_net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next $iterm
+        foreach previous [$block getInsts] {
+            if {![string match sg13g2_sdf* [[$previous getMaster] getName]] || [[$previous findITerm Q] getNet] eq "NULL"} {
+                continue
+            }
+            set chain_net [[$previous findITerm Q] getNet]
+            foreach iterm [$chain_net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set next $iterm
+                }
+            }
+            if {$next ne ""} {
+                break
             }
         }
         if {$next eq ""} {
-            error "spare check: [$previous getName] feeds no scan input"
+            error "spare check: no scan flop feeds a scan input straight"
         }
         $next disconnect
         [$flop findITerm D] disconnect
@@ -402,8 +415,11 @@ if {$flops == 0} {
 } elseif {$worst > $reach} {
     fault distance [format "%d of %d flops lie over %.0f um from a cluster, worst %.1f um (%s)" \
         $far $flops $reach $worst $worst_flop]
-    puts [format "spare check: %d of these lie in the %d macro channels and %d over a macro (not yet legal)" \
-        $far_in_channels [llength $channels] $far_over_macros]
+    puts [format "spare check: %d of these lie in the %d macro channels, where no spare may go" \
+        $far_in_channels [llength $channels]]
+    if {$far_over_macros} {
+        puts "spare check: $far_over_macros lie over a macro, where placement is not yet legal"
+    }
     puts [format "spare check: elsewhere the worst flop lies %.1f um from a cluster" $worst_open]
 }
 pass [format "every one of %d flops within %.0f um of a cluster, worst %.1f um (%s)" $flops $reach $worst $worst_flop]
