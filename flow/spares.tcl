@@ -59,6 +59,8 @@ foreach blockage [$block getBlockages] {
 # than MACRO_CHANNEL. The 100 um gap that holds the descrambler stays open.
 set channel_limit [expr {$channel_width + $cluster_height}]
 set channels 0
+set base_keepouts $keepouts
+set channel_boxes {}
 foreach first $macros {
     set a [$first getBBox]
     foreach second $macros {
@@ -71,15 +73,18 @@ foreach first $macros {
         set high_x [expr {min([$a xMax], [$b xMax])}]
         if {$gap_x >= 2 * $halo_width && $gap_x <= $channel_limit && $low_y < $high_y} {
             lappend keepouts [list [$a xMax] [expr {$low_y - $halo_width}] [$b xMin] [expr {$high_y + $halo_width}]]
+            lappend channel_boxes [list [$a xMax] [expr {$low_y - $halo_width}] [$b xMin] [expr {$high_y + $halo_width}]]
             incr channels
         } elseif {$gap_y >= 2 * $halo_width && $gap_y <= $channel_limit && $low_x < $high_x} {
             lappend keepouts [list [expr {$low_x - $halo_width}] [$a yMax] [expr {$high_x + $halo_width}] [$b yMin]]
+            lappend channel_boxes [list [expr {$low_x - $halo_width}] [$a yMax] [expr {$high_x + $halo_width}] [$b yMin]]
             incr channels
         }
     }
 }
 
 # Keep out from under the north pins
+# These bands also hold in the channels, as the halos do.
 set pin_band [expr {round(50.0 * $dbu)}]
 set north_pins 0
 foreach bterm [$block getBTerms] {
@@ -89,42 +94,51 @@ foreach bterm [$block getBTerms] {
     }
     lappend keepouts [list [expr {[$box xMin] - $pin_band}] [expr {[$core yMax] - $pin_band}] \
         [expr {[$box xMax] + $pin_band}] [$core yMax]]
+    lappend base_keepouts [lindex $keepouts end]
     incr north_pins
 }
 puts "spares: [llength $keepouts] keep-outs, $channels macro channels, $north_pins north pins"
 
 # Cut the rows into free spans
-# A span is a row piece that no keep-out touches: y, orientation, site width,
-# first site x and last x.
-set spans {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set pieces [list [list [$box xMin] [$box xMax]]]
-    foreach keepout $keepouts {
-        lassign $keepout kx0 ky0 kx1 ky1
-        if {$ky0 >= $y1 || $ky1 <= $y0} {
+# A span is a row piece inside a box that no keep-out touches: y,
+# orientation, site width, first site x and last x.
+proc free_spans {keepouts window cluster_width} {
+    lassign $window wx0 wy0 wx1 wy1
+    set spans {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {$y0 < $wy0 || $y1 > $wy1} {
             continue
         }
-        set cut {}
-        foreach piece $pieces {
-            lassign $piece x0 x1
-            if {$kx0 > $x0} {
-                lappend cut [list $x0 [expr {min($x1, $kx0)}]]
+        set pieces [list [list [expr {max([$box xMin], $wx0)}] [expr {min([$box xMax], $wx1)}]]]
+        foreach keepout $keepouts {
+            lassign $keepout kx0 ky0 kx1 ky1
+            if {$ky0 >= $y1 || $ky1 <= $y0} {
+                continue
             }
-            if {$kx1 < $x1} {
-                lappend cut [list [expr {max($x0, $kx1)}] $x1]
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece x0 x1
+                if {$kx0 > $x0} {
+                    lappend cut [list $x0 [expr {min($x1, $kx0)}]]
+                }
+                if {$kx1 < $x1} {
+                    lappend cut [list [expr {max($x0, $kx1)}] $x1]
+                }
             }
+            set pieces [lmap piece $cut { expr {[lindex $piece 1] - [lindex $piece 0] >= $cluster_width ? $piece : [continue]} }]
         }
-        set pieces [lmap piece $cut { expr {[lindex $piece 1] - [lindex $piece 0] >= $cluster_width ? $piece : [continue]} }]
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        foreach piece $pieces {
+            lappend spans [list $y0 [$row getOrient] $site $origin {*}$piece]
+        }
     }
-    set site [[$row getSite] getWidth]
-    set origin [lindex [$row getOrigin] 0]
-    foreach piece $pieces {
-        lappend spans [list $y0 [$row getOrient] $site $origin {*}$piece]
-    }
+    return $spans
 }
+set spans [free_spans $keepouts [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $cluster_width]
 
 # Size the grid
 # A flop must lie within 200 um of a cluster, measured along x and y, as an
@@ -153,6 +167,68 @@ set pitch_y [expr {double($core_dy) / $grid_rows}]
 puts [format "spares: grid of %d x %d cells, pitch %.2f x %.2f um" $columns $grid_rows \
     [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
 
+# Find the free place nearest a point inside a box
+# Returns the span index and x, or nothing where the box holds no place.
+proc nearest_place {spans box centre_x centre_y cluster_width cluster_height} {
+    lassign $box bx0 by0 bx1 by1
+    set choice ""
+    set nearest 0
+    set index 0
+    foreach span $spans {
+        lassign $span y orient site origin x0 x1
+        set middle_y [expr {$y + $cluster_height / 2.0}]
+        if {$middle_y < $by0 || $middle_y >= $by1} {
+            incr index
+            continue
+        }
+        set first [expr {$origin + int(ceil(($x0 - $origin) / double($site))) * $site}]
+        set last [expr {$origin + int(floor(($x1 - $cluster_width - $origin) / double($site))) * $site}]
+        set x [expr {$origin + round(($centre_x - $cluster_width / 2.0 - $origin) / $site) * $site}]
+        set x [expr {min(max($x, $first), $last)}]
+        set middle_x [expr {$x + $cluster_width / 2.0}]
+        if {$x >= $first && $middle_x >= $bx0 && $middle_x < $bx1} {
+            set distance [expr {abs($middle_x - $centre_x) + abs($middle_y - $centre_y)}]
+            if {$choice eq "" || $distance < $nearest} {
+                set choice [list $index $x]
+                set nearest $distance
+            }
+        }
+        incr index
+    }
+    return $choice
+}
+
+# Make one cluster at a span's place, abutted, fixed and tied low
+# Returns the cluster's right edge.
+proc make_cluster {name span x} {
+    set block [ord::get_db_block]
+    lassign $span y orient site origin x0 x1
+    set tie "NULL"
+    set left $x
+    foreach {role master_name inputs} $::cluster {
+        set master [dict get $::masters $role]
+        set inst [odb::dbInst_create $block $master ${name}_$role]
+        $inst setOrient $orient
+        $inst setLocation $left $y
+        $inst setPlacementStatus FIRM
+        incr left [$master getWidth]
+        if {$master_name eq "sg13g2_tielo"} {
+            set tie [odb::dbNet_create $block ${name}_[string map {tie low} $role]]
+            [$inst findITerm L_LO] connect $tie
+        }
+        foreach pin $inputs {
+            [$inst findITerm $pin] connect $tie
+        }
+
+        # Keep repair off every spare but the flop
+        # A dont_touch flop stops the clock tree builder (ODB-0370).
+        if {$role ne "flop"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    return $left
+}
+
 # Place one cluster in each grid cell
 # The cluster goes to the free place nearest the cell's centre, on one row and
 # on whole sites. Where the cell holds no free place it gets none.
@@ -162,63 +238,18 @@ for {set column 0} {$column < $columns} {incr column} {
     for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
         set cell_x0 [expr {[$core xMin] + $column * $pitch_x}]
         set cell_y0 [expr {[$core yMin] + $grid_row * $pitch_y}]
-        set centre_x [expr {$cell_x0 + $pitch_x / 2}]
-        set centre_y [expr {$cell_y0 + $pitch_y / 2}]
-        set choice ""
-        set nearest 0
-        set index 0
-        foreach span $spans {
-            lassign $span y orient site origin x0 x1
-            set middle_y [expr {$y + $cluster_height / 2.0}]
-            if {$middle_y < $cell_y0 || $middle_y >= $cell_y0 + $pitch_y} {
-                incr index
-                continue
-            }
-            set first [expr {$origin + int(ceil(($x0 - $origin) / double($site))) * $site}]
-            set last [expr {$origin + int(floor(($x1 - $cluster_width - $origin) / double($site))) * $site}]
-            set x [expr {$origin + round(($centre_x - $cluster_width / 2.0 - $origin) / $site) * $site}]
-            set x [expr {min(max($x, $first), $last)}]
-            set middle_x [expr {$x + $cluster_width / 2.0}]
-            if {$x >= $first && $middle_x >= $cell_x0 && $middle_x < $cell_x0 + $pitch_x} {
-                set distance [expr {abs($middle_x - $centre_x) + abs($middle_y - $centre_y)}]
-                if {$choice eq "" || $distance < $nearest} {
-                    set choice [list $index $x]
-                    set nearest $distance
-                }
-            }
-            incr index
-        }
+        set box [list $cell_x0 $cell_y0 [expr {$cell_x0 + $pitch_x}] [expr {$cell_y0 + $pitch_y}]]
+        set choice [nearest_place $spans $box [expr {$cell_x0 + $pitch_x / 2}] [expr {$cell_y0 + $pitch_y / 2}] \
+            $cluster_width $cluster_height]
         if {$choice eq ""} {
             incr skipped
             continue
         }
-
-        # Make the cells, abutted, fixed and tied low
         lassign $choice index x
-        lassign [lindex $spans $index] y orient site origin x0 x1
+        set span [lindex $spans $index]
+        lassign $span y orient site origin x0 x1
         set name [format "spare_%02d_%02d" $column $grid_row]
-        set tie "NULL"
-        set left $x
-        foreach {role master_name inputs} $cluster {
-            set inst [odb::dbInst_create $block [dict get $masters $role] ${name}_$role]
-            $inst setOrient $orient
-            $inst setLocation $left $y
-            $inst setPlacementStatus FIRM
-            incr left [[dict get $masters $role] getWidth]
-            if {$master_name eq "sg13g2_tielo"} {
-                set tie [odb::dbNet_create $block ${name}_[string map {tie low} $role]]
-                [$inst findITerm L_LO] connect $tie
-            }
-            foreach pin $inputs {
-                [$inst findITerm $pin] connect $tie
-            }
-
-            # Keep repair off every spare but the flop
-            # A dont_touch flop stops the clock tree builder (ODB-0370).
-            if {$role ne "flop"} {
-                $inst setDoNotTouch 1
-            }
-        }
+        set left [make_cluster $name $span $x]
         lappend placed [list $name [expr {$x + $cluster_width / 2.0}] [expr {$y + $cluster_height / 2.0}]]
 
         # Take the cluster out of its span
@@ -231,6 +262,42 @@ for {set column 0} {$column < $columns} {incr column} {
         }
     }
 }
+
+# Place clusters along each macro channel
+# A channel's flops (the capture write and read registers, the corner turn's
+# and accumulators' pin logic) lie up to 890 um from any grid cluster, since
+# a channel is 780 um long between macros. Clusters stand on the channel's
+# centre line every 300 um or less, so a flop in it is at most 150 um along
+# and 45 um across from one. Each takes 36 um of a channel's rows at one
+# place, which leaves the read paths room on the other rows.
+set channel_pitch [expr {300.0 * $dbu}]
+set channel_index 0
+foreach box $channel_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set along_x [expr {$bx1 - $bx0 > $by1 - $by0}]
+    set length [expr {$along_x ? $bx1 - $bx0 : $by1 - $by0}]
+    set count [expr {int(ceil($length / $channel_pitch))}]
+    set channel_spans [free_spans $base_keepouts $box $cluster_width]
+    for {set step 0} {$step < $count} {incr step} {
+        set offset [expr {($step + 0.5) * $length / $count}]
+        set centre_x [expr {$along_x ? $bx0 + $offset : ($bx0 + $bx1) / 2.0}]
+        set centre_y [expr {$along_x ? ($by0 + $by1) / 2.0 : $by0 + $offset}]
+        set choice [nearest_place $channel_spans $box $centre_x $centre_y $cluster_width $cluster_height]
+        if {$choice eq ""} {
+            error "spares: channel $channel_index has no free row for a cluster"
+        }
+        lassign $choice index x
+        set span [lindex $channel_spans $index]
+        lassign $span y orient site origin x0 x1
+        set name [format "spare_c%d_%02d" $channel_index $step]
+        make_cluster $name $span $x
+        set channel_spans [lreplace $channel_spans $index $index]
+        lappend placed [list $name [expr {$x + $cluster_width / 2.0}] [expr {$y + $cluster_height / 2.0}]]
+    }
+    puts [format "spares: channel %d, %.0f um long, %d clusters" $channel_index [expr {$length / $dbu}] $count]
+    incr channel_index
+}
+
 global_connect
 if {[llength $placed] == 0} {
     error "spares: no grid cell has room for a cluster"

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
-    if {![regexp {^(spare_[0-9]+_[0-9]+)_[a-z]+(_[0-9]+)?$} $name -> cluster]} {
+    if {![regexp {^(spare_c?[0-9]+_[0-9]+)_[a-z]+(_[0-9]+)?$} $name -> cluster]} {
         fault names "$name is a spare outside any cluster"
         continue
     }
@@ -334,7 +334,7 @@ dict for {cluster insts} $clusters {
     }
     lappend centres [list $cluster [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
-# Find the macro channels, which hold no spares
+# Find the macro channels, whose flops are counted apart
 # The same rule as the floorplan's: facing macros at most a row over
 # MACRO_CHANNEL apart.
 set halo [expr {$::env(MACRO_HALO) * $dbu}]
