@@ -39,7 +39,7 @@ $(BUILD)/synth/cda.v: $(BUILD)/synth.stamp
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/floorplan.def
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth/cda.v
-	@$(STAMP) $@ $(BUILD)/synth/cda.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+	@$(STAMP) $@ $(BUILD)/synth/cda.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
 	$(STAGE_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
 	$(PNR_LOG_CHECK) $(BUILD)/floorplan.log
@@ -63,7 +63,7 @@ $(BUILD)/trees.def: $(BUILD)/trees.stamp
 # Repair and detailed placement
 detail-place: $(BUILD)/detail_place.def
 $(BUILD)/detail_place.stamp: FORCE $(BUILD)/trees.def
-	@$(STAMP) $@ $(BUILD)/trees.def $(FLOW_COMMON) flow/tree_nets.tcl flow/detail_place.tcl
+	@$(STAMP) $@ $(BUILD)/trees.odb $(FLOW_COMMON) flow/tree_nets.tcl flow/detail_place.tcl
 $(BUILD)/detail_place.def: $(BUILD)/detail_place.stamp
 	$(STAGE_ENV) $(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place.log
 	$(PNR_LOG_CHECK) $(BUILD)/detail_place.log
@@ -159,3 +159,4 @@ include formal/units.mk
 include scripts/views.mk
 include scripts/capture.mk
 include scripts/spares.mk
+include scripts/trees.mk

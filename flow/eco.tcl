@@ -1,6 +1,7 @@
 # Electrical repair of cda on extracted wires
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Count the pins over a slew or load limit
 proc count_electrical {} {
@@ -37,6 +38,12 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# Size the tree buffers on the extracted wires
+# Repair leaves the tree nets alone, and a leaf whose loads lie on two sides
+# of a macro comes out longer than its placement foretold, so any buffer
+# whose loads see more than 0.8 ns steps up here.
+size_tree_buffers 0.8 0.8 3 {}
 read_constraints
 
 # Repair setup on the extracted wires

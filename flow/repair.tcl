@@ -18,8 +18,12 @@ repair_timing -setup_margin 0.0 -hold_margin 0.1
 # Tie cells keep a site free on each side. The wrappers tie every BIST pin of
 # an SRAM to its own tie cell, and those cells crowd the pin edge: two abutted
 # tie cells beside the corner turn's address pins left a Metal2 short that the
-# router could not clear.
-set_placement_padding -masters {sg13g2_tielo sg13g2_tiehi} -left 1 -right 1
+# router could not clear. The spare clusters' tie cells are fixed and abut
+# their own gates, whose inputs they alone drive, so they get no padding.
+set ties [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_placement_padding -instances [get_cells $ties] -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

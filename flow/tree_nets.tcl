@@ -98,3 +98,46 @@ proc tree_driver_of_inst {inst} {
     }
     return ""
 }
+
+# Step tree buffers up where their output slews too much
+# Only sizing is done, so the nets and the depth stay as built. Held buffers
+# are left as they are. Returns the number of buffers changed.
+proc size_tree_buffers {leaf_target upper_target rounds update} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$update ne ""} {
+            eval $update
+        }
+        set resized 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match tree_* $name] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set step [lsearch $::tree_buffers $master]
+            if {$step < 0 || $step == [llength $::tree_buffers] - 1} {
+                continue
+            }
+            set target [expr {[regexp {_1_[0-9]+$} $name] ? $leaf_target : $upper_target}]
+            set slew 0.0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    set slew [expr {max($slew, [get_property $pin slew_max])}]
+                }
+            }
+            if {$slew > $target} {
+                replace_cell $inst [lindex $::tree_buffers [expr {$step + 1}]]
+                incr resized
+            }
+        }
+        puts "trees: sizing round $round stepped up $resized buffers"
+        incr total $resized
+        if {$resized == 0} {
+            break
+        }
+    }
+    return $total
+}

@@ -93,7 +93,7 @@ proc make_buffer {name master x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     set box [$inst getBBox]
     $inst setLocation [expr {round($x * $dbu) - [$box dx] / 2}] [expr {round($y * $dbu) - [$box dy] / 2}]
@@ -108,6 +108,25 @@ proc move_to {inst x y} {
     $inst setLocation [expr {round($x * $dbu) - [$box dx] / 2}] [expr {round($y * $dbu) - [$box dy] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# Move every clock gate to the centre of its registers
+# The tree builder puts each gate there later. Its test pin is a load of the
+# scan_en tree, which must group it where it will stand.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [tree_walk [[$inst findITerm GCLK] getNet]] sinks
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set xs [lmap sink $sinks { lindex [pin_xy [lindex $sink 0]] 0 }]
+    set ys [lmap sink $sinks { lindex [pin_xy [lindex $sink 0]] 1 }]
+    move_to $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr gates
+}
+puts "trees: $gates clock gates moved to the centre of their registers"
 
 # Find the roots before any net changes
 set roots [tree_roots]
@@ -178,6 +197,9 @@ dict for {name root} $roots {
             set gx [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / [llength $group]}]
             set gy [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 2 }]] / [llength $group]}]
             set master [pick_buffer [group_load $gx $gy $group]]
+            if {[string match *_reset $name] && $level >= 2 || $name eq "scan_mode"} {
+                set master sg13g2_buf_16
+            }
             lassign [make_buffer "tree_${name}_${level}_$index" $master $gx $gy] inst net
             foreach node $group {
                 [lindex $node 0] connect $net
@@ -204,6 +226,9 @@ dict for {name root} $roots {
         set ry $cy
     }
     set master [pick_buffer [group_load $rx $ry $nodes]]
+    if {[string match *_reset $name] || $name eq "scan_mode"} {
+        set master sg13g2_buf_16
+    }
     incr level
     lassign [make_buffer "tree_${name}_root" $master $rx $ry] inst net
     foreach node $nodes {
@@ -221,8 +246,55 @@ dict for {name root} $roots {
     }
 }
 
-# Report the trees as built
+# Hold the strong upper buffers
+# Area recovery in the repair steps took these back to small cells: reset
+# slews rose to 0.86 ns and the root reset net's coupling estimate to 0.76 of
+# the supply. The reset levels above the leaves, the whole scan_mode tree
+# and the two top levels of scan_en keep the cells chosen here; the other
+# buffers stay free for sizing.
+set held 0
+foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[regexp {^tree_(core|ring)_reset_([0-9]+)_[0-9]+$} $inst_name -> kind level] && $level >= 2
+        || [regexp {^tree_scan_en_([0-9]+)_[0-9]+$} $inst_name -> level] && $level >= 4
+        || [regexp {^tree_[a-z_]+_root$} $inst_name] || [string match tree_scan_mode_* $inst_name]} {
+        set held_insts($inst_name) 1
+        incr held
+    }
+}
+
+# Space and drive the nets ahead of reset pins
+# Coupling from switching neighbours could lift a long reset net far enough
+# to reset flops, and scan_mode selects the raw reset at both synchronizers.
+# The reset nets above the leaves and every scan_mode net were built with the
+# strongest buffer, and get twice the spacing here.
+create_ndr -name tree_spacing -spacing *2
+set spaced 0
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    if {[regexp {^tree_(core|ring)_reset_([0-9]+)_[0-9]+_net$} $net_name -> kind level] && $level >= 2
+        || [regexp {^tree_(core|ring)_reset_root_net$} $net_name] || [string match tree_scan_mode_*_net $net_name]} {
+        assign_ndr -ndr tree_spacing -net $net_name
+        incr spaced
+    }
+}
+puts "trees: $spaced nets ahead of reset pins at double spacing"
+
+# Size the buffers on placement wires
+# Each buffer whose output slews more than its target steps up one size, for
+# up to four rounds. Leaves aim at 0.5 ns; the long nets above them at
+# 0.35 ns, since a sharp edge also holds a net against coupling. Case
+# analysis would leave the test enables without slews, so it is lifted here.
 global_connect
+unset_case_analysis [get_ports {scan_en scan_mode}]
+size_tree_buffers 0.5 0.35 4 {estimate_parasitics -placement}
+read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
+foreach inst_name [array names held_insts] {
+    [$block findInst $inst_name] setDoNotTouch 1
+}
+puts "trees: $held upper buffers held against resizing"
+
+# Report the trees as built
 estimate_parasitics -placement
 dict for {name root} [tree_roots] {
     lassign [tree_walk [lindex $root 0]] loads cells
