@@ -137,6 +137,7 @@ ci:
 	$(MAKE) capture-latency
 	$(MAKE) withdrawn-shape
 	$(MAKE) floorplan-check
+	$(MAKE) spare-check SPARE_DEF=$(BUILD)/detail_place.def
 
 # Whole build to GDS and hand-off views, sign-off, and the project's own checks
 # on the routed block

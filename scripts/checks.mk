@@ -66,7 +66,8 @@ test-pins-bad:
 	echo "PASS: the test pin query fails on the copy and names $$pin alone"
 
 # Every check, each run to its end
-OWN_CHECKS := scan-shift four-state idle-ratio port-skew no-withdrawn scan-capture scan-capture-bad test-pins test-pins-bad
+OWN_CHECKS := scan-shift four-state idle-ratio port-skew no-withdrawn scan-capture scan-capture-bad test-pins test-pins-bad \
+	tree-report tree-report-bad spare-check spare-check-bad
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
