@@ -164,6 +164,28 @@ proc report_tree {name root_net} {
         $name "$::corner $::mode" [lindex $depths end] [llength $cells] [llength $loads] $free_leaf $least_free $worst_slew $earliest $latest]
     puts "trees: $name buffers $masters, worst slew at $worst_pin"
 
+    # Recovery and removal through the root, for the reset trees
+    if {$::mode eq "func"} {
+        set driver [tree_driver $root_net]
+        set through [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        foreach {side check} {max recovery min removal} {
+            with_output_to_variable text {
+                report_checks -path_delay $side -through $through -format end -digits 3
+            }
+            set slack ""
+            foreach line [split $text "\n"] {
+                if {[regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $line -> value]} {
+                    set slack $value
+                }
+            }
+            if {$slack eq ""} {
+                fault "$name has no $check path through its root"
+            } else {
+                puts [format "trees: %-10s %s: worst %s slack %s ns" $name "$::corner $::mode" $check $slack]
+            }
+        }
+    }
+
     # Judge the tree
     if {[llength $loads] == 0} {
         fault "$name has no loads"
