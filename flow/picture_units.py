@@ -22,19 +22,27 @@ UNITS = [
     ("ring and configuration", "#4b3f9e", ["u_ring_node", "u_config_sync"]),
 ]
 NEUTRAL = ("clock, buffers and fill", "#c4c4c4")
-NO_UNIT = ("top level, no unit", "#3a3a3a")
+SPARE = ("spare cells", "#000000")
+NO_UNIT = ("top level, no unit", "#7a7a7a")
 
-# Clock tree, repair, port and scan cells that the flow adds, and the cell
-# wrappers of the clock and reset structure
+# Cells that the flow adds (clock tree, repair, ports, scan, and the reset
+# and test enable trees), and the cell wrappers of the clock and reset
+# structure
 NEUTRAL_NAMES = re.compile(
     r"^(rebuffer|fanout|load_slew|max_cap|hold|input|output|test_port_buffer|wire|split)\d+$"
     r"|^(clkbuf|clkload|cts|FILLER|TAP|ANTENNA|PHY)_"
+    r"|^tree_\w+_(\d+_\d+|root)$"
     r"|^scan_out_gate_\d+$"
     r"|^u_(search|path|accum|decide|result|capture)_gate\."
     r"|^u_(core|ring)_reset\."
 )
 NEUTRAL_MASTERS = re.compile(r"_(fill|decap|antennanp)(_|$)")
 NOT_LOGIC_MASTERS = re.compile(r"_(buf|dlygate\w*|fill|decap|tiehi|tielo|antennanp)(_|$)")
+
+# Spare clusters on the grid and in the macro channels
+# Spares serve no unit until an ECO takes them, so they are drawn apart and
+# left out of the logic share below.
+SPARE_NAMES = re.compile(r"^spare_(\d+_\d+|c\d+_\d+)_")
 
 # Fail above this share of logic cells without a unit
 # The top module's own cells have no unit. Synthesis moves logic across unit
@@ -60,6 +68,8 @@ def read_sizes(path, sizes):
 
 
 def unit_of(name, master):
+    if SPARE_NAMES.search(name):
+        return SPARE[0]
     if NEUTRAL_NAMES.search(name) or NEUTRAL_MASTERS.search(master):
         return NEUTRAL[0]
     top = name.split(".", 1)[0] if "." in name else ""
@@ -101,7 +111,7 @@ if missing:
 macros = {master for master in sizes if master.startswith("RM_")}
 
 # Count cells and area by unit
-names = [unit for unit, _, _ in UNITS] + [NEUTRAL[0], NO_UNIT[0]]
+names = [unit for unit, _, _ in UNITS] + [NEUTRAL[0], SPARE[0], NO_UNIT[0]]
 count = dict.fromkeys(names, 0)
 area = dict.fromkeys(names, 0.0)
 macro_count = dict.fromkeys(names, 0)
@@ -119,7 +129,7 @@ for name, master, x, y, orient in cells:
         continue
     count[unit] += 1
     area[unit] += width * height
-    if not NOT_LOGIC_MASTERS.search(master):
+    if unit != SPARE[0] and not NOT_LOGIC_MASTERS.search(master):
         logic_total += 1
         if unit == NO_UNIT[0]:
             logic_unmapped += 1
@@ -148,6 +158,7 @@ outline_layer = layout.layer(100, 0)
 text_layer = layout.layer(101, 0)
 colours = {unit: colour for unit, colour, _ in UNITS}
 colours[NEUTRAL[0]] = NEUTRAL[1]
+colours[SPARE[0]] = SPARE[1]
 colours[NO_UNIT[0]] = NO_UNIT[1]
 
 
