@@ -39,7 +39,7 @@ $(BUILD)/synth/cda.v: $(BUILD)/synth.stamp
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/floorplan.def
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth/cda.v
-	@$(STAMP) $@ $(BUILD)/synth/cda.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl
+	@$(STAMP) $@ $(BUILD)/synth/cda.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/spares.tcl
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
 	$(STAGE_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
 	$(PNR_LOG_CHECK) $(BUILD)/floorplan.log

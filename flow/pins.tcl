@@ -1,26 +1,43 @@
 # Pin placement
 # Samples come in on the west edge above the capture row, results leave on the
-# east edge above the accumulators, and the rest sits on the north edge.
+# east edge above the accumulators, and the rest sits on the north edge. The
+# pins were placed by side and order for release 1.1 and keep those places
+# from then on, so that the chip's floorplan and the block's abstract do not
+# move between releases. flow/pins.txt holds them, as written from the final
+# DEF of release 1.2 by scripts/pin_table.py.
 
-set west_low [expr {round($capture_y1 + $halo + 10.0)}]
-set east_low [expr {round($accumulator_y1 + $halo + 10.0)}]
-set die_top [expr {round($core_y1)}]
-set die_right [expr {round($core_x1 + $core_x0)}]
-
-# Name the ports of each group
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
+set handle [open [file join [file dirname [info script]] pins.txt]]
+set table {}
+foreach line [split [read $handle] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
     }
-    return $names
+    lassign $line name layer width height x y
+    dict set table $name [list $layer $width $height $x $y]
+}
+close $handle
+
+# Every signal port must have its place, and every place a port
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+foreach name $ports {
+    if {![dict exists $table $name]} {
+        error "pins: port $name has no place in pins.txt"
+    }
+}
+foreach name [dict keys $table] {
+    if {$name ni $ports} {
+        error "pins: pins.txt places $name, which is no port"
+    }
 }
 
-set_io_pin_constraint -region left:$west_low-$die_top -group -order \
-    -pin_names [port_names {smp_valid smp_trigger smp_i[*] smp_q[*]}]
-set_io_pin_constraint -region right:$east_low-$die_top -group -order \
-    -pin_names [port_names {res_valid res_ready res_last res_data[*]}]
-set_io_pin_constraint -region top:* \
-    -pin_names [port_names {clk rst_n ring_* scan_*}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+# Place each pin
+dict for {name place} $table {
+    lassign $place layer width height x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+puts "pins: [dict size $table] pins placed from pins.txt"
