@@ -44,16 +44,18 @@ proc tree_sync_output {prefix} {
 
 # Name, root net and synchronizer of each tree
 # The port trees start at the port; the reset trees at their synchronizer.
+# The raw resets from their ports to the synchronizers are short trees of
+# their own, so that the long wire from the north pin is driven hard too.
 proc tree_roots {} {
     set block [ord::get_db_block]
     set roots {}
     foreach {name prefix} {core_reset u_core_reset ring_reset u_ring_reset} {
         dict set roots $name [list [[tree_sync_output $prefix] getNet] $prefix]
     }
-    foreach name {scan_en scan_mode} {
-        set bterm [$block findBTerm $name]
+    foreach {name port} {core_reset_in rst_n ring_reset_in ring_rst_n scan_en scan_en scan_mode scan_mode} {
+        set bterm [$block findBTerm $port]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            error "trees: port $name has no net"
+            error "trees: port $port has no net"
         }
         dict set roots $name [list [$bterm getNet] ""]
     }

@@ -226,7 +226,7 @@ dict for {name root} $roots {
         set ry $cy
     }
     set master [pick_buffer [group_load $rx $ry $nodes]]
-    if {[string match *_reset $name] || $name eq "scan_mode"} {
+    if {[string match *_reset* $name] || $name eq "scan_mode"} {
         set master sg13g2_buf_16
     }
     incr level
@@ -264,16 +264,17 @@ foreach inst [$block getInsts] {
 }
 
 # Space and drive the nets ahead of reset pins
-# Coupling from switching neighbours could lift a long reset net far enough
+# Coupling from switching neighbours could pull a long reset net low enough
 # to reset flops, and scan_mode selects the raw reset at both synchronizers.
-# The reset nets above the leaves and every scan_mode net were built with the
-# strongest buffer, and get twice the spacing here.
+# The reset levels above the leaves, the raw resets' roots and every
+# scan_mode net were built with the strongest buffer, and every net of the
+# reset and scan_mode trees gets twice the spacing here.
 create_ndr -name tree_spacing -spacing *2
 set spaced 0
 foreach net [$block getNets] {
     set net_name [$net getName]
-    if {[regexp {^tree_(core|ring)_reset_([0-9]+)_[0-9]+_net$} $net_name -> kind level] && $level >= 2
-        || [regexp {^tree_(core|ring)_reset_root_net$} $net_name] || [string match tree_scan_mode_*_net $net_name]} {
+    if {[regexp {^tree_(core|ring)_reset(_in)?_[0-9]+_[0-9]+_net$} $net_name]
+        || [regexp {^tree_(core|ring)_reset(_in)?_root_net$} $net_name] || [string match tree_scan_mode_*_net $net_name]} {
         assign_ndr -ndr tree_spacing -net $net_name
         incr spaced
     }

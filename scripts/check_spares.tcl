@@ -36,6 +36,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "spare check: $::env(DEF)"
 
+# Spares that a metal-only change has taken into use
+# SPARES_USED names them. They are counted in their clusters but left out of
+# the tie, open-output, chain and clock checks, which hold the rest.
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+    foreach name $::env(SPARES_USED) {
+        if {[$block findInst $name] eq "NULL" || ![string match spare_* $name]} {
+            puts "FAIL: used: $name is no spare of $::env(DEF)"
+            exit 1
+        }
+        dict set used $name 1
+    }
+    puts "spares: [dict size $used] spares in use, left out of the tie, chain and clock checks"
+}
+
 # Sort the spares into clusters
 # Fill, decap, tap and diode cells and the macros are not counted.
 set clusters {}
@@ -197,6 +212,9 @@ set inputs 0
 set outputs 0
 dict for {cluster insts} $clusters {
     foreach inst $insts {
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         set tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -297,6 +315,9 @@ if {[dict size $clock_nets] == 0 || [dict size $chain_nets] == 0} {
 # Check spares off the chains and clocks
 dict for {cluster insts} $clusters {
     foreach inst $insts {
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             fault chain "[$inst getName] is a scan flop"
         }

@@ -6,6 +6,11 @@ set corner $::env(CORNER)
 set_thread_count 4
 set faults 0
 
+# Free loads every tree buffer must keep
+# The delivered layout keeps one on each; a metal-only change that takes one
+# runs the report with TREE_FREE_LOADS=0, which still holds the fanout limit.
+set free_loads [expr {[info exists ::env(TREE_FREE_LOADS)] ? $::env(TREE_FREE_LOADS) : 1}]
+
 proc fault {text} {
     puts "FAIL: $text"
     incr ::faults
@@ -85,7 +90,7 @@ close $handle
 # Arrivals then count from the ports' 18 ns input delay. Each mode is read in
 # a session of its own.
 set mode $::env(MODE)
-set trees [dict get {func {core_reset ring_reset} shift {scan_en scan_mode}} $mode]
+set trees [dict get {func {core_reset ring_reset core_reset_in ring_reset_in} shift {scan_en scan_mode}} $mode]
 set ::clock_tree_built 1
 read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
@@ -160,12 +165,14 @@ proc report_tree {name root_net} {
             set earliest $early
         }
     }
-    puts [format "trees: %-10s %s: %d levels, %d buffers, %d loads, %d free leaf slots, least free %s, worst slew %.3f ns, arrival %.3f to %.3f ns" \
-        $name "$::corner $::mode" [lindex $depths end] [llength $cells] [llength $loads] $free_leaf $least_free $worst_slew $earliest $latest]
+    # An input held false for hold has no early arrival
+    set early_text [expr {$earliest eq "" || $earliest > 1e20 ? "untimed" : [format %.3f $earliest]}]
+    puts [format "trees: %-13s %s: %d levels, %d buffers, %d loads, %d free leaf slots, least free %s, worst slew %.3f ns, arrival %s to %.3f ns" \
+        $name "$::corner $::mode" [lindex $depths end] [llength $cells] [llength $loads] $free_leaf $least_free $worst_slew $early_text $latest]
     puts "trees: $name buffers $masters, worst slew at $worst_pin"
 
     # Recovery and removal through the root, for the reset trees
-    if {$::mode eq "func"} {
+    if {$::mode eq "func" && [string match *_reset $name]} {
         set driver [tree_driver $root_net]
         set through [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         foreach {side check} {max recovery min removal} {
@@ -181,7 +188,7 @@ proc report_tree {name root_net} {
             if {$slack eq ""} {
                 fault "$name has no $check path through its root"
             } else {
-                puts [format "trees: %-10s %s: worst %s slack %s ns" $name "$::corner $::mode" $check $slack]
+                puts [format "trees: %-13s %s: worst %s slack %s ns" $name "$::corner $::mode" $check $slack]
             }
         }
     }
@@ -199,7 +206,7 @@ proc report_tree {name root_net} {
     if {$bad_cells} {
         fault "$name holds $bad_cells cells that are not buffers"
     }
-    if {$least_free ne "" && $least_free < 1} {
+    if {$least_free ne "" && $least_free < $::free_loads} {
         fault "$name has a buffer with no free load"
     }
     if {$worst_slew > 1.5} {
@@ -211,7 +218,7 @@ proc report_tree {name root_net} {
             break
         }
     }
-    if {$latest eq "" || $latest > 1e20 || $earliest < -1e20} {
+    if {$latest eq "" || $latest > 1e20 || $latest < -1e20} {
         fault "$name has loads without an arrival"
     }
 }
