@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it. A second reading added
 cases S1 to S5, a review of the change that answered S1 added rows
 C1 to C9, a review of the area recovery of release 1.1 added rows G1 to
-G5, and a review of the test enable change of release 1.2 added rows E1 to
-E7. Each row gives the failing case, its severity, what was
+G5, a review of the test enable change of release 1.2 added rows E1 to
+E7, and a review of release 2.0 added rows F1 to F3 before design work and
+rows V1 onward on the finished specification. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -430,4 +431,186 @@ the rules given to the tester and the checks of the change.
      - low
      - The notes state the counting rule and how the 16 patterns are made.
      - None needed.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (the test enable change in the RTL, designed trees
+for the resets and the test enables, and spare cells) was read against the
+requirements and the 1.2 repository before design work, with its flow,
+checks and make targets worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - A spare flop with a tied clock is swapped to a scan flop and met by
+       the stitching's clock search at a tie cell, or, left plain, counted
+       by the floorplan check as a flop off every chain; either way the
+       unclocked-register check of each placement stage fails on its clock
+       pin.
+     - high
+     - Spares carry the prefix ``spare_``. The spare flop is a plain flop,
+       and the scan swap, the stitching, the chain and floorplan checks and
+       the unclocked-register check leave out the prefixed instances by
+       name, the last one only their listed clock pins.
+     - ``make spare-check`` (inputs on tie nets, no spare on a chain or a
+       clock net) and ``make spare-check-bad``, which fails a copy for each
+       fault; the flow's own checks pass with the spares placed.
+   * - F2
+     - Tree leaves packed to the fanout limit of 8 leave almost no free
+       load, so a metal-only change that brings a spare flop into use
+       drives a leaf to 9 loads.
+     - medium
+     - Groups of at most seven at every level of every tree, so every tree
+       buffer keeps a free load.
+     - ``make tree-report`` (free leaf slots and the least free load of any
+       tree buffer, failing at none) and its failing run
+       ``make tree-report-bad``; sign-off's fanout check.
+   * - F3
+     - Once the patch is folded, ``eco/rtl.patch`` no longer applies, so the
+       ECO's targets fail, and the unit benches and proofs still connect
+       ``scan_mode`` to units that now have ``scan_en``.
+     - medium
+     - The ECO's include, configuration and checks leave main (1.2 builds
+       from its commit), and the unit benches, unit proofs and formal files
+       take ``scan_en``, held at 0 where ``scan_mode`` was.
+     - CI and ``make signoff`` on main; ``make proof-units`` and the other
+       proofs run again (``formal/README.rst``).
+
+The finished specification and integration notes of release 2.0 were then
+read once more, against the requirements only, with reset in operation and
+under ``scan_mode``, shift and capture on the new ``scan_en`` tree, and
+metal-only changes that bring spares into use worked through them. The tree
+and spare arithmetic, resets in operation, the gates' test pins with one
+clock, and a sequencer fix in one cluster were worked with no fault shown.
+Numeric recovery and removal, ``scan_en`` arrivals, antenna effects of ECO
+wires and the leakage of the spares were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The integration notes still handed over the views, chain lengths,
+       capture figures, IR drop and extra DRC rules of release 1.2, and
+       advised patterns for 1.2.
+     - high
+     - The notes now name the 2.0 views and commit, its chains and capture
+       figures, its IR drop and the extra rules' run on its GDS, and ask
+       for new patterns for 2.0.
+     - The release record (``runs/release_2_0.rst``) and the own checks on
+       the release build.
+   * - V2
+     - Utilization with the spares taken against an inferred base of cells
+       only reads 54.19%, over 54%; the synthesized count rose by 1,218
+       cells with no reason given.
+     - low
+     - No change: every utilization figure is cells and macros over the core
+       area, on which the spares give 53.96%, inside 54 +- 0.5. The text
+       now states the base, and that the count (1,210 as sign-off counts
+       it) comes from synthesis choices on the changed RTL, not from the
+       spares, which it leaves out.
+     - Floorplan check (CI) on the utilization band.
+   * - V3
+     - Taking the plan's row of 885 um, the capture and corner-turn channels
+       are about 60 um wide, leaving 20 um between halos for a 36 um
+       cluster.
+     - medium
+     - No change to the layout: the channels are 90 um (``MACRO_CHANNEL``),
+       50 um between halos, and the clusters sit there. The specification's
+       macro sizes were those of the plan and now give the placed row
+       (965 x 785 um) and channels.
+     - Spare check (every spare fixed, outside halos by construction) and
+       the floorplan check on halos.
+   * - V4
+     - A metal-only change that uses a spare fails the spare check (input
+       off its tie net) and the tree report (a buffer with eight loads), and
+       the equivalence proof has no register for the spare flop.
+     - medium
+     - The spare check takes ``SPARES_USED`` and the tree report
+       ``TREE_FREE_LOADS=0`` for such a change; the notes say how the proof
+       must pair the spare flop.
+     - Both options are in the scripts; no change has used them yet.
+   * - V5
+     - A used spare flop is on no chain, so its capture value is unknown,
+       and every flop behind a gate that it enables must be masked.
+     - medium
+     - The notes ask for the cluster's multiplexer as the flop's scan
+       multiplexer and a splice into the nearest chain, and for masking
+       where that is not done.
+     - Not run: no change has used a spare.
+   * - V6
+     - A new configuration bit needs four flops and a new crossing, which
+       the notes' steps did not mention.
+     - medium
+     - The notes now say so, and ask for the crossing's bound and hold
+       exception, sign-off's crossing entry and new hand-off views.
+     - Not run.
+   * - V7
+     - With the synchronizers mid-core, the raw reset from the north pin is
+       a long wire with no protection; the leaf reset nets and ``scan_en``
+       are not spaced; no check looks at coupling.
+     - medium
+     - Each raw reset got a tree of its own (``sg13g2_buf_16`` at the pin),
+       and every net of the reset and ``scan_mode`` trees is routed at
+       double spacing. The router's coupling estimate fell from up to 15
+       reset nets at up to 0.76 of the supply to one (the raw core reset's
+       root, 0.68) before routing. ``scan_en`` keeps normal spacing, and no
+       noise analysis is part of sign-off; both are stated.
+     - Placement and repair logs of the release build; the tree report.
+   * - V8
+     - With the ``ring_clk`` capture edge 10 ns after ``clk``'s, a
+       ``scan_en`` rise allowed by the window of the ``clk`` edge shifts the
+       ring chain instead of capturing it.
+     - medium
+     - The notes now give one interval against both edges: ``scan_en`` rises
+       only after the later capture edge, within 18 ns of it. The 10 ns
+       offset is not in the shift constraints, so this order is not timed.
+     - Scan capture simulation (zero delay) keeps that order; not timed.
+   * - V9
+     - The 200 um derivation leaves 2.4 um for clusters moved off their
+       grid-cell centres.
+     - low
+     - The measured worst distance (197.2 um) is stated, and the spare check
+       holds it on every layout.
+     - ``make spare-check``.
+   * - V10
+     - Inputs of a used NAND that stay tied low force its output high.
+     - low
+     - The notes say to join an unused NAND input to its used one.
+     - None needed.
+   * - V11
+     - The patterns hold both resets released, so faults on the reset trees
+       are not tested by scan.
+     - low
+     - Stated in the notes as a coverage loss; reset-pulse patterns are
+       left to the chip's test program.
+     - Not run.
+   * - V12
+     - The capture table's held and loaded counts do not follow from the
+       flop counts behind each gate.
+     - low
+     - The capture check was run again on the 2.0 netlist and the table
+       carries its figures; counts per gate are not published.
+     - ``make scan-capture`` in the release build.
+   * - V13
+     - The IR limit is taken wholly at the block's pins, while the chip's
+       drop adds to it.
+     - low
+     - No change, as in row R8: the requirements give the block 3% as
+       delivered, measured from its TopMetal1 pins, and the notes leave the
+       grid above them to the chip.
+     - Sign-off's ir check on the 2.0 layout.
 

@@ -59,10 +59,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view in ``build/views/`` from the routed block
-of release 1.1, and ``make eco-views`` builds those of release 1.2 in
-``build/eco/views/`` from the ECO's database, with the ECO's shift SDC.
-``make signoff`` builds and checks both sets. None is committed. Take the
-views of release 1.2.
+of release 2.0, and ``make signoff`` builds and checks them. None is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +96,7 @@ views of release 1.2.
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Read each model with the SDC of the same mode and corner.
 
-The abstract of release 1.2 equals that of release 1.1: the same 143 pins
-in shape and layer, the same obstructions, outline and site, with only the
-order in which the file lists the pins changed (``eco/compare_lef.py``). Its
-shift SDC and models leave ``scan_en`` free, as an input with the 18 ns
-budget, where those of 1.1 held it at 1. In both modes the register whose
-clock arrival the port budgets count from is another one, because the
-re-extraction of the touched nets moves the arrivals by picoseconds and a
-different register lies nearest the mean, so the budgets of the SDCs moved
-by under 0.03 ns.
+ABSTRACT_PARAGRAPH
 
 The port delays of each SDC count from the clock arrival at the block's
 port registers, which differs by corner. With ``L`` the reference register's
@@ -230,9 +220,10 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - ``ring_clk``
      - 214
 
-The chain lengths are those of the release 1.2 layout, whose cells and
-chains are those of release 1.1. The project's scan-shift script shifts a
-pattern through every chain of its routed netlist.
+The chain lengths are those of the release 2.0 layout, and equal those of
+releases 1.1 and 1.2. The spare flops are on no chain. The project's
+scan-shift script shifts a pattern through every chain of its routed
+netlist.
 
 Every clock gate of the block (the six branch gates and the 182
 register-group gates) has its test pin on ``scan_en``. While ``scan_en`` is
@@ -245,12 +236,16 @@ testable like the rest of the block. Your patterns and tester program must
 keep to these rules:
 
 * Change ``scan_en`` within the shift mode's port window, from the clock's
-  arrival at the block to 18 ns after it, as every other scan input. The
-  block's sign-off times ``scan_en`` in that window to every scan pin and
-  every gate's test pin, setup and hold, at both corners. The phase of the
-  clock in which it changes does not matter, because a gate's latch is
-  closed while its clock is high and takes the new value when the clock
-  falls.
+  arrival at the block to 18 ns after it, as every other scan input: let it
+  fall within 18 ns after the last shift edge, and rise only after the
+  later of the two capture edges, within 18 ns of that edge. A rise between
+  the ``clk`` and the ``ring_clk`` capture edges would shift the ring chain
+  instead of capturing it. The block's sign-off times ``scan_en`` in that
+  window to every scan pin and every gate's test pin, setup and hold, at
+  both corners, with both clocks in phase; the offset between the capture
+  edges is not in the shift constraints. The phase of the clock in which
+  ``scan_en`` changes does not matter, because a gate's latch is closed
+  while its clock is high and takes the new value when the clock falls.
 * Give one capture edge of each clock in a pattern, and predict each gate's
   enable from the loaded state. A flop behind a closed gate keeps its loaded
   value. A second capture edge would need each gate's latch modelled edge by
@@ -265,10 +260,15 @@ keep to these rules:
   18 ns window, and a reset held low stops every chain.
 * Mask the flops that take SRAM read data, which is unknown until its
   address has been written.
+* The resets are held released, so faults on the reset trees and on the
+  flops' reset pins are not tested by these patterns. Patterns that pulse a
+  reset between load and unload, with the clocks stopped, would cover
+  them; the block's checks do not make or time them.
 
 Release 1.1's layout had the test pins on ``scan_mode``, which held every
-gate open in capture. If you still hold patterns made for it, make them
-again for release 1.2.
+gate open in capture. Patterns made for it do not fit releases 1.2 and 2.0.
+Patterns made for release 1.2 must be made again for release 2.0 too,
+because its cells, the order of its chains and its netlist are new.
 
 The project's scan-capture script checks the capture behaviour on the
 routed netlist, in the simulator without delays. It loads 16 random
@@ -308,6 +308,95 @@ differed. On the release 1.1 netlist, whose test pins are on ``scan_mode``,
 the same run finds 77,517 flops that loaded where they should have held.
 Capture at speed, capture with delays and the fault coverage of any pattern
 set were not run.
+
+Reset and test enable trees
+---------------------------
+
+The core reset, the ring reset, ``scan_en`` and ``scan_mode`` reach their
+loads through buffer trees that the block's flow builds from the placement
+(the specification's "Reset and test enable trees"). You see them only at the
+ports: ``rst_n`` and ``ring_rst_n`` each feed one synchronizer, and
+``scan_en`` and ``scan_mode`` each drive one root buffer beside their pin. The
+trees are buffers only, so a reset is released at every flop in the same
+``clk`` or ``ring_clk`` cycle, and each input sees the load of one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - levels
+     - loads
+     - free leaf slots
+   * - core reset
+     - 4
+     - 2,069
+     - 299
+   * - ring reset
+     - 3
+     - 126
+     - 18
+   * - ``scan_en``
+     - 5
+     - 14,507
+     - 2,077
+   * - ``scan_mode``
+     - 2
+     - 10
+     - 6
+
+Every tree buffer drives at most seven loads, one under the fanout limit,
+so a metal-only change can add a load to any of them. Arrivals at the loads
+and slews by corner are in the release record.
+
+Spare cells
+-----------
+
+The block holds 100 clusters of spare cells for metal-only changes after the
+base masks are made. Their instances are named ``spare_<column>_<row>_<cell>``
+on the 13 x 9 grid and ``spare_c<channel>_<index>_<cell>`` in the four macro
+channels. Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_1``, one
+``sg13g2_dfrbpq_1`` and three ``sg13g2_tielo``, abutted on one row. Every
+flop of the block lies within 200 um (x plus y) of a cluster.
+
+In the delivered layout every spare input is on a tie-low net of its own
+cluster and every spare output is open. The spares are in the netlist and in
+LVS, are on no scan chain and no clock net, and are not compare points of
+the equivalence proof. They draw leakage only.
+
+To use a spare in a metal-only change:
+
+1. Take the chosen inputs off the cluster's tie net and wire them to the
+   nets of the fix. The tie cells drive low only, and low controls a NAND,
+   so an unused input of a ``sg13g2_nand2_1`` must be joined to its used
+   input (which makes it an inverter) rather than left tied. Unused NOR
+   and multiplexer data inputs may stay tied.
+2. Wire the output to the loads of the fix.
+3. For the flop, wire its clock to a leaf of the ``clk`` or ``ring_clk``
+   tree with room and its reset to a leaf of the reset tree of that domain.
+   Every reset tree buffer has a free load, and 4,044 of the 4,094 clock
+   leaf nets drive fewer than eight registers.
+4. Keep the new flop testable: put the cluster's ``sg13g2_mux2_1`` in front
+   of its D as a scan multiplexer, with its select on a free ``scan_en``
+   leaf load, and splice the flop into the nearest chain, which grows by
+   one flop. Where the multiplexer is taken by the fix, the flop is not
+   scanned, and every flop whose capture depends on it (behind a gate that
+   it enables, say) must be masked in your patterns.
+5. A register bit often needs more than one flop. A new configuration bit,
+   for example, needs a ring register, a held-word bit, a core register and
+   a shadow bit, so four clusters, and the path from the held word into the
+   core is a crossing. Give any new crossing the same bound and hold
+   exception as the existing ones (the specification's configuration and
+   status crossings), in the constraints and in sign-off's list of
+   crossings, and rebuild the hand-off SDC and timing models.
+6. Time the change in both modes at both corners and run the block's whole
+   sign-off on the changed layout, with the layers below the changed ones
+   held by a frozen table, as release 1.2 was. Run the spare check with
+   ``SPARES_USED`` naming the spares taken into use, which it then leaves
+   out of its tie, chain and clock checks, and the tree report with
+   ``TREE_FREE_LOADS=0``, which allows a tree buffer its eighth load. The
+   equivalence proof must pair a used spare flop with the register of the
+   patched RTL that it implements, by the instance's name or by a mapping.
 
 Checks run on the layout
 ------------------------

@@ -823,11 +823,15 @@ exactly as they do in capture. The rules for patterns are in the
 integration notes.
 
 Release 1.1's layout had the gates' test pins on ``scan_mode``, which held
-every gate open in capture. Release 1.2 moves them to ``scan_en`` by a
-metal-only change of that layout, so its cells, their places and its clock
-tree are those of release 1.1. The RTL of release 1.1 stays frozen in
-``rtl/``, and the change to it, the units' ``scan_en`` ports included, is
-``eco/rtl.patch`` (``eco/README.rst``).
+every gate open in capture. Release 1.2 moved them to ``scan_en`` by a
+metal-only change of that layout, carried as a patch of the frozen RTL.
+Release 2.0 has the change in ``rtl/`` itself, so every gate's test pin is on
+``scan_en`` from synthesis on, and the units take ``scan_en`` where they took
+``scan_mode``. The reset synchronizers keep ``scan_mode``.
+
+Spare flip-flops (see "Spare cells") are plain flops outside every chain. The
+scan swap, the stitching and the chain checks leave out each instance whose
+name starts with ``spare_``.
 
 Control handshakes
 ~~~~~~~~~~~~~~~~~~
@@ -923,6 +927,176 @@ table slot first. The search-cycle count runs from the first search read to
 the last ``round_done``, and the analysis-cycle count from the write of chip
 4,095 to ``stream_start``.
 
+Reset and test enable trees
+---------------------------
+
+Four nets reach most of the block: the core reset from ``u_core_reset``, the
+ring reset from ``u_ring_reset``, ``scan_en`` and ``scan_mode``. Each gets a
+buffer tree designed from the global placement, before the clock tree is
+built, in its own flow stage (``flow/trees.tcl``). Timing repair would
+otherwise buffer them wherever a path fails, which in releases 1.1 and 1.2
+left up to 24 buffer levels between the core reset synchronizer and its
+flops, and about 13.8 ns of buffers on ``scan_en`` at the slow corner.
+
+The stage finds each net by query: the reset trees start at the output of
+the ``scan_mode`` multiplexer behind each synchronizer's second stage, and
+the test enable trees at their ports. It takes out every buffer and inverter
+that synthesis and placement left on the net, so that only the true loads
+remain, and then builds the tree level by level from the loads toward the
+root:
+
+1. The loads are split by location into the fewest groups of at most seven.
+   Each cut halves the number of groups along the longer side of the group's
+   box, so the groups are compact and all but one are full.
+2. Each group gets a buffer at the centre of its loads.
+3. The buffers of one level are the loads of the next, grouped the same way,
+   until seven or fewer remain. These are driven by a root buffer, placed at
+   the port pin for a port's tree and beside the synchronizer for a reset
+   tree.
+
+Every load therefore sits behind the same number of buffers. Groups of seven
+leave one load free on every buffer under the kit's fanout limit of eight, so
+that a later metal-only change can hang a spare flop's reset or a moved pin
+on any leaf. The trees are buffers only, never flops, so a reset reaches
+every flop in the cycle in which its synchronizer releases it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - loads
+     - buffers by level, leaf first
+     - levels
+   * - core reset
+     - 2,069 flop reset pins
+     - 296, 43, 7, root
+     - 4
+   * - ring reset
+     - 126 flop reset pins
+     - 18, 3, root
+     - 3
+   * - ``scan_en``
+     - 14,319 scan enables and 188 gate test pins
+     - 2,073, 297, 43, 7, root
+     - 5
+   * - ``scan_mode``
+     - 2 synchronizer multiplexers, 8 ``scan_out`` gates
+     - 2, root
+     - 2
+
+The other 12,120 flops (all but these and the four synchronizer flops) have
+no reset in the RTL, and their reset pins are held high. Six levels is the
+bound for any tree.
+
+A buffer is first chosen as the smallest whose drive resistance times the
+estimated load (pins plus wire at 0.173 fF/um) is at most 0.3 ns, and is
+then stepped up where the placement estimate gives more than 0.5 ns of slew
+at a leaf or 0.35 ns above it. The nets ahead of reset pins need more than
+slew: a long reset net, high in operation, that a switching neighbour pulls
+down by a large part of the supply can reset flops. The reset levels above
+the leaves, the roots of the raw resets and the whole ``scan_mode`` tree,
+which selects the raw reset at both synchronizers, are built of
+``sg13g2_buf_16``, and every net of the reset and ``scan_mode`` trees is
+routed at twice the usual spacing. The ``scan_en`` tree, with 2,421 nets,
+keeps the usual spacing. No noise analysis is part of the block's
+sign-off. Those buffers, and the two top levels of ``scan_en``, are held
+against the area recovery of later repair. The other tree buffers may be
+resized by repair, but no repair step buffers or splits a tree net. After
+routing, any tree buffer whose loads see more than 0.8 ns of slew on the
+extracted wires is stepped up once more.
+
+Two placements are set with the trees. The clock tree builder puts each clock
+gate at the centre of its registers, and a gate's test pin is a load of the
+``scan_en`` tree, so each gate is moved there before the leaves are grouped.
+Each reset synchronizer, with its ``scan_mode`` multiplexer, is moved to the
+centre of its loads, so that the root net is short. The raw reset from the
+north pin is then the long wire. In operation it has no cycle to meet, and
+in shift mode it is an input within the 18 ns scan window. Each raw reset
+gets a short tree of its own: a ``sg13g2_buf_16`` at the pin and one buffer
+beside the synchronizer, which drives its two flops and its multiplexer.
+
+In functional mode the reset trees are timed for recovery and removal at
+8.68 ns, and the test enables are held by case analysis. In shift mode
+``scan_en`` is timed from its port within the 18 ns scan window, and
+``scan_mode`` is held at 1. The project's tree report (``make tree-report``)
+gives, for each tree at both corners, its levels, buffers, loads, free leaf
+slots, worst slew and the earliest and latest arrival at its loads, and fails
+on unequal depth, a buffer without a free load, a cell other than a buffer,
+an inverted load or a slew above 1.5 ns.
+
+Spare cells
+-----------
+
+Release 2.0 is a full mask set, so it carries base-layer spare cells that a
+later functional fix can wire up by a metal-only change. The cells are
+placed in fixed clusters at the floorplan, before global placement
+(``flow/spares.tcl``).
+
+A cluster is twelve cells abutted on one row, 36 um long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use in a fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, since each is complete on its own
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, or an inverting buffer
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select
+   * - ``sg13g2_buf_1``
+     - 1
+     - a repeater or a delay on a hold path
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - one bit of state
+   * - ``sg13g2_tielo``
+     - 3
+     - the low level of every spare input
+
+Every spare input is tied low through a tie cell of its own cluster, and
+every output is open. The flop's clock, data and reset are tied low as well,
+so it adds no load to the clock tree, and it is a plain flop, outside every
+scan chain. Its 17 inputs are shared over three tie cells (6, 5 and 6 loads),
+since one tie cell would break the fanout limit of 8. The gates and tie
+cells are marked so that repair never removes, moves or resizes them. The
+flop is not, because a marked flop stops the clock tree builder, and no
+repair step changes it.
+
+The clusters stand on a regular grid over the core. Distance is counted
+along x plus y, as an ECO wire runs, and the farthest point of a grid cell is
+half a pitch from its centre on each axis, so the two half pitches must add
+to at most 200 um. The smallest grid that meets this is 13 x 9 cells at a
+pitch of 194.36 x 200.76 um. Each grid cell gets one cluster at the free
+place nearest its centre, clear of the macros, their 20 um halos, the
+placement blockages, the macro channels and a 50 um band under each north
+pin. 29 grid cells lie over macros and get none. The four macro channels
+(the two capture channels, the corner turn's and the accumulators') are
+90 um wide and 640 to 830 um long, halos included, with macros on both
+sides, so they get three clusters each on their centre line, at most 300 um
+apart. A cluster fits in the 50 um between a channel's two halos, and every
+channel flop lies within 150 um along and 45 um across of one.
+
+In all there are 100 clusters and 1,200 cells, 1.37% of the 87,677
+synthesized cells, in 13,608 um2 (0.30% of the core). Utilization at the
+floorplan, counted as cells and macros over the core area as everywhere in
+this document, is 53.96% with them, against 53.67% without. The synthesized
+count, as sign-off counts it, leaves the spares out. It is 1,210 cells above
+that of release 1.1, because synthesis of the RTL with the test pins on ``scan_en`` takes other
+choices across the units, not because the change itself adds logic. The
+worst flop lies 197.2 um from its nearest cluster on the routed layout, so
+the displacement of clusters from their grid-cell centres is covered by
+measure, not by the derivation above. The spare check
+(``make spare-check``) holds every spare input on a tie net of its own
+cluster, every output open, no spare on a chain or a clock net, every spare
+fixed, the mix of each cluster, and every flop of the block within 200 um of
+a cluster.
+
 Floorplan
 ---------
 
@@ -932,6 +1106,13 @@ corner turn sit in the middle of the south edge, and the accumulators, the
 decision logic and the result stream sit in the east, with the result pins
 on the east edge above the accumulators. The ring, scan, clock and reset pins
 are on the north edge.
+
+The pins were placed by side and group order for release 1.1, and release
+2.0 keeps each of them exactly where it was, with its layer and shape, so
+that the chip's floorplan and the block's abstract stay as they are. The
+floorplan places them from a table (``flow/pins.txt``) written from the final
+DEF of release 1.2 by ``scripts/pin_table.py``. The die outline, the core and
+the macro placement are those of release 1.1 as well.
 
 Sizes
 ~~~~~
@@ -1085,21 +1266,24 @@ turned to face the logic that uses it.
   west), then bank 2 (R90), a second channel and bank 3 (MXR90). MXR90 keeps
   bit 0 at the south on both sides of a channel, so bit ``k`` of all four
   banks lies on one horizontal line. The row is about 4 x 191 um of macros
-  plus two channels, about 885 x 785 um. The first mux level sits in each
+  plus two channels of 90 um and the 20 um between banks 1 and 2, about
+  965 x 785 um. The first mux level sits in each
   channel, the second with the read register in one of them; the hop
   between the channels (about 400 um) runs on Metal5 over banks 1 and 2.
 * **Corner turn.** The two 256x48 macros face each other (R90 and MXR90) on
-  the south edge east of the capture row, about 300 x 597 um. Their channel
+  the south edge 100 um east of the capture row, about 328 x 597 um with
+  their 90 um channel. The channel
   opens to the north, where stage A (north-west) and stage B (north-east)
   meet it.
 * **Accumulators.** The two 512x32 macros face each other across a
-  horizontal channel (R0 above, MX below) on the east edge, about
-  686 x 500 um, starting about 330 um above the south edge. The squarers and
+  horizontal channel of 90 um (R0 above, MX below) on the east edge, about
+  686 x 530 um, starting about 330 um above the south edge. The squarers and
   the accumulation pipeline sit at the channel's west mouth.
 
-Every macro has a halo of at least 20 um and a channel of at least 40 um
-where its pins face logic. Along the south edge the macros take 885 + 300 um
-of the 2,170 um, which leaves about 950 um for halos, stage A and stage B.
+Every macro has a halo of 20 um, and facing pins share a channel of 90 um
+(``MACRO_HALO`` and ``MACRO_CHANNEL`` in ``flow/config.mk``). Along the south
+edge the macros take 965 + 328 um of the 2,527 um core, which leaves about
+1,130 um for the 100 um gap, halos, stage A and stage B.
 
 Power grid
 ~~~~~~~~~~
