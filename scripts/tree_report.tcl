@@ -53,22 +53,6 @@ foreach lib [read_list [file join $::env(TECH_DIR) $macro_list]] {
     read_liberty $lib
 }
 
-# Plant a fault for the failing run
-# One load of the first leaf moves to a net one level up, which gives that
-# net eight loads and the load a shallower depth.
-if {[info exists ::env(TREE_FAULT)] && $::env(TREE_FAULT) ne ""} {
-    set leaf [$block findNet tree_core_reset_1_0_net]
-    set upper [$block findNet tree_core_reset_2_0_net]
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $upper
-            puts "trees: fault planted, [[$iterm getInst] getName] moved to [$upper getName]"
-            break
-        }
-    }
-}
-
 # Extract and scale the wires
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 extract_parasitics -ext_model_file [file join $platform IHP_rcx_patterns.rules]
@@ -98,6 +82,36 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_mode]
 }
 read_spef $::env(SPEF)
+
+# Plant a fault for the failing run
+# One load of the first leaf moves to a full net one level up, which gives
+# that net eight loads and the load a shallower depth. The move is made after the
+# extraction, which refuses a net whose wires no longer reach its pins.
+if {[info exists ::env(TREE_FAULT)] && $::env(TREE_FAULT) ne ""} {
+    set leaf [$block findNet tree_core_reset_1_0_net]
+    set upper "NULL"
+    for {set index 0} {[$block findNet tree_core_reset_2_${index}_net] ne "NULL"} {incr index} {
+        set net [$block findNet tree_core_reset_2_${index}_net]
+        if {[llength [$net getITerms]] == 8} {
+            set upper $net
+            break
+        }
+    }
+    if {$leaf eq "NULL" || $upper eq "NULL"} {
+        puts "FAIL: no core reset leaf or full second-level net to plant the fault on"
+        exit 1
+    }
+    $leaf setDoNotTouch 0
+    $upper setDoNotTouch 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $upper
+            puts "trees: fault planted, [[$iterm getInst] getName] moved to [$upper getName]"
+            break
+        }
+    }
+}
 
 # Report one tree
 proc report_tree {name root_net} {
