@@ -47,7 +47,39 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts "views session: read $::env(SDC), [llength [all_clocks]] clocks"
 with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+}
+set report [string trim $report]
+
+# Look for unclocked registers, leaving out the spare flops
+# Their clock pins are tied low on purpose. Only lines that name a spare are
+# dropped, and the stated count must match the pins listed.
+with_output_to_variable unclocked {
+    check_setup -verbose -no_clock
+}
+set stated 0
+set listed 0
+set spares 0
+foreach line [split [string trim $unclocked] "\n"] {
+    if {[regexp {There (?:is|are) ([0-9]+) unclocked register/latch pins?\.} $line -> stated]} {
+        continue
+    }
+    if {[regexp {^\s+\S+$} $line]} {
+        incr listed
+    }
+    if {[regexp {^\s+spare_\S+$} $line]} {
+        incr spares
+        continue
+    }
+    if {$line ne ""} {
+        append report "\n" $line
+    }
+}
+if {$stated != $listed} {
+    append report "\n" "$stated unclocked register pins stated, $listed listed"
+}
+if {$spares} {
+    puts "views session: $spares tied spare flop clock pins left out of the unclocked check"
 }
 set report [string trim $report]
 if {$report ne ""} {
