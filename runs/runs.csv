@@ -15,3 +15,6 @@ routed_gates_6fd71d5,rtl,16,sign-off slack and electrical,0.268,0.00,0.099,0,0,n
 routed_e68ce87,rtl,16,sign-off (rtl check stopped on arrays with several write clocks),0.167,0.00,0.103,0,0,1779100,61.8,86467
 routed_04cb784,rtl,16,sign-off,0.451,0.00,0.079,0,0,1770100,61.6,86467
 eco_1_2_90d44a9,rtl,16,sign-off,0.451,0.00,0.079,0,0,1770101,61.6,87677
+trees_00d5d10,rtl,16,sign-off slack and electrical,0.256,0.00,0.077,0 short edges,0,not recorded,not recorded,87677
+spares_a6174b1,rtl,16,sign-off,0.124,0.00,0.053,0 short edges,0,1810380,62.5,87677
+release_2_0_95c99ad,rtl,16,sign-off,0.245,0.00,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800430,62.3,87677

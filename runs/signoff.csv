@@ -6,20 +6,20 @@ cda,bench_load_end_ns,463108
 cda,bench_load_start_ns,97511.1
 cda,bench_search_cycles,8622
 cda,bench_slot_cycles,42119
-cda,cell_area_um2,1.7701e+06
+cda,cell_area_um2,1.80043e+06
 cda,core_area_um2,4.56538e+06
 cda,die_area_um2,4.65957e+06
 cda,excepted_endpoints,476
-cda,exceptions,31
-cda,hold_slack_ns,0.079238
+cda,exceptions,30
+cda,hold_slack_ns,0.108764
 cda,max_delays_ns,8.68
 cda,period_ns,8.68
-cda,power_mw,47.2358
-cda,setup_slack_ns,0.451182
+cda,power_mw,48.0052
+cda,setup_slack_ns,0.244829
 cda,slot_cycles_at_32_lanes,37808
-cda,synth_cells,86467
-cda,timed_endpoints,63258
-cda,wire_length_um,6.63149e+06
+cda,synth_cells,87677
+cda,timed_endpoints,77765
+cda,wire_length_um,6.79582e+06
 cda_eco,bench_idle_end_ns,61949.2
 cda_eco,bench_idle_start_ns,9853.4
 cda_eco,bench_lanes,16
