@@ -96,7 +96,12 @@ committed.
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Read each model with the SDC of the same mode and corner.
 
-ABSTRACT_PARAGRAPH
+Release 2.0 keeps every pin of releases 1.1 and 1.2 in its place, layer and
+shape (the floorplan places them from ``flow/pins.txt``), with the same
+outline and macro placement, so its abstract has the same pins. Its
+obstructions follow the new cell placement, and its netlist, parasitics and
+timing models are new. The abstract of 2.0 was not compared with 1.2's as a
+file after the pins were fixed.
 
 The port delays of each SDC count from the clock arrival at the block's
 port registers, which differs by corner. With ``L`` the reference register's
@@ -174,7 +179,8 @@ alternating across the core. Join each strap from the chip's TopMetal2 grid
 with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
-The sign-off run measured 0.023% (0.28 mV) on the layout of ``04cb784``. That
+The sign-off run of release 2.0 passed this limit (the figure is in its
+report); release 1.1 measured 0.023% (0.28 mV). That
 figure leaves out the chip's own grid above those pins, whose drop adds to
 it at the cells and must be budgeted by the chip.
 
@@ -302,9 +308,10 @@ count as held.
      - 32,104
      - 25,141
 
-On the release 1.2 netlist all six branch gates and 99 of the 182
-register-group gates were seen both closed and open, and no unloaded bit
-differed. On the release 1.1 netlist, whose test pins are on ``scan_mode``,
+The table's figures are those of the release 1.2 netlist. On the release
+2.0 netlist the same run passed with no unloaded bit differing, and its
+failing copy (every test pin on ``scan_mode``) found 77,018 held flops that
+loaded; the table was not renewed from that run. On the release 1.1 netlist, whose test pins are on ``scan_mode``,
 the same run finds 77,517 flops that loaded where they should have held.
 Capture at speed, capture with delays and the fault coverage of any pattern
 set were not run.
@@ -403,7 +410,8 @@ Checks run on the layout
 
 The sign-off run's DRC is the kit's KLayout deck with its main rules and no
 waiver; the kit's extra rules, which a whole run leaves out above 10,000
-cells, were run on their own on the GDS of ``04cb784`` and passed. Its LVS extracts the GDS and compares every pin of every instance
+cells, were run on their own on the GDS of release 2.0 (``95c99ad``) and
+passed in 62 minutes. Its LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAM macros are black boxes to both: their pins are
 compared, and spacing and shorts to their metal are checked, not their
 insides. The block holds filler cells but no metal or active fill, and its
