@@ -52,3 +52,11 @@ views-check-bad:
 	run slack scripts/views_slack.sh $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_CHECK)/bad/slack $(VIEWS_CHECK)/bad/cda_slow_1p08V_125C.lib; \
 	if [ -n "$$passed" ]; then echo "FAIL: views checks accepted broken inputs:$$passed"; exit 1; fi; \
 	echo "PASS: views checks refuse every broken input"
+
+# The abstract against an earlier release's, whose LEF is built from that
+# release's commit in a clone of its own: pins, obstructions and outline
+# must be equal, and antenna figures are listed where they differ.
+.PHONY: abstract-compare
+abstract-compare: $(VIEWS)/cda.lef
+	@if [ -z "$(OLD_LEF)" ]; then echo "FAIL: abstract: OLD_LEF names no earlier abstract"; exit 1; fi
+	python3 scripts/compare_abstract.py $(OLD_LEF) $(VIEWS)/cda.lef
