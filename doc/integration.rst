@@ -100,8 +100,15 @@ Release 2.0 keeps every pin of releases 1.1 and 1.2 in its place, layer and
 shape (the floorplan places them from ``flow/pins.txt``), with the same
 outline and macro placement, so its abstract has the same pins. Its
 obstructions follow the new cell placement, and its netlist, parasitics and
-timing models are new. The abstract of 2.0 was not compared with 1.2's as a
-file after the pins were fixed.
+timing models are new. The abstract of the 2.0 release build was compared
+with 1.2's by ``make abstract-compare`` (``runs/release_2_0.rst``): all 143
+pins have the same shapes, layers, direction and use, and the obstructions,
+outline, site and header are the same. Only the antenna figures differ,
+since they follow the wiring inside the block: ``rst_n``, ``ring_rst_n``,
+``scan_en`` and ``scan_mode`` now each enter one ``sg13g2_buf_16``
+(``ANTENNAGATEAREA`` 1.4508 um2, 0.18 to 0.46 in 1.2), and the largest
+partial area ratio of any pin fell from 230 (``clk``) to 111. The chip's
+antenna check reads the 2.0 figures from the new abstract.
 
 The port delays of each SDC count from the clock arrival at the block's
 port registers, which differs by corner. With ``L`` the reference register's

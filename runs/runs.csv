@@ -18,3 +18,4 @@ eco_1_2_90d44a9,rtl,16,sign-off,0.451,0.00,0.079,0,0,1770101,61.6,87677
 trees_00d5d10,rtl,16,sign-off slack and electrical,0.256,0.00,0.077,0 short edges,0,not recorded,not recorded,87677
 spares_a6174b1,rtl,16,sign-off,0.124,0.00,0.053,0 short edges,0,1810380,62.5,87677
 release_2_0_95c99ad,rtl,16,sign-off,0.245,0.00,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800430,62.3,87677
+release_2_0_a264018,rtl,16,sign-off (clean build; the --release run in release_2_0.rst),0.245,0.00,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800430,62.3,87677
