@@ -42,7 +42,8 @@ if {$top eq "cda"} {
     read_rtl -top $top {*}$files
 }
 link_design $top
-read_sdc -read_dir /opt/signoff $sdc
+# The constraints read the core period from design.json in the project folder
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc
 
 # Build at high effort
 # It gave 1.4% less cell area than the default effort on the gated RTL, for

@@ -47,7 +47,9 @@ if grep -q "input .*\bscan_en\b" "$unit_file" && ! grep -q "\bscan_en\b" "$ref_f
 fi
 
 # The unit's clock only, so that synthesis reads no port of the top
-echo "create_clock -name clk -period 8.68 [get_ports clk]" > "$run_dir/unit.sdc"
+period=$(python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])") \
+    || { echo "FAIL: design.json gives no clk period"; exit 1; }
+echo "create_clock -name clk -period $period [get_ports clk]" > "$run_dir/unit.sdc"
 for file in "$@"; do realpath "$file"; done > "$run_dir/rtl.list"
 
 echo "unit_equiv: synthesis of $unit"
