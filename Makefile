@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/cda.toml
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := scripts/stamp.sh
 STAGE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) CONSTRAINTS_DIR=constraints NETLIST=$(BUILD)/synth/cda.v $(FLOW_SETTINGS)
-FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc
+FLOW_COMMON := flow/config.mk flow/setup.tcl flow/checks.tcl constraints/func.sdc design.json
 
 .PHONY: all ci tech synth floorplan place trees detail-place picture early bench bench-sim equiv \
 	capture-latency withdrawn-shape floorplan-check timing-classes signoff clean FORCE
@@ -29,7 +29,7 @@ $(TECH)/memories.lef.list: $(TECH)/tech.stamp
 # Synthesis
 synth: $(BUILD)/synth/cda.v
 $(BUILD)/synth.stamp: FORCE $(TECH)/memories.lef.list
-	@STAMP_SETTINGS="LANES=$(LANES)" $(STAMP) $@ $(RTL) tools/synth.tcl constraints/func.sdc $(TECH)/memories.slow_1p08V_125C.list
+	@STAMP_SETTINGS="LANES=$(LANES)" $(STAMP) $@ $(RTL) tools/synth.tcl constraints/func.sdc design.json $(TECH)/memories.slow_1p08V_125C.list
 $(BUILD)/synth/cda.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/synth
 	@realpath $(RTL) > $(BUILD)/rtl.list

@@ -28,7 +28,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
+    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,8 +1,22 @@
 # Functional mode constraints
 source /opt/signoff/sdc.tcl
 
+# Core period from the design description
+# Every file that times the core takes the period from design.json, so that a
+# speed grade changes one line.
+set design_file [file normalize [file join [file dirname [info script]] .. design.json]]
+if {![file exists $design_file]} {
+    set design_file design.json
+}
+set handle [open $design_file]
+set found [regexp {"port": "clk", "period_ns": ([0-9.]+)} [read $handle] -> core_period]
+close $handle
+if {!$found} {
+    error "no clk period in $design_file"
+}
+
 # Core clock
-create_clock -name clk -period 8.68 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -56,7 +70,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # Asynchronous resets
 # Both resets are asserted at any time and released through their own
 # synchronizer, so only their path to the synchronizer stages is bounded.
-set_max_delay 8.68 -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
+set_max_delay $core_period -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
 # The reset pins are asynchronous, so no hold relation to either clock exists.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -64,15 +78,15 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The held word is stable from before the request rises until the acknowledge
 # returns, so it is bounded to one core period and not held.
 set config_word [get_cells -hierarchical {*held_ctrl* *held_scr_x* *held_scr_y* *held_pilot* *held_thresh*}]
-set_max_delay 8.68 -from $config_word -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from $config_word -to [get_clocks clk] -ignore_clock_latency
 # The held word is stable while the core loads it.
 set_false_path -hold -from $config_word -to [get_clocks clk]
 # The request reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk] -ignore_clock_latency
 # The synchronizer resolves the request, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk]
 # The acknowledge reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk] -ignore_clock_latency
 # The synchronizer resolves the acknowledge, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk]
 
@@ -80,14 +94,14 @@ set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks
 # The held status word changes only after the ring has acknowledged the last
 # one, so it is bounded to one core period and not held.
 set status_word [get_cells -hierarchical {*stat_state* *stat_boundary* *stat_nactive* *stat_slot_count* *stat_events*}]
-set_max_delay 8.68 -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
 # The held status word is stable while the ring loads it.
 set_false_path -hold -from $status_word -to [get_clocks ring_clk]
 # The request reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency
 # The synchronizer resolves the request, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk]
 # The acknowledge reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk] -ignore_clock_latency
 # The synchronizer resolves the acknowledge, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk]

@@ -1,6 +1,20 @@
 # Scan shift mode constraints
 source /opt/signoff/sdc.tcl
 
+# Core period from the design description
+# Every file that times the core takes the period from design.json, so that a
+# speed grade changes one line.
+set design_file [file normalize [file join [file dirname [info script]] .. design.json]]
+if {![file exists $design_file]} {
+    set design_file design.json
+}
+set handle [open $design_file]
+set found [regexp {"port": "clk", "period_ns": ([0-9.]+)} [read $handle] -> core_period]
+close $handle
+if {!$found} {
+    error "no clk period in $design_file"
+}
+
 # Core clock at the shift rate
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.0 [get_clocks clk]
@@ -51,15 +65,15 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # The held word is stable from before the request rises until the acknowledge
 # returns, so it is bounded to one core period and not held.
 set config_word [get_cells -hierarchical {*held_ctrl* *held_scr_x* *held_scr_y* *held_pilot* *held_thresh*}]
-set_max_delay 8.68 -from $config_word -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from $config_word -to [get_clocks clk] -ignore_clock_latency
 # The held word is stable while the core loads it.
 set_false_path -hold -from $config_word -to [get_clocks clk]
 # The request reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk] -ignore_clock_latency
 # The synchronizer resolves the request, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *cfg_req_q*] -to [get_clocks clk]
 # The acknowledge reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk] -ignore_clock_latency
 # The synchronizer resolves the acknowledge, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk]
 
@@ -67,14 +81,14 @@ set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks
 # The held status word changes only after the ring has acknowledged the last
 # one, so it is bounded to one core period and not held.
 set status_word [get_cells -hierarchical {*stat_state* *stat_boundary* *stat_nactive* *stat_slot_count* *stat_events*}]
-set_max_delay 8.68 -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
 # The held status word is stable while the ring loads it.
 set_false_path -hold -from $status_word -to [get_clocks ring_clk]
 # The request reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency
 # The synchronizer resolves the request, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk]
 # The acknowledge reaches only the first stage of its synchronizer.
-set_max_delay 8.68 -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $core_period -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk] -ignore_clock_latency
 # The synchronizer resolves the acknowledge, so it has no hold relation.
 set_false_path -hold -from [get_cells -hierarchical *stat_ack_q*] -to [get_clocks clk]

@@ -12,18 +12,20 @@ mkdir -p "$out"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 runs=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
-if [ -z "$rtl" ] || [ -z "$bench" ] || [ -z "$runs" ]; then
-    echo "FAIL: design.json lists no RTL, bench files or runs"
+period=$(python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])")
+if [ -z "$rtl" ] || [ -z "$bench" ] || [ -z "$runs" ] || [ -z "$period" ]; then
+    echo "FAIL: design.json lists no RTL, bench files, runs or clk period"
     exit 1
 fi
 
 # Run each
+echo "bench sim: clk period $period ns from design.json"
 failed=0
 count=0
 for run in $runs; do
     name=${run#+test=}
     count=$((count + 1))
-    if "${SIM:-tools/sim}" cda_tb "$run" +period_ns=8.68 "$@" $rtl $bench > "$out/$name.log" 2>&1 \
+    if "${SIM:-tools/sim}" cda_tb "$run" +period_ns="$period" "$@" $rtl $bench > "$out/$name.log" 2>&1 \
         && [ "$(tail -1 "$out/$name.log")" = "BENCH PASS" ]; then
         echo "bench sim: $name passed"
     else

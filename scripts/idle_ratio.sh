@@ -22,10 +22,15 @@ for file in "$netlist" "$database" "${bench[@]}"; do
 done
 mkdir -p "$out"
 
+# Read the core period
+period=$(python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])") \
+    || fail "design.json gives no clk period"
+echo "idle ratio: clk period $period ns from design.json"
+
 # Run the whole workload on the netlist for its windows
 echo "idle ratio: workload on $netlist"
 log=$out/workload.log
-$NETLIST_SIM cda_tb "$netlist" "${bench[@]}" +test=workload +period_ns=8.68 2>&1 | tee "$log" \
+$NETLIST_SIM cda_tb "$netlist" "${bench[@]}" +test=workload +period_ns="$period" 2>&1 | tee "$log" \
     | grep --line-buffered -E '^\[|^FIGURE|^BENCH'
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || fail "the workload run ended with status $status (log $log)"
@@ -57,7 +62,7 @@ window() {
     options=$(sed -e "s|\bSAIF\b|$saif|; s|\bSCOPE\b|$scope|; s|\bFROM_PS\b|$from_ps|" <<< "$SIM_ACTIVITY")
     echo "idle ratio: $label window on $netlist"
     rm -f "$saif"
-    $NETLIST_SIM power_window "$netlist" "${bench[@]}" scripts/power_window.sv +test=workload +period_ns=8.68 \
+    $NETLIST_SIM power_window "$netlist" "${bench[@]}" scripts/power_window.sv +test=workload +period_ns="$period" \
         +window_end_ns="$end" $options 2>&1 | tee "$out/$label.log" | grep --line-buffered '^\['
     status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || fail "the $label window run ended with status $status (log $out/$label.log)"

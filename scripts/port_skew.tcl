@@ -142,7 +142,12 @@ proc arrival {pin} {
 # Find the registers on port paths
 # Inputs are followed forward to their endpoints and outputs back to their
 # startpoints. Ports are grouped by the clock that times them.
-set periods {clk 8.68 ring_clk 40.0}
+# Take each period from the constraints, which read it from design.json
+set periods {}
+foreach clock {clk ring_clk} {
+    dict set periods $clock [get_property [get_clocks $clock] period]
+}
+puts "port skew: periods $periods ns"
 set port_groups {
     clk {smp_valid smp_trigger smp_i[*] smp_q[*] res_ready res_valid res_last res_data[*]}
     ring_clk {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}

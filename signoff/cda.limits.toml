@@ -14,13 +14,13 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 8.68
+max_delay_ns = 8.138
 
-# Core clock, 115.2 MHz (30 times the chip rate)
+# Core clock, 122.88 MHz (32 times the chip rate)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.68
+period_ns = 8.138
 uncertainty_ns = [0.05, 0.26]
 
 # Register ring clock, 25 MHz, asynchronous to the core
