@@ -45,6 +45,8 @@ if {[info exists ::env(FLOW_HOME)]} {
 }
 source [file join $platform setRC.tcl]
 
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 # Read both modes behind the built tree
 # Port budgets count from the mean register arrival, so the SDC is read again
 # whenever the tree changes. Functional mode keeps the slow and fast scenes,

@@ -36,6 +36,9 @@ foreach port [get_ports {scan_in[*]}] {
 }
 detailed_placement
 
+# Take the read macros off the register tree
+detach_macro_clocks
+
 # Build the trees on clk and ring_clk
 # The six branch gates of the top stay on clk itself, and the register-group
 # gates of the units sit behind them. Each gate gets its own tree behind it,
@@ -52,9 +55,16 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}$cts_options
 
+# Clock the read macros early
+read_constraints
+estimate_parasitics -placement
+build_macro_branches
+detailed_placement
+
 # Time the tree
 read_constraints
 estimate_parasitics -placement
+report_macro_branches tree
 report_clock_skew
 report_clock_latency
 report_branches

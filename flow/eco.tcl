@@ -88,6 +88,7 @@ write_spef $spef
 read_spef $spef
 report_clock_skew
 report_branches
+report_macro_branches extracted
 report_corners extracted
 puts "eco: [count_electrical] pins over a slew, load or fanout limit after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

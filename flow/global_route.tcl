@@ -50,6 +50,7 @@ check_placement -verbose
 # Time both corners
 estimate_parasitics -global_routing
 report_clock_skew
+report_macro_branches global_route
 report_corners global_route
 report_check_types -max_fanout -max_slew -max_capacitance -violators
 

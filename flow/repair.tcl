@@ -32,6 +32,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
 report_branches
+report_macro_branches repaired
 report_corners repaired
 report_check_types -max_fanout -max_slew -max_capacitance -violators
 

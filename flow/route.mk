@@ -3,7 +3,7 @@
 
 ROUTE := build/route
 ROUTE_PLACED := $(BUILD)/detail_place.odb
-ROUTE_COMMON := flow/corners.tcl flow/checks.tcl flow/tree_nets.tcl constraints/func.sdc constraints/shift.sdc design.json
+ROUTE_COMMON := flow/corners.tcl flow/macro_clocks.tcl flow/checks.tcl flow/tree_nets.tcl constraints/func.sdc constraints/shift.sdc design.json
 ROUTE_ENV := TECH_DIR=$(TECH) FLOW_DIR=$(ROUTE) CONSTRAINTS_DIR=constraints PLACED_DB=$(ROUTE_PLACED) \
 	CTS_OPTIONS="$(PNR_CTS_OPTIONS)" ROUTE_OPTIONS="$(PNR_ROUTE_OPTIONS)"
 ROUTE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -198,5 +198,6 @@ read_spef $spef
 report_clock_skew
 report_clock_latency
 report_branches
+report_macro_branches extracted
 report_corners extracted
 report_check_types -max_fanout -max_slew -max_capacitance -violators
