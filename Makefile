@@ -63,7 +63,7 @@ $(BUILD)/trees.def: $(BUILD)/trees.stamp
 # Repair and detailed placement
 detail-place: $(BUILD)/detail_place.def
 $(BUILD)/detail_place.stamp: FORCE $(BUILD)/trees.def
-	@$(STAMP) $@ $(BUILD)/trees.odb $(FLOW_COMMON) flow/tree_nets.tcl flow/detail_place.tcl
+	@$(STAMP) $@ $(BUILD)/trees.odb $(FLOW_COMMON) flow/tree_nets.tcl flow/detail_place.tcl flow/capture_mux.tcl
 $(BUILD)/detail_place.def: $(BUILD)/detail_place.stamp
 	$(STAGE_ENV) $(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place.log
 	$(PNR_LOG_CHECK) $(BUILD)/detail_place.log

@@ -13,6 +13,10 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 repair_design
 
+# Size the capture mux for its wires
+source [file join [file dirname [info script]] capture_mux.tcl]
+drive_capture_mux 150 sg13g2_buf_4
+
 # Legalize
 detailed_placement
 optimize_mirroring
