@@ -45,6 +45,47 @@ if {[info exists ::env(FLOW_HOME)]} {
 }
 source [file join $platform setRC.tcl]
 
+# Wire capacitance of each corner
+# Sign-off extracts the slow corner at 1.12 and the fast corner at 0.88 times
+# the nominal capacitance. Estimates and extractions here take the same
+# factors, so that repair sees the loads that sign-off times. On nominal
+# loads repair left one-drive gates and its own one-drive buffers on wires
+# of 100 fF and more that sign-off then read up to 0.2 ns slower.
+set ::corner_cap_scale {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
+proc set_corner_rc {} {
+    set handle [open [file join $::platform setRC.tcl]]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set scale [dict get $::corner_cap_scale $scene]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+                set_layer_rc -corner $scene -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+                set_wire_rc -corner $scene -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+            }
+        }
+    }
+}
+
+# Read an extraction at each corner's capacitance
+# The SPEF's capacitance unit takes the factor, as in the hand-off views.
+proc read_extraction {spef} {
+    set written {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set scale [dict get $::corner_cap_scale $scene]
+        set scaled [file rootname $spef].cap$scale.spef
+        if {$scale ni $written} {
+            exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $scaled
+            if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $scaled}]} {
+                error "corners: $scaled is not scaled"
+            }
+            lappend written $scale
+        }
+        read_spef -corner $scene $scaled
+    }
+}
+
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
 # Read both modes behind the built tree
@@ -65,6 +106,7 @@ proc read_constraints {} {
     }
     set_propagated_clock [all_clocks]
     set_mode func
+    set_corner_rc
 }
 
 # Print setup and hold slack of each mode at each corner

@@ -15,7 +15,7 @@ proc count_electrical {} {
 read_db [file join $flow_dir route.odb]
 read_constraints
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
-read_spef [file join $flow_dir route.spef]
+read_extraction [file join $flow_dir route.spef]
 set electrical [count_electrical]
 puts "eco: $electrical pins over a slew, load or fanout limit"
 
@@ -47,10 +47,10 @@ size_tree_buffers 0.8 0.8 3 {}
 read_constraints
 
 # Repair setup on the extracted wires
-# A memory's read data winds round the macro to registers that the selection
-# logic pulls away from it, longer than global routing foretold. Sign-off
-# takes the slow corner's capacitance 12% above this extraction, which cost
-# up to 0.17 ns on those paths, so setup keeps a margin of 0.25 ns here.
+# Nets that leave a macro channel wind round the macro, longer than global
+# routing foretold, and only this repair sees them. The extraction is read at
+# sign-off's capacitance of each corner, and setup keeps a margin of 0.25 ns
+# for the nets that this repair routes again.
 repair_timing -setup -setup_margin 0.25 -skip_gate_cloning
 
 # Pad hold on the extracted wires
@@ -85,7 +85,7 @@ save_stage eco
 set spef [file join $flow_dir eco.spef]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef $spef
-read_spef $spef
+read_extraction $spef
 report_clock_skew
 report_branches
 report_macro_branches extracted

@@ -194,7 +194,7 @@ save_stage route
 set spef [file join $flow_dir route.spef]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef $spef
-read_spef $spef
+read_extraction $spef
 report_clock_skew
 report_clock_latency
 report_branches

@@ -35,3 +35,15 @@ if {[info exists ::env(FLOW_HOME)]} {
     set platform /opt/orfs/flow/platforms/ihp-sg13g2
 }
 source [file join $platform setRC.tcl]
+
+# Take the slow corner's wire capacitance as sign-off does
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance.
+set handle [open [file join $platform setRC.tcl]]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * 1.12}]
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -$kind -resistance $res -capacitance [expr {$cap * 1.12}]
+    }
+}
+close $handle
