@@ -225,6 +225,29 @@ dict for {name root} $roots {
         set rx $cx
         set ry $cy
     }
+
+    # Repeat the long raw reset wires
+    # A raw reset runs from its north pin to its synchronizer mid-core, and a
+    # pulse coupled onto that wire resets the synchronizer at once. With a
+    # sg13g2_buf_16 at the pin and double spacing, the router's estimate still
+    # put the core one at 0.66 of the supply, so the wire gets a
+    # sg13g2_buf_16 at least every 250 um.
+    if {[string match *_reset_in $name] && [llength $nodes] == 1} {
+        lassign [lindex $nodes 0] below lx ly
+        set segments [expr {int(ceil((abs($rx - $lx) + abs($ry - $ly)) / 250.0))}]
+        for {set step 1} {$step < $segments} {incr step} {
+            incr level
+            set px [expr {$lx + ($rx - $lx) * $step / double($segments)}]
+            set py [expr {$ly + ($ry - $ly) * $step / double($segments)}]
+            lassign [make_buffer "tree_${name}_${level}_0" sg13g2_buf_16 $px $py] inst net
+            $below connect $net
+            lappend tree_nets $net
+            set below [$inst findITerm A]
+            set nodes [list [list $below $px $py [dict get $buffer_input sg13g2_buf_16]]]
+        }
+        puts "trees: $name repeated [expr {$segments - 1}] times over [format %.0f [expr {abs($rx - $lx) + abs($ry - $ly)}]] um"
+    }
+
     set master [pick_buffer [group_load $rx $ry $nodes]]
     if {[string match *_reset* $name] || $name eq "scan_mode"} {
         set master sg13g2_buf_16
@@ -249,13 +272,13 @@ dict for {name root} $roots {
 # Hold the strong upper buffers
 # Area recovery in the repair steps took these back to small cells: reset
 # slews rose to 0.86 ns and the root reset net's coupling estimate to 0.76 of
-# the supply. The reset levels above the leaves, the whole scan_mode tree
-# and the two top levels of scan_en keep the cells chosen here; the other
-# buffers stay free for sizing.
+# the supply. The reset levels above the leaves, the raw resets' repeaters,
+# the whole scan_mode tree and the two top levels of scan_en keep the cells
+# chosen here; the other buffers stay free for sizing.
 set held 0
 foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {[regexp {^tree_(core|ring)_reset_([0-9]+)_[0-9]+$} $inst_name -> kind level] && $level >= 2
+    if {[regexp {^tree_(core|ring)_reset(_in)?_([0-9]+)_[0-9]+$} $inst_name -> kind raw level] && $level >= 2
         || [regexp {^tree_scan_en_([0-9]+)_[0-9]+$} $inst_name -> level] && $level >= 4
         || [regexp {^tree_[a-z_]+_root$} $inst_name] || [string match tree_scan_mode_* $inst_name]} {
         set held_insts($inst_name) 1
