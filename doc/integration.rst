@@ -6,6 +6,14 @@ once per RF port. This guide gives you what you need to place, connect, time
 and power it at the chip level. The ports, the ring frame and the register
 map are in the interface document.
 
+Releases 1.0, 1.1, 1.2 and 2.0 are 115.2 MHz parts (8.68 ns), each signed
+off against the limits in its own commit. Release 3.0 is the 122.88 MHz
+speed grade (8.138 ns, 32 times the chip rate). Its function, ports, pins,
+outline, macros and their placement, modes and ``ring_clk`` are those of
+release 2.0, and its capture map and capture read latency are unchanged.
+Its timing models and SDC are for 122.88 MHz, so time a 3.0 instance only
+with the 3.0 views.
+
 Capture map
 -----------
 
@@ -44,7 +52,7 @@ wire from the macro to the mux and the bank-select mux (two levels of 2:1,
 steered by the bank of the last read, held in a register) into the read
 register, which the third cycle uses. That one-cycle path from the macro's
 clock to the read register is the block's tightest path: the macro's
-clock-to-output takes about 6.6 ns of the 8.68 ns period at the slow
+clock-to-output takes about 6.6 ns of the 8.138 ns period at the slow
 corner. The banks stand along the south edge with their pins facing the
 logic, so the wire stays short.
 
@@ -59,7 +67,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view in ``build/views/`` from the routed block
-of release 2.0, and ``make signoff`` builds and checks them. None is
+of release 3.0, and ``make signoff`` builds and checks them. None is
 committed.
 
 .. list-table::
@@ -96,19 +104,23 @@ committed.
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Read each model with the SDC of the same mode and corner.
 
-Release 2.0 keeps every pin of releases 1.1 and 1.2 in its place, layer and
-shape (the floorplan places them from ``flow/pins.txt``), with the same
-outline and macro placement, so its abstract has the same pins. Its
-obstructions follow the new cell placement, and its netlist, parasitics and
-timing models are new. The abstract of the 2.0 release build was compared
-with 1.2's by ``make abstract-compare`` (``runs/release_2_0.rst``): all 143
-pins have the same shapes, layers, direction and use, and the obstructions,
-outline, site and header are the same. Only the antenna figures differ,
-since they follow the wiring inside the block: ``rst_n``, ``ring_rst_n``,
-``scan_en`` and ``scan_mode`` now each enter one ``sg13g2_buf_16``
-(``ANTENNAGATEAREA`` 1.4508 um2, 0.18 to 0.46 in 1.2), and the largest
-partial area ratio of any pin fell from 230 (``clk``) to 111. The chip's
-antenna check reads the 2.0 figures from the new abstract.
+Release 3.0 keeps every pin of release 2.0, and so of releases 1.1 and 1.2,
+in its place, layer and shape (the floorplan places them from
+``flow/pins.txt``), with the same outline and macro placement, so its
+abstract has the same pins. Its obstructions follow the new cell placement,
+and its netlist, parasitics and timing models are new. The comparison of
+the 3.0 abstract with 2.0's by ``make abstract-compare`` is in the release
+record of 3.0 (``runs/release_3_0.rst``).
+
+The abstract of the 2.0 release build was compared with 1.2's in the same
+way (``runs/release_2_0.rst``): all 143 pins had the same shapes, layers,
+direction and use, and the obstructions, outline, site and header were the
+same. Only the antenna figures differed, since they follow the wiring inside
+the block: ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode`` each
+enter one ``sg13g2_buf_16`` from 2.0 on (``ANTENNAGATEAREA`` 1.4508 um2,
+0.18 to 0.46 in 1.2), and the largest partial area ratio of any pin fell
+from 230 (``clk``) to 111. The chip's antenna check reads the figures from
+the abstract of the release that it places.
 
 The port delays of each SDC count from the clock arrival at the block's
 port registers, which differs by corner. With ``L`` the reference register's
@@ -129,10 +141,12 @@ the README's table:
 * The models cannot remove the pessimism of the clock path shared by a
   port register and the reference register, which the flat sign-off run
   removes. At the ports they are therefore pessimistic, up to the spread of
-  the reference register's clock arrival at outputs (0.31 ns on ``clk`` and
-  0.10 ns on ``ring_clk`` at the slow corner) and more at some inputs: the
-  slow model's hold at ``smp_valid`` reads 0.43 ns where sign-off lists
-  1.31 ns for the one endpoint at which ``smp_valid`` starts the worst path.
+  the reference register's clock arrival at outputs and more at some
+  inputs. In release 2.0 the spread was 0.31 ns on ``clk`` and 0.10 ns on
+  ``ring_clk`` at the slow corner, and the slow model's hold at
+  ``smp_valid`` read 0.43 ns where sign-off listed 1.31 ns for the one
+  endpoint at which ``smp_valid`` started the worst path. The figures of
+  3.0 are in its release record.
   The check holds every port to at most 0.03 ns above sign-off, and each
   output to at most the spread plus 0.09 ns below it; an input's lower
   figure is printed, because sign-off lists an input only at the endpoints
@@ -186,19 +200,24 @@ alternating across the core. Join each strap from the chip's TopMetal2 grid
 with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
-The sign-off run of release 2.0 passed this limit (the figure is in its
-report); release 1.1 measured 0.023% (0.28 mV). That
-figure leaves out the chip's own grid above those pins, whose drop adds to
-it at the cells and must be budgeted by the chip.
+Release 3.0 draws more power at its faster clock, so its drop is measured
+again, and the figure is in the release record of 3.0. The sign-off run of
+release 2.0 passed this limit, and release 1.1 measured 0.023% (0.28 mV).
+These figures leave out the chip's own grid above those pins, whose drop
+adds to them at the cells and must be budgeted by the chip.
 
 Clocks and resets
 -----------------
 
-``clk`` (115.2 MHz) and ``ring_clk`` (25 MHz) are asynchronous. Each has a
-tree of its own in the block, and the block's six branch clock gates sit at
-the first level of the ``clk`` tree, so the insertion delay at ``clk``
-includes one gate. Register groups inside the block have a second gate of
-their own, but no register at a port does. Both resets are asserted asynchronously and released through
+``clk`` (122.88 MHz in release 3.0) and ``ring_clk`` (25 MHz) are
+asynchronous. Each has a tree of its own in the block, and the block's six
+branch clock gates sit at the first level of the ``clk`` tree, so the
+insertion delay at ``clk`` includes one gate. Register groups inside the
+block have a second gate of their own, but no register at a port does.
+Inside the block the capture and accumulator macros are clocked about
+0.4 ns ahead of their read registers, from branches of their own within the
+gated tree (the specification's "Capture read timing"). This asks nothing of
+the chip. Both resets are asserted asynchronously and released through
 two-stage synchronizers inside the block, so in operation they need no
 timing relation to their clocks. In scan test they do (see Scan). Each reset
 may be used alone:
@@ -234,9 +253,9 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - 214
 
 The chain lengths are those of the release 2.0 layout, and equal those of
-releases 1.1 and 1.2. The spare flops are on no chain. The project's
-scan-shift script shifts a pattern through every chain of its routed
-netlist.
+releases 1.1 and 1.2. Those of release 3.0 are in its release record. The
+spare flops are on no chain. The project's scan-shift script shifts a
+pattern through every chain of its routed netlist.
 
 Every clock gate of the block (the six branch gates and the 182
 register-group gates) has its test pin on ``scan_en``. While ``scan_en`` is
@@ -264,9 +283,9 @@ keep to these rules:
   value. A second capture edge would need each gate's latch modelled edge by
   edge, with the SRAM read data unknown.
 * Give the ``clk`` and ``ring_clk`` capture edges at least 10 ns apart. The
-  configuration and status crossings are bounded to 8.68 ns and have no
-  hold relation, so nearer edges make their first synchronizer stages
-  unpredictable.
+  configuration and status crossings are bounded to one core period
+  (8.138 ns) and have no hold relation, so nearer edges make their first
+  synchronizer stages unpredictable.
 * Release ``rst_n`` and ``ring_rst_n`` before the first shift edge and hold
   them released through shift and capture. ``scan_mode`` hands both straight
   to the flops, so in test they are inputs of the shift mode with the same
@@ -279,9 +298,10 @@ keep to these rules:
   them; the block's checks do not make or time them.
 
 Release 1.1's layout had the test pins on ``scan_mode``, which held every
-gate open in capture. Patterns made for it do not fit releases 1.2 and 2.0.
+gate open in capture. Patterns made for it do not fit any later release.
 Patterns made for release 1.2 must be made again for release 2.0 too,
-because its cells, the order of its chains and its netlist are new.
+because its cells, the order of its chains and its netlist are new, and
+patterns made for 2.0 must be made again for 3.0 for the same reason.
 
 The project's scan-capture script checks the capture behaviour on the
 routed netlist, in the simulator without delays. It loads 16 random
@@ -388,8 +408,9 @@ To use a spare in a metal-only change:
 2. Wire the output to the loads of the fix.
 3. For the flop, wire its clock to a leaf of the ``clk`` or ``ring_clk``
    tree with room and its reset to a leaf of the reset tree of that domain.
-   Every reset tree buffer has a free load, and 4,044 of the 4,094 clock
-   leaf nets drive fewer than eight registers.
+   Every reset tree buffer has a free load. In release 2.0, 4,044 of the
+   4,094 clock leaf nets drove fewer than eight registers, and the release
+   record of 3.0 gives its own count.
 4. Keep the new flop testable: put the cluster's ``sg13g2_mux2_1`` in front
    of its D as a scan multiplexer, with its select on a free ``scan_en``
    leaf load, and splice the flop into the nearest chain, which grows by
@@ -418,10 +439,11 @@ Checks run on the layout
 The sign-off run's DRC is the kit's KLayout deck with its main rules and no
 waiver; the kit's extra rules, which a whole run leaves out above 10,000
 cells, were run on their own on the GDS of release 2.0 (``95c99ad``) and
-passed in 62 minutes. Its LVS extracts the GDS and compares every pin of every instance
-with the database. The SRAM macros are black boxes to both: their pins are
-compared, and spacing and shorts to their metal are checked, not their
-insides. The block holds filler cells but no metal or active fill, and its
+passed in 62 minutes. They are run once on the 3.0 GDS too, and the result
+is in the release record of 3.0. The sign-off run's LVS extracts the GDS and
+compares every pin of every instance with the database. The SRAM macros are
+black boxes to both: their pins are compared, and spacing and shorts to
+their metal are checked, not their insides. The block holds filler cells but no metal or active fill, and its
 density was not checked, so the chip's fill and density check cover it.
 
 Two instances on one die

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115.2 MHz
+     - core clock, 122.88 MHz
    * - ``rst_n``
      - in
      - 1
@@ -114,7 +114,7 @@ port in the cycle of the sample, so a configuration word that arrives in that
 same cycle counts as arriving during the slot.
 
 Valid samples may come with any gaps. The chip rate of a real signal is one
-sample every 30 cycles; the testbench may send one per cycle.
+sample every 32 cycles; the testbench may send one per cycle.
 
 The host must set ``SCR_X`` and ``SCR_Y`` to the generator states of chip 0
 of the slot to be analysed. The slot boundary must lie in the first 256 chips

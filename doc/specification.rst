@@ -26,7 +26,7 @@ Clocks and domains
      - frequency
      - logic
    * - ``clk``
-     - 115.2 MHz (8.68 ns), 30 times the 3.84 Mcps chip rate
+     - 122.88 MHz (8.138 ns), 32 times the 3.84 Mcps chip rate
      - everything except the ring node
    * - ``ring_clk``
      - 25 MHz (40 ns), asynchronous to ``clk``
@@ -35,6 +35,14 @@ Clocks and domains
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``). Each is
 asserted asynchronously and released through ``cda_reset_sync`` in its own
 domain. In scan test (``scan_mode`` = 1) the synchronizers are bypassed.
+
+Release 3.0 is the 122.88 MHz speed grade. Releases up to 2.0 are the
+115.2 MHz part (8.68 ns). Function, ports, pins, outline, macros and their
+placement, modes and ``ring_clk`` are the same in both. The core period is
+held in one place, the ``clk`` entry of ``design.json``. The constraints of
+both modes, the bench and idle-ratio runs and the port-skew script read it
+from there, so a change of that entry redoes synthesis and every stage, and
+every bound below that is stated as one core period follows it.
 
 Operation
 ---------
@@ -543,7 +551,7 @@ write of 1 clears.
 Single bits use two-stage synchronizers (``cda_sync``). Each held word is
 stable from before its request rises until after acknowledge is seen, so its
 bits need no synchronizer. Each crossing is bounded by ``set_max_delay`` of
-8.68 ns with ``set_false_path -hold``.
+one core period (8.138 ns) with ``set_false_path -hold``.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -706,6 +714,12 @@ bits ``4e+3:4e`` of ``pack_nibble`` carry the symbol's 4-bit decision (0 for
 padding), which ``cda_reconstruct`` shifts into the top of that slot's word
 register.
 
+The paths from the decision unit's taps into the reconstruct unit's entry
+words and ideal output are among the longest at 122.88 MHz. They are met
+without moving the entry registers and without a register on the boundary
+(section "Decision unit timing"), so the hand-off keeps its cycle and
+neither unit's schedule changes.
+
 The reconstruct unit's word registers serve both units, because they are
 needed in different sweeps. In symbol sweeps (kinds 3 and 4) they hold the
 symbol words while these are packed, and they do not rotate. A finished word
@@ -729,14 +743,105 @@ top, for the test pins of its gates.
 Capture read timing
 -------------------
 
-The capture read is the tightest path of the block. The 512x64 macro's
-clock-to-output at the slow corner is 6.42 to 6.59 ns over its load and slew
-range, up to 6.92 ns with the 5% derate. Of the 8.68 ns period, 0.26 ns is
-uncertainty and about 0.33 ns the setup of the scan flop, which leaves about
-1.2 ns for the wire and two levels of 2:1 mux. The floorplan keeps the wire
-under about 450 um. If placed timing still misses, the capture macros' clock
-pins may be taken up to 0.5 ns early, which their negative address setup and
-0.85 ns address hold allow.
+The capture read is the tightest path of the block, and its three-cycle
+latency (section "Capture access") leaves no room for another stage. The
+512x64 macro's clock-to-output at the slow corner is 6.42 to 6.59 ns over
+its load and slew range, and up to 6.92 ns with the 5% derate. Of the
+8.138 ns period, 0.26 ns is uncertainty and about 0.37 ns is the setup of
+the scan flop with a slow data slew (0.3654 ns in the 2.0 layout read at
+8.138 ns), which leaves about 0.6 to 0.9 ns for the wire and the two levels
+of 2:1 mux. The floorplan keeps the wire under about 450 um.
+
+The mux as release 2.0 built it does not fit. In the 2.0 layout read at
+8.138 ns the mux and the hop took 1.04 ns: a one-drive repair buffer
+(0.21 ns), a one-drive AND-OR (``sg13g2_a22oi_1``) on 48 fF (0.61 ns) and a
+``sg13g2_nand2_1`` (0.22 ns). Thirteen capture read endpoints missed, the
+worst by 0.184 ns. Two changes in the flow close it, and the RTL is
+unchanged.
+
+**Mux drivers.** At detailed placement, every cell between the capture
+macros' outputs and the read register that drives more than 150 um of wire
+gets a ``sg13g2_buf_4`` beside it, or is swapped for its two-drive twin
+where the kit has one. The kit has no stronger ``a22oi``, so the AND-OR
+gates get the buffer. These cells are held through repair. In the first
+layout with them the mux and the hop took 0.53 ns.
+
+**Early macro branches.** The read macros are clocked ahead of the
+registers that take their read data. The clock tree stage does this in
+three steps:
+
+#. Before the register tree is built, the clock pins of the four capture
+   macros (``A_CLK``) and of both ports of the two accumulator macros
+   (``A_CLK`` and ``B_CLK``) are taken off their gated net. Both ports of an
+   accumulator macro move together, so that its read and write edges keep
+   one relation.
+#. After the tree is built, each group gets a ``sg13g2_buf_8`` at each
+   cluster of clock pins within 150 um, and a trunk buffer between the
+   clusters.
+#. The trunk is connected to a net of the same gated tree (behind
+   ``u_capture_gate`` or ``u_accum_gate``) that carries the clock upright,
+   behind an even number of inverters, and has a load free under the fanout
+   limit of 8. Every candidate net is timed in place, and the one that puts
+   the macros' mean clock arrival nearest 0.40 ns ahead of the mean arrival
+   of their read registers is kept. The stage fails unless that amount lies
+   within 0.25 to 0.50 ns, and every later stage reports it.
+
+The branch stays inside its gated tree, so the macros are gated with their
+branch and the idle gating is as before. The accumulator read (-0.070 ns
+at 8.138 ns in the 2.0 layout) takes the same treatment.
+
+The amount is derived from the capture read. At the worst clock-to-output,
+6.92 ns, the read through the 2.0 mux (1.04 ns) needs up to about 0.45 ns
+of help to fit the 7.51 ns left after uncertainty and setup, and the
+0.13 ns spread seen between 2.0 layouts of one netlist comes on top. The
+branch aims at 0.40 ns and accepts 0.25 to 0.50 ns, within the 0.5 ns that
+the floorplan kept in reserve for it. An early macro clock makes the hold of
+the macro's inputs easier and asks its setup to come sooner. With the
+0.51 ns that the mux drivers save, even the low end covers both.
+
+Other paths pay for the amount:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - effect
+     - figures
+   * - setup into the macros
+     - loses the amount
+     - least slack at 8.138 ns in the 2.0 layout: 2.61 ns at capture
+       ``A_DIN``, 1.61 ns at accumulator ``A_ADDR``, more than 3 ns at
+       every other macro input
+   * - hold from the macro outputs to the read registers, fast corner
+     - loses the amount
+     - over 2.1 ns without the branch, about 2.09 ns with it in the first
+       3.0 layout
+
+Hold into the macros gains the amount.
+
+In shift mode at 25 MHz the macros are on no chain and the branch is part of
+the same tree. The read registers shift from their chain neighbours, not
+from the macros, so the branch does not enter the shift paths. The amounts
+and slacks of the released layout are in the release record of 3.0.
+
+Decision unit timing
+--------------------
+
+The decision unit needed no RTL change for 122.88 MHz. In the 2.0 layout
+read at 8.138 ns, 19 endpoints inside the unit missed, and 3 endpoints from
+the unit into the reconstruct unit had less than 0.2 ns. Each of these paths
+had a one-drive gate or repair buffer on a wire of 80 to 220 fF. They met
+8.68 ns, so repair had left them alone. They were closed by repair at the
+new period, with the flow timing every wire at sign-off's corner
+capacitance (1.12 times nominal at the slow corner, 0.88 at the fast), both
+in the placement estimates and in the extraction of the routed stages.
+
+The decision unit is the largest unit (31,264 cells, 512,329 um2 of the
+1.40 mm2 of synthesized cell area, 36%). It fills the centre of the die from
+the south channel to the north edge, around the reconstruct unit. Its long
+paths start at table-entry registers (``ent_level`` and the taps) that fan
+out across the whole unit, so a region bound would not shorten them, and
+none is used.
 
 Clock gating and idle power
 ---------------------------
@@ -748,7 +853,10 @@ reconstruction, and result stream. The sequencer raises an enable one cycle
 before the branch needs its clock. While the engine is armed and waiting for a
 trigger only the input registers, the trigger logic, the sequencer, the
 configuration crossing and the ring domain are clocked. The standard-cell
-power in that state must be at most 15% of the full-load figure.
+power in that state must be at most 15% of the full-load figure. The early
+branches of the capture and accumulator macros (section "Capture read
+timing") are tapped inside their gated branches, so they are gated with
+them.
 
 Besides the branch gates, each register group that loads under one
 condition has a gate of its own, 166 + ``LANES`` in all (182 at the shipped
@@ -994,8 +1102,9 @@ then stepped up where the placement estimate gives more than 0.5 ns of slew
 at a leaf or 0.35 ns above it. The nets ahead of reset pins need more than
 slew: a long reset net, high in operation, that a switching neighbour pulls
 down by a large part of the supply can reset flops. The reset levels above
-the leaves, the roots of the raw resets and the whole ``scan_mode`` tree,
-which selects the raw reset at both synchronizers, are built of
+the leaves, the raw resets' roots and repeaters, and the whole
+``scan_mode`` tree, which selects the raw reset at both synchronizers, are
+built of
 ``sg13g2_buf_16``, and every net of the reset and ``scan_mode`` trees is
 routed at twice the usual spacing. The ``scan_en`` tree, with 2,421 nets,
 keeps the usual spacing. No noise analysis is part of the block's
@@ -1010,13 +1119,21 @@ gate at the centre of its registers, and a gate's test pin is a load of the
 ``scan_en`` tree, so each gate is moved there before the leaves are grouped.
 Each reset synchronizer, with its ``scan_mode`` multiplexer, is moved to the
 centre of its loads, so that the root net is short. The raw reset from the
-north pin is then the long wire. In operation it has no cycle to meet, and
-in shift mode it is an input within the 18 ns scan window. Each raw reset
-gets a short tree of its own: a ``sg13g2_buf_16`` at the pin and one buffer
-beside the synchronizer, which drives its two flops and its multiplexer.
+north pin is then the long wire. In operation it is bounded only by
+``set_max_delay`` of one core period (8.138 ns) to the synchronizer, and in
+shift mode it is an input within the 18 ns scan window. A pulse coupled onto
+that wire resets the synchronizer at once, and with a ``sg13g2_buf_16`` at
+the pin alone the router's coupling estimate put the raw core reset's root
+at 0.66 to 0.68 of the supply. Each raw reset therefore gets a short tree of
+its own: a ``sg13g2_buf_16`` at the pin, a ``sg13g2_buf_16`` repeater at
+least every 250 um along the wire, and one buffer beside the synchronizer,
+which drives its two flops and its multiplexer. Its nets are routed at
+double spacing, as the other reset nets are. The raw core reset, about
+717 um long, gets two repeaters and has four buffer levels. The raw ring
+reset, about 140 um long, gets none and has two.
 
 In functional mode the reset trees are timed for recovery and removal at
-8.68 ns, and the test enables are held by case analysis. In shift mode
+the core period, and the test enables are held by case analysis. In shift mode
 ``scan_en`` is timed from its port within the 18 ns scan window, and
 ``scan_mode`` is held at 1. The project's tree report (``make tree-report``)
 gives, for each tree at both corners, its levels, buffers, loads, free leaf
@@ -1027,9 +1144,9 @@ an inverted load or a slew above 1.5 ns.
 Spare cells
 -----------
 
-Release 2.0 is a full mask set, so it carries base-layer spare cells that a
-later functional fix can wire up by a metal-only change. The cells are
-placed in fixed clusters at the floorplan, before global placement
+Releases 2.0 and 3.0 are full mask sets, so they carry base-layer spare
+cells that a later functional fix can wire up by a metal-only change. The
+cells are placed in fixed clusters at the floorplan, before global placement
 (``flow/spares.tcl``).
 
 A cluster is twelve cells abutted on one row, 36 um long:
@@ -1082,14 +1199,16 @@ sides, so they get three clusters each on their centre line, at most 300 um
 apart. A cluster fits in the 50 um between a channel's two halos, and every
 channel flop lies within 150 um along and 45 um across of one.
 
-In all there are 100 clusters and 1,200 cells, 1.37% of the 87,677
-synthesized cells, in 13,608 um2 (0.30% of the core). Utilization at the
-floorplan, counted as cells and macros over the core area as everywhere in
-this document, is 53.96% with them, against 53.67% without. The synthesized
-count, as sign-off counts it, leaves the spares out. It is 1,210 cells above
+In all there are 100 clusters and 1,200 cells in 13,608 um2 (0.30% of the
+core). In release 2.0 they were 1.37% of the 87,677 synthesized cells, and
+utilization at the floorplan, counted as cells and macros over the core area
+as everywhere in this document, was 53.96% with them, against 53.67%
+without. The synthesized count, as sign-off counts it, leaves the spares
+out. Release 2.0's count is 1,210 cells above
 that of release 1.1, because synthesis of the RTL with the test pins on ``scan_en`` takes other
 choices across the units, not because the change itself adds logic. The
-worst flop lies 197.2 um from its nearest cluster on the routed layout, so
+worst flop lies 197.2 um from its nearest cluster on the routed layout of
+release 2.0, so
 the displacement of clusters from their grid-cell centres is covered by
 measure, not by the derivation above. The spare check
 (``make spare-check``) holds every spare input on a tie net of its own
@@ -1107,9 +1226,10 @@ decision logic and the result stream sit in the east, with the result pins
 on the east edge above the accumulators. The ring, scan, clock and reset pins
 are on the north edge.
 
-The pins were placed by side and group order for release 1.1, and release
-2.0 keeps each of them exactly where it was, with its layer and shape, so
-that the chip's floorplan and the block's abstract stay as they are. The
+The pins were placed by side and group order for release 1.1, and releases
+2.0 and 3.0 keep each of them exactly where it was, with its layer and
+shape, so that the chip's floorplan and the block's abstract stay as they
+are. The
 floorplan places them from a table (``flow/pins.txt``) written from the final
 DEF of release 1.2 by ``scripts/pin_table.py``. The die outline, the core and
 the macro placement are those of release 1.1 as well.
