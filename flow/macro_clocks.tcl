@@ -102,23 +102,39 @@ proc macro_branch_readers {group} {
     return [lsort -unique $clocks]
 }
 
-# Mean late arrival over pins at the slow corner
-proc macro_branch_mean {pins} {
+# Late rising arrival at a pin in one scene
+proc macro_branch_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 6 $pin
+    }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "macro clocks: no rising clk arrival at [get_full_name $pin] in scene $scene"
+    }
+    return $late
+}
+
+# Mean late arrival over pins, at the slow corner unless a scene is named
+proc macro_branch_mean {pins {scene ""}} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        if {$scene eq ""} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        } else {
+            set total [expr {$total + [macro_branch_arrival $pin $scene]}]
+        }
     }
     return [expr {$total / [llength $pins]}]
 }
 
 # Early amount of a group: readers' mean arrival less the macros'
-proc macro_branch_early {group} {
+# The amount is chosen and held on the slow corner's late arrivals.
+proc macro_branch_early {group {scene ""}} {
     set macro_pins [lmap iterm [macro_branch_pins $group] {
         get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
     set readers [macro_branch_readers $group]
-    set macro_arrival [macro_branch_mean $macro_pins]
-    set reader_arrival [macro_branch_mean $readers]
+    set macro_arrival [macro_branch_mean $macro_pins $scene]
+    set reader_arrival [macro_branch_mean $readers $scene]
     return [list [expr {$reader_arrival - $macro_arrival}] $macro_arrival $reader_arrival [llength $readers]]
 }
 
@@ -261,8 +277,10 @@ proc build_macro_branches {} {
 # Print the early amount of each group at both corners
 proc report_macro_branches {label} {
     foreach {group spec} $::macro_branch_groups {
-        lassign [macro_branch_early $group] early macro_arrival reader_arrival readers
-        puts [format "%s: %s macros %.3f ns early (macros %.3f ns, %d readers %.3f ns)" \
-            $label $group $early $macro_arrival $readers $reader_arrival]
+        foreach scene {slow fast} {
+            lassign [macro_branch_early $group $scene] early macro_arrival reader_arrival readers
+            puts [format "%s: %s macros %.3f ns early at the %s corner (macros %.3f ns, %d readers %.3f ns)" \
+                $label $group $early $scene $macro_arrival $readers $reader_arrival]
+        }
     }
 }
