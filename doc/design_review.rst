@@ -6,8 +6,10 @@ requirements, with concrete cases worked through it. A second reading added
 cases S1 to S5, a review of the change that answered S1 added rows
 C1 to C9, a review of the area recovery of release 1.1 added rows G1 to
 G5, a review of the test enable change of release 1.2 added rows E1 to
-E7, and a review of release 2.0 added rows F1 to F3 before design work and
-rows V1 onward on the finished specification. Each row gives the failing case, its severity, what was
+E7, a review of release 2.0 added rows F1 to F3 before design work and
+rows V1 onward on the finished specification, and a review of the
+122.88 MHz grade, release 3.0, added rows H1 to H3 on its plan and K1 to K7
+on the finished specification and integration notes. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -614,3 +616,126 @@ wires and the leakage of the spares were not worked.
        grid above them to the chip.
      - Sign-off's ir check on the 2.0 layout.
 
+Release 3.0
+-----------
+
+The plan of the 122.88 MHz grade was read against the requirements, the 2.0
+repository and the timing reports of a clean 2.0 build, with each path class
+recomputed at 8.138 ns (rows H1 to H3). The finished specification and
+integration notes were then read against the requirements alone, with the
+capture read under early macro clocks, the crossings and raw resets at the
+new period and the port budgets worked through (rows K1 to K7). The bank
+change between two reads, a write then a read of one word, scan shift at
+25 MHz on the skewed branch, the accumulator ports moved together, the
+crossing bounds, the raw reset repeaters in shift mode, the port budgets
+against the port-register skew rule, the idle ratio and the throughput at
+32 cycles a chip were worked with no fault shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - With the limits changed in place to 8.138 ns, a rerun of 2.0's
+       sign-off from its commit, or an ECO on 2.0, fails the lock check, and
+       moving its constraints to 8.138 ns fails setup by 0.297 ns.
+     - high
+     - The lock holds the limits of the release in work. Release 2.0 stays
+       signed off against the limits of its own commit (8.68 ns), and an ECO
+       on 2.0 would lock those again. The README says which limits each
+       release was signed off against.
+     - Release 2.0's record (clean build of ``a264018``) and the README's
+       table of releases.
+   * - H2
+     - ``design.json`` keeps 8.68 ns, so the sign-off bench and its power
+       check run at the old clock against an 8.138 ns SDC, the idle-ratio
+       script reports 115.2 MHz activity, and the first release run fails
+       the record check against 2.0's ``runs/signoff.csv``.
+     - medium
+     - The period is held in ``design.json`` alone; the constraints, the
+       bench and idle-ratio runs and the port-skew script read it there. The
+       first whole run renews the record, and the idle record states that
+       the held bench's idle samples come every 30 cycles (4.096 Msps at
+       122.88 MHz).
+     - Sign-off's power and record checks in the 3.0 release run, and the
+       idle-ratio run, which prints the period it used.
+   * - H3
+     - Four paths from the decision taps into the reconstruct unit's entry
+       words and ideal output have +0.062 to +0.191 ns at 8.138 ns, inside
+       the spread of 2.0 layouts of one netlist, and a register inside one
+       unit's pipeline does not fit a path between two units.
+     - low
+     - The class is named and read on its own. It was met without moving
+       the entry registers and without a boundary register, so neither
+       unit's schedule changes (specification, "Decision unit timing").
+     - ``runs/reading_2_0_at_8138.rst`` by class, and the setup figures
+       of the release run (``runs/release_3_0.rst``).
+   * - K1
+     - A tap behind one of the accumulator's register-group gates would
+       clock the macros only when that group loads, so reads return stale
+       words while static timing still passes.
+     - medium
+     - The taps are only nets reached from the branch gate's output through
+       buffers and inverters; the search stops at any other cell, so a
+       register-group gate is never crossed. The specification says so.
+     - ``flow/macro_clocks.tcl`` (tap search); the testbench on the routed
+       netlist in sign-off, which reads both memories through the branches.
+   * - K2
+     - The interface promised release on the second rising edge after the
+       reset pin rises, while the raw reset reaches its synchronizer up to
+       one core period later, so a sample sent on the third edge from the pin
+       can be ignored.
+     - medium
+     - The interface counts the release from the edge at which the
+       synchronizer sees the pin high, which is the second or third edge
+       from the pin, and asks for the first access on the fourth edge or
+       later.
+     - The reset runs of the testbench (without delays) and sign-off's
+       bound on the raw resets; a run with the pin swept across an edge
+       was not made, since the testbench is held.
+   * - K3
+     - The block takes the whole 3% IR limit at its own pins, while the
+       chip's grid above them adds its drop.
+     - medium
+     - The integration notes share the 3% between the levels: the block
+       takes its measured drop, well under 0.1%, and the chip's grid the
+       rest. The locked limit stays the specification's 3%.
+     - Sign-off's ir check on the 3.0 layout.
+   * - K4
+     - The budget rested on a wire under about 450 um, while the far bank's
+       data crosses at least 512 um to the read register in the other
+       channel.
+     - low
+     - The specification states the far bank's wire and the 442 um hop.
+       The mux drivers are sized for that wire.
+     - The capture read slack of the release run.
+   * - K5
+     - The table said hold from the macro outputs loses the amount, with
+       figures that showed a loss of about 0.01 ns, and did not say at which
+       corner the amount is taken.
+     - low
+     - The amount is taken on the slow corner's late arrivals. Every stage
+       reports it at both corners, and the fast corner's amount, which
+       sets the hold loss, is about 0.15 to 0.2 ns.
+     - The flow's stage reports and the hold figures of the release record.
+   * - K6
+     - The status word was said to load when the synchronized acknowledge
+       reads 0, which is also so between a request's rise and the
+       acknowledge's return, when a load would mix two words.
+     - low
+     - The RTL loads only when its own request is low and the synchronized
+       acknowledge reads 0; the specification now says so.
+     - The status run of the testbench.
+   * - K7
+     - A configuration request that reached the core's synchronizer just
+       before a ring reset can still load up to two core cycles into it,
+       which the specification called abandoned.
+     - low
+     - The specification states the window and asks the host to write
+       ``CTRL`` again after a ring reset.
+     - Not run; the testbench is held.

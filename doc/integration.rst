@@ -204,7 +204,9 @@ Release 3.0 draws more power at its faster clock, so its drop is measured
 again, and the figure is in the release record of 3.0. The sign-off run of
 release 2.0 passed this limit, and release 1.1 measured 0.023% (0.28 mV).
 These figures leave out the chip's own grid above those pins, whose drop
-adds to them at the cells and must be budgeted by the chip.
+adds to them at the cells. Share the 3% between the two levels: the block's
+share is its measured drop, well under 0.1% of the supply in every release,
+and the chip's grid from its bumps to the block's pins takes the rest.
 
 Clocks and resets
 -----------------

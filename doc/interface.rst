@@ -365,11 +365,14 @@ Resets
        progress abandoned; the next status word arrives after reset ends
 
 Both resets are released through a two-stage synchronizer, so the logic
-behind a port leaves reset on the second rising clock edge after the reset
-pin rises. Until then, samples and ``res_ready`` are ignored and
+behind a port leaves reset on the second rising clock edge after the
+synchronizer sees the pin high. Each raw reset reaches its synchronizer
+within one core period (8.138 ns) of its pin, so counted from the pin that
+is the second or the third rising edge of its clock. Until then, samples and ``res_ready`` are ignored and
 ``res_valid`` is low (core), and ring input is ignored and
-``ring_out_valid`` is low (ring). A sample or a frame may be sent from the
-third rising edge after the pin rises, and is taken there.
+``ring_out_valid`` is low (ring). A sample or a frame sent on the edge after
+the synchronizer's second stage has risen is taken. Counted from the pin,
+send the first one on the fourth rising edge or later.
 
 After a core reset the core always sends one status word, which shows state
 idle. Events that the core had collected but not yet sent are lost with the

@@ -542,8 +542,8 @@ ring drops the request on a synchronized acknowledge, and the core drops
 acknowledge when it sees the request low.
 
 Status crosses back the same way. The core loads its held status word only
-when the previous transfer has ended, that is, when its synchronized
-acknowledge reads 0. One-cycle events (slot done, trigger while busy, code
+when the previous transfer has ended, that is, when its own request is low
+and its synchronized acknowledge reads 0. One-cycle events (slot done, trigger while busy, code
 table overflow) are collected in the core since the last transfer, sent with
 the next word, and ORed into the ring's ``EVENTS`` register, which a ring
 write of 1 clears.
@@ -572,7 +572,9 @@ Resets of one domain
    * - ``ring_rst_n`` alone
      - The ring registers return to their defaults, ``EVENTS`` is cleared, and
        a configuration transfer in progress is abandoned without a load unless
-       the core has already loaded it. The held configuration word is never
+       the core has already loaded it. A request that reached the core's
+       synchronizer in the two core cycles before the ring reset may still
+       load there, so the host writes ``CTRL`` again after a ring reset. The held configuration word is never
        cleared. The core's configuration, shadow and slot in progress are
        unchanged. A status request that is high when reset ends is taken as a
        new status word.
@@ -750,7 +752,10 @@ its load and slew range, and up to 6.92 ns with the 5% derate. Of the
 8.138 ns period, 0.26 ns is uncertainty and about 0.37 ns is the setup of
 the scan flop with a slow data slew (0.3654 ns in the 2.0 layout read at
 8.138 ns), which leaves about 0.6 to 0.9 ns for the wire and the two levels
-of 2:1 mux. The floorplan keeps the wire under about 450 um.
+of 2:1 mux. The read register stands in one channel, so the data of the far
+bank crosses at least 512 um (from bank 0's pins to the placeable edge of
+the second channel, or from bank 3's to that of the first), of which the hop
+between the channels is about 442 um between their placeable edges.
 
 The mux as release 2.0 built it does not fit. In the 2.0 layout read at
 8.138 ns the mux and the hop took 1.04 ns: a one-drive repair buffer
@@ -778,13 +783,17 @@ three steps:
 #. After the tree is built, each group gets a ``sg13g2_buf_8`` at each
    cluster of clock pins within 150 um, and a trunk buffer between the
    clusters.
-#. The trunk is connected to a net of the same gated tree (behind
-   ``u_capture_gate`` or ``u_accum_gate``) that carries the clock upright,
-   behind an even number of inverters, and has a load free under the fanout
-   limit of 8. Every candidate net is timed in place, and the one that puts
-   the macros' mean clock arrival nearest 0.40 ns ahead of the mean arrival
-   of their read registers is kept. The stage fails unless that amount lies
-   within 0.25 to 0.50 ns, and every later stage reports it.
+#. The trunk is connected to a net of the same gated tree that is reached
+   from the output of ``u_capture_gate`` or ``u_accum_gate`` through
+   buffers and inverters alone, never through a register-group gate, that
+   carries the clock upright, behind an even number of inverters, and that
+   has a load free under the fanout limit of 8. Every candidate net is timed
+   in place, and the one that puts the macros' mean clock arrival nearest
+   0.40 ns ahead of the mean arrival of their read registers is kept. The
+   amount is taken on the slow corner's late arrivals. The stage fails
+   unless it lies within 0.25 to 0.50 ns, and every later stage reports it
+   at both corners. At the fast corner the same branch gives less, about
+   0.15 to 0.2 ns, since every cell is faster.
 
 The branch stays inside its gated tree, so the macros are gated with their
 branch and the idle gating is as before. The accumulator read (-0.070 ns
@@ -813,9 +822,10 @@ Other paths pay for the amount:
        ``A_DIN``, 1.61 ns at accumulator ``A_ADDR``, more than 3 ns at
        every other macro input
    * - hold from the macro outputs to the read registers, fast corner
-     - loses the amount
-     - over 2.1 ns without the branch, about 2.09 ns with it in the first
-       3.0 layout
+     - loses the fast corner's amount
+     - 2.165 ns on the accumulator read in release 2.0 at the fast corner,
+       with every macro output more than 2 ns; the 3.0 figures of both reads
+       are in the release record
 
 Hold into the macros gains the amount.
 
