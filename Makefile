@@ -72,6 +72,15 @@ $(BUILD)/detail_place.def: $(BUILD)/detail_place.stamp
 timing-classes: $(BUILD)/detail_place.def
 	$(STAGE_ENV) $(PNR) flow/timing_classes.tcl 2>&1 | tee $(BUILD)/timing_classes.rpt
 
+# Setup slack by unit and path class on a layout and its extraction
+# DB names a saved database and SPEF its slow extraction; without SPEF the
+# placement estimates are timed.
+.PHONY: slack-classes
+slack-classes:
+	@test -n "$(DB)" || { echo "FAIL: name a database with DB="; exit 1; }
+	TECH_DIR=$(TECH) FLOW_DIR=$(BUILD) FLOW_SCRIPTS=flow CONSTRAINTS_DIR=constraints DB=$(DB) SPEF=$(SPEF) \
+		$(PNR) scripts/slack_classes.tcl
+
 # Picture of the placed design
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/detail_place.def flow/picture.tcl
