@@ -4,15 +4,16 @@ source /opt/signoff/sdc.tcl
 # Core period from the design description
 # Every file that times the core takes the period from design.json, so that a
 # speed grade changes one line.
-set design_file [file normalize [file join [file dirname [info script]] .. design.json]]
-if {![file exists $design_file]} {
-    set design_file design.json
+# The names are the SDC's own, since the tools run it in their global scope.
+set core_period_file [file normalize [file join [file dirname [info script]] .. design.json]]
+if {![file exists $core_period_file]} {
+    set core_period_file design.json
 }
-set handle [open $design_file]
-set found [regexp {"port": "clk", "period_ns": ([0-9.]+)} [read $handle] -> core_period]
-close $handle
-if {!$found} {
-    error "no clk period in $design_file"
+set core_period_channel [open $core_period_file]
+set core_period_found [regexp {"port": "clk", "period_ns": ([0-9.]+)} [read $core_period_channel] -> core_period]
+close $core_period_channel
+if {!$core_period_found} {
+    error "no clk period in $core_period_file"
 }
 
 # Core clock at the shift rate
