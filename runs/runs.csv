@@ -19,3 +19,9 @@ trees_00d5d10,rtl,16,sign-off slack and electrical,0.256,0.00,0.077,0 short edge
 spares_a6174b1,rtl,16,sign-off,0.124,0.00,0.053,0 short edges,0,1810380,62.5,87677
 release_2_0_95c99ad,rtl,16,sign-off,0.245,0.00,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800430,62.3,87677
 release_2_0_a264018,rtl,16,sign-off (clean build; the --release run in release_2_0.rst),0.245,0.00,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800430,62.3,87677
+reading_2_0_at_8138_c1d4ad0,rtl,16,sign-off slack (2.0's layout at 8.138 ns),-0.297,-2.59,0.109,0 short edges (2311 tracks over the reduced capacity),0,1800429,62.3,87677
+branches_3ca8827,rtl,16,sign-off slack and electrical,0.204,0.00,0.101,0 short edges (1208 tracks over the reduced capacity),0,1812665,62.6,87634
+mux_drivers_ce25e08,rtl,16,sign-off slack and electrical,0.183,0.00,0.095,0 short edges (1252 tracks over the reduced capacity),0,1811310,62.5,87634
+setup_margin_0_3_ce25e08,rtl,16,sign-off slack and electrical (repair aimed 0.3 ns past the clock; not kept),0.011,0.00,0.102,0 short edges (1335 tracks over the reduced capacity),0,1811876,62.5,87634
+wire_corners_bbd77bd,rtl,16,sign-off slack and electrical,0.292,0.00,0.103,0 short edges (1384 tracks over the reduced capacity),0,1813696,62.6,87634
+raw_repeaters_477583b,rtl,16,detailed route and last repair (the flow's timer; sign-off not run),0.31,0.00,0.10,0 short edges (1290 tracks over the reduced capacity),0,1821358,62.7,87634
