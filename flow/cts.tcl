@@ -44,13 +44,17 @@ detach_macro_clocks
 # gates of the units sit behind them. Each gate gets its own tree behind it,
 # balanced against the free registers.
 # Clusters of eight keep the clock nets within the fanout limit of 8, and the
-# root is buffered about every 160 um. Clock nets get no non-default rule,
-# because repair after the tree can stop with ODB-0445 on ruled clock nets.
+# root is buffered about every 160 um. Each clock port drives a sg13g2_buf_16:
+# with the buf_2 that the builder chose, the 450 um from the clk pin needed a
+# diode and the abstract's antenna ratio at clk rose from 111 to 520. Clock
+# nets get no non-default rule, because repair after the tree can stop with
+# ODB-0445 on ruled clock nets.
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 160 \
+    -root_buf sg13g2_buf_16 \
     -balance_levels \
     -apply_ndr none \
     {*}$cts_options
