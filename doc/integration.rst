@@ -145,8 +145,9 @@ the README's table:
   inputs. In release 2.0 the spread was 0.31 ns on ``clk`` and 0.10 ns on
   ``ring_clk`` at the slow corner, and the slow model's hold at
   ``smp_valid`` read 0.43 ns where sign-off listed 1.31 ns for the one
-  endpoint at which ``smp_valid`` started the worst path. The figures of
-  3.0 are in its release record.
+  endpoint at which ``smp_valid`` started the worst path. The 3.0 models
+  passed the same check, with 591 port slacks within the clock spread and
+  0.03 ns of sign-off (release record of 3.0).
   The check holds every port to at most 0.03 ns above sign-off, and each
   output to at most the spread plus 0.09 ns below it; an input's lower
   figure is printed, because sign-off lists an input only at the endpoints

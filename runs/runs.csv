@@ -25,3 +25,6 @@ mux_drivers_ce25e08,rtl,16,sign-off slack and electrical,0.183,0.00,0.095,0 shor
 setup_margin_0_3_ce25e08,rtl,16,sign-off slack and electrical (repair aimed 0.3 ns past the clock; not kept),0.011,0.00,0.102,0 short edges (1335 tracks over the reduced capacity),0,1811876,62.5,87634
 wire_corners_bbd77bd,rtl,16,sign-off slack and electrical,0.292,0.00,0.103,0 short edges (1384 tracks over the reduced capacity),0,1813696,62.6,87634
 raw_repeaters_477583b,rtl,16,detailed route and last repair (the flow's timer; sign-off not run),0.31,0.00,0.10,0 short edges (1290 tracks over the reduced capacity),0,1821358,62.7,87634
+rehearsal_7203ea0,rtl,16,whole sign-off with own and views checks (PASS; replaced by the clock root change),0.321,0.00,0.107,0 short edges (1328 tracks over the reduced capacity),0,1822231,62.8,87626
+root_buffer_9ff0b44,rtl,16,sign-off slack and electrical,0.312,0.00,0.103,0 short edges (1473 tracks over the reduced capacity),0,1828518,62.9,87626
+release_3_0_9ff0b44,rtl,16,sign-off (clean build; then the --release run, SIGNOFF PASS),0.312,0.00,0.103,0 short edges (1473 tracks over the reduced capacity),0,1828518,62.9,87626

@@ -1,25 +1,25 @@
 name,figure,value
-cda,bench_idle_end_ns,61949.2
+cda,bench_idle_end_ns,58691.3
 cda,bench_idle_start_ns,9853.4
 cda,bench_lanes,16
-cda,bench_load_end_ns,463108
-cda,bench_load_start_ns,97511.1
+cda,bench_load_end_ns,434801
+cda,bench_load_start_ns,92032.6
 cda,bench_search_cycles,8622
 cda,bench_slot_cycles,42119
-cda,cell_area_um2,1.80043e+06
+cda,cell_area_um2,1.82852e+06
 cda,core_area_um2,4.56538e+06
 cda,die_area_um2,4.65957e+06
 cda,excepted_endpoints,476
 cda,exceptions,30
-cda,hold_slack_ns,0.108764
-cda,max_delays_ns,8.68
-cda,period_ns,8.68
-cda,power_mw,48.0052
-cda,setup_slack_ns,0.244829
+cda,hold_slack_ns,0.102914
+cda,max_delays_ns,8.138
+cda,period_ns,8.138
+cda,power_mw,52.6478
+cda,setup_slack_ns,0.311954
 cda,slot_cycles_at_32_lanes,37808
-cda,synth_cells,87677
+cda,synth_cells,87626
 cda,timed_endpoints,77765
-cda,wire_length_um,6.79582e+06
+cda,wire_length_um,6.98777e+06
 cda_eco,bench_idle_end_ns,61949.2
 cda_eco,bench_idle_start_ns,9853.4
 cda_eco,bench_lanes,16
