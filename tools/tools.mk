@@ -60,3 +60,7 @@ PNR_ROUTE_OPTIONS = -droute_time_limit 5400
 # Equivalence of one unit with the same unit at an earlier commit:
 # RUN_DIR UNIT REF_COMMIT TECH FILE... (UNIT_CLOCKS in the environment)
 UNIT_EQUIV = tools/unit_equiv.sh
+
+# Probe that lists every net the router's coupling estimate flags on a saved
+# stage: STAGE BUILD_DIR OUT_DIR MOST_NETS in the environment
+PNR_COUPLING_READING = tools/coupling_reading.tcl
