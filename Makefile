@@ -170,3 +170,4 @@ include scripts/views.mk
 include scripts/capture.mk
 include scripts/spares.mk
 include scripts/trees.mk
+include scripts/coupling.mk

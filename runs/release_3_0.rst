@@ -134,15 +134,13 @@ of the supply in 2.0 and 0.66 in the first 3.0 layouts. A pulse coupled onto
 that wire resets the synchronizer, so each raw reset now gets a
 ``sg13g2_buf_16`` at least every 250 um (``477583b``): two repeaters over
 717 um on the core's, none on the ring's 140 um. The raw root is no longer
-flagged. Other nets of the core reset tree still are, as printed by the
-release build:
-
-.. code-block:: text
-
-   build/flow/detail_place.log: ... could flip 3 net(s) ahead of set or reset pins: tree_core_reset_2_1_net may move by 0.63 of the supply.
-   build/route/repair.log: ... could flip 3 net(s) ahead of set or reset pins: tree_core_reset_2_1_net may move by 0.62 of the supply.
-   build/route/global_route.log: ... could flip 3 net(s) ahead of set or reset pins: tree_core_reset_2_1_net may move by 0.68 of the supply.
-   build/route/eco.log: ... could flip 2 net(s) ahead of set or reset pins: tree_core_reset_1_152_net may move by 0.65 of the supply.
+flagged. Other nets of the core reset tree still are. In the release build
+the estimate named ``tree_core_reset_2_1_net``, a level-2 net, at 0.63 of
+the supply at detailed placement, 0.62 after timing repair and 0.68 on the
+global routes, and the leaf ``tree_core_reset_1_152_net`` at 0.65 in the
+repair on extracted wires. The router's own lines are kept in
+``tools/coupling_messages.rst``, and every net that the estimate flags at
+each stage is listed in ``runs/coupling_reading_3_0.rst``.
 
 No noise analysis is part of sign-off, so these stand as the router's
 estimate.
