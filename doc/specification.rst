@@ -1063,17 +1063,20 @@ that synthesis and placement left on the net, so that only the true loads
 remain, and then builds the tree level by level from the loads toward the
 root:
 
-1. The loads are split by location into the fewest groups of at most seven.
-   Each cut halves the number of groups along the longer side of the group's
-   box, so the groups are compact and all but one are full.
+1. The loads are split by location into the fewest groups of at most seven
+   (five for the core reset). Each cut halves the number of groups along the
+   longer side of the group's box, so the groups are compact and all but one
+   are full. A leaf group of a reset tree whose box is more than 200 um in
+   half perimeter is halved again, so that a load left over from the cuts
+   does not stretch one leaf across the core.
 2. Each group gets a buffer at the centre of its loads.
 3. The buffers of one level are the loads of the next, grouped the same way,
-   until seven or fewer remain. These are driven by a root buffer, placed at
+   until no more than a group remains. These are driven by a root buffer, placed at
    the port pin for a port's tree and beside the synchronizer for a reset
    tree.
 
 Every load therefore sits behind the same number of buffers. Groups of seven
-leave one load free on every buffer under the kit's fanout limit of eight, so
+or fewer leave at least one load free on every buffer under the kit's fanout limit of eight, so
 that a later metal-only change can hang a spare flop's reset or a moved pin
 on any leaf. The trees are buffers only, never flops, so a reset reaches
 every flop in the cycle in which its synchronizer releases it.
@@ -1087,8 +1090,8 @@ every flop in the cycle in which its synchronizer releases it.
      - levels
    * - core reset
      - 2,069 flop reset pins
-     - 296, 43, 7, root
-     - 4
+     - 447, 90, 18, 4, root
+     - 5
    * - ring reset
      - 126 flop reset pins
      - 18, 3, root
@@ -1114,11 +1117,30 @@ slew: a long reset net, high in operation, that a switching neighbour pulls
 down by a large part of the supply can reset flops. The reset levels above
 the leaves, the raw resets' roots and repeaters, and the whole
 ``scan_mode`` tree, which selects the raw reset at both synchronizers, are
-built of
-``sg13g2_buf_16``, and every net of the reset and ``scan_mode`` trees is
-routed at twice the usual spacing. The ``scan_en`` tree, with 2,421 nets,
-keeps the usual spacing. No noise analysis is part of the block's
-sign-off. Those buffers, and the two top levels of ``scan_en``, are held
+built of ``sg13g2_buf_16``. How far a neighbour can move a net depends on
+the share of its capacitance that lies beside switching wires and on how
+hard and how far away its driver holds it, so the wires are shaped as well:
+
+* The core reset has groups of five and so five levels, since its level-2
+  nets and one stretched leaf were the nets that the router's coupling
+  estimate flagged in release 3.0 (``runs/coupling_reading_3_0.rst``).
+  Shorter nets on every level carry less coupled charge.
+* The reset levels above the leaves, the raw resets, the roots and every
+  ``scan_mode`` net are routed at three times the usual spacing and kept
+  on Metal4 and Metal5, where their neighbours are the grid's straps and
+  the few long nets, not the local logic of Metal2 and Metal3. The reset
+  leaves are routed at twice the usual spacing.
+* The ``scan_en`` levels from 3 up and its root net take the upper reset
+  nets' spacing. A pulse on them in functional mode, while a clock gate's
+  latch is open, passes a clock edge through a gate that should be closed.
+  The leaves and level 2 keep the usual spacing.
+
+The router's estimate covers only nets ahead of set or reset pins and nets
+into macros, so it screens the reset trees and ``scan_mode`` but not
+``scan_en`` or the clock nets. The clock tree is routed with the usual
+width and spacing (no non-default rule). No noise analysis is part of the
+block's sign-off. The upper reset buffers, and the two top levels of
+``scan_en``, are held
 against the area recovery of later repair. The other tree buffers may be
 resized by repair, but no repair step buffers or splits a tree net. After
 routing, any tree buffer whose loads see more than 0.8 ns of slew on the
@@ -1138,7 +1160,8 @@ at 0.66 to 0.68 of the supply. Each raw reset therefore gets a short tree of
 its own: a ``sg13g2_buf_16`` at the pin, a ``sg13g2_buf_16`` repeater at
 least every 250 um along the wire, and one buffer beside the synchronizer,
 which drives its two flops and its multiplexer. Its nets are routed at
-double spacing, as the other reset nets are. The raw core reset, about
+three times the usual spacing on Metal4 and Metal5, as the upper reset
+levels are. The raw core reset, about
 717 um long, gets two repeaters and has four buffer levels. The raw ring
 reset, about 140 um long, gets none and has two.
 

@@ -1,12 +1,14 @@
 # Clock tree of cda
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Load the detailed placement
 read_db $::env(PLACED_DB)
 set_mode func
 read_sdc [file join $constraints_dir func.sdc]
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 estimate_parasitics -placement
 report_corners placed
 

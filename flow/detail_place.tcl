@@ -1,11 +1,13 @@
 # Detailed placement of cda
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Load the placement with its built trees
 read_db [file join $flow_dir trees.odb]
 read_sdc [file join $::env(CONSTRAINTS_DIR) func.sdc]
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 
 # Buffer long and heavy nets
 # The reset and test enable trees are built already and marked, so repair

@@ -15,6 +15,7 @@ proc count_electrical {} {
 read_db [file join $flow_dir route.odb]
 read_constraints
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 read_extraction [file join $flow_dir route.spef]
 set electrical [count_electrical]
 puts "eco: $electrical pins over a slew, load or fanout limit"

@@ -1,6 +1,7 @@
 # Global routing of cda
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Load the repaired placement
 read_db [file join $flow_dir repair.odb]
@@ -11,6 +12,7 @@ read_constraints
 # pin access take most of Metal1 and half of Metal2, so global routing keeps
 # those tracks free for the detailed route.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.4

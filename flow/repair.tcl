@@ -1,11 +1,13 @@
 # Timing repair of cda
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Load the clock tree
 read_db [file join $flow_dir cts.odb]
 read_constraints
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 estimate_parasitics -placement
 report_corners tree
 

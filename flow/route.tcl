@@ -1,11 +1,13 @@
 # Detailed routing of cda
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] tree_nets.tcl]
 
 # Load the global routes
 read_db [file join $flow_dir global_route.odb]
 read_constraints
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+tree_routing
 
 # Route in detail
 # A route that has not converged after 40 passes is stopped and fails below.

@@ -6,6 +6,53 @@
 set ::tree_group_size 7
 set ::tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Group size and leaf span by tree
+# The core reset's level-2 nets and leaves were the ones that switching
+# neighbours could pull low. Groups of five give it a fifth level with
+# shorter wires on every level, and a leaf box is held to 200 um so that a
+# load left over from the cuts does not stretch a leaf across the core.
+proc tree_group_size_of {name} {
+    expr {$name eq "core_reset" ? 5 : $::tree_group_size}
+}
+
+proc tree_leaf_span_of {name} {
+    expr {[string match *_reset $name] ? 200.0 : 0}
+}
+
+# Tell the upper nets of the trees
+# These are the reset levels above the leaves, the raw resets, the roots,
+# every scan_mode net and the scan_en levels from 3 up.
+proc tree_upper_net {net_name} {
+    if {[regexp {^tree_(core|ring)_reset_([0-9]+)_[0-9]+_net$} $net_name -> kind level]} {
+        return [expr {$level >= 2}]
+    }
+    if {[regexp {^tree_scan_en_([0-9]+)_[0-9]+_net$} $net_name -> level]} {
+        return [expr {$level >= 3}]
+    }
+    expr {[regexp {^tree_(core|ring)_reset_in_[0-9]+_[0-9]+_net$} $net_name]
+        || [regexp {^tree_[a-z_]+_root_net$} $net_name] || [string match tree_scan_mode_*_net $net_name]}
+}
+
+# Keep the long reset wires on Metal4 and Metal5
+# On Metal2 and Metal3 a long reset wire runs beside and across the local
+# logic's wires, which switch every cycle. The upper reset levels, the raw
+# resets and scan_mode route on the two top signal layers, whose other
+# neighbours are the grid's straps and few long nets.
+proc tree_routing {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set net_name [$net getName]
+        if {[tree_upper_net $net_name] && ![string match tree_scan_en_* $net_name]} {
+            lappend nets $net_name
+        }
+    }
+    if {[llength $nets] == 0} {
+        error "trees: no upper reset net to keep on Metal4 and Metal5"
+    }
+    set_net_routing -layers Metal4-Metal5 [get_nets $nets]
+    puts "trees: [llength $nets] upper reset and scan_mode nets kept on Metal4 and Metal5"
+}
+
 # Find the output pin on a net
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {

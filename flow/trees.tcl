@@ -40,21 +40,23 @@ proc pin_xy {iterm} {
 # Split nodes into the fewest groups of at most size, by location
 # Each cut halves the group count along the longer side of the nodes' box, so
 # that groups stay compact and every group is full but the odd one.
-proc split_groups {nodes size} {
+# A group whose box is wider than span (um, 0 for no bound) is halved again,
+# so that a load left over from the cuts does not stretch a leaf wire.
+proc split_groups {nodes size {span 0}} {
     set count [llength $nodes]
-    if {$count <= $size} {
-        return [list $nodes]
-    }
     set xs [lmap node $nodes { lindex $node 1 }]
     set ys [lmap node $nodes { lindex $node 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+        return [list $nodes]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $nodes]
-    set groups [expr {($count + $size - 1) / $size}]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set first [expr {$count * ($groups / 2) / $groups}]
-    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [split_groups [lrange $sorted $first end] $size]
+    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+        [split_groups [lrange $sorted $first end] $size $span]
 }
 
 # Pick the smallest buffer whose drive resistance times the load is 0.3 ns
@@ -188,12 +190,14 @@ dict for {name root} $roots {
     # nodes of the level below.
     set level 0
     set tree_nets {}
-    while {$level == 0 || [llength $nodes] > $tree_group_size} {
+    set group_size [tree_group_size_of $name]
+    while {$level == 0 || [llength $nodes] > $group_size} {
         incr level
         set next {}
         set index 0
         set masters {}
-        foreach group [split_groups $nodes $tree_group_size] {
+        set span [expr {$level == 1 ? [tree_leaf_span_of $name] : 0}]
+        foreach group [split_groups $nodes $group_size $span] {
             set gx [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / [llength $group]}]
             set gy [expr {[tcl::mathop::+ {*}[lmap node $group { lindex $node 2 }]] / [llength $group]}]
             set master [pick_buffer [group_load $gx $gy $group]]
@@ -290,19 +294,27 @@ foreach inst [$block getInsts] {
 # Coupling from switching neighbours could pull a long reset net low enough
 # to reset flops, and scan_mode selects the raw reset at both synchronizers.
 # The reset levels above the leaves, the raw resets' roots and every
-# scan_mode net were built with the strongest buffer, and every net of the
-# reset and scan_mode trees gets twice the spacing here.
+# scan_mode net were built with the strongest buffer. Reset and scan_mode
+# leaves get twice the spacing. The upper nets get three times, since at
+# double spacing half of a level-2 net's capacitance was still to its
+# neighbours; the upper scan_en levels take the same rule, because a pulse
+# there opens a stopped clock gate in functional mode.
 create_ndr -name tree_spacing -spacing *2
+create_ndr -name tree_upper_spacing -spacing *3
 set spaced 0
+set spaced_upper 0
 foreach net [$block getNets] {
     set net_name [$net getName]
-    if {[regexp {^tree_(core|ring)_reset(_in)?_[0-9]+_[0-9]+_net$} $net_name]
-        || [regexp {^tree_(core|ring)_reset(_in)?_root_net$} $net_name] || [string match tree_scan_mode_*_net $net_name]} {
+    if {[tree_upper_net $net_name]} {
+        assign_ndr -ndr tree_upper_spacing -net $net_name
+        incr spaced_upper
+    } elseif {[regexp {^tree_(core|ring)_reset_1_[0-9]+_net$} $net_name]} {
         assign_ndr -ndr tree_spacing -net $net_name
         incr spaced
     }
 }
-puts "trees: $spaced nets ahead of reset pins at double spacing"
+puts "trees: $spaced reset leaves at double spacing, $spaced_upper upper nets at three times the spacing"
+tree_routing
 
 # Size the buffers on placement wires
 # Each buffer whose output slews more than its target steps up one size, for
