@@ -170,4 +170,5 @@ include scripts/views.mk
 include scripts/capture.mk
 include scripts/spares.mk
 include scripts/trees.mk
+include scripts/revisions.mk
 include scripts/coupling.mk
