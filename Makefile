@@ -157,6 +157,8 @@ signoff: gds views
 	$(MAKE) own-checks CHECK_NETLIST=$(ROUTE)/final.v CHECK_DB=$(ROUTE)/final.odb
 	$(MAKE) views-signoff-slack
 	$(MAKE) views-check
+	$(MAKE) lib-revisions
+	$(MAKE) coupling-check
 
 clean:
 	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)

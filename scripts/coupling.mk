@@ -33,3 +33,15 @@ coupling-reading-bad:
 	@grep -q 'no database' $(COUPLING_OUT)/bad/detail_place.log \
 		|| { tail -3 $(COUPLING_OUT)/bad/make.log; echo "FAIL: the coupling reading failed for another reason"; exit 1; }
 	@echo "PASS: the coupling reading refuses a missing database"
+
+# No net flagged at any stage
+# The release gate on the reading: every stage must list no net ahead of a
+# set or reset pin. A build of release 3.0 as COUPLING_BUILD makes it fail.
+.PHONY: coupling-check
+coupling-check: coupling-reading
+	@flagged=$$(for stage in $(COUPLING_STAGES); do \
+		sed -n "s/^coupling: $$stage \([0-9]*\) nets flagged, listed in .*/\1/p" $(COUPLING_OUT)/$$stage.log \
+			| grep -qx 0 || echo $$stage; \
+	done); \
+	if [ -n "$$flagged" ]; then echo "FAIL: the coupling estimate flags nets at" $$flagged; exit 1; fi
+	@echo "PASS: the coupling estimate flags no net at $(COUPLING_STAGES)"
