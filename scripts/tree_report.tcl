@@ -88,28 +88,38 @@ read_spef $::env(SPEF)
 # that net eight loads and the load a shallower depth. The move is made after the
 # extraction, which refuses a net whose wires no longer reach its pins.
 if {[info exists ::env(TREE_FAULT)] && $::env(TREE_FAULT) ne ""} {
-    set leaf [$block findNet tree_core_reset_1_0_net]
+    # Fill the fullest second-level net to eight loads from the leaves
+    # The core reset's groups of five leave every second-level net room, so
+    # leaf loads are moved up until its buffer has no free load.
     set upper "NULL"
+    set most 0
     for {set index 0} {[$block findNet tree_core_reset_2_${index}_net] ne "NULL"} {incr index} {
         set net [$block findNet tree_core_reset_2_${index}_net]
-        if {[llength [$net getITerms]] == 8} {
+        if {[llength [$net getITerms]] > $most} {
             set upper $net
-            break
+            set most [llength [$net getITerms]]
         }
     }
-    if {$leaf eq "NULL" || $upper eq "NULL"} {
-        puts "FAIL: no core reset leaf or full second-level net to plant the fault on"
+    set moved 0
+    for {set index 0} {$upper ne "NULL" && [llength [$upper getITerms]] < 9} {incr index} {
+        set leaf [$block findNet tree_core_reset_1_${index}_net]
+        if {$leaf eq "NULL"} {
+            break
+        }
+        $leaf setDoNotTouch 0
+        $upper setDoNotTouch 0
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal] && [llength [$upper getITerms]] < 9} {
+                $iterm disconnect
+                $iterm connect $upper
+                puts "trees: fault planted, [[$iterm getInst] getName] moved to [$upper getName]"
+                incr moved
+            }
+        }
+    }
+    if {$upper eq "NULL" || $moved == 0 || [llength [$upper getITerms]] < 9} {
+        puts "FAIL: no core reset leaf or second-level net to plant the fault on"
         exit 1
-    }
-    $leaf setDoNotTouch 0
-    $upper setDoNotTouch 0
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $upper
-            puts "trees: fault planted, [[$iterm getInst] getName] moved to [$upper getName]"
-            break
-        }
     }
 }
 
