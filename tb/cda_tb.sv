@@ -452,15 +452,28 @@ module cda_tb;
   endtask
 
   // Samples with no trigger at the real chip rate
+  // The spacing follows the clock period, 32 cycles at 8.138 ns for 3.84 Mcps.
+  localparam real CHIP_NS = 1000.0 / 3.84;
+
   task automatic send_idle_samples(input int cycles);
+    int spacing;
+    int sent;
+    spacing = int'(CHIP_NS / period_ns);
+    if (spacing < 1)
+      spacing = 1;
+    sent = 0;
     @(negedge clk);
     for (int index = 0; index < cycles; index++) begin
-      if (index % 30 == 0)
+      if (index % spacing == 0) begin
         drive_sample(random32(), 1'b0);
-      else
+        sent++;
+      end else begin
         drive_gap();
+      end
     end
     drive_quiet();
+    $display("[%0.1f ns] idle window: %0d samples in %0d cycles, one every %0d cycles", $realtime, sent, cycles,
+             spacing);
   endtask
 
   // Register ring driver
@@ -1279,6 +1292,119 @@ module cda_tb;
     check_ring_defaults();
   endtask
 
+  // Release phases of the core reset, after a rising clk edge
+  localparam int RELEASE_PHASES = 4;
+  localparam int TRIGGER_EDGES = 40;
+
+  function automatic real release_offset(input int phase);
+    case (phase)
+      0: return 0.001;
+      1: return period_ns / 4.0;
+      2: return period_ns / 2.0 + 0.001;
+      default: return period_ns - 0.001;
+    endcase
+  endfunction
+
+  function automatic string release_name(input int phase);
+    case (phase)
+      0: return "1 ps after a rising edge";
+      1: return "a quarter period after a rising edge";
+      2: return "1 ps after a falling edge";
+      default: return "1 ps before a rising edge";
+    endcase
+  endfunction
+
+  // Hold the core in reset with a CTRL write pending, release it at a phase,
+  // and send a sample on every edge from the first one after the pin up to
+  // last_edge, with the trigger on the first TRIGGER_EDGES. From edge
+  // first_chip on, edge n carries chip n - first_chip of the loaded case.
+  task automatic release_at_phase(input int phase, input int last_edge, input int first_chip, input int kind);
+    logic [31:0] word;
+    core_reset_begin();
+    write_ctrl(file_ctrl);
+    ring_clocks(8);
+    expect_record(kind, 1);
+    @(posedge clk);
+    #(release_offset(phase));
+    rst_n = 1'b1;
+    $display("[%0.3f ns] core reset released %0s, triggers on edges 1 to %0d", $realtime, release_name(phase),
+             TRIGGER_EDGES);
+    for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
+      word = first_chip > 0 && edge_number >= first_chip ? sample_words[edge_number - first_chip][31:0] : random32();
+      smp_valid = 1'b1;
+      smp_trigger = edge_number <= TRIGGER_EDGES;
+      smp_i = word[15:0];
+      smp_q = word[31:16];
+      @(posedge clk);
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    smp_trigger = 1'b0;
+  endtask
+
+  // Find the edge whose trigger became chip 0. Edges 1 to CHIPS + 1 carried
+  // samples, so a capture that is still open was started on edge 3 or later,
+  // and the single samples that follow show on which edge it started.
+  task automatic find_first_chip(output int first_edge);
+    int state;
+    bit valid;
+    first_edge = 0;
+    state = STATE_IDLE;
+    valid = 1'b0;
+    for (int polls = 0; polls < 20 && !(valid && state >= STATE_CAPTURE); polls++)
+      read_state(state, valid);
+    if (!valid || state != STATE_CAPTURE) begin
+      error($sformatf("STATUS shows state %0d after %0d samples from the release, expected capture (2)", state,
+                      CHIPS + 1));
+      return;
+    end
+    for (int extra = 1; extra <= TRIGGER_EDGES && first_edge == 0; extra++) begin
+      @(negedge clk);
+      drive_sample(random32(), 1'b0);
+      drive_quiet();
+      ring_clocks(8);
+      read_state(state, valid);
+      if (valid && state == STATE_ANALYSE)
+        first_edge = extra + 2;
+      else if (!valid || state != STATE_CAPTURE)
+        error($sformatf("STATUS shows state %0d during the single samples", state));
+    end
+    if (first_edge == 0)
+      error($sformatf("no trigger on edges 1 to %0d started a capture", TRIGGER_EDGES));
+  endtask
+
+  // Release the core reset at several phases; the first accepted trigger must not depend on the phase
+  task automatic test_release_phases();
+    int first_edge;
+    int reference;
+    reference = 0;
+    load_samples("basic");
+    load_expected("basic");
+    for (int phase = 0; phase < RELEASE_PHASES; phase++) begin
+      if (phase == 1)
+        continue;
+      release_at_phase(phase, CHIPS + 1, 0, EXPECT_NONE);
+      find_first_chip(first_edge);
+      $display("[%0.1f ns] release %0s: the trigger of edge %0d became chip 0", $realtime, release_name(phase),
+               first_edge);
+      if (first_edge != 0 && first_edge < 3)
+        error($sformatf("the trigger of edge %0d after the pin was taken, edges 1 and 2 must be ignored", first_edge));
+      if (reference == 0)
+        reference = first_edge;
+      else if (first_edge != reference)
+        error($sformatf("release %0s: chip 0 came from edge %0d, at %0s from edge %0d", release_name(phase),
+                        first_edge, release_name(0), reference));
+    end
+    if (reference == 0)
+      abort("no release phase gave a first accepted trigger");
+
+    // Check the whole record at the quarter period, chip 0 on the edge found above
+    release_at_phase(1, reference + CHIPS - 1, reference, EXPECT_EXACT);
+    wait_record(records_done + 1, 60000);
+    check_slot_status(STATE_IDLE, 1);
+    check_events(SLOT_DONE | TRIG_BUSY | (record_header[0] ? CODE_OVF : 8'h00), "after the release phases");
+  endtask
+
   task automatic test_core_reset();
     logic [7:0] value;
 
@@ -1350,6 +1476,9 @@ module cda_tb;
     $display("[%0.1f ns] core reset during streaming, CTRL writes %0d", $realtime, ctrl_writes);
     core_reset(6);
     check_after_core_reset();
+
+    // Release at phases across the clock period
+    test_release_phases();
   endtask
 
   // A ring reset during a transfer may or may not load it; find out after the slot
@@ -1364,6 +1493,159 @@ module cda_tb;
     if (!valid || state >= STATE_CAPTURE)
       error($sformatf("engine state %0d (valid %b) after the record", state, valid));
     $display("[%0.1f ns] the transfer cut by ring reset was %0s", $realtime, loaded ? "loaded" : "abandoned");
+  endtask
+
+  // Move a reset time off every clk and ring_clk edge by at least 1 ps
+  function automatic realtime clear_of_edges(input realtime at);
+    realtime moved;
+    real clk_phase;
+    real ring_phase;
+    moved = at;
+    for (int tries = 0; tries < 8; tries++) begin
+      clk_phase = moved - $floor(moved / (period_ns / 2.0)) * (period_ns / 2.0);
+      ring_phase = (moved - 13.37) - $floor((moved - 13.37) / 20.0) * 20.0;
+      if (clk_phase > 0.0015 && clk_phase < period_ns / 2.0 - 0.0015 && ring_phase > 0.0015 && ring_phase < 19.9985)
+        return moved;
+      moved += 0.005;
+    end
+    return moved;
+  endfunction
+
+  // Write CTRL and assert the ring reset offset ns after the ring_clk edge that takes the data byte
+  task automatic ctrl_write_reset_at(input logic [7:0] value, input real offset);
+    realtime data_edge;
+    realtime reset_time;
+    ctrl_writes++;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, ADDR_CTRL};
+    @(negedge ring_clk);
+    ring_in_data = value;
+    data_edge = $realtime + 20.0;
+    reset_time = clear_of_edges(data_edge + offset);
+    fork
+      begin
+        #(reset_time - $realtime);
+        ring_rst_n = 1'b0;
+      end
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+    join
+    $display("[%0.3f ns] CTRL write %02h, ring reset %0.3f ns after the edge that took its data", reset_time, value,
+             reset_time - data_edge);
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  // Find out whether the word was loaded: an armed engine takes the trigger of chip 0
+  task automatic probe_loaded(output bit loaded);
+    int state;
+    bit valid;
+    @(negedge clk);
+    drive_sample(sample_words[0][31:0], 1'b1);
+    drive_quiet();
+    write_ctrl(8'h00);
+    wait_config_done();
+    state = STATE_STREAM;
+    valid = 1'b0;
+    for (int polls = 0; polls < 10 && !valid; polls++)
+      read_state(state, valid);
+    loaded = valid && state == STATE_CAPTURE;
+    if (!valid || (state != STATE_CAPTURE && state != STATE_IDLE))
+      error($sformatf("STATUS shows state %0d (valid %b) after the trigger, expected capture or idle", state, valid));
+  endtask
+
+  // One ring reset during a transfer of the case's settings with ARM
+  // A loaded word arms the engine. With full set, the first loaded word
+  // captures the case and its record is compared in full.
+  task automatic reset_during_transfer(input real offset, input bit after_transfer, input bit full,
+                                       output bit loaded);
+    logic [7:0] value;
+    write_settings();
+    if (after_transfer) begin
+      write_ctrl(file_ctrl);
+      wait_config_done();
+      ring_clocks(4);
+      ring_rst_n = 1'b0;
+      $display("[%0.1f ns] ring reset after the transfer has ended", $realtime);
+      repeat (2) @(negedge ring_clk);
+    end else begin
+      ctrl_write_reset_at(file_ctrl, offset);
+    end
+    ring_reset_end(ADDR_EVENTS, 1'b0, value);
+    if (value !== 8'h00)
+      error($sformatf("EVENTS reads %02h in the first cycle after ring reset, expected 00", value));
+    ring_read(ADDR_STATUS, value);
+    if (value[4] !== 1'b0)
+      error($sformatf("STATUS reads %02h after a ring reset during a transfer, CFG_BUSY expected 0", value));
+    expect_register(7'h0A, 8'h42, "THRESH low byte after ring reset");
+    probe_loaded(loaded);
+
+    // Finish the capture and compare the record, or end it with a core reset
+    if (loaded && full) begin
+      $display("[%0.1f ns] first loaded word: record of %0s checked in full", $realtime, samples_name);
+      expect_record(EXPECT_EXACT, 1);
+      @(negedge clk);
+      send_chips(1, CHIPS, GAP_NONE, 0);
+      wait_record(records_done + 1, 60000);
+      check_slot_status(STATE_IDLE, 1);
+    end else if (loaded) begin
+      core_reset(3);
+    end
+
+    // The next transfers must arm and disarm
+    write_ctrl(8'h01);
+    wait_config_done();
+    wait_state(STATE_ARMED, 20);
+    write_ctrl(8'h00);
+    wait_config_done();
+    wait_state(STATE_IDLE, 20);
+  endtask
+
+  // Ring reset at every step of a transfer, from before the write is taken to after it has ended
+  task automatic test_transfer_steps();
+    bit loaded;
+    bit any_loaded;
+    bit full_done;
+    real offset;
+    real first_loaded;
+
+    load_samples("multi");
+    load_expected("multi");
+    load_config("multi");
+    core_reset(3);
+    check_after_core_reset();
+    any_loaded = 1'b0;
+    full_done = 1'b0;
+    first_loaded = 0.0;
+    for (int step = 0; step < 30; step++) begin
+      offset = -15.0 + 10.0 * step;
+      reset_during_transfer(offset, 1'b0, !full_done, loaded);
+      $display("[%0.1f ns] ring reset %0.0f ns after the data byte: word %0s", $realtime, offset,
+               loaded ? "loaded" : "not loaded");
+      if (loaded && !full_done)
+        full_done = 1'b1;
+      if (offset < 0.0 && loaded)
+        error($sformatf("a ring reset %0.0f ns before the CTRL data byte was taken loaded the word", -offset));
+      if (any_loaded && !loaded)
+        error($sformatf("a ring reset %0.0f ns after the data byte abandoned the word, %0.0f ns loaded it", offset,
+                        first_loaded));
+      if (loaded && !any_loaded)
+        first_loaded = offset;
+      any_loaded |= loaded;
+    end
+    if (!full_done)
+      error("no ring reset in the sweep let the word load");
+
+    // A ring reset after the transfer has ended keeps the loaded word
+    reset_during_transfer(0.0, 1'b1, 1'b0, loaded);
+    if (!loaded)
+      error("a ring reset after the transfer had ended lost the loaded word");
+    $display("[%0.1f ns] transfer steps: the first word loaded with the reset %0.0f ns after the data byte", $realtime,
+             first_loaded);
   endtask
 
   task automatic test_ring_reset();
@@ -1441,6 +1723,9 @@ module cda_tb;
     send_capture(GAP_NONE);
     wait_record(3, 60000);
     check_slot_status(STATE_IDLE, 3);
+
+    // Ring reset at each step of a transfer
+    test_transfer_steps();
   endtask
 
   // Watchdog
