@@ -14,6 +14,14 @@ release 2.0, and its capture map and capture read latency are unchanged.
 Its timing models and SDC are for 122.88 MHz, so time a 3.0 instance only
 with the 3.0 views.
 
+Release 3.1 is the same 122.88 MHz grade, hardened for tape-out. Its RTL,
+ports, pins, outline, supply pins, macros and their placement, modes, clocks
+and limits are those of release 3.0. The reset trees are rebuilt so that the
+router's coupling estimate flags none of their nets, the upper ``scan_en``
+levels are spaced like them, and the layout is timed on both revisions of
+the cell library. Use the 3.1 views for a 3.1 instance. Its abstract has the
+pins, obstructions and outline of 3.0.
+
 Capture map
 -----------
 
@@ -67,7 +75,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view in ``build/views/`` from the routed block
-of release 3.0, and ``make signoff`` builds and checks them. None is
+of release 3.1, and ``make signoff`` builds and checks them. None is
 committed.
 
 .. list-table::
@@ -165,6 +173,42 @@ the LEF, every model and both netlists, and compares the models' setup and
 hold at the ``smp_*``, ``res_*`` and ``ring_*`` ports with the sign-off
 run's port slack. ``make views-check-bad`` shows each check refusing a
 broken input.
+
+Cell library revisions
+----------------------
+
+Two revisions of the kit's standard-cell Liberty are in use. Sign-off times
+the block with the flow platform's copy, revision 0.1.3. The kit's own copy,
+revision 0.1.4, differs in 11 cells and reads most of them a few per cent
+slower. The flow's repair and every hand-off timing model use 0.1.4. The
+SRAMs are read with the platform's views of the 512x64 and 256x48 macros,
+which differ from the kit's only in the output pins' maximum capacitance,
+and with the kit's view of the two-port 512x32, of which the platform has
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cell library
+   * - sign-off's setup, hold, recovery, removal and port slack
+     - 0.1.3
+   * - ``cda_CORNER.lib`` and ``cda_shift_CORNER.lib``
+     - 0.1.4
+   * - the flow's repair and reports in its logs
+     - 0.1.4
+   * - ``make lib-revisions``
+     - both, one session a revision, corner and mode
+
+``make lib-revisions`` times the final layout on the hand-off extraction at
+sign-off's corner factors with 5% derate, and fails on any negative slack.
+On the 3.1 layout both revisions meet setup and hold at both corners in both
+modes (``runs/lib_revisions.rst``). 0.1.4 reads the block's worst setup
+0.035 ns lower at the slow corner and its worst hold 0.018 to 0.026 ns lower.
+At the ports it reads less slack on every group but ``scan_out`` hold in
+shift mode at the slow corner (0.061 ns more), by up to 0.153 ns of setup
+and 0.081 ns of hold, both at ``res_ready``. Port slack from the timing
+models is therefore the lower of the two readings, apart from that one.
 
 Placing the block
 -----------------
@@ -365,9 +409,9 @@ trees are buffers only, so a reset is released at every flop in the same
      - loads
      - free leaf slots
    * - core reset
-     - 4
+     - 5
      - 2,069
-     - 299
+     - 1,507
    * - ring reset
      - 3
      - 126
@@ -442,8 +486,8 @@ Checks run on the layout
 The sign-off run's DRC is the kit's KLayout deck with its main rules and no
 waiver; the kit's extra rules, which a whole run leaves out above 10,000
 cells, were run on their own on the GDS of release 2.0 (``95c99ad``) and
-passed in 62 minutes. They are run once on the 3.0 GDS too, and the result
-is in the release record of 3.0. The sign-off run's LVS extracts the GDS and
+passed in 62 minutes. They are run once on the GDS of each later release,
+and the result is in that release's record. The sign-off run's LVS extracts the GDS and
 compares every pin of every instance with the database. The SRAM macros are
 black boxes to both: their pins are compared, and spacing and shorts to
 their metal are checked, not their insides. The block holds filler cells but no metal or active fill, and its

@@ -372,7 +372,10 @@ is the second or the third rising edge of its clock. Until then, samples and ``r
 ``res_valid`` is low (core), and ring input is ignored and
 ``ring_out_valid`` is low (ring). A sample or a frame sent on the edge after
 the synchronizer's second stage has risen is taken. Counted from the pin,
-send the first one on the fourth rising edge or later.
+send the first one on the fourth rising edge or later. Note that after a
+core reset the engine is idle, so with an armed ``CTRL`` word pending in
+the ring, the first trigger it can take comes after that word has crossed
+to the core, later than the edge named here.
 
 After a core reset the core always sends one status word, which shows state
 idle. Events that the core had collected but not yet sent are lost with the
