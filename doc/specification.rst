@@ -1127,9 +1127,10 @@ hard and how far away its driver holds it, so the wires are shaped as well:
   Shorter nets on every level carry less coupled charge.
 * The reset levels above the leaves, the raw resets, the roots and every
   ``scan_mode`` net are routed at three times the usual spacing and kept
-  on Metal4 and Metal5, where their neighbours are the grid's straps and
-  the few long nets, not the local logic of Metal2 and Metal3. The reset
-  leaves are routed at twice the usual spacing.
+  on Metal4 and Metal5, away from the short wires of the local logic on
+  Metal2 and Metal3, which switch every cycle. Their neighbours there are
+  fewer and mostly other long nets. The reset leaves are routed at twice
+  the usual spacing.
 * The ``scan_en`` levels from 3 up and its root net take the upper reset
   nets' spacing. A pulse on them in functional mode, while a clock gate's
   latch is open, passes a clock edge through a gate that should be closed.

@@ -35,9 +35,9 @@ proc tree_upper_net {net_name} {
 
 # Keep the long reset wires on Metal4 and Metal5
 # On Metal2 and Metal3 a long reset wire runs beside and across the local
-# logic's wires, which switch every cycle. The upper reset levels, the raw
-# resets and scan_mode route on the two top signal layers, whose other
-# neighbours are the grid's straps and few long nets.
+# logic's short wires, which switch every cycle. The upper reset levels, the
+# raw resets and scan_mode route on the two top signal layers, where their
+# neighbours are fewer and mostly other long nets.
 proc tree_routing {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
