@@ -9,7 +9,9 @@ G5, a review of the test enable change of release 1.2 added rows E1 to
 E7, a review of release 2.0 added rows F1 to F3 before design work and
 rows V1 onward on the finished specification, and a review of the
 122.88 MHz grade, release 3.0, added rows H1 to H3 on its plan and K1 to K7
-on the finished specification and integration notes. Each row gives the failing case, its severity, what was
+on the finished specification and integration notes. The plan of release
+3.1 added rows L1 to L5, and a reading of its finished documents rows M1
+onward. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -695,9 +697,12 @@ against the port-register skew rule, the idle ratio and the throughput at
        synchronizer sees the pin high, which is the second or third edge
        from the pin, and asks for the first access on the fourth edge or
        later.
-     - The reset runs of the testbench (without delays) and sign-off's
-       bound on the raw resets; a run with the pin swept across an edge
-       was not made, since the testbench is held.
+     - The ``core_reset`` run releases the pin at four phases, each at
+       least 1 ps from a ``clk`` edge, in both simulators (release 3.1).
+       The raw reset's late arrival at its synchronizer cannot occur in a
+       simulator without wire delay, so it is covered by the constraints'
+       8.138 ns bound on the raw reset, which sign-off times, not by the
+       run.
    * - K3
      - The block takes the whole 3% IR limit at its own pins, while the
        chip's grid above them adds its drop.
@@ -738,4 +743,171 @@ against the port-register skew rule, the idle ratio and the throughput at
      - low
      - The specification states the window and asks the host to write
        ``CTRL`` again after a ring reset.
-     - Not run; the testbench is held.
+     - The ``ring_reset`` run puts a ring reset at 30 offsets across a
+       transfer and one after it, with the full record at the first offset
+       that loads (release 3.1). The ``ring_clk`` edge on which the request
+       rises is not stated, so the step at 85 ns is not held to the old
+       word (``tests/bench/README.rst``).
+
+Release 3.1
+-----------
+
+The plan of the hand-off hardening release was read against the
+requirements, the 3.0 repository and its release record, by working the
+coupling fix on the flagged tree nets, the two cell library revisions, the
+lock moving from the testbench to ``rtl/``, the new reset runs in the
+project's simulators and the idle window at 8.138 ns (rows L1 to L5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - Runs of their own for K2 and K7 make fourteen bench runs against
+       sign-off's limit of twelve, and each phase or step that waits for a
+       full record costs about 47,000 cycles.
+     - high
+     - K2 joins ``core_reset``, K7 joins ``ring_reset`` and the idle window
+       joins ``workload``, so the bench keeps twelve runs. One phase and one
+       step check a full record, and the others are checked by status and
+       the first accepted trigger.
+     - Sign-off's design and bench checks in CI and in the release run;
+       the bench takes 17.1 s of processor time for all twelve runs.
+   * - L2
+     - A reset released across an edge cannot show K2's late arrival in a
+       simulator without wire delay, and a release exactly on an edge is a
+       race of the simulator's event order.
+     - medium
+     - The run releases the pin at least 1 ps from any edge and checks the
+       edge that the interface names. K2 states that the late arrival is
+       covered by the 8.138 ns bound on the raw reset.
+     - The ``core_reset`` run in both simulators, and sign-off's timing of
+       the raw reset bound.
+   * - L3
+     - The flagged level-2 net already had ``sg13g2_buf_16`` held and
+       double spacing, and 2,069 loads at four levels of seven leave little
+       room for smaller groups.
+     - medium
+     - The reading (``runs/coupling_reading_3_0.rst``) showed the
+       placement estimate ignoring spacing, long level-2 and level-3 wires,
+       and a leaf stretched by one load. The core reset takes groups of
+       five and a fifth level, reset leaves are bounded to 200 um, and the
+       upper nets take three times the spacing on Metal4 and Metal5.
+     - ``make coupling-check`` at every stage and on the final layout, the
+       tree report, and sign-off's recovery and removal.
+   * - L4
+     - The coupling estimate reads no ``scan_en`` or clock net, so a record
+       that called them screened would show nets never read.
+     - low
+     - The reading and the specification state which nets the estimate
+       covers. The ``scan_en`` levels from 3 up take the upper reset nets'
+       spacing.
+     - ``runs/coupling_reading_3_0.rst`` and the specification's trees
+       section.
+   * - L5
+     - A ``--release`` run before a whole run with ``--record`` compares the
+       new layout with 3.0's ``runs/signoff.csv``.
+     - low
+     - A whole run with ``--record`` first, committed, then ``--release``.
+     - Sign-off's record check in the release run of 3.1.
+
+The finished specification, interface and integration notes of release 3.1
+were then read against the requirements alone, with the reset trees worked
+against coupling and timing, the resets of each domain worked at the ports
+step by step, and the cell library revisions (rows M1 to M9). Tree depths,
+load and free-slot counts, the raw reset repeaters, the release edge counted
+from the pin, removal with the deeper tree, the estimate's coverage, the
+routing layers, the later steps of a ring reset during a transfer and the
+library revision table were worked with no fault shown. Numeric recovery,
+removal, slews and the coupling figures were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - A ``CTRL`` word whose request reached the core's synchronizer just
+       before a ring reset can still load and arm the engine, while the
+       interface said a ring reset keeps the core's configuration.
+     - medium
+     - The interface's reset table states the late load with the effect of
+       its ``ARM`` bit, and asks for ``CTRL`` to be written again after
+       either reset. The specification's table no longer calls the
+       configuration unchanged without that exception.
+     - The ``ring_reset`` sweep, which accepts the old or the new word at
+       each offset, never a mix.
+   * - M2
+     - A core reset during a configuration transfer ends in a reload or in
+       no load depending on the handshake step, so an armed word may or may
+       not arm the engine.
+     - medium
+     - The interface states both outcomes and that ``STATUS`` shows which,
+       and asks for ``CTRL`` again after a core reset. No RTL change, since
+       the RTL is held in this release.
+     - Not run: no bench case puts a core reset at each step of a transfer.
+       Listed as open.
+   * - M3
+     - The fields ``BOUNDARY`` and ``NACTIVE`` of the status word sent after
+       a core reset, and when they update during a slot, are not stated.
+     - medium
+     - Not fixed in this release; the interface does not yet give them.
+     - Not run. Listed as open.
+   * - M4
+     - A ring frame whose first byte arrives during a ring reset and whose
+       later bytes arrive after it has no stated outcome, and with no gap
+       before the next frame its bytes can be read as a write of ``CTRL``.
+     - medium
+     - Not fixed in this release; the RTL is held and the frame rule after
+       a ring reset is not yet stated.
+     - Not run. Listed as open.
+   * - M5
+     - A status word already taken by the ring when a core reset comes can
+       arrive before the idle word that the interface said came next.
+     - low
+     - The interface says so. The held status word has no reset, so it is
+       stable while the ring loads it.
+     - Reading of ``rtl/cda_config_sync.sv``; no bench case.
+   * - M6
+     - The ``scan_en`` leaves and level 2, and every clock net, keep the
+       usual spacing and are read by no coupling estimate or noise
+       analysis; a pulse on a ``scan_en`` leaf in functional mode can also
+       make a flop take its scan input. The level-3 ``scan_en`` buffers are
+       not held against area recovery.
+     - medium
+     - Not changed. The record and the specification state which nets no
+       estimate covers.
+     - Not run. Listed as open.
+   * - M7
+     - The specification gave the grid's straps as the neighbours of the
+       upper reset nets on Metal4 and Metal5, while the core has no Metal5
+       straps of its own.
+     - low
+     - The reason is stated as the local logic's short wires on Metal2 and
+       Metal3, in the specification and the tree script.
+     - The coupling check of the release build.
+   * - M8
+     - The integration notes said the views check holds every port, while
+       it compares only the functional ``smp_*``, ``res_*`` and ``ring_*``
+       ports, and 0.1.4 reads 0.061 ns more ``scan_out`` hold than 0.1.3 in
+       shift mode at the slow corner.
+     - low
+     - The notes say which ports the check covers, and the library section
+       quotes the ``scan_out`` figure.
+     - ``make views-check`` and ``make lib-revisions`` in the release build.
+   * - M9
+     - Wording: the reset trees were said to be timed at the core period
+       (the ring tree is on ``ring_clk``), the repeaters "at least every
+       250 um", and the 3.1 abstract's obstructions left unqualified.
+     - low
+     - Corrected in the specification and the integration notes.
+     - Reading.

@@ -19,8 +19,9 @@ ports, pins, outline, supply pins, macros and their placement, modes, clocks
 and limits are those of release 3.0. The reset trees are rebuilt so that the
 router's coupling estimate flags none of their nets, the upper ``scan_en``
 levels are spaced like them, and the layout is timed on both revisions of
-the cell library. Use the 3.1 views for a 3.1 instance. Its abstract has the
-pins, obstructions and outline of 3.0.
+the cell library. Use the 3.1 views for a 3.1 instance. Its abstract has
+the pins, obstructions and outline of 3.0 (``make abstract-compare``), and
+its antenna figures are new.
 
 Capture map
 -----------
@@ -156,7 +157,9 @@ the README's table:
   endpoint at which ``smp_valid`` started the worst path. The 3.0 models
   passed the same check, with 591 port slacks within the clock spread and
   0.03 ns of sign-off (release record of 3.0).
-  The check holds every port to at most 0.03 ns above sign-off, and each
+  The check covers the ``smp_*``, ``res_*`` and ``ring_*`` ports in
+  functional mode, not the scan ports or the shift models. It holds each of
+  them to at most 0.03 ns above sign-off, and each
   output to at most the spread plus 0.09 ns below it; an input's lower
   figure is printed, because sign-off lists an input only at the endpoints
   where it starts the worst path.

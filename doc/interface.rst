@@ -360,7 +360,9 @@ Resets
      - all registers kept; a pending configuration transfer completes after
        reset; the next status word shows state idle
    * - ``ring_rst_n`` alone
-     - configuration, shadow and slot in progress kept
+     - configuration, shadow and slot in progress kept, except that a word
+       whose request reached the core's synchronizer in the two core cycles
+       before the reset may still load, with the effect of its ``ARM`` bit
      - registers to their reset values, ``EVENTS`` cleared, a transfer in
        progress abandoned; the next status word arrives after reset ends
 
@@ -378,7 +380,12 @@ the ring, the first trigger it can take comes after that word has crossed
 to the core, later than the edge named here.
 
 After a core reset the core always sends one status word, which shows state
-idle. Events that the core had collected but not yet sent are lost with the
+idle. A status word that the ring had already taken when the core reset
+came may arrive before it. After either reset, write the configuration
+registers and then ``CTRL`` again. A transfer that meets a core reset may
+load again when the reset ends or may end without a load, depending on the
+handshake step, so a word with ``ARM`` = 1 may or may not arm the engine;
+``STATUS`` shows which. Events that the core had collected but not yet sent are lost with the
 reset. After a ring reset the next status word arrives on the next change,
 event or ``CTRL`` write, or at once if the core's request was high when the
 reset ended.

@@ -575,8 +575,8 @@ Resets of one domain
        the core has already loaded it. A request that reached the core's
        synchronizer in the two core cycles before the ring reset may still
        load there, so the host writes ``CTRL`` again after a ring reset. The held configuration word is never
-       cleared. The core's configuration, shadow and slot in progress are
-       unchanged. A status request that is high when reset ends is taken as a
+       cleared. Apart from such a late load, the core's configuration,
+       shadow and slot in progress are unchanged. A status request that is high when reset ends is taken as a
        new status word.
 
 No port accepts a transfer while the logic behind it is in reset: samples and
@@ -1158,8 +1158,8 @@ shift mode it is an input within the 18 ns scan window. A pulse coupled onto
 that wire resets the synchronizer at once, and with a ``sg13g2_buf_16`` at
 the pin alone the router's coupling estimate put the raw core reset's root
 at 0.66 to 0.68 of the supply. Each raw reset therefore gets a short tree of
-its own: a ``sg13g2_buf_16`` at the pin, a ``sg13g2_buf_16`` repeater at
-least every 250 um along the wire, and one buffer beside the synchronizer,
+its own: a ``sg13g2_buf_16`` at the pin, ``sg13g2_buf_16`` repeaters at
+most 250 um apart along the wire, and one buffer beside the synchronizer,
 which drives its two flops and its multiplexer. Its nets are routed at
 three times the usual spacing on Metal4 and Metal5, as the upper reset
 levels are. The raw core reset, about
@@ -1167,7 +1167,7 @@ levels are. The raw core reset, about
 reset, about 140 um long, gets none and has two.
 
 In functional mode the reset trees are timed for recovery and removal at
-the core period, and the test enables are held by case analysis. In shift mode
+the period of their own clock (``clk`` or ``ring_clk``), and the test enables are held by case analysis. In shift mode
 ``scan_en`` is timed from its port within the 18 ns scan window, and
 ``scan_mode`` is held at 1. The project's tree report (``make tree-report``)
 gives, for each tree at both corners, its levels, buffers, loads, free leaf
