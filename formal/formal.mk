@@ -92,3 +92,49 @@ proof-divider-bad: $(DIVIDER_SOURCES) $(DIVIDER_DIR)/cda_divider_1v0.sv
 	@$(call run_sby,divide_use,bad,use_bad); \
 	if [ "$$status" = FAIL ] && grep -q "failed assertion" ../$(DIVIDER_DIR)/use_bad.log; then echo "PASS: the proof fails on the bad decision unit"; \
 	else echo "FAIL: expected a counterexample, got '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# The scrambler's chip_odd without its reset, against the RTL
+# The mutant copy drops only the reset of chip_odd. The bad copy also drops
+# its clear at sweep_start, so a start value reaches code_b.
+SURVIVOR_DIR := $(FORMAL_DIR)/survivors
+CHIP_ODD_SOURCES := formal/scrambler_odd.sby formal/scrambler_odd.sv formal/scrambler_odd_check.v formal/survivor_check.v \
+	formal/sram_512x64_free.v formal/clock_gate_cell.v rtl/cda_clock_gate.sv rtl/cda_sequencer.sv rtl/cda_capture.sv \
+	rtl/cda_descrambler.sv rtl/cda_scrambler.sv
+
+.PHONY: proof-chip-odd proof-chip-odd-bad
+
+# Write the mutant and the bad copy of the scrambler
+$(SURVIVOR_DIR)/cda_scrambler_odd.sv $(SURVIVOR_DIR)/bad/cda_scrambler_odd.sv: rtl/cda_scrambler.sv
+	@mkdir -p $(SURVIVOR_DIR)/bad
+	@sed -e 's/^module cda_scrambler\b/module cda_scrambler_odd/' -e '0,/chip_odd <= 1.b0;/{/chip_odd <= 1.b0;/d}' \
+		rtl/cda_scrambler.sv > $(SURVIVOR_DIR)/cda_scrambler_odd.sv
+	@sed -e 's/^module cda_scrambler\b/module cda_scrambler_odd/' -e '/chip_odd <= 1.b0;/d' \
+		rtl/cda_scrambler.sv > $(SURVIVOR_DIR)/bad/cda_scrambler_odd.sv
+	@for copy in $(SURVIVOR_DIR)/cda_scrambler_odd.sv:3 $(SURVIVOR_DIR)/bad/cda_scrambler_odd.sv:4; do \
+		file=$${copy%:*}; expected=$${copy#*:}; \
+		changed=$$(diff rtl/cda_scrambler.sv $$file | grep -c '^[<>]' || true); \
+		if [ "$$changed" -ne "$$expected" ]; then echo "FAIL: $$file changed $$changed lines, expected $$expected"; exit 1; fi; \
+	done
+
+# Run one scrambler task: TASK RUN_NAME
+define run_chip_odd
+	cd formal && code=0 && sby -f -d ../$(SURVIVOR_DIR)/$(2) scrambler_odd.sby $(1) > ../$(SURVIVOR_DIR)/$(2).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(SURVIVOR_DIR)/$(2)/status 2>/dev/null || true); \
+	grep -E "summary: (engine|successful|failed)|DONE" ../$(SURVIVOR_DIR)/$(2).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-chip-odd: $(CHIP_ODD_SOURCES) $(SURVIVOR_DIR)/cda_scrambler_odd.sv
+	@rm -rf $(SURVIVOR_DIR)/chip_odd
+	@echo "proof-chip-odd: k-induction on the scrambler beside its copy without the chip_odd reset"
+	@$(call run_chip_odd,proof,chip_odd); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: code_a, code_b and code_line equal in every cycle"; \
+	else echo "FAIL: proof ended with status '$${status:-none}' (exit $$code), see $(SURVIVOR_DIR)/chip_odd.log"; exit 1; fi
+
+# The lemmas are removed here, so that only the port comparison can fail.
+proof-chip-odd-bad: $(CHIP_ODD_SOURCES) $(SURVIVOR_DIR)/bad/cda_scrambler_odd.sv
+	@rm -rf $(SURVIVOR_DIR)/chip_odd_bad
+	@echo "proof-chip-odd-bad: the same job on a copy whose chip_odd is neither reset nor cleared at sweep_start"
+	@$(call run_chip_odd,bad,chip_odd_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion scrambler_odd.u_check" ../$(SURVIVOR_DIR)/chip_odd_bad.log; then \
+		echo "PASS: the port comparison fails on the bad copy"; \
+	else echo "FAIL: expected a port counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
