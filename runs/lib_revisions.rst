@@ -312,5 +312,158 @@ Not checked
 * Slew, capacitance and fanout limits, which this check does not read. The
   platform's memory views give the output pins' maximum capacitance in
   farads (6.4e-14), where the kit's give 0.064 pF.
-* The release 3.1 layout, which is not built yet. Every figure above comes
-  from the release 3.0 layout.
+* The figures of the sections above come from the release 3.0 layout. The
+  release 3.1 layout is read in the section below, by ``make signoff``,
+  which runs this check, not by the separate commands above.
+
+Release 3.1 layout
+------------------
+
+``make signoff`` on the clean build of ``13d07f9`` (final DEF
+``9de79fed...``) ran the check on its own final database and hand-off SPEF
+files, and printed::
+
+   PASS: setup and hold at least 0 on both cell revisions, both corners and both modes
+
+Slack in ns on the release 3.1 layout (``build/checks/lib_revisions/table.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - mode
+     - setup
+     - hold
+     - worst setup endpoint
+     - worst hold endpoint
+   * - 0.1.3
+     - slow
+     - func
+     - 0.309
+     - 0.263
+     - ``u_capture.rd_data[52]``
+     - ``u_accumulator.u_power.u_macro/B_DIN[26]``
+   * - 0.1.3
+     - slow
+     - shift
+     - 6.412
+     - 0.263
+     - ``u_ring_node.ring_out_data[1]``
+     - ``u_accumulator.u_power.u_macro/B_DIN[26]``
+   * - 0.1.3
+     - fast
+     - func
+     - 2.388
+     - 0.105
+     - ``u_result_out.issue_beat[8]``
+     - ``u_search.half_i[64]`` (scan input)
+   * - 0.1.3
+     - fast
+     - shift
+     - 7.457
+     - 0.105
+     - ``u_ring_node.ring_out_data[1]``
+     - ``u_search.half_i[64]`` (scan input)
+   * - 0.1.4
+     - slow
+     - func
+     - 0.274
+     - 0.237
+     - ``u_decision.ent_sum[167]``
+     - ``u_accumulator.u_power.u_macro/B_DIN[26]``
+   * - 0.1.4
+     - slow
+     - shift
+     - 6.375
+     - 0.237
+     - ``u_ring_node.ring_out_data[1]``
+     - ``u_accumulator.u_power.u_macro/B_DIN[26]``
+   * - 0.1.4
+     - fast
+     - func
+     - 2.300
+     - 0.087
+     - ``u_result_out.issue_beat[8]``
+     - ``u_decision.power_limit[28]`` (scan input)
+   * - 0.1.4
+     - fast
+     - shift
+     - 7.438
+     - 0.087
+     - ``u_ring_node.ring_out_data[1]``
+     - ``u_decision.power_limit[28]`` (scan input)
+
+Total negative slack is 0 in every run. The 0.1.3 rows agree with the
+whole sign-off run of the same build within 2 ps (setup 0.310, 6.412, 2.388
+and 7.457 ns, hold 0.263 and 0.106 ns). With 0.1.4 the worst setup at
+the slow corner moves from the capture read (0.309 ns) to the decision
+unit (0.274 ns), 0.035 ns lower, where on 3.0 it fell by 0.141 ns.
+
+Worst port slack on the 3.1 layout, setup / hold in ns, and the difference
+0.1.4 less 0.1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow func, 0.1.3 / 0.1.4
+     - fast func, 0.1.3 / 0.1.4
+     - difference, slow / fast func
+   * - ``smp_*`` inputs
+     - 0.970 / 0.404, 0.847 / 0.337
+     - 2.939 / 0.198, 2.860 / 0.162
+     - -0.123 / -0.067, -0.079 / -0.036
+   * - ``res_ready``
+     - 0.748 / 0.458, 0.595 / 0.377
+     - 2.388 / 0.212, 2.300 / 0.167
+     - -0.153 / -0.081, -0.088 / -0.045
+   * - ``res_*`` outputs
+     - 2.181 / 0.611, 2.143 / 0.569
+     - 3.075 / 0.161, 3.042 / 0.124
+     - -0.038 / -0.042, -0.033 / -0.037
+   * - ``ring_*`` inputs
+     - 7.567 / 0.392, 7.563 / 0.366
+     - 7.907 / 0.131, 7.905 / 0.118
+     - -0.004 / -0.026, -0.002 / -0.013
+   * - ``ring_*`` outputs
+     - 20.189 / 0.513, 20.175 / 0.501
+     - 20.686 / 0.171, 20.677 / 0.162
+     - -0.014 / -0.012, -0.009 / -0.009
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow shift, 0.1.3 / 0.1.4
+     - fast shift, 0.1.3 / 0.1.4
+     - difference, slow / fast shift
+   * - ``scan_*`` inputs
+     - 14.837 / 0.508, 14.758 / 0.434
+     - 17.678 / 0.182, 17.618 / 0.137
+     - -0.079 / -0.074, -0.060 / -0.045
+   * - ``scan_out``
+     - 17.522 / 0.653, 17.419 / 0.714
+     - 19.617 / 0.224, 19.567 / 0.200
+     - -0.103 / +0.061, -0.050 / -0.024
+
+Every group reads less slack on 0.1.4, apart from ``scan_out`` hold in shift
+mode at the slow corner. The ``res_*`` outputs lose on 0.1.4 here, where on
+3.0 they gained at the slow corner. The ``clk`` port delays count from
+``u_search.half_q[402]`` on 0.1.3 and from ``u_decision.ent_child1[161]`` on
+0.1.4 at the slow corner, and from ``u_reconstruct.g_entry[2].pending_word[58]``
+and ``u_decision.queue_data[135]`` at the fast corner. Whether either
+reference shares a gated branch with the result registers on this layout
+was not traced.
+
+The flow's last repair printed, on its own extraction with 0.1.4
+(``build/route/eco.log``)::
+
+   extracted: func slow setup worst slack 0.25
+   extracted: func slow hold worst slack 0.24
+   extracted: func fast setup worst slack 2.34
+   extracted: func fast hold worst slack 0.10
+
+The flow still extracts with the database's light via resistances, so its
+figures lie up to about 0.09 ns above the hand-off extraction's on paths
+with many vias, as measured on 3.0 above. It was not changed in release 3.1.
