@@ -138,3 +138,106 @@ proof-chip-odd-bad: $(CHIP_ODD_SOURCES) $(SURVIVOR_DIR)/bad/cda_scrambler_odd.sv
 	if [ "$$status" = FAIL ] && grep -q "failed assertion scrambler_odd.u_check" ../$(SURVIVOR_DIR)/chip_odd_bad.log; then \
 		echo "PASS: the port comparison fails on the bad copy"; \
 	else echo "FAIL: expected a port counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# The corner turn's flush value with bit 2 set, against the RTL
+# The mutant copy changes only the zero of b_i during the flush. The bad copy
+# also starts flush_active at any value, so a flush can reach the first
+# outputs that the accumulator takes.
+TURN_FLUSH_SOURCES := formal/turn_flush.sby formal/turn_flush.sv formal/turn_flush_check.v formal/survivor_check.v \
+	formal/sram_256x48_free.v formal/sram_512x32_free.v formal/clock_gate_cell.v rtl/cda_clock_gate.sv \
+	rtl/cda_corner_turn.sv rtl/cda_fwht.sv rtl/cda_accumulator.sv rtl/cda_decision.sv rtl/cda_cordic.sv \
+	rtl/cda_divider.sv
+
+.PHONY: proof-turn-flush proof-turn-flush-bad
+
+# Write the mutant and the bad copy of the corner turn
+$(SURVIVOR_DIR)/cda_corner_turn_flush.sv $(SURVIVOR_DIR)/bad/cda_corner_turn_flush.sv: rtl/cda_corner_turn.sv
+	@mkdir -p $(SURVIVOR_DIR)/bad
+	@sed -e 's/^module cda_corner_turn\b/module cda_corner_turn_flush/' \
+		-e "s/b_i <= slot_read ? slot_data\[21:0\] : '0;/b_i <= slot_read ? slot_data[21:0] : 22'd4;/" \
+		rtl/cda_corner_turn.sv > $(SURVIVOR_DIR)/cda_corner_turn_flush.sv
+	@sed -e 's/^module cda_corner_turn\b/module cda_corner_turn_flush/' \
+		-e "s/b_i <= slot_read ? slot_data\[21:0\] : '0;/b_i <= slot_read ? slot_data[21:0] : 22'd4;/" \
+		-e '0,/flush_active <= 1.b0;/{/flush_active <= 1.b0;/d}' \
+		rtl/cda_corner_turn.sv > $(SURVIVOR_DIR)/bad/cda_corner_turn_flush.sv
+	@for copy in $(SURVIVOR_DIR)/cda_corner_turn_flush.sv:4 $(SURVIVOR_DIR)/bad/cda_corner_turn_flush.sv:5; do \
+		file=$${copy%:*}; expected=$${copy#*:}; \
+		changed=$$(diff rtl/cda_corner_turn.sv $$file | grep -c '^[<>]' || true); \
+		if [ "$$changed" -ne "$$expected" ]; then echo "FAIL: $$file changed $$changed lines, expected $$expected"; exit 1; fi; \
+	done
+
+# Run one corner-turn task: TASK RUN_NAME
+define run_turn_flush
+	cd formal && code=0 && sby -f -d ../$(SURVIVOR_DIR)/$(2) turn_flush.sby $(1) > ../$(SURVIVOR_DIR)/$(2).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(SURVIVOR_DIR)/$(2)/status 2>/dev/null || true); \
+	grep -E "summary: (engine|successful|failed)|DONE" ../$(SURVIVOR_DIR)/$(2).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-turn-flush: $(TURN_FLUSH_SOURCES) $(SURVIVOR_DIR)/cda_corner_turn_flush.sv
+	@rm -rf $(SURVIVOR_DIR)/turn_flush
+	@echo "proof-turn-flush: k-induction on the corner turn and stage B beside the copy with bit 2 set in the flush value"
+	@$(call run_turn_flush,proof,turn_flush); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: every stage-B output that the accumulator or a tap takes is equal"; \
+	else echo "FAIL: proof ended with status '$${status:-none}' (exit $$code), see $(SURVIVOR_DIR)/turn_flush.log"; exit 1; fi
+
+# The lemmas are removed here, so that only the port comparison can fail.
+proof-turn-flush-bad: $(TURN_FLUSH_SOURCES) $(SURVIVOR_DIR)/bad/cda_corner_turn_flush.sv
+	@rm -rf $(SURVIVOR_DIR)/turn_flush_bad
+	@echo "proof-turn-flush-bad: the same job on a copy whose flush_active also has no reset"
+	@$(call run_turn_flush,bad,turn_flush_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion turn_flush.u_check" ../$(SURVIVOR_DIR)/turn_flush_bad.log; then \
+		echo "PASS: the port comparison fails on the bad copy"; \
+	else echo "FAIL: expected a port counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# The decision unit's symbols_on without its reset, against the RTL
+# The mutant copy drops only the reset of symbols_on. The bad copy also
+# raises pack_valid from symbols_on, so a stale value reaches a port.
+SYMBOLS_ON_SOURCES := formal/symbols_on.sby formal/symbols_on.sv formal/symbols_on_check.v formal/survivor_check.v \
+	formal/symbols_on_state.sh formal/sram_256x48_free.v formal/clock_gate_cell.v rtl/cda_clock_gate.sv \
+	rtl/cda_sequencer.sv rtl/cda_reconstruct.sv rtl/cda_fwht.sv rtl/cda_corner_turn.sv rtl/cda_decision.sv \
+	rtl/cda_cordic.sv rtl/cda_divider.sv
+
+.PHONY: proof-symbols-on proof-symbols-on-bad
+
+# Write the mutant and the bad copy of the decision unit
+$(SURVIVOR_DIR)/cda_decision_symbols.sv $(SURVIVOR_DIR)/bad/cda_decision_symbols.sv: rtl/cda_decision.sv
+	@mkdir -p $(SURVIVOR_DIR)/bad
+	@sed -e 's/^module cda_decision\b/module cda_decision_symbols/' -e '0,/symbols_on <= 1.b0;/{/symbols_on <= 1.b0;/d}' \
+		rtl/cda_decision.sv > $(SURVIVOR_DIR)/cda_decision_symbols.sv
+	@sed -e 's/^module cda_decision\b/module cda_decision_symbols/' -e '0,/symbols_on <= 1.b0;/{/symbols_on <= 1.b0;/d}' \
+		-e 's/assign pack_valid\[e\] = second;/assign pack_valid[e] = second | symbols_on;/' \
+		rtl/cda_decision.sv > $(SURVIVOR_DIR)/bad/cda_decision_symbols.sv
+	@for copy in $(SURVIVOR_DIR)/cda_decision_symbols.sv:3 $(SURVIVOR_DIR)/bad/cda_decision_symbols.sv:5; do \
+		file=$${copy%:*}; expected=$${copy#*:}; \
+		changed=$$(diff rtl/cda_decision.sv $$file | grep -c '^[<>]' || true); \
+		if [ "$$changed" -ne "$$expected" ]; then echo "FAIL: $$file changed $$changed lines, expected $$expected"; exit 1; fi; \
+	done
+
+# Pair the registers of the two decision units by name
+$(SURVIVOR_DIR)/symbols_on_state.svh: formal/symbols_on_state.sh formal/clock_gate_cell.v rtl/cda_decision.sv \
+		rtl/cda_cordic.sv rtl/cda_divider.sv rtl/cda_clock_gate.sv
+	@mkdir -p $(SURVIVOR_DIR)
+	@sh formal/symbols_on_state.sh $@
+
+# Run one decision task: TASK RUN_NAME
+define run_symbols_on
+	cd formal && code=0 && sby -f -d ../$(SURVIVOR_DIR)/$(2) symbols_on.sby $(1) > ../$(SURVIVOR_DIR)/$(2).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(SURVIVOR_DIR)/$(2)/status 2>/dev/null || true); \
+	grep -E "summary: (engine|successful|failed)|DONE" ../$(SURVIVOR_DIR)/$(2).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-symbols-on: $(SYMBOLS_ON_SOURCES) $(SURVIVOR_DIR)/cda_decision_symbols.sv $(SURVIVOR_DIR)/symbols_on_state.svh
+	@rm -rf $(SURVIVOR_DIR)/symbols_on
+	@echo "proof-symbols-on: k-induction on the decision unit beside its copy without the symbols_on reset"
+	@$(call run_symbols_on,proof,symbols_on); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: every decision port and the sequencer's symbol answer equal"; \
+	else echo "FAIL: proof ended with status '$${status:-none}' (exit $$code), see $(SURVIVOR_DIR)/symbols_on.log"; exit 1; fi
+
+# The lemmas are removed here, so that only the port comparison can fail.
+proof-symbols-on-bad: $(SYMBOLS_ON_SOURCES) $(SURVIVOR_DIR)/bad/cda_decision_symbols.sv $(SURVIVOR_DIR)/symbols_on_state.svh
+	@rm -rf $(SURVIVOR_DIR)/symbols_on_bad
+	@echo "proof-symbols-on-bad: the same job on a copy that also raises pack_valid from symbols_on"
+	@$(call run_symbols_on,bad,symbols_on_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion symbols_on.u_check" ../$(SURVIVOR_DIR)/symbols_on_bad.log; then \
+		echo "PASS: the port comparison fails on the bad copy"; \
+	else echo "FAIL: expected a port counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
