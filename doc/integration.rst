@@ -156,7 +156,8 @@ the README's table:
   ``smp_valid`` read 0.43 ns where sign-off listed 1.31 ns for the one
   endpoint at which ``smp_valid`` started the worst path. The 3.0 models
   passed the same check, with 591 port slacks within the clock spread and
-  0.03 ns of sign-off (release record of 3.0).
+  0.03 ns of sign-off (release record of 3.0), and the 3.1 models with 592
+  (release record of 3.1).
   The check covers the ``smp_*``, ``res_*`` and ``ring_*`` ports in
   functional mode, not the scan ports or the shift models. It holds each of
   them to at most 0.03 ns above sign-off, and each
@@ -249,7 +250,8 @@ with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
 Release 3.0 draws more power at its faster clock, so its drop is measured
-again, and the figure is in the release record of 3.0. The sign-off run of
+again, and the figure is in the release record of 3.0. Release 3.1 measured
+0.030% on ``VSS`` (0.358 mV) and 0.019% on ``VDD``. The sign-off run of
 release 2.0 passed this limit, and release 1.1 measured 0.023% (0.28 mV).
 These figures leave out the chip's own grid above those pins, whose drop
 adds to them at the cells. Share the 3% between the two levels: the block's
@@ -303,7 +305,8 @@ from ``scan_in[i]`` to ``scan_out[i]``:
      - 214
 
 The chain lengths are those of the release 2.0 layout, and equal those of
-releases 1.1 and 1.2. Those of release 3.0 are in its release record. The
+releases 1.1 and 1.2. Releases 3.0 and 3.1 have the same lengths (their
+release records). The
 spare flops are on no chain. The project's scan-shift script shifts a
 pattern through every chain of its routed netlist.
 

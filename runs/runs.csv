@@ -28,3 +28,5 @@ raw_repeaters_477583b,rtl,16,detailed route and last repair (the flow's timer; s
 rehearsal_7203ea0,rtl,16,whole sign-off with own and views checks (PASS; replaced by the clock root change),0.321,0.00,0.107,0 short edges (1328 tracks over the reduced capacity),0,1822231,62.8,87626
 root_buffer_9ff0b44,rtl,16,sign-off slack and electrical,0.312,0.00,0.103,0 short edges (1473 tracks over the reduced capacity),0,1828518,62.9,87626
 release_3_0_9ff0b44,rtl,16,sign-off (clean build; then the --release run, SIGNOFF PASS),0.312,0.00,0.103,0 short edges (1473 tracks over the reduced capacity),0,1828518,62.9,87626
+coupling_fix_eb50133,rtl,16,sign-off slack and electrical (no net flagged by the coupling estimate),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
+release_3_1_13d07f9,rtl,16,sign-off (clean build; then the --release run),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
