@@ -64,3 +64,8 @@ UNIT_EQUIV = tools/unit_equiv.sh
 # Probe that lists every net the router's coupling estimate flags on a saved
 # stage: STAGE BUILD_DIR OUT_DIR MOST_NETS in the environment
 PNR_COUPLING_READING = tools/coupling_reading.tcl
+
+# Equivalence of the ECO netlist with the patched synthesis and, with the
+# frame alignment flag tied to 1, with release 3.1:
+# RUN_DIR PATCHED_NETLIST ECO_NETLIST BASE_NETLIST FLAG_NET TECH
+ECO_EQUIV = tools/eco_equiv.sh
