@@ -158,6 +158,16 @@ def main():
                 fail(f"the spare cell {name} has its pin {pin} on {net}")
     print(f"scan capture map: {len(spares)} spare cells left out by name")
 
+    # Name the spare flops in use
+    # A spare flop whose clock pin is on a clock net holds logic of a metal-only
+    # change. It is on no chain, so no pattern loads or unloads it.
+    for name, (master, pins) in sorted(spares.items()):
+        clock = pins.get("CLK", "")
+        if clock.startswith("clknet_") or clock in CLOCK_PORTS:
+            print(f"scan capture map: spare flop {name} is in use on {clock}, off every chain, so no pattern "
+                  "loads or unloads it; with ring_in_valid held low the frame alignment flag it holds sets "
+                  "on the first shift edge")
+
     # Find each gate's upstream gate and clock
     gate_parent = {}
     gate_root = {}

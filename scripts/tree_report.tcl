@@ -11,6 +11,20 @@ set faults 0
 # runs the report with TREE_FREE_LOADS=0, which still holds the fanout limit.
 set free_loads [expr {[info exists ::env(TREE_FREE_LOADS)] ? $::env(TREE_FREE_LOADS) : 1}]
 
+# Tree loads that a metal-only change added
+# TREE_USED_LOADS names a file of 'INSTANCE/PIN NET' lines. Each such pin must
+# sit on its net, and it is not counted against its buffer's free load, so
+# the report accepts exactly the loads listed and no other.
+set used_loads {}
+if {[info exists ::env(TREE_USED_LOADS)] && $::env(TREE_USED_LOADS) ne ""} {
+    set handle [open $::env(TREE_USED_LOADS)]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lassign $line pin net
+        dict set used_loads $pin $net
+    }
+    close $handle
+}
+
 proc fault {text} {
     puts "FAIL: $text"
     incr ::faults
@@ -140,6 +154,12 @@ proc report_tree {name root_net} {
         }
         set net [[tree_driver_of_inst $inst] getNet]
         set fanout [expr {[llength [$net getITerms]] - 1}]
+        foreach iterm [$net getITerms] {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $::used_loads $pin] && [dict get $::used_loads $pin] eq [$net getName]} {
+                incr fanout -1
+            }
+        }
         set free [expr {8 - $fanout}]
         if {$least_free eq "" || $free < $least_free} {
             set least_free $free
@@ -244,6 +264,18 @@ proc report_tree {name root_net} {
     }
     if {$latest eq "" || $latest > 1e20 || $latest < -1e20} {
         fault "$name has loads without an arrival"
+    }
+}
+
+# Check that each listed load is where the list says
+dict for {pin net} $used_loads {
+    lassign [split $pin /] inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+        fault "used load $pin is not on $net"
+    } else {
+        puts "trees: used load $pin on $net"
     }
 }
 
