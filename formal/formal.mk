@@ -241,3 +241,94 @@ proof-symbols-on-bad: $(SYMBOLS_ON_SOURCES) $(SURVIVOR_DIR)/bad/cda_decision_sym
 	if [ "$$status" = FAIL ] && grep -q "failed assertion symbols_on.u_check" ../$(SURVIVOR_DIR)/symbols_on_bad.log; then \
 		echo "PASS: the port comparison fails on the bad copy"; \
 	else echo "FAIL: expected a port counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# The decision unit's symbols_on without its reset, proved in three parts
+# The fan-out check shows which registers read the three registers that the
+# mutant moves, symbols_on_stale proves the window of the sequencer and the
+# path, and symbols_on_cone proves the moved registers against the unit.
+CONE_DIR := $(SURVIVOR_DIR)/symbols_on_cone
+SYMBOLS_CONE_SOURCES := formal/symbols_on_fanout.sh formal/symbols_on_sequencer_state.sh \
+	formal/symbols_on_stale.sby formal/symbols_on_stale.sv formal/symbols_on_stale_check.v \
+	formal/symbols_on_cone.sby formal/symbols_on_cone.sv formal/symbols_on_cone_check.v formal/symbols_on_cone_copy.sv \
+	formal/sram_256x48_free.v formal/sram_512x32_free.v formal/sram_512x64_free.v formal/clock_gate_cell.v \
+	$(wildcard rtl/cda*.sv)
+
+.PHONY: proof-symbols-on-cone proof-symbols-on-cone-bad
+
+# Write the mutant under the unit's own name, and the three bad copies
+$(CONE_DIR)/mutant/cda_decision.sv: rtl/cda_decision.sv
+	@mkdir -p $(CONE_DIR)/mutant
+	@sed -e '0,/symbols_on <= 1.b0;/{/symbols_on <= 1.b0;/d}' rtl/cda_decision.sv > $@
+	@changed=$$(diff rtl/cda_decision.sv $@ | grep -c '^[<>]' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: $@ changed $$changed lines, expected 1"; exit 1; fi
+
+$(CONE_DIR)/bad/cda_decision.sv: rtl/cda_decision.sv
+	@mkdir -p $(CONE_DIR)/bad
+	@sed -e 's/assign pack_valid\[e\] = second;/assign pack_valid[e] = second | symbols_on;/' rtl/cda_decision.sv > $@
+	@changed=$$(diff rtl/cda_decision.sv $@ | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: $@ changed $$changed lines, expected 1"; exit 1; fi
+
+$(CONE_DIR)/bad/cda_corner_turn.sv: rtl/cda_corner_turn.sv
+	@mkdir -p $(CONE_DIR)/bad
+	@sed -e '0,/flush_active <= 1.b0;/{/flush_active <= 1.b0;/d}' rtl/cda_corner_turn.sv > $@
+	@changed=$$(diff rtl/cda_corner_turn.sv $@ | grep -c '^[<>]' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: $@ changed $$changed lines, expected 1"; exit 1; fi
+
+$(CONE_DIR)/bad/symbols_on_cone_copy.sv: formal/symbols_on_cone_copy.sv
+	@mkdir -p $(CONE_DIR)/bad
+	@sed -e 's/^            if (sweep_start) begin$$/            if (sweep_start \&\& RESET) begin/' formal/symbols_on_cone_copy.sv > $@
+	@changed=$$(diff formal/symbols_on_cone_copy.sv $@ | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: $@ changed $$changed lines, expected 1"; exit 1; fi
+
+# Pair the registers of the two sequencers by name
+$(CONE_DIR)/sequencer_state.svh: formal/symbols_on_sequencer_state.sh formal/clock_gate_cell.v rtl/cda_sequencer.sv \
+		rtl/cda_clock_gate.sv
+	@mkdir -p $(CONE_DIR)
+	@sh formal/symbols_on_sequencer_state.sh $@
+
+# Run one task of a job: JOB TASK RUN_NAME
+define run_symbols_cone
+	cd formal && code=0 && sby -f -d ../$(CONE_DIR)/$(3) $(1).sby $(2) > ../$(CONE_DIR)/$(3).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(CONE_DIR)/$(3)/status 2>/dev/null || true); \
+	grep -E "summary: (engine|successful|failed)|DONE" ../$(CONE_DIR)/$(3).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-symbols-on-cone: $(SYMBOLS_CONE_SOURCES) $(CONE_DIR)/mutant/cda_decision.sv $(CONE_DIR)/sequencer_state.svh
+	@rm -rf $(CONE_DIR)/fanout $(CONE_DIR)/stale $(CONE_DIR)/unit $(CONE_DIR)/unit_mutant
+	@echo "proof-symbols-on-cone: which registers read symbols_on, sym_sent and sym_done"
+	@sh formal/symbols_on_fanout.sh $(CONE_DIR)/fanout rtl/cda_decision.sv $(CONE_DIR)/mutant/cda_decision.sv
+	@echo "proof-symbols-on-cone: k-induction on the sequencer and the path, taps idle in the stale window"
+	@$(call run_symbols_cone,symbols_on_stale,proof,stale); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: no tap valid in the window, and both sequencers equal"; \
+	else echo "FAIL: symbols_on_stale ended with status '$${status:-none}' (exit $$code), see $(CONE_DIR)/stale.log"; exit 1; fi
+	@echo "proof-symbols-on-cone: k-induction on the decision unit beside its copied registers"
+	@$(call run_symbols_cone,symbols_on_cone,proof,unit); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: the mutant's taps equal, and sym_done outside the window"; \
+	else echo "FAIL: symbols_on_cone ended with status '$${status:-none}' (exit $$code), see $(CONE_DIR)/unit.log"; exit 1; fi
+	@echo "proof-symbols-on-cone: k-induction on the mutant unit beside its copied registers"
+	@$(call run_symbols_cone,symbols_on_cone,mutant,unit_mutant); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: the copy without reset equals the mutant's registers"; \
+	else echo "FAIL: symbols_on_cone ended with status '$${status:-none}' (exit $$code), see $(CONE_DIR)/unit_mutant.log"; exit 1; fi
+	@echo "PASS: no port of cda shows symbols_on without its reset"
+
+# Each part must fail on its bad copy, with its lemmas removed
+proof-symbols-on-cone-bad: $(SYMBOLS_CONE_SOURCES) $(CONE_DIR)/bad/cda_decision.sv $(CONE_DIR)/bad/cda_corner_turn.sv \
+		$(CONE_DIR)/bad/symbols_on_cone_copy.sv $(CONE_DIR)/sequencer_state.svh
+	@rm -rf $(CONE_DIR)/fanout_bad $(CONE_DIR)/stale_bad $(CONE_DIR)/unit_bad
+	@echo "proof-symbols-on-cone-bad: fan-out of a decision unit that also raises pack_valid from symbols_on"
+	@code=0; sh formal/symbols_on_fanout.sh $(CONE_DIR)/fanout_bad $(CONE_DIR)/bad/cda_decision.sv \
+		> $(CONE_DIR)/fanout_bad.log 2>&1 || code=$$?; \
+	sed -n '/FAIL/,$$p' $(CONE_DIR)/fanout_bad.log; \
+	if [ $$code -ne 0 ] && grep -q "output ports reached: pack_valid sym_done" $(CONE_DIR)/fanout_bad.log; then \
+		echo "PASS: the fan-out check fails on the bad copy"; \
+	else echo "FAIL: expected the fan-out check to find pack_valid (exit $$code)"; exit 1; fi
+	@echo "proof-symbols-on-cone-bad: the sequencer and path job on a corner turn whose flush flag has no reset"
+	@$(call run_symbols_cone,symbols_on_stale,bad,stale_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion symbols_on_stale.u_check" ../$(CONE_DIR)/stale_bad.log; then \
+		echo "PASS: a tap is valid in the window on the bad copy"; \
+	else echo "FAIL: expected a tap counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+	@echo "proof-symbols-on-cone-bad: the unit job on a mutant copy that keeps sym_sent through sweep_start"
+	@$(call run_symbols_cone,symbols_on_cone,bad,unit_bad); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion symbols_on_cone.u_check" ../$(CONE_DIR)/unit_bad.log; then \
+		echo "PASS: sym_done differs outside the window on the bad copy"; \
+	else echo "FAIL: expected a sym_done counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
