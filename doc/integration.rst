@@ -23,6 +23,18 @@ the cell library. Use the 3.1 views for a 3.1 instance. Its abstract has
 the pins, obstructions and outline of 3.0 (``make abstract-compare``), and
 its antenna figures are new.
 
+Release 3.2 is the layout of release 3.1 with a metal-only fix in the ring
+node, at the same 122.88 MHz grade. Its cells and their places, pins,
+outline, supply pins, macros, modes, clocks and limits are those of release
+3.1. The fix wires spare cells that the 3.1 layout already holds, and only
+the wiring of the nets that it touches changes, on Metal1 to Metal5. A node
+now drops a frame that a ring reset cuts, up to the first idle ``ring_clk``
+edge, where release 3.1 took the tail of that frame as a new frame (the
+specification's "Frame alignment after a ring reset"). The host's first
+frame after a ring reset still goes on the fourth rising ``ring_clk`` edge
+from the pin. The netlist, parasitics and timing models are new, so time a
+3.2 instance with the 3.2 views.
+
 Capture map
 -----------
 
@@ -278,7 +290,13 @@ may be used alone:
   keeps the configuration in the ring registers.
 * ``ring_rst_n`` alone returns the ring registers to their reset values and
   abandons a transfer, and keeps the engine's configuration and the slot in
-  progress.
+  progress. From release 3.2 the ring node also drops a frame that the reset
+  cuts, up to the first idle ``ring_clk`` edge.
+
+Keep ``ring_clk`` running while ``ring_rst_n`` is low. From release 3.2 the
+ring node counts the idle ``ring_clk`` edges during a ring reset, and after
+power-up its frame alignment is undefined until the first ``ring_clk`` edge
+of a ring reset.
 
 The interface document ("Resets") gives the exact behaviour, the ring frame
 and the register map.
@@ -306,7 +324,7 @@ from ``scan_in[i]`` to ``scan_out[i]``:
 
 The chain lengths are those of the release 2.0 layout, and equal those of
 releases 1.1 and 1.2. Releases 3.0 and 3.1 have the same lengths (their
-release records). The
+release records), and release 3.2 has the chains of 3.1. The
 spare flops are on no chain. The project's scan-shift script shifts a
 pattern through every chain of its routed netlist.
 
@@ -343,6 +361,11 @@ keep to these rules:
   them released through shift and capture. ``scan_mode`` hands both straight
   to the flops, so in test they are inputs of the shift mode with the same
   18 ns window, and a reset held low stops every chain.
+* Hold ``ring_in_valid`` low through shift and capture, so that in release
+  3.2 the ring node's frame alignment flag sets on the first shift edge. A
+  pattern generator that reads the 3.2 netlist must take that flop as 1 from
+  the first shift edge, or the ring node's input stage behind it reads as
+  unknown in capture.
 * Mask the flops that take SRAM read data, which is unknown until its
   address has been written.
 * The resets are held released, so faults on the reset trees and on the
@@ -355,6 +378,19 @@ gate open in capture. Patterns made for it do not fit any later release.
 Patterns made for release 1.2 must be made again for release 2.0 too,
 because its cells, the order of its chains and its netlist are new, and
 patterns made for 2.0 must be made again for 3.0 for the same reason.
+
+Release 3.2 keeps the cells, chains, chain order and chain lengths of 3.1.
+The one flop that it adds to the logic, the ring node's frame alignment flag,
+is a spare and is on no scan chain. With ``ring_rst_n`` released it sets on
+the first shift edge with ``ring_in_valid`` low and then stays 1 for the
+rest of the test. With the flag at 1 the logic is that of 3.1, so patterns
+made for 3.1 fit 3.2 when they keep the rules above. No pattern covers the
+flag's logic, because the flag is 1 in every pattern. In the chain of two
+instances the second instance's ``ring_in_valid`` is the first one's
+``ring_out_valid``, a flop of the first instance's ring chain, so the second
+instance's flag sets only once that flop's output is low on a shift edge.
+Give such an edge before the first capture, or let your pattern generator
+model the flag.
 
 The project's scan-capture script checks the capture behaviour on the
 routed netlist, in the simulator without delays. It loads 16 random
@@ -433,7 +469,10 @@ trees are buffers only, so a reset is released at every flop in the same
 
 Every tree buffer drives at most seven loads, one under the fanout limit,
 so a metal-only change can add a load to any of them. Arrivals at the loads
-and slews by corner are in the release record.
+and slews by corner are in the release record. Release 3.2 uses one of these
+free loads. The frame alignment flag's next-value gate reads the ring reset
+from one leaf, which then drives eight loads, so the ring reset tree keeps
+17 free leaf slots.
 
 Spare cells
 -----------
@@ -450,6 +489,16 @@ In the delivered layout every spare input is on a tie-low net of its own
 cluster and every spare output is open. The spares are in the netlist and in
 LVS, are on no scan chain and no clock net, and are not compare points of
 the equivalence proof. They draw leakage only.
+
+Release 3.2 takes seven cells of one cluster for the ring node's frame
+alignment flag: the flop, both NAND gates, both inverters and both NOR
+gates. The cluster's multiplexer, buffer and tie cells, and the other 99
+clusters, stay as delivered. Two of the steps below differ for this flop.
+Its reset pin is held off by one of the NOR gates with both inputs tied low,
+because the flag has no reset, and the ring reset leaf feeds a NAND gate
+instead. It is not scanned, and no flop behind it needs masking, because it
+is 1 in every pattern (see Scan). The release record of 3.2 names the
+cluster and the ``ring_clk`` and ring reset leaves that it uses.
 
 To use a spare in a metal-only change:
 
@@ -507,6 +556,22 @@ Two instances on one die
 * The ring addresses nodes by hop count, so the instance nearer the ring
   controller is hop 0; chain ``ring_out_*`` of the first to ``ring_in_*``
   of the second. No strap or ID pin is needed.
+* From release 3.2 an instance that leaves a ring reset in the middle of a
+  frame drops that frame, and every byte after it up to the first idle
+  ``ring_clk`` edge, with ``ring_out_valid`` low. The next instance never
+  sees the cut frame, so it cannot take it as its own. An instance that
+  passed the cut frame on unchanged would hand it, with its hop count not
+  counted down, to the second instance, which had seen its idle edges during
+  the reset and would execute it. The host's write of ``CTRL`` = ``ARM`` for
+  the first instance would then arm the second one's engine.
+* The host's first frame after a ring reset still goes on the fourth rising
+  ``ring_clk`` edge from the reset instance's pin, or later. When the second
+  instance alone was reset, a frame for it passes the first instance and
+  arrives two edges after the host sent it, which is also in time.
+* A frame that passes an instance while that instance is in ring reset, or
+  that it drops at its release, is lost with its return. Reset one
+  instance's ring only while the host has no frame on the ring, or send
+  again every frame whose return does not come back.
 * The two ``clk`` ports may share a source. Each block balances its own
   tree, so the chip only has to meet each block's port budgets, not a skew
   between the blocks. The same holds for ``ring_clk``.

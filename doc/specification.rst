@@ -44,6 +44,11 @@ both modes, the bench and idle-ratio runs and the port-skew script read it
 from there, so a change of that entry redoes synthesis and every stage, and
 every bound below that is stated as one core period follows it.
 
+Release 3.1 is the same grade, hardened for tape-out. Release 3.2 is the
+layout of release 3.1 with a metal-only fix in the ring node ("Frame
+alignment after a ring reset"). Its grade and everything else are those of
+release 3.1.
+
 Operation
 ---------
 
@@ -577,11 +582,309 @@ Resets of one domain
        load there, so the host writes ``CTRL`` again after a ring reset. The held configuration word is never
        cleared. Apart from such a late load, the core's configuration,
        shadow and slot in progress are unchanged. A status request that is high when reset ends is taken as a
-       new status word.
+       new status word. A frame that the reset cuts is dropped up to the
+       first idle ``ring_clk`` edge (release 3.2, "Frame alignment after a
+       ring reset").
 
 No port accepts a transfer while the logic behind it is in reset: samples and
 ``res_ready`` are ignored and ``res_valid`` is low in core reset, ring input is
-ignored and ``ring_out_valid`` is low in ring reset.
+ignored and ``ring_out_valid`` is low in ring reset. From release 3.2 the
+ring port also drops the rest of a frame that a ring reset cut, as the next
+section describes.
+
+Frame alignment after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 changes how the ring node finds its first frame after a ring
+reset. Up to release 3.1 the byte counter restarts at the reset, and the
+reset value of the registered valid (``in_valid_q`` = 0) stands for an idle
+cycle, so the node takes the first byte after the release as a head. When
+the reset cuts a frame, that byte is the cut frame's command or data byte.
+With no gap before the next frame, such a byte of value 0x00 is read as a
+head with done = 0 and hop count 0, and the node executes
+the two bytes after it as the command and data of a frame of its own. That
+can be a write to any register, ``CTRL`` included, which also starts a
+configuration transfer (design review, row M4).
+
+From release 3.2 the node takes a head only after it has seen
+``ring_in_valid`` low on a ``ring_clk`` edge, and edges while the node is
+held in reset count. A byte on an edge while the node is in reset belongs to
+a frame that the reset cuts. The node drops that byte and every byte after
+it up to the next idle edge, in reset or after the release. A dropped byte
+is not executed and does not leave the node.
+
+One flag register, ``frame_aligned_q``, holds the rule. It has no reset, and
+its next value is ``!ring_in_valid || (frame_aligned_q && ring_rst_n)``,
+where ``ring_rst_n`` is the node's synchronized ring reset, read as data.
+The registered valid is ANDed with the flag (``in_valid = in_valid_q &&
+frame_aligned_q``), and ``in_valid`` takes the place of ``in_valid_q`` in
+every use. Each case of the next value has its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - node on the edge
+     - ``ring_in_valid``
+     - next ``frame_aligned_q``
+     - reason
+   * - in reset or out of reset
+     - 0
+     - 1
+     - An idle edge ends any frame, so the next byte is a head.
+   * - in reset
+     - 1
+     - 0
+     - The node cannot count this frame's bytes, because its byte counter
+       and ``in_valid_q`` are held.
+   * - out of reset
+     - 1
+     - unchanged
+     - An aligned node counts frames back to back with its byte counter, as
+       before, and an unaligned one waits for an idle edge.
+
+A byte enters ``in_valid_q`` on the edge that samples it, and the flag after
+that edge has already seen it. For a byte the flag after its edge is the flag
+before it AND the reset on that edge, so ``in_valid`` is high for the byte
+exactly when the node was aligned before its edge and out of reset on it.
+In normal operation the flag stays 1, and the node behaves as in release
+3.1.
+
+Release, edge by edge
+^^^^^^^^^^^^^^^^^^^^^
+
+The node leaves reset on the second or the third rising ``ring_clk`` edge
+counted from the pin, because the raw reset reaches the two-stage
+synchronizer within one core period of the pin (the interface's "Resets").
+On that edge the node's flops still see the reset, and they take their first
+byte on the edge after it. In the two tables below, edge 1 is the first
+rising ``ring_clk`` edge after the pin rises. The ``ring_rst_n`` column is
+the reset that the node sees on the edge (0 while held). The flag,
+``in_valid_q`` and ``ring_out_valid`` are their values after the edge, and
+the head column says whether the byte then in the input stage decodes as a
+head (``in_valid`` high at position 0), which the node acts on at the next
+edge. Where the two release edges give different values, a cell gives the
+value for a release on the second edge first and then for the third.
+
+The first table shows a host that sends its first frame on the fourth rising
+edge from the pin, as the interface asks, with ``ring_in_valid`` low before
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``ring_rst_n`` at the node
+     - ``ring_in_valid``
+     - ``frame_aligned_q``
+     - ``in_valid_q``
+     - head in the input stage
+     - ``ring_out_valid``
+   * - pin low
+     - 0
+     - 0
+     - 1
+     - 0
+     - no, in reset
+     - 0
+   * - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - no, in reset
+     - 0
+   * - 2
+     - 0
+     - 0
+     - 1
+     - 0
+     - no, in reset
+     - 0
+   * - 3
+     - 1 / 0
+     - 0
+     - 1
+     - 0
+     - no
+     - 0
+   * - 4
+     - 1
+     - 1, head
+     - 1
+     - 1
+     - yes
+     - 0
+   * - 5
+     - 1
+     - 1, command
+     - 1
+     - 1
+     - no, position 1
+     - 1, head
+   * - 6
+     - 1
+     - 1, data
+     - 1
+     - 1
+     - no, position 2
+     - 1, command
+   * - 7
+     - 1
+     - 0
+     - 1
+     - 0
+     - no
+     - 1, result
+
+The idle edges while the pin is low and edges 1 and 2 lie inside the reset at
+either release edge, and they set the flag before the frame arrives. The
+frame is taken at either release edge and executed on edge 7, as in release
+3.1, so the interface's first-frame edge does not move.
+
+The second table shows a frame in flight at the release. Frame A is sent on
+edges 2 to 4, so the release falls inside it at either release edge. Frame B
+follows it with no gap on edges 5 to 7, edge 8 is idle, and frame C follows
+on edges 9 to 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``ring_rst_n`` at the node
+     - ``ring_in_valid``
+     - ``frame_aligned_q``
+     - ``in_valid_q``
+     - head in the input stage
+     - ``ring_out_valid``
+   * - pin low
+     - 0
+     - 0
+     - 1
+     - 0
+     - no, in reset
+     - 0
+   * - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - no, in reset
+     - 0
+   * - 2
+     - 0
+     - 1, A head
+     - 0
+     - 0
+     - no, in reset
+     - 0
+   * - 3
+     - 1 / 0
+     - 1, A command
+     - 0
+     - 1 / 0
+     - no, flag 0
+     - 0
+   * - 4
+     - 1
+     - 1, A data
+     - 0
+     - 1
+     - no, flag 0
+     - 0
+   * - 5 to 7
+     - 1
+     - 1, B
+     - 0
+     - 1
+     - no, flag 0
+     - 0
+   * - 8
+     - 1
+     - 0
+     - 1
+     - 0
+     - no
+     - 0
+   * - 9
+     - 1
+     - 1, C head
+     - 1
+     - 1
+     - yes
+     - 0
+   * - 10
+     - 1
+     - 1, C command
+     - 1
+     - 1
+     - no, position 1
+     - 1, C head
+
+A's head arrives in reset and clears the flag, which the idle edges before it
+had set. A's command and data and all of B are dropped, with
+``ring_out_valid`` low, and neither is executed. C, after the idle edge 8,
+is taken and executed. Release 3.1 would take A's command (release on the
+second edge) or A's data (third) as a head, and the two bytes after it as
+its command and data.
+
+Why this form
+^^^^^^^^^^^^^
+
+The flag has no reset, because idle edges while the node is held in reset
+must count. A flag cleared by the reset would first see ``ring_in_valid`` on
+the edge after the release. With the release on the third edge that is the
+fourth, which carries the head of the interface's first frame, so that frame
+would be refused (design review, row N2).
+
+The flag reads the ``ring_in_valid`` port and not the registered valid.
+``in_valid_q`` is held at 0 in reset, so a flag read from it would count
+every edge in reset as idle, the edge that carries the cut frame's head
+included, and the fault would stay.
+
+A dropped byte keeps ``ring_out_valid`` low. The two instances on the die
+share one ring, each with its own ``ring_rst_n`` (the integration notes' "Two
+instances on one die"). A node that passed the cut frame on unchanged would
+hand it, with its hop count not counted down, to the next node. That node
+has seen its idle edges, since the reset node's ``ring_out_valid`` was low
+during the reset, so it would take the frame as its own and execute it
+(design review, row N1).
+
+The AND sits on the registered valid ahead of all its uses: the head decode,
+the byte counter's next state, ``ring_out_valid`` and the load enable of
+``ring_out_data``. Synthesis merged the head decode into the byte counter's
+next state. In the 3.1 netlist one OR3 gate of ``!in_valid_q`` and the two
+position bits serves both, so no net carries the head decode alone, and
+ANDing the registered valid is the one cut that the netlist allows with spare
+cells. It also gives a dropped byte the port behaviour of an idle cycle,
+with ``ring_out_valid`` low and ``ring_out_data`` holding. The byte counter
+stays at position 0 while bytes are dropped, so the first byte after the
+idle edge is a head.
+
+The flag is undefined at power-up until the first ``ring_clk`` edge of a ring
+reset, which sets or clears it as the table of cases says. ``ring_clk`` must
+therefore run through a ring reset, as the interface states.
+
+In scan test ``scan_mode`` hands the pin straight to the node, and
+``ring_rst_n`` is held released and ``ring_in_valid`` low (integration
+notes, "Scan"). The flag therefore sets on the first shift edge and stays 1
+through shift and capture. Its flop is a spare, not a scan flop, and no
+pattern covers its logic.
+
+How release 3.2 builds it
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rtl/`` keeps the 3.1 RTL, and the change is the patch ``eco/rtl.patch``,
+which the build applies to a copy. The layout change takes seven cells of one
+spare cluster and adds no cell: the flop, whose reset pin is held off by a NOR
+of two tie-low inputs, two NAND gates for the next value, and two inverters
+and a NOR for the AND. The flop's clock joins a ``ring_clk`` leaf with fewer
+than eight sinks. One NAND input takes the free load of a ring reset leaf,
+and the other reads ``ring_in_valid`` behind its port buffer. Every load of
+``in_valid_q`` moves behind the AND except the scan input of the next flop in
+the ring chain, so the chain is that of release 3.1. The flag's next value is
+a ``ring_clk`` path from the port and from the synchronizer's second stage
+through the ring reset tree, timed like every other ring path. The release
+record of 3.2 names the cluster and the two leaves.
 
 Units
 -----
@@ -949,7 +1252,8 @@ Release 2.0 has the change in ``rtl/`` itself, so every gate's test pin is on
 
 Spare flip-flops (see "Spare cells") are plain flops outside every chain. The
 scan swap, the stitching and the chain checks leave out each instance whose
-name starts with ``spare_``.
+name starts with ``spare_``. In release 3.2 one spare flop holds the ring
+node's frame alignment flag, and it too stays outside the chains.
 
 Control handshakes
 ~~~~~~~~~~~~~~~~~~
