@@ -11,6 +11,8 @@ rows V1 onward on the finished specification, and a review of the
 122.88 MHz grade, release 3.0, added rows H1 to H3 on its plan and K1 to K7
 on the finished specification and integration notes. The plan of release
 3.1 added rows L1 to L5, and a reading of its finished documents rows M1
+onward. The plan of the metal-only fix of release 3.2 added rows N1 to N5,
+and a fresh reading of its finished documents and ECO netlist rows P1
 onward. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
@@ -911,3 +913,74 @@ removal, slews and the coupling figures were not worked.
      - low
      - Corrected in the specification and the integration notes.
      - Reading.
+
+Release 3.2
+-----------
+
+The plan of the metal-only fix of the ring node's frame alignment was read
+against the requirements, the 3.1 repository and the ECO of release 1.2, by
+working the fixed node alone and in a chain of two instances, the reset
+release edge by edge, the benches of the base and ECO configurations, the
+new flop against the clock and reset trees, and the scan checks (rows N1 to
+N5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - N1
+     - An unaligned node that passes a cut frame on hands it, hop count not
+       counted down, to the next node of a chain, which has seen its idle
+       edges and executes it (instance 2 arms the other port's engine).
+     - high
+     - An unaligned node drops its input with ``ring_out_valid`` low, as in
+       reset. The AND on the registered valid gates the output valid.
+     - The ECO bench's ``ring_reset`` cut-frame case, which checks that
+       nothing leaves on ``ring_out_*`` for the dropped bytes.
+   * - N2
+     - A flag cleared by the reset and set by an idle edge after the release
+       refuses the interface's first frame when the node leaves reset on the
+       third edge, so the ``ring`` run and every ``ring_reset`` reset fail.
+     - high
+     - The flag has no reset, and idle edges while the node is held in reset
+       count. The interface's first-frame edge does not move.
+     - The ECO bench's first-frame case at both release edges, and the
+       ``ring`` and ``ring_reset`` runs on the patched RTL and the ECO
+       netlist.
+   * - N3
+     - A case that fails on the 3.1 RTL in the one bench that both
+       configurations run breaks CI, the mutant run and the base sign-off.
+     - high
+     - The cut-frame cases compile only under the bench define
+       ``RING_FRAME_ALIGN``, which the ECO's copy of ``design.json`` sets.
+       The ECO configuration's fault ``frame_rule_absent`` puts the 3.1 ring
+       node into the patched copy and must fail its bench.
+     - CI's bench and mutant runs on ``rtl/``, the base sign-off, and the
+       ECO configuration's bench and faults checks.
+   * - N4
+     - A ring reset 85 ns after a data byte can meet the configuration
+       request's last pulse, which one ``clk`` edge turns into a load at
+       most phases, so the old word cannot be required at that step.
+     - medium
+     - Steps before the request rises keep the old word, the window counts
+       from the request's rising edge, and a step inside it accepts the old
+       or the new word, never a mix.
+     - The ``ring_reset`` sweep.
+   * - N5
+     - The clock tree keeps no free load by design, so a leaf at eight
+       sinks cannot take the flag's clock pin without breaking the fanout
+       limit.
+     - medium
+     - The ECO counts the ``ring_clk`` leaves under eight sinks and ranks
+       the clusters by their distance to such a leaf, to a ring reset leaf
+       with its free load and to the input stage. Every ``ring_clk`` leaf of
+       3.1 has five or six sinks.
+     - ``runs/reading_3_1_ring_node.rst``, the electrical and clocks checks
+       of the ECO sign-off, and the flag's clock figures in the release
+       record.
+

@@ -198,13 +198,13 @@ eco-lib-revisions: eco-views
 		SPEF_SLOW=$(ECO_VIEWS)/cda_slow_1p08V_125C.spef SPEF_FAST=$(ECO_VIEWS)/cda_fast_1p32V_m40C.spef
 
 # Slack and electrical checks on the ECO layout
-eco-signoff-slack: eco
+eco-signoff-slack: eco $(ECO_PATCHED_31)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical --out build/eco/signoff_slack
 
 # The ECO's whole sign-off, its checks and its views
 # ECO_SIGNOFF_OPTIONS=--record renews its rows of runs/signoff.csv.
 ECO_SIGNOFF_OPTIONS ?=
-eco-signoff: eco eco-views $(ECO_NETLIST)
+eco-signoff: eco eco-views $(ECO_NETLIST) $(ECO_PATCHED_31)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-views-check

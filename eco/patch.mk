@@ -10,9 +10,10 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SDC := $(ECO_SRC)/constraints/func.sdc
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/cda.v
+ECO_PATCHED_31 := $(ECO_SYNTH)/cda_31_patched.v
 ECO_BENCH_DEFINE := RING_FRAME_ALIGN
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-patched-31
 
 # Copy and patch
 # The copy is built beside its place and moved there only once every patch
@@ -49,3 +50,13 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.stamp
 	@realpath $(ECO_RTL) > $(ECO_DIR)/rtl.list
 	$(SYNTH) $(ECO_SYNTH) $(LANES) $(TECH) $(ECO_DIR)/rtl.list $(ECO_SDC) 2>&1 | tee $(ECO_SYNTH)/synth.log
 	@echo "eco: synthesis of the patched RTL in $@"
+
+# The 3.1 synthesis with the patch applied to its netlist
+# Sign-off's equiv check takes this netlist, which the ECO layout implements
+# cell for cell outside its spare cells. A fresh synthesis of the patched RTL
+# draws the decision and reconstruction units anew, and the check leaves
+# their multipliers undecided against it (runs/release_3_2.rst).
+eco-patched-31: $(ECO_PATCHED_31)
+$(ECO_PATCHED_31): $(BUILD)/synth/cda.v eco/synth_patch.py
+	@mkdir -p $(ECO_SYNTH)
+	python3 eco/synth_patch.py $(BUILD)/synth/cda.v $@

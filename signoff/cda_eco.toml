@@ -2,9 +2,13 @@
 include = "signoff/cda.limits.toml"
 design = "build/eco/src/design.json"
 
-# The patched RTL, its synthesis and the ECO layout
+# The patched RTL, the 3.1 synthesis with the same patch in its netlist
+# (eco/synth_patch.py) and the ECO layout
+# A fresh synthesis of the patched RTL drew the decision and reconstruction
+# units anew, and equiv left 199 multiplier registers undecided against it;
+# make eco-equiv proves that fresh synthesis equal to the patched RTL.
 [files]
-synth = "build/eco/synth/cda.v"
+synth = "build/eco/synth/cda_31_patched.v"
 def = "build/eco/route/final.def"
 gds = "build/eco/route/final.gds"
 
@@ -131,11 +135,11 @@ name = "frame_rule_absent"
 build = "cp rtl/cda_ring_node.sv build/eco/src/rtl/cda_ring_node.sv"
 fails = "bench"
 
-# The ECO's wiring is checked against the patched RTL
+# The ECO's wiring is checked against the patched netlist
 # The build swaps the nets of the spare inverter that reads the registered
 # valid and the spare NAND that reads the ring input in the final DEF, so the
-# layout no longer matches the patched RTL.
+# layout no longer matches the patched netlist.
 [[fault]]
 name = "swapped_eco_pins"
 build = "python3 eco/swap_def_pins.py build/eco/route/final.def build/eco/route/used_spares.txt"
-fails = "rtl"
+fails = "equiv"
