@@ -984,3 +984,50 @@ N5).
        of the ECO sign-off, and the flag's clock figures in the release
        record.
 
+
+The finished specification, interface and integration notes of release 3.2
+and the ECO netlist were then read by a reviewer with no part in them, who
+worked the ring node at every release edge with a reset released at each
+byte of a frame, two chained instances under each reset pattern at all four
+pairs of release edges, and the spare wiring of the ECO netlist against the
+patched RTL, by simulation of the node, of the chain and of the whole
+netlist against the RTL (rows P1 and P2). The edge tables of the
+specification, the drop of cut frames in the chain, the first-frame edge at
+both release edges, the wiring of the seven spare cells, the unchanged
+chain, the flag's reset held off, its reset input traced to the
+synchronizer, power-up from unknown, scan shift with a reset pulse, the new
+paths' timing at both corners and the reset leaf's spacing rule were worked
+with no fault shown. A glitch of one instance's reset near the other's clock
+edge, a stopped ``ring_clk``, gate-level simulation with delays and pattern
+generation were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The integration notes told the host to send again every frame whose
+       return does not come back. A ``CTRL`` = ``ARM`` frame for the first
+       instance is executed before its return is dropped in the second
+       instance's reset, so the resent frame arms the engine for a second
+       slot, and a resent write of 1 to ``EVENTS`` can clear an event that
+       arrived between the two writes.
+     - medium
+     - The notes say that a lost return does not mean a lost write, ask the
+       host to read the register back first, and forbid sending a ``CTRL``
+       or ``EVENTS`` write again without that reading.
+     - Reading. The case was shown in the review's simulation of two
+       chained nodes; the bench holds one instance and has no run for it.
+   * - P2
+     - The integration notes' tree table gave the ring reset 126 loads and
+       18 free leaf slots, and every buffer at most seven loads, while the
+       3.2 layout has 127, 17 and one leaf at eight.
+     - low
+     - The table gives both releases' figures, and the sentence is stated
+       for release 3.1.
+     - The ECO's tree report, which accepts exactly the one added load.

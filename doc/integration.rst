@@ -456,8 +456,8 @@ trees are buffers only, so a reset is released at every flop in the same
      - 1,507
    * - ring reset
      - 3
-     - 126
-     - 18
+     - 126 (127 in release 3.2)
+     - 18 (17 in release 3.2)
    * - ``scan_en``
      - 5
      - 14,507
@@ -467,8 +467,8 @@ trees are buffers only, so a reset is released at every flop in the same
      - 10
      - 6
 
-Every tree buffer drives at most seven loads, one under the fanout limit,
-so a metal-only change can add a load to any of them. Arrivals at the loads
+In release 3.1 every tree buffer drives at most seven loads, one under the
+fanout limit, so a metal-only change can add a load to any of them. Arrivals at the loads
 and slews by corner are in the release record. Release 3.2 uses one of these
 free loads. The frame alignment flag's next-value gate reads the ring reset
 from one leaf, which then drives eight loads, so the ring reset tree keeps
@@ -570,8 +570,14 @@ Two instances on one die
   arrives two edges after the host sent it, which is also in time.
 * A frame that passes an instance while that instance is in ring reset, or
   that it drops at its release, is lost with its return. Reset one
-  instance's ring only while the host has no frame on the ring, or send
-  again every frame whose return does not come back.
+  instance's ring only while the host has no frame on the ring. Note that a
+  frame for the first instance is executed before its return passes the
+  second, so a return lost in the second instance's reset does not mean a
+  lost write. Read the register back (``STATUS`` and its ``CFG_BUSY`` bit
+  for ``CTRL``) before you send such a frame again. Never send a ``CTRL``
+  or ``EVENTS`` write again without that reading, because a second
+  ``ARM`` word arms the engine for one more slot and a second write of 1
+  to ``EVENTS`` can clear an event that came between the two writes.
 * The two ``clk`` ports may share a source. Each block balances its own
   tree, so the chip only has to meet each block's port budgets, not a skew
   between the blocks. The same holds for ``ring_clk``.
