@@ -1,9 +1,9 @@
 #!/bin/sh
 # Equivalence of the ECO netlist
 # Usage: tools/eco_equiv.sh RUN_DIR PATCHED_LIST PATCHED_NETLIST ECO_NETLIST BASE_NETLIST FLAG_NET LANES TECH
-# Proves the synthesis of the patched RTL equal to that RTL, and a copy of
-# the ECO netlist with FLAG_NET tied to 1 equal to the routed 3.1 netlist.
-# The ECO netlist against the patched synthesis is sign-off's equiv check.
+# Proves the synthesis of the patched RTL equal to that RTL, the ECO netlist
+# equal to that synthesis, and a copy of the ECO netlist with FLAG_NET tied
+# to 1 equal to the routed 3.1 netlist.
 set -eu
 run_dir=$1
 patched_list=$2
@@ -30,14 +30,15 @@ rm -f "$run_dir/status"
 mkdir -p "$run_dir/in"
 
 # Copy the netlists
-# The patched synthesis has no chains, so it loses scan_out, as the RTL's
-# reference does. The copy of the ECO netlist for the 3.1 proof keeps every
-# port, with the flag's flop taken out and its output net tied to 1.
+# The patched synthesis has no chains, so it and the ECO netlist's copy for
+# the proof against it lose scan_out, as the RTL's reference does. The copy
+# for the 3.1 proof keeps every port, with the flag's flop taken out and its
+# output net tied to 1.
 echo "eco_equiv: copying $patched, $eco and $base"
 cp "$base" "$run_dir/in/base.v"
-python3 - "$eco" "$run_dir/in/eco_tied.v" "$flag_net" "$patched" "$run_dir/in/patched.v" <<'PY'
+python3 - "$eco" "$run_dir/in/eco_tied.v" "$flag_net" "$patched" "$run_dir/in/patched.v" "$run_dir/in/eco_noscan.v" <<'PY'
 import re, sys
-source, tied_path, flag, patched_source, patched_path = sys.argv[1:]
+source, tied_path, flag, patched_source, patched_path, noscan_path = sys.argv[1:]
 text = open(source).read()
 
 
@@ -53,6 +54,7 @@ def without_scan_out(text):
 
 
 open(patched_path, "w").write(without_scan_out(open(patched_source).read()))
+open(noscan_path, "w").write(without_scan_out(text))
 
 instances = re.findall(r"^\s*(\w+)\s+(\S+)\s*\(((?:[^;])*?)\);", text, re.M | re.S)
 drivers = [name for cell, name, pins in instances if re.search(r"\.Q\(\s*" + re.escape(flag) + r"\s*\)", pins)]
@@ -76,7 +78,7 @@ gatesyn ref --top cda --lib "$slow_lib" $memory_libs -G LANES="$lanes" --remove-
     -o "$run_dir/in/ref.v" $(cat "$patched_list") > "$run_dir/ref.log" 2>&1 \
     || { tail -20 "$run_dir/ref.log"; echo "FAIL: eco_equiv: reference of the patched RTL"; exit 1; }
 
-# Prove one pair: NAME GOLDEN CANDIDATE CONSTANTS HINTS
+# Prove one pair: NAME GOLDEN CANDIDATE CONSTANTS HINTS BUDGET_S THREADS
 # Registers are matched from a common reset. The flag has no reset and is
 # matched after the first reset cycle, in which both copies load it from the
 # same input.
@@ -86,6 +88,8 @@ prove() {
     candidate=$3
     constants=$4
     hints=$5
+    budget=$6
+    threads=$7
     {
         if [ -f "$run_dir/in/$golden.boxes" ]; then
             echo "input_paths:"
@@ -110,15 +114,15 @@ prove() {
         if [ -n "$hints" ]; then
             echo "hints: ['$hints']"
         fi
-        echo "budget_wall_s: 900"
-        echo "threads: 4"
+        echo "budget_wall_s: $budget"
+        echo "threads: $threads"
         echo "report_json: '$name.json'"
         echo "log_file: '$name.log'"
     } > "$run_dir/$name.yaml"
     echo "eco_equiv: proving $candidate against $golden${constants:+ with $constants}"
     start=$(date +%s)
     set +e
-    (cd "$run_dir" && timeout 1200 eqcheck --config "$name.yaml" > "$name.out" 2>&1)
+    (cd "$run_dir" && timeout $((budget + 600)) eqcheck --config "$name.yaml" > "$name.out" 2>&1)
     code=$?
     set -e
     verdict=$(grep -o 'Verdict: [A-Z-]*' "$run_dir/$name.out" | tail -1 | cut -d' ' -f2)
@@ -133,14 +137,18 @@ prove() {
     [ "$code" -eq 0 ] && [ "$verdict" = "EQUIVALENT" ]
 }
 
-# The two routed netlists share every register and gate name outside the
-# ECO, so their proof needs no hints; scan_en and scan_mode stay free.
+# The ECO netlist keeps the 3.1 synthesis's cells, and the patched
+# synthesis drew the decision and reconstruction units anew, so their
+# multipliers need a long search (23 minutes on six threads). The two routed
+# netlists share every register and gate name outside the ECO, so their
+# proof needs no hints, and scan_en and scan_mode stay free.
 failed=0
-prove synthesis ref.v patched.v "scan_en: 0" in/stages || failed=1
-prove frozen base.v eco_tied.v "" "" || failed=1
+prove synthesis ref.v patched.v "scan_en: 0" in/stages 900 4 || failed=1
+prove patched patched.v eco_noscan.v "scan_en: 0" in/stages 3000 6 || failed=1
+prove frozen base.v eco_tied.v "" "" 900 4 || failed=1
 cat "$run_dir/status"
 if [ "$failed" -ne 0 ]; then
     echo "FAIL: see $run_dir/status"
     exit 1
 fi
-echo "PASS: the patched synthesis equals the patched RTL, and the ECO netlist with the flag tied to 1 equals 3.1's"
+echo "PASS: the patched synthesis equals the patched RTL, the ECO netlist equals the patched synthesis, and with the flag tied to 1 the 3.1 netlist"
