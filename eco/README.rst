@@ -45,7 +45,16 @@ Patched copy
        ``rtl/``, so the base bench never compiles them
    * - ``make eco-synth``
      - synthesizes the patched RTL as the main flow synthesizes ``rtl/``,
-       into ``build/eco/synth/cda.v``, the ECO sign-off's ``files.synth``
+       into ``build/eco/synth/cda.v``, which the equivalence proofs take
+   * - ``make eco-patched-31``
+     - applies the patch to the 3.1 synthesis netlist with
+       ``synth_patch.py`` (the flag, the AND and the three moved loads,
+       named as in the layout), into ``build/eco/synth/cda_31_patched.v``,
+       the ECO sign-off's ``files.synth``. A fresh synthesis of the patched
+       RTL draws the decision and reconstruction units anew, and sign-off's
+       equiv check left 199 of their multiplier registers undecided against
+       it; against this netlist, which the layout implements cell for cell
+       outside the spares, it passes
 
 Layout change
 -------------
@@ -165,9 +174,12 @@ runs the ECO's own sign-off (``signoff/cda_eco.toml``), ``eco-checks`` and
    * - ``eco-lib-revisions``
      - setup and hold on both cell library revisions
    * - ``eco-equiv``, ``eco-equiv-bad``
-     - the patched synthesis equals the patched RTL, and a copy of the ECO
-       netlist with the flag tied to 1 equals the 3.1 netlist; the second
-       proof refuses a copy with two ECO connections swapped
+     - three proofs: the fresh synthesis of the patched RTL equals that RTL;
+       the ECO's final netlist (without ``scan_out``) equals that synthesis;
+       and a copy of the ECO netlist with the flag's flop taken out and its
+       output tied to 1 equals the 3.1 netlist. The last two refuse a copy
+       with the port tap and the registered valid swapped in the ECO's
+       wiring, while the first, which does not read that copy, holds
    * - ``eco-report``
      - setup and hold of the touched paths, the flag's clock slew and the
        ``ring_in_valid`` port at both corners in both modes, on both layouts

@@ -88,18 +88,18 @@ eco-report: eco-views views
 	done; done; done
 	@echo "PASS: eco report of both layouts at both corners in both modes"
 
-# Equivalence of the patched synthesis with the patched RTL, and of a copy of
-# the ECO netlist with the flag tied to 1 with release 3.1
-# The ECO netlist against the patched synthesis is sign-off's equiv check,
-# and its fault in signoff/cda_eco.toml swaps the same two pins.
+# Equivalence of the patched synthesis with the patched RTL, of the ECO
+# netlist with the patched synthesis, and of a copy of the ECO netlist with
+# the flag tied to 1 with release 3.1
 eco-equiv: $(ECO_ROUTE)/final.def $(ECO_NETLIST)
 	@realpath $(ECO_RTL) > $(ECO_DIR)/rtl.list
 	$(ECO_EQUIV) $(ECO_DIR)/equiv $(ECO_DIR)/rtl.list $(ECO_NETLIST) $(ECO_ROUTE)/final.v $(ROUTE)/final.v \
 		$(ECO_FLAG_NET) $(LANES) $(TECH)
 
 # The same proofs on a copy whose ECO wiring has the port tap and the
-# registered valid swapped: the proof against 3.1 must find the difference,
-# since the AND then takes the raw port, and the synthesis proof must hold
+# registered valid swapped: the proofs against the patched synthesis and
+# against 3.1 must find the difference, since the AND then takes the raw
+# port, and the synthesis proof, which does not read the copy, must hold
 ECO_BAD := $(ECO_DIR)/equiv_bad
 eco-equiv-bad: $(ECO_ROUTE)/final.def $(ECO_NETLIST)
 	@mkdir -p $(ECO_BAD)
@@ -109,9 +109,10 @@ eco-equiv-bad: $(ECO_ROUTE)/final.def $(ECO_NETLIST)
 		$(ECO_FLAG_NET) $(LANES) $(TECH) > $(ECO_BAD)/equiv.log 2>&1 || true
 	@cat $(ECO_BAD)/equiv/status 2>/dev/null || true
 	@if grep -q '^synthesis EQUIVALENT exit 0 ' $(ECO_BAD)/equiv/status 2>/dev/null \
+		&& grep -q '^patched NOT-EQUIVALENT exit 1 ' $(ECO_BAD)/equiv/status \
 		&& grep -q '^frozen NOT-EQUIVALENT exit 1 ' $(ECO_BAD)/equiv/status; then \
-		echo "PASS: the proof against 3.1 refuses the swapped wiring"; \
-	else echo "FAIL: expected the synthesis proof to hold and the 3.1 proof to find a difference (see $(ECO_BAD)/equiv.log)"; \
+		echo "PASS: the proofs against the patched synthesis and against 3.1 refuse the swapped wiring"; \
+	else echo "FAIL: expected the synthesis proof to hold and the other two to find a difference (see $(ECO_BAD)/equiv.log)"; \
 		exit 1; fi
 
 # Hand-off views of the ECO layout, by the main flow's rules
