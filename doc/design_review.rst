@@ -748,8 +748,12 @@ against the port-register skew rule, the idle ratio and the throughput at
      - The ``ring_reset`` run puts a ring reset at 30 offsets across a
        transfer and one after it, with the full record at the first offset
        that loads (release 3.1). The ``ring_clk`` edge on which the request
-       rises is not stated, so the step at 85 ns is not held to the old
-       word (``tests/bench/README.rst``).
+       rises was not stated, so the step at 85 ns was not held to the old
+       word. Release 3.2: the interface states the edge and the window of
+       two core periods from it (row N4); steps before it must keep the old
+       word, steps after it the new one, and every load inside it is
+       checked by its whole record (``tests/bench/README.rst``, faults
+       ``request_one_edge_early`` and ``request_one_edge_late``).
 
 Release 3.1
 -----------
@@ -856,22 +860,33 @@ removal, slews and the coupling figures were not worked.
      - The interface states both outcomes and that ``STATUS`` shows which,
        and asks for ``CTRL`` again after a core reset. No RTL change, since
        the RTL is held in this release.
-     - Not run: no bench case puts a core reset at each step of a transfer.
-       Listed as open.
+     - Release 3.1: not run. Release 3.2: ``core_reset`` puts a core reset
+       at 32 steps of a transfer and one after it, and checks that
+       ``STATUS`` shows armed exactly when the engine takes a trigger, with
+       both outcomes in the sweep (faults ``request_sync_resets_high`` and
+       ``status_ack_sync_resets_low``).
    * - M3
      - The fields ``BOUNDARY`` and ``NACTIVE`` of the status word sent after
        a core reset, and when they update during a slot, are not stated.
      - medium
-     - Not fixed in this release; the interface does not yet give them.
-     - Not run. Listed as open.
+     - Release 3.2: the interface states both fields after a core reset
+       and at each update during a slot.
+     - Release 3.2: ``core_reset`` reads both after every core reset, and
+       ``tree`` and ``core_reset`` read ``STATUS``, ``BOUNDARY`` and
+       ``NACTIVE`` through a whole slot (faults
+       ``boundary_kept_in_core_reset``, ``count_kept_in_core_reset``,
+       ``boundary_shown_with_stream`` and ``count_shown_with_stream``).
    * - M4
      - A ring frame whose first byte arrives during a ring reset and whose
        later bytes arrive after it has no stated outcome, and with no gap
        before the next frame its bytes can be read as a write of ``CTRL``.
      - medium
      - Not fixed in this release; the RTL is held and the frame rule after
-       a ring reset is not yet stated.
-     - Not run. Listed as open.
+       a ring reset is not yet stated. Fixed in release 3.2 by the metal-only
+       ECO (rows N1 to N5).
+     - Release 3.2: the ECO bench's cut-frame cases in ``ring_reset``,
+       which fail on the 3.1 ring node (the ECO configuration's fault
+       ``frame_rule_absent``).
    * - M5
      - A status word already taken by the ring when a core reset comes can
        arrive before the idle word that the interface said came next.

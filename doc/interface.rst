@@ -224,9 +224,10 @@ cycles with ``ring_in_valid`` high:
      - ``[7:0]``
      - write data, or read data on the way back
 
-Every byte leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it
-arrived. A frame with done = 1 passes unchanged. A frame with done = 0 and a
-hop count above 0 passes with the hop count reduced by one. A frame with done
+Every byte that the node takes leaves on ``ring_out_*`` exactly two
+``ring_clk`` cycles after it arrived. A frame with done = 1 passes
+unchanged. A frame with done = 0 and a hop count above 0 passes with the
+hop count reduced by one. A frame with done
 = 0 and hop count 0 is for this node: the node executes it and passes it on
 with done = 1, hop count 0, the same command, and as data the register's value
 after the access and after any update in the same cycle. A read therefore
@@ -234,7 +235,24 @@ returns a status word that arrives in that cycle, and a write of 1 to
 ``EVENTS`` returns the bits left set. A write to a read-only register returns
 its value, and an unknown address returns 0. A frame whose valid drops
 before the third byte is not executed; its bytes pass on as modified so far.
-Gaps between frames may have any length.
+Gaps between frames may have any length. ``ring_out_data`` is meaningful only
+while ``ring_out_valid`` is high, and holds its last value otherwise (0x00
+after a ring reset).
+
+A node takes a head only after an idle ``ring_clk`` edge, that is, an edge
+with ``ring_in_valid`` low, and edges while the node is held in ring reset
+count. Once it has seen one, the node stays aligned to frames, so frames may
+follow each other with no gap, until a byte arrives on an edge while the node
+is held in reset. In operation this matters only at a ring reset. A frame in
+flight when the ring reset ends is dropped, together with every byte after
+it up to the first idle edge, so a frame that follows it with no gap is
+dropped too. A dropped byte is not executed and returns nothing.
+``ring_out_valid`` stays low for it and ``ring_out_data`` holds, as in an
+idle cycle. Keep ``ring_clk`` running through a ring reset, because the node
+counts idle edges only on ``ring_clk`` edges, and after power-up its
+alignment is undefined until the first ``ring_clk`` edge of a ring reset.
+The edge for the first frame after a ring reset is given under "Resets".
+Releases up to 3.1 take the first byte after a ring reset as a head instead.
 
 Registers
 ~~~~~~~~~
@@ -322,6 +340,15 @@ A write to ``CTRL`` copies ``CTRL``, ``SCR_X``, ``SCR_Y``, ``PILOT`` and
 registers as they are then, when the current transfer ends. Write the other
 registers first and ``CTRL`` last.
 
+With no transfer in progress, the request that takes the held word to the
+core rises on the second rising ``ring_clk`` edge after the edge that takes
+the data byte of the ``CTRL`` write. Within two core periods (16.3 ns) of
+that edge the request has reached the core's synchronizer, and the core then
+loads the whole word within two more core cycles, even if a ring reset comes
+in between. A ring reset before the request rises therefore ends the
+transfer with no load, a ring reset in the two core periods after it may
+find the word loaded or not, and a later ring reset finds it loaded.
+
 In the core:
 
 * A word with ``ARM`` = 1 arms an idle engine. While the engine is armed and
@@ -345,6 +372,19 @@ from the end of capture, search included, and the slot count steps when the
 record starts. The ring shows each word complete; a read never mixes two words.
 Events are never lost: each is set in ``EVENTS`` by the first status word
 after it. ``SLOT_DONE`` is set once per record, after its last beat.
+
+The status word that the core sends after a core reset shows ``BOUNDARY``
+and ``NACTIVE`` as 0. During a slot, ``BOUNDARY`` keeps the previous slot's
+boundary through the capture and the search, and takes the new boundary
+when the search ends, while the state is 3. ``NACTIVE`` keeps the previous
+slot's count until the selection of pass 1, which comes after the search
+and the power sweep. There it drops to 0 and rises by one for each selected
+code, and the spreading-factor test of passes 1 to 3 can raise it further.
+It never falls during the rest of the slot. From the test of pass 3 on it
+holds the slot's count, which beat 0 of the record also gives, through
+pass 4, the error pass and the record, until the selection of the next
+slot. A read can miss some of these steps, because a field that changes
+twice during a transfer is sent once.
 
 Resets
 ~~~~~~
@@ -379,13 +419,26 @@ core reset the engine is idle, so with an armed ``CTRL`` word pending in
 the ring, the first trigger it can take comes after that word has crossed
 to the core, later than the edge named here.
 
+On the ring, that first frame must also have ``ring_in_valid`` low on the
+edge before it. A host that keeps ``ring_in_valid`` low from at least one
+edge while the pin is low until its first frame meets this at either release
+edge, because those idle edges fall inside the reset, so the first frame
+after a ring reset still goes on the fourth rising edge from the pin or
+later. A frame in flight when the ring reset ends is dropped as "Register
+ring" describes.
+
 After a core reset the core always sends one status word, which shows state
 idle. A status word that the ring had already taken when the core reset
 came may arrive before it. After either reset, write the configuration
-registers and then ``CTRL`` again. A transfer that meets a core reset may
-load again when the reset ends or may end without a load, depending on the
-handshake step, so a word with ``ARM`` = 1 may or may not arm the engine;
-``STATUS`` shows which. Events that the core had collected but not yet sent are lost with the
+registers and then ``CTRL`` again. A transfer whose word the core had not
+yet loaded when the core reset came is loaded after the reset. A transfer
+that the core had already loaded may load again when the reset ends, if the
+ring still holds its request then, or may end without a load, so a word with
+``ARM`` = 1 may or may not arm the engine. ``STATUS`` shows which, with
+state 1 (armed) or 0 (idle), once ``CFG_BUSY`` has read 0 and reads 0 again
+16 ``ring_clk`` cycles later. The second read is needed because a load after
+the reset can come a few cycles after the ring has seen the transfer end.
+Events that the core had collected but not yet sent are lost with the
 reset. After a ring reset the next status word arrives on the next change,
 event or ``CTRL`` write, or at once if the core's request was high when the
 reset ended.

@@ -663,51 +663,142 @@ module cda_tb;
     wait_record(count, 60000);
   endtask
 
-  // One slot with BOUNDARY read from the end of its capture until its record has moved
-  // BOUNDARY belongs to the last analysed slot, so it may step once from the previous
-  // slot's value to the new one and must show no other value.
-  task automatic run_case_reading_boundary(input string name, input int count);
-    logic [7:0] previous;
-    logic [7:0] next;
-    logic [7:0] value;
+  // Read STATUS, BOUNDARY and NACTIVE in turn until record count has moved
+  // BOUNDARY keeps the previous slot's value until the search ends and then
+  // shows the new one. NACTIVE keeps the previous count until selection,
+  // which follows the search, then only rises, up to the new count, which it
+  // shows before the record starts. The analysis after the search and the
+  // passes after the last spreading-factor test last thousands of cycles,
+  // so the reads, about 100 cycles apart, must see both new values between
+  // two reads of STATUS that show analyse.
+  task automatic watch_slot_fields(input string name, input int count, input logic [7:0] previous_boundary,
+                                   input logic [7:0] next_boundary, input logic [3:0] previous_active,
+                                   input logic [3:0] next_active);
+    logic [7:0] status;
+    logic [7:0] boundary;
+    logic [7:0] active;
     int reads;
+    int state;
     int first_new;
+    int first_moved;
+    bit streamed;
+    bit boundary_new;
+    bit boundary_in_analysis;
+    bit active_moved;
+    bit active_in_analysis;
+    bit boundary_before;
+    bit active_before;
+    logic [3:0] last_active;
+    logic [3:0] shown_active;
+    string counts;
 
-    previous = record_header[23:16];
-    $display("[%0.1f ns] slot %0d: case %0s, BOUNDARY read from the end of capture", $realtime, count, name);
-    load_samples(name);
-    load_expected(name);
-    next = expected_beats[0][23:16];
-    if (records_done == 0 || next == previous)
-      abort($sformatf("case %0s needs a boundary other than the last record's (%0d)", name, previous));
-    arm_case(name, 8'h00);
-    expect_record(EXPECT_EXACT, count);
-    send_capture(GAP_NONE);
-
-    // Poll until the whole record has moved
+    if (previous_boundary == next_boundary || previous_active == next_active)
+      abort($sformatf("case %0s needs a boundary and an active count other than %0d and %0d", name,
+                      previous_boundary, previous_active));
+    $display("[%0.1f ns] slot of %0s: status fields read until its record has moved, %0d to %0d and %0d to %0d",
+             $realtime, name, previous_boundary, next_boundary, previous_active, next_active);
     reads = 0;
     first_new = 0;
-    while (records_done < count && reads < 4000) begin
-      ring_read(ADDR_BOUNDARY, value);
+    first_moved = 0;
+    streamed = 1'b0;
+    boundary_new = 1'b0;
+    boundary_in_analysis = 1'b0;
+    active_moved = 1'b0;
+    active_in_analysis = 1'b0;
+    boundary_before = 1'b0;
+    active_before = 1'b0;
+    last_active = previous_active;
+    shown_active = previous_active;
+    counts = $sformatf("%0d", previous_active);
+    while (records_done < count && reads < 3000) begin
+      ring_read(ADDR_STATUS, status);
+      ring_read(ADDR_BOUNDARY, boundary);
+      ring_read(ADDR_NACTIVE, active);
       reads++;
-      if (reads == 1 && value !== previous) begin
-        error($sformatf("BOUNDARY reads %0d right after the capture of %0s, expected %0d", value, name, previous));
-      end else if (value === next) begin
-        if (first_new == 0)
-          first_new = reads;
-      end else if (value !== previous) begin
-        error($sformatf("BOUNDARY read %0d after the capture of %0s gives %0d, expected %0d or %0d", reads, name,
-                        value, previous, next));
-      end else if (first_new != 0) begin
-        error($sformatf("BOUNDARY read %0d after the capture of %0s went back to %0d", reads, name, previous));
+      state = int'(status[2:0]);
+      if (status[5] !== 1'b1)
+        error($sformatf("STATUS reads %02h during the slot of %0s, STAT_VALID expected", status, name));
+      if (state == STATE_STREAM)
+        streamed = 1'b1;
+
+      // Count a new value only when the STATUS reads before and after it show analyse
+      if (state == STATE_ANALYSE && !streamed) begin
+        boundary_in_analysis |= boundary_before;
+        active_in_analysis |= active_before;
       end
+
+      // Check BOUNDARY against the state read just before it
+      if (boundary !== previous_boundary && boundary !== next_boundary) begin
+        error($sformatf("BOUNDARY read %0d in the slot of %0s gives %0d, expected %0d or %0d", reads, name, boundary,
+                        previous_boundary, next_boundary));
+      end else if (boundary === next_boundary) begin
+        if (!boundary_new)
+          first_new = reads;
+        boundary_new = 1'b1;
+        if (!streamed && state != STATE_ANALYSE)
+          error($sformatf("BOUNDARY gives the new %0d of %0s while STATUS shows state %0d, expected 3", boundary, name,
+                          state));
+      end else if (boundary_new) begin
+        error($sformatf("BOUNDARY read %0d in the slot of %0s went back to %0d", reads, name, previous_boundary));
+      end else if (streamed) begin
+        error($sformatf("BOUNDARY still gives %0d while the record of %0s moves", boundary, name));
+      end
+
+      // Check NACTIVE: the old count, then a rising count after the search
+      if (active[7:4] !== 4'h0) begin
+        error($sformatf("NACTIVE reads %02h, unused bits set", active));
+      end else if (!active_moved && active[3:0] !== previous_active) begin
+        active_moved = 1'b1;
+        first_moved = reads;
+        last_active = active[3:0];
+        if (boundary !== next_boundary)
+          error($sformatf("NACTIVE changed to %0d in the slot of %0s before BOUNDARY gave the new %0d", active,
+                          name, next_boundary));
+      end else if (active_moved && active[3:0] < last_active) begin
+        error($sformatf("NACTIVE fell from %0d to %0d in the slot of %0s", last_active, active, name));
+      end else if (active_moved) begin
+        last_active = active[3:0];
+      end
+      if (active[3:0] !== shown_active) begin
+        shown_active = active[3:0];
+        counts = {counts, $sformatf(" %0d", active[3:0])};
+      end
+      if (active_moved && active[3:0] > next_active)
+        error($sformatf("NACTIVE gives %0d in the slot of %0s, above its count of %0d", active, name, next_active));
+      if (streamed && active !== {4'h0, next_active})
+        error($sformatf("NACTIVE gives %0d while the record of %0s moves, expected %0d", active, name, next_active));
+      boundary_before = !streamed && state == STATE_ANALYSE && boundary === next_boundary;
+      active_before = !streamed && state == STATE_ANALYSE && active === {4'h0, next_active};
     end
     wait_record(count, 60000);
-    if (first_new == 0)
-      $display("[%0.1f ns] BOUNDARY read %0d times, all %0d", $realtime, reads, previous);
-    else
-      $display("[%0.1f ns] BOUNDARY read %0d times: %0d up to read %0d, then %0d", $realtime, reads, previous,
-               first_new - 1, next);
+    if (!boundary_in_analysis)
+      error($sformatf("BOUNDARY never gave the new %0d of %0s while STATUS showed analyse", next_boundary, name));
+    if (!active_in_analysis)
+      error($sformatf("NACTIVE never gave the count %0d of %0s while STATUS showed analyse", next_active, name));
+    $display("[%0.1f ns] %0d reads of each field: BOUNDARY %0d up to read %0d, then %0d", $realtime, reads,
+             previous_boundary, first_new - 1, next_boundary);
+    $display("[%0.1f ns] NACTIVE first moved on read %0d and read as %0s", $realtime, first_moved, counts);
+  endtask
+
+  // One slot with the status fields read from arming until its record has moved
+  task automatic run_case_watching_fields(input string name, input int count);
+    logic [7:0] previous_boundary;
+    logic [3:0] previous_active;
+
+    previous_boundary = record_header[23:16];
+    previous_active = record_header[11:8];
+    if (records_done == 0)
+      abort($sformatf("case %0s needs a record before it", name));
+    $display("[%0.1f ns] slot %0d: case %0s", $realtime, count, name);
+    load_samples(name);
+    load_expected(name);
+    arm_case(name, 8'h00);
+    expect_record(EXPECT_EXACT, count);
+    fork
+      send_capture(GAP_NONE);
+      watch_slot_fields(name, count, previous_boundary, expected_beats[0][23:16], previous_active,
+                        expected_beats[0][11:8]);
+    join
   endtask
 
   // Resets
@@ -760,6 +851,7 @@ module cda_tb;
   endtask
 
   // A core reset alone leaves the ring as it was and the engine idle
+  // The idle word after the reset also gives BOUNDARY and NACTIVE as 0.
   task automatic check_after_core_reset();
     logic [7:0] value;
     logic [7:0] low;
@@ -771,6 +863,21 @@ module cda_tb;
     ring_read(ADDR_SLOTCNT + 7'd1, high);
     if ({high, low} !== 16'h0000)
       error($sformatf("SLOTCNT reads %04h after core reset, expected 0000", {high, low}));
+    ring_read(ADDR_BOUNDARY, value);
+    if (value !== 8'h00)
+      error($sformatf("BOUNDARY reads %02h after core reset, expected 00", value));
+    ring_read(ADDR_NACTIVE, value);
+    if (value !== 8'h00)
+      error($sformatf("NACTIVE reads %02h after core reset, expected 00", value));
+  endtask
+
+  // Print BOUNDARY and NACTIVE ahead of a core reset, so the log shows what the reset clears
+  task automatic show_slot_fields(input string when);
+    logic [7:0] boundary;
+    logic [7:0] active;
+    ring_read(ADDR_BOUNDARY, boundary);
+    ring_read(ADDR_NACTIVE, active);
+    $display("[%0.1f ns] %0s: BOUNDARY %0d, NACTIVE %0d", $realtime, when, boundary, active);
   endtask
 
   task automatic ring_reset_begin();
@@ -970,8 +1077,8 @@ module cda_tb;
     check_slot_status(STATE_IDLE, 4);
     check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the sibling codes");
 
-    // Split children appended as entries 4 and 5, BOUNDARY read throughout
-    run_case_reading_boundary("children", 5);
+    // Split children appended as entries 4 and 5, status fields read throughout
+    run_case_watching_fields("children", 5);
     check_slot_status(STATE_IDLE, 5);
     check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the appended children");
   endtask
@@ -1398,15 +1505,158 @@ module cda_tb;
     if (reference == 0)
       abort("no release phase gave a first accepted trigger");
 
-    // Check the whole record at the quarter period, chip 0 on the edge found above
+    // Check the whole record at the quarter period, chip 0 on the edge found above,
+    // with the status fields read from the end of the capture
     release_at_phase(1, reference + CHIPS - 1, reference, EXPECT_EXACT);
-    wait_record(records_done + 1, 60000);
+    watch_slot_fields("basic", records_done + 1, 8'h00, expected_beats[0][23:16], 4'h0, expected_beats[0][11:8]);
     check_slot_status(STATE_IDLE, 1);
     check_events(SLOT_DONE | TRIG_BUSY | (record_header[0] ? CODE_OVF : 8'h00), "after the release phases");
   endtask
 
+  // Handshake timing of a configuration transfer on the ring
+  // The request rises on the second ring_clk edge after the edge that takes
+  // the data byte of the CTRL write. Within two core periods of that edge it
+  // has reached the core's synchronizer.
+  localparam real REQUEST_NS = 80.0;
+
+  // Write CTRL and pulse the core reset, asserted offset ns after the ring_clk edge that takes the data byte
+  task automatic ctrl_write_core_reset_at(input logic [7:0] value, input real offset, output real actual);
+    realtime data_edge;
+    realtime reset_time;
+    realtime release_time;
+    ctrl_writes++;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, ADDR_CTRL};
+    @(negedge ring_clk);
+    ring_in_data = value;
+    data_edge = $realtime + 20.0;
+    reset_time = clear_of_edges(data_edge + offset);
+    release_time = clear_of_edges(reset_time + 4.0 * period_ns);
+    fork
+      begin
+        #(reset_time - $realtime);
+        rst_n = 1'b0;
+        expect_kind = EXPECT_NONE;
+        #(release_time - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+    join
+    actual = reset_time - data_edge;
+    $display("[%0.3f ns] CTRL write %02h, core reset from %0.3f to %0.3f ns after the edge that took its data",
+             $realtime, value, actual, release_time - data_edge);
+  endtask
+
+  // One core reset during a transfer of CTRL = ARM, with the old word ARM = 0 and the engine idle before it
+  // STATUS must show armed exactly when a trigger then starts a capture,
+  // which a second trigger shows as TRIG_BUSY.
+  task automatic core_reset_during_transfer(input real offset, input bit after_transfer, output bit loaded,
+                                            output real actual);
+    logic [7:0] value;
+    int state;
+    bit valid;
+    int state_after;
+    bit valid_after;
+    bit took;
+
+    write_ctrl(8'h00);
+    wait_config_done();
+    wait_state(STATE_IDLE, 20);
+    if (after_transfer) begin
+      write_ctrl(file_ctrl);
+      wait_config_done();
+      ring_clocks(4);
+      $display("[%0.1f ns] core reset after the transfer has ended", $realtime);
+      actual = 0.0;
+      core_reset(4);
+    end else begin
+      ctrl_write_core_reset_at(file_ctrl, offset, actual);
+    end
+
+    // Read STATUS once CFG_BUSY reads 0 again 16 cycles after it first did
+    // A load after the reset can follow the ring's view of the end by a few
+    // edges, and its status word waits for the one that the reset sent.
+    wait_config_done();
+    ring_clocks(16);
+    wait_config_done();
+    read_state(state, valid);
+    if (!valid || (state != STATE_IDLE && state != STATE_ARMED))
+      error($sformatf("STATUS shows state %0d (valid %b) after a core reset during a transfer, expected 0 or 1", state,
+                      valid));
+
+    // Probe the engine with two triggers
+    @(negedge clk);
+    drive_sample(random32(), 1'b1);
+    drive_sample(random32(), 1'b1);
+    drive_quiet();
+    ring_clocks(12);
+    ring_read(ADDR_EVENTS, value);
+    took = value[1] === 1'b1;
+    read_state(state_after, valid_after);
+    if ((state == STATE_ARMED) != took)
+      error($sformatf("STATUS showed state %0d after the transfer, but the engine %0s the trigger", state,
+                      took ? "took" : "ignored"));
+    if (state_after != (took ? STATE_CAPTURE : STATE_IDLE))
+      error($sformatf("STATUS shows state %0d after the triggers, expected %0d", state_after,
+                      took ? STATE_CAPTURE : STATE_IDLE));
+    loaded = state == STATE_ARMED;
+
+    // Clear the event and end the capture
+    if (value !== 8'h00)
+      check_events(value, "after the triggers");
+    if (took) begin
+      core_reset(3);
+      wait_state(STATE_IDLE, 20);
+    end
+  endtask
+
+  // Core reset at every step of a transfer, from before the write is taken to after it has ended
+  task automatic test_core_reset_steps();
+    bit loaded;
+    real offset;
+    real actual;
+    int loads;
+    int ends;
+
+    load_config("basic");
+    write_settings();
+    loads = 0;
+    ends = 0;
+    for (int step = 0; step < 32; step++) begin
+      offset = -15.0 + 10.0 * step;
+      core_reset_during_transfer(offset, 1'b0, loaded, actual);
+      $display("[%0.1f ns] core reset %0.3f ns after the data byte, %0.3f ns from the request: word %0s",
+               $realtime, actual, actual - REQUEST_NS, loaded ? "loaded, engine armed" : "not loaded, engine idle");
+      if (loaded)
+        loads++;
+      else
+        ends++;
+      if (actual < REQUEST_NS && !loaded)
+        error($sformatf("a core reset %0.3f ns after the data byte, before the request rose, gave no load", actual));
+    end
+    if (loads == 0 || ends == 0)
+      error($sformatf("the core resets during a transfer gave %0d loads and %0d ends without a load, expected both",
+                      loads, ends));
+
+    // A core reset after the transfer has ended leaves the engine idle
+    core_reset_during_transfer(0.0, 1'b1, loaded, actual);
+    if (loaded)
+      error("a core reset after the transfer had ended left the engine armed");
+    $display("[%0.1f ns] core reset steps: %0d loads, %0d ends without a load", $realtime, loads, ends);
+    check_after_core_reset();
+  endtask
+
   task automatic test_core_reset();
     logic [7:0] value;
+
+    // Core reset at each step of a configuration transfer
+    test_core_reset_steps();
 
     load_samples("basic");
     load_expected("basic");
@@ -1455,6 +1705,7 @@ module cda_tb;
     send_capture(GAP_NONE);
     wait_beats(beats_moved + 150, 60000);
     $display("[%0.1f ns] core reset during streaming, CTRL writes %0d", $realtime, ctrl_writes);
+    show_slot_fields("before the core reset");
     core_reset(6);
     check_after_core_reset();
 
@@ -1512,7 +1763,7 @@ module cda_tb;
   endfunction
 
   // Write CTRL and assert the ring reset offset ns after the ring_clk edge that takes the data byte
-  task automatic ctrl_write_reset_at(input logic [7:0] value, input real offset);
+  task automatic ctrl_write_reset_at(input logic [7:0] value, input real offset, output real actual);
     realtime data_edge;
     realtime reset_time;
     ctrl_writes++;
@@ -1535,8 +1786,9 @@ module cda_tb;
         ring_in_valid = 1'b0;
       end
     join
+    actual = reset_time - data_edge;
     $display("[%0.3f ns] CTRL write %02h, ring reset %0.3f ns after the edge that took its data", reset_time, value,
-             reset_time - data_edge);
+             actual);
     repeat (2) @(negedge ring_clk);
   endtask
 
@@ -1559,12 +1811,14 @@ module cda_tb;
   endtask
 
   // One ring reset during a transfer of the case's settings with ARM
-  // A loaded word arms the engine. With full set, the first loaded word
-  // captures the case and its record is compared in full.
+  // A loaded word arms the engine. With full set, a loaded word captures
+  // the case and its record is compared in full. A core reset then ends the
+  // slot, so the next record counts from 1 again.
   task automatic reset_during_transfer(input real offset, input bit after_transfer, input bit full,
-                                       output bit loaded);
+                                       output bit loaded, output real actual);
     logic [7:0] value;
     write_settings();
+    actual = 0.0;
     if (after_transfer) begin
       write_ctrl(file_ctrl);
       wait_config_done();
@@ -1573,7 +1827,7 @@ module cda_tb;
       $display("[%0.1f ns] ring reset after the transfer has ended", $realtime);
       repeat (2) @(negedge ring_clk);
     end else begin
-      ctrl_write_reset_at(file_ctrl, offset);
+      ctrl_write_reset_at(file_ctrl, offset, actual);
     end
     ring_reset_end(ADDR_EVENTS, 1'b0, value);
     if (value !== 8'h00)
@@ -1586,15 +1840,15 @@ module cda_tb;
 
     // Finish the capture and compare the record, or end it with a core reset
     if (loaded && full) begin
-      $display("[%0.1f ns] first loaded word: record of %0s checked in full", $realtime, samples_name);
+      $display("[%0.1f ns] loaded word: record of %0s checked in full", $realtime, samples_name);
       expect_record(EXPECT_EXACT, 1);
       @(negedge clk);
       send_chips(1, CHIPS, GAP_NONE, 0);
       wait_record(records_done + 1, 60000);
       check_slot_status(STATE_IDLE, 1);
-    end else if (loaded) begin
-      core_reset(3);
     end
+    if (loaded)
+      core_reset(3);
 
     // The next transfers must arm and disarm
     write_ctrl(8'h01);
@@ -1606,11 +1860,18 @@ module cda_tb;
   endtask
 
   // Ring reset at every step of a transfer, from before the write is taken to after it has ended
+  // A reset before the request rises keeps the old word. A reset within two
+  // core periods of the rise may find the request in the core's synchronizer
+  // or not, so either word passes there, and a reset after that must find
+  // the new word. Every word loaded in that window, and the first loaded
+  // one, is checked by its whole record, so a mix of the two words fails.
   task automatic test_transfer_steps();
     bit loaded;
-    bit any_loaded;
     bit full_done;
+    bit in_window;
     real offset;
+    real actual;
+    real window;
     real first_loaded;
 
     load_samples("multi");
@@ -1618,39 +1879,170 @@ module cda_tb;
     load_config("multi");
     core_reset(3);
     check_after_core_reset();
-    any_loaded = 1'b0;
     full_done = 1'b0;
     first_loaded = 0.0;
+    window = 2.0 * period_ns;
     for (int step = 0; step < 30; step++) begin
       offset = -15.0 + 10.0 * step;
-      reset_during_transfer(offset, 1'b0, !full_done, loaded);
-      $display("[%0.1f ns] ring reset %0.0f ns after the data byte: word %0s", $realtime, offset,
-               loaded ? "loaded" : "not loaded");
-      if (loaded && !full_done)
+      in_window = offset >= REQUEST_NS - 1.0 && offset <= REQUEST_NS + window + 1.0;
+      reset_during_transfer(offset, 1'b0, !full_done || in_window, loaded, actual);
+      in_window = actual >= REQUEST_NS && actual <= REQUEST_NS + window;
+      $display("[%0.1f ns] ring reset %0.3f ns after the data byte, %0.3f ns from the request: word %0s%0s", $realtime,
+               actual, actual - REQUEST_NS, loaded ? "loaded" : "not loaded", in_window ? ", inside the window" : "");
+      if (loaded && !full_done) begin
         full_done = 1'b1;
-      if (offset < 0.0 && loaded)
-        error($sformatf("a ring reset %0.0f ns before the CTRL data byte was taken loaded the word", -offset));
-      if (any_loaded && !loaded)
-        error($sformatf("a ring reset %0.0f ns after the data byte abandoned the word, %0.0f ns loaded it", offset,
-                        first_loaded));
-      if (loaded && !any_loaded)
-        first_loaded = offset;
-      any_loaded |= loaded;
+        first_loaded = actual;
+      end
+      if (actual < REQUEST_NS && loaded)
+        error($sformatf("a ring reset %0.3f ns after the data byte, before the request rose, loaded the word", actual));
+      if (actual > REQUEST_NS + window && !loaded)
+        error($sformatf("a ring reset %0.3f ns after the request rose, past the window of %0.3f ns, abandoned the word",
+                        actual - REQUEST_NS, window));
     end
     if (!full_done)
       error("no ring reset in the sweep let the word load");
 
     // A ring reset after the transfer has ended keeps the loaded word
-    reset_during_transfer(0.0, 1'b1, 1'b0, loaded);
+    reset_during_transfer(0.0, 1'b1, 1'b0, loaded, actual);
     if (!loaded)
       error("a ring reset after the transfer had ended lost the loaded word");
-    $display("[%0.1f ns] transfer steps: the first word loaded with the reset %0.0f ns after the data byte", $realtime,
+    $display("[%0.1f ns] transfer steps: the first word loaded with the reset %0.3f ns after the data byte", $realtime,
              first_loaded);
   endtask
+
+`ifdef RING_FRAME_ALIGN
+  // Hold the node in ring reset with the input idle, from a falling ring_clk edge on
+  task automatic hold_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = random32();
+    ring_clocks(3);
+  endtask
+
+  // Release the pin 2 ns before edge 1 of the schedule, which starts at this falling edge
+  // The node leaves reset on edge 2. For edge 3 the port rises 1 ns after
+  // edge 1, which stands for a raw reset that reaches its synchronizer
+  // 3 ns after the pin, inside the bound of one core period.
+  task automatic release_ring_pin(input int release_edge);
+    realtime pin;
+    pin = $realtime + 58.0;
+    #(release_edge == 2 ? 58.0 : 61.0);
+    ring_rst_n = 1'b1;
+    ctrl_writes = 0;
+    $display("[%0.3f ns] ring reset pin released at %0.3f ns, the node leaves reset on edge %0d", $realtime, pin,
+             release_edge);
+  endtask
+
+  // Check the ring registers after a ring reset in which no frame may have been executed
+  task automatic check_nothing_executed(input logic [7:0] marker, input string when);
+    logic [7:0] value;
+    expect_register(ADDR_CTRL, 8'h00, {"CTRL ", when});
+    expect_register(7'h0A, 8'h42, {"THRESH low byte ", when});
+    expect_register(7'h0B, 8'h00, {"THRESH high byte ", when});
+    expect_register(7'h05, marker, {"SCR_Y byte 0 ", when});
+    ring_read(ADDR_STATUS, value);
+    if (value[4] !== 1'b0 || value[2:0] !== 3'd0)
+      error($sformatf("STATUS reads %02h %0s, expected no transfer and the engine idle", value, when));
+    expect_register(ADDR_EVENTS, 8'h00, {"EVENTS ", when});
+  endtask
+
+  // A frame in flight when the node leaves reset, with byte position on the release edge
+  // The frame cut by the reset and the frame that follows with no gap are
+  // chosen so that releases up to 3.1, which take the first byte after the
+  // release as a head, execute a write of THRESH or CTRL.
+  task automatic frame_cut_at_release(input int position, input int release_edge, input logic [7:0] marker);
+    logic [7:0] bytes [0:5];
+    logic [7:0] head;
+    logic [7:0] command;
+    logic [7:0] value;
+    bit returned;
+    int first;
+    int stray;
+    string name;
+
+    case (position)
+      0: bytes = '{8'h00, 8'h00, 8'h8A, 8'h00, 8'h8B, 8'h11};
+      1: bytes = '{8'h00, 8'h0A, 8'h00, 8'h80, 8'h01, 8'h5A};
+      default: bytes = '{8'h00, 8'h8A, 8'h33, 8'h00, 8'h80, 8'h01};
+    endcase
+    name = position == 0 ? "head" : position == 1 ? "command" : "data";
+    first = release_edge - position;
+    $display("[%0.1f ns] frame alignment: the %0s byte on release edge %0d, frame %02h %02h %02h, then %02h %02h %02h",
+             $realtime, name, release_edge, bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]);
+    hold_ring_reset();
+
+    // Send both frames from edge first on, one idle edge, then a write of SCR_Y byte 0
+    stray = 0;
+    fork
+      release_ring_pin(release_edge);
+      begin
+        for (int edge_number = 0; edge_number < first + 7; edge_number++) begin
+          if (edge_number > 0)
+            @(negedge ring_clk);
+          ring_in_valid = edge_number >= first && edge_number < first + 6;
+          ring_in_data = ring_in_valid ? bytes[edge_number - first] : random32();
+        end
+        ring_frame(8'h00, 8'h85, marker, 1'b0, head, command, value, returned);
+      end
+      begin
+        repeat (first + 9) begin
+          @(posedge ring_clk);
+          if (ring_out_valid !== 1'b0)
+            stray++;
+        end
+      end
+    join
+    if (stray != 0)
+      error($sformatf("ring_out_valid high on %0d edges for the bytes dropped after the release (%0s, edge %0d)",
+                      stray, name, release_edge));
+    if (!returned || head !== 8'h80 || command !== 8'h85 || value !== marker)
+      error($sformatf("the frame after the idle edge came back as %02h %02h %02h (returned %b), not 80 85 %02h",
+                      head, command, value, returned, marker));
+    check_nothing_executed(marker, $sformatf("after the %0s byte on release edge %0d", name, release_edge));
+  endtask
+
+  // The first frame sent on the fourth rising edge from the pin is executed
+  task automatic first_frame_on_fourth_edge(input int release_edge, input logic [7:0] marker);
+    logic [7:0] head;
+    logic [7:0] command;
+    logic [7:0] value;
+    bit returned;
+    $display("[%0.1f ns] frame alignment: first frame on edge 4 from the pin, release edge %0d", $realtime,
+             release_edge);
+    hold_ring_reset();
+    fork
+      release_ring_pin(release_edge);
+      begin
+        ring_clocks(4);
+        ring_frame(8'h00, 8'h85, marker, 1'b1, head, command, value, returned);
+      end
+    join
+    if (!returned || head !== 8'h80 || command !== 8'h85 || value !== marker)
+      error($sformatf("first frame on edge 4, release edge %0d: back as %02h %02h %02h (returned %b), not 80 85 %02h",
+                      release_edge, head, command, value, returned, marker));
+    check_nothing_executed(marker, $sformatf("after the first frame on edge 4 with release edge %0d", release_edge));
+  endtask
+
+  // Frame alignment after a ring reset at each byte and both release edges
+  task automatic test_frame_align();
+    for (int position = 0; position < 3; position++)
+      for (int release_edge = 2; release_edge <= 3; release_edge++)
+        frame_cut_at_release(position, release_edge, 8'h60 + 8'(position * 2 + release_edge));
+    for (int release_edge = 2; release_edge <= 3; release_edge++)
+      first_frame_on_fourth_edge(release_edge, 8'h70 + 8'(release_edge));
+  endtask
+`endif
 
   task automatic test_ring_reset();
     logic [7:0] value;
     bit loaded;
+
+`ifdef RING_FRAME_ALIGN
+    // Frames cut by a ring reset, then the first frame after one
+    test_frame_align();
+`endif
+
 
     // Ring reset during a frame, engine armed, odd count
     load_samples("multi");

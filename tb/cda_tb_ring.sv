@@ -31,6 +31,11 @@ module cda_tb_ring (
   logic [7:0] in_command;
   int         out_position;
 
+  // Node reset after its two-stage synchronizer, and frame alignment
+  logic       sync_first;
+  logic       node_ready;
+  logic       aligned;
+
   initial begin
     errors = 0;
     frames = 0;
@@ -43,8 +48,32 @@ module cda_tb_ring (
     out_position = 0;
     pipe[0] = 10'h000;
     pipe[1] = 10'h000;
+    sync_first = 1'b0;
+    node_ready = 1'b0;
+    aligned = 1'b0;
     reset_model();
   end
+
+  // Follow the reset synchronizer: the node leaves reset on the second edge after the port rises
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      sync_first <= 1'b0;
+      node_ready <= 1'b0;
+    end else begin
+      sync_first <= 1'b1;
+      node_ready <= sync_first;
+    end
+  end
+
+`ifdef RING_FRAME_ALIGN
+  // Align to frames: an idle edge sets the flag, a byte on an edge in reset clears it
+  always @(posedge ring_clk)
+    aligned <= !in_valid || (aligned && node_ready);
+`else
+  // Take every byte after the reset, as releases up to 3.1 do
+  always @(posedge ring_clk)
+    aligned <= 1'b1;
+`endif
 
   function automatic logic [7:0] config_mask(input logic [6:0] address);
     case (address)
@@ -95,8 +124,9 @@ module cda_tb_ring (
   always @(posedge ring_clk or negedge ring_rst_n) begin
     logic [8:0] result;
     logic [7:0] expected;
+    logic       take;
 
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !node_ready) begin
       reset_model();
       pipe[0] = 10'h000;
       pipe[1] = 10'h000;
@@ -129,7 +159,8 @@ module cda_tb_ring (
 
       // Predict the output for the byte that enters now
       pipe[1] = pipe[0];
-      if (in_valid) begin
+      take = in_valid && aligned;
+      if (take) begin
         case (in_position)
           0: begin
             in_for_node = !in_data[7] && in_data[6:0] == 7'd0;

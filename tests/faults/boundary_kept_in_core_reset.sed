@@ -1,0 +1,2 @@
+# Keep BOUNDARY through a core reset
+s/^            boundary <= 8'd0;/            boundary <= boundary;/
