@@ -76,17 +76,19 @@ eco-picture: $(ECO_ROUTE)/final.def eco/picture.py
 		IMAGE=runs/eco_3_2_nets.png python3 eco/picture.py
 
 # Figures of the touched paths before and after, one corner and mode a
-# session, on each layout's hand-off extraction at the sign-off's factors
+# session, at the slow, typical and fast corners, on each layout's hand-off
+# extraction at the sign-off's factors
 eco-report: eco-views views
-	@set -e; for label in start final; do for corner in slow fast; do for mode in func shift; do \
+	@set -e; for label in start final; do for corner in slow typ fast; do for mode in func shift; do \
 		if [ $$label = start ]; then db=$(ROUTE)/final.odb; views=$(VIEWS); else db=$(ECO_ROUTE)/final.odb; views=$(ECO_VIEWS); fi; \
-		spef=$$views/cda_$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+		case $$corner in slow) spef=$$views/cda_slow_1p08V_125C.spef ;; typ) spef=$$views/cda_typ_1p20V_25C.spef ;; \
+		*) spef=$$views/cda_fast_1p32V_m40C.spef ;; esac; \
 		$(ECO_ENV) LABEL=$$label CORNER=$$corner MODE=$$mode DB=$$db SPEF=$$spef $(PNR) eco/report.tcl \
 			> $(ECO_ROUTE)/report_$${label}_$${corner}_$$mode.log 2>&1 \
 			|| { tail -5 $(ECO_ROUTE)/report_$${label}_$${corner}_$$mode.log; echo "FAIL: eco report $$label $$corner $$mode"; exit 1; }; \
 		grep '^report: ' $(ECO_ROUTE)/report_$${label}_$${corner}_$$mode.log; \
 	done; done; done
-	@echo "PASS: eco report of both layouts at both corners in both modes"
+	@echo "PASS: eco report of both layouts at three corners in both modes"
 
 # Equivalence of the patched synthesis with the patched RTL, of the ECO
 # netlist with the patched synthesis, and of a copy of the ECO netlist with

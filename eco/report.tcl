@@ -18,6 +18,7 @@ proc read_list {path} {
 # The SPEF is the sign-off's corner copy, with the capacitance already scaled.
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C.lib memories.slow_1p08V_125C.list}
+    typ {sg13g2_stdcell_typ_1p20V_25C.lib memories.typ_1p20V_25C.list}
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib memories.fast_1p32V_m55C.list}
 }
 lassign [dict get $views $corner] cell_lib macro_list
