@@ -20,24 +20,24 @@ cda,slot_cycles_at_32_lanes,37808
 cda,synth_cells,87626
 cda,timed_endpoints,77765
 cda,wire_length_um,6.90626e+06
-cda_eco,bench_idle_end_ns,61949.2
+cda_eco,bench_idle_end_ns,58691.3
 cda_eco,bench_idle_start_ns,9853.4
 cda_eco,bench_lanes,16
-cda_eco,bench_load_end_ns,463108
-cda_eco,bench_load_start_ns,97511.1
+cda_eco,bench_load_end_ns,434801
+cda_eco,bench_load_start_ns,92032.6
 cda_eco,bench_search_cycles,8622
 cda_eco,bench_slot_cycles,42119
-cda_eco,cell_area_um2,1.7701e+06
+cda_eco,cell_area_um2,1.82978e+06
 cda_eco,core_area_um2,4.56538e+06
 cda_eco,die_area_um2,4.65957e+06
 cda_eco,excepted_endpoints,476
 cda_eco,exceptions,30
-cda_eco,hold_slack_ns,0.079238
-cda_eco,max_delays_ns,8.68
-cda_eco,period_ns,8.68
-cda_eco,power_mw,47.2371
-cda_eco,setup_slack_ns,0.451148
+cda_eco,hold_slack_ns,0.10443
+cda_eco,max_delays_ns,8.138
+cda_eco,period_ns,8.138
+cda_eco,power_mw,52.4153
+cda_eco,setup_slack_ns,0.310034
 cda_eco,slot_cycles_at_32_lanes,37808
-cda_eco,synth_cells,87677
-cda_eco,timed_endpoints,77765
-cda_eco,wire_length_um,6.63046e+06
+cda_eco,synth_cells,87631
+cda_eco,timed_endpoints,77767
+cda_eco,wire_length_um,6.90665e+06
