@@ -168,8 +168,9 @@ the README's table:
   ``smp_valid`` read 0.43 ns where sign-off listed 1.31 ns for the one
   endpoint at which ``smp_valid`` started the worst path. The 3.0 models
   passed the same check, with 591 port slacks within the clock spread and
-  0.03 ns of sign-off (release record of 3.0), and the 3.1 models with 592
-  (release record of 3.1).
+  0.03 ns of sign-off (release record of 3.0), the 3.1 models with 592
+  (release record of 3.1), and the 3.2 models, written from the ECO
+  database, with 592 (release record of 3.2).
   The check covers the ``smp_*``, ``res_*`` and ``ring_*`` ports in
   functional mode, not the scan ports or the shift models. It holds each of
   them to at most 0.03 ns above sign-off, and each
@@ -219,7 +220,10 @@ none.
 ``make lib-revisions`` times the final layout on the hand-off extraction at
 sign-off's corner factors with 5% derate, and fails on any negative slack.
 On the 3.1 layout both revisions meet setup and hold at both corners in both
-modes (``runs/lib_revisions.rst``). 0.1.4 reads the block's worst setup
+modes (``runs/lib_revisions.rst``), and so do they on the 3.2 layout,
+where the worst hold at the fast corner on 0.1.3 moves from 0.106 ns to
+0.104 ns at the frame alignment flag, from ``ring_in_valid``
+(``runs/release_3_2.rst``). 0.1.4 reads the block's worst setup
 0.035 ns lower at the slow corner and its worst hold 0.018 to 0.026 ns lower.
 At the ports it reads less slack on every group but ``scan_out`` hold in
 shift mode at the slow corner (0.061 ns more), by up to 0.153 ns of setup

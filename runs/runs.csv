@@ -30,3 +30,4 @@ root_buffer_9ff0b44,rtl,16,sign-off slack and electrical,0.312,0.00,0.103,0 shor
 release_3_0_9ff0b44,rtl,16,sign-off (clean build; then the --release run, SIGNOFF PASS),0.312,0.00,0.103,0 short edges (1473 tracks over the reduced capacity),0,1828518,62.9,87626
 coupling_fix_eb50133,rtl,16,sign-off slack and electrical (no net flagged by the coupling estimate),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
 release_3_1_13d07f9,rtl,16,sign-off (clean build; then the --release run),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
+release_3_2_6f87250,rtl with eco/rtl.patch (ECO of the 3.1 layout),16,sign-off of the ECO layout (clean build; record run then the --release run),0.310,0.00,0.104,ECO route of 14 nets: 0 violations,0,1829775,62.9,87631
