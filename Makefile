@@ -147,12 +147,10 @@ ci:
 	$(MAKE) withdrawn-shape
 	$(MAKE) floorplan-check
 	$(MAKE) spare-check SPARE_DEF=$(BUILD)/detail_place.def
-	$(MAKE) eco-lint
 
 # Whole build to GDS and hand-off views, sign-off, and the project's own checks
-# on the routed block, then the same for the ECO layout of release 3.2
-# SIGNOFF_OPTIONS=--record and ECO_SIGNOFF_OPTIONS=--record renew
-# runs/signoff.csv.
+# on the routed block
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
@@ -161,7 +159,6 @@ signoff: gds views
 	$(MAKE) views-check
 	$(MAKE) lib-revisions
 	$(MAKE) coupling-check
-	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(BUILD) $(TECH) $(ROUTE) $(VIEWS) $(CHECKS)
@@ -177,5 +174,3 @@ include scripts/spares.mk
 include scripts/trees.mk
 include scripts/revisions.mk
 include scripts/coupling.mk
-include eco/patch.mk
-include eco/eco.mk

@@ -1910,7 +1910,6 @@ module cda_tb;
              first_loaded);
   endtask
 
-`ifdef RING_FRAME_ALIGN
   // Hold the node in ring reset with the input idle, from a falling ring_clk edge on
   task automatic hold_ring_reset();
     @(negedge ring_clk);
@@ -2032,16 +2031,13 @@ module cda_tb;
     for (int release_edge = 2; release_edge <= 3; release_edge++)
       first_frame_on_fourth_edge(release_edge, 8'h70 + 8'(release_edge));
   endtask
-`endif
 
   task automatic test_ring_reset();
     logic [7:0] value;
     bit loaded;
 
-`ifdef RING_FRAME_ALIGN
     // Frames cut by a ring reset, then the first frame after one
     test_frame_align();
-`endif
 
 
     // Ring reset during a frame, engine armed, odd count

@@ -65,15 +65,9 @@ module cda_tb_ring (
     end
   end
 
-`ifdef RING_FRAME_ALIGN
   // Align to frames: an idle edge sets the flag, a byte on an edge in reset clears it
   always @(posedge ring_clk)
     aligned <= !in_valid || (aligned && node_ready);
-`else
-  // Take every byte after the reset, as releases up to 3.1 do
-  always @(posedge ring_clk)
-    aligned <= 1'b1;
-`endif
 
   function automatic logic [7:0] config_mask(input logic [6:0] address);
     case (address)

@@ -12,74 +12,56 @@ period=$(python3 -c "import json; print([c['period_ns'] for c in json.load(open(
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-# Fault, base, RTL file, run and the error that must stop it
-# Base rtl is the RTL of rtl/ with the bench as design.json builds it. Base
-# frame adds the bench define RING_FRAME_ALIGN, and base eco also applies
-# eco/rtl.patch to the copy. A file of - plants nothing, so the row shows the
-# frame cases failing on the RTL of rtl/ itself.
+# Fault, RTL file, run and the error that must stop it
+# Each fault is planted in a copy of rtl/, with the bench as design.json
+# builds it.
 faults=(
-    "core_reset_falling_edge rtl cda.sv core_reset chip 0 came from edge"
-    "events_kept_in_ring_reset rtl cda_ring_node.sv ring_reset in the first cycle after ring reset, expected 00"
-    "held_word_cleared rtl cda_config_sync.sv ring_reset record multi beat"
-    "request_sync_resets_high rtl cda_config_sync.sv core_reset after the transfer had ended left the engine armed"
-    "status_ack_sync_resets_low rtl cda_config_sync.sv core_reset but the engine"
-    "boundary_kept_in_core_reset rtl cda_sequencer.sv core_reset BOUNDARY reads .. after core reset"
-    "count_kept_in_core_reset rtl cda_decision.sv core_reset NACTIVE reads .. after core reset"
-    "boundary_shown_with_stream rtl cda_ring_node.sv tree BOUNDARY never gave the new"
-    "count_shown_with_stream rtl cda_ring_node.sv tree NACTIVE never gave the count"
-    "request_one_edge_early rtl cda_ring_node.sv ring_reset before the request rose, loaded the word"
-    "request_one_edge_late rtl cda_config_sync.sv ring_reset past the window"
-    "frame_cut_taken_as_head frame - ring_reset for the bytes dropped after the release"
-    "flag_cleared_in_reset eco cda_ring_node.sv ring_reset first frame on edge 4, release edge 3"
+    "core_reset_falling_edge cda.sv core_reset chip 0 came from edge"
+    "events_kept_in_ring_reset cda_ring_node.sv ring_reset in the first cycle after ring reset, expected 00"
+    "held_word_cleared cda_config_sync.sv ring_reset record multi beat"
+    "request_sync_resets_high cda_config_sync.sv core_reset after the transfer had ended left the engine armed"
+    "status_ack_sync_resets_low cda_config_sync.sv core_reset but the engine"
+    "boundary_kept_in_core_reset cda_sequencer.sv core_reset BOUNDARY reads .. after core reset"
+    "count_kept_in_core_reset cda_decision.sv core_reset NACTIVE reads .. after core reset"
+    "boundary_shown_with_stream cda_ring_node.sv tree BOUNDARY never gave the new"
+    "count_shown_with_stream cda_ring_node.sv tree NACTIVE never gave the count"
+    "request_one_edge_early cda_ring_node.sv ring_reset before the request rose, loaded the word"
+    "request_one_edge_late cda_config_sync.sv ring_reset past the window"
+    "frame_cut_taken_as_head cda_ring_node.sv ring_reset for the bytes dropped after the release"
+    "flag_cleared_in_reset cda_ring_node.sv ring_reset first frame on edge 4, release edge 3"
 )
 wanted=("$@")
 command -v verilator > /dev/null || { echo "FAIL: verilator is not installed"; exit 1; }
-command -v patch > /dev/null || { echo "FAIL: patch is not installed"; exit 1; }
 mkdir -p "$out"
 
 failed=0
 count=0
 for row in "${faults[@]}"; do
-    read -r name base file run message <<< "$row"
+    read -r name file run message <<< "$row"
     if [ "${#wanted[@]}" -gt 0 ] && [[ ! " ${wanted[*]} " =~ " $name " ]]; then
         continue
     fi
     count=$((count + 1))
     dir=$out/$name
 
-    # Copy the RTL, and patch it for the ECO
+    # Copy the RTL
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
     cp rtl/*.sv "$dir/rtl/"
-    defines=()
-    if [ "$base" = eco ]; then
-        if ! patch -s -p1 -d "$dir" < eco/rtl.patch > "$dir/patch.log" 2>&1; then
-            echo "faults: $name, eco/rtl.patch did not apply, see $dir/patch.log"
-            failed=$((failed + 1))
-            continue
-        fi
-    fi
-    if [ "$base" = eco ] || [ "$base" = frame ]; then
-        defines=(-DRING_FRAME_ALIGN)
-    fi
 
     # Plant the fault
-    if [ "$file" = - ]; then
-        echo "faults: $name plants nothing, base $base, building"
-    else
-        cp "$dir/rtl/$file" "$dir/$file.clean"
-        sed -f "$here/$name.sed" "$dir/$file.clean" > "$dir/rtl/$file"
-        if cmp -s "$dir/$file.clean" "$dir/rtl/$file"; then
-            echo "faults: $name changed nothing in $file"
-            failed=$((failed + 1))
-            continue
-        fi
-        echo "faults: $name planted in $file, base $base, building"
+    cp "$dir/rtl/$file" "$dir/$file.clean"
+    sed -f "$here/$name.sed" "$dir/$file.clean" > "$dir/rtl/$file"
+    if cmp -s "$dir/$file.clean" "$dir/rtl/$file"; then
+        echo "faults: $name changed nothing in $file"
+        failed=$((failed + 1))
+        continue
     fi
+    echo "faults: $name planted in $file, building"
 
     # Build the bench as sign-off does
     if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        -DFUNCTIONAL "${defines[@]}" --top-module cda_tb -Mdir "$dir/obj" -o bench \
+        -DFUNCTIONAL --top-module cda_tb -Mdir "$dir/obj" -o bench \
         "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
         "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
         "$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v" tb/models/sg13g2_slgcp_1.v \
