@@ -118,7 +118,9 @@ sample every 32 cycles; the testbench may send one per cycle.
 
 The host must set ``SCR_X`` and ``SCR_Y`` to the generator states of chip 0
 of the slot to be analysed. The slot boundary must lie in the first 256 chips
-of the capture.
+of the capture. The search needs the DPCCH at -12 dB of the slot's power or
+more. Below that the boundary, and every figure of the record, can be wrong.
+The carrier offset must lie within +-0.001 turns a chip (+-3.84 kHz).
 
 Result stream
 -------------
@@ -348,6 +350,8 @@ loads the whole word within two more core cycles, even if a ring reset comes
 in between. A ring reset before the request rises therefore ends the
 transfer with no load, a ring reset in the two core periods after it may
 find the word loaded or not, and a later ring reset finds it loaded.
+``CFG_BUSY`` reads 0 within 20 ``ring_clk`` cycles after the request rises,
+unless a kept write starts another transfer.
 
 In the core:
 
@@ -367,11 +371,14 @@ Status
 The core sends a new status word whenever its state, boundary, active count
 or slot count changes, an event occurs or a configuration word is loaded, and
 the previous transfer has ended. A field that changes twice during a transfer
-is sent once, with its latest value. The engine reports state 3 (analyse)
-from the end of capture, search included, and the slot count steps when the
-record starts. The ring shows each word complete; a read never mixes two words.
-Events are never lost: each is set in ``EVENTS`` by the first status word
-after it. ``SLOT_DONE`` is set once per record, after its last beat.
+is sent once, with its latest value. Outside resets, a status word or event
+reaches the ring registers within 20 ``ring_clk`` cycles of the change that
+causes it. The engine reports state 3 (analyse) from the end of capture,
+search included, and the slot count steps when the record starts, in the
+same status word as state 4. The ring shows each word complete; a read
+never mixes two words. Events are never lost: each is set in ``EVENTS`` by
+the first status word after it. ``SLOT_DONE`` is set once per record, after
+its last beat.
 
 The status word that the core sends after a core reset shows ``BOUNDARY``
 and ``NACTIVE`` as 0. During a slot, ``BOUNDARY`` keeps the previous slot's
@@ -431,17 +438,18 @@ After a core reset the core always sends one status word, which shows state
 idle. A status word that the ring had already taken when the core reset
 came may arrive before it. After either reset, write the configuration
 registers and then ``CTRL`` again. A transfer whose word the core had not
-yet loaded when the core reset came is loaded after the reset. A transfer
-that the core had already loaded may load again when the reset ends, if the
-ring still holds its request then, or may end without a load, so a word with
-``ARM`` = 1 may or may not arm the engine. ``STATUS`` shows which, with
-state 1 (armed) or 0 (idle), once ``CFG_BUSY`` has read 0 and reads 0 again
-16 ``ring_clk`` cycles later. The second read is needed because a load after
-the reset can come a few cycles after the ring has seen the transfer end.
-Events that the core had collected but not yet sent are lost with the
-reset. After a ring reset the next status word arrives on the next change,
-event or ``CTRL`` write, or at once if the core's request was high when the
-reset ended.
+yet loaded when the core reset came is loaded within four ``clk`` cycles
+after the core leaves reset, and a word with ``ARM`` = 1 has then armed the
+engine. A transfer that the core had already loaded may load again when the
+reset ends, if the ring still holds its request then, or may end without a
+load, so a word with ``ARM`` = 1 may or may not arm the engine. ``STATUS``
+shows which, with state 1 (armed) or 0 (idle), once ``CFG_BUSY`` has read 0
+and reads 0 again 16 ``ring_clk`` cycles later. The second read is needed
+because a load after the reset can come a few cycles after the ring has seen
+the transfer end. Events that the core had collected but not yet sent are
+lost with the reset. After a ring reset the next status word arrives on the
+next change, event or ``CTRL`` write, or at once if the core's request was
+high when the reset ended.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -452,8 +460,8 @@ Requests that meet
   returns the new word.
 * A ring write of 1 to an ``EVENTS`` bit in the cycle in which a status word
   sets the same bit leaves the bit set: the new event wins.
-* A trigger in the cycle in which the last beat of a record moves is ignored
-  (the engine is still streaming) and sets ``TRIG_BUSY``.
+* A trigger in the cycle in which the last beat of a record moves, or in the
+  cycle after it, is ignored and sets ``TRIG_BUSY``.
 
 Capture map
 -----------

@@ -250,12 +250,12 @@ entries. An entry holds a code and a branch mask ``EN``::
         EN[B] = open[8][k][B] and passes(8, k, B)
         if EN is not 0: add (8, k, EN)
 
-A ninth and later entry sets the ``CODE_OVF`` event and is left out, and
-its children stay closed. A code's symbol store starts at capture word
-``1408 + (sum of the sizes of the codes before it)``; a code at SF ``2^l``
-takes ``ceil(160 / 2^l)`` words (40, 20, 10, 5, 3, 2, 1). The first word
-after the last code is the store pointer, which the spreading-factor test
-moves on.
+A ninth and later entry sets the ``CODE_OVF`` event and is left out.
+Children that its unbalanced branch opened stay open. A code's symbol store
+starts at capture word ``1408 + (sum of the sizes of the codes before it)``;
+a code at SF ``2^l`` takes ``ceil(160 / 2^l)`` words (40, 20, 10, 5, 3, 2,
+1). The first word after the last code is the store pointer, which the
+spreading-factor test moves on.
 
 Power cannot tell a code from its two children. An SF128 code with random
 BPSK data has the power of two SF256 codes of half its power each, and two
@@ -321,13 +321,14 @@ slot and store words as a new entry, since a child needs no more words than
 its parent.
 Every other child with a branch is added at the end of the table, at the
 store pointer. When the table would need a ninth entry or the store would
-pass word 2047, ``CODE_OVF`` is set and the entry stays as it was. A new
-entry starts with ``MOD``, ``AMP``, ``THR`` and its sums at 0, so the
-inverse sweep that follows leaves it out and its first symbol sweep takes it
-as BPSK, and it is untested. A split branch of a kept entry is set off at
-once. ``split`` follows ``EN`` only, so a branch that ``MOD`` has turned off
-can still be split. Two entries can hold the same code on different
-branches; each is decided on its own.
+pass word 2047, ``CODE_OVF`` is set and the entry stays as it was. It is
+marked as tested and is not tested again. A new entry starts with ``MOD``,
+``AMP``, ``THR`` and its sums at 0, so the inverse sweep that follows leaves
+it out and its first symbol sweep takes it as BPSK, and it is untested. A
+split branch of a kept entry is set off at once. ``split`` follows ``EN``
+only, so a branch that ``MOD`` has turned off can still be split. Two
+entries can hold the same code on different branches; each is decided on
+its own.
 
 The threshold of 7/8 lies between the single-code cases (1/2 and 5/8, and
 at most 0.71 with noise) and sibling BPSK codes (1). Its limits are:
@@ -515,7 +516,9 @@ Slot schedule
 A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
 for the corner turn and stage B. The model in ``model/`` gives the count of
 each phase, and the workload run prints ``FIGURE slot_cycles``,
-``FIGURE search_cycles`` and ``FIGURE lanes``.
+``FIGURE search_cycles`` and ``FIGURE lanes``. At other lane counts the
+search share scales as 32 / ``LANES``, so the analysis cycles plus the search
+cycles x (``LANES`` - 32) / 32 stay within 40,000.
 
 Capture access
 ~~~~~~~~~~~~~~
