@@ -79,11 +79,24 @@ module cda_capture (
         end
     end
 
+    // Count clock edges since reset, up to two
+    // The clock is gated off from a reset until the next capture, so a check
+    // that looks two edges back must not reach across the reset.
+    logic [1:0] edges_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edges_q <= 2'd0;
+        end else if (edges_q != 2'd2) begin
+            edges_q <= edges_q + 2'd1;
+        end
+    end
+
     // Check the read register against the bank read two cycles earlier
     /* verilator lint_off SYNCASYNCNET */
     for (genvar b = 0; b < 4; b++) begin : g_check
         assert property (@(posedge clk) disable iff (!rst_n)
-            $past(read && addr[10:9] == b, 2) |-> rd_data == $past(bank_rdata[b]));
+            edges_q == 2'd2 && $past(read && addr[10:9] == b, 2) |-> rd_data == $past(bank_rdata[b]));
     end
 
     // Check that writes and sequencer accesses never meet
