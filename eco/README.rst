@@ -10,10 +10,16 @@ reset included, and drops the rest of a cut frame. The specification derives
 the rule and its release edge by edge ("Frame alignment after a ring
 reset").
 
-``rtl/`` stays the 3.1 RTL, and no flow script of the base changes, so
-``make gds`` still builds the 3.1 layout, whose final DEF must have the
-SHA-256 of release 3.1 before the ECO starts. The change is ``rtl.patch``,
-which make applies to a copy under ``build/eco/src``.
+The scripts in this folder and ``signoff/cda_eco.toml`` run at commit
+``55b6bb4`` (release 3.2), where ``make eco`` and ``make eco-signoff`` build
+and sign off the ECO layout. From release 3.3 on, ``rtl/`` holds the frame
+alignment and the layout is built from it, so the Makefile no longer
+includes ``eco.mk`` and ``patch.mk`` and CI runs none of them.
+
+At ``55b6bb4``, ``rtl/`` is the 3.1 RTL, and no flow script of the base
+changes, so ``make gds`` builds the 3.1 layout, whose final DEF must have
+the SHA-256 of release 3.1 before the ECO starts. The change is
+``rtl.patch``, which make applies to a copy under ``build/eco/src``.
 
 RTL patch
 ---------
