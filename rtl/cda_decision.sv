@@ -139,6 +139,7 @@ module cda_decision (
         ST_INV_D,
         ST_INV_S,
         ST_FWD,
+        ST_FWD_DIVIDE,
         ST_EVM_SQUARE,
         ST_EVM_TERM,
         ST_EVM_DIVIDE,
@@ -174,10 +175,12 @@ module cda_decision (
     logic [31:0] cordic_angle;
 
     logic        divide_go;
+    logic [55:0] divide_dividend;
     logic        divide_done;
     logic [23:0] divide_quotient;
 
-    // The pilot products are at most 2^50 each, and E_IDEAL stays below 2^51
+    // The pilot products are at most 2^50 each, E_IDEAL stays below 2^51 and
+    // the 4PAM divisor below 2^37
     logic signed [52:0] acc_x;
     logic signed [51:0] acc_y;
 
@@ -299,12 +302,16 @@ module cda_decision (
         .angle     (cordic_angle)
     );
 
+    // A 4PAM branch takes its sum from the multiplier operand register and its
+    // divisor from acc_x, so that no table read reaches the start compare.
+    assign divide_dividend = (state == ST_FWD_DIVIDE) ? {28'd0, mul_a[27:0]} : e_sum;
+
     cda_divider u_divider (
         .clk       (clk),
         .scan_en   (scan_en),
         .rst_n     (rst_n),
         .start     (divide_go),
-        .dividend  (e_sum),
+        .dividend  (divide_dividend),
         .divisor   ({{11{acc_x[52]}}, acc_x}),
         .done      (divide_done),
         .quotient  (divide_quotient)
@@ -366,6 +373,11 @@ module cda_decision (
     assign weight_cut = {15'd0, cur_count} << (full_level(cur_level) + 4'd3);
     assign ideal_weight = (cur_mod == 2'd1) ? 15'd2560 : 15'd23040 - weight_cut[14:0];
 
+    // 4PAM divisor SF * (CNT + 3 * (N - CNT)), from 2560 to 6400
+    logic [12:0] pam_divisor;
+
+    assign pam_divisor = 13'd7680 - weight_cut[14:2];
+
     always_comb begin
         case (state)
             ST_EST_MUL: begin
@@ -403,9 +415,11 @@ module cda_decision (
     logic [27:0] max_sum;
     logic        branch_off;
     logic        branch_pam;
-    logic [18:0] amp_wide;
+    logic [23:0] amp_wide;
     logic [15:0] amp_next;
     logic [1:0]  mod_next;
+    logic        fwd_step;
+    logic        fwd_finish;
     logic [44:0] thr_base;
     logic [24:0] thr_next;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -421,14 +435,18 @@ module cda_decision (
     assign branch_off = !ent_enable[entry_index][branch] || {cur_sum, 4'd0} < {4'd0, max_sum};
     assign count_scaled = {cur_count, 2'd0};
     assign branch_pam = count_scaled >= {2'd0, last_symbol(cur_level)} + 12'd1;
-    assign amp_wide = branch_pam ? scaled_sum[42:24] >> 1 : scaled_sum[42:24];
-    assign amp_next = (branch_off) ? 16'd0 : (|amp_wide[18:16]) ? 16'hFFFF : amp_wide[15:0];
+    assign amp_wide = branch_pam ? divide_quotient : {5'd0, scaled_sum[42:24]};
+    assign amp_next = (branch_off) ? 16'd0 : (|amp_wide[23:16]) ? 16'hFFFF : amp_wide[15:0];
     assign mod_next = branch_off ? 2'd0 : (branch_pam ? 2'd2 : 2'd1);
     // A 4PAM branch takes the mean magnitude, every other branch three quarters of it
     assign thr_base = {1'b0, scaled_sum, 1'b0}
                     + ((mod_next == 2'd2) ? {1'b0, scaled_sum, 1'b0} : {2'd0, scaled_sum});
     assign thr_wide = thr_base >> (5'd26 - {1'b0, full_level(cur_level)});
     assign thr_next = thr_wide[24:0];
+
+    // Write a branch once, after its product or after its division
+    assign fwd_step = state == ST_FWD || state == ST_FWD_DIVIDE;
+    assign fwd_finish = (state == ST_FWD && mul_done && mod_next != 2'd2) || (state == ST_FWD_DIVIDE && divide_done);
 
     // ------------------------------------------------------------------
     // Selection scan
@@ -674,6 +692,7 @@ module cda_decision (
                 ST_EST_PHASE:  cordic_go = 1'b1;
                 ST_INV_D:      cordic_go = 1'b1;
                 ST_INV_S:      cordic_go = 1'b1;
+                ST_FWD_DIVIDE: divide_go = 1'b1;
                 ST_EVM_DIVIDE: divide_go = 1'b1;
                 default: ;
             endcase
@@ -805,11 +824,29 @@ module cda_decision (
                     end
                 end
 
-                // One branch per product
+                // One branch per product, and a division for a 4PAM branch
                 ST_FWD: begin
                     if (mul_done) begin
                         waiting <= 1'b0;
+                        if (mod_next == 2'd2) begin
+                            state <= ST_FWD_DIVIDE;
+                        end else begin
+                            branch <= ~branch;
+                            if (branch) begin
+                                entry_index <= entry_index + 3'd1;
+                                if (entry_index == last_entry) begin
+                                    state    <= ST_IDLE;
+                                    dec_done <= 1'b1;
+                                end
+                            end
+                        end
+                    end
+                end
+                ST_FWD_DIVIDE: begin
+                    if (divide_done) begin
+                        waiting <= 1'b0;
                         branch  <= ~branch;
+                        state   <= ST_FWD;
                         if (branch) begin
                             entry_index <= entry_index + 3'd1;
                             if (entry_index == last_entry) begin
@@ -1026,6 +1063,7 @@ module cda_decision (
     logic acc_y_clk;
 
     assign acc_x_enable = (state == ST_EST_MUL && mul_done && !product_index[1]) ||
+                          (state == ST_FWD && mul_done) ||
                           (state == ST_IDLE && evm_start) ||
                           (state == ST_EVM_TERM && mul_done);
     assign acc_y_enable = (state == ST_EST_MUL && mul_done && product_index[1]) ||
@@ -1048,6 +1086,8 @@ module cda_decision (
     always_ff @(posedge acc_x_clk) begin
         if (state == ST_IDLE) begin
             acc_x <= 53'sd0;
+        end else if (state == ST_FWD) begin
+            acc_x <= {16'd0, pam_divisor, 24'd0};
         end else if (state == ST_EVM_TERM || product_index[0]) begin
             acc_x <= acc_x + mul_product[52:0];
         end else begin
@@ -1714,7 +1754,7 @@ module cda_decision (
 
         assign scan_write = state == ST_SEL_SCAN && add_valid && act_count == 4'(e);
         assign leaf_write = state == ST_SEL_LEAF && {1'b0, leaf_index} < leaf_count && act_count == 4'(e);
-        assign fwd_write = state == ST_FWD && mul_done && entry_index == 3'(e);
+        assign fwd_write = fwd_finish && entry_index == 3'(e);
         assign self_write = split_apply && entry_index == 3'(e);
         assign first_write = split_apply && append_count != 2'd0 && act_count == 4'(e);
         assign second_write = split_apply && append_count[1] && act_count + 4'd1 == 4'(e);
@@ -1805,7 +1845,7 @@ module cda_decision (
                 if (!rst_n) begin
                     ent_mod[e][b] <= 2'd0;
                     ent_amp[e][b] <= 16'd0;
-                end else if (state == ST_FWD) begin
+                end else if (fwd_step) begin
                     ent_mod[e][b] <= mod_next;
                     ent_amp[e][b] <= amp_next;
                 end else begin
@@ -1817,7 +1857,7 @@ module cda_decision (
             always_ff @(posedge thr_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     ent_thr[e][b] <= 25'd0;
-                end else if (state == ST_FWD) begin
+                end else if (fwd_step) begin
                     ent_thr[e][b] <= thr_next;
                 end else begin
                     ent_thr[e][b] <= 25'd0;

@@ -190,7 +190,10 @@ def forward_update(level, sums, counts, mask):
         else:
             mod = 1
         scaled = a * 6554
-        amp = 0 if mod == 0 else min(65535, scaled >> (25 if mod == 2 else 24))
+        if mod == 2:
+            amp = min(65535, a // ((1 << level) * (cnt + 3 * (symbols - cnt))))
+        else:
+            amp = 0 if mod == 0 else min(65535, scaled >> 24)
         thr = scaled >> (24 - level) if mod == 2 else (3 * scaled) >> (26 - level)
         result.append((mod, amp, thr))
     return result
@@ -330,6 +333,9 @@ def steps_case(rng, lines):
     pam = [(level, sums[b]) for level, _mask, sums, _counts, update in updates[len(table):]
            for b in range(2) if update[b][0] == 2]
     assert any((a * 6554) >> (24 - level) != (3 * a * 6554) >> (26 - level) for level, a in pam)
+    # and 4PAM branches whose amplitude differs from half the mean magnitude
+    assert any(update[b][1] != min(65535, (sums[b] * 6554) >> 25)
+               for _level, _mask, sums, _counts, update in updates[len(table):] for b in range(2) if update[b][0] == 2)
     # and an off branch with the inner count of 4PAM, which keeps three quarters of the mean
     assert any(update[b][0] == 0 and 4 * counts[b] >= 2560 >> level
                for level, _mask, _sums, counts, update in updates[len(table):] for b in range(2))
