@@ -509,16 +509,52 @@ Slot schedule
    * - error pass
      - power and symbol sweep, residual sweep, tree sums, EVM
      - about 6,400
+   * - 4PAM amplitudes
+     - one division for each 4PAM branch in the modulation updates of passes
+       2 to 4 and the error pass
+     - 26 each, at most 1,664
    * - total
      - from the last captured chip to the first result beat
-     - about 37,900, at most 40,000
+     - about 37,900 and the divisions, at most 40,000
 
 A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
-for the corner turn and stage B. The model in ``model/`` gives the count of
-each phase, and the workload run prints ``FIGURE slot_cycles``,
-``FIGURE search_cycles`` and ``FIGURE lanes``. At other lane counts the
-search share scales as 32 / ``LANES``, so the analysis cycles plus the search
-cycles x (``LANES`` - 32) / 32 stay within 40,000.
+for the corner turn and stage B. A modulation update takes 10 cycles for
+each branch of the table, in which the product ``A * 6554`` is formed. A
+4PAM branch adds 26 cycles, in which the divider takes its operands, forms
+24 quotient bits and returns the amplitude. The update of pass 1 has no
+4PAM branch, because its sweep decides with ``THR`` = 0, and an entry that
+the spreading-factor test adds or rewrites also starts its first sweep
+with ``THR`` = 0. At most four updates of a slot therefore divide, each for
+at most 16 branches, which adds at most 1,664 cycles.
+
+The model in ``model/`` gives the count of each phase, and the workload run
+prints ``FIGURE slot_cycles``, ``FIGURE search_cycles`` and
+``FIGURE lanes``. At other lane counts the search share scales as
+32 / ``LANES``, so the analysis cycles plus the search cycles
+x (``LANES`` - 32) / 32 stay within 40,000. At commit ``334a56e`` the bench
+(``signoff run signoff/cda.toml --only bench``, 16 lanes) gives these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - cycles
+     - search cycles
+     - at 32 lanes
+   * - workload (``FIGURE slot_cycles``), five entries, one 4PAM branch
+     - 42,223
+     - 8,622
+     - 37,912
+   * - ``overflow`` (beat 3 of its record in the ``status`` run), eight
+       entries, no 4PAM branch
+     - 42,518
+     - 8,622
+     - 38,207
+
+The workload's figure includes 104 cycles for the four divisions of its
+4PAM branch. Eight entries with every branch 4PAM from pass 2 on add 1,664
+cycles to the eight-entry figure, about 39,900 at 32 lanes, within 40,000.
 
 Capture access
 ~~~~~~~~~~~~~~
