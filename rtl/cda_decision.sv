@@ -824,20 +824,21 @@ module cda_decision (
                     end
                 end
 
-                // One branch per product, and a division for a 4PAM branch
+                // One branch per product, and a division beside it for a 4PAM branch
+                // The division starts in the cycle after the product, once its
+                // operands are registered, and the product ends during it.
                 ST_FWD: begin
-                    if (mul_done) begin
+                    if (waiting && mod_next == 2'd2) begin
                         waiting <= 1'b0;
-                        if (mod_next == 2'd2) begin
-                            state <= ST_FWD_DIVIDE;
-                        end else begin
-                            branch <= ~branch;
-                            if (branch) begin
-                                entry_index <= entry_index + 3'd1;
-                                if (entry_index == last_entry) begin
-                                    state    <= ST_IDLE;
-                                    dec_done <= 1'b1;
-                                end
+                        state   <= ST_FWD_DIVIDE;
+                    end else if (mul_done) begin
+                        waiting <= 1'b0;
+                        branch  <= ~branch;
+                        if (branch) begin
+                            entry_index <= entry_index + 3'd1;
+                            if (entry_index == last_entry) begin
+                                state    <= ST_IDLE;
+                                dec_done <= 1'b1;
                             end
                         end
                     end
@@ -1063,7 +1064,7 @@ module cda_decision (
     logic acc_y_clk;
 
     assign acc_x_enable = (state == ST_EST_MUL && mul_done && !product_index[1]) ||
-                          (state == ST_FWD && mul_done) ||
+                          (state == ST_FWD && mul_go) ||
                           (state == ST_IDLE && evm_start) ||
                           (state == ST_EVM_TERM && mul_done);
     assign acc_y_enable = (state == ST_EST_MUL && mul_done && product_index[1]) ||
