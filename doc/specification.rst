@@ -512,7 +512,7 @@ Slot schedule
    * - 4PAM amplitudes
      - one division for each 4PAM branch in the modulation updates of passes
        2 to 4 and the error pass
-     - 26 each, at most 1,664
+     - 18 each, at most 1,152
    * - total
      - from the last captured chip to the first result beat
      - about 37,900 and the divisions, at most 40,000
@@ -520,12 +520,13 @@ Slot schedule
 A forward sweep takes 2,560 cycles of chips, 16 of flush, and about 290 more
 for the corner turn and stage B. A modulation update takes 10 cycles for
 each branch of the table, in which the product ``A * 6554`` is formed. A
-4PAM branch adds 26 cycles, in which the divider takes its operands, forms
-24 quotient bits and returns the amplitude. The update of pass 1 has no
+4PAM branch adds 18 cycles. Its division starts in the cycle after the
+product, from the registered sum and divisor, and takes 26 cycles, during
+which the product ends. The update of pass 1 has no
 4PAM branch, because its sweep decides with ``THR`` = 0, and an entry that
 the spreading-factor test adds or rewrites also starts its first sweep
 with ``THR`` = 0. At most four updates of a slot therefore divide, each for
-at most 16 branches, which adds at most 1,664 cycles.
+at most 16 branches, which adds at most 1,152 cycles.
 
 The model in ``model/`` gives the count of each phase, and the workload run
 prints ``FIGURE slot_cycles``, ``FIGURE search_cycles`` and
@@ -543,18 +544,18 @@ figures:
      - search cycles
      - at 32 lanes
    * - workload (``FIGURE slot_cycles``), five entries, one 4PAM branch
-     - 42,223
+     - 42,191
      - 8,622
-     - 37,912
+     - 37,880
    * - ``overflow`` (beat 3 of its record in the ``status`` run), eight
        entries, no 4PAM branch
      - 42,518
      - 8,622
      - 38,207
 
-The workload's figure includes 104 cycles for the four divisions of its
-4PAM branch. Eight entries with every branch 4PAM from pass 2 on add 1,664
-cycles to the eight-entry figure, about 39,900 at 32 lanes, within 40,000.
+The workload's figure includes 72 cycles for the four divisions of its
+4PAM branch. Eight entries with every branch 4PAM from pass 2 on add 1,152
+cycles to the eight-entry figure, about 39,360 at 32 lanes, within 40,000.
 
 Capture access
 ~~~~~~~~~~~~~~
