@@ -239,7 +239,7 @@ other file. Rows C1 to C9 are its findings.
        (1.5 inner levels) halves the margin of inner symbols.
      - medium
      - A branch decided as 4PAM takes its next threshold at the mean
-       magnitude, midway between the levels. The three-quarter threshold
+       magnitude, which lies between the levels. The three-quarter threshold
        stays for branches still taken as BPSK, where it finds the inner
        symbols.
      - Cases ``pam4``, ``dense``, ``pam4sib`` and ``workload`` in the

@@ -415,13 +415,19 @@ larger ``A`` of the entry's enabled branches:
 * modulation ``MOD``: off if ``EN[B]`` is 0 or ``16 * A < AMAX``; else 4PAM if
   ``4 * CNT >= N``; else BPSK (encoding 0 off, 1 BPSK, 2 4PAM)
 * amplitude (16 bits, saturated at 65535): BPSK ``(A * 6554) >> 24``; 4PAM
-  ``(A * 6554) >> 25``; off 0. It is the chip amplitude of the code in
-  rotator units (of the inner level for 4PAM).
+  ``floor(A / D)`` with ``D = 7680 - (CNT << (l + 1))``; off 0. It is the
+  chip amplitude of the code in rotator units (of the inner level for 4PAM).
+  ``D = SF * (CNT + 3 * (N - CNT))`` is the sum of the symbol magnitudes in
+  units of the inner chip amplitude, so the 4PAM amplitude is the inner
+  level whatever the share of inner symbols. For a 4PAM branch ``D`` lies
+  between 2560 and 6400.
 * threshold for the next forward sweep, for every branch, off branches
-  included: ``THR = (A * 6554) >> (24 - l)`` (the mean magnitude ``A / N``,
-  midway between the 4PAM levels) when the branch is now 4PAM, otherwise
-  ``THR = (3 * A * 6554) >> (26 - l)`` (three quarters of the mean, which
-  finds the inner symbols of a 4PAM branch that is still taken as BPSK)
+  included: ``THR = (A * 6554) >> (24 - l)`` (the mean magnitude ``A / N``)
+  when the branch is now 4PAM, otherwise ``THR = (3 * A * 6554) >> (26 - l)``
+  (three quarters of the mean, which finds the inner symbols of a 4PAM
+  branch that is still taken as BPSK). The mean magnitude of a 4PAM branch
+  lies between the levels, and midway between them only when half of the
+  symbols are inner.
 
 When both sums of a code are 0 the rules give BPSK with amplitude 0. An off
 branch still has its decisions stored but adds nothing to the ideal.

@@ -381,6 +381,11 @@ def symbol_sweep(codes, symbols):
                 check_width(code.child_sum[branch][child], 29, "child magnitude sum", signed=False)
 
 
+def pam4_amplitude(a, cnt, level):
+    """Return the inner chip amplitude of a 4PAM branch, A over its symbol magnitudes in inner units."""
+    return min(65535, a // (7680 - (cnt << (level + 1))))
+
+
 def update_modulation(codes):
     for code in codes:
         amax = max(code.a_sum[branch] for branch in range(2) if code.mask[branch]) if any(code.mask) else 0
@@ -391,7 +396,7 @@ def update_modulation(codes):
                 code.amp[branch] = 0
             elif 4 * code.cnt[branch] >= code.count:
                 code.mod[branch] = 2
-                code.amp[branch] = min(65535, (a * 6554) >> 25)
+                code.amp[branch] = pam4_amplitude(a, code.cnt[branch], code.level)
             else:
                 code.mod[branch] = 1
                 code.amp[branch] = min(65535, (a * 6554) >> 24)
