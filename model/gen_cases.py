@@ -17,8 +17,8 @@ MODULATION_NAME = {"bpsk": "BPSK", "pam4": "4PAM"}
 BETA_C = 8 / 15
 
 
-def dpcch(pilot):
-    return Channel("DPCCH", 256, 0, "Q", BETA_C, pilot=pilot)
+def dpcch(pilot, gain=BETA_C):
+    return Channel("DPCCH", 256, 0, "Q", gain, pilot=pilot)
 
 
 def sfamb_symbols():
@@ -145,7 +145,26 @@ CASES = [
                "entries 4 and 5. Each of them holds one child code, so the test of pass 2 splits both "
                "again in place, into SF256 codes 64 and 66."),
      [(2, 3, 0, 1), (6, 16, 1, 0), (8, 0, 0, 1), (8, 1, 1, 0), (8, 64, 0, 1), (8, 66, 0, 1)]),
+    (Case("pam4share", [dpcch(0b01, 0.3), Channel("E-DPDCH", 4, 1, "I", 0.5 * math.sqrt(5), modulation="pam4")],
+          slot=3, boundary=45, code_number=0x2A4C6E, frequency=0.0, phase=0.0, snr_db=50.0, seed=31,
+          thresh=0x0200,
+          note="A 4PAM code at SF4 with an inner level of 0.5 beside the DPCCH at 0.3, at 50 dB SNR. Its "
+               "data has 335 inner symbols of 640, 2.3% above one half, so an amplitude taken from the "
+               "mean magnitude alone would be 2.3% low and the EVM would read that bias instead of the "
+               "noise."),
+     [(2, 1, 2, 0), (8, 0, 0, 1)]),
+    (Case("pam4share8", [dpcch(0b10, 0.3), Channel("E-DPDCH", 8, 1, "Q", 0.5 * math.sqrt(5), modulation="pam4")],
+          slot=11, boundary=171, code_number=0x35B7D9, frequency=0.0, phase=0.0, snr_db=50.0, seed=37,
+          thresh=0x0200,
+          note="As pam4share with the 4PAM code at SF8 code 1 on the Q branch, beside the DPCCH under "
+               "its sibling. Its data has 172 inner symbols of 320, 3.8% above one half."),
+     [(3, 1, 0, 2), (8, 0, 0, 1)]),
 ]
+
+# Give a 4PAM case its EVM limit in percent and ask for an inner share at
+# least SHARE_OFFSET from one half
+SHARE_CASES = {"pam4share": 0.45, "pam4share8": 0.45}
+SHARE_OFFSET = 0.02
 
 
 def case_config(case):
@@ -175,7 +194,41 @@ def check(case, expected, result):
     return problems
 
 
-def summary(case, expected, result, scale, clipped, problems):
+def mean_amplitude(a, cnt, level):
+    """Return half the mean symbol magnitude, the inner level only when half of the symbols are inner."""
+    return min(65535, (a * 6554) >> 25)
+
+
+def check_share(case, capture_i, capture_q, config, result):
+    """Return lines and problems on the inner share and the EVM of a 4PAM case."""
+    lines = []
+    problems = []
+    limit = SHARE_CASES[case.name]
+    branches = [(code, branch) for code in result.codes for branch in range(2) if code.mod[branch] == 2]
+    if not branches:
+        problems.append("no 4PAM branch")
+    for code, branch in branches:
+        share = code.cnt[branch] / code.count
+        lines.append(f"SF{1 << code.level} code {code.k} {'IQ'[branch]}: {code.cnt[branch]} of {code.count} "
+                     f"symbols inner, share {share:.4f}, amplitude {code.amp[branch]}")
+        if abs(share - 0.5) < SHARE_OFFSET:
+            problems.append(f"inner share {share:.4f} within {SHARE_OFFSET} of one half")
+
+    # Run the model again with the amplitude from the mean magnitude, for comparison
+    kept = cda_model.pam4_amplitude
+    cda_model.pam4_amplitude = mean_amplitude
+    try:
+        mean_evm = analyse(capture_i, capture_q, config, lanes=32).evm
+    finally:
+        cda_model.pam4_amplitude = kept
+    lines.append(f"EVM {evm_percent(result.evm):.2f}% (limit {limit:.2f}%), "
+                 f"{evm_percent(mean_evm):.2f}% with the amplitude from the mean magnitude")
+    if evm_percent(result.evm) >= limit:
+        problems.append(f"EVM {evm_percent(result.evm):.2f}%, limit {limit:.2f}%")
+    return lines, problems
+
+
+def summary(case, expected, result, scale, clipped, problems, extra):
     lines = [f"Case {case.name}", "", case.note, ""]
     lines.append(f"Scrambling code {case.code_number:#08x}, slot {case.slot}, boundary {case.boundary}, "
                  f"carrier {case.frequency:+.0f} Hz and {case.phase:+.2f} rad, "
@@ -200,6 +253,8 @@ def summary(case, expected, result, scale, clipped, problems):
     for code in result.codes:
         lines.append(f"  SF{1 << code.level} code {code.k}: I {MODULATION[code.mod[0]]} {code.amp[0]}, "
                      f"Q {MODULATION[code.mod[1]]} {code.amp[1]}")
+    if extra:
+        lines += [""] + [f"  {line}" for line in extra]
     lines += ["", "Cycle model (estimate, not a measurement):", ""]
     for lanes in (16, 32, 40):
         figures = cycle_summary(lanes)
@@ -213,8 +268,17 @@ def write_case(case, expected, directory):
     config = case_config(case)
     result = analyse(capture_i, capture_q, config, lanes=32)
     problems = check(case, expected, result)
+
+    # Check the inner share where the case asks for it
+    extra = []
+    if case.name in SHARE_CASES:
+        lines, share_problems = check_share(case, capture_i, capture_q, config, result)
+        extra += lines
+        problems += share_problems
+    for line in extra:
+        print(f"{case.name}: {line}")
     write_files(case.name, directory, capture_i, capture_q, config, result,
-                summary(case, expected, result, scale, clipped, problems))
+                summary(case, expected, result, scale, clipped, problems, extra))
     return result, problems
 
 
