@@ -654,6 +654,7 @@ def analyse(capture_i, capture_q, config, lanes=32, slot_count=1, trace=None):
     result.phase = phase
     result.freq = freq
     result.codes = codes
+    result.selected = selected
     result.overflow = overflow
     result.power = power
     result.error = error

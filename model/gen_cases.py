@@ -159,12 +159,29 @@ CASES = [
           note="As pam4share with the 4PAM code at SF8 code 1 on the Q branch, beside the DPCCH under "
                "its sibling. Its data has 172 inner symbols of 320, 3.8% above one half."),
      [(3, 1, 0, 2), (8, 0, 0, 1)]),
+    (Case("sf4queue", [dpcch(0b11, 0.8), Channel("DPDCH1", 8, 0, "I", 0.4), Channel("DPDCH2", 8, 1, "I", 0.9),
+                       Channel("DPDCH3", 4, 1, "I", 1.0), Channel("DPDCH4", 4, 2, "I", 0.8)],
+          slot=6, boundary=99, code_number=0x13579B, frequency=0.0, phase=0.0, snr_db=35.0, seed=32,
+          thresh=0x0100,
+          note="BPSK codes on SF8 codes 0 and 1 and SF4 codes 1 and 2 of the I branch. SF8 codes 0 and 1 "
+               "are within 9 dB, so the walk takes their parent SF4 code 0 as balanced, and the test of "
+               "pass 1 splits it. SF8 code 0 takes its table slot in place and SF8 code 1 is added at the "
+               "end, so the table holds SF8 code 0, SF4 code 1 and SF4 code 2 in slots 0 to 2. Every 128 "
+               "chips the words of slots 0 and 2 finish in the same cycle and that of slot 1 one cycle "
+               "later, so the word of slot 2 waits behind the words of two lower slots for the write queue. SF8 "
+               "code 0 holds the DPCCH's code in its subtree, so its data moves the first phase estimate, "
+               "and at this THRESH most seeds let the I codes pass on the Q branch through that phase "
+               "error. This seed keeps the Q branch to the DPCCH."),
+     [(3, 0, 1, 0), (2, 1, 1, 0), (2, 2, 1, 0), (8, 0, 0, 1), (3, 1, 1, 0)]),
 ]
 
 # Give a 4PAM case its EVM limit in percent and ask for an inner share at
 # least SHARE_OFFSET from one half
 SHARE_CASES = {"pam4share": 0.45, "pam4share8": 0.45}
 SHARE_OFFSET = 0.02
+
+# Give the table that the walk must choose before the spreading-factor test
+WALK_CASES = {"sf4queue": [(2, 0, 1, 0), (2, 1, 1, 0), (2, 2, 1, 0), (8, 0, 0, 1)]}
 
 
 def case_config(case):
@@ -228,6 +245,22 @@ def check_share(case, capture_i, capture_q, config, result):
     return lines, problems
 
 
+def check_walk(case, result):
+    """Return lines and problems on the table that the walk chose."""
+    walk = [(level, k, mask[0], mask[1]) for level, k, mask in result.selected]
+    final = [(code.level, code.k, code.mask[0], code.mask[1]) for code in result.codes]
+    lines = [f"Walk table (SF/code, I and Q enabled): {describe_table(walk)}",
+             f"Final table: {describe_table(final)}"]
+    problems = []
+    if walk != WALK_CASES[case.name]:
+        problems.append(f"walk table {walk}, expected {WALK_CASES[case.name]}")
+    return lines, problems
+
+
+def describe_table(table):
+    return ", ".join(f"{slot}: SF{1 << level}/{k} {i}{q}" for slot, (level, k, i, q) in enumerate(table))
+
+
 def summary(case, expected, result, scale, clipped, problems, extra):
     lines = [f"Case {case.name}", "", case.note, ""]
     lines.append(f"Scrambling code {case.code_number:#08x}, slot {case.slot}, boundary {case.boundary}, "
@@ -269,12 +302,16 @@ def write_case(case, expected, directory):
     result = analyse(capture_i, capture_q, config, lanes=32)
     problems = check(case, expected, result)
 
-    # Check the inner share where the case asks for it
+    # Check the inner share and the walk where the case asks for it
     extra = []
     if case.name in SHARE_CASES:
         lines, share_problems = check_share(case, capture_i, capture_q, config, result)
         extra += lines
         problems += share_problems
+    if case.name in WALK_CASES:
+        lines, walk_problems = check_walk(case, result)
+        extra += lines
+        problems += walk_problems
     for line in extra:
         print(f"{case.name}: {line}")
     write_files(case.name, directory, capture_i, capture_q, config, result,
