@@ -1029,7 +1029,15 @@ module cda_tb;
     ready_mode = READY_ALWAYS;
     run_case("pam4", 3, GAP_RANDOM, 8'h00);
     check_slot_status(STATE_IDLE, 3);
-    check_events(SLOT_DONE, "after three slots");
+
+    // 4PAM codes at SF4 and SF8 whose inner share is off one half
+    run_case("pam4share", 4, GAP_NONE, 8'h00);
+    check_slot_status(STATE_IDLE, 4);
+    ready_mode = READY_RANDOM;
+    run_case("pam4share8", 5, GAP_BURST, 8'h00);
+    ready_mode = READY_ALWAYS;
+    check_slot_status(STATE_IDLE, 5);
+    check_events(SLOT_DONE, "after five slots");
   endtask
 
   task automatic test_edges();
@@ -1042,7 +1050,7 @@ module cda_tb;
   task automatic test_corners();
     logic overflow_seen;
 
-    // Collect the overflow flags of the three records for EVENTS
+    // Collect the overflow flags of the four records for EVENTS
     run_case("dense", 1, GAP_NONE, 8'h00);
     overflow_seen = record_header[0];
     check_slot_status(STATE_IDLE, 1);
@@ -1054,7 +1062,12 @@ module cda_tb;
     run_case("weak", 3, GAP_BURST, 8'h00);
     overflow_seen |= record_header[0];
     check_slot_status(STATE_IDLE, 3);
-    check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the full table, the tie and the weak signal");
+
+    // SF4 words that wait behind two lower table slots
+    run_case("sf4queue", 4, GAP_NONE, 8'h00);
+    overflow_seen |= record_header[0];
+    check_slot_status(STATE_IDLE, 4);
+    check_events(SLOT_DONE | (overflow_seen ? CODE_OVF : 8'h00), "after the full table, the tie, the weak signal and the queued words");
   endtask
 
   task automatic test_tree();
