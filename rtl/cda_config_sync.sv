@@ -54,6 +54,8 @@ module cda_config_sync (
     logic        cfg_take;
 
     // Status handshake, core side
+    logic [4:0]  stat_hold_count_q;
+    logic        stat_held;
     logic        stat_req_q;
     logic        stat_ack_sync;
     logic        stat_force_q;
@@ -136,12 +138,22 @@ module cda_config_sync (
         end
     end
 
-    // Reset the acknowledge synchronizer to 1. After a short core reset the
-    // request then stays low until the ring has dropped its acknowledge, so the
-    // ring always sees the request fall before the next word.
-    cda_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_stat_ack_sync (
+    // Hold the status channel for 32 cycles after a core reset. The ring can
+    // still load and acknowledge a request from before the reset for three
+    // ring_clk edges, and a word sent in that time would change under the
+    // load and take its acknowledge as the answer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stat_hold_count_q <= 5'd0;
+        end else if (stat_held) begin
+            stat_hold_count_q <= stat_hold_count_q + 5'd1;
+        end
+    end
+
+    assign stat_held = stat_hold_count_q != 5'd31;
+
+    // Synchronize the status acknowledge
+    cda_sync u_stat_ack_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (stat_ack_q),
@@ -151,7 +163,7 @@ module cda_config_sync (
     // Collect events until they are sent
     assign stat_events_now = stat_collect_q | {code_ovf, trig_busy, slot_done};
 
-    // Send after reset, after a configuration load, and on any change
+    // Send after the hold, after a configuration load, and on any change
     assign stat_idle = !stat_req_q && !stat_ack_sync;
     assign stat_changed = stat_force_q
                        || stat_events_now != 3'd0
@@ -159,7 +171,7 @@ module cda_config_sync (
                        || boundary != stat_boundary
                        || nactive != stat_nactive
                        || slot_count != stat_slot_count;
-    assign stat_send = stat_idle && stat_changed;
+    assign stat_send = !stat_held && stat_idle && stat_changed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
