@@ -79,11 +79,14 @@ set_max_delay $core_period -from [get_cells -hierarchical *cfg_ack_q*] -to [get_
 set_false_path -hold -from [get_cells -hierarchical *cfg_ack_q*] -to [get_clocks ring_clk]
 
 # Status crossing, clk to ring_clk
-# The held status word changes only after the ring has acknowledged the last
-# one, so it is bounded to one core period and not held.
+# The held status word changes only when the ring can no longer be loading
+# it: after the ring has acknowledged the last one, and after a core reset
+# only once the core's 32-cycle hold has outlasted any load of a request from
+# before the reset. It is therefore bounded to one core period and not held.
 set status_word [get_cells -hierarchical {*stat_state* *stat_boundary* *stat_nactive* *stat_slot_count* *stat_events*}]
 set_max_delay $core_period -from $status_word -to [get_clocks ring_clk] -ignore_clock_latency
-# The held status word is stable while the ring loads it.
+# The held status word is stable while the ring loads it, across a core
+# reset too.
 set_false_path -hold -from $status_word -to [get_clocks ring_clk]
 # The request reaches only the first stage of its synchronizer.
 set_max_delay $core_period -from [get_cells -hierarchical *stat_req_q*] -to [get_clocks ring_clk] -ignore_clock_latency

@@ -164,8 +164,9 @@ Second review
        the core take the old acknowledge as the answer; the ring never loads
        the new word.
      - medium
-     - The core's status acknowledge synchronizer resets to 1, and after
-       reset the request stays low until it reads 0.
+     - The core starts no status transfer for 32 ``clk`` cycles after a
+       core reset, longer than the ring can take and answer a request from
+       before it (row M5).
      - Crossing unit test with a one-cycle core reset in the acknowledge
        phase; bench run ``core_reset``.
    * - S6
@@ -863,8 +864,7 @@ removal, slews and the coupling figures were not worked.
      - Release 3.1: not run. Release 3.2: ``core_reset`` puts a core reset
        at 32 steps of a transfer and one after it, and checks that
        ``STATUS`` shows armed exactly when the engine takes a trigger, with
-       both outcomes in the sweep (faults ``request_sync_resets_high`` and
-       ``status_ack_sync_resets_low``).
+       both outcomes in the sweep (fault ``request_sync_resets_high``).
    * - M3
      - The fields ``BOUNDARY`` and ``NACTIVE`` of the status word sent after
        a core reset, and when they update during a slot, are not stated.
@@ -888,12 +888,27 @@ removal, slews and the coupling figures were not worked.
        which fail on the 3.1 ring node (the ECO configuration's fault
        ``frame_rule_absent``).
    * - M5
-     - A status word already taken by the ring when a core reset comes can
-       arrive before the idle word that the interface said came next.
-     - low
-     - The interface says so. The held status word has no reset, so it is
-       stable while the ring loads it.
-     - Reading of ``rtl/cda_config_sync.sv``; no bench case.
+     - A core reset of up to about 60 ns in the first 80 ns after a status
+       request rises, while the ring's synchronizer holds that request,
+       loses the idle word. The core sends it at once, the ring loads the
+       old word or a mix as the held word changes, and its acknowledge
+       answers the new request, which the core drops within three ``clk``
+       cycles, too soon for the ring to see it. ``STATUS`` then shows 1, 2
+       or 3 while the engine is idle, and the held word is not stable under
+       the ring's load that its timing exception assumes.
+     - high
+     - Release 3.3: the core starts no status transfer for 32 ``clk``
+       cycles after it leaves a core reset. The ring's last trace of an
+       earlier request is gone from the core's synchronizer 168.8 ns after
+       ``rst_n`` falls, and the hold ends 268.6 ns after it at the earliest
+       (specification, "Status hold after a core reset"). The acknowledge
+       synchronizer resets to 0. A word whose request the ring had caught
+       may still arrive first, as the interface says.
+     - ``core_reset``: core resets of 1 to 4 ``clk`` cycles at each
+       ``clk`` cycle of the first 80 ns after a status request rises, with
+       the engine armed, capturing and analysing, each followed by a check
+       that ``STATUS`` shows state 0 with ``BOUNDARY``, ``NACTIVE`` and
+       ``SLOTCNT`` 0 (fault ``status_hold_absent``).
    * - M6
      - The ``scan_en`` leaves and level 2, and every clock net, keep the
        usual spacing and are read by no coupling estimate or noise

@@ -405,7 +405,7 @@ Resets
    * - ``rst_n`` alone
      - engine idle, record abandoned, slot count 0; configuration kept
      - all registers kept; a pending configuration transfer completes after
-       reset; the next status word shows state idle
+       reset; the next status word arrives as stated below
    * - ``ring_rst_n`` alone
      - configuration, shadow and slot in progress kept, except that a word
        whose request reached the core's synchronizer in the two core cycles
@@ -434,22 +434,28 @@ after a ring reset still goes on the fourth rising edge from the pin or
 later. A frame in flight when the ring reset ends is dropped as "Register
 ring" describes.
 
-After a core reset the core always sends one status word, which shows state
-idle. A status word that the ring had already taken when the core reset
-came may arrive before it. After either reset, write the configuration
-registers and then ``CTRL`` again. A transfer whose word the core had not
-yet loaded when the core reset came is loaded within four ``clk`` cycles
-after the core leaves reset, and a word with ``ARM`` = 1 has then armed the
-engine. A transfer that the core had already loaded may load again when the
-reset ends, if the ring still holds its request then, or may end without a
-load, so a word with ``ARM`` = 1 may or may not arm the engine. ``STATUS``
-shows which, with state 1 (armed) or 0 (idle), once ``CFG_BUSY`` has read 0
-and reads 0 again 16 ``ring_clk`` cycles later. The second read is needed
-because a load after the reset can come a few cycles after the ring has seen
-the transfer end. Events that the core had collected but not yet sent are
-lost with the reset. After a ring reset the next status word arrives on the
-next change, event or ``CTRL`` write, or at once if the core's request was
-high when the reset ended.
+After a core reset the core always sends one status word, 32 ``clk``
+cycles after it leaves reset, even if nothing has changed. It reaches the
+ring registers within 11 ``ring_clk`` cycles (440 ns) after ``rst_n`` rises.
+It shows ``SLOTCNT`` as 0 and state idle, or state 1 (armed) where a
+configuration word loaded after the reset has already armed the engine. A
+status word whose request had reached the ring when the core reset came may
+arrive before it, up to 105 ns after ``rst_n`` falls.
+
+After either reset, write the configuration registers and then ``CTRL``
+again. A transfer whose word the core had not yet loaded when the core reset
+came is loaded within four ``clk`` cycles after the core leaves reset, and a
+word with ``ARM`` = 1 has then armed the engine. A transfer that the core
+had already loaded may load again when the reset ends, if the ring still
+holds its request then, or may end without a load, so a word with
+``ARM`` = 1 may or may not arm the engine. ``STATUS`` shows which, with state 1
+(armed) or 0 (idle), once ``CFG_BUSY`` has read 0 and reads 0 again 16
+``ring_clk`` cycles later. The second read is needed because a load after
+the reset can come a few cycles after the ring has seen the transfer end.
+Events that the core had collected but not yet sent are lost with the reset.
+After a ring reset the next status word arrives on the next change, event or
+``CTRL`` write, or at once if the core's request was high when the reset
+ended.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -594,15 +594,18 @@ acknowledge when it sees the request low.
 
 Status crosses back the same way. The core loads its held status word only
 when the previous transfer has ended, that is, when its own request is low
-and its synchronized acknowledge reads 0. One-cycle events (slot done, trigger while busy, code
-table overflow) are collected in the core since the last transfer, sent with
-the next word, and ORed into the ring's ``EVENTS`` register, which a ring
-write of 1 clears.
+and its synchronized acknowledge reads 0, and never in the 32 ``clk`` cycles
+after it leaves a core reset ("Status hold after a core reset"). One-cycle
+events (slot done, trigger while busy, code table overflow) are collected in
+the core since the last transfer, sent with the next word, and ORed into the
+ring's ``EVENTS`` register, which a ring write of 1 clears.
 
 Single bits use two-stage synchronizers (``cda_sync``). Each held word is
-stable from before its request rises until after acknowledge is seen, so its
-bits need no synchronizer. Each crossing is bounded by ``set_max_delay`` of
-one core period (8.138 ns) with ``set_false_path -hold``.
+stable from before its request rises until the other side can no longer be
+loading it, which is after acknowledge is seen, or for the status word after
+a core reset, when the hold ends. Its bits therefore need no synchronizer.
+Each crossing is bounded by ``set_max_delay`` of one core period (8.138 ns)
+with ``set_false_path -hold``.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -617,9 +620,9 @@ Resets of one domain
        ``res_valid`` is low and samples are ignored while reset is asserted.
        The core's configuration register is kept (it has no reset). A request
        that is high when reset ends is seen as a rising request and completes
-       the ring's transfer. The status acknowledge synchronizer resets to 1, so
-       the core sends no status until it has seen the ring's acknowledge low.
-       The ring keeps all its registers.
+       the ring's transfer. The core starts no status transfer for 32 ``clk``
+       cycles after it leaves reset, and then sends one word. The ring keeps
+       all its registers.
    * - ``ring_rst_n`` alone
      - The ring registers return to their defaults, ``EVENTS`` is cleared, and
        a configuration transfer in progress is abandoned without a load unless
@@ -635,8 +638,81 @@ Resets of one domain
 No port accepts a transfer while the logic behind it is in reset: samples and
 ``res_ready`` are ignored and ``res_valid`` is low in core reset, ring input is
 ignored and ``ring_out_valid`` is low in ring reset. From release 3.2 the
-ring port also drops the rest of a frame that a ring reset cut, as the next
-section describes.
+ring port also drops the rest of a frame that a ring reset cut
+("Frame alignment after a ring reset").
+
+Status hold after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the core's status request at once, but the ring's
+request synchronizer may already have taken it. The ring then loads the
+held status word and raises its acknowledge up to two ``ring_clk`` edges
+later, and drops the acknowledge one edge after that. A word sent in that
+time would change while the ring loads it, and the core would take the old
+acknowledge as the answer to its new request and drop that request within a
+few ``clk`` cycles, too soon for the ring to see it. The core therefore
+starts no status transfer after a core reset until a five-bit counter that
+``rst_n`` clears (``stat_hold_count_q``) has run for 32 ``clk`` cycles: it
+neither loads the held word nor raises ``stat_req_q``. The normal idle test
+(request low and synchronized acknowledge 0) then applies.
+
+The table counts the old request's last trace from the fall of ``rst_n``
+(time 0), with ``T`` = 8.138 ns for ``clk`` and 40 ns for ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - latest
+   * - ``stat_req_q`` is cleared (raw reset to ``u_core_reset`` within
+       ``T``, reset tree within ``T``)
+     - 2T = 16.3 ns
+   * - last ``ring_clk`` edge at which the ring's request synchronizer can
+       take the request as 1 (path within ``T``)
+     - 3T = 24.4 ns
+   * - the ring loads the held word and raises ``stat_ack_q``, two edges
+       later
+     - 3T + 80 ns = 104.4 ns
+   * - the ring drops ``stat_ack_q``, one edge later
+     - 3T + 120 ns = 144.4 ns
+   * - the core's acknowledge synchronizer reads 0 (path within ``T``, then
+       two ``clk`` edges)
+     - 6T + 120 ns = 168.8 ns
+
+The core leaves reset on the second ``clk`` edge of ``u_core_reset`` after
+``rst_n`` rises, so at ``T`` or later even for the shortest reset, and its
+first status request after the reset rises 32 cycles after that, at
+33T = 268.6 ns or later. That is 99.8 ns after the old acknowledge has left
+the core's synchronizer and 164 ns after the ring's last load of the old
+word, so the held word is stable under every load. A hold of 20 cycles
+would just cover these clocks, and 32 cycles cover a ``ring_clk`` period of
+up to 9T (73 ns). A longer reset only moves the end of the hold later. The
+status acknowledge synchronizer resets to 0, as the other synchronizers do,
+because the hold outlasts its two stages and its reset value is never read.
+
+The other resets need no hold:
+
+* Configuration under a core reset. The core loads a word on the second
+  ``clk`` edge after its synchronizer takes the request, so at most 3T
+  (24.4 ns) after the request falls, and the ring changes the held word no
+  earlier than one ``ring_clk`` period after it drops the request. A reload
+  after the reset can return an acknowledge that the ring takes for its
+  next request, which it then drops after one ``ring_clk`` period, but the
+  core loads every request within 4T (32.6 ns) of its rise, so that word is
+  loaded all the same.
+* Configuration under a ring reset. The core ends any load of a request
+  that the reset cut, and its acknowledge is low at the ring's synchronizer,
+  within 6T (48.8 ns) of ``ring_rst_n`` falling plus the delay of the
+  three-level ring reset tree. The ring samples the acknowledge again only
+  from the third ``ring_clk`` edge after ``ring_rst_n`` rises (80 ns or more
+  after it fell) and changes the held word only for a ``CTRL`` write, whose
+  request rises on the eighth edge or later.
+* Status under a ring reset. The core answers an acknowledge that the reset
+  cut short, and sends its next word, within 5T (40.7 ns) of the cut, which
+  comes within ``T`` of ``ring_rst_n`` falling plus the tree delay. The
+  ring's request synchronizer samples again only from the third
+  ``ring_clk`` edge after ``ring_rst_n`` rises, so the ring loads only a
+  word that is already stable.
 
 Frame alignment after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
