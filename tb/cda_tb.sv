@@ -802,11 +802,15 @@ module cda_tb;
   endtask
 
   // Resets
+  bit      show_resets = 1'b1;
+  realtime release_time = 0.0;
+
   task automatic core_reset_begin();
     @(negedge clk);
     rst_n = 1'b0;
     expect_kind = EXPECT_NONE;
-    $display("[%0.1f ns] core reset asserted", $realtime);
+    if (show_resets)
+      $display("[%0.1f ns] core reset asserted", $realtime);
   endtask
 
   // Release the core reset with a sample, a trigger, res_ready and a ring frame in its first cycle
@@ -822,7 +826,9 @@ module cda_tb;
     smp_i = random32();
     smp_q = random32();
     res_ready = 1'b1;
-    $display("[%0.1f ns] core reset released", $realtime);
+    release_time = $realtime;
+    if (show_resets)
+      $display("[%0.1f ns] core reset released", $realtime);
 
     // Step 1 ps before the fork, because Verilator loses the edge of a signal written just before one
     #0.001;
@@ -1665,6 +1671,317 @@ module cda_tb;
     check_after_core_reset();
   endtask
 
+  // Core reset while a status word is in flight
+  // The core raises its status request when the engine arms on the load of
+  // a CTRL word, when the trigger starts a capture and when the last chip
+  // ends it. Resets of 1 to 4 clk cycles are asserted on every clk cycle
+  // from the edge that causes the change to more than 80 ns after the
+  // request, and the status word after each must show idle.
+  localparam int PHASE_ARMED = 0;
+  localparam int PHASE_CAPTURE = 1;
+  localparam int PHASE_ANALYSE = 2;
+  localparam int STATUS_WIDTHS = 4;
+  localparam int STATUS_OFFSETS = 13;
+  localparam int LOAD_OFFSETS = 16;
+  localparam int STATUS_LATER = 200;
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      PHASE_ARMED: return "armed";
+      PHASE_CAPTURE: return "capture";
+      default: return "analyse";
+    endcase
+  endfunction
+
+  // Time from the release of rst_n until the idle word must show
+  // The core leaves reset within three clk periods and holds its status
+  // channel for at most 32 clk cycles, and the word then reaches the ring
+  // within 20 ring_clk cycles.
+  function automatic real idle_word_bound();
+    return 35.0 * period_ns + 20.0 * 40.0;
+  endfunction
+
+  // Hold rst_n low for exactly width clk cycles from the next falling edge
+  task automatic status_reset(input int width);
+    @(negedge clk);
+    rst_n = 1'b0;
+    expect_kind = EXPECT_NONE;
+    smp_valid = 1'b0;
+    smp_trigger = 1'b0;
+    repeat (width - 1) drive_gap();
+    core_reset_end();
+  endtask
+
+  // Read STATUS with its data byte on a known ring_clk edge
+  task automatic read_status_timed(output logic [7:0] value, output realtime taken);
+    @(negedge ring_clk);
+    taken = $realtime + 100.0;
+    ring_access(1'b0, ADDR_STATUS, 8'h00, 1'b1, value);
+  endtask
+
+  // Write CTRL and return on the first rising clk edge after the request rises
+  task automatic ctrl_write_to_request(input logic [7:0] value);
+    realtime data_edge;
+    ctrl_writes++;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, ADDR_CTRL};
+    @(negedge ring_clk);
+    ring_in_data = value;
+    data_edge = $realtime + 20.0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    #(data_edge + REQUEST_NS - $realtime);
+    @(posedge clk);
+  endtask
+
+  // Read the status registers after a core reset that met a status word
+  // STATUS is read every few ring_clk cycles until a read whose data byte
+  // comes after the bound, which must show idle, and once a read shows idle
+  // the later ones must too. In the armed phase the CTRL transfer may load
+  // again after the reset, so there state 1 is accepted as well, once the
+  // transfer has ended, and the caller checks it against the engine.
+  task automatic check_idle_word(input int phase, input int offset, input int width, output int state);
+    logic [7:0] value;
+    logic [7:0] low;
+    logic [7:0] high;
+    realtime taken;
+    string where;
+    string reads;
+    bit idle_seen;
+    bit valid;
+    int settled;
+
+    // Read STATUS up to the bound
+    where = $sformatf("%0s phase, offset %0d, width %0d", phase_name(phase), offset, width);
+    reads = "";
+    idle_seen = 1'b0;
+    do begin
+      read_status_timed(value, taken);
+      reads = {reads, $sformatf(" %0d", value[2:0])};
+      if (value[5] !== 1'b1)
+        error($sformatf("%0s: STATUS reads %02h, STAT_VALID expected", where, value));
+      else if (idle_seen && value[2:0] != 3'd0 && !(phase == PHASE_ARMED && value[2:0] == 3'd1))
+        error($sformatf("%0s: STATUS went from idle to state %0d %0.1f ns after the release, expected 0", where,
+                        value[2:0], taken - release_time));
+      idle_seen |= value[2:0] == 3'd0;
+    end while (taken < release_time + idle_word_bound());
+    state = int'(value[2:0]);
+    if (phase != PHASE_ARMED && state != STATE_IDLE)
+      error($sformatf("%0s: STATUS shows state %0d %0.1f ns after the release, expected 0 (reads%0s)", where, state,
+                      taken - release_time, reads));
+    if (phase == PHASE_ARMED && state != STATE_IDLE && state != STATE_ARMED)
+      error($sformatf("%0s: STATUS shows state %0d %0.1f ns after the release, expected 0 or 1 (reads%0s)", where,
+                      state, taken - release_time, reads));
+
+    // Wait for the end of the transfer in the armed phase
+    if (phase == PHASE_ARMED) begin
+      wait_config_done();
+      ring_clocks(16);
+      wait_config_done();
+      read_state(settled, valid);
+      if (settled != state)
+        error($sformatf("%0s: STATUS went from state %0d to %0d after the transfer ended", where, state, settled));
+      state = settled;
+    end
+
+    // The idle word carries no slot
+    ring_read(ADDR_SLOTCNT, low);
+    ring_read(ADDR_SLOTCNT + 7'd1, high);
+    if ({high, low} !== 16'h0000)
+      error($sformatf("%0s: SLOTCNT reads %04h, expected 0000", where, {high, low}));
+    ring_read(ADDR_BOUNDARY, value);
+    if (value !== 8'h00)
+      error($sformatf("%0s: BOUNDARY reads %02h, expected 00", where, value));
+    ring_read(ADDR_NACTIVE, value);
+    if (value !== 8'h00)
+      error($sformatf("%0s: NACTIVE reads %02h, expected 00", where, value));
+
+    // Check that nothing more arrives
+    #(release_time + STATUS_LATER * 40.0 - $realtime);
+    read_state(settled, valid);
+    if (settled != state)
+      error($sformatf("%0s: STATUS shows state %0d %0d ring cycles after the release, expected %0d", where, settled,
+                      STATUS_LATER, state));
+    $display("[%0.1f ns] %0s: STATUS read%0s, then %0d", $realtime, where, reads, settled);
+  endtask
+
+  // A CTRL write with ARM must arm the engine again
+  task automatic arm_after_idle_word(input int phase, input int offset, input int width);
+    int state_now;
+    bit valid_now;
+    state_now = STATE_IDLE;
+    write_ctrl(file_ctrl);
+    wait_config_done();
+    for (int polls = 0; polls < 10; polls++) begin
+      read_state(state_now, valid_now);
+      if (valid_now && state_now == STATE_ARMED)
+        return;
+    end
+    error($sformatf("%0s phase, offset %0d, width %0d: a CTRL write with ARM after the reset left STATUS at state %0d",
+                    phase_name(phase), offset, width, state_now));
+  endtask
+
+  // Armed phase: from the idle engine, a CTRL write with ARM and a reset
+  // counted from the first clk edge after the request rises on the ring
+  // The core loads the word within four clk cycles of that edge and raises
+  // its status request with the load, so offsets 0 to 15 reach past 80 ns
+  // after the request. A trigger then shows whether the engine is armed.
+  task automatic status_reset_armed(input int offset, input int width);
+    int state;
+    int after;
+    bit valid;
+
+    ctrl_write_to_request(file_ctrl);
+    repeat (offset) @(posedge clk);
+    status_reset(width);
+    check_idle_word(PHASE_ARMED, offset, width, state);
+
+    // Probe the engine with a trigger
+    drive_sample(random32(), 1'b1);
+    drive_quiet();
+    ring_clocks(20);
+    read_state(after, valid);
+    if (state == STATE_ARMED && after != STATE_CAPTURE)
+      error($sformatf("armed phase, offset %0d, width %0d: STATUS showed armed, but a trigger left it at state %0d",
+                      offset, width, after));
+    else if (state == STATE_IDLE && after != STATE_IDLE)
+      error($sformatf("armed phase, offset %0d, width %0d: STATUS showed idle, but a trigger brought state %0d",
+                      offset, width, after));
+
+    // Return to the idle engine, through an armed one if the reset left it idle
+    if (after != STATE_IDLE) begin
+      core_reset(3);
+      wait_state(STATE_IDLE, 20);
+    end else begin
+      arm_after_idle_word(PHASE_ARMED, offset, width);
+      write_ctrl(8'h00);
+      wait_config_done();
+      wait_state(STATE_IDLE, 20);
+    end
+  endtask
+
+  // Capture phase: the trigger, then a chip on every edge until the reset
+  task automatic status_reset_capture(input int offset, input int width);
+    int state;
+    drive_sample(sample_words[0][31:0], 1'b1);
+    for (int chip = 1; chip <= offset; chip++)
+      drive_sample(sample_words[chip][31:0], 1'b0);
+    status_reset(width);
+    check_idle_word(PHASE_CAPTURE, offset, width, state);
+    arm_after_idle_word(PHASE_CAPTURE, offset, width);
+  endtask
+
+  // Analyse phase: a whole capture, then the reset counted from the edge of chip 4,095
+  task automatic status_reset_analyse(input int offset, input int width);
+    int state;
+    send_chips(0, CHIPS - 1, GAP_NONE, 0);
+    drive_sample(sample_words[CHIPS - 1][31:0], 1'b0);
+    repeat (offset) drive_quiet();
+    status_reset(width);
+    check_idle_word(PHASE_ANALYSE, offset, width, state);
+    arm_after_idle_word(PHASE_ANALYSE, offset, width);
+  endtask
+
+  task automatic test_status_resets();
+    int first_error;
+
+    show_resets = 1'b0;
+    load_samples("basic");
+    $display("[%0.1f ns] core resets against the status word: idle by %0.1f ns and %0d ring cycles after the release",
+             $realtime, idle_word_bound(), STATUS_LATER);
+
+    // Capture phase, offsets from the trigger edge
+    first_error = errors;
+    $display("[%0.1f ns] capture phase: offsets 0 to %0d clk cycles after the trigger edge, widths 1 to %0d", $realtime,
+             STATUS_OFFSETS - 1, STATUS_WIDTHS);
+    write_ctrl(file_ctrl);
+    wait_config_done();
+    wait_state(STATE_ARMED, 40);
+    for (int offset = 0; offset < STATUS_OFFSETS; offset++)
+      for (int width = 1; width <= STATUS_WIDTHS; width++)
+        status_reset_capture(offset, width);
+    $display("[%0.1f ns] capture phase: %0d resets, %0d errors", $realtime, STATUS_OFFSETS * STATUS_WIDTHS,
+             errors - first_error);
+
+    // Analyse phase, offsets from the edge of the last chip
+    first_error = errors;
+    $display("[%0.1f ns] analyse phase: offsets 0 to %0d clk cycles after the last chip, widths 1 to %0d", $realtime,
+             STATUS_OFFSETS - 1, STATUS_WIDTHS);
+    for (int offset = 0; offset < STATUS_OFFSETS; offset++)
+      for (int width = 1; width <= STATUS_WIDTHS; width++)
+        status_reset_analyse(offset, width);
+    $display("[%0.1f ns] analyse phase: %0d resets, %0d errors", $realtime, STATUS_OFFSETS * STATUS_WIDTHS,
+             errors - first_error);
+
+    // Armed phase, offsets from the first clk edge after the request rises on the ring
+    first_error = errors;
+    $display("[%0.1f ns] armed phase: offsets 0 to %0d clk cycles after the CTRL request, widths 1 to %0d", $realtime,
+             LOAD_OFFSETS - 1, STATUS_WIDTHS);
+    write_ctrl(8'h00);
+    wait_config_done();
+    wait_state(STATE_IDLE, 20);
+    for (int offset = 0; offset < LOAD_OFFSETS; offset++)
+      for (int width = 1; width <= STATUS_WIDTHS; width++)
+        status_reset_armed(offset, width);
+    $display("[%0.1f ns] armed phase: %0d resets, %0d errors", $realtime, LOAD_OFFSETS * STATUS_WIDTHS,
+             errors - first_error);
+    show_resets = 1'b1;
+  endtask
+
+  // Core reset while the analysis reads the capture
+  // The power sweep follows the search, and in cycle n of its chips it reads
+  // chip b + n, so with the boundary of basic (37) it reads bank 1 for chips
+  // 987 to 2,010 and bank 2 from chip 2,011 on. The points are counted in
+  // clk cycles from the edge of the last chip, after the search cycles of
+  // the last record of basic, and stand well inside these stretches. The
+  // last one falls in bank 2 of the symbol sweep of pass 1. The capture
+  // after each reset starts the capture clock again.
+  localparam int ANALYSIS_POINTS = 5;
+
+  task automatic test_capture_resets();
+    int search;
+    int state;
+    bit valid;
+    int points [ANALYSIS_POINTS];
+    int widths [ANALYSIS_POINTS];
+
+    search = int'(record_cycles[63:32]);
+    if (search == 0)
+      abort("the core resets during capture reads need a record of basic before them");
+    points = '{search + 1400, search + 1900, search + 2300, search + 2550, search + 6570};
+    widths = '{1, 20, 2, 13, 7};
+    show_resets = 1'b0;
+    load_samples("basic");
+    write_ctrl(file_ctrl);
+    wait_config_done();
+    wait_state(STATE_ARMED, 40);
+    for (int index = 0; index < ANALYSIS_POINTS; index++) begin
+      send_chips(0, CHIPS, GAP_NONE, 0);
+      read_state(state, valid);
+      if (!valid || state != STATE_ANALYSE)
+        error($sformatf("STATUS shows state %0d ahead of the reset %0d cycles after the last chip, expected 3", state,
+                        points[index]));
+      while (cycle < last_chip_cycle + points[index])
+        @(negedge clk);
+      status_reset(widths[index]);
+      $display("[%0.1f ns] core reset %0d clk cycles after the last chip, %0d cycles long", $realtime, points[index],
+               widths[index]);
+      wait_state(STATE_IDLE, 20);
+      write_ctrl(file_ctrl);
+      wait_config_done();
+      wait_state(STATE_ARMED, 40);
+    end
+
+    // Run the capture after the last reset for a while, then end it
+    send_chips(0, 500, GAP_NONE, 0);
+    show_resets = 1'b1;
+    core_reset(3);
+    check_after_core_reset();
+  endtask
+
   task automatic test_core_reset();
     logic [7:0] value;
 
@@ -1743,6 +2060,12 @@ module cda_tb;
 
     // Release at phases across the clock period
     test_release_phases();
+
+    // Core reset against a status word in flight
+    test_status_resets();
+
+    // Core reset during capture reads of the analysis
+    test_capture_resets();
   endtask
 
   // A ring reset during a transfer may or may not load it; find out after the slot
@@ -2131,8 +2454,8 @@ module cda_tb;
 
   // Watchdog
   initial begin
-    #3ms;
-    abort("watchdog: the run did not finish within 3 ms");
+    #10ms;
+    abort("watchdog: the run did not finish within 10 ms");
   end
 
   // Main sequence
