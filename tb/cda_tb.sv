@@ -1693,12 +1693,9 @@ module cda_tb;
     endcase
   endfunction
 
-  // Time from the release of rst_n until the idle word must show
-  // The core leaves reset within three clk periods and holds its status
-  // channel for at most 32 clk cycles, and the word then reaches the ring
-  // within 20 ring_clk cycles.
+  // Time from the release of rst_n by which the word after a core reset has reached the ring
   function automatic real idle_word_bound();
-    return 35.0 * period_ns + 20.0 * 40.0;
+    return 11.0 * 40.0;
   endfunction
 
   // Hold rst_n low for exactly width clk cycles from the next falling edge
