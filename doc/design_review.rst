@@ -908,7 +908,8 @@ removal, slews and the coupling figures were not worked.
        ``clk`` cycle of the first 80 ns after a status request rises, with
        the engine armed, capturing and analysing, each followed by a check
        that ``STATUS`` shows state 0 with ``BOUNDARY``, ``NACTIVE`` and
-       ``SLOTCNT`` 0 (fault ``status_hold_absent``).
+       ``SLOTCNT`` 0, or state 1 with the engine armed where the ``CTRL``
+       word loads again after the reset (fault ``status_hold_absent``).
    * - M6
      - The ``scan_en`` leaves and level 2, and every clock net, keep the
        usual spacing and are read by no coupling estimate or noise
