@@ -1567,10 +1567,15 @@ module cda_decision (
             end
         end
 
-        // A symbol must never arrive while the previous one is in its second step
-        // or while the word is still waiting
+        // A symbol must never arrive in the second step of the previous one or in padding
         /* verilator lint_off SYNCASYNCNET */
-        assert property (@(posedge clk) disable iff (!rst_n) !(hit && (word_ready[e] || second || padding)));
+        assert property (@(posedge clk) disable iff (!rst_n) !(hit && (second || padding)));
+        /* verilator lint_on SYNCASYNCNET */
+
+        // A waiting word must leave by the second step of the next symbol. The queue
+        // takes the word at the edge that shifts that symbol's nibble into it.
+        /* verilator lint_off SYNCASYNCNET */
+        assert property (@(posedge clk) disable iff (!rst_n) !(second && word_ready[e] && !(push_grant[e] && push)));
         /* verilator lint_on SYNCASYNCNET */
     end
     // Lowest entry first: the table runs from low to high levels
