@@ -173,6 +173,21 @@ CASES = [
                "and at this THRESH most seeds let the I codes pass on the Q branch through that phase "
                "error. This seed keeps the Q branch to the DPCCH."),
      [(3, 0, 1, 0), (2, 1, 1, 0), (2, 2, 1, 0), (8, 0, 0, 1), (3, 1, 1, 0)]),
+    (Case("queuefull", [dpcch(0b01), Channel("DPDCH1", 4, 1, "I", 1.0), Channel("DPDCH2", 4, 2, "I", 1.0),
+                        Channel("DPDCH3", 4, 3, "I", 1.0), Channel("DPDCH4", 8, 0, "I", 0.15),
+                        Channel("DPDCH5", 8, 1, "I", 1.0), Channel("DPDCH6", 8, 2, "Q", 1.0),
+                        Channel("DPDCH7", 8, 3, "Q", 0.3), Channel("DPDCH8", 8, 4, "Q", 1.0)],
+          slot=3, boundary=33, code_number=0x0F3A5D, frequency=-150.0, phase=0.7, snr_db=35.0, seed=30,
+          note="Eight codes fill the table in this order: SF4 codes 1, 2 and 3 and SF8 codes 0 and 1 of the I "
+               "branch, then SF8 codes 2, 3 and 4 of the Q branch. The DPCCH does not fit, so the overflow "
+               "flag is set. Sibling SF8 codes differ in power by more than 8 to 1, so no SF4 parent is "
+               "taken as balanced. At this odd boundary the eight words of each 128-chip block finish "
+               "within seven cycles, while the store port takes one word in two cycles. The last of them, "
+               "the word of SF8 code 4 in entry 7, enters the queue of five places one cycle before the "
+               "second step of its next symbol. A queue of four places would take it one cycle after "
+               "that step."),
+     [(2, 1, 1, 0), (2, 2, 1, 0), (2, 3, 1, 0), (3, 0, 1, 0), (3, 1, 1, 0), (3, 2, 0, 1), (3, 3, 0, 1), (3, 4, 0, 1),
+      (8, 0, 0, 1)]),
 ]
 
 # Give a 4PAM case its EVM limit in percent and ask for an inner share at

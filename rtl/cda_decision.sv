@@ -1578,7 +1578,10 @@ module cda_decision (
         assert property (@(posedge clk) disable iff (!rst_n) !(second && word_ready[e] && !(push_grant[e] && push)));
         /* verilator lint_on SYNCASYNCNET */
     end
-    // Lowest entry first: the table runs from low to high levels
+    // Lowest entry first
+    // The SF4 codes hold the lowest entries, because the selection adds them
+    // first and a split neither moves an entry nor makes an SF4 code, so an SF4
+    // word waits behind three others at most.
     always_comb begin
         push_grant = '0;
         for (int e = ENTRIES - 1; e >= 0; e--) begin
@@ -1601,7 +1604,9 @@ module cda_decision (
     end
 
     // Write queue, head drives the store port
-    localparam int DEPTH = 4;
+    // Five places, so that the queue never refuses a word: eight words can
+    // finish within eight cycles while the store port takes one in two.
+    localparam int DEPTH = 5;
 
     logic [DEPTH-1:0] queue_valid;
     // Each slot is clocked through its own gate

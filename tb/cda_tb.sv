@@ -1100,6 +1100,11 @@ module cda_tb;
     run_case_watching_fields("children", 5);
     check_slot_status(STATE_IDLE, 5);
     check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the appended children");
+
+    // Eight words finish within seven cycles, more than four places hold
+    run_case("queuefull", 6, GAP_NONE, 8'h00);
+    check_slot_status(STATE_IDLE, 6);
+    check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the full write queue");
   endtask
 
   task automatic test_backpressure();

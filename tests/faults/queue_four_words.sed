@@ -1,0 +1,2 @@
+# Give the write queue four places again
+s/localparam int DEPTH = 5;/localparam int DEPTH = 4;/
