@@ -332,3 +332,41 @@ proof-symbols-on-cone-bad: $(SYMBOLS_CONE_SOURCES) $(CONE_DIR)/bad/cda_decision.
 	if [ "$$status" = FAIL ] && grep -q "failed assertion symbols_on_cone.u_check" ../$(CONE_DIR)/unit_bad.log; then \
 		echo "PASS: sym_done differs outside the window on the bad copy"; \
 	else echo "FAIL: expected a sym_done counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
+# Write-queue timing of the symbol sweep
+# The model is compared with the RTL on the bench's symbol sweeps, then the
+# check covers every table. The bad target runs the check on the queue of
+# four places and on the first-step rule of the old assertion.
+QUEUE_DIR := $(FORMAL_DIR)/write_queue
+QUEUE_SOURCES := formal/write_queue.py formal/write_queue_probe.sv formal/write_queue_trace.sh \
+	$(wildcard rtl/cda*.sv) $(wildcard tb/*.sv) tests/faults/queue_four_words.sed
+
+.PHONY: check-queue check-queue-bad
+
+check-queue: $(QUEUE_SOURCES)
+	@echo "check-queue: the write-queue model against the RTL on the bench's symbol sweeps"
+	@bash formal/write_queue_trace.sh $(QUEUE_DIR)/trace
+	@code=0; python3 formal/write_queue.py trace $(QUEUE_DIR)/trace/*.log > $(QUEUE_DIR)/trace.log 2>&1 || code=$$?; \
+	grep -v " 0 differ" $(QUEUE_DIR)/trace.log; exit $$code
+	@echo "check-queue: every table against the rule, with the queue of rtl/cda_decision.sv"
+	@python3 formal/write_queue.py check
+
+check-queue-bad: $(QUEUE_SOURCES)
+	@mkdir -p $(QUEUE_DIR)/bad
+	@sed -f tests/faults/queue_four_words.sed rtl/cda_decision.sv > $(QUEUE_DIR)/bad/cda_decision.sv
+	@changed=$$(diff rtl/cda_decision.sv $(QUEUE_DIR)/bad/cda_decision.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy changed $$changed lines, expected 1"; exit 1; fi
+	@echo "check-queue-bad: the check on a queue of four places"
+	@code=0; python3 formal/write_queue.py check --rtl $(QUEUE_DIR)/bad/cda_decision.sv \
+		> $(QUEUE_DIR)/bad/depth.log 2>&1 || code=$$?; grep "FAIL" $(QUEUE_DIR)/bad/depth.log || true; \
+	if [ $$code -ne 0 ] && grep -q "FAIL the queue refuses a word" $(QUEUE_DIR)/bad/depth.log \
+		&& grep -q "FAIL case queuefull: entry 7" $(QUEUE_DIR)/bad/depth.log; then \
+		echo "PASS: the check fails on four places"; \
+	else echo "FAIL: expected a refused word and a late word of queuefull (exit $$code)"; exit 1; fi
+	@echo "check-queue-bad: the check with the word due by the first step of the next symbol"
+	@code=0; python3 formal/write_queue.py check --rule first > $(QUEUE_DIR)/bad/first.log 2>&1 || code=$$?; \
+	grep "FAIL" $(QUEUE_DIR)/bad/first.log || true; \
+	if [ $$code -ne 0 ] && grep -q "FAIL SF4: a word behind 3 lower entries" $(QUEUE_DIR)/bad/first.log \
+		&& grep -q "FAIL case sf4queue: entry 2" $(QUEUE_DIR)/bad/first.log; then \
+		echo "PASS: the check fails on the first-step rule"; \
+	else echo "FAIL: expected the SF4 window and a late word of sf4queue (exit $$code)"; exit 1; fi
