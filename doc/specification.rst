@@ -1149,14 +1149,76 @@ neither unit's schedule changes.
 
 The reconstruct unit's word registers serve both units, because they are
 needed in different sweeps. In symbol sweeps (kinds 3 and 4) they hold the
-symbol words while these are packed, and they do not rotate. A finished word
-is pushed to the write queue before the next symbol of its slot is packed.
-The queue holds four words and takes at most one a cycle, lowest table slot
-first, and its head is written in the next free capture cycle, at most one
-every other cycle. Eight words can finish within five cycles (SF4 codes 0 to
-3 on one branch and SF8 codes 0, 2, 4 and 6 on the other), and the next
-symbol of an SF4 code follows four cycles later, so a queue of one word would
-let a symbol arrive while its word waits.
+symbol words while these are packed, and they do not rotate. A symbol of
+table slot ``e`` takes two steps. In the first its tap value is valid, and
+in the second ``pack_valid[e]`` shifts its nibble into the word register. A
+word is ready in the cycle after the second step of its 16th symbol. The
+queue takes ``pack_word`` at the same edge at which the register shifts, so
+a finished word must be pushed to the write queue no later than the second
+step of the next symbol of its slot. A push in that step still takes the
+whole word. An assertion checks this rule, and another that no symbol
+arrives in the second step of the previous one or while a short last word
+is padded.
+
+The margin follows from the taps. Each tap gives one output per cycle from
+its first output of the sweep to its 2,560th, in the order of section
+"Transform". The first outputs come 15, 20 and 29 cycles after
+``sweep_start`` at stage-A levels 2 to 4 and 289, 292, 297 and 306 cycles
+after it at stage-B levels 1 to 4, at an even slot boundary. At an odd
+boundary every output comes one cycle later, and those near the end of the
+sweep two cycles later, because the last chip word then holds one chip. The
+gap only lengthens the margins below. The codes of a stage-A level take
+turns, so a code at SF ``2^l`` has its next symbol ``2^l`` cycles after the
+previous one. A stage-B
+level gives the symbols of a code that fall into one 256-chip window within
+16 cycles, ``2^l'`` cycles apart, and the first symbol of the next window
+``240 + 2^l'`` cycles after the last one. A word becomes ready two cycles
+after the first step of its last symbol, so it may wait as follows, counted
+in cycles from its ready cycle, which is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - first step of the next symbol
+     - last cycle for the push
+   * - SF4
+     - 2
+     - 3
+   * - SF8
+     - 6
+     - 7
+   * - SF16
+     - 14
+     - 15
+   * - SF32
+     - 240
+     - 241
+   * - SF64
+     - 242
+     - 243
+   * - SF128
+     - 246
+     - 247
+
+The last word of a code has no later symbol in the sweep, and SF256 codes
+have only that one. The sweep ends when every word has been written.
+
+The queue holds five words and takes at most one a cycle, lowest table slot
+first. Its head is written in the next free capture cycle. A symbol sweep
+reads a chip word every other cycle and no symbol word, so while the queue
+holds a word the port takes one in every two cycles. The words of one code
+are ready at least 64 cycles apart, so the words that are queued or waiting
+at one time belong to different slots, eight at most. With five places the
+queue never refuses a word, while four would: in case ``queuefull``, eight
+words of three SF4 and five SF8 codes finish within seven cycles of each
+128-chip block. As no word is refused, a word waits at most one cycle for
+each lower slot, which is seven cycles and within the margin of SF8 and
+above. The SF4 codes hold slots 0 to 3, because the selection adds them
+first and a split neither moves an entry nor makes an SF4 code, so an SF4
+word waits three cycles at most. ``make check-queue`` checks these steps
+for every code and every pattern of words.
+
 The inverse or residual sweep that follows takes every word over from the
 pending word at its first chip, and no symbol word is read from the capture
 in a symbol sweep. Assertions check both rules.
