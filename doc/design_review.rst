@@ -13,7 +13,8 @@ on the finished specification and integration notes. The plan of release
 3.1 added rows L1 to L5, and a reading of its finished documents rows M1
 onward. The plan of the metal-only fix of release 3.2 added rows N1 to N5,
 and a fresh reading of its finished documents and ECO netlist rows P1
-onward. Each row gives the failing case, its severity, what was
+onward. Release 3.3 adds rows T1 onward for faults of the 3.2 RTL shown
+after its sign-off. Each row gives the failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. Where a
 row says a test is planned, it has not run yet.
 
@@ -1062,3 +1063,49 @@ generation were not worked.
      - The table gives both releases' figures, and the sentence is stated
        for release 3.1.
      - The ECO's tree report, which accepts exactly the one added load.
+
+Release 3.3
+-----------
+
+Release 3.3 mends faults of the 3.2 RTL that were shown with legal input
+after its sign-off. Each row gives the failing case and the test that now
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - Case ``sf4queue`` (SF8 code 0, SF4 codes 1 and 2 in table slots 0
+       to 2): every 128 chips the SF4 code 2 word of slot 2 waits two
+       cycles behind slots 0 and 1, into the first step of its next
+       symbol, and the write-queue assertion fails. The word leaves intact,
+       because its register takes the next nibble only in the second step.
+     - medium
+     - The assertion checks the rule of the data path: a waiting word must
+       be pushed by the second step of the next symbol. The specification
+       derives that margin for every level (3 cycles after the ready cycle
+       at SF4, 7 at SF8, 15 at SF16, at least 241 above).
+     - The ``corners`` run with ``sf4queue``, which fails with the old
+       assertion (``tests/faults/queue_check_at_first_step.sed``);
+       ``make check-queue-bad`` fails on the first-step rule.
+   * - T2
+     - Case ``queuefull`` at an odd boundary: SF4 codes 1 to 3 and SF8
+       codes 0 and 1 on I, SF8 codes 2 to 4 on Q finish eight words within
+       seven cycles of each 128-chip block. The queue of four places
+       refuses pushes while the store port takes one word in two cycles,
+       and the word of entry 7 is pushed one cycle after the second step of
+       its next symbol, with one nibble of that symbol shifted in.
+     - high
+     - The queue holds five words and never refuses one. An SF4 word waits
+       three cycles at most, because the SF4 codes hold slots 0 to 3, and
+       any other word seven.
+     - The ``tree`` run with ``queuefull``, which fails with four places
+       (``tests/faults/queue_four_words.sed``); ``make check-queue`` for
+       every code and every pattern of words, and ``make check-queue-bad``,
+       which fails on four places.
