@@ -332,7 +332,7 @@ release records), and release 3.2 has the chains of 3.1. The
 spare flops are on no chain. The project's scan-shift script shifts a
 pattern through every chain of its routed netlist.
 
-Every clock gate of the block (the six branch gates and the 182
+Every clock gate of the block (the six branch gates and the 183
 register-group gates) has its test pin on ``scan_en``. While ``scan_en`` is
 1 every gate is open and every flop shifts. In capture (``scan_mode`` at 1,
 ``scan_en`` at 0) each gate follows its own enable, which its latch takes

@@ -1356,7 +1356,7 @@ timing") are tapped inside their gated branches, so they are gated with
 them.
 
 Besides the branch gates, each register group that loads under one
-condition has a gate of its own, 166 + ``LANES`` in all (182 at the shipped
+condition has a gate of its own, 167 + ``LANES`` in all (183 at the shipped
 16 lanes), most of them behind a branch gate. The kit has no flip-flop with an enable,
 so a register that holds its value otherwise needs a multiplexer in front of
 every bit, and a gate over a group of 16 bits or more costs less than those
@@ -1384,7 +1384,7 @@ for these gates are:
      - gates
      - main groups
    * - ``cda_decision``, ``cda_cordic``, ``cda_divider``
-     - 102
+     - 103
      - per entry: sums, counts, held symbols; per entry and branch:
        threshold, amplitude, modulation; write queue; multiplier and
        estimates; CORDIC and divider operands
