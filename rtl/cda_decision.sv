@@ -1605,7 +1605,7 @@ module cda_decision (
 
     // Write queue, head drives the store port
     // Five places, so that the queue never refuses a word: eight words can
-    // finish within eight cycles while the store port takes one in two.
+    // finish within seven cycles while the store port takes one in two.
     localparam int DEPTH = 5;
 
     logic [DEPTH-1:0] queue_valid;

@@ -1101,7 +1101,7 @@ module cda_tb;
     check_slot_status(STATE_IDLE, 5);
     check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the appended children");
 
-    // Eight words finish within seven cycles, more than four places hold
+    // A full table whose eight words finish within seven cycles
     run_case("queuefull", 6, GAP_NONE, 8'h00);
     check_slot_status(STATE_IDLE, 6);
     check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the full write queue");
