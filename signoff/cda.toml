@@ -86,3 +86,39 @@ reason = "scan flops and chains are added after the floorplan"
 # extra rules take over an hour on this core and run on one thread.
 [decks]
 extra_rules = false
+
+# Mends of release 3.3, each planted back in a copy of rtl/
+# The capture read check that looks back across a core reset fires in the
+# core_reset run's resets during analysis.
+[[fault]]
+name = "capture_check_across_reset"
+build = "sed -i -f tests/faults/capture_check_across_reset.sed rtl/cda_capture.sv"
+fails = "bench"
+
+# The status channel without its hold after a core reset: the core_reset
+# run's resets against a status word in flight leave STATUS at 1, 2 or 3.
+[[fault]]
+name = "status_hold_absent"
+build = "sed -i -f tests/faults/status_hold_absent.sed rtl/cda_config_sync.sv"
+fails = "bench"
+
+# The 4PAM amplitude as half the mean magnitude: the records of pam4share,
+# pam4share8 and every other case with a 4PAM branch differ from the model.
+[[fault]]
+name = "pam_amplitude_mean"
+build = "sed -i -f tests/faults/pam_amplitude_mean.sed rtl/cda_decision.sv"
+fails = "bench"
+
+# The write-queue check at the first step of the next symbol: it fires in
+# case sf4queue, whose word leaves intact in that symbol's second step.
+[[fault]]
+name = "queue_check_at_first_step"
+build = "sed -i -f tests/faults/queue_check_at_first_step.sed rtl/cda_decision.sv"
+fails = "bench"
+
+# A write queue of four places: in case queuefull it refuses pushes and holds
+# a word past the second step of its next symbol.
+[[fault]]
+name = "queue_four_words"
+build = "sed -i -f tests/faults/queue_four_words.sed rtl/cda_decision.sv"
+fails = "bench"
