@@ -1069,7 +1069,8 @@ Release 3.3
 
 Release 3.3 mends faults of the 3.2 RTL that were shown with legal input
 after its sign-off. Each row gives the failing case and the test that now
-covers it.
+covers it. The status word lost after a short core reset is row M5, in the
+reading of the release 3.1 documents.
 
 .. list-table::
    :header-rows: 1
@@ -1109,3 +1110,30 @@ covers it.
        (``tests/faults/queue_four_words.sed``); ``make check-queue`` for
        every code and every pattern of words, and ``make check-queue-bad``,
        which fails on four places.
+   * - T3
+     - A clean 4PAM code with random data at 50 dB reads an EVM of 1.7 to
+       4% against 0.32% for the noise. The amplitude was half the mean
+       magnitude, the inner amplitude only when exactly half of the symbols
+       are inner, so the ideal left the share's offset in every symbol.
+     - high
+     - The amplitude of a 4PAM branch is ``A / (SF * (CNT + 3 * (N - CNT)))``
+       from the decisions, formed by the shared divider beside the product
+       (18 cycles a branch, at most 1,152 a slot).
+     - The ``codes`` run with ``pam4share`` (SF4, 335 of 640 symbols inner)
+       and ``pam4share8`` (SF8, 172 of 320), whose model EVM of 0.32% the
+       generator checks; every case with a 4PAM branch fails with the old
+       rule (``tests/faults/pam_amplitude_mean.sed``).
+   * - T4
+     - A core reset while a capture read of bank 1, 2 or 3 is in flight,
+       or power-up, then a new capture: the capture unit's read assertion
+       fails a few cycles after the trigger. Its gated clock stops from the
+       reset to the next capture, so its two-edge history compared a read
+       from before the reset with the cleared bank register. The records
+       are right.
+     - low
+     - The check is enabled from the second capture clock edge after the
+       reset, by a two-bit count that the reset clears. The data path is
+       unchanged.
+     - The ``core_reset`` run's five resets during analysis, each followed
+       by a new capture, which fail with the old check
+       (``tests/faults/capture_check_across_reset.sed``).
