@@ -20,6 +20,7 @@ faults=(
     "events_kept_in_ring_reset cda_ring_node.sv ring_reset in the first cycle after ring reset, expected 00"
     "held_word_cleared cda_config_sync.sv ring_reset record multi beat"
     "request_sync_resets_high cda_config_sync.sv core_reset after the transfer had ended left the engine armed"
+    "status_hold_absent cda_config_sync.sv core_reset phase, offset .*, width .*: STATUS shows state"
     "boundary_kept_in_core_reset cda_sequencer.sv core_reset BOUNDARY reads .. after core reset"
     "count_kept_in_core_reset cda_decision.sv core_reset NACTIVE reads .. after core reset"
     "boundary_shown_with_stream cda_ring_node.sv tree BOUNDARY never gave the new"
