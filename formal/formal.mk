@@ -333,6 +333,61 @@ proof-symbols-on-cone-bad: $(SYMBOLS_CONE_SOURCES) $(CONE_DIR)/bad/cda_decision.
 		echo "PASS: sym_done differs outside the window on the bad copy"; \
 	else echo "FAIL: expected a sym_done counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
 
+# The decision unit's acc_y with the square step's compare always false
+# The copy of acc_y beside the unit loads as the RTL (task copy), as the
+# mutant (task mutant) or with the compare always true (task bad). The bad
+# decision unit lets the EVM term read bits 51:20 of acc_y.
+ACC_Y_DIR := $(SURVIVOR_DIR)/acc_y_square
+ACC_Y_SOURCES := formal/acc_y_square.sby formal/acc_y_square.sv formal/acc_y_square_check.v \
+	formal/decision_fanout.sh formal/clock_gate_cell.v rtl/cda_clock_gate.sv rtl/cda_decision.sv \
+	rtl/cda_cordic.sv rtl/cda_divider.sv
+
+.PHONY: proof-acc-y-square proof-acc-y-square-bad
+
+$(ACC_Y_DIR)/bad/cda_decision.sv: rtl/cda_decision.sv
+	@mkdir -p $(ACC_Y_DIR)/bad
+	@sed "s/mul_go_a = {3'd0, acc_y\[31:0\]};/mul_go_a = {3'd0, acc_y[51:20]};/" rtl/cda_decision.sv > $@
+	@changed=$$(diff rtl/cda_decision.sv $@ | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy changed $$changed lines, expected 1"; rm -f $@; exit 1; fi
+
+# Run one SymbiYosys task of a survivor: DIR JOB TASK RUN_NAME
+define run_survivor
+	cd formal && code=0 && sby -f -d ../$(1)/$(4) $(2).sby $(3) > ../$(1)/$(4).log 2>&1 || code=$$?; \
+	status=$$(cut -d' ' -f1 ../$(1)/$(4)/status 2>/dev/null || true); \
+	grep -E "summary: (Elapsed clock|engine|successful|failed)|DONE" ../$(1)/$(4).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+endef
+
+proof-acc-y-square: $(ACC_Y_SOURCES)
+	@rm -rf $(ACC_Y_DIR)/fanout $(ACC_Y_DIR)/copy $(ACC_Y_DIR)/mutant
+	@mkdir -p $(ACC_Y_DIR)
+	@echo "proof-acc-y-square: which registers read acc_y"
+	@sh formal/decision_fanout.sh $(ACC_Y_DIR)/fanout acc_y
+	@echo "proof-acc-y-square: k-induction on the unit beside its copy of acc_y"
+	@$(call run_survivor,$(ACC_Y_DIR),acc_y_square,copy,copy); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: the copy equals acc_y in every cycle"; \
+	else echo "FAIL: the copy job ended with status '$${status:-none}' (exit $$code), see $(ACC_Y_DIR)/copy.log"; exit 1; fi
+	@echo "proof-acc-y-square: k-induction on the unit beside the mutant's acc_y"
+	@$(call run_survivor,$(ACC_Y_DIR),acc_y_square,mutant,mutant); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: every read of acc_y takes equal bits"; \
+	else echo "FAIL: the mutant job ended with status '$${status:-none}' (exit $$code), see $(ACC_Y_DIR)/mutant.log"; exit 1; fi
+	@echo "PASS: no port of the decision unit shows the square step's compare stuck false"
+
+# Each part must fail on its bad copy
+proof-acc-y-square-bad: $(ACC_Y_SOURCES) $(ACC_Y_DIR)/bad/cda_decision.sv
+	@rm -rf $(ACC_Y_DIR)/fanout_bad $(ACC_Y_DIR)/bad_copy
+	@echo "proof-acc-y-square-bad: fan-out of a decision unit whose EVM term reads bits 51:20 of acc_y"
+	@code=0; sh formal/decision_fanout.sh $(ACC_Y_DIR)/fanout_bad acc_y $(ACC_Y_DIR)/bad/cda_decision.sv \
+		> $(ACC_Y_DIR)/fanout_bad.log 2>&1 || code=$$?; \
+	sed -n '/FAIL/,$$p' $(ACC_Y_DIR)/fanout_bad.log; \
+	if [ $$code -ne 0 ] && grep -q "registers reached: acc_y mul_a u_cordic.wide_y" $(ACC_Y_DIR)/fanout_bad.log; then \
+		echo "PASS: the fan-out check fails on the bad copy"; \
+	else echo "FAIL: expected bits 51:32 to reach mul_a (exit $$code)"; exit 1; fi
+	@echo "proof-acc-y-square-bad: bounded run from reset on a copy whose compare is always true"
+	@$(call run_survivor,$(ACC_Y_DIR),acc_y_square,bad,bad_copy); \
+	if [ "$$status" = FAIL ] && grep -q "failed assertion acc_y_square.u_check" ../$(ACC_Y_DIR)/bad_copy.log; then \
+		echo "PASS: a read of acc_y differs on the bad copy"; \
+	else echo "FAIL: expected a read counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
 # Write-queue timing of the symbol sweep
 # The model is compared with the RTL on the bench's symbol sweeps, then the
 # check covers every table. The bad target runs the check on the queue of
