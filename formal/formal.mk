@@ -388,6 +388,59 @@ proof-acc-y-square-bad: $(ACC_Y_SOURCES) $(ACC_Y_DIR)/bad/cda_decision.sv
 		echo "PASS: a read of acc_y differs on the bad copy"; \
 	else echo "FAIL: expected a read counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
 
+# The decision unit's leaf slot 6 with leaf_odd_add stuck at 1 in its write
+# The copy of slot 6 beside the unit writes as the RTL (task copy), as the
+# mutant (task mutant) or without leaf_even_add in its odd write (task bad).
+# A leaf reaches slot 6 only about 500 cycles into a selection, too deep for
+# a bounded run, so the bad task shows the induction step failing. The bad
+# decision unit adds a leaf's enable to the store base.
+LEAF_DIR := $(SURVIVOR_DIR)/leaf_slot
+LEAF_SOURCES := formal/leaf_slot.sby formal/leaf_slot.sv formal/leaf_slot_check.v \
+	formal/decision_fanout.sh formal/clock_gate_cell.v rtl/cda_clock_gate.sv rtl/cda_decision.sv \
+	rtl/cda_cordic.sv rtl/cda_divider.sv
+
+.PHONY: proof-leaf-slot proof-leaf-slot-bad
+
+$(LEAF_DIR)/bad/cda_decision.sv: rtl/cda_decision.sv
+	@mkdir -p $(LEAF_DIR)/bad
+	@sed "s/base_next <= base_next + 11'd1;/base_next <= base_next + {10'd0, leaf_enable[leaf_index][0]};/" \
+		rtl/cda_decision.sv > $@
+	@changed=$$(diff rtl/cda_decision.sv $@ | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy changed $$changed lines, expected 1"; rm -f $@; exit 1; fi
+
+proof-leaf-slot: $(LEAF_SOURCES)
+	@rm -rf $(LEAF_DIR)/fanout $(LEAF_DIR)/copy $(LEAF_DIR)/mutant
+	@mkdir -p $(LEAF_DIR)
+	@echo "proof-leaf-slot: which registers read the leaf slots"
+	@sh formal/decision_fanout.sh $(LEAF_DIR)/fanout leaf
+	@echo "proof-leaf-slot: k-induction on the unit beside its copy of slot 6"
+	@$(call run_survivor,$(LEAF_DIR),leaf_slot,copy,copy); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: the copy equals slot 6 in every cycle"; \
+	else echo "FAIL: the copy job ended with status '$${status:-none}' (exit $$code), see $(LEAF_DIR)/copy.log"; exit 1; fi
+	@echo "proof-leaf-slot: k-induction on the unit beside the mutant's slot 6"
+	@$(call run_survivor,$(LEAF_DIR),leaf_slot,mutant,mutant); \
+	if [ $$code -eq 0 ] && [ "$$status" = PASS ]; then echo "PASS: the leaf step reads equal values from slot 6"; \
+	else echo "FAIL: the mutant job ended with status '$${status:-none}' (exit $$code), see $(LEAF_DIR)/mutant.log"; exit 1; fi
+	@echo "PASS: no port of the decision unit shows leaf_odd_add stuck at 1 in slot 6"
+
+# Each part must fail on its bad copy
+proof-leaf-slot-bad: $(LEAF_SOURCES) $(LEAF_DIR)/bad/cda_decision.sv
+	@rm -rf $(LEAF_DIR)/fanout_bad $(LEAF_DIR)/bad_copy
+	@echo "proof-leaf-slot-bad: fan-out of a decision unit that adds a leaf's enable to the store base"
+	@code=0; sh formal/decision_fanout.sh $(LEAF_DIR)/fanout_bad leaf $(LEAF_DIR)/bad/cda_decision.sv \
+		> $(LEAF_DIR)/fanout_bad.log 2>&1 || code=$$?; \
+	sed -n '/FAIL/,$$p' $(LEAF_DIR)/fanout_bad.log; \
+	if [ $$code -ne 0 ] && grep -q "registers reached: base_next " $(LEAF_DIR)/fanout_bad.log; then \
+		echo "PASS: the fan-out check fails on the bad copy"; \
+	else echo "FAIL: expected the slots to reach base_next (exit $$code)"; exit 1; fi
+	@echo "proof-leaf-slot-bad: k-induction on a copy whose odd write ignores leaf_even_add"
+	@$(call run_survivor,$(LEAF_DIR),leaf_slot,bad,bad_copy); \
+	if grep -q "returned pass for basecase" ../$(LEAF_DIR)/bad_copy.log \
+		&& grep -q "returned FAIL for induction" ../$(LEAF_DIR)/bad_copy.log \
+		&& grep -q "failed assertion leaf_slot.g_lemmas.u_lemmas" ../$(LEAF_DIR)/bad_copy.log; then \
+		echo "PASS: the induction step fails on the bad copy, with slot 6 stale while in use"; \
+	else echo "FAIL: expected an induction counterexample to the slot lemma, got status '$${status:-none}' (exit $$code)"; exit 1; fi
+
 # Write-queue timing of the symbol sweep
 # The model is compared with the RTL on the bench's symbol sweeps, then the
 # check covers every table. The bad target runs the check on the queue of
