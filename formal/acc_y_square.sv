@@ -144,14 +144,12 @@ module acc_y_square #(
     // Copy acc_y with the RTL's compare, the mutant's or the bad one
     // The copy loads on the unit's own gated clock, because the mutant
     // leaves the gate's enable unchanged.
-    localparam logic [4:0] EST_MUL = 5'd1;
-    localparam logic [4:0] EST_FREQ = 5'd2;
-    localparam logic [4:0] EVM_SQUARE = 5'd8;
+    `include "decision_steps.svh"
 
     logic        square;
     logic [51:0] copy_acc_y;
 
-    assign square = u_decision.state == EVM_SQUARE;
+    assign square = u_decision.state == ST_EVM_SQUARE;
 
     acc_y_square_copy #(
         .VARIANT (VARIANT)
@@ -169,7 +167,7 @@ module acc_y_square #(
         .clk         (clk),
         .rst_n       (rst_n),
         .start_equal (copy_acc_y == u_decision.acc_y),
-        .whole       (VARIANT == 0 || u_decision.state == EST_FREQ),
+        .whole       (VARIANT == 0 || u_decision.state == ST_EST_FREQ),
         .low_equal   (copy_acc_y[31:0] == u_decision.acc_y[31:0]),
         .full_equal  (copy_acc_y == u_decision.acc_y)
     );
@@ -177,8 +175,8 @@ module acc_y_square #(
     // Lemmas for the induction step
     if (VARIANT != 0) begin : g_lemmas
         acc_y_square_lemmas u_lemmas (
-            .index_idle (u_decision.state == EST_MUL || u_decision.product_index == 2'd0),
-            .last_load  (u_decision.state == EST_MUL && u_decision.product_index == 2'd3),
+            .index_idle (u_decision.state == ST_EST_MUL || u_decision.product_index == 2'd0),
+            .last_load  (u_decision.state == ST_EST_MUL && u_decision.product_index == 2'd3),
             .full_equal (copy_acc_y == u_decision.acc_y)
         );
     end

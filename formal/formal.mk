@@ -52,7 +52,7 @@ $(DIVIDER_DIR)/cda_divider_1v0.sv:
 	@mkdir -p $(DIVIDER_DIR)
 	@git show 8ac285d:rtl/cda_divider.sv | sed 's/^module cda_divider\b/module cda_divider_1v0/' > $@.tmp
 	@grep -q '^module cda_divider_1v0' $@.tmp || { echo "FAIL: no 1.0 divider from the history"; exit 1; }
-	@mv $@.tmp $@
+	@mv $@.$$$$.tmp $@
 
 # Run one SymbiYosys task: JOB TASK RUN_NAME
 define run_sby
@@ -333,6 +333,22 @@ proof-symbols-on-cone-bad: $(SYMBOLS_CONE_SOURCES) $(CONE_DIR)/bad/cda_decision.
 		echo "PASS: sym_done differs outside the window on the bad copy"; \
 	else echo "FAIL: expected a sym_done counterexample, got status '$${status:-none}' (exit $$code)"; exit 1; fi
 
+# Number the decision unit's steps as its enum does
+# The proofs of acc_y and of the leaf slots compare the unit's state with
+# these values, so they are taken from the RTL and not typed in.
+$(SURVIVOR_DIR)/decision_steps.svh: rtl/cda_decision.sv
+	@mkdir -p $(SURVIVOR_DIR)
+	@steps=$@.$$$$.tmp; \
+	awk '/typedef enum logic \[4:0\] \{/ { on = 1; n = 0; next } \
+		on && /\}/ { on = 0 } \
+		on { gsub(/[ ,]/, ""); if ($$0 != "") printf "localparam logic [4:0] %s = 5%cd%d;\n", $$0, 39, n++ }' \
+		rtl/cda_decision.sv > $$steps; \
+	for step in ST_EST_MUL ST_EST_FREQ ST_EVM_SQUARE ST_SEL_TOTAL ST_SEL_SCALE ST_SEL_SCAN ST_SEL_LEAF; do \
+		grep -q "localparam logic \[4:0\] $$step = " $$steps \
+			|| { echo "FAIL: no step $$step in rtl/cda_decision.sv"; rm -f $$steps; exit 1; }; \
+	done; \
+	mv $$steps $@
+
 # The decision unit's acc_y with the square step's compare always false
 # The copy of acc_y beside the unit loads as the RTL (task copy), as the
 # mutant (task mutant) or with the compare always true (task bad). The bad
@@ -357,7 +373,7 @@ define run_survivor
 	grep -E "summary: (Elapsed clock|engine|successful|failed)|DONE" ../$(1)/$(4).log | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
 endef
 
-proof-acc-y-square: $(ACC_Y_SOURCES)
+proof-acc-y-square: $(ACC_Y_SOURCES) $(SURVIVOR_DIR)/decision_steps.svh
 	@rm -rf $(ACC_Y_DIR)/fanout $(ACC_Y_DIR)/copy $(ACC_Y_DIR)/mutant
 	@mkdir -p $(ACC_Y_DIR)
 	@echo "proof-acc-y-square: which registers read acc_y"
@@ -373,7 +389,7 @@ proof-acc-y-square: $(ACC_Y_SOURCES)
 	@echo "PASS: no port of the decision unit shows the square step's compare stuck false"
 
 # Each part must fail on its bad copy
-proof-acc-y-square-bad: $(ACC_Y_SOURCES) $(ACC_Y_DIR)/bad/cda_decision.sv
+proof-acc-y-square-bad: $(ACC_Y_SOURCES) $(ACC_Y_DIR)/bad/cda_decision.sv $(SURVIVOR_DIR)/decision_steps.svh
 	@rm -rf $(ACC_Y_DIR)/fanout_bad $(ACC_Y_DIR)/bad_copy
 	@echo "proof-acc-y-square-bad: fan-out of a decision unit whose EVM term reads bits 51:20 of acc_y"
 	@code=0; sh formal/decision_fanout.sh $(ACC_Y_DIR)/fanout_bad acc_y $(ACC_Y_DIR)/bad/cda_decision.sv \
@@ -408,7 +424,7 @@ $(LEAF_DIR)/bad/cda_decision.sv: rtl/cda_decision.sv
 	@changed=$$(diff rtl/cda_decision.sv $@ | grep -c '^>' || true); \
 	if [ "$$changed" -ne 1 ]; then echo "FAIL: bad copy changed $$changed lines, expected 1"; rm -f $@; exit 1; fi
 
-proof-leaf-slot: $(LEAF_SOURCES)
+proof-leaf-slot: $(LEAF_SOURCES) $(SURVIVOR_DIR)/decision_steps.svh
 	@rm -rf $(LEAF_DIR)/fanout $(LEAF_DIR)/copy $(LEAF_DIR)/mutant
 	@mkdir -p $(LEAF_DIR)
 	@echo "proof-leaf-slot: which registers read the leaf slots"
@@ -424,7 +440,7 @@ proof-leaf-slot: $(LEAF_SOURCES)
 	@echo "PASS: no port of the decision unit shows leaf_odd_add stuck at 1 in slot 6"
 
 # Each part must fail on its bad copy
-proof-leaf-slot-bad: $(LEAF_SOURCES) $(LEAF_DIR)/bad/cda_decision.sv
+proof-leaf-slot-bad: $(LEAF_SOURCES) $(LEAF_DIR)/bad/cda_decision.sv $(SURVIVOR_DIR)/decision_steps.svh
 	@rm -rf $(LEAF_DIR)/fanout_bad $(LEAF_DIR)/bad_copy
 	@echo "proof-leaf-slot-bad: fan-out of a decision unit that adds a leaf's enable to the store base"
 	@code=0; sh formal/decision_fanout.sh $(LEAF_DIR)/fanout_bad leaf $(LEAF_DIR)/bad/cda_decision.sv \

@@ -142,9 +142,7 @@ module leaf_slot #(
     );
 
     // Copy slot 6 with the RTL's write select, the mutant's or the bad one
-    localparam logic [4:0] SEL_TOTAL = 5'd11;
-    localparam logic [4:0] SEL_SCAN = 5'd13;
-    localparam logic [4:0] SEL_LEAF = 5'd14;
+    `include "decision_steps.svh"
 
     logic [7:0] copy_code;
     logic [1:0] copy_enable;
@@ -173,9 +171,10 @@ module leaf_slot #(
     logic index_zero;
 
     assign slot_equal = copy_code == u_decision.leaf_code[6] && copy_enable == u_decision.leaf_enable[6];
-    assign leaf_step = u_decision.state == SEL_LEAF;
+    assign leaf_step = u_decision.state == ST_SEL_LEAF;
     assign slot_used = u_decision.leaf_count >= 4'd7;
-    assign before_leaf = u_decision.state >= SEL_TOTAL && u_decision.state <= SEL_SCAN;
+    assign before_leaf = u_decision.state == ST_SEL_TOTAL || u_decision.state == ST_SEL_SCALE
+                         || u_decision.state == ST_SEL_SCAN;
     assign index_zero = u_decision.leaf_index == 3'd0;
 
     leaf_slot_reset u_reset (
