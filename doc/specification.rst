@@ -534,12 +534,12 @@ the spreading-factor test adds or rewrites also starts its first sweep
 with ``THR`` = 0. At most four updates of a slot therefore divide, each for
 at most 16 branches, which adds at most 1,152 cycles.
 
-The model in ``model/`` gives the count of each phase, and the workload run
-prints ``FIGURE slot_cycles``, ``FIGURE search_cycles`` and
-``FIGURE lanes``. At other lane counts the search share scales as
-32 / ``LANES``, so the analysis cycles plus the search cycles
-x (``LANES`` - 32) / 32 stay within 40,000. At commit ``334a56e`` the bench
-(``signoff run signoff/cda.toml --only bench``, 16 lanes) gives these
+The model in ``model/`` estimates the count of each phase, without the
+4PAM divisions, and the workload run prints ``FIGURE slot_cycles``,
+``FIGURE search_cycles`` and ``FIGURE lanes``. At other lane counts the
+search share scales as 32 / ``LANES``, so the analysis cycles plus the
+search cycles x (``LANES`` - 32) / 32 stay within 40,000. The bench of the
+release 3.3 sign-off (``runs/release_3_3.rst``, 16 lanes) gives these
 figures:
 
 .. list-table::
