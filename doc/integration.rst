@@ -35,6 +35,28 @@ frame after a ring reset still goes on the fourth rising ``ring_clk`` edge
 from the pin. The netlist, parasitics and timing models are new, so time a
 3.2 instance with the 3.2 views.
 
+Release 3.3 is the same 122.88 MHz grade, laid out once from synthesis by
+the flow of 3.1 and 3.2. Its outline, pins and pin order, macros and their
+placement, ports, modes, clocks and limits are those of release 3.2. Its
+RTL is that of 3.2, the ring node's frame alignment included, so a node
+drops a frame cut by a ring reset as in 3.2. Four faults of the 3.2 RTL are
+mended (the design review's rows M5 and T1 to T4). Among them, the core
+sends no status word for 32 ``clk`` cycles after it leaves a core reset, so
+a short core reset no longer leaves ``STATUS`` at state 1, 2 or 3 with the
+engine idle (the interface's "Resets"), and the amplitude of a 4PAM branch
+is formed from its decisions, so a clean 4PAM code reads the noise in its
+EVM (the specification's "Symbol decisions").
+
+The cells and their places, scan chains, trees, netlist, parasitics and
+timing models of 3.3 are new, so time a 3.3 instance with the 3.3 views and
+make your patterns again (see Scan). The comparison of its abstract with
+3.2's is in the release record of 3.3 (``runs/release_3_3.rst``). The
+router's coupling estimate flags one core reset net of the final 3.3 layout
+(``tree_core_reset_2_49_net``, 0.65 of the supply), where 3.1 and 3.2 had
+none, so the coupling check of the release build failed. The 3.3 figures in
+these notes come from ``make signoff`` in the release build of ``58471a7``
+(``runs/release_3_3.rst``), each from the script or check named beside it.
+
 Capture map
 -----------
 
@@ -87,9 +109,8 @@ drops that macro from the memory list, so an instance would fail synthesis.
 Hand-off views
 --------------
 
-``make views`` builds every view in ``build/views/`` from the routed block
-of release 3.1, and ``make signoff`` builds and checks them. None is
-committed.
+``make views`` builds every view in ``build/views/`` from the routed block,
+and ``make signoff`` builds and checks them. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -125,22 +146,12 @@ committed.
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Read each model with the SDC of the same mode and corner.
 
-Release 3.0 keeps every pin of release 2.0, and so of releases 1.1 and 1.2,
-in its place, layer and shape (the floorplan places them from
-``flow/pins.txt``), with the same outline and macro placement, so its
-abstract has the same pins. Its obstructions follow the new cell placement,
-and its netlist, parasitics and timing models are new. The comparison of
-the 3.0 abstract with 2.0's by ``make abstract-compare`` is in the release
-record of 3.0 (``runs/release_3_0.rst``).
-
-The abstract of the 2.0 release build was compared with 1.2's in the same
-way (``runs/release_2_0.rst``): all 143 pins had the same shapes, layers,
-direction and use, and the obstructions, outline, site and header were the
-same. Only the antenna figures differed, since they follow the wiring inside
-the block: ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_mode`` each
-enter one ``sg13g2_buf_16`` from 2.0 on (``ANTENNAGATEAREA`` 1.4508 um2,
-0.18 to 0.46 in 1.2), and the largest partial area ratio of any pin fell
-from 230 (``clk``) to 111. The chip's antenna check reads the figures from
+Every release from 1.1 keeps each pin in its place, layer and shape (the
+floorplan places them from ``flow/pins.txt``), with the same outline and
+macro placement, so the abstracts have the same pins. Each release record
+from 2.0 on compares its abstract with the one before by ``make
+abstract-compare``. The antenna figures follow the wiring inside the block
+and change between layouts, so the chip's antenna check must read them from
 the abstract of the release that it places.
 
 The port delays of each SDC count from the clock arrival at the block's
@@ -151,6 +162,33 @@ an output's are the budget less the early and less the late arrival. Outputs
 held constant in a mode (``scan_out`` in ``func``) are set by case
 analysis, and both reset inputs get a delay of 0 on the clock of the
 registers they reach, so that their check in the model has an arrival.
+
+In release 3.3 the port-skew script reads these arrivals at the port
+registers, from the clock port with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - port registers
+     - arrival
+     - skew
+   * - ``clk``, slow
+     - 213
+     - 3.153 to 3.450 ns
+     - 0.296 ns
+   * - ``clk``, fast
+     - 213
+     - 1.321 to 1.445 ns
+     - 0.124 ns
+   * - ``ring_clk``, slow
+     - 21
+     - 0.779 to 0.785 ns
+     - 0.006 ns
+   * - ``ring_clk``, fast
+     - 21
+     - 0.341 to 0.343 ns
+     - 0.003 ns
 
 Limits of the views, each measured by ``make views-check`` on the layout of
 the README's table:
@@ -163,14 +201,13 @@ the README's table:
   port register and the reference register, which the flat sign-off run
   removes. At the ports they are therefore pessimistic, up to the spread of
   the reference register's clock arrival at outputs and more at some
-  inputs. In release 2.0 the spread was 0.31 ns on ``clk`` and 0.10 ns on
-  ``ring_clk`` at the slow corner, and the slow model's hold at
-  ``smp_valid`` read 0.43 ns where sign-off listed 1.31 ns for the one
-  endpoint at which ``smp_valid`` started the worst path. The 3.0 models
-  passed the same check, with 591 port slacks within the clock spread and
-  0.03 ns of sign-off (release record of 3.0), the 3.1 models with 592
-  (release record of 3.1), and the 3.2 models, written from the ECO
-  database, with 592 (release record of 3.2).
+  inputs. In release 3.3 the spread is 0.415 ns on ``clk`` and 0.098 ns on
+  ``ring_clk`` at the slow corner, and the slow model's setup at
+  ``smp_valid`` reads 1.066 ns where sign-off lists 1.666 ns at the
+  endpoints at which ``smp_valid`` starts the worst path. The 3.3 models
+  pass the check below with 556 port slacks within the clock spread and
+  0.03 ns of sign-off (``make views-check``). Each earlier release's count
+  is in its release record.
   The check covers the ``smp_*``, ``res_*`` and ``ring_*`` ports in
   functional mode, not the scan ports or the shift models. It holds each of
   them to at most 0.03 ns above sign-off, and each
@@ -219,16 +256,15 @@ none.
 
 ``make lib-revisions`` times the final layout on the hand-off extraction at
 sign-off's corner factors with 5% derate, and fails on any negative slack.
-On the 3.1 layout both revisions meet setup and hold at both corners in both
-modes (``runs/lib_revisions.rst``), and so do they on the 3.2 layout,
-where the worst hold at the fast corner on 0.1.3 moves from 0.106 ns to
-0.104 ns at the frame alignment flag, from ``ring_in_valid``
-(``runs/release_3_2.rst``). 0.1.4 reads the block's worst setup
-0.035 ns lower at the slow corner and its worst hold 0.018 to 0.026 ns lower.
-At the ports it reads less slack on every group but ``scan_out`` hold in
-shift mode at the slow corner (0.061 ns more), by up to 0.153 ns of setup
-and 0.081 ns of hold, both at ``res_ready``. Port slack from the timing
-models is therefore the lower of the two readings, apart from that one.
+On the 3.3 layout both revisions meet setup and hold at both corners in both
+modes. 0.1.4 reads the block's worst setup 0.016 ns lower at the slow corner
+(0.236 against 0.252 ns) and its worst hold 0.031 to 0.052 ns lower. At the
+ports it reads less slack on every group, by up to 0.179 ns of setup at
+``res_ready`` and 0.162 ns of hold at ``scan_out`` in shift mode, both at
+the slow corner. Port slack from the timing models is therefore the lower
+of the two readings. On the 3.1 and 3.2 layouts the one exception was
+``scan_out`` hold in shift mode at the slow corner, 0.061 ns higher on
+0.1.4 (``runs/lib_revisions.rst``, ``runs/release_3_2.rst``).
 
 Placing the block
 -----------------
@@ -265,10 +301,10 @@ alternating across the core. Join each strap from the chip's TopMetal2 grid
 with TopVia2 along its length, with a TopMetal2 strap over every TopMetal1
 strap or a mesh no coarser than the strap pitch. The block's static IR drop
 of 3% per rail is measured from its TopMetal1 pins, fed at every pin shape.
-Release 3.0 draws more power at its faster clock, so its drop is measured
-again, and the figure is in the release record of 3.0. Release 3.1 measured
-0.030% on ``VSS`` (0.358 mV) and 0.019% on ``VDD``. The sign-off run of
-release 2.0 passed this limit, and release 1.1 measured 0.023% (0.28 mV).
+Release 3.3 measured 0.033% on ``VSS`` (0.401 mV) and 0.029% on ``VDD``
+(0.347 mV) in sign-off's static IR check. Releases 2.0 to 3.2 give their
+figures in their release records, and release 1.1 measured 0.023%
+(0.28 mV).
 These figures leave out the chip's own grid above those pins, whose drop
 adds to them at the cells. Share the 3% between the two levels: the block's
 share is its measured drop, well under 0.1% of the supply in every release,
@@ -277,7 +313,7 @@ and the chip's grid from its bumps to the block's pins takes the rest.
 Clocks and resets
 -----------------
 
-``clk`` (122.88 MHz in release 3.0) and ``ring_clk`` (25 MHz) are
+``clk`` (122.88 MHz from release 3.0 on) and ``ring_clk`` (25 MHz) are
 asynchronous. Each has a tree of its own in the block, and the block's six
 branch clock gates sit at the first level of the ``clk`` tree, so the
 insertion delay at ``clk`` includes one gate. Register groups inside the
@@ -311,7 +347,7 @@ Scan
 In scan test, ``scan_mode`` is 1 for the whole test and ``scan_en`` is 1
 while shifting. Every clock port runs at 25 MHz in shift, and both resets
 are handed straight to the flops by ``scan_mode``. There are eight chains,
-from ``scan_in[i]`` to ``scan_out[i]``:
+from ``scan_in[i]`` to ``scan_out[i]``. In release 3.3 they are:
 
 .. list-table::
    :header-rows: 1
@@ -319,18 +355,23 @@ from ``scan_in[i]`` to ``scan_out[i]``:
    * - chains
      - clock
      - flops each
-   * - 0 to 6
+   * - 0, 2, 4
      - ``clk``
-     - 2,015
+     - 2,026
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 2,027
    * - 7
      - ``ring_clk``
-     - 214
+     - 215
 
-The chain lengths are those of the release 2.0 layout, and equal those of
-releases 1.1 and 1.2. Releases 3.0 and 3.1 have the same lengths (their
-release records), and release 3.2 has the chains of 3.1. The
-spare flops are on no chain. The project's scan-shift script shifts a
-pattern through every chain of its routed netlist.
+The project's scan-shift script shifts a pattern through every chain of the
+routed netlist, and gives these lengths for 3.3. Releases 1.1 to 3.2 have
+seven ``clk`` chains of 2,015 flops and a ``ring_clk`` chain of 214 (their
+release records). In 3.3 the ring node's frame alignment flag
+(``u_ring_node.frame_aligned_q``) is an ordinary scan flop of chain 7, which
+your patterns load and unload like any other. The spare flops are on no
+chain.
 
 Every clock gate of the block (the six branch gates and the 183
 register-group gates) has its test pin on ``scan_en``. While ``scan_en`` is
@@ -365,11 +406,6 @@ keep to these rules:
   them released through shift and capture. ``scan_mode`` hands both straight
   to the flops, so in test they are inputs of the shift mode with the same
   18 ns window, and a reset held low stops every chain.
-* Hold ``ring_in_valid`` low through shift and capture, so that in release
-  3.2 the ring node's frame alignment flag sets on the first shift edge. A
-  pattern generator that reads the 3.2 netlist must take that flop as 1 from
-  the first shift edge, or the ring node's input stage behind it reads as
-  unknown in capture.
 * Mask the flops that take SRAM read data, which is unknown until its
   address has been written.
 * The resets are held released, so faults on the reset trees and on the
@@ -382,19 +418,23 @@ gate open in capture. Patterns made for it do not fit any later release.
 Patterns made for release 1.2 must be made again for release 2.0 too,
 because its cells, the order of its chains and its netlist are new, and
 patterns made for 2.0 must be made again for 3.0 for the same reason.
+Patterns made for 3.1 or 3.2 must be made again for 3.3, whose cells,
+chains, chain lengths and netlist are new.
 
 Release 3.2 keeps the cells, chains, chain order and chain lengths of 3.1.
-The one flop that it adds to the logic, the ring node's frame alignment flag,
-is a spare and is on no scan chain. With ``ring_rst_n`` released it sets on
-the first shift edge with ``ring_in_valid`` low and then stays 1 for the
-rest of the test. With the flag at 1 the logic is that of 3.1, so patterns
-made for 3.1 fit 3.2 when they keep the rules above. No pattern covers the
-flag's logic, because the flag is 1 in every pattern. In the chain of two
-instances the second instance's ``ring_in_valid`` is the first one's
-``ring_out_valid``, a flop of the first instance's ring chain, so the second
-instance's flag sets only once that flop's output is low on a shift edge.
-Give such an edge before the first capture, or let your pattern generator
-model the flag.
+Its frame alignment flag is a spare flop on no chain, and the following
+holds for a 3.2 instance only. Hold ``ring_in_valid`` low through shift and
+capture, so that with ``ring_rst_n`` released the flag sets on the first
+shift edge and stays 1 for the rest of the test. A pattern generator that
+reads the 3.2 netlist must take that flop as 1 from the first shift edge, or
+the ring node's input stage behind it reads as unknown in capture. With the
+flag at 1 the logic is that of 3.1, so patterns made for 3.1 fit 3.2 when
+they keep the rules above, and no pattern covers the flag's logic. In the
+chain of two instances the second instance's ``ring_in_valid`` is the first
+one's ``ring_out_valid``, a flop of the first instance's ring chain, so the
+second instance's flag sets only once that flop's output is low on a shift
+edge. Give such an edge before the first capture, or let your pattern
+generator model the flag.
 
 The project's scan-capture script checks the capture behaviour on the
 routed netlist, in the simulator without delays. It loads 16 random
@@ -417,22 +457,20 @@ count as held.
      - register-group gates
    * - closed in capture
      - 48
-     - 1,270
+     - 1,278
    * - open in capture
      - 48
      - 306
    * - flops held
-     - 32,104
-     - 130,763
+     - 32,112
+     - 135,571
    * - flops loaded
-     - 32,104
-     - 25,141
+     - 32,112
+     - 21,533
 
-The table's figures are those of the release 1.2 netlist. On the release
-2.0 netlist the same run passed with no unloaded bit differing, and its
-failing copy (every test pin on ``scan_mode``) found 77,018 held flops that
-loaded; the table was not renewed from that run. On the release 1.1 netlist, whose test pins are on ``scan_mode``,
-the same run finds 77,517 flops that loaded where they should have held.
+The table's figures are those of the release 3.3 netlist, on which no
+unloaded bit differed. The script's failing copy, with every test pin on
+``scan_mode`` as in release 1.1, found 79,764 held flops that loaded.
 Capture at speed, capture with delays and the fault coverage of any pattern
 set were not run.
 
@@ -456,27 +494,28 @@ trees are buffers only, so a reset is released at every flop in the same
      - free leaf slots
    * - core reset
      - 5
-     - 2,069
-     - 1,507
+     - 2,075
+     - 1,605
    * - ring reset
      - 3
-     - 126 (127 in release 3.2)
-     - 18 (17 in release 3.2)
+     - 127
+     - 25
    * - ``scan_en``
      - 5
-     - 14,507
-     - 2,077
+     - 14,590
+     - 2,090
    * - ``scan_mode``
      - 2
      - 10
      - 6
 
-In release 3.1 every tree buffer drives at most seven loads, one under the
-fanout limit, so a metal-only change can add a load to any of them. Arrivals at the loads
-and slews by corner are in the release record. Release 3.2 uses one of these
-free loads. The frame alignment flag's next-value gate reads the ring reset
-from one leaf, which then drives eight loads, so the ring reset tree keeps
-17 free leaf slots.
+The figures are the tree report's on the 3.3 layout. Every tree buffer
+drives at most seven loads, one under the fanout limit, so a metal-only
+change can add a load to any of them. Arrivals at the loads and slews by
+corner are in the release record. In releases 3.1 and 3.2 the core reset
+had 2,069 loads and 1,507 free leaf slots, ``scan_en`` 14,507 and 2,077,
+and the ring reset 126 and 18. The frame alignment flag of 3.2 took one of
+those ring reset slots, leaving 17, with one leaf at eight loads.
 
 Spare cells
 -----------
@@ -494,15 +533,13 @@ cluster and every spare output is open. The spares are in the netlist and in
 LVS, are on no scan chain and no clock net, and are not compare points of
 the equivalence proof. They draw leakage only.
 
-Release 3.2 takes seven cells of one cluster for the ring node's frame
-alignment flag: the flop, both NAND gates, both inverters and both NOR
-gates. The cluster's multiplexer, buffer and tie cells, and the other 99
-clusters, stay as delivered. Two of the steps below differ for this flop.
-Its reset pin is held off by one of the NOR gates with both inputs tied low,
-because the flag has no reset, and the ring reset leaf feeds a NAND gate
-instead. It is not scanned, and no flop behind it needs masking, because it
-is 1 in every pattern (see Scan). The release record of 3.2 names the
-cluster and the ``ring_clk`` and ring reset leaves that it uses.
+Release 3.3 uses no spare cell. The spare check of its release build finds
+all 1,700 spare inputs on tie nets of their own cluster and all 900 spare
+outputs open. Release 3.2 takes seven cells of cluster ``spare_10_08`` for
+the ring node's frame alignment flag (the flop, both NAND gates, both
+inverters and both NOR gates), with the flop not scanned (see Scan). The
+release record of 3.2 gives their wiring and the ``ring_clk`` and ring reset
+leaves that they use.
 
 To use a spare in a metal-only change:
 
@@ -516,7 +553,8 @@ To use a spare in a metal-only change:
    tree with room and its reset to a leaf of the reset tree of that domain.
    Every reset tree buffer has a free load. In release 2.0, 4,044 of the
    4,094 clock leaf nets drove fewer than eight registers, and the release
-   record of 3.0 gives its own count.
+   record of 3.0 gives its own count. That count was not taken on the 3.3
+   layout, so check the leaf that you choose.
 4. Keep the new flop testable: put the cluster's ``sg13g2_mux2_1`` in front
    of its D as a scan multiplexer, with its select on a free ``scan_en``
    leaf load, and splice the flop into the nearest chain, which grows by
@@ -532,10 +570,10 @@ To use a spare in a metal-only change:
    crossings, and rebuild the hand-off SDC and timing models.
 6. Time the change in both modes at both corners and run the block's whole
    sign-off on the changed layout, with the layers below the changed ones
-   held by a frozen table, as release 1.2 was. Run the spare check with
-   ``SPARES_USED`` naming the spares taken into use, which it then leaves
-   out of its tie, chain and clock checks, and the tree report with
-   ``TREE_FREE_LOADS=0``, which allows a tree buffer its eighth load. The
+   held by a frozen table, as releases 1.2 and 3.2 were. Run the spare
+   check with ``SPARES_USED`` naming the spares taken into use, which it
+   then leaves out of its tie, chain and clock checks, and the tree report
+   with ``TREE_FREE_LOADS=0``, which allows a tree buffer its eighth load. The
    equivalence proof must pair a used spare flop with the register of the
    patched RTL that it implements, by the instance's name or by a mapping.
 
@@ -546,11 +584,13 @@ The sign-off run's DRC is the kit's KLayout deck with its main rules and no
 waiver; the kit's extra rules, which a whole run leaves out above 10,000
 cells, were run on their own on the GDS of release 2.0 (``95c99ad``) and
 passed in 62 minutes. They are run once on the GDS of each later release,
-and the result is in that release's record. The sign-off run's LVS extracts the GDS and
-compares every pin of every instance with the database. The SRAM macros are
-black boxes to both: their pins are compared, and spacing and shorts to
-their metal are checked, not their insides. The block holds filler cells but no metal or active fill, and its
-density was not checked, so the chip's fill and density check cover it.
+and the result is in that release's record. The release build of 3.3 left
+them out, and they have not been run on the 3.3 GDS. The sign-off run's LVS
+extracts the GDS and compares every pin of every instance with the
+database. The SRAM macros are black boxes to both: their pins are compared,
+and spacing and shorts to their metal are checked, not their insides. The
+block holds filler cells but no metal or active fill, and its density was
+not checked, so the chip's fill and density check cover it.
 
 Two instances on one die
 ------------------------
