@@ -52,8 +52,11 @@ timing models of 3.3 are new, so time a 3.3 instance with the 3.3 views and
 make your patterns again (see Scan). The comparison of its abstract with
 3.2's is in the release record of 3.3 (``runs/release_3_3.rst``). The
 router's coupling estimate flags one core reset net of the final 3.3 layout
-(``tree_core_reset_2_49_net``, 0.65 of the supply), where 3.1 and 3.2 had
-none, so the coupling check of the release build failed. The 3.3 figures in
+(``tree_core_reset_2_49_net``, 0.65 of the supply) and, at global route, one
+``scan_mode`` net (0.62), where 3.1 and 3.2 had none, so the coupling check
+of the release build failed. Both nets keep three times the normal spacing
+on Metal4 and Metal5. No check of the block measures noise (design review
+row M6), so treat these nets as unscreened. The 3.3 figures in
 these notes come from ``make signoff`` in the release build of ``58471a7``
 (``runs/release_3_3.rst``), each from the script or check named beside it.
 
