@@ -31,3 +31,6 @@ release_3_0_9ff0b44,rtl,16,sign-off (clean build; then the --release run, SIGNOF
 coupling_fix_eb50133,rtl,16,sign-off slack and electrical (no net flagged by the coupling estimate),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
 release_3_1_13d07f9,rtl,16,sign-off (clean build; then the --release run),0.310,0.00,0.106,0 short edges (2263 tracks over the reduced capacity),0,1829775,62.9,87626
 release_3_2_6f87250,rtl with eco/rtl.patch (ECO of the 3.1 layout),16,sign-off of the ECO layout (clean build; record run then the --release run),0.310,0.00,0.104,ECO route of 14 nets: 0 violations,0,1829775,62.9,87631
+rtl33_tree_spans,rtl (3.3),16,sign-off slack and electrical (coupling estimate: tree_core_reset_4_1_net at 0.62 to 0.63 at three stages; not kept),0.094,0.00,0.041,not read,not run,not read,not read,88892
+rtl33_upper_spacing_4x,rtl (3.3),16,sign-off slack and electrical (electrical failed: tree_scan_en_4_4/A slew 2.548 ns; coupling: two nets at global route; not kept),0.207,0.00,0.112,not read,not run,not read,not read,88892
+release_3_3_58471a7,rtl (3.3),16,sign-off (clean build with --record; then the --release run); coupling check failed,0.265,0.00,0.109,not read,0,1860386,63.6,88892
