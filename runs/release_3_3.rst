@@ -286,8 +286,18 @@ Not run
 -------
 
 ``make signoff`` ended with the failed coupling check, after all other
-steps. The kit's extra DRC rules and the density rules were not part of the
-whole runs. The slot's worst case with every branch 4PAM is worked out, not
+steps. The kit's extra DRC rules ran once on the release GDS, outside the
+whole runs, with a copy of the configuration that sets ``extra_rules =
+true`` (``signoff run --only drc``), and passed in 59 minutes beside other
+runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3566 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The density rules were not run. The slot's worst case with every branch 4PAM is worked out, not
 run. The ``core_reset`` sweep reaches no bank 3 read and does not repeat the
 power-up case with random start states; sign-off's gate-level runs start
 from three random states and all ones.
