@@ -19,13 +19,25 @@ from uplink import CHIP_RATE, Case, Channel, generate, register_states
 # 4.3.1.2.1 does.
 
 # Points of the table: signal to noise (dB), DPCCH share of the slot's power
-# (dB) and the largest carrier offset (turns a chip)
+# (dB), the largest carrier offset (turns a chip) and the slots a point. The
+# edges of the range at 25 to 32 dB get more slots, since their rare slots
+# set the bounds.
 POINTS = [
-    (30, -12, 0.001), (30, -9, 0.001), (30, -8, 0.001), (30, -6, 0.001),
-    (30, -12, 0.0001), (30, -9, 0.0001), (30, -6, 0.0001),
-    (40, -12, 0.001), (40, -9, 0.001), (40, -6, 0.001),
-    (25, -8, 0.001), (25, -6, 0.001),
+    (25, -12, 0.0001, 64000), (25, -8, 0.001, 64000), (25, -6, 0.001, 16000), (25, -4, 0.001, 16000),
+    (25, -2, 0.001, 16000),
+    (30, -12, 0.0001, 64000), (30, -10, 0.0001, 16000), (30, -8, 0.001, 64000), (30, -6, 0.001, 16000),
+    (30, -4, 0.001, 16000),
+    (32, -12, 0.0001, 64000), (32, -8, 0.001, 16000),
+    (35, -12, 0.0001, 16000), (35, -8, 0.001, 16000),
+    (40, -12, 0.0001, 16000), (40, -8, 0.001, 16000),
 ]
+
+# Bounds of a slot that counts as off without an extra branch: FREQ error
+# (turns a chip), PHASE error (degrees) and EVM over the noise power
+FREQ_OFF = 2e-6
+PHASE_OFF = 2.0
+EVM_OFF = (0.5, 2.0)
+
 SPREADING_FACTORS = (4, 8, 16, 32)
 THRESH = 0x0042
 CHUNK = 25
@@ -39,7 +51,7 @@ def dpcch_gain(share_db):
 
 def draw_slot(point, index):
     """Return the case of slot `index` of a point, drawn from its own seed."""
-    snr_db, share_db, offset_limit = point
+    snr_db, share_db, offset_limit, _ = point
     rng = random.Random(f"{snr_db} {share_db} {offset_limit} {index}")
     spreading_factor = rng.choice(SPREADING_FACTORS)
     pilot = rng.randrange(4)
@@ -61,8 +73,11 @@ def judge(case, result):
     dpdch = case.channels[1]
     dpdch_code = (dpdch.spreading_factor.bit_length() - 1, dpdch.code)
     freq_error = to_signed32(result.freq) / 2 ** 32 - case.frequency / CHIP_RATE
+    phase_error = to_signed32(result.phase - round(case.phase / (2 * math.pi) * 2 ** 32)) / 2 ** 32 * 360
+    evm_ratio = result.evm / 2 ** 24 * 10 ** (case.snr_db / 10)
     outcome = {"boundary": result.boundary != case.boundary, "leak": False, "other": False,
-               "freq_error": freq_error, "ratios": [], "leak_mod": []}
+               "freq_error": freq_error, "phase_error": phase_error, "evm_ratio": evm_ratio,
+               "ratios": [], "leak_mod": [], "other_ratios": []}
     if outcome["boundary"]:
         return outcome
 
@@ -82,12 +97,26 @@ def judge(case, result):
                 outcome["ratios"].append(code.amp[0] / dpcch_amplitude)
             else:
                 outcome["other"] = True
+                if dpdch_amplitude:
+                    outcome["other_ratios"].append(code.amp[branch] / dpdch_amplitude)
                 continue
             outcome["leak"] = True
             outcome["leak_mod"].append(code.mod[branch])
     if not dpdch_amplitude or not dpcch_amplitude or result.overflow:
         outcome["other"] = True
+
+    # Flag a slot without an extra branch whose figures are off
+    outcome["off"] = not outcome["leak"] and not outcome["other"] and (
+        abs(freq_error) > FREQ_OFF or abs(phase_error) > PHASE_OFF
+        or not EVM_OFF[0] <= evm_ratio <= EVM_OFF[1])
     return outcome
+
+
+def analyse_slot(case):
+    capture_i, capture_q, _, _ = generate(case)
+    scr_x, scr_y = register_states(case.code_number, case.slot)
+    config = Config(scr_x=scr_x, scr_y=scr_y, pilot=case.pilot, thresh=case.thresh, ctrl=0x01)
+    return analyse(capture_i, capture_q, config)
 
 
 def run_chunk(job):
@@ -95,81 +124,135 @@ def run_chunk(job):
     outcomes = []
     for index in range(first, first + count):
         case = draw_slot(point, index)
-        capture_i, capture_q, _, _ = generate(case)
-        scr_x, scr_y = register_states(case.code_number, case.slot)
-        config = Config(scr_x=scr_x, scr_y=scr_y, pilot=case.pilot, thresh=case.thresh, ctrl=0x01)
-        outcomes.append(judge(case, analyse(capture_i, capture_q, config)))
+        outcome = judge(case, analyse_slot(case))
+        outcome["index"] = index
+        outcomes.append(outcome)
     return point, outcomes
 
 
 def describe(point):
-    snr_db, share_db, offset_limit = point
+    snr_db, share_db, offset_limit, _ = point
     return f"{snr_db} dB, DPCCH {share_db} dB, +-{offset_limit}"
 
 
-def single_slot():
-    """Run the single slot of the DPCCH at -11.8 dB with the carrier at -0.0005 turns a chip."""
-    case = Case("single", [Channel("DPCCH", 256, 0, "Q", 4 / 15, pilot=0b10), Channel("DPDCH", 16, 4, "I", 1.0)],
-                slot=10, boundary=91, code_number=0xD069FC, frequency=-0.0005 * CHIP_RATE, phase=-0.45,
-                snr_db=30.0, seed=166, thresh=THRESH)
-    capture_i, capture_q, _, _ = generate(case)
-    scr_x, scr_y = register_states(case.code_number, case.slot)
-    config = Config(scr_x=scr_x, scr_y=scr_y, pilot=case.pilot, thresh=case.thresh, ctrl=0x01)
-    result = analyse(capture_i, capture_q, config)
-    print(f"single slot: boundary {result.boundary} (signal {case.boundary}), FREQ {to_signed32(result.freq)} "
-          f"({to_signed32(result.freq) / 2 ** 32:+.4e} turns a chip, signal {case.frequency / CHIP_RATE:+.4e})")
+def show_slot(case):
+    """Print the record of one slot beside its signal."""
+    result = analyse_slot(case)
+    outcome = judge(case, result)
+    print(f"{case.name}: boundary {result.boundary} (signal {case.boundary}), FREQ {to_signed32(result.freq)} "
+          f"({to_signed32(result.freq) / 2 ** 32:+.4e} turns a chip, signal {case.frequency / CHIP_RATE:+.4e}), "
+          f"PHASE {outcome['phase_error']:+.2f} degrees off, EVM {result.evm} "
+          f"({outcome['evm_ratio']:.2f} times the noise power)")
     for code in result.codes:
-        print(f"single slot: SF{1 << code.level} code {code.k}: I mod {code.mod[0]} amplitude {code.amp[0]}, "
+        print(f"{case.name}: SF{1 << code.level} code {code.k}: I mod {code.mod[0]} amplitude {code.amp[0]}, "
               f"Q mod {code.mod[1]} amplitude {code.amp[1]}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Count wrong boundaries and leaked branches over random slots")
-    parser.add_argument("--slots", type=int, default=2500, help="slots a point")
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--case", action="store_true", help="run the single slot only")
-    arguments = parser.parse_args()
+def single_slot():
+    """Return the single slot of the DPCCH at -11.8 dB with the carrier at -0.0005 turns a chip."""
+    return Case("single slot", [Channel("DPCCH", 256, 0, "Q", 4 / 15, pilot=0b10), Channel("DPDCH", 16, 4, "I", 1.0)],
+                slot=10, boundary=91, code_number=0xD069FC, frequency=-0.0005 * CHIP_RATE, phase=-0.45,
+                snr_db=30.0, seed=166, thresh=THRESH)
 
-    # Run the single slot
-    single_slot()
+
+def parse_point(text):
+    snr_db, share_db, offset_limit = text.split(",")
+    key = (int(snr_db), int(share_db), float(offset_limit))
+    for point in POINTS:
+        if point[:3] == key:
+            return point
+    raise argparse.ArgumentTypeError(f"{text} is not a point of the table")
+
+
+def largest(outcomes, key):
+    """Return the largest magnitude of a figure and the slot that gave it."""
+    outcome = max(outcomes, key=lambda o: abs(o[key]))
+    return abs(outcome[key]), outcome["index"]
+
+
+def summarize(point, outcomes):
+    """Print one point's figures and the slots that gave the largest errors."""
+    right = [o for o in outcomes if not o["boundary"]]
+    leaks = [o for o in right if o["leak"]]
+    others = [o for o in right if o["other"]]
+    off = [o for o in right if o["off"]]
+    faults = sum(o["leak"] or o["other"] or o["off"] for o in right)
+    ratios = [(ratio, o["index"]) for o in leaks for ratio in o["ratios"]]
+    other_ratios = [(ratio, o["index"]) for o in others for ratio in o["other_ratios"]]
+    branches = [mod for o in leaks for mod in o["leak_mod"]]
+    freq, freq_slot = largest(right, "freq_error")
+    phase, phase_slot = largest(right, "phase_error")
+    evm_high = max(right, key=lambda o: o["evm_ratio"])
+    evm_low = min(right, key=lambda o: o["evm_ratio"])
+    print(f"{describe(point)}: {len(outcomes)} slots, {len(outcomes) - len(right)} wrong boundaries, "
+          f"{len(leaks)} with a leaked branch ({len(branches)} branches, {sum(m == 2 for m in branches)} 4PAM), "
+          f"{len(others)} with another branch or a channel missing, {len(off)} off without an extra branch, "
+          f"{faults} in all" + (f" (1 in {len(right) / faults:.0f})" if faults else ""))
+    print(f"{describe(point)}: largest FREQ error {freq:.1e} (slot {freq_slot}), "
+          f"PHASE error {phase:.1f} degrees (slot {phase_slot}), "
+          f"EVM {evm_low['evm_ratio']:.2f} (slot {evm_low['index']}) to {evm_high['evm_ratio']:.2f} "
+          f"(slot {evm_high['index']}) times the noise power")
+    if ratios:
+        ratio, slot = max(ratios)
+        print(f"{describe(point)}: largest leaked branch 1/{1 / ratio:.1f} of its code's amplitude (slot {slot})")
+    if other_ratios:
+        ratio, slot = max(other_ratios)
+        print(f"{describe(point)}: largest other branch 1/{1 / ratio:.1f} of the DPDCH's amplitude (slot {slot})")
+    return {"slots": len(outcomes), "boundary": len(outcomes) - len(right), "leak": len(leaks),
+            "other": len(others), "off": len(off), "freq": freq, "phase": phase,
+            "evm": (evm_low["evm_ratio"], evm_high["evm_ratio"]),
+            "ratio": max(ratios)[0] if ratios else 0, "other_ratio": max(other_ratios)[0] if other_ratios else 0}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the record's errors over random slots of each point")
+    parser.add_argument("--slots", type=int, help="slots a point, in place of the table's")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--point", type=parse_point, action="append",
+                        help="run only this point, given as SNR,DPCCH,OFFSET (for example 30,-12,0.0001)")
+    parser.add_argument("--case", action="store_true", help="run the single slot only")
+    parser.add_argument("--show", type=int, metavar="SLOT", help="print the record of one slot of the point")
+    arguments = parser.parse_args()
+    points = arguments.point or POINTS
+
+    # Run the single slot or one slot of a point
     if arguments.case:
+        show_slot(single_slot())
+        return 0
+    if arguments.show is not None:
+        for point in points:
+            case = draw_slot(point, arguments.show)
+            case.name = f"{describe(point)}, slot {arguments.show}"
+            show_slot(case)
         return 0
 
     # Share the points out in chunks
-    jobs = [(point, first, min(CHUNK, arguments.slots - first))
-            for point in POINTS for first in range(0, arguments.slots, CHUNK)]
-    totals = {point: [] for point in POINTS}
+    counts = {point: arguments.slots or point[3] for point in points}
+    jobs = [(point, first, min(CHUNK, counts[point] - first))
+            for first in range(0, max(counts.values()), CHUNK) for point in points if first < counts[point]]
+    totals = {point: [] for point in points}
     start = time.time()
     done = 0
     with Pool(arguments.jobs) as pool:
         for point, outcomes in pool.imap_unordered(run_chunk, jobs):
             totals[point] += outcomes
             done += len(outcomes)
-            if len(totals[point]) == arguments.slots or done % (20 * CHUNK) == 0:
-                print(f"{done} of {len(POINTS) * arguments.slots} slots after {time.time() - start:.0f} s; "
-                      f"{describe(point)}: {len(totals[point])} slots, "
-                      f"{sum(o['boundary'] for o in totals[point])} wrong boundaries, "
-                      f"{sum(o['leak'] for o in totals[point])} with a leaked branch", flush=True)
+            if done % (200 * CHUNK) == 0:
+                print(f"{done} of {sum(counts.values())} slots after {time.time() - start:.0f} s", flush=True)
 
-    # Print the table
+    # Print each point and the table
     print()
-    print(f"{arguments.slots} slots a point, {time.time() - start:.0f} s")
-    print(f"{'SNR':>4} {'DPCCH':>6} {'offset':>7} {'boundary':>9} {'leak':>5} {'other':>6} "
-          f"{'branches':>8} {'4PAM':>5} {'leak ratio':>16} {'FREQ error, leaks':>18} {'FREQ error, others':>19}")
-    for point in POINTS:
-        outcomes = totals[point]
-        right = [o for o in outcomes if not o["boundary"]]
-        leaks = [o for o in right if o["leak"]]
-        clean = [o for o in right if not o["leak"]]
-        ratios = [ratio for o in leaks for ratio in o["ratios"]]
-        pam4 = sum(mod == 2 for o in leaks for mod in o["leak_mod"])
-        ratio_text = f"{min(ratios):.3f} to {max(ratios):.3f}" if ratios else "-"
-        leak_freq = f"{max(abs(o['freq_error']) for o in leaks):.1e}" if leaks else "-"
-        clean_freq = f"{max(abs(o['freq_error']) for o in clean):.1e}" if clean else "-"
-        snr_db, share_db, offset_limit = point
-        print(f"{snr_db:>4} {share_db:>6} {offset_limit:>7} {sum(o['boundary'] for o in outcomes):>9} "
-              f"{len(leaks):>5} {sum(o['other'] for o in right):>6} {len(ratios):>8} {pam4:>5} "
-              f"{ratio_text:>16} {leak_freq:>18} {clean_freq:>19}")
+    print(f"{sum(counts.values())} slots, {time.time() - start:.0f} s on {arguments.jobs} processes")
+    rows = [(point, summarize(point, sorted(totals[point], key=lambda o: o["index"]))) for point in points]
+    print()
+    print(f"{'SNR':>4} {'DPCCH':>6} {'offset':>7} {'slots':>6} {'boundary':>9} {'leak':>5} {'other':>6} {'off':>5} "
+          f"{'FREQ':>8} {'PHASE':>6} {'leak':>7} {'other':>7} {'EVM':>11}")
+    for (snr_db, share_db, offset_limit, _), row in rows:
+        leak = f"1/{1 / row['ratio']:.1f}" if row["ratio"] else "-"
+        other = f"1/{1 / row['other_ratio']:.1f}" if row["other_ratio"] else "-"
+        print(f"{snr_db:>4} {share_db:>6} {offset_limit:>7} {row['slots']:>6} {row['boundary']:>9} {row['leak']:>5} "
+              f"{row['other']:>6} {row['off']:>5} {row['freq']:>8.1e} {row['phase']:>6.1f} {leak:>7} {other:>7} "
+              f"{row['evm'][0]:>5.2f}-{row['evm'][1]:<5.2f}")
     return 0
 
 
