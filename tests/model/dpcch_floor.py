@@ -2,6 +2,7 @@
 # DPCCH level and carrier offset sweep
 
 import argparse
+import json
 import math
 import os
 import random
@@ -41,6 +42,7 @@ EVM_OFF = (0.5, 2.0)
 SPREADING_FACTORS = (4, 8, 16, 32)
 THRESH = 0x0042
 CHUNK = 25
+MISSING_SHOWN = 4
 
 
 def dpcch_gain(share_db):
@@ -75,9 +77,9 @@ def judge(case, result):
     freq_error = to_signed32(result.freq) / 2 ** 32 - case.frequency / CHIP_RATE
     phase_error = to_signed32(result.phase - round(case.phase / (2 * math.pi) * 2 ** 32)) / 2 ** 32 * 360
     evm_ratio = result.evm / 2 ** 24 * 10 ** (case.snr_db / 10)
-    outcome = {"boundary": result.boundary != case.boundary, "leak": False, "other": False,
-               "freq_error": freq_error, "phase_error": phase_error, "evm_ratio": evm_ratio,
-               "ratios": [], "leak_mod": [], "other_ratios": []}
+    outcome = {"boundary": result.boundary != case.boundary, "missing": False, "leak": False, "other": False,
+               "off": False, "freq_error": freq_error, "phase_error": phase_error, "evm_ratio": evm_ratio,
+               "spreading_factor": dpdch.spreading_factor, "ratios": [], "leak_mod": [], "other_ratios": []}
     if outcome["boundary"]:
         return outcome
 
@@ -86,23 +88,28 @@ def judge(case, result):
     dpdch_amplitude = max([code.amp[0] for key, code in entries if key == dpdch_code and code.mod[0]], default=0)
     dpcch_amplitude = max([code.amp[1] for key, code in entries if key == (8, 0) and code.mod[1]], default=0)
 
+    # Keep apart a slot that reports a channel on other codes than its own
+    if not dpdch_amplitude or not dpcch_amplitude:
+        outcome["missing"] = True
+        outcome["codes"] = " ".join(f"SF{1 << key[0]}:{key[1]}:{code.mod[0]}{code.mod[1]}" for key, code in entries)
+        return outcome
+
     # Find a branch active where no channel is
     for key, code in entries:
         for branch in range(2):
             if not code.mod[branch] or (key, branch) in ((dpdch_code, 0), ((8, 0), 1)):
                 continue
-            if branch == 1 and related(key, dpdch_code) and dpdch_amplitude:
+            if branch == 1 and related(key, dpdch_code):
                 outcome["ratios"].append(code.amp[1] / dpdch_amplitude)
-            elif branch == 0 and related(key, (8, 0)) and dpcch_amplitude:
+            elif branch == 0 and related(key, (8, 0)):
                 outcome["ratios"].append(code.amp[0] / dpcch_amplitude)
             else:
                 outcome["other"] = True
-                if dpdch_amplitude:
-                    outcome["other_ratios"].append(code.amp[branch] / dpdch_amplitude)
+                outcome["other_ratios"].append(code.amp[branch] / dpdch_amplitude)
                 continue
             outcome["leak"] = True
             outcome["leak_mod"].append(code.mod[branch])
-    if not dpdch_amplitude or not dpcch_amplitude or result.overflow:
+    if result.overflow:
         outcome["other"] = True
 
     # Flag a slot without an extra branch whose figures are off
@@ -173,21 +180,24 @@ def largest(outcomes, key):
 def summarize(point, outcomes):
     """Print one point's figures and the slots that gave the largest errors."""
     right = [o for o in outcomes if not o["boundary"]]
-    leaks = [o for o in right if o["leak"]]
-    others = [o for o in right if o["other"]]
-    off = [o for o in right if o["off"]]
-    faults = sum(o["leak"] or o["other"] or o["off"] for o in right)
+    missing = [o for o in right if o["missing"]]
+    found = [o for o in right if not o["missing"]]
+    leaks = [o for o in found if o["leak"]]
+    others = [o for o in found if o["other"]]
+    off = [o for o in found if o["off"]]
+    faults = sum(o["leak"] or o["other"] or o["off"] for o in found)
     ratios = [(ratio, o["index"]) for o in leaks for ratio in o["ratios"]]
     other_ratios = [(ratio, o["index"]) for o in others for ratio in o["other_ratios"]]
     branches = [mod for o in leaks for mod in o["leak_mod"]]
-    freq, freq_slot = largest(right, "freq_error")
-    phase, phase_slot = largest(right, "phase_error")
-    evm_high = max(right, key=lambda o: o["evm_ratio"])
-    evm_low = min(right, key=lambda o: o["evm_ratio"])
+    freq, freq_slot = largest(found, "freq_error")
+    phase, phase_slot = largest(found, "phase_error")
+    evm_high = max(found, key=lambda o: o["evm_ratio"])
+    evm_low = min(found, key=lambda o: o["evm_ratio"])
     print(f"{describe(point)}: {len(outcomes)} slots, {len(outcomes) - len(right)} wrong boundaries, "
+          f"{len(missing)} with a channel missing from its code; of the rest "
           f"{len(leaks)} with a leaked branch ({len(branches)} branches, {sum(m == 2 for m in branches)} 4PAM), "
-          f"{len(others)} with another branch or a channel missing, {len(off)} off without an extra branch, "
-          f"{faults} in all" + (f" (1 in {len(right) / faults:.0f})" if faults else ""))
+          f"{len(others)} with another branch or an overflow, {len(off)} off without an extra branch, "
+          f"{faults} in all" + (f" (1 in {len(found) / faults:.0f})" if faults else ""))
     print(f"{describe(point)}: largest FREQ error {freq:.1e} (slot {freq_slot}), "
           f"PHASE error {phase:.1f} degrees (slot {phase_slot}), "
           f"EVM {evm_low['evm_ratio']:.2f} (slot {evm_low['index']}) to {evm_high['evm_ratio']:.2f} "
@@ -198,8 +208,17 @@ def summarize(point, outcomes):
     if other_ratios:
         ratio, slot = max(other_ratios)
         print(f"{describe(point)}: largest other branch 1/{1 / ratio:.1f} of the DPDCH's amplitude (slot {slot})")
-    return {"slots": len(outcomes), "boundary": len(outcomes) - len(right), "leak": len(leaks),
-            "other": len(others), "off": len(off), "freq": freq, "phase": phase,
+    for o in missing[:MISSING_SHOWN]:
+        print(f"{describe(point)}: slot {o['index']}, DPDCH at SF{o['spreading_factor']}, reported as {o['codes']}, "
+              f"EVM {o['evm_ratio']:.2f} times the noise power, FREQ {abs(o['freq_error']):.1e} and "
+              f"PHASE {abs(o['phase_error']):.1f} degrees off")
+    if missing:
+        spreads = ", ".join(f"SF{sf} {sum(o['spreading_factor'] == sf for o in missing)}" for sf in SPREADING_FACTORS)
+        print(f"{describe(point)}: channel missing in {len(missing)} slots ({spreads}), EVM "
+              f"{min(o['evm_ratio'] for o in missing):.2f} to {max(o['evm_ratio'] for o in missing):.2f} "
+              f"times the noise power")
+    return {"slots": len(outcomes), "boundary": len(outcomes) - len(right), "missing": len(missing),
+            "leak": len(leaks), "other": len(others), "off": len(off), "freq": freq, "phase": phase,
             "evm": (evm_low["evm_ratio"], evm_high["evm_ratio"]),
             "ratio": max(ratios)[0] if ratios else 0, "other_ratio": max(other_ratios)[0] if other_ratios else 0}
 
@@ -212,6 +231,7 @@ def main():
                         help="run only this point, given as SNR,DPCCH,OFFSET (for example 30,-12,0.0001)")
     parser.add_argument("--case", action="store_true", help="run the single slot only")
     parser.add_argument("--show", type=int, metavar="SLOT", help="print the record of one slot of the point")
+    parser.add_argument("--save", metavar="FILE", help="write each slot's figures to FILE as JSON lines")
     arguments = parser.parse_args()
     points = arguments.point or POINTS
 
@@ -240,19 +260,26 @@ def main():
             if done % (200 * CHUNK) == 0:
                 print(f"{done} of {sum(counts.values())} slots after {time.time() - start:.0f} s", flush=True)
 
+    # Write each slot's figures
+    if arguments.save:
+        with open(arguments.save, "w") as file:
+            for point in points:
+                for outcome in sorted(totals[point], key=lambda o: o["index"]):
+                    file.write(json.dumps({"point": point[:3], **outcome}) + "\n")
+
     # Print each point and the table
     print()
     print(f"{sum(counts.values())} slots, {time.time() - start:.0f} s on {arguments.jobs} processes")
     rows = [(point, summarize(point, sorted(totals[point], key=lambda o: o["index"]))) for point in points]
     print()
-    print(f"{'SNR':>4} {'DPCCH':>6} {'offset':>7} {'slots':>6} {'boundary':>9} {'leak':>5} {'other':>6} {'off':>5} "
-          f"{'FREQ':>8} {'PHASE':>6} {'leak':>7} {'other':>7} {'EVM':>11}")
+    print(f"{'SNR':>4} {'DPCCH':>6} {'offset':>7} {'slots':>6} {'boundary':>9} {'missing':>8} {'leak':>5} "
+          f"{'other':>6} {'off':>5} {'FREQ':>8} {'PHASE':>6} {'leak':>7} {'other':>7} {'EVM':>11}")
     for (snr_db, share_db, offset_limit, _), row in rows:
         leak = f"1/{1 / row['ratio']:.1f}" if row["ratio"] else "-"
         other = f"1/{1 / row['other_ratio']:.1f}" if row["other_ratio"] else "-"
-        print(f"{snr_db:>4} {share_db:>6} {offset_limit:>7} {row['slots']:>6} {row['boundary']:>9} {row['leak']:>5} "
-              f"{row['other']:>6} {row['off']:>5} {row['freq']:>8.1e} {row['phase']:>6.1f} {leak:>7} {other:>7} "
-              f"{row['evm'][0]:>5.2f}-{row['evm'][1]:<5.2f}")
+        print(f"{snr_db:>4} {share_db:>6} {offset_limit:>7} {row['slots']:>6} {row['boundary']:>9} "
+              f"{row['missing']:>8} {row['leak']:>5} {row['other']:>6} {row['off']:>5} {row['freq']:>8.1e} "
+              f"{row['phase']:>6.1f} {leak:>7} {other:>7} {row['evm'][0]:>5.2f}-{row['evm'][1]:<5.2f}")
     return 0
 
 
