@@ -121,8 +121,9 @@ of the slot to be analysed. The slot boundary must lie in the first 256 chips
 of the capture. The search needs the DPCCH at -8 dB of the slot's power or
 more, or at -12 dB or more while the carrier offset lies within +-0.0001
 turns a chip. Below that the boundary, and every figure of the record, can
-be wrong. The carrier offset must lie within +-0.001 turns a chip
-(+-3.84 kHz).
+be wrong. Inside that range the specification's "Symbol decisions" states
+how far the other figures can still be off. The carrier offset must lie
+within +-0.001 turns a chip (+-3.84 kHz).
 
 Result stream
 -------------

@@ -265,6 +265,12 @@ between that node and its children from the symbols. At SF64 and SF128 the
 grandchildren are not checked, because a code there has only 10 or 20
 symbols at the grandchildren's level, and their power then differs by more
 than 9 dB in about 0.75% of slots for a lone SF64 code.
+A lone BPSK code at SF32 has 20 symbols at the level of its grandchildren,
+and their power can differ by more than 9 dB as well. The walk then opens
+its children, and the code is reported as a set of codes below it, mostly
+4PAM, with ``EVM`` near 40%. The model sweep of ``runs/dpcch_floor.rst``
+saw this in 8 of 123,990 slots with an SF32 code, at 25 to 35 dB, and in
+none of the slots with a code at SF4 to SF16.
 
 Spreading-factor test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -432,12 +438,23 @@ larger ``A`` of the entry's enabled branches:
 When both sums of a code are 0 the rules give BPSK with amplitude 0. An off
 branch still has its decisions stored but adds nothing to the ideal.
 
-A residual carrier error leaks part of a strong code into its other branch.
-With the DPCCH below about -6 dB of the slot's power, or a signal to noise
-ratio below about 30 dB, that branch can pass ``THRESH`` and is then
-reported active, mostly as 4PAM, at 1/35 to 1/15 of the code's amplitude at
-30 dB and at 1/170 to 1/10 at 25 dB, with ``FREQ`` off by up to 1.2e-5
-turns a chip (``runs/dpcch_floor.rst``).
+A residual carrier error can remain when the DPCCH is at -6 dB of the
+slot's power or below, or the signal to noise ratio is below 30 dB, because
+the first estimate rests on two pilot symbols. ``FREQ`` can then be off by
+up to 2e-5 turns a chip and ``PHASE`` by up to 9 degrees, and ``EVM`` can
+read up to 8 times the value that the noise alone gives (about
+``2^24 / SNR``, with ``SNR`` the power ratio). Part of a code, the DPCCH
+included, can leak into its other branch, which can pass ``THRESH`` and is
+then reported active, mostly as 4PAM, at up to 1/6 of the code's amplitude.
+At 25 dB a further branch elsewhere in the tree can be reported active as
+well, at up to 1/89 of the strongest code's amplitude. With the DPCCH at
+-12 dB this happens in about one slot in 300 at 30 dB and one in 7 at
+25 dB. At 30 dB and above the bounds are 1.2e-5 turns a chip, 4 degrees
+and 1/14. These bounds come from a model sweep at 25 to 40 dB, with the
+DPCCH from -12 to -2 dB of the slot's power inside the interface's range
+(``runs/dpcch_floor.rst``), and hold for the slots that find every channel
+on its own code (see "Active-code selection" for a lone SF32 code). Below
+25 dB, and above -2 dB, no sweep was run.
 
 Ideal signal and residual
 ~~~~~~~~~~~~~~~~~~~~~~~~~
