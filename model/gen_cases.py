@@ -30,6 +30,21 @@ def sfamb_symbols():
     return symbols
 
 
+def split_edge_symbols():
+    # 69 pairs agree and 11 differ, one in every seventh pair, so that no two
+    # differing pairs share an SF64 symbol. A differing pair of magnitudes 1
+    # and x adds 1 - x to C0 and 1 + x to A, and an agreeing pair adds 2 to
+    # both, so at x = 149/165 (0.9030) C0 of clean symbols is 7/8 of A. With
+    # the noise and carrier of case splitedge, x = 0.9065 leaves
+    # 7 A - 8 C0 at 521 in the test of pass 1 before tuning.
+    symbols = []
+    for pair in range(80):
+        first = 1.0 if (5 * pair) % 11 < 6 else -1.0
+        second = -first * 0.9065 if pair % 7 == 3 else first
+        symbols += [first, second]
+    return symbols
+
+
 CASES = [
     (Case("basic", [dpcch(0b10), Channel("DPDCH", 64, 16, "I", 1.0)],
           slot=0, boundary=37, code_number=0x00A5F3, frequency=60.0, phase=0.4, snr_db=40.0, seed=11,
@@ -188,6 +203,15 @@ CASES = [
                "that step."),
      [(2, 1, 1, 0), (2, 2, 1, 0), (2, 3, 1, 0), (3, 0, 1, 0), (3, 1, 1, 0), (3, 2, 0, 1), (3, 3, 0, 1), (3, 4, 0, 1),
       (8, 0, 0, 1)]),
+    (Case("splitedge", [dpcch(0b11), Channel("DPDCH", 16, 5, "Q", 1.0, symbols=split_edge_symbols())],
+          slot=8, boundary=140, code_number=0x2E7B19, frequency=-180.0, phase=0.5, snr_db=30.0, seed=33,
+          note="One BPSK code on SF16 code 5 of the Q branch whose symbol pairs agree in 69 of 80 pairs. "
+               "In the other 11 the second symbol has the opposite sign and 0.9065 of the first one's "
+               "magnitude, so that R of the spreading-factor test lies just below 7/8. The capture is then "
+               "tuned by single sample steps after the last sample that a search offset reads, so that "
+               "the test of pass 1 finds 7 A[Q] greater than 8 C0[Q] by exactly 1. The test keeps the "
+               "code; with C0[Q] one higher it would split it."),
+     [(4, 5, 0, 1), (8, 0, 0, 1)]),
 ]
 
 # Give a 4PAM case its EVM limit in percent and ask for an inner share at
@@ -197,6 +221,180 @@ SHARE_OFFSET = 0.02
 
 # Give the table that the walk must choose before the spreading-factor test
 WALK_CASES = {"sf4queue": [(2, 0, 1, 0), (2, 1, 1, 0), (2, 2, 1, 0), (8, 0, 0, 1)]}
+
+# Give the branch whose spreading-factor test must miss its bound, as
+# (level, code, branch, margin), the margin being 7 A - 8 max(C0, C1) in
+# the test of pass 1
+SPLIT_EDGE_CASES = {"splitedge": (4, 5, 1, 1)}
+SPLIT_EDGE_STEPS = 400
+PART_NAMES = ("I", "Q")
+
+
+class ModelProbe:
+    """Record what the model's spreading-factor test sees, and optionally add
+    an offset to one child sum (C0 or C1) of every code after each symbol sweep."""
+
+    def __init__(self, child_offset=None):
+        self.child_offset = child_offset
+        self.estimates = []
+        self.tests = []
+
+    def __enter__(self):
+        self.kept = (cda_model.rotated_chips, cda_model.split_codes, cda_model.symbol_sweep)
+        rotated_chips, split_codes, symbol_sweep = self.kept
+
+        def probe_rotated(capture_i, capture_q, boundary, x_state, y_state, phase, freq):
+            self.estimates.append((boundary, phase, freq))
+            return rotated_chips(capture_i, capture_q, boundary, x_state, y_state, phase, freq)
+
+        def probe_split(codes, store_next):
+            figures = {}
+            for code in codes:
+                if not code.tested:
+                    figures[(code.level, code.k)] = (list(code.mask), list(code.a_sum),
+                                                     [list(sums) for sums in code.child_sum])
+            self.tests.append(figures)
+            return split_codes(codes, store_next)
+
+        def probe_sweep(codes, symbols):
+            symbol_sweep(codes, symbols)
+            if self.child_offset is not None:
+                branch, child, offset = self.child_offset
+                for code in codes:
+                    code.child_sum[branch][child] += offset
+
+        cda_model.rotated_chips = probe_rotated
+        cda_model.split_codes = probe_split
+        cda_model.symbol_sweep = probe_sweep
+        return self
+
+    def __exit__(self, *arguments):
+        cda_model.rotated_chips, cda_model.split_codes, cda_model.symbol_sweep = self.kept
+        return False
+
+
+def split_margin(a_sum, child_sum):
+    return 7 * a_sum - 8 * max(child_sum)
+
+
+def branch_figures(values):
+    """Return A and the child sums C0 and C1 of one branch's symbol values."""
+    a_sum = sum(abs(value) for value in values)
+    child_sum = [sum(abs(values[s - 1] + values[s]) for s in range(1, len(values), 2)),
+                 sum(abs(values[s - 1] - values[s]) for s in range(1, len(values), 2))]
+    return a_sum, child_sum
+
+
+def tune_split_edge(case, capture_i, capture_q, config):
+    """Step single samples until the branch's test of pass 1 misses its bound by the margin.
+
+    Only samples after the last one that any search offset reads are
+    stepped, so the boundary and the first estimate, which set the symbols
+    of pass 1, stay as they are. Returns lines and problems; the capture
+    lists are changed in place."""
+    level, k, branch, margin = SPLIT_EDGE_CASES[case.name]
+    with ModelProbe() as probe:
+        result = analyse(capture_i, capture_q, config, lanes=32)
+    boundary, phase, freq = probe.estimates[0]
+    if (level, k) not in probe.tests[0]:
+        return [], [f"SF{1 << level} code {k} is not tested in pass 1"]
+    mask, a_sums, child_sums = probe.tests[0][(level, k)]
+    if not mask[branch]:
+        return [], [f"SF{1 << level} code {k} has branch {'IQ'[branch]} off in pass 1"]
+
+    # Rotate the slot's chips as pass 1 does and form the branch's symbols
+    a_list, b_list = cda_model.scrambling_code(config.scr_x, config.scr_y, cda_model.CHIPS)
+    size = 1 << level
+    signs = [-1 if cda_model.parity(k & cda_model.bitrev(j, level)) else 1 for j in range(size)]
+
+    def rotated(n):
+        d_i, d_q = cda_model.descramble(capture_i[boundary + n], capture_q[boundary + n], a_list[n], b_list[n])
+        return cda_model.rotate(d_i, d_q, (phase + n * freq) & cda_model.MASK32)[branch]
+
+    chips = [rotated(n) for n in range(cda_model.CHIPS)]
+    values = [sum(signs[j] * chips[s * size + j] for j in range(size)) for s in range(cda_model.CHIPS // size)]
+    a_sum, child_sum = branch_figures(values)
+    if a_sum != a_sums[branch] or child_sum != child_sums[branch]:
+        return [], ["the symbols formed for tuning differ from the model's pass 1"]
+    start_margin = split_margin(a_sum, child_sum)
+
+    # Step the sample that brings the margin nearest its goal, each sample once
+    first = cda_model.SEARCH_OFFSETS + 2 * 256 - 1 - boundary
+    used = set()
+    steps = []
+    current = start_margin
+    while current != margin and len(steps) < SPLIT_EDGE_STEPS:
+        best = None
+        for n in range(first, cda_model.CHIPS):
+            if n in used:
+                continue
+            s = n // size
+            pair = s ^ 1
+            for part in (0, 1):
+                for delta in (1, -1):
+                    if part == 0:
+                        capture_i[boundary + n] += delta
+                    else:
+                        capture_q[boundary + n] += delta
+                    change = signs[n % size] * (rotated(n) - chips[n])
+                    if part == 0:
+                        capture_i[boundary + n] -= delta
+                    else:
+                        capture_q[boundary + n] -= delta
+                    if change == 0:
+                        continue
+                    new_value = values[s] + change
+                    even, odd = (values[pair], new_value) if s % 2 else (new_value, values[pair])
+                    old_even, old_odd = (values[pair], values[s]) if s % 2 else (values[s], values[pair])
+                    new_a = a_sum + abs(new_value) - abs(values[s])
+                    new_child = [child_sum[0] + abs(even + odd) - abs(old_even + old_odd),
+                                 child_sum[1] + abs(even - odd) - abs(old_even - old_odd)]
+                    distance = abs(split_margin(new_a, new_child) - margin)
+                    if best is None or distance < best[0]:
+                        best = (distance, n, part, delta, new_value, new_a, new_child)
+        if best is None or best[0] >= abs(current - margin):
+            break
+        _, n, part, delta, new_value, a_sum, child_sum = best
+        if part == 0:
+            capture_i[boundary + n] += delta
+        else:
+            capture_q[boundary + n] += delta
+        chips[n] = rotated(n)
+        values[n // size] = new_value
+        used.add(n)
+        steps.append((n, part, delta))
+        current = split_margin(a_sum, child_sum)
+
+    lines = [f"Tuning: SF{1 << level} code {k} {'IQ'[branch]} in pass 1 had 7 A - 8 max(C0, C1) = "
+             f"{start_margin}; {len(steps)} single sample steps at slot chips "
+             f"{', '.join(f'{n} ({PART_NAMES[part]} {delta:+d})' for n, part, delta in steps)} "
+             f"bring it to {current}"]
+    problems = [] if current == margin else [f"tuning ended at margin {current}, goal {margin}"]
+    return lines, problems
+
+
+def check_split_edge(case, capture_i, capture_q, config, result):
+    """Return lines and problems on the test's margin and on the same slot with C0 or C1 one higher."""
+    level, k, branch, margin = SPLIT_EDGE_CASES[case.name]
+    with ModelProbe() as probe:
+        analyse(capture_i, capture_q, config, lanes=32)
+    if (level, k) not in probe.tests[0]:
+        return [], [f"SF{1 << level} code {k} is not tested in pass 1"]
+    mask, a_sums, child_sums = probe.tests[0][(level, k)]
+    found = split_margin(a_sums[branch], child_sums[branch])
+    lines = [f"Pass 1 test of SF{1 << level} code {k} {'IQ'[branch]}: A {a_sums[branch]}, "
+             f"C0 {child_sums[branch][0]}, C1 {child_sums[branch][1]}, 7 A - 8 max(C0, C1) = {found}"]
+    problems = [] if found == margin else [f"margin {found} in pass 1, expected {margin}"]
+
+    # The same slot with the larger of C0 and C1 one higher must give another record
+    larger = 0 if child_sums[branch][0] >= child_sums[branch][1] else 1
+    with ModelProbe(child_offset=(branch, larger, 1)):
+        raised = analyse(capture_i, capture_q, config, lanes=32)
+    codes = ", ".join(f"SF{1 << c.level}/{c.k} {MODULATION[c.mod[0]]}/{MODULATION[c.mod[1]]}" for c in raised.codes)
+    lines.append(f"With C{larger}[{'IQ'[branch]}] of every entry one higher after each symbol sweep: {codes}")
+    if raised.record == result.record:
+        problems.append(f"C{larger}[{'IQ'[branch]}] one higher gives the same record")
+    return lines, problems
 
 
 def case_config(case):
@@ -314,11 +512,16 @@ def summary(case, expected, result, scale, clipped, problems, extra):
 def write_case(case, expected, directory):
     capture_i, capture_q, scale, clipped = generate(case)
     config = case_config(case)
-    result = analyse(capture_i, capture_q, config, lanes=32)
-    problems = check(case, expected, result)
 
-    # Check the inner share and the walk where the case asks for it
+    # Tune a case at the bound of the spreading-factor test
     extra = []
+    tune_problems = []
+    if case.name in SPLIT_EDGE_CASES:
+        extra, tune_problems = tune_split_edge(case, capture_i, capture_q, config)
+    result = analyse(capture_i, capture_q, config, lanes=32)
+    problems = check(case, expected, result) + tune_problems
+
+    # Check the inner share, the walk and the test's bound where the case asks for it
     if case.name in SHARE_CASES:
         lines, share_problems = check_share(case, capture_i, capture_q, config, result)
         extra += lines
@@ -327,6 +530,10 @@ def write_case(case, expected, directory):
         lines, walk_problems = check_walk(case, result)
         extra += lines
         problems += walk_problems
+    if case.name in SPLIT_EDGE_CASES:
+        lines, edge_problems = check_split_edge(case, capture_i, capture_q, config, result)
+        extra += lines
+        problems += edge_problems
     for line in extra:
         print(f"{case.name}: {line}")
     write_files(case.name, directory, capture_i, capture_q, config, result,

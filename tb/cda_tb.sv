@@ -1105,6 +1105,11 @@ module cda_tb;
     run_case("queuefull", 6, GAP_NONE, 8'h00);
     check_slot_status(STATE_IDLE, 6);
     check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the full write queue");
+
+    // A Q branch whose spreading-factor test misses the split by one unit of 7 A - 8 C0
+    run_case("splitedge", 7, GAP_NONE, 8'h00);
+    check_slot_status(STATE_IDLE, 7);
+    check_events(SLOT_DONE | (record_header[0] ? CODE_OVF : 8'h00), "after the test at its bound");
   endtask
 
   task automatic test_backpressure();
