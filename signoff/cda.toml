@@ -122,3 +122,11 @@ fails = "bench"
 name = "queue_four_words"
 build = "sed -i -f tests/faults/queue_four_words.sed rtl/cda_decision.sv"
 fails = "bench"
+
+# C0 of every entry's Q branch cleared to 1 instead of 0: in case splitedge,
+# whose SF16 code misses the split by one step, the spreading-factor test
+# splits the code and the record differs from the model.
+[[fault]]
+name = "child_sum_cleared_to_one"
+build = "sed -i -f tests/faults/child_sum_cleared_to_one.sed rtl/cda_decision.sv"
+fails = "bench"

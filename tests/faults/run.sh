@@ -1,5 +1,5 @@
 #!/bin/bash
-# Planted faults for the reset checks
+# Planted faults, each caught by one bench run
 # Usage: tests/faults/run.sh OUT_DIR [FAULT...]
 set -uo pipefail
 [ "$#" -ge 1 ] || { echo "FAIL: usage: $0 OUT_DIR [FAULT...]"; exit 1; }
@@ -29,6 +29,7 @@ faults=(
     "request_one_edge_late cda_config_sync.sv ring_reset past the window"
     "frame_cut_taken_as_head cda_ring_node.sv ring_reset for the bytes dropped after the release"
     "flag_cleared_in_reset cda_ring_node.sv ring_reset first frame on edge 4, release edge 3"
+    "child_sum_cleared_to_one cda_decision.sv tree record splitedge beat"
 )
 wanted=("$@")
 command -v verilator > /dev/null || { echo "FAIL: verilator is not installed"; exit 1; }
