@@ -51,10 +51,13 @@ def dpcch_gain(share_db):
     return math.sqrt(share / (1 - share))
 
 
-def draw_slot(point, index):
+def draw_slot(point, index, draw=1):
     """Return the case of slot `index` of a point, drawn from its own seed."""
     snr_db, share_db, offset_limit, _ = point
-    rng = random.Random(f"{snr_db} {share_db} {offset_limit} {index}")
+    seed = f"{snr_db} {share_db} {offset_limit} {index}"
+    if draw > 1:
+        seed = f"draw {draw} {seed}"
+    rng = random.Random(seed)
     spreading_factor = rng.choice(SPREADING_FACTORS)
     pilot = rng.randrange(4)
     channels = [Channel("DPCCH", 256, 0, "Q", dpcch_gain(share_db), pilot=pilot),
@@ -127,10 +130,10 @@ def analyse_slot(case):
 
 
 def run_chunk(job):
-    point, first, count = job
+    point, first, count, draw = job
     outcomes = []
     for index in range(first, first + count):
-        case = draw_slot(point, index)
+        case = draw_slot(point, index, draw)
         outcome = judge(case, analyse_slot(case))
         outcome["index"] = index
         outcomes.append(outcome)
@@ -163,12 +166,13 @@ def single_slot():
 
 
 def parse_point(text):
+    """Return the table's point, or a point outside it that takes its slots from --slots."""
     snr_db, share_db, offset_limit = text.split(",")
     key = (int(snr_db), int(share_db), float(offset_limit))
     for point in POINTS:
         if point[:3] == key:
             return point
-    raise argparse.ArgumentTypeError(f"{text} is not a point of the table")
+    return key + (None,)
 
 
 def largest(outcomes, key):
@@ -232,6 +236,8 @@ def main():
     parser.add_argument("--case", action="store_true", help="run the single slot only")
     parser.add_argument("--show", type=int, metavar="SLOT", help="print the record of one slot of the point")
     parser.add_argument("--save", metavar="FILE", help="write each slot's figures to FILE as JSON lines")
+    parser.add_argument("--draw", type=int, default=1,
+                        help="draw the slots from the seeds of this draw (1 is the table's first run)")
     arguments = parser.parse_args()
     points = arguments.point or POINTS
 
@@ -241,14 +247,16 @@ def main():
         return 0
     if arguments.show is not None:
         for point in points:
-            case = draw_slot(point, arguments.show)
+            case = draw_slot(point, arguments.show, arguments.draw)
             case.name = f"{describe(point)}, slot {arguments.show}"
             show_slot(case)
         return 0
 
     # Share the points out in chunks
     counts = {point: arguments.slots or point[3] for point in points}
-    jobs = [(point, first, min(CHUNK, counts[point] - first))
+    if not all(counts.values()):
+        parser.error("a point outside the table needs --slots")
+    jobs = [(point, first, min(CHUNK, counts[point] - first), arguments.draw)
             for first in range(0, max(counts.values()), CHUNK) for point in points if first < counts[point]]
     totals = {point: [] for point in points}
     start = time.time()
