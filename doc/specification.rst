@@ -268,8 +268,8 @@ than 9 dB in about 0.75% of slots for a lone SF64 code.
 A lone BPSK code at SF32 has 20 symbols at the level of its grandchildren,
 and their power can differ by more than 9 dB as well. The walk then opens
 its children, and the code is reported as a set of codes below it, mostly
-4PAM, with ``EVM`` near 40%. The model sweep of ``runs/dpcch_floor.rst``
-saw this in 8 of 123,990 slots with an SF32 code, at 25 to 35 dB, and in
+4PAM, with ``EVM`` near 40%. The model sweeps of ``runs/dpcch_floor.rst``
+saw this in 14 of 188,172 slots with an SF32 code, at 25 to 35 dB, and in
 none of the slots with a code at SF4 to SF16.
 
 Spreading-factor test
@@ -355,9 +355,14 @@ at most 0.71 with noise) and sibling BPSK codes (1). Its limits are:
   Such a node reaches the test only at SF64 or SF128, where the walk does
   not check grandchildren. The single codes of the model's cases give 0.50
   to 0.75 and the sibling nodes 1.00.
-* Two sibling codes that both carry 4PAM give ``R`` near 0.8 and are taken
-  as their parent. So are four codes of equal power on the four
-  grandchildren of a node on one branch (``R`` about 2/3).
+* Two sibling codes that both carry 4PAM give ``R`` near 0.8 and are mostly
+  taken as their parent. With few pairs ``R`` can pass 7/8, and the test
+  then splits them, in about 0.3% of slots at SF16, 4% at SF32, 14% at
+  SF64, 30% at SF128 and 45% at SF256 (a model run at 35 dB,
+  ``runs/sibling_pam.rst``). At SF64 and SF128 a sibling is then sometimes
+  split again into its children. Four codes of equal power on the four
+  grandchildren of a node on one branch give ``R`` about 2/3 and are taken
+  as that node.
 * The test descends one level a pass, so a code at most three levels below
   the walk's choice is found, and a code added by the test in pass 3 has
   only the symbol sweeps of pass 4 and the error pass.
@@ -438,20 +443,19 @@ larger ``A`` of the entry's enabled branches:
 When both sums of a code are 0 the rules give BPSK with amplitude 0. An off
 branch still has its decisions stored but adds nothing to the ideal.
 
-A residual carrier error can remain when the DPCCH is at -6 dB of the
-slot's power or below, or the signal to noise ratio is below 30 dB, because
-the first estimate rests on two pilot symbols. ``FREQ`` can then be off by
-up to 2e-5 turns a chip and ``PHASE`` by up to 9 degrees, and ``EVM`` can
-read up to 8 times the value that the noise alone gives (about
+A residual carrier error can remain at any DPCCH level of the interface's
+range, because the first estimate rests on two pilot symbols. ``FREQ`` can
+be off by up to 2e-5 turns a chip and ``PHASE`` by up to 9 degrees, and
+``EVM`` can read up to 8 times the value that the noise alone gives (about
 ``2^24 / SNR``, with ``SNR`` the power ratio). Part of a code, the DPCCH
 included, can leak into its other branch, which can pass ``THRESH`` and is
 then reported active, mostly as 4PAM, at up to 1/6 of the code's amplitude.
-At 25 dB a further branch elsewhere in the tree can be reported active as
-well, at up to 1/89 of the strongest code's amplitude. With the DPCCH at
--12 dB this happens in about one slot in 300 at 30 dB and one in 7 at
-25 dB. At 30 dB and above the bounds are 1.2e-5 turns a chip, 4 degrees
-and 1/14. These bounds come from a model sweep at 25 to 40 dB, with the
-DPCCH from -12 to -2 dB of the slot's power inside the interface's range
+A further branch elsewhere in the tree can be reported active as well, at
+up to 1/89 of the strongest code's amplitude. With the DPCCH at -12 dB this
+happens in about one slot in 300 at 30 dB and one in 7 at 25 dB, and with
+the DPCCH at -5 or -4 dB in about one slot in 64,000 at 30 dB. These
+bounds come from model sweeps at 25 to 40 dB, with the DPCCH from -12 to
+-2 dB of the slot's power inside the interface's range
 (``runs/dpcch_floor.rst``), and hold for the slots that find every channel
 on its own code (see "Active-code selection" for a lone SF32 code). Below
 25 dB, and above -2 dB, no sweep was run.

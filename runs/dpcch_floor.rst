@@ -8,7 +8,8 @@ error does to the record inside that range. These runs measured both with
 the reference model, whose record the bench holds the RTL to bit for bit.
 The sweep of 2,500 slots a point set the range. The sweep of 16,000 to
 64,000 slots a point, run at commit ``88452b6``, gives the bounds that the
-specification now states.
+specification states. A second draw of 64,000 slots a point at 30 dB
+showed that the same bounds, and no tighter ones, hold at 30 dB.
 
 Cause
 -----
@@ -291,10 +292,12 @@ errors are taken over all slots of the point but the missing ones.
 The largest figures over the run are ``FREQ`` 1.9e-5 turns a chip off,
 ``PHASE`` 8.7 degrees, a leaked branch at 1/6.2 of its code's amplitude and
 another branch at 1/89, all at 25 dB, and ``EVM`` at 7.85 times the noise
-power at 32 dB. At 30 dB and above they are 1.2e-5, 3.9 degrees and 1/14.1.
-With the DPCCH at -12 dB, 208 of 63,997 slots at 30 dB (1 in 308) and
-8,884 of 64,000 at 25 dB (1 in 7) are leaked, other or off. At 30 dB the
-faults end between -6 and -4 dB, and at 25 dB they remain at -2 dB.
+power at 32 dB. At 30 dB and above they are 1.2e-5, 3.9 degrees and 1/14.1
+in this run. With the DPCCH at -12 dB, 208 of 63,997 slots at 30 dB (1 in
+308) and 8,884 of 64,000 at 25 dB (1 in 7) are leaked, other or off. At
+30 dB this run saw no fault at -4 dB, and at 25 dB the faults remain at
+-2 dB. The second draw below found larger errors at 30 dB and a leaked
+slot at -5 and -4 dB.
 22,768 of 23,331 leaked branches are decided 4PAM. The leaked branch of the
 run's largest ratio is the DPCCH's own I branch, BPSK at 1/6.2 of its Q
 amplitude:
@@ -316,12 +319,105 @@ The slot of the largest ``EVM`` has no leaked branch:
 Any slot of the run prints its record with ``--point SNR,DPCCH,OFFSET
 --show SLOT``.
 
+Second draw at 30 dB
+--------------------
+
+.. code-block:: sh
+
+   taskset -c 0-10 python3 tests/model/dpcch_floor.py --draw 2 --slots 64000 --jobs 11 \
+       --point 30,-12,0.0001 --point 30,-8,0.001 --point 30,-5,0.001 --point 30,-4,0.001
+
+The figures that the sweep above gave for 30 dB came from the tails of one
+draw. This run draws the same kind of slot from other seeds, 64,000 a
+point, and adds the DPCCH at -5 dB. It ran with
+the script of commit ``6734d7c`` on the model of ``2b8121b`` and took
+7,125 s on 11 processes. The slots are judged as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DPCCH, offset within (turns a chip)
+     - missing
+     - leaked
+     - other
+     - off
+     - ``FREQ`` error (turns a chip)
+     - ``PHASE`` error (degrees)
+     - leaked amplitude
+     - ``EVM`` over the noise power
+   * - -12 dB, +-0.0001
+     - 0
+     - 150
+     - 0
+     - 78
+     - 1.1e-5
+     - 4.0
+     - 1/14.2
+     - 0.92 to 6.50
+   * - -8 dB, +-0.001
+     - 2
+     - 45
+     - 0
+     - 1
+     - 1.0e-5
+     - 5.3
+     - 1/10.4
+     - 0.91 to 6.49
+   * - -5 dB, +-0.001
+     - 1
+     - 1
+     - 0
+     - 0
+     - 6.0e-7
+     - 0.4
+     - 1/802
+     - 0.92 to 1.09
+   * - -4 dB, +-0.001
+     - 3
+     - 1
+     - 0
+     - 0
+     - 6.5e-7
+     - 0.3
+     - 1/694
+     - 0.92 to 1.10
+
+Every boundary was right, and every missing slot is a lone SF32 code
+(below). At -8 dB a leaked branch reaches 1/10.4 and ``PHASE`` 5.3
+degrees, both in one slot, past the 1/14 and 4 degrees that the first run
+gave for 30 dB:
+
+.. code-block:: text
+
+   30 dB, DPCCH -8 dB, +-0.001, slot 38115: boundary 137 (signal 137), FREQ 4259715 (+9.9179e-04 turns a chip, signal +9.9203e-04), PHASE -5.29 degrees off, EVM 17262 (1.03 times the noise power)
+   30 dB, DPCCH -8 dB, +-0.001, slot 38115: SF32 code 8: I mod 1 amplitude 10630, Q mod 1 amplitude 1008
+   30 dB, DPCCH -8 dB, +-0.001, slot 38115: SF256 code 0: I mod 1 amplitude 444, Q mod 1 amplitude 4604
+
+At -5 and -4 dB one slot each holds a 4PAM branch on Q below the DPDCH's
+code, while ``FREQ`` and ``PHASE`` are right:
+
+.. code-block:: text
+
+   30 dB, DPCCH -4 dB, +-0.001, slot 60695: boundary 194 (signal 194), FREQ -1398603 (-3.2564e-04 turns a chip, signal -3.2588e-04), PHASE -0.12 degrees off, EVM 16805 (1.00 times the noise power)
+   30 dB, DPCCH -4 dB, +-0.001, slot 60695: SF32 code 8: I mod 1 amplitude 9021, Q mod 0 amplitude 0
+   30 dB, DPCCH -4 dB, +-0.001, slot 60695: SF64 code 17: I mod 0 amplitude 0, Q mod 2 amplitude 13
+   30 dB, DPCCH -4 dB, +-0.001, slot 60695: SF256 code 0: I mod 0 amplitude 0, Q mod 1 amplitude 7346
+
+The model's trace of both slots shows the cause. The first estimate is off
+by 7.8e-6 turns a chip at -4 dB and 5.4e-6 at -5 dB, so the power sweep of
+pass 1 sees part of the DPDCH on Q, and the selection takes SF64 code 17
+(at -4 dB) or SF128 code 35 (at -5 dB) on Q alone. Passes 1 to 4 then
+correct ``FREQ`` and ``PHASE``, but the table keeps the entry. Its branch
+stays active, because the off rule compares it only with the branches of
+its own entry. At -12 dB 228 slots are leaked or off (1 in 281), against
+1 in 308 in the first run.
+
 Lone SF32 code
 --------------
 
-8 slots of the run are missing, each a DPDCH at SF32 (code 8) that is
-reported as a set of codes below it, mostly 4PAM, with ``FREQ`` and
-``PHASE`` right:
+8 slots of the first run and 6 of the second draw are missing, each a
+DPDCH at SF32 (code 8) that is reported as a set of codes below it, mostly
+4PAM, with ``FREQ`` and ``PHASE`` right:
 
 .. code-block:: text
 
@@ -329,9 +425,10 @@ reported as a set of codes below it, mostly 4PAM, with ``FREQ`` and
 
 Each code is written as spreading factor, code number and the ``MOD`` of
 its I and Q branches. ``EVM`` reads 44.7 to 556 times the noise power in
-these slots, 36% to 42%. The slots with an SF32 DPDCH number 123,990, so
-the rate is about 1 in 15,500 such slots, at every signal to noise ratio
-from 25 to 35 dB and with the carrier right. The likely cause is the walk's
+the first run's slots, 36% to 42%, and 75 to 160 times in the second
+draw's. The slots with an SF32 DPDCH number 123,990 in the first run and
+64,182 in the second draw, so the rate is about 1 in 13,400 such slots, at
+every signal to noise ratio from 25 to 35 dB and with the carrier right. The likely cause is the walk's
 compare of grandchildren at SF32. A lone SF32 code has 20 symbols at
 SF128, and when their power differs by more than 9 dB the walk opens the
 code's children. The run did not trace the walk of these slots, so the
@@ -540,14 +637,17 @@ kind at every point but these:
 Documents
 ---------
 
-The interface keeps its range, since no slot of either sweep had a wrong
+The interface keeps its range, since no slot of any sweep had a wrong
 boundary inside it, and points to the specification for the other figures.
 The specification's "Symbol decisions" states the bounds of the larger
 sweep (2e-5 turns a chip, 9 degrees, ``EVM`` up to 8 times the noise's
 share, a leak at up to 1/6 of the code's amplitude, another branch at up
-to 1/89, and the rates at -12 dB), and its "Active-code selection" states
-the lone SF32 code.
+to 1/89) for every DPCCH level of the range and every signal to noise ratio
+of the sweeps, with the rates at -12 dB and at -5 and -4 dB. The second
+draw stays inside these bounds. Its "Active-code selection" states the
+lone SF32 code with the count of both runs.
 
-Not run: signal to noise ratios below 25 dB or between the points, the
+Not run: the second draw at other signal to noise ratios than 30 dB,
+signal to noise ratios below 25 dB or between the points, the
 DPCCH above -2 dB, several DPDCHs or HS-DPCCH and E-DCH channels, and
 ``THRESH`` other than its reset value. The sweeps ran in the model only.
